@@ -1,0 +1,19 @@
+// Simulation model of the kit's latch-based clock gate.
+module sg13g2_slgcp_1 (
+    output wire GCLK,
+    input  wire GATE,
+    input  wire CLK,
+    input  wire SCE
+);
+
+reg enable_latched;
+
+always @(*) begin
+    if (!CLK) begin
+        enable_latched = GATE | SCE;
+    end
+end
+
+assign GCLK = CLK & enable_latched;
+
+endmodule
