@@ -1,0 +1,50 @@
+include = "signoff/bdet.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "axil_clk"]]
+
+[files]
+synth = "build/synth/bdet.v"
+def = "build/final/bdet.def"
+gds = "build/final/bdet.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/bdet.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bdet.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through two-flop synchronizers in each domain that they clear"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that the tester drives the resets directly"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the eight chains are stitched after global placement"
