@@ -1,0 +1,234 @@
+Design review
+=============
+
+The architecture plan was reviewed against the customer's requirements before design
+work, and its design review found DR-01 to DR-11. A second review of the fixed plan found
+SR-01 to SR-05. Every finding is fixed in the specification. A finding stays open until
+the bench run or layout check named here passes. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 10 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - combiner window not filled at the start of a pass
+     - blocking
+     - two more reads in slots 57 to 63
+     - ``test=drift``
+   * - DR-02
+     - SRAM collisions at uneven sample spacing
+     - serious
+     - slots on a four-cycle phase, offsets distinct modulo 4
+     - ``test=gaps``
+   * - DR-03
+     - BIST entry and exit break the SRAM rules
+     - blocking
+     - ``bist_en`` holds the datapath in restart
+     - ``test=bist``
+   * - DR-04
+     - clustering drops a lone hit
+     - serious
+     - compare only with hits, now the cluster table
+     - ``test=cluster``
+   * - DR-05
+     - ``axil_rst_n`` alone clears the counters
+     - serious
+     - ``axil_clk`` reset brought into ``clk``
+     - ``test=resets``
+   * - DR-06
+     - rotated SRAM cannot reach the grid
+     - serious
+     - every SRAM R0 or MX
+     - placement run, sign-off grid and macros
+   * - DR-07
+     - combiner band too dense for zero overflow
+     - serious
+     - 380 um band and a placement region
+     - placement run
+   * - DR-08
+     - SRAM input hold understated
+     - serious
+     - clock advance from data and mask hold
+     - clock tree run
+   * - DR-09
+     - correlator state does not fit 64 bits
+     - minor
+     - 15-bit products, 18-bit sums
+     - ``test=fullscale``
+   * - DR-10
+     - CFAR scale without a binary point
+     - minor
+     - scale with four fractional bits
+     - ``test=scale``
+   * - DR-11
+     - warm-up too short
+     - minor
+     - 84 time steps
+     - ``test=warmup``
+   * - SR-01
+     - CFAR reference window includes the burst
+     - serious
+     - whole columns outside a guard of four
+     - ``test=workload``, ``test=scale``
+   * - SR-02
+     - several reports for one group of hits
+     - serious
+     - connected hits merged, one report each
+     - ``test=cluster``
+   * - SR-03
+     - CFAR sums rest on undefined masked write-through
+     - serious
+     - four subbands per word, plain reads, one full write
+     - ``test=workload``
+   * - SR-04
+     - sweep starts while the SRAMs are still in BIST mode
+     - blocking
+     - four ``bist_en`` stages, sweep after two idle cycles
+     - ``test=bist``
+   * - SR-05
+     - BIST withdraws a pending report
+     - serious
+     - FIFO and ``m_axis`` register kept through BIST
+     - ``test=bist``, ``test=backpressure``
+
+DR-01 Combiner window
+---------------------
+
+At subband 0 of time step ``n``, lag ``L`` needs subbands 0 to ``L - 1`` of time step ``n - 8L``,
+which no read of slot 0 brings. A zero-drift burst in subband 0 was summed with seven
+stale entries. The combiner now reads the next time step's diagonal in slots 57 to 63 into
+the positions beyond subband 63. ``test=drift`` runs bursts at drift -1, 0 and +1 whose
+tracks end in subbands 0 to 6 and 57 to 63, compared with the model.
+
+DR-02 SRAM collisions
+---------------------
+
+With a read at slot offset ``a`` and a write-back at ``a + 5``, a sample arriving five cycles
+after the last one put two requests on one single-port macro. Samples are now accepted
+only in phase 0 and the offsets on each macro are distinct modulo 4. ``test=gaps`` uses
+random gaps of 0 to 15 cycles, and every SRAM wrapper asserts one request per cycle.
+
+DR-03 BIST entry and exit
+-------------------------
+
+``bist_en`` reached ``A_BIST_EN`` through one register while two SRAMs are busy in every
+cycle, against the rule of no access around an ``A_BIST_EN`` change, and test data flowed
+on as reports. ``bist_en`` now holds the datapath in restart and exit runs the sweep and
+warm-up. ``A_BIST_EN`` nets carry a ``set_max_delay``. ``test=bist`` toggles ``bist_en`` at full
+rate, during the sweep and right after ``rst_n``, with a wrapper assertion on the rule.
+
+DR-04 Lone hit
+--------------
+
+With metrics 100 at subband 20 and 101 at subband 21, and only 20 a hit, the 3 x 3 peak
+test compared 20 with a cell that was no hit and gave no report. The fix compared only
+with hits and is now replaced by the cluster table (SR-02). ``test=cluster`` contains this
+case and expects a report at subband 20.
+
+DR-05 Counter clear on an ``axil_clk`` reset
+--------------------------------------------
+
+After one clear the toggle and its ``clk``-side copy were both 1, and ``axil_rst_n`` alone
+returned the toggle to 0, which looked like a clear. The ``axil_clk`` reset now reaches the
+``clk`` domain through a synchronizer, and while it is active the copy follows the toggle.
+``test=resets`` applies one, two and three clears, then each reset alone at minimum length,
+at both ``clk`` phases and in the cycle of a clear write.
+
+DR-06 Rotated SRAM
+------------------
+
+Rotated onto the west edge, the channelizer history's Metal4 supply stripes ran parallel
+to the Metal5 straps. Every SRAM is now R0 or MX and the channelizer history sits at the
+west end of the south edge. The placement run checks the grid after its creation, and
+sign-off's grid and macros checks cover it.
+
+DR-07 Combiner density
+----------------------
+
+About 182,000 um\ :sup:`2` of combiner cells filled 56% of a 260 um band, over 70% with
+keep-outs. The band is now 380 um and a placement region holds the combiner in it. Every
+placement run reports global-route overflow over the combiner region, once also at
+``LANES = 10``.
+
+DR-08 SRAM hold
+---------------
+
+The plan sized the clock advance from the address hold (0.85 ns), while data and mask need
+up to 1.02 ns at the slow corner, which left 1,664 data and mask pins about 0.17 ns short.
+The advance now comes from the data and mask values of each SRAM and corner (the
+specification, section Clocking). The clock tree run reports hold slack at slow and fast
+on every SRAM data, mask and BIST pin.
+
+DR-09 Correlator widths
+-----------------------
+
+16-bit products need 19-bit sums, and ``28 + 2 x 19`` bits do not fit the 64-bit state word.
+Products are requantized to 15 bits and the sums keep 18, which is exact. ``test=fullscale``
+drives a full-scale carrier with saturating products.
+
+DR-10 CFAR scale
+----------------
+
+An integer scale allowed thresholds of 1, 2 or 3 times the mean only, and at 1 about half
+the noise cells were hits. The scale now has four fractional bits. ``test=scale`` sweeps
+noise-only input from 1.0 to 2.0 in steps of 1/16 and compares the hit counts with the
+model.
+
+DR-11 Warm-up
+-------------
+
+A decision rests only on samples after the reset from row 82, and clustering looks one row
+further, so the planned 72 let noise give false hits on low reference sums. Hits are now
+suppressed up to row 84 after ``rst_n`` and after BIST. ``test=warmup`` counts hits in the
+first 100 time steps after each reset and after BIST exit.
+
+SR-01 CFAR reference window
+---------------------------
+
+The architecture plan left the reference window open, so a window next to the cell under
+test took in the burst's own metrics, which spread over neighbouring subbands through the
+filter and the drift tracks. A strong burst then raised its own threshold. The reference
+is now the whole 16-row columns with ``5 <= |s - k| <= 12``, which excludes the own column
+and a guard of four subbands. ``test=workload`` and ``test=scale`` compare every decision
+with the model.
+
+SR-02 Several reports for one burst
+-----------------------------------
+
+With the DR-04 rule, one row with hits of metric 100, 90, 95, 90 and 100 at subbands 20 to
+24 gave three reports (20, 22 and 24) for one burst. Connected hits are now merged in an
+eight-entry table that closes a cluster when a row adds nothing or after 256 rows, with one
+report per cluster. ``test=cluster`` covers this case, merging from both sides, a full table
+and the 64-row close.
+
+SR-03 Masked write-through
+--------------------------
+
+The CFAR column was read with a masked write-through, whose returned word the datasheet
+does not define for masked bits, although the kit's model returns the merged word. A
+simulation would pass while silicon could return wrong column sums. A word now holds four
+subbands of one time step, and each group takes 15 plain reads and one full write. No
+write-through is used anywhere. ``test=workload`` compares every decision with the model.
+
+SR-04 Sweep during BIST mode
+----------------------------
+
+With ``A_BIST_EN`` on the second stage and the enables on the first, the sweep started in
+the cycle in which ``A_BIST_EN`` fell, breaking the SRAM rule and leaving the first words
+unswept. The datapath is now held while any of four stages is high, so the sweep starts
+after ``A_BIST_EN`` has been low for two full cycles. ``test=bist`` runs with the wrapper's
+assertion on the rule.
+
+SR-05 Report withdrawn by BIST
+------------------------------
+
+Taking ``bist_en`` as a datapath reset also cleared the output register, so a report with
+``m_axis_tvalid`` high vanished without ``m_axis_tready``, which breaks AXI4-Stream rules. The
+report FIFO and the output register are now reset by ``rst_n`` only and drain during BIST.
+``test=bist`` raises ``bist_en`` with reports waiting and ``m_axis_tready`` low, and
+``test=backpressure`` holds ``m_axis_tready`` low until reports are dropped.

@@ -1,0 +1,900 @@
+Gloucester-BDET specification
+=============================
+
+Gloucester-BDET is the multicarrier burst detector of the gateway's receive SoC. It takes
+12-bit complex samples at 34.375 MS/s, splits them into 64 subbands with a polyphase
+filter bank, correlates every subband against the unmodulated-carrier preamble, sums the
+eight segment correlations along drifting tracks and reports the bursts that pass a
+two-dimensional CFAR test. We harden it as one flat block, ``bdet``, in IHP SG13G2 at
+137.5 MHz with eight single-port SRAMs.
+
+This note is the specification from which the RTL, the reference model and the testbench
+are written. What is seen at the ports and registers, the resets and the integration
+rules are in the interface specification. Where this note differs from the architecture
+plan, this note holds, and the project's design review lists the differences.
+
+Notation
+--------
+
+All arithmetic is exact integer arithmetic unless a rounding is named. Every
+requantization rounds half up and then saturates:
+
+* ``rhu(x, s)`` is ``(x + 2^(s-1)) >>> s``, an arithmetic shift.
+* ``sat_sN(x)`` clamps to ``-2^(N-1) .. 2^(N-1)-1`` and ``sat_uN(x)`` to ``0 .. 2^N-1``.
+
+The parameter ``LANES`` (default 8, legal 6 to 10) sets the number of drift tracks,
+``T = 4 * LANES``. Figures below are for ``LANES = 8`` unless stated.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 22 9 9
+
+   * - unit
+     - function
+     - memory
+     - cells (est.)
+     - flops (est.)
+   * - sample input
+     - AXI4-Stream slave, slot phase
+     -
+     - 400
+     - 60
+   * - polyphase filter
+     - 256-tap prototype, four taps a sample
+     - channelizer history 256x32
+     - 4,000
+     - 200
+   * - transform
+     - 64-point radix-2\ :sup:`2` single-path delay feedback
+     - flops on a gated clock
+     - 7,000
+     - 2,300
+   * - correlator
+     - differential product, segment sums, magnitude
+     - correlator history 256x64, correlator state 64x64
+     - 2,500
+     - 450
+   * - combiner
+     - 8 lanes, 32 drift tracks, maximum
+     - partial magnitudes, four 256x48
+     - 8,500
+     - 1,750
+   * - CFAR
+     - two-dimensional cell averaging, scale multiply
+     - CFAR rows 256x64
+     - 2,500
+     - 550
+   * - clustering and reports
+     - cluster table, four-entry report FIFO
+     -
+     - 2,000
+     - 550
+   * - registers
+     - AXI4-Lite slave, configuration, counters
+     -
+     - 2,500
+     - 450
+   * - memory test
+     - BIST registers and read multiplexer
+     -
+     - 1,600
+     - 300
+
+The cell and flop counts are the architecture plan's estimates (31,000 cells and 6,600
+flops in total). The sizes measured at RTL freeze replace them in the outline below.
+
+Slots and items
+---------------
+
+A free-running 2-bit phase counter runs on ``clk``. ``s_axis_tready`` is a register that is
+high only in phase 0 cycles while the datapath is running, so a sample is accepted only in
+phase 0 and every spacing between accepted samples is a multiple of four cycles. The cycle
+of an accepted sample starts its slot.
+
+Every unit is item-driven. It takes an item on a one-cycle valid pulse and produces its
+result at a fixed number of cycles after it. Each SRAM access of a unit is at a fixed
+cycle offset from the unit's item pulse, and the offsets used on one macro are distinct
+modulo 4. No result depends on the spacing of items, which can be any multiple of four
+cycles from four upward. At the full rate one subband is processed every four cycles.
+
+Sample ``n`` (counted from 0 at each restart) belongs to input frame ``f = n div 64`` at
+position ``q = n mod 64``. The time step of transform frame ``f`` is ``f``.
+
+.. list-table:: Widths
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - quantity
+     - bits
+     - format
+   * - sample ``x[n]``, per component
+     - 12
+     - signed, I from ``s_axis_tdata[11:0]``, Q from ``[27:16]``
+   * - prototype coefficient ``c[i]``
+     - 16
+     - signed, peak 32767
+   * - branch accumulator
+     - 30
+     - signed, exact
+   * - branch output ``w``, per component
+     - 14
+     - signed
+   * - twiddle, per component
+     - 16
+     - signed, 16384 is 1.0
+   * - transform value ``X(f, k)``, per component
+     - 14
+     - signed
+   * - product ``d``, per component
+     - 15
+     - signed
+   * - segment sum ``S``, per component
+     - 18
+     - signed, exact
+   * - partial magnitude ``m``
+     - 12
+     - unsigned
+   * - drift sum and metric ``M``
+     - 15
+     - unsigned, exact sum of eight
+   * - track index
+     - 6
+     - unsigned, 0 to ``T-1``
+   * - CFAR entry metric ``m10``
+     - 10
+     - unsigned
+   * - CFAR scale
+     - 8
+     - unsigned, four fractional bits
+   * - row number
+     - 32
+     - counted from the restart
+
+Polyphase filter
+----------------
+
+The coefficients ``c[0..255]`` are a Blackman-windowed sinc with its first zeros at 64
+samples from the centre, scaled to a peak of 32767 and rounded half up. A committed
+script generates the coefficient ROM, the twiddle ROM and the track table.
+
+For sample ``n`` at position ``q`` the branch output is, per component::
+
+    acc = sum over m = 0..3 of c[64m + 63 - q] * x[n - 64m]
+    w   = sat_s14(rhu(acc, 14))
+
+The filter bank is then ``y_k[f] = sum_i c[i] x[64f + 63 - i] W^(k(63 - i))`` with
+``W = exp(-j 2 pi / 64)``, so a tone at ``+k/64`` of the sample rate lands in subband ``k``.
+Samples before the restart read as zero.
+
+The history word at address ``n mod 256`` holds ``{Q, I}`` in bits ``[23:0]``. Each slot
+writes ``x[n]`` and reads ``x[n-64]``, ``x[n-128]`` and ``x[n-192]``.
+
+Transform
+---------
+
+The transform works on the 64 branch outputs of frame ``f`` in natural order ``q`` and is
+defined bit-exactly as follows, with ``h(v) = (v + 1) >>> 1`` per component::
+
+    for t in 0, 1, 2:
+        N = 64 >> 2t;  Q = N / 4
+        for each block base = 0, N, 2N, ... and each n in 0 .. Q-1:
+            a_j = x[base + n + j*Q]                     j = 0..3
+            b0 = h(a0 + a2);  b1 = h(a1 + a3)
+            b2 = h(a0 - a2);  b3 = h(a1 - a3)
+            c0 = h(b0 + b1);  c1 = h(b0 - b1)
+            c2 = (h(b2.re + b3.im), h(b2.im - b3.re))
+            c3 = (h(b2.re - b3.im), h(b2.im + b3.re))
+            if t < 2:
+                c1 = tw(c1, 2n * 64/N);  c2 = tw(c2, n * 64/N);  c3 = tw(c3, 3n * 64/N)
+            x[base+n] = c0;  x[base+n+Q] = c1;  x[base+n+2Q] = c2;  x[base+n+3Q] = c3
+
+    output position p holds subband k = bitrev6(p)
+
+``tw(a, m)`` multiplies by the ROM entry ``W64^m``, whose components ``wr = 16384 cos(2 pi m/64)``
+and ``wi = -16384 sin(2 pi m/64)`` are rounded half up to integers::
+
+    re = sat_s14(rhu(a.re * wr - a.im * wi, 14))
+    im = sat_s14(rhu(a.re * wi + a.im * wr, 14))
+
+Every value is 14 bits signed. The halving butterflies cannot overflow, and only the
+twiddle products saturate. The six halvings scale the transform by 1/64.
+
+The pipeline takes one item per slot and emits one item per item taken. Output item ``p``
+of frame ``f`` is emitted in the slot of input sample ``64(f + 1) + p - 1 + D``. Its output
+stream starts with frame 0, and items that fall in the fill of frame 0 are not emitted.
+The delay lines are flops on a clock gated by the item pulse.
+
+Correlator
+----------
+
+For every ``y = X(f, k)``, in the order the transform emits them:
+
+* ``raw.re = y.re * prev.re + y.im * prev.im`` and
+  ``raw.im = y.im * prev.re - y.re * prev.im``, with ``prev = X(f - 1, k)``.
+* ``d(f) = (sat_s15(rhu(raw.re, 6)), sat_s15(rhu(raw.im, 6)))``.
+* ``S' = S + d(f) - d(f - 8)`` per component, exact in 18 bits.
+* ``a = |S'.re|``, ``b = |S'.im|``, ``mag = sat_u12((2 max(a, b) + min(a, b) + 8) >> 4)``.
+
+The output item ``(mag, k, f)`` leaves in the same bit-reversed order.
+
+.. list-table:: Correlator storage
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - SRAM
+     - address
+     - contents
+   * - state 64x64
+     - ``k``
+     - ``[13:0]`` prev.re, ``[27:14]`` prev.im, ``[45:28]`` S.re, ``[63:46]`` S.im
+   * - history 256x64
+     - ``4k + p div 2``, ``p = f mod 8``
+     - ``d`` of subband ``k`` for ``p``, in ``[29:0]`` for even ``p`` and ``[61:32]`` for
+       odd ``p``, each half ``{im[14:0], re[14:0]}``
+
+In each slot the correlator reads the history word, which yields ``d(f - 8)``, and then
+writes ``d(f)`` into the same half with a masked write. The state word is read once and
+written once.
+
+Partial-magnitude store
+-----------------------
+
+The four 256x48 SRAMs hold the magnitudes ``m(s, t)`` of the last 64 time steps. With
+``r = t mod 8``, ``q = (t div 8) mod 8`` and the diagonal ``D = (s + t div 8) mod 64``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - field
+     - value
+   * - macro
+     - ``r[0] + 2 q[2]`` (macros 0 and 1 in the upper row, 2 and 3 in the lower)
+   * - address
+     - ``64 (r div 2) + D``
+   * - entry
+     - ``q[1:0]``, bits ``[12 q[1:0] +: 12]``
+
+A word therefore holds the four entries of one diagonal, one residue ``r`` and one half of
+the segment index ``q``. Each correlator item is one masked write. The eight window
+entries that the combiner needs for one subband are two words, one in each row of the
+quad.
+
+Combiner
+--------
+
+The correlator item at position ``j`` of frame ``f`` starts the combiner for subband
+``k = j`` of time step ``n = f - 1``. The combiner thus runs a frame behind and in natural
+subband order, which undoes the bit reversal. Time steps start at ``-1`` with zero data,
+and their results go to the CFAR as normal rows.
+
+**Window.** For lag ``L`` (0 newest to 7 oldest) the window holds subbands ``k - L`` to
+``k + L`` of time step ``n - 8L``, which is 64 entries of 12 bits. Entries whose subband lies
+outside 0 to 63 count as zero, selected by position.
+
+**Reads.** For subband ``k`` the combiner reads the two words of macros ``n[0]`` and
+``n[0] + 2`` at address ``64 (r(n) div 2) + (k + n div 8) mod 64``. The entry of lag ``L`` is
+at ``q = (q(n) - L) mod 8``. In slots ``k = 57`` to 63 it also reads the next time step's
+diagonal, from macros ``(n+1)[0]`` and ``(n+1)[0] + 2`` at
+``64 (r(n+1) div 2) + (k + (n+1) div 8) mod 64``, lag ``L`` at ``q = (q(n+1) - L) mod 8``.
+These entries sit beyond subband 63, are masked in the current pass and become subbands
+0 to ``L - 1`` of the next pass. The correlator's write for time step ``n + 1`` goes to the
+macros of parity ``(n+1)[0]``, so one macro sees at most two accesses in a slot.
+
+**Tracks.** Track ``t`` (0 to ``T - 1``) has the rate ``r(t) = -1 + 2t/(T - 1)`` subbands per
+segment and takes lag ``L`` from subband ``k + off(t, L)``::
+
+    off(t, L) = floor((2L (T - 1 - 2t) + (T - 1)) / (2 (T - 1)))
+
+which is ``-r(t) L`` rounded half up. The drift sum of a track is the exact 15-bit sum of
+its eight entries.
+
+.. list-table:: Track offsets for T = 32 (lags 0 to 7)
+   :header-rows: 1
+   :widths: 16 84
+
+   * - tracks
+     - ``off(t, 0..7)``
+   * - 0, 1
+     - 0 1 2 3 4 5 6 7
+   * - 2
+     - 0 1 2 3 3 4 5 6
+   * - 3
+     - 0 1 2 2 3 4 5 6
+   * - 4
+     - 0 1 1 2 3 4 4 5
+   * - 5
+     - 0 1 1 2 3 3 4 5
+   * - 6
+     - 0 1 1 2 2 3 4 4
+   * - 7
+     - 0 1 1 2 2 3 3 4
+   * - 8, 9
+     - 0 0 1 1 2 2 3 3
+   * - 10
+     - 0 0 1 1 1 2 2 2
+   * - 11
+     - 0 0 1 1 1 1 2 2
+   * - 12
+     - 0 0 0 1 1 1 1 2
+   * - 13
+     - 0 0 0 0 1 1 1 1
+   * - 14
+     - 0 0 0 0 0 0 1 1
+   * - 15, 16
+     - 0 0 0 0 0 0 0 0
+   * - 17 to 31
+     - the negated offsets of tracks 14 down to 0
+
+Tracks 0 and 1, 8 and 9, 15 and 16, 22 and 23, and 30 and 31 have the same offsets. Because
+ties go to the lower track, tracks 1, 9, 16, 23 and 31 are never reported at ``T = 32``.
+
+**Lanes.** Lane ``l`` computes tracks ``4l`` to ``4l + 3``, one in each cycle of the slot, and
+keeps the largest. The lanes are then compared. The metric ``M(k, n)`` is the largest sum,
+and its track is the lowest track index that reaches it.
+
+**Bound.** The maximum of every subband is registered no more than 12 cycles after the
+first partial-magnitude read request for that subband. The RTL plans 11 and checks the
+bound with an assertion on every subband.
+
+CFAR
+----
+
+Each combiner result becomes the 16-bit entry ``e(s, n) = {m10, track}`` with
+``m10 = sat_u10((M + 4) >> 3)``.
+
+.. list-table:: CFAR rows storage (256x64)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - field
+     - value
+   * - address
+     - ``16 (n mod 16) + g``, with the group ``g = s div 4``
+   * - entry of subband ``s``
+     - bits ``[16 (s mod 4) +: 16]``, ``[15:6]`` m10 and ``[5:0]`` track
+
+A word holds four subbands of one time step. When the four results of group ``g`` of time
+step ``n`` are in registers, the next four slots make 16 plain accesses: 15 reads of
+``{(n - i) mod 16, g}`` for ``i = 1`` to 15 and one full-word write of the new word at
+``{n mod 16, g}``. The column sum ``C(s)`` is the sum of ``m10`` over rows ``n - 15`` to ``n``
+of subband ``s``. Rows before the restart are zero.
+
+The cell under test is ``(c, k)`` with ``c = n - 8``. Its metric is ``m = m10(k, c)``.
+
+**Reference.** The reference columns are the subbands ``s`` with ``5 <= |s - k| <= 12`` and
+``0 <= s <= 63``. This leaves a guard of four subbands on each side and excludes the cell's
+own column. ``R`` is the sum of ``C(s)`` over the reference columns and ``N`` is 16 times
+their number, which is 128 at ``k = 0`` and 63 and 256 for ``k = 12`` to 51.
+
+**Threshold.** With the scale ``a`` (unsigned, four fractional bits)::
+
+    hit = detect_enable and (16 * m * N >= a * R) and (m >= min_metric) and (n >= 84)
+
+Both products are exact (22 and 26 bits). Decisions are made in subband order for each
+row, one per item, as one stream across rows. Each decision passes the cell
+``(c, k, hit, m, track)`` to clustering, and each hit is counted.
+
+Clustering
+----------
+
+Connected hits are merged into one cluster and each cluster gives one report. The table
+has eight entries.
+
+.. list-table:: Cluster entry
+   :header-rows: 1
+   :widths: 22 78
+
+   * - field
+     - meaning
+   * - ``open``
+     - the entry holds a cluster
+   * - ``prev[63:0]``
+     - hit subbands of the cluster in the previous row
+   * - ``cur[63:0]``
+     - hit subbands of the cluster in the current row so far
+   * - ``best``
+     - metric, row, subband and track of the best hit
+   * - ``start_row``
+     - first row of the cluster
+
+For each cell of row ``c``, in order ``s = 0`` to 63, when it is a hit:
+
+1. ``Tset`` is the set of open entries with ``prev[s-1] | prev[s] | prev[s+1] | cur[s-1]``
+   (bits outside 0 to 63 are 0).
+2. If ``Tset`` is empty, the lowest free entry is opened with ``prev = 0``, ``cur = {s}``,
+   ``best`` the hit and ``start_row = c``. With no free entry the hit is lost and the
+   lost-hit counter is incremented.
+3. Otherwise ``i = min(Tset)``. Every other entry ``j`` of ``Tset`` is merged into ``i``
+   (``prev`` and ``cur`` ORed, the better ``best`` kept, the lower ``start_row`` kept) and
+   freed. Then ``cur_i[s]`` is set and ``best_i`` becomes the better of ``best_i`` and the hit.
+
+A hit is better when its metric is larger, on equal metric when its row is earlier, and
+then when its subband is lower.
+
+At the end of row ``c``, entries ``i = 0`` to 7 are visited in order. An open entry with
+``cur = 0`` or ``c - start_row + 1 >= 256`` is closed: a report of ``best_i`` is offered to the
+FIFO if ``report_enable`` of row ``c``'s configuration is set, and the entry is freed.
+Every other open entry takes ``prev = cur`` and ``cur = 0``. Entries closed at the end of row
+``c`` are free for row ``c + 1``. Closed reports are offered in index order, one per cycle.
+
+Reports
+-------
+
+A report offered to a full FIFO is dropped and counted. Otherwise it is written and
+counted. The FIFO has four entries and feeds the ``m_axis`` output register, so the
+pipeline never waits for ``m_axis_tready``.
+
+.. list-table:: Report format (``m_axis_tdata``)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - ``[63:32]``
+     - row ``c`` of the best hit
+   * - ``[29:24]``
+     - subband of the best hit
+   * - ``[21:16]``
+     - track of the best hit
+   * - ``[9:0]``
+     - metric ``m10`` of the best hit
+   * - others
+     - 0
+
+Decision timing
+---------------
+
+Because every unit has a fixed latency, each event happens at a fixed number of cycles
+after one particular accepted sample. Two integers fix this:
+
+* ``D``, the transform's output delay in items (0 or 1, see Transform).
+* ``E``, the CFAR decision lag (0 to 63), with ``E = D - 1 + LAMBDA``. ``LAMBDA`` is the
+  CFAR's lag in its own input items: it decides ``(n - 8, k)`` on the input item that
+  follows item ``(n, k)`` by ``LAMBDA``, counting on across rows.
+
+.. note::
+
+   The values ``D = 1`` and ``E = 20`` (so ``LAMBDA = 20``) are provisional. They are
+   replaced by the values of the RTL at freeze, and the reference model takes ``E`` as
+   its decision lag.
+
+The decision of cell ``(c, k)`` is made within the slot of sample ``64(c + 10) + k + E``,
+fewer than four cycles after that sample is accepted. It follows that
+
+* The CFAR captures row ``c``'s configuration in the slot of sample ``64(c + 10) + E``,
+  inside input frame ``c + 10``.
+* The end-of-row processing of row ``c`` (clusters closed and reports offered, at most
+  eight cycles) follows the decision of ``(c, 63)``, in the slot of sample
+  ``64(c + 10) + 63 + E``.
+* A report closed at the end of row ``r`` is in the FIFO, or dropped, before input frame
+  ``r + 12`` starts.
+
+The configuration registers reach the ``clk`` domain through shadow registers, loaded when
+the first sample of a frame is accepted and in every cycle while the datapath is not
+running. The decisions of row ``c`` use what the shadows held after the first sample of
+frame ``c + 10`` was accepted. Because the capture falls inside that frame, the RTL checks
+it by construction or with an assertion.
+
+SRAM access schedule
+--------------------
+
+Offsets are counted in cycles from the item pulse of the unit that owns the access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 34 30
+
+   * - SRAM
+     - unit
+     - accesses in one slot
+     - offsets (modulo 4)
+   * - channelizer history
+     - polyphase
+     - write ``x[n]``, three reads
+     - write 0, reads 1, 2, 3 (full)
+   * - correlator history
+     - correlator
+     - one read, one masked write of the same word
+     - read 0, write 10 (0, 2)
+   * - correlator state
+     - correlator
+     - one read, one full write
+     - read 0, write 11 (0, 3)
+   * - partial magnitudes
+     - combiner, store
+     - two reads of time step ``n`` on the macros of parity ``n[0]``, two more reads of
+       time step ``n + 1`` in slots 57 to 63, and one masked write of time step ``n + 1``
+     - reads 2, extra reads 3, write 4 (2, 3, 0), at most two on one macro
+   * - CFAR rows
+     - CFAR
+     - four of the group's 15 reads and one write
+     - 1, 2, 3, 4 of each item (full)
+
+Every SRAM wrapper asserts that its macro never gets two requests in one cycle. A read
+requested in cycle ``c`` is clocked by the macro at the end of cycle ``c`` and its data is in
+the wrapper's register after the following edge. Read data is used only from that
+register.
+
+Restart and sweep
+-----------------
+
+The datapath restarts after ``rst_n`` is released and after every BIST session. A
+synchronous ``restart`` clears the control state (valid bits, counters, state machines and
+the cluster table). Data registers are not cleared, because their stale contents are
+flushed long before the warm-up ends. A sweep then writes zeros into every word of the
+eight SRAMs, one address per cycle on all macros at once, which takes 256 cycles. The
+64x64 takes addresses 0 to 63 and ignores the rest. ``running`` rises at the end of the sweep and ``s_axis_tready`` at the next
+phase 0. Sample, frame and row numbers start again at 0.
+
+Warm-up
+-------
+
+Hits are forced to 0 for every cell whose newest row ``n`` is below 84, which are the cells
+of rows ``c = 0`` to 75 (and of the rows before 0). The figure comes from the pipeline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - stage
+     - frames spanned before row ``n``
+   * - transform frame ``f`` uses input frames ``f - 3`` to ``f``
+     - 3
+   * - ``d(f)`` uses ``X(f - 1)``
+     - 1
+   * - ``S(f)`` sums ``d(f - 7)`` to ``d(f)``
+     - 7
+   * - metric of time step ``n`` uses magnitudes ``n - 56`` to ``n``
+     - 56
+   * - CFAR column spans rows ``n - 15`` to ``n``
+     - 15
+
+The first decision that rests only on samples after the restart has newest row
+``3 + 1 + 7 + 56 + 15 = 82``. Clustering joins a hit with the rows on both sides of it, so
+we add two rows and suppress hits below ``n = 84``.
+
+Special cases
+-------------
+
+* **BIST.** ``bist_en`` passes four register stages. The second drives every macro's
+  ``A_BIST_EN`` and any stage high holds the datapath in restart, with the functional SRAM
+  enables, the sweep and ``s_axis_tready`` off. When the last stage falls, ``A_BIST_EN`` has
+  been low for two full cycles and the restart runs with its sweep and warm-up. The report
+  FIFO, the ``m_axis`` register, the counters and the configuration keep their state. The
+  interface specification gives the cycles around each ``bist_en`` edge.
+* **Full cluster table.** A hit that needs a new entry when all eight are open is lost and
+  counted.
+* **Full FIFO.** A report offered when the four FIFO entries are occupied is dropped and
+  counted.
+* **Long clusters.** A cluster is closed after 256 rows even while it still has hits, so a
+  continuous carrier gives one report every 256 time steps. The limit is not 64 because a
+  preamble of 64 time steps keeps the metric high for about 120 rows (64 plus the combiner's
+  span of 56), and a shorter limit would split every clean burst into two reports.
+* **Rows before 0.** Time steps from ``-1`` pass through the CFAR as ordinary rows with zero
+  data. Their cells are never hits because of the warm-up.
+
+SRAM dependencies
+-----------------
+
+The design relies on these properties of the kit's SRAMs (``RM_IHPSG13_1P_*_c2_bm_bist``):
+
+* A masked write changes only the bits whose ``A_BM`` bit is 1. The correlator history and
+  the partial-magnitude store depend on it.
+* Read data is valid at ``A_DOUT`` by the next clock edge (5.26 ns after the clock at the
+  slow corner for the 256x48). No write-through data is used anywhere.
+* No access is made in the cycle before, the cycle of, or the cycle after an ``A_BIST_EN``
+  change. ``A_BIST_EN`` has no timing arc in the Liberty files, so its nets carry a
+  ``set_max_delay`` of 5 ns with that reason.
+* Contents are undefined after power-up and after a BIST session, which the sweep covers.
+* ``A_DLY`` is tied high, and ``A_BIST_CLK`` is on the functional clock net.
+
+Area and outline
+----------------
+
+Utilization is the area of standard cells and SRAMs over the core area, measured on the
+synthesized and scan-inserted netlist.
+
+.. list-table:: SRAM area from the kit's LEF sizes
+   :header-rows: 1
+   :widths: 34 24 12 14 16
+
+   * - SRAM
+     - size (um)
+     - count
+     - area (um\ :sup:`2`)
+     - total (um\ :sup:`2`)
+   * - channelizer history 256x32
+     - 416.64 x 118.78
+     - 1
+     - 49,489
+     - 49,489
+   * - correlator history 256x64
+     - 784.48 x 118.78
+     - 1
+     - 93,181
+     - 93,181
+   * - correlator state 64x64
+     - 784.48 x 64.36
+     - 1
+     - 50,489
+     - 50,489
+   * - partial magnitudes 256x48
+     - 596.48 x 118.78
+     - 4
+     - 70,850
+     - 283,400
+   * - CFAR rows 256x64
+     - 784.48 x 118.78
+     - 1
+     - 93,181
+     - 93,181
+   * - total
+     -
+     - 8
+     -
+     - 569,738
+
+The standard cells are estimated at 0.675 mm\ :sup:`2` (6,600 scan flops at 63.5
+um\ :sup:`2` and 24,400 other cells at about 10.5 um\ :sup:`2`). With the SRAMs that makes
+1.245 mm\ :sup:`2`, and at 48% the core is 2.594 mm\ :sup:`2`. At 1.5:1 it is about 1,972 um
+wide and 1,315 um high, which we round to 1,973 x 1,315 um (4,111 sites and 348 rows).
+Outside the SRAMs the average standard-cell density is then about 33%.
+
+These figures are estimates. The outline is fixed at RTL freeze from the measured area:
+core area = (measured cell area + 569,738 um\ :sup:`2`) / 0.48, at 1.5:1. ``LANES`` is set
+after the first synthesis to come nearest the planned 31,000 cells.
+
+Floorplan
+---------
+
+The data flows west to east. Every SRAM has its pins along one long edge and blocks
+Metal1 to Metal4, which leaves only horizontal Metal5 over it. Each SRAM faces its pins
+toward the logic that uses it and stays R0 or MX, because its supply stripes are vertical
+Metal4 and only then do the horizontal Metal5 straps cross them.
+
+.. list-table:: SRAM placement
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - SRAM
+     - place
+     - orientation
+   * - channelizer history
+     - south edge, west end
+     - MX, pins north
+   * - correlator history, correlator state
+     - north edge, side by side
+     - R0, pins south
+   * - partial magnitudes 0 and 1
+     - centre, upper row
+     - R0, pins south
+   * - partial magnitudes 2 and 3
+     - centre, lower row
+     - MX, pins north
+   * - CFAR rows
+     - south edge, east end
+     - MX, pins north
+
+The core's height is divided into bands from north to south. The SRAM rows take the
+macros' 118.78 um, the combiner band is sized from the combiner's area, and the two
+logic bands share what is left.
+
+.. list-table:: Bands (north to south)
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - band
+     - height (um)
+     - contents
+   * - north SRAMs
+     - 119
+     - correlator history and state
+   * - correlator band
+     - 230
+     - correlator, transform output side
+   * - quad upper row
+     - 119
+     - partial magnitudes 0 and 1
+   * - combiner band
+     - 380
+     - combiner lanes and window registers
+   * - quad lower row
+     - 119
+     - partial magnitudes 2 and 3
+   * - CFAR and test band
+     - 230
+     - CFAR, clustering, FIFO, registers, BIST registers
+   * - south SRAMs
+     - 119
+     - channelizer history (west), CFAR rows (east)
+   * - total
+     - 1,315
+     -
+
+* The channelizer (polyphase filter and transform) fills the west third, about 655 um
+  wide, above its history SRAM. The quad starts east of it. Its two macros per row take
+  1,193 um, which leaves about 125 um east of the quad.
+* The combiner band is about 1,250 um by 380 um. The combiner's estimate of 182,000
+  um\ :sup:`2` (1,750 flops at 63.5 um\ :sup:`2` and 6,750 other cells at 10.5 um\ :sup:`2`)
+  fills 38% of it, and about 45% once the keep-outs along the quad's pin edges are taken
+  off. A placement region holds the combiner there, and its box is the combiner region in
+  which global routing must show no overflow. The window registers run along x in offset
+  order with each lane under its slice.
+* The CFAR, clustering, report FIFO and registers sit in the east, above the CFAR rows
+  SRAM and next to the east-edge pins.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - edge
+     - ports
+     - count
+   * - west
+     - ``s_axis_*``
+     - 34
+   * - east
+     - ``m_axis_*``, ``s_axil_*``
+     - 170
+   * - south
+     - clocks, resets, ``scan_*``, ``test_mode``, ``bist_*``
+     - 236
+
+The south pins sit between the channelizer history and the CFAR rows SRAM, which leaves
+772 um of edge for 236 pins. Pins are placed by script on their edges.
+
+**Power grid.** Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps, with
+the block's supply pins on TopMetal1. Metal5 straps cross every SRAM to reach its Metal4
+supply stripes. TopMetal2 is left to the chip. The static IR drop limit is 2% per rail,
+which is the block's own share, since the drop in the chip's grid adds to it.
+
+Clocking
+--------
+
+``clk`` (137.5 MHz, 7.2727 ns) and ``axil_clk`` (68.75 MHz, 14.5454 ns) are a synchronous
+pair from one source, with the rising edges of ``axil_clk`` on every other rising edge of
+``clk``. They are timed together, with 0.1 ns of pin-to-pin skew added to the uncertainty of
+the paths that cross. Each tree starts at its south pin. The transform's delay lines run
+on clocks gated by ``sg13g2_slgcp_1`` with the test enable on ``scan_en``. In shift mode both
+clocks run at 50 MHz. There are eight scan chains, stitched by location after global
+placement, chain 7 on ``axil_clk`` and the others on ``clk``.
+
+**SRAM hold.** The hold constraints of the SRAM inputs, read from the kit's Liberty files
+at a clock and data transition of 0.107 ns (the larger of rise and fall), are:
+
+.. list-table:: SRAM input hold (ns)
+   :header-rows: 1
+   :widths: 14 12 18 16 18 22
+
+   * - SRAM
+     - corner
+     - data, mask
+     - address
+     - MEN, WEN, REN
+     - data, mask, worst entry
+   * - 256x32
+     - slow
+     - 0.850
+     - 0.849
+     - 0.407
+     - 1.076
+   * - 256x32
+     - fast
+     - 0.316
+     - 0.337
+     - 0.185
+     - 0.427
+   * - 256x48
+     - slow
+     - 1.020
+     - 0.849
+     - 0.407
+     - 1.246
+   * - 256x48
+     - fast
+     - 0.379
+     - 0.337
+     - 0.185
+     - 0.490
+   * - 256x64
+     - slow
+     - 0.992
+     - 0.849
+     - 0.407
+     - 1.218
+   * - 256x64
+     - fast
+     - 0.369
+     - 0.337
+     - 0.185
+     - 0.479
+   * - 64x64
+     - slow
+     - 0.992
+     - 0.849
+     - 0.407
+     - 1.219
+   * - 64x64
+     - fast
+     - 0.370
+     - 0.337
+     - 0.185
+     - 0.479
+
+Slow is ``slow_1p08V_125C`` and fast is ``fast_1p32V_m55C``. The BIST inputs have the same
+values as the functional ones. The last column is the largest entry of the table, at the
+sharpest data and slowest clock transition.
+
+**Clock advance.** We take the SRAM clock pins early from the tree, by at least
+``A = hold + 0.05 - tcq`` ns, where 0.05 ns is the hold uncertainty and ``tcq`` the fastest
+clock-to-output of the launching scan flop (``sg13g2_sdfrbpq_1``, 0.27 ns slow and 0.12 ns
+fast at the lightest load, less 5% early derate). The data and mask values set it, as the
+address and control values are lower.
+
+.. list-table:: Clock advance of the SRAM clock pins (ns)
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - SRAM
+     - needed slow
+     - needed fast
+     - target at slow
+   * - 256x48
+     - 0.81
+     - 0.32
+     - 0.85
+   * - 256x64, 64x64
+     - 0.78
+     - 0.31
+     - 0.80
+   * - 256x32
+     - 0.64
+     - 0.26
+     - 0.65
+
+A clock buffer's delay at the fast corner is about 0.44 of its delay at the slow corner, so an
+advance built from the tree's own buffers that meets the slow figure meets the fast one
+as well (0.85 ns gives about 0.37 ns). The advance also adds to the time left for the read
+path, which is about 1.3 ns after the macro's clock-to-output. The write paths lose it but
+keep a wide margin, because the SRAM setup values are negative. Hold cells that remain are
+counted in the area. The clock tree run reports the hold slack at both corners on every
+SRAM data, mask and BIST pin.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 18 44
+
+   * - ports
+     - clock
+     - external delay
+     - notes
+   * - ``s_axis_*``
+     - ``clk``
+     - 2.9 ns
+     - converter block next door
+   * - ``m_axis_*``
+     - ``clk``
+     - 3.3 ns
+     - demodulator cluster across the die
+   * - ``s_axil_*``
+     - ``axil_clk``
+     - 7.3 ns
+     - in and out, so no path from a valid to a ready
+   * - ``bist_*``
+     - ``clk``
+     - 3.6 ns
+     - memory-test controller
+   * - ``scan_*``
+     - ``clk``, ``axil_clk``
+     -
+     - shift mode only
+
+Outputs come from registers and inputs go straight into registers. The setup uncertainty
+is 0.22 ns and the hold uncertainty 50 ps, with 5% on-chip variation.
