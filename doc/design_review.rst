@@ -204,7 +204,7 @@ With the DR-04 rule, one row with hits of metric 100, 90, 95, 90 and 100 at subb
 24 gave three reports (20, 22 and 24) for one burst. Connected hits are now merged in an
 eight-entry table that closes a cluster when a row adds nothing or after 256 rows, with one
 report per cluster. ``test=cluster`` covers this case, merging from both sides, a full table
-and the 64-row close.
+and the 256-row close.
 
 SR-03 Masked write-through
 --------------------------

@@ -1,0 +1,476 @@
+// Two-dimensional cell-averaging CFAR over sixteen rows of combiner metrics.
+module bdet_cfar (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        restart,
+    input  wire        hold,
+    input  wire        scan_en,
+
+    input  wire        metric_valid,
+    input  wire [14:0] metric,
+    input  wire [5:0]  metric_track,
+    input  wire [5:0]  metric_subband,
+    input  wire        metric_row_start,
+
+    input  wire        detect_enable,
+    input  wire        report_enable,
+    input  wire [7:0]  scale,
+    input  wire [9:0]  min_metric,
+
+    input  wire        sweep,
+    input  wire [7:0]  sweep_address,
+    input  wire        bist_mode,
+    input  wire        bist_men,
+    input  wire        bist_wen,
+    input  wire        bist_ren,
+    input  wire [7:0]  bist_address,
+    input  wire [63:0] bist_data,
+    input  wire [63:0] bist_mask,
+    output wire [63:0] cfar_bist_read_data,
+
+    output reg         cell_valid,
+    output reg         cell_hit,
+    output reg  [9:0]  cell_metric,
+    output reg  [5:0]  cell_track,
+    output reg  [5:0]  cell_subband,
+    output reg  [31:0] cell_row,
+    output reg         cell_report_enable,
+    output reg         hit_pulse
+);
+
+// Decisions trail the input stream by this many items, the earliest at which the
+// column sums twelve subbands above the cell are complete.
+localparam [5:0] LAG = 6'd19;
+
+// ENTRY OF THE INPUT ITEM
+wire [12:0] metric_scaled  = {1'b0, metric[14:3]} + {12'd0, metric[2]};
+wire [9:0]  entry_metric   = (|metric_scaled[12:10]) ? 10'h3ff : metric_scaled[9:0];
+wire [15:0] entry          = {entry_metric, metric_track};
+
+// ITEM STAGES
+reg [12:1] stage;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        stage <= 12'd0;
+    end else if (restart) begin
+        stage <= 12'd0;
+    end else begin
+        stage <= {stage[11:1], metric_valid};
+    end
+end
+
+// ROW POSITION AND DECISION START
+reg [3:0] row_low;                      // newest row modulo 16
+reg       group_ready;                  // a whole group arrived since restart
+reg       decision_armed;               // first cell decision has been made
+
+wire [3:0] row_now        = metric_row_start ? row_low + 4'd1 : row_low;
+wire       decision_start = (metric_subband == LAG);
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        row_low        <= 4'd14;
+        group_ready    <= 1'b0;
+        decision_armed <= 1'b0;
+    end else if (restart) begin
+        row_low        <= 4'd14;
+        group_ready    <= 1'b0;
+        decision_armed <= 1'b0;
+    end else if (metric_valid) begin
+        row_low <= row_now;
+        if (metric_subband[1:0] == 2'd3) begin
+            group_ready <= 1'b1;
+        end
+        if (decision_start) begin
+            decision_armed <= 1'b1;
+        end
+    end
+end
+
+// GROUP ASSEMBLY
+reg [47:0] assembly;
+reg [63:0] group_word;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        assembly   <= 48'd0;
+        group_word <= 64'd0;
+    end else if (metric_valid) begin
+        case (metric_subband[1:0])
+            2'd0: assembly[15:0]  <= entry;
+            2'd1: assembly[31:16] <= entry;
+            2'd2: assembly[47:32] <= entry;
+            default: group_word   <= {entry, assembly};
+        endcase
+    end
+end
+
+// ITEM CONTEXT
+// Each context register is reloaded every fourth stage, which the minimum item
+// spacing of four cycles allows.
+reg       access_enable;
+reg [1:0] access_position;
+reg [3:0] access_group;
+reg [3:0] access_row;
+reg [5:0] first_subband;
+reg       first_valid;
+reg [5:0] middle_subband;
+reg       middle_valid;
+reg [5:0] last_subband;
+reg       last_valid;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        access_enable   <= 1'b0;
+        access_position <= 2'd0;
+        access_group    <= 4'd0;
+        access_row      <= 4'd0;
+        first_subband   <= 6'd0;
+        first_valid     <= 1'b0;
+        middle_subband  <= 6'd0;
+        middle_valid    <= 1'b0;
+        last_subband    <= 6'd0;
+        last_valid      <= 1'b0;
+    end else if (restart) begin
+        access_enable <= 1'b0;
+        first_valid   <= 1'b0;
+        middle_valid  <= 1'b0;
+        last_valid    <= 1'b0;
+    end else begin
+        if (metric_valid) begin
+            access_enable   <= group_ready;
+            access_position <= metric_subband[1:0];
+            access_group    <= metric_subband[5:2] - 4'd1;
+            access_row      <= (metric_subband[5:2] == 4'd0) ? row_now - 4'd1 : row_now;
+            first_subband   <= metric_subband - LAG;
+            first_valid     <= decision_armed | decision_start;
+        end
+        if (stage[4]) begin
+            middle_subband <= first_subband;
+            middle_valid   <= first_valid;
+        end
+        if (stage[8]) begin
+            last_subband <= middle_subband;
+            last_valid   <= middle_valid;
+        end
+    end
+end
+
+// SRAM ACCESSES
+// The group before the current one is written once and its fifteen older rows are
+// read, four accesses in stages 1 to 4 of each of the four items of a group.
+reg  [1:0] access_slot;
+
+always @(*) begin
+    case (1'b1)
+        stage[1]: access_slot = 2'd0;
+        stage[2]: access_slot = 2'd1;
+        stage[3]: access_slot = 2'd2;
+        default:  access_slot = 2'd3;
+    endcase
+end
+
+// Row n - 8 is read last, so the cell under test arrives with the finished sums.
+wire       access_active  = access_enable & (|stage[4:1]) & ~hold;
+wire [3:0] access_step    = {access_position, access_slot};
+wire       access_last    = (access_step == 4'd15);
+wire [3:0] access_age     = access_last ? 4'd8 : ((access_step == 4'd8) ? 4'd15 : access_step);
+wire       access_write   = access_active & (access_step == 4'd0);
+wire       access_read    = access_active & (access_step != 4'd0);
+wire [7:0] access_address = {access_row - access_age, access_group};
+
+wire [63:0] read_data;
+
+bdet_sram #(
+    .DEPTH(256),
+    .WIDTH(64),
+    .ADDR_BITS(8)
+) u_rows (
+    .clk(clk),
+    .rst_n(rst_n),
+    .read(access_read),
+    .read_address(access_address),
+    .write(access_write),
+    .write_address(access_address),
+    .write_data(group_word),
+    .write_mask({64{1'b1}}),
+    .read_data(read_data),
+    .sweep(sweep),
+    .sweep_address(sweep_address),
+    .bist_mode(bist_mode),
+    .bist_men(bist_men),
+    .bist_wen(bist_wen),
+    .bist_ren(bist_ren),
+    .bist_address(bist_address),
+    .bist_data(bist_data),
+    .bist_mask(bist_mask)
+);
+
+assign cfar_bist_read_data = read_data;
+
+// RETURN TAGS
+reg [1:0] return_valid;
+reg [1:0] return_first;
+reg [1:0] return_last;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        return_valid <= 2'd0;
+        return_first <= 2'd0;
+        return_last  <= 2'd0;
+    end else if (restart) begin
+        return_valid <= 2'd0;
+        return_first <= 2'd0;
+        return_last  <= 2'd0;
+    end else begin
+        return_valid <= {return_valid[0], access_active};
+        return_first <= {return_first[0], access_step == 4'd0};
+        return_last  <= {return_last[0], access_last};
+    end
+end
+
+// COLUMN SUMS
+reg [13:0] column_accumulator [0:3];
+reg [13:0] column_sum [0:3];
+reg [63:0] cell_group;
+
+always @(posedge clk or negedge rst_n) begin : column_update
+    integer index;
+    if (!rst_n) begin
+        for (index = 0; index < 4; index = index + 1) begin
+            column_accumulator[index] <= 14'd0;
+            column_sum[index]         <= 14'd0;
+        end
+        cell_group <= 64'd0;
+    end else if (return_valid[1]) begin
+        for (index = 0; index < 4; index = index + 1) begin
+            if (return_first[1]) begin
+                column_accumulator[index] <= {4'd0, group_word[16 * index + 6 +: 10]};
+            end else if (return_last[1]) begin
+                column_sum[index] <= column_accumulator[index] + {4'd0, read_data[16 * index + 6 +: 10]};
+            end else begin
+                column_accumulator[index] <= column_accumulator[index] + {4'd0, read_data[16 * index + 6 +: 10]};
+            end
+        end
+        if (return_last[1]) begin
+            cell_group <= read_data;
+        end
+    end
+end
+
+// SLIDING WINDOW
+// Position 0 holds the column twelve subbands above the cell under test, position 24
+// the one twelve below. The cell line delays the entry of the centre column.
+wire shift_clk;
+
+bdet_clock_gate u_shift_gate (
+    .clk(clk),
+    .enable(stage[7]),
+    .test_enable(scan_en),
+    .gated_clk(shift_clk)
+);
+
+reg [13:0] window [0:24];
+reg [15:0] cell_line [0:12];
+
+always @(posedge shift_clk or negedge rst_n) begin : window_shift
+    integer index;
+    if (!rst_n) begin
+        for (index = 0; index < 25; index = index + 1) begin
+            window[index] <= 14'd0;
+        end
+        for (index = 0; index < 13; index = index + 1) begin
+            cell_line[index] <= 16'd0;
+        end
+    end else begin
+        window[0]    <= column_sum[middle_subband[1:0]];
+        cell_line[0] <= cell_group[16 * middle_subband[1:0] +: 16];
+        for (index = 1; index < 25; index = index + 1) begin
+            window[index] <= window[index - 1];
+        end
+        for (index = 1; index < 13; index = index + 1) begin
+            cell_line[index] <= cell_line[index - 1];
+        end
+    end
+end
+
+// REFERENCE SUM
+// Columns outside 0 to 63 belong to the neighbouring rows of the stream and are
+// masked by position.
+reg [13:0] reference_column [0:15];
+reg [15:0] quarter_sum [0:3];
+reg [17:0] reference_sum;
+
+genvar column;
+generate
+    for (column = 0; column < 8; column = column + 1) begin : g_mask
+        localparam [5:0] UPPER_LIMIT = 51 + column;
+        localparam [5:0] LOWER_LIMIT = 5 + column;
+        always @(*) begin
+            reference_column[column]     = (middle_subband <= UPPER_LIMIT) ? window[column] : 14'd0;
+            reference_column[column + 8] = (middle_subband >= LOWER_LIMIT) ? window[column + 17] : 14'd0;
+        end
+    end
+endgenerate
+
+always @(posedge clk or negedge rst_n) begin : reference_add
+    integer index;
+    if (!rst_n) begin
+        for (index = 0; index < 4; index = index + 1) begin
+            quarter_sum[index] <= 16'd0;
+        end
+        reference_sum <= 18'd0;
+    end else begin
+        if (stage[8]) begin
+            for (index = 0; index < 4; index = index + 1) begin
+                quarter_sum[index] <= {2'd0, reference_column[4 * index]}
+                                    + {2'd0, reference_column[4 * index + 1]}
+                                    + {2'd0, reference_column[4 * index + 2]}
+                                    + {2'd0, reference_column[4 * index + 3]};
+            end
+        end
+        if (stage[9]) begin
+            reference_sum <= {2'd0, quarter_sum[0]} + {2'd0, quarter_sum[1]}
+                           + {2'd0, quarter_sum[2]} + {2'd0, quarter_sum[3]};
+        end
+    end
+end
+
+// ROW CONFIGURATION
+// The shadow values are taken at the decision of cell 0 and held for the row.
+reg        row_detect_enable;
+reg        row_report_enable;
+reg [7:0]  row_scale;
+reg [9:0]  row_min_metric;
+
+wire       row_first             = (last_subband == 6'd0);
+wire       current_detect_enable = row_first ? detect_enable : row_detect_enable;
+wire       current_report_enable = row_first ? report_enable : row_report_enable;
+wire [7:0] current_scale         = row_first ? scale : row_scale;
+wire [9:0] current_min_metric    = row_first ? min_metric : row_min_metric;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        row_detect_enable <= 1'b0;
+        row_report_enable <= 1'b0;
+        row_scale         <= 8'd0;
+        row_min_metric    <= 10'd0;
+    end else if (stage[10] && last_valid && row_first) begin
+        row_detect_enable <= detect_enable;
+        row_report_enable <= report_enable;
+        row_scale         <= scale;
+        row_min_metric    <= min_metric;
+    end
+end
+
+// THRESHOLD TEST
+// 16 * m * N >= scale * R with N = 16 * count, so both sides drop a factor of 16.
+wire [15:0] cell_entry = cell_line[12];
+wire [3:0]  left_count  = (last_subband >= 6'd12) ? 4'd8 : ((last_subband >= 6'd4) ? last_subband[3:0] - 4'd4 : 4'd0);
+wire [3:0]  right_count = (last_subband <= 6'd51) ? 4'd8 : ((last_subband <= 6'd59) ? 4'd11 - last_subband[3:0] : 4'd0);
+
+reg [21:0] product_low;
+reg [21:0] product_high;
+reg [9:0]  test_metric;
+reg [4:0]  test_count;
+reg [5:0]  test_track;
+reg        test_minimum;
+reg        test_detect;
+reg        test_report;
+reg [25:0] threshold;
+reg [14:0] level;
+reg [9:0]  final_metric;
+reg [5:0]  final_track;
+reg        final_minimum;
+reg        final_detect;
+reg        final_report;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        product_low   <= 22'd0;
+        product_high  <= 22'd0;
+        test_metric   <= 10'd0;
+        test_count    <= 5'd0;
+        test_track    <= 6'd0;
+        test_minimum  <= 1'b0;
+        test_detect   <= 1'b0;
+        test_report   <= 1'b0;
+        threshold     <= 26'd0;
+        level         <= 15'd0;
+        final_metric  <= 10'd0;
+        final_track   <= 6'd0;
+        final_minimum <= 1'b0;
+        final_detect  <= 1'b0;
+        final_report  <= 1'b0;
+    end else begin
+        if (stage[10]) begin
+            product_low  <= reference_sum * current_scale[3:0];
+            product_high <= reference_sum * current_scale[7:4];
+            test_metric  <= cell_entry[15:6];
+            test_track   <= cell_entry[5:0];
+            test_count   <= {1'b0, left_count} + {1'b0, right_count};
+            test_minimum <= (cell_entry[15:6] >= current_min_metric);
+            test_detect  <= current_detect_enable;
+            test_report  <= current_report_enable;
+        end
+        if (stage[11]) begin
+            threshold     <= {4'd0, product_low} + {product_high, 4'd0};
+            level         <= test_metric * test_count;
+            final_metric  <= test_metric;
+            final_track   <= test_track;
+            final_minimum <= test_minimum;
+            final_detect  <= test_detect;
+            final_report  <= test_report;
+        end
+    end
+end
+
+// DECISION OUTPUT
+// Hits stay off until the newest row reaches 84, which is cell row 76.
+reg         warm;
+wire [31:0] next_row  = cell_row + 32'd1;
+wire        next_warm = warm | (row_first & (next_row == 32'd76));
+wire        decision  = stage[12] & last_valid;
+wire        hit       = final_detect & final_minimum & next_warm & ({4'd0, level, 8'd0} >= {1'b0, threshold});
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        cell_valid <= 1'b0;
+        hit_pulse  <= 1'b0;
+        cell_row   <= 32'hffff_fff6;
+        warm       <= 1'b0;
+    end else if (restart) begin
+        cell_valid <= 1'b0;
+        hit_pulse  <= 1'b0;
+        cell_row   <= 32'hffff_fff6;
+        warm       <= 1'b0;
+    end else begin
+        cell_valid <= decision;
+        hit_pulse  <= decision & hit;
+        if (decision) begin
+            warm <= next_warm;
+            if (row_first) begin
+                cell_row <= next_row;
+            end
+        end
+    end
+end
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        cell_hit           <= 1'b0;
+        cell_metric        <= 10'd0;
+        cell_track         <= 6'd0;
+        cell_subband       <= 6'd0;
+        cell_report_enable <= 1'b0;
+    end else if (decision) begin
+        cell_hit           <= hit;
+        cell_metric        <= final_metric;
+        cell_track         <= final_track;
+        cell_subband       <= last_subband;
+        cell_report_enable <= final_report;
+    end
+end
+
+endmodule
