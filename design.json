@@ -8,6 +8,8 @@
     "rtl/bdet_twiddle_rom.v",
     "rtl/bdet_input.v",
     "rtl/bdet_polyphase.v",
+    "rtl/bdet_transform_butterfly.v",
+    "rtl/bdet_transform_twiddle.v",
     "rtl/bdet_transform.v",
     "rtl/bdet_correlator.v",
     "rtl/bdet_magnitude_store.v",
@@ -24,15 +26,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.2727, "target_ns": 7.2727},
-    {"port": "axil_clk", "period_ns": 14.5454, "target_ns": 14.5454}
+    {
+      "port": "clk",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    },
+    {
+      "port": "axil_clk",
+      "period_ns": 14.5454,
+      "target_ns": 14.5454
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axil_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axil_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "bdet_tb",
-    "files": ["model/bdet_model.sv", "tb/bdet_tb.sv"],
-    "inc": ["model"],
+    "files": [
+      "model/bdet_model.sv",
+      "tb/bdet_tb.sv"
+    ],
+    "inc": [
+      "model"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -58,7 +83,18 @@
     "RM_IHPSG13_1P_64x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/bdet.sdc"]},
-  "goal": {"figure": "bench_cycles_per_subband", "claimed": 4.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/bdet.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_subband",
+    "claimed": 4.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
