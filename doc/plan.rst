@@ -456,19 +456,18 @@ after one particular accepted sample. Two integers fix this:
   CFAR's lag in its own input items: it decides ``(n - 8, k)`` on the input item that
   follows item ``(n, k)`` by ``LAMBDA``, counting on across rows.
 
-.. note::
+In the RTL ``D = 0`` and ``LAMBDA = 19``, so ``E = 18``. The reference model takes ``E`` as
+its decision lag.
 
-   The values ``D = 1`` and ``E = 20`` (so ``LAMBDA = 20``) are provisional. They are
-   replaced by the values of the RTL at freeze, and the reference model takes ``E`` as
-   its decision lag.
+The decision of cell ``(c, k)`` is started by sample ``64(c + 10) + k + E`` and is made at
+a fixed number of cycles after that sample is accepted (the sum of the unit latencies,
+about 72 cycles). It never waits for a later sample. It follows that
 
-The decision of cell ``(c, k)`` is made within the slot of sample ``64(c + 10) + k + E``,
-fewer than four cycles after that sample is accepted. It follows that
-
-* The CFAR captures row ``c``'s configuration in the slot of sample ``64(c + 10) + E``,
-  inside input frame ``c + 10``.
+* The CFAR captures row ``c``'s configuration at the decision started by sample
+  ``64(c + 10) + E``. Even at the full sample rate that is before the first sample of frame
+  ``c + 11``, because 72 cycles are fewer than the ``4 (64 - E)`` cycles left in the frame.
 * The end-of-row processing of row ``c`` (clusters closed and reports offered, at most
-  eight cycles) follows the decision of ``(c, 63)``, in the slot of sample
+  eight cycles) follows the decision of ``(c, 63)``, started by sample
   ``64(c + 10) + 63 + E``.
 * A report closed at the end of row ``r`` is in the FIFO, or dropped, before input frame
   ``r + 12`` starts.
