@@ -1,10 +1,10 @@
 # Gloucester-BDET block build. Tool commands live in tools/*.mk.
 
-LANES ?= 8
+LANES ?= 6
 BUILD := build
 THREADS ?= 4
 
-.PHONY: all tables sim bench synth place early check-floorplan eqcheck signoff clean
+.PHONY: all tables sim bench synth floorplan place early check-floorplan check-floorplan-bad eqcheck signoff clean
 
 all: place
 

@@ -128,7 +128,7 @@ package bdet_model_pkg;
     local int cluster_track[CLUSTER_ENTRIES];
     local int cluster_start_row[CLUSTER_ENTRIES];
 
-    function new(int lanes = 8, int decision_lag = 20);
+    function new(int lanes = 6, int decision_lag = 18);
       if (lanes < 6 || lanes > 10)
         $fatal(1, "bdet_model: %0d lanes, legal range is 6 to 10", lanes);
       if (decision_lag < 0 || decision_lag > 63)

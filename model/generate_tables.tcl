@@ -2,7 +2,7 @@
 # Writes the prototype filter, twiddle and drift-track tables.
 # Usage: tclsh model/generate_tables.tcl [LANES]
 
-set lanes [expr {[llength $argv] > 0 ? [lindex $argv 0] : 8}]
+set lanes [expr {[llength $argv] > 0 ? [lindex $argv 0] : 6}]
 set tracks [expr {4 * $lanes}]
 set root [file dirname [file dirname [file normalize [info script]]]]
 set pi [expr {acos(-1.0)}]

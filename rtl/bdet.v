@@ -1,6 +1,6 @@
 // Burst detector top level.
 module bdet #(
-    parameter LANES = 8
+    parameter LANES = 6
 ) (
     input  wire        clk,
     input  wire        axil_clk,

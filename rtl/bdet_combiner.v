@@ -1,6 +1,6 @@
 // Drift combiner: sums eight segment magnitudes along every track and keeps the best.
 module bdet_combiner #(
-    parameter LANES = 8
+    parameter LANES = 6
 ) (
     input  wire         clk,
     input  wire         rst_n,

@@ -1,6 +1,6 @@
 // One combiner lane: four drift tracks summed in turn, largest kept.
 module bdet_combiner_lane #(
-    parameter LANES = 8,
+    parameter LANES = 6,
     parameter LANE  = 0
 ) (
     input  wire         clk,

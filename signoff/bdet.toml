@@ -7,6 +7,42 @@ synth = "build/synth/bdet.v"
 def = "build/final/bdet.def"
 gds = "build/final/bdet.gds"
 
+# PORT BUDGETS BEYOND THE LOCKED ONES
+# Scan ports have no functional budget. They are timed against the tester at 2 ns in and
+# out, and in shift mode the functional ports keep the budgets that they have at speed.
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 7.3]
+output_ns = [0.0, 7.3]
+
+[[timing.port]]
+name = "bist_*"
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
 # MODES
 [[mode]]
 name = "func"

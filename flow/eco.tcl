@@ -1,0 +1,130 @@
+source flow/load.tcl
+set_thread_count $threads
+set stage_dir $build_dir/eco
+file mkdir $stage_dir
+set rules $platform_dir/rcx_patterns.rules
+
+# DESIGN
+read_db $build_dir/final/bdet.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal3-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+
+# PARASITICS
+extract_parasitics -ext_model_file $rules
+write_spef $stage_dir/before.spef
+read_spef $stage_dir/before.spef
+set results {}
+foreach corner {slow fast} {
+    foreach side {-max -min} {
+        dict set results $corner$side before [list [worst_slack $side -corner $corner] \
+            [total_negative_slack $side -corner $corner]]
+    }
+}
+
+# The cells and the pin count of each net before the repair show afterwards what changed.
+set masters {}
+foreach instance [$block getInsts] {
+    dict set masters [$instance getName] [[$instance getMaster] getName]
+}
+set pin_counts {}
+foreach net [$block getNets] {
+    dict set pin_counts [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin $hold_margin
+
+# Only new and resized cells may move. The others are locked around legalization and
+# released after it, so that their wires stay valid.
+set changed {}
+set locked {}
+foreach instance [$block getInsts] {
+    set name [$instance getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$instance getMaster] getName]} {
+        lappend changed $instance
+    } elseif {[$instance getPlacementStatus] eq "PLACED"} {
+        $instance setPlacementStatus LOCKED
+        lappend locked $instance
+    }
+}
+detailed_placement
+foreach instance $locked {
+    $instance setPlacementStatus PLACED
+}
+
+# Nets on a changed cell, new nets and nets whose pins changed lose their wires and are
+# routed again.
+set touched {}
+foreach instance $changed {
+    foreach iterm [$instance getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    set count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {![dict exists $pin_counts $name] || [dict get $pin_counts $name] != $count} { dict set touched $name $net }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [llength $changed] cells new or resized, [dict size $touched] nets routed again"
+global_route -end_incremental
+
+# DETAILED ROUTE
+detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 40 -verbose 1
+set violations 0
+if {[file exists $stage_dir/drc.rpt]} {
+    set violations [regexp -all -line {^\s*violation type} [exec cat $stage_dir/drc.rpt]]
+}
+
+# FILL AND SUPPLIES
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+global_connect
+check_placement
+set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+
+# OUTPUTS
+write_db $stage_dir/bdet.odb
+write_def $stage_dir/bdet.def
+write_verilog -remove_cells $fill_cells $stage_dir/bdet.v
+
+# REPORTS
+extract_parasitics -ext_model_file $rules
+write_spef $stage_dir/bdet.spef
+read_spef $stage_dir/bdet.spef
+set summary [open $stage_dir/timing.rpt w]
+puts $summary [format "%-5s %-5s %9s %9s %9s %9s" corner check "WNS" "TNS" "WNS" "TNS"]
+puts $summary [format "%-5s %-5s %19s %19s" "" "" "before (ns)" "after (ns)"]
+foreach corner {slow fast} {
+    foreach {check side} {setup -max hold -min} {
+        lassign [dict get $results $corner$side before] wns tns
+        puts $summary [format "%-5s %-5s %9.3f %9.3f %9.3f %9.3f" $corner $check $wns $tns \
+            [worst_slack $side -corner $corner] [total_negative_slack $side -corner $corner]]
+    }
+}
+puts $summary "cells new or resized [llength $changed]"
+puts $summary "nets routed again [dict size $touched]"
+puts $summary "router violations $violations"
+puts $summary "antenna violations $antennas"
+close $summary
+puts [exec cat $stage_dir/timing.rpt]

@@ -1,0 +1,146 @@
+source flow/load.tcl
+source flow/scan.tcl
+
+read_db $build_dir/floorplan/bdet.odb
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CONSTRAINTS
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks]} {
+    puts "ERROR unconstrained endpoints or unclocked registers"
+    exit 1
+}
+
+# COMBINER PADDING
+# The combiner region is sized for a lower density than the rest of the core. Its cells
+# get padding so that they fill the whole band at the placement density instead of
+# packing into one end of it.
+set region [$block findRegion combiner]
+set box [lindex [$region getBoundaries] 0]
+set combiner_cells [get_cells $combiner_pattern]
+set combiner_area 0.0
+set combiner_sites 0
+set combiner_count 0
+foreach cell $combiner_cells {
+    set master [[$block findInst [get_full_name $cell]] getMaster]
+    if {[$master isBlock]} continue
+    set combiner_area [expr {$combiner_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    incr combiner_sites [expr {[$master getWidth] / round($site_width * $dbu)}]
+    incr combiner_count
+}
+set region_area [expr {double([$box dx]) * [$box dy] / ($dbu * $dbu)}]
+set region_density [expr {$combiner_area / $region_area}]
+set combiner_padding [expr {max(0, round(($place_density / $region_density - 1.0) * $combiner_sites / $combiner_count / 2))}]
+set_placement_padding -instances $combiner_cells -left $combiner_padding -right $combiner_padding
+puts [format "COMBINER density %.3f, padding %d sites each side" $region_density $combiner_padding]
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+
+# SCAN CHAINS
+stitch_scan_chains $scan_chains $scan_axil_chain $synchronizer_first_stage
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+global_connect
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net -error_file $build_dir/place/grid_$net.rpt} message]} {
+        puts "ERROR power grid $net: $message"
+        exit 1
+    }
+}
+
+# TIMING
+estimate_parasitics -placement
+if {![check_setup -verbose -unconstrained_endpoints -no_clock]} {
+    puts "ERROR unconstrained endpoints after scan stitching"
+    exit 1
+}
+set report $build_dir/place/report.txt
+set out [open $report w]
+puts $out [format "setup_wns_slow_ns %.3f" [worst_slack -max -corner slow]]
+puts $out [format "setup_tns_slow_ns %.3f" [total_negative_slack -max -corner slow]]
+puts $out [format "hold_wns_slow_ns %.3f" [worst_slack -min -corner slow]]
+puts $out [format "hold_wns_fast_ns %.3f" [worst_slack -min -corner fast]]
+close $out
+report_checks -path_delay max -corner slow -group_path_count 5 > $build_dir/place/setup_slow.rpt
+report_checks -path_delay min -corner slow -group_path_count 5 > $build_dir/place/hold_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 > $build_dir/place/hold_fast.rpt
+
+write_db $build_dir/place/bdet.odb
+write_def $build_dir/place/bdet.def
+write_verilog $build_dir/place/bdet.v
+
+# AREA
+set cells 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        incr cells
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+set out [open $report a]
+puts $out "cells $cells"
+puts $out [format "cell_area_um2 %.0f" $cell_area]
+puts $out [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+close $out
+
+# COMBINER REGION CONGESTION
+# Global routing here only measures the overflow over the combiner region's box. The
+# layer adjustments are set only now, because the placer reads them too and would
+# swell the cells against capacity that only the detailed router needs.
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_report_file $build_dir/place/congestion.rpt
+# The router reports each congested gcell edge with its box and its overflow
+# (usage over capacity). Edges whose centre lies in the region are summed.
+set region_box [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]
+lassign $region_box region_llx region_lly region_urx region_ury
+set edges 0
+set overflow 0
+set total_overflow 0
+set congestion [open $build_dir/place/congestion.rpt]
+while {[gets $congestion line] >= 0} {
+    if {[regexp {congestion:(\d+)} $line -> amount]} {
+        set excess $amount
+    } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x1 y1 x2 y2]} {
+        set total_overflow [expr {$total_overflow + $excess}]
+        set x [expr {($x1 + $x2) / 2}]
+        set y [expr {($y1 + $y2) / 2}]
+        if {$x >= $region_llx && $x <= $region_urx && $y >= $region_lly && $y <= $region_ury} {
+            incr edges
+            set overflow [expr {$overflow + $excess}]
+        }
+    }
+}
+close $congestion
+set out [open $report a]
+puts $out "combiner_region_um $region_box"
+puts $out "combiner_region_overflow $overflow"
+puts $out "combiner_region_congested_edges $edges"
+puts $out "total_overflow $total_overflow"
+close $out
+
+# NETLIST FOR EQUIVALENCE
+# The RTL ties scan_out low, so the copy for the equivalence check leaves those ports out.
+for {set index 0} {$index < $scan_chains} {incr index} {
+    odb::dbBTerm_destroy [$block findBTerm "scan_out\[$index\]"]
+}
+write_verilog $build_dir/place/bdet_eq.v

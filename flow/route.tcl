@@ -1,0 +1,82 @@
+source flow/load.tcl
+set_thread_count $threads
+set stage_dir $build_dir/route
+file mkdir $stage_dir
+
+# DESIGN
+read_db $build_dir/cts/bdet.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# GLOBAL ROUTE
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal3-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set start [clock seconds]
+if {[catch {global_route -congestion_report_file $stage_dir/congestion.rpt} message]} {
+    write_db $stage_dir/failed.odb
+    error "route: global route left overflow ($message), see $stage_dir/congestion.rpt"
+}
+set global_seconds [expr {[clock seconds] - $start}]
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# ANTENNAS
+# Diodes go in on the global routes so that the detailed router sees them. The margin
+# keeps nets that the router lengthens under the limit.
+repair_antennas sg13g2_antennanp -ratio_margin 20
+detailed_placement
+check_placement
+write_db $stage_dir/global.odb
+
+# DETAILED ROUTE
+# The iteration limit stops a route that does not converge. What is left is kept in the
+# violation report, and more than a handful fails the stage.
+set start [clock seconds]
+detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 40 -verbose 1 \
+    {*}[expr {[info exists ::env(DETAILED_ROUTE_ARGS)] ? $::env(DETAILED_ROUTE_ARGS) : ""}]
+set detailed_seconds [expr {[clock seconds] - $start}]
+set violations 0
+if {[file exists $stage_dir/drc.rpt]} {
+    set violations [regexp -all -line {^\s*violation type} [exec cat $stage_dir/drc.rpt]]
+}
+write_db $stage_dir/bdet.odb
+if {$violations > 50} {
+    error "route: $violations violations left after detailed routing, see $stage_dir/drc.rpt"
+}
+
+# REPORTS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/bdet.spef
+read_spef $stage_dir/bdet.spef
+set summary [open $stage_dir/timing.rpt w]
+foreach corner {slow fast} {
+    foreach {check side} {setup -max hold -min} {
+        puts $summary [format "%-5s %-5s WNS %7.3f ns  TNS %9.3f ns" $corner $check \
+            [worst_slack $side -corner $corner] [total_negative_slack $side -corner $corner]]
+    }
+}
+set block [ord::get_db_block]
+set wire_length 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        incr wire_length [[$net getWire] getLength]
+    }
+}
+puts $summary "router violations $violations"
+puts $summary "antenna violations [check_antennas -report_file $stage_dir/antenna.rpt]"
+puts $summary [format "wire length %.0f um" [expr {double($wire_length) / [$block getDbUnitsPerMicron]}]]
+puts $summary "global route $global_seconds s, detailed route $detailed_seconds s"
+close $summary
+puts [exec cat $stage_dir/timing.rpt]

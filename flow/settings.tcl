@@ -1,0 +1,89 @@
+# PATHS
+set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sdc_file constraints/bdet.sdc
+set sram_kinds {256x32 256x48 256x64 64x64}
+
+# LIBRARIES
+# The platform's LEFs are the ones sign-off reads, so they win where they exist.
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lefs [list $platform_dir/lef/sg13g2_stdcell.lef]
+foreach kind $sram_kinds {
+    set lef $platform_dir/lef/RM_IHPSG13_1P_${kind}_c2_bm_bist.lef
+    if {![file exists $lef]} {
+        set lef $kit_dir/sg13g2_sram/lef/RM_IHPSG13_1P_${kind}_c2_bm_bist.lef
+    }
+    lappend cell_lefs $lef
+}
+set slow_libs [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach kind $sram_kinds {
+    lappend slow_libs $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_${kind}_c2_bm_bist_slow_1p08V_125C.lib
+    lappend fast_libs $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_${kind}_c2_bm_bist_fast_1p32V_m55C.lib
+}
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+
+# FLOORPLAN
+set target_utilization 0.48
+set aspect_ratio 1.5                        ;# width over height
+set core_margin 10.0
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set macro_halo 12.0
+set quad_channel 60.0                       ;# between the two SRAMs of each quad row
+set channelizer_share [expr {1.0 / 3.0}]    ;# west share of the core width before the quad
+set combiner_density 0.40                   ;# room for the window buses over the lanes
+set combiner_pattern u_combiner*
+
+# Role, SRAM, instance pattern, orientation. Roles with several SRAMs take them in name order.
+set sram_roles {
+    channelizer_history RM_IHPSG13_1P_256x32_c2_bm_bist *u_polyphase*  MX
+    correlator_history  RM_IHPSG13_1P_256x64_c2_bm_bist *u_correlator* R0
+    correlator_state    RM_IHPSG13_1P_64x64_c2_bm_bist  *u_correlator* R0
+    magnitude           RM_IHPSG13_1P_256x48_c2_bm_bist *u_combiner*   {R0 R0 MX MX}
+    cfar_rows           RM_IHPSG13_1P_256x64_c2_bm_bist *u_cfar*       MX
+}
+
+# Pins by edge
+set west_pins {s_axis_*}
+set east_pins {m_axis_* s_axil_*}
+set south_pins {clk axil_clk rst_n axil_rst_n scan_* test_mode bist_*}
+set pin_hor_layer Metal3
+set pin_ver_layer Metal2
+
+# ROUTING
+set min_routing_layer Metal1
+set max_routing_layer Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# POWER GRID
+set rail_width 0.44
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set top_strap_offset 13.6
+set sram_strap_width 1.8
+# Every Metal5 strap over an SRAM takes tracks from the only layer that crosses it, so
+# each supply zone gets one VDD strap and no more. VSS lies at the offset and VDD half a
+# pitch above it: VDD at 24, 62 and 100 um from the SRAM's lower edge meets the periphery
+# VDD! (below 38.8 um, R0) and VDDARRAY! (above 45.5 um) in both R0 and MX, and in the
+# 64.4 um tall 64x64.
+set sram_strap_pitch 38.0
+set sram_strap_offset 5.0
+
+# SCAN
+set scan_chains 8
+set scan_axil_chain 7
+set scan_pairs {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+# PLACEMENT
+set place_density 0.55
+set hold_margin 0.1
+set threads 4
+set synchronizer_first_stage {*_sync.stages?0?*}
