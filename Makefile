@@ -17,3 +17,29 @@ tables:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# CONTINUOUS INTEGRATION
+# Each check runs even when an earlier one failed; the tally decides the exit code.
+CI_CHECKS := tables-check function synth place check-floorplan check-floorplan-bad eqcheck early
+
+.PHONY: ci tables-check function
+ci:
+	@passed=0; failed=0; failures=""; \
+	for check in $(CI_CHECKS); do \
+		echo "=== $$check"; \
+		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); failures="$$failures $$check"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# The generated tables must equal what their generator writes today.
+tables-check:
+	@tclsh model/generate_tables.tcl $(LANES)
+	@git diff --exit-code -- rtl/bdet_coefficient_rom.v rtl/bdet_twiddle_rom.v model/bdet_tables.svh
+
+FUNCTION_CHECKS ?= lock,design,bench
+
+function:
+	signoff run signoff/bdet.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function -j $(THREADS)

@@ -267,7 +267,7 @@ Registers
      - LANES
      - RO
      - 0x208
-     - ``[3:0]`` lanes, ``[9:4]`` tracks (0x208 for 8 lanes and 32 tracks)
+     - ``[3:0]`` lanes, ``[9:4]`` tracks (0x186 for 6 lanes and 24 tracks)
    * - 0x20
      - SAMPLES
      - RO

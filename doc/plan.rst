@@ -22,8 +22,10 @@ requantization rounds half up and then saturates:
 * ``rhu(x, s)`` is ``(x + 2^(s-1)) >>> s``, an arithmetic shift.
 * ``sat_sN(x)`` clamps to ``-2^(N-1) .. 2^(N-1)-1`` and ``sat_uN(x)`` to ``0 .. 2^N-1``.
 
-The parameter ``LANES`` (default 8, legal 6 to 10) sets the number of drift tracks,
-``T = 4 * LANES``. Figures below are for ``LANES = 8`` unless stated.
+The parameter ``LANES`` (legal 6 to 10) sets the number of drift tracks, ``T = 4 * LANES``.
+It is 6 (24 tracks), the value nearest the planned 31,000 cells after the first synthesis
+(40,319 cells at 6 lanes, 41,193 at 8 and 42,824 at 10, run synth-lanes6 to synth-lanes10).
+Figures below are for ``LANES = 6`` unless stated.
 
 Data flow
 ---------
@@ -58,7 +60,7 @@ Data flow
      - 2,500
      - 450
    * - combiner
-     - 8 lanes, 32 drift tracks, maximum
+     - 6 lanes, 24 drift tracks, maximum
      - partial magnitudes, four 256x48
      - 8,500
      - 1,750
@@ -292,45 +294,41 @@ segment and takes lag ``L`` from subband ``k + off(t, L)``::
 which is ``-r(t) L`` rounded half up. The drift sum of a track is the exact 15-bit sum of
 its eight entries.
 
-.. list-table:: Track offsets for T = 32 (lags 0 to 7)
+.. list-table:: Track offsets for T = 24 (lags 0 to 7)
    :header-rows: 1
    :widths: 16 84
 
    * - tracks
      - ``off(t, 0..7)``
-   * - 0, 1
+   * - 0
      - 0 1 2 3 4 5 6 7
+   * - 1
+     - 0 1 2 3 4 5 5 6
    * - 2
-     - 0 1 2 3 3 4 5 6
-   * - 3
      - 0 1 2 2 3 4 5 6
-   * - 4
+   * - 3
      - 0 1 1 2 3 4 4 5
-   * - 5
+   * - 4
      - 0 1 1 2 3 3 4 5
-   * - 6
-     - 0 1 1 2 2 3 4 4
-   * - 7
+   * - 5
      - 0 1 1 2 2 3 3 4
-   * - 8, 9
+   * - 6
      - 0 0 1 1 2 2 3 3
-   * - 10
+   * - 7
+     - 0 0 1 1 2 2 2 3
+   * - 8
      - 0 0 1 1 1 2 2 2
-   * - 11
-     - 0 0 1 1 1 1 2 2
-   * - 12
+   * - 9
      - 0 0 0 1 1 1 1 2
-   * - 13
+   * - 10
      - 0 0 0 0 1 1 1 1
-   * - 14
-     - 0 0 0 0 0 0 1 1
-   * - 15, 16
+   * - 11, 12
      - 0 0 0 0 0 0 0 0
-   * - 17 to 31
-     - the negated offsets of tracks 14 down to 0
+   * - 13 to 23
+     - the negated offsets of tracks 10 down to 0
 
-Tracks 0 and 1, 8 and 9, 15 and 16, 22 and 23, and 30 and 31 have the same offsets. Because
-ties go to the lower track, tracks 1, 9, 16, 23 and 31 are never reported at ``T = 32``.
+Tracks 11 and 12 have the same offsets. Because ties go to the lower track, track 12 is
+never reported at ``T = 24``. (At ``T = 32`` the same happens to tracks 1, 9, 16, 23 and 31.)
 
 **Lanes.** Lane ``l`` computes tracks ``4l`` to ``4l + 3``, one in each cycle of the slot, and
 keeps the largest. The lanes are then compared. The metric ``M(k, n)`` is the largest sum,
