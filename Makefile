@@ -11,6 +11,8 @@ all: place
 include tools/sim.mk
 include tools/synth.mk
 include tools/pnr.mk
+include tools/backend.mk
+include tools/gatesim.mk
 
 tables:
 	tclsh model/generate_tables.tcl $(LANES)

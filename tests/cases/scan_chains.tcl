@@ -1,6 +1,4 @@
-# Usage: tclsh scan_chains.tcl NETLIST CHAINS PLUSARGS
-# Traces every scan chain of the netlist from scan_in[i] to scan_out[i] along the SCD
-# pins and writes the flop order (CHAINS) and the lengths for the testbench (PLUSARGS).
+# Usage: tclsh scan_chains.tcl NETLIST CHAIN_LIST PLUSARGS
 
 lassign $argv netlist_file chains_file plusargs_file
 set chain_count 8
@@ -17,7 +15,7 @@ close $handle
 
 set driver [dict create]
 set flops [dict create]
-set gates [dict create]
+set unscanned {}
 foreach statement [split $text ";"] {
     set statement [string trim $statement]
     if {[regexp {^assign\s+(.+?)\s*=\s*(.+)$} $statement -> left right]} {
@@ -32,7 +30,8 @@ foreach statement [split $text ";"] {
     foreach {-> pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $body] {
         dict set pins $pin [net_name $net]
     }
-    if {[regexp {^sg13g2_(buf|inv)_} $cell -> kind]} {
+    if {[regexp {^sg13g2_(buf|dlygate4sd\d|inv)_} $cell -> kind]} {
+        set kind [expr {$kind eq "inv" ? "inv" : "buf"}]
         set output [expr {$kind eq "buf" ? "X" : "Y"}]
         if {[dict exists $pins $output]} {
             dict set driver [dict get $pins $output] [list $kind [dict get $pins A]]
@@ -47,9 +46,16 @@ foreach statement [split $text ";"] {
         }
     } elseif {[string match sg13g2_slgcp_* $cell]} {
         dict set driver [dict get $pins GCLK] [list gate [dict get $pins CLK]]
+    } elseif {[dict exists $pins CLK] || [dict exists $pins GATE]} {
+        lappend unscanned "$cell $instance"
     }
 }
 puts "scan flops in netlist: [dict size $flops]"
+
+foreach cell $unscanned {
+    puts "ERROR: sequential cell without scan: $cell"
+}
+set problems [llength $unscanned]
 
 # BACKWARD TRACE
 # Returns {kind name inverted}: kind is flop, port or other.
@@ -73,7 +79,6 @@ proc source_of {net} {
 
 # SUCCESSORS
 set next [dict create]
-set problems 0
 dict for {instance pins} $flops {
     lassign [source_of [dict get $pins SCD]] kind from inverted
     if {$kind eq "other"} {
@@ -89,6 +94,8 @@ dict for {instance pins} $flops {
 }
 
 # WALK CHAINS
+# Each line of the chain list holds the chain, its length, its inversion and its flops
+# from scan_in to scan_out.
 set chains_handle [open $chains_file w]
 set plusargs_handle [open $plusargs_file w]
 set seen 0

@@ -1,6 +1,4 @@
 # Usage: tclsh tie_pin.tcl NETLIST OUTPUT INSTANCE PIN VALUE
-# Writes a copy of the netlist in which one pin of one instance is tied to a constant,
-# for the gate-level tests that must fail.
 
 lassign $argv netlist_file output_file instance pin value
 
