@@ -1,0 +1,55 @@
+# GATE-LEVEL SIMULATION (poppy)
+
+GATESIM_DIR := $(BUILD)/gatesim
+GATESIM_NETLIST ?= $(BUILD)/place/bdet.v
+GATESIM := poppy sim --threads $(THREADS) -nospecify +define+FUNCTIONAL
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach kind,256x32 256x48 256x64 64x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_$(kind)_c2_bm_bist.v)
+BROKEN_CHAIN := 3
+RESET_FAULT_FLOP := u_input.phase[0]
+
+.PHONY: scan-shift scan-shift-broken reset-state reset-state-broken
+
+# NETLIST UNDER TEST
+# The netlist is copied before use, because a placement run may rewrite it meanwhile.
+$(GATESIM_DIR)/bdet.v: FORCE
+	@mkdir -p $(@D)
+	cp $(GATESIM_NETLIST) $@.new
+	@tail -1 $@.new | grep -q endmodule || { echo "ERROR: $(GATESIM_NETLIST) is incomplete"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GATESIM_DIR)/chains.f: $(GATESIM_DIR)/bdet.v tests/cases/scan_chains.tcl
+	tclsh tests/cases/scan_chains.tcl $< $(GATESIM_DIR)/chains.txt $@ || { rm -f $@; exit 1; }
+
+# SCAN SHIFT
+scan-shift: $(GATESIM_DIR)/chains.f
+	$(GATESIM) $(CELL_MODELS) $(GATESIM_DIR)/bdet.v tb/scan_shift_tb.sv -f $< --top scan_shift_tb \
+		> $(GATESIM_DIR)/scan_shift.log 2>&1; status=$$?; tail -12 $(GATESIM_DIR)/scan_shift.log; \
+		[ $$status -eq 0 ] && grep -q '^PASS: scan shift' $(GATESIM_DIR)/scan_shift.log
+
+# The middle flop of one chain loses its scan input, and the check must catch it.
+scan-shift-broken: $(GATESIM_DIR)/chains.f
+	tclsh tests/cases/tie_pin.tcl $(GATESIM_DIR)/bdet.v $(GATESIM_DIR)/scan_broken.v \
+		"$$(awk '$$1 == $(BROKEN_CHAIN) {print $$(4 + int($$2 / 2))}' $(GATESIM_DIR)/chains.txt)" SCD "1'b0"
+	$(GATESIM) $(CELL_MODELS) $(GATESIM_DIR)/scan_broken.v tb/scan_shift_tb.sv -f $< --top scan_shift_tb \
+		> $(GATESIM_DIR)/scan_broken.log 2>&1; status=$$?; tail -12 $(GATESIM_DIR)/scan_broken.log; \
+		if [ $$status -ne 0 ] && grep -q '^FAIL: scan shift' $(GATESIM_DIR)/scan_broken.log; then \
+		echo "the scan check failed on the broken chain $(BROKEN_CHAIN), as it should"; \
+		else echo "ERROR: the scan check did not catch the broken chain $(BROKEN_CHAIN)"; exit 1; fi
+
+# FOUR-STATE RESET
+reset-state: $(GATESIM_DIR)/bdet.v
+	$(GATESIM) $(CELL_MODELS) $< tb/reset_state_tb.sv --top reset_state_tb \
+		> $(GATESIM_DIR)/reset_state.log 2>&1; status=$$?; tail -8 $(GATESIM_DIR)/reset_state.log; \
+		[ $$status -eq 0 ] && grep -q '^PASS: reset state' $(GATESIM_DIR)/reset_state.log
+
+# One slot phase flop loses its reset, so that s_axis_tready stays unknown.
+reset-state-broken: $(GATESIM_DIR)/bdet.v
+	tclsh tests/cases/tie_pin.tcl $< $(GATESIM_DIR)/reset_broken.v "$(RESET_FAULT_FLOP)" RESET_B "1'b1"
+	$(GATESIM) $(CELL_MODELS) $(GATESIM_DIR)/reset_broken.v tb/reset_state_tb.sv --top reset_state_tb \
+		> $(GATESIM_DIR)/reset_broken.log 2>&1; status=$$?; tail -4 $(GATESIM_DIR)/reset_broken.log; \
+		if [ $$status -ne 0 ] && grep -q '^FAIL: reset state' $(GATESIM_DIR)/reset_broken.log; then \
+		echo "the reset check failed on the unreset flop, as it should"; \
+		else echo "ERROR: the reset check did not catch the unreset flop"; exit 1; fi
