@@ -181,7 +181,19 @@ foreach cell [all_registers -clock axil_clk -cells] {
     dict set axil_flops [[$block findInst [get_full_name $cell]] getName] 1
 }
 
-# Repair may put buffers into the chains, so the search for the next flop passes them.
+# Repair may put buffers, inverters and delay cells into the chains, so the search for the
+# next flop passes them.
+proc chain_cell_output {inst} {
+    if {![regexp {^sg13g2_(buf|inv|dlygate|dlyb)} [[$inst getMaster] getName]]} {
+        return ""
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return ""
+}
 proc next_scan_flop {net} {
     set nets [list $net]
     while {[llength $nets]} {
@@ -193,8 +205,9 @@ proc next_scan_flop {net} {
             if {[[$iterm getMTerm] getName] eq "SCD"} {
                 return $inst
             }
-            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                lappend nets [[$inst findITerm X] getNet]
+            set output [chain_cell_output $inst]
+            if {$output ne ""} {
+                lappend nets $output
             }
         }
     }
@@ -210,8 +223,11 @@ proc reaches_port {net bterm} {
         }
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                lappend nets [[$inst findITerm X] getNet]
+            if {[$iterm isInputSignal]} {
+                set output [chain_cell_output $inst]
+                if {$output ne ""} {
+                    lappend nets $output
+                }
             }
         }
     }

@@ -121,6 +121,14 @@ foreach {role name orient} $srams {
     [$block findInst $name] setPlacementStatus FIRM
 }
 
+# Channels between the quad SRAMs
+# The BIST and read-data buses cross both quad rows here, and cells placed in the
+# channels would take the vertical tracks that those buses need.
+foreach row_lly [list [expr {$band_lly - $quad_height}] $band_ury] {
+    odb::dbBlockage_create $block [expr {round(($quad_x + $quad_width) * $dbu)}] [expr {round($row_lly * $dbu)}] \
+        [expr {round($east_x * $dbu)}] [expr {round(($row_lly + $quad_height) * $dbu)}]
+}
+
 # Halos around every SRAM
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 

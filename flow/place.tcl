@@ -45,9 +45,34 @@ global_placement -timing_driven -routability_driven -density $place_density
 stitch_scan_chains $scan_chains $scan_axil_chain $synchronizer_first_stage
 
 # REPAIR AND LEGALIZATION
+# Buffers that placement and repair add belong to no group, so the legalizer would push
+# those inside the combiner's exclusive region out past the SRAM rows, hundreds of
+# microns from their nets. Each one that lies in the region joins its group first.
+proc claim_region_cells {region} {
+    set group [lindex [$region getGroups] 0]
+    set box [lindex [$region getBoundaries] 0]
+    set claimed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            $group addInst $inst
+            incr claimed
+        }
+    }
+    puts "COMBINER region claims $claimed new cells"
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+claim_region_cells $region
+detailed_placement
+
+# Legalization moves some cells by over a hundred microns, so a second, short pass
+# repairs the paths that it lengthened.
+estimate_parasitics -placement
+repair_timing -setup
+claim_region_cells $region
 detailed_placement
 check_placement -verbose
 global_connect

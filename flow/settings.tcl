@@ -32,8 +32,8 @@ set site CoreSite
 set row_height 3.78
 set site_width 0.48
 set macro_halo 12.0
-set quad_channel 60.0                       ;# between the two SRAMs of each quad row
-set channelizer_share [expr {1.0 / 3.0}]    ;# west share of the core width before the quad
+set quad_channel 120.0                      ;# between the two SRAMs of each quad row
+set channelizer_share 0.30                  ;# west share of the core width before the quad
 set combiner_density 0.40                   ;# room for the window buses over the lanes
 set combiner_pattern u_combiner*
 

@@ -3,3 +3,9 @@ synth-lanes6,2026-12-23,LANES=6,synthesis,6,40319,,,,,,,,,1282545,first full syn
 synth-lanes8,2026-12-23,LANES=8,synthesis,8,41193,,,,,,,,,1299815,first full synthesis
 synth-lanes10,2026-12-23,LANES=10,synthesis,10,42824,,,,,,,,,1325011,first full synthesis
 place-00,2026-12-23,first flow,placement,8,49768,50.3,-3.958,-425.1,-0.496,-0.210,16304,61609,,928764,no repair_timing; combiner packed west; overflow along quad rows
+place-01,2026-12-23,LANES=6 on the first flow,placement,6,48652,50.3,-7.608,-477.7,-0.502,-0.212,14641,48446,,906349,combiner gates outside the region; buffer chains on read_pending
+place-02,2026-12-23,module paths in cell names; region takes all combiner cells; padding; routability-driven placement; repair_timing; SRAM straps at 38 um,placement,6,47086,49.8,-2.653,-152.0,-0.487,-0.206,389,2629,,890665,repair buffers legalized out of the region
+place-03,2026-12-23,new cells inside the region join its group before legalization,placement,6,47086,49.8,-0.400,-0.4,-0.487,-0.206,195,2070,,890665,overflow in the 60 um quad channel
+place-04,2026-12-23,quad channel 120 um; channelizer share 0.30; second repair pass,placement,6,46747,49.6,0.715,0.0,-0.528,-0.223,430,2530,,886325,cells placed in the wider channel
+place-05,2026-12-23,placement blockage over the quad channels,placement,6,46609,49.6,0.838,0.0,-0.508,-0.215,0,145,,884850,chosen; rest of overflow in the lower-row channel
+place-06,2026-12-23,quad channel 150 um,placement,6,46693,49.6,0.792,0.0,-0.481,-0.204,1,70,,885465,one gcell edge over at the region's lower edge; not taken
