@@ -63,16 +63,17 @@
     "plusargs": [
       "+test=workload",
       "+test=drift",
-      "+test=gaps +seed=3",
+      "+test=gaps",
       "+test=bist",
       "+test=cluster",
-      "+test=resets +seed=5",
+      "+test=resets",
       "+test=fullscale",
       "+test=scale",
       "+test=warmup",
-      "+test=backpressure +seed=7",
+      "+test=backpressure",
       "+test=registers"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/bdet_model.sv",
