@@ -1,0 +1,98 @@
+# CLOCK TREE, ROUTING, FILL, GDS AND VIEWS (laypnr, openroad for pictures, KLayout for GDS)
+
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
+VIEWS_DIR := $(BUILD)/views
+PICTURE_DIR := $(BUILD)/picture
+ECO_DIR := $(BUILD)/eco
+BACKEND_COMMON := flow/settings.tcl flow/load.tcl constraints/bdet.sdc
+BACKEND_PNR := BUILD=$(BUILD) laypnr -threads $(THREADS) -exit -no_splash
+VIEW_CORNERS := slow typ fast
+
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds it, and the
+# sign-off keeps port registers within 300 ps of the mean arrival.
+export CTS_ARGS ?= -max_skew 0.3
+
+.PHONY: cts route finish gds views picture eco
+
+# Runs a layout stage with its log, and shows the log's end and the stage's report.
+define backend_stage
+	$(BACKEND_PNR) -log $(1)/$(2).log flow/$(2).tcl > /dev/null \
+		|| { tail -30 $(1)/$(2).log; exit 1; }
+	@cat $(1)/$(3)
+endef
+
+# CLOCK TREE
+$(CTS_DIR)/inputs.sha: $(BUILD)/place/bdet.odb FORCE
+	$(call content_stamp,$(BUILD)/place/bdet.odb flow/cts.tcl $(BACKEND_COMMON),CTS_ARGS=$(CTS_ARGS))
+
+$(CTS_DIR)/bdet.odb: $(CTS_DIR)/inputs.sha
+	$(call backend_stage,$(CTS_DIR),cts,timing.rpt)
+	@cat $(CTS_DIR)/sram_advance.rpt $(CTS_DIR)/sram_hold.rpt
+
+cts: $(CTS_DIR)/bdet.odb
+
+# ROUTING
+$(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/bdet.odb FORCE
+	$(call content_stamp,$(CTS_DIR)/bdet.odb flow/route.tcl $(BACKEND_COMMON))
+
+$(ROUTE_DIR)/bdet.odb: $(ROUTE_DIR)/inputs.sha
+	$(call backend_stage,$(ROUTE_DIR),route,timing.rpt)
+
+route: $(ROUTE_DIR)/bdet.odb
+
+# FILL, FINAL DATABASE, DEF AND NETLIST
+$(FINAL_DIR)/inputs.sha: $(ROUTE_DIR)/bdet.odb FORCE
+	$(call content_stamp,$(ROUTE_DIR)/bdet.odb flow/finish.tcl $(BACKEND_COMMON))
+
+$(FINAL_DIR)/bdet.def: $(FINAL_DIR)/inputs.sha
+	$(call backend_stage,$(FINAL_DIR),finish,timing.rpt)
+
+finish: $(FINAL_DIR)/bdet.def
+
+# GDS
+$(FINAL_DIR)/gds.sha: $(FINAL_DIR)/bdet.def FORCE
+	$(call content_stamp,$(FINAL_DIR)/bdet.def flow/merge_gds.py)
+
+$(FINAL_DIR)/bdet.gds: $(FINAL_DIR)/gds.sha
+	$(PYTHON_EXE) flow/merge_gds.py --def $(FINAL_DIR)/bdet.def --output $@ > $(FINAL_DIR)/gds.log 2>&1 \
+		|| { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+
+gds: $(FINAL_DIR)/bdet.gds
+
+# ABSTRACT AND TIMING VIEWS
+# Each corner is written in a session of its own.
+$(VIEWS_DIR)/inputs.sha: $(FINAL_DIR)/bdet.def FORCE
+	$(call content_stamp,$(FINAL_DIR)/bdet.odb flow/views.tcl $(BACKEND_COMMON))
+
+$(VIEWS_DIR)/bdet.lef: $(VIEWS_DIR)/inputs.sha
+	@for corner in $(VIEW_CORNERS); do \
+		VIEW_CORNER=$$corner $(BACKEND_PNR) -log $(VIEWS_DIR)/views_$$corner.log flow/views.tcl > /dev/null \
+			|| { tail -30 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	@ls $(VIEWS_DIR)/bdet.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bdet_$(corner).lib)
+
+views: $(VIEWS_DIR)/bdet.lef
+
+# LAYOUT PICTURE
+$(PICTURE_DIR)/inputs.sha: $(FINAL_DIR)/bdet.def FORCE
+	$(call content_stamp,$(FINAL_DIR)/bdet.def flow/picture.tcl flow/settings.tcl)
+
+$(PICTURE_DIR)/bdet.png: $(PICTURE_DIR)/inputs.sha
+	QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) openroad -threads $(THREADS) -gui -exit flow/picture.tcl \
+		> $(PICTURE_DIR)/picture.log 2>&1 || { tail -20 $(PICTURE_DIR)/picture.log; exit 1; }
+	@test -s $@ || { tail -20 $(PICTURE_DIR)/picture.log; exit 1; }
+
+picture: $(PICTURE_DIR)/bdet.png
+
+# ECO ON THE FINAL DATABASE
+$(ECO_DIR)/inputs.sha: $(FINAL_DIR)/bdet.def FORCE
+	$(call content_stamp,$(FINAL_DIR)/bdet.odb flow/eco.tcl flow/merge_gds.py $(BACKEND_COMMON))
+
+$(ECO_DIR)/bdet.gds: $(ECO_DIR)/inputs.sha
+	$(call backend_stage,$(ECO_DIR),eco,timing.rpt)
+	$(PYTHON_EXE) flow/merge_gds.py --def $(ECO_DIR)/bdet.def --output $@ > $(ECO_DIR)/gds.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+
+eco: $(ECO_DIR)/bdet.gds
