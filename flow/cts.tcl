@@ -3,6 +3,66 @@ set_thread_count $threads
 set stage_dir $build_dir/cts
 file mkdir $stage_dir
 
+# COMBINER REGION
+# Cells added here belong to no group, so the legalizer would push those that lie in the
+# combiner's exclusive region out past the SRAM rows, far from their nets. Each one inside
+# the region, or in the SRAM halo beside it, joins its group before legalization.
+proc claim_region_cells {} {
+    set block [ord::get_db_block]
+    set region [$block findRegion combiner]
+    if {$region eq "NULL"} return
+    set group [lindex [$region getGroups] 0]
+    set box [lindex [$region getBoundaries] 0]
+    set margin [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}]
+    set claimed 0
+    foreach instance [$block getInsts] {
+        if {[$instance getGroup] ne "NULL" || [[$instance getMaster] isBlock]} continue
+        lassign [$instance getLocation] x y
+        if {$x >= [$box xMin] - $margin && $x < [$box xMax] + $margin
+                && $y >= [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+            $group addInst $instance
+            incr claimed
+        }
+    }
+    puts "combiner region: $claimed new cells join its group"
+}
+
+# The tree builder leaves its buffers outside the exclusive region, up to 300 um from the
+# registers they drive there. A leaf buffer whose loads lie in the region is moved to the
+# middle of them, where claim_region_cells finds it.
+proc centre_region_leaves {} {
+    set block [ord::get_db_block]
+    set region [$block findRegion combiner]
+    if {$region eq "NULL"} return
+    set box [lindex [$region getBoundaries] 0]
+    set moved 0
+    foreach instance [$block getInsts] {
+        if {[$instance getGroup] ne "NULL" || ![string match sg13g2_buf_* [[$instance getMaster] getName]]} continue
+        set output [$instance findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+        set xs {}
+        set ys {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {$iterm eq $output} continue
+            if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                set xs {}
+                break
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {![llength $xs]} continue
+        set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            $instance setLocation $x $y
+            incr moved
+        }
+    }
+    puts "combiner region: $moved leaf buffers moved to their registers"
+}
+
 # DESIGN
 read_db $build_dir/place/bdet.odb
 read_sdc $sdc_file
@@ -92,6 +152,8 @@ foreach macro [get_cells -hierarchical *u_macro] {
     }
     lappend advance_rows $name $master $advance [$tap getName] $before
 }
+centre_region_leaves
+claim_region_cells
 detailed_placement
 estimate_parasitics -placement
 
@@ -112,6 +174,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $hold_margin
+claim_region_cells
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -2,6 +2,30 @@ source flow/load.tcl
 set_thread_count $threads
 set stage_dir $build_dir/eco
 file mkdir $stage_dir
+
+# COMBINER REGION
+# Cells added here belong to no group, so the legalizer would push those that lie in the
+# combiner's exclusive region out past the SRAM rows, far from their nets. Each one inside
+# the region, or in the SRAM halo beside it, joins its group before legalization.
+proc claim_region_cells {} {
+    set block [ord::get_db_block]
+    set region [$block findRegion combiner]
+    if {$region eq "NULL"} return
+    set group [lindex [$region getGroups] 0]
+    set box [lindex [$region getBoundaries] 0]
+    set margin [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}]
+    set claimed 0
+    foreach instance [$block getInsts] {
+        if {[$instance getGroup] ne "NULL" || [[$instance getMaster] isBlock]} continue
+        lassign [$instance getLocation] x y
+        if {$x >= [$box xMin] - $margin && $x < [$box xMax] + $margin
+                && $y >= [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+            $group addInst $instance
+            incr claimed
+        }
+    }
+    puts "combiner region: $claimed new cells join its group"
+}
 set rules $platform_dir/rcx_patterns.rules
 
 # DESIGN
@@ -58,6 +82,7 @@ foreach instance [$block getInsts] {
         lappend locked $instance
     }
 }
+claim_region_cells
 detailed_placement
 foreach instance $locked {
     $instance setPlacementStatus PLACED

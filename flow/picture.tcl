@@ -1,5 +1,5 @@
 source flow/settings.tcl
-set layout_def [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "$build_dir/final/bdet.def"}]
+set layout_def [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "$build_dir/eco/bdet.def"}]
 set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$build_dir/picture/bdet.png"}]
 file mkdir [file dirname $picture]
 

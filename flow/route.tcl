@@ -3,6 +3,30 @@ set_thread_count $threads
 set stage_dir $build_dir/route
 file mkdir $stage_dir
 
+# COMBINER REGION
+# Cells added here belong to no group, so the legalizer would push those that lie in the
+# combiner's exclusive region out past the SRAM rows, far from their nets. Each one inside
+# the region, or in the SRAM halo beside it, joins its group before legalization.
+proc claim_region_cells {} {
+    set block [ord::get_db_block]
+    set region [$block findRegion combiner]
+    if {$region eq "NULL"} return
+    set group [lindex [$region getGroups] 0]
+    set box [lindex [$region getBoundaries] 0]
+    set margin [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}]
+    set claimed 0
+    foreach instance [$block getInsts] {
+        if {[$instance getGroup] ne "NULL" || [[$instance getMaster] isBlock]} continue
+        lassign [$instance getLocation] x y
+        if {$x >= [$box xMin] - $margin && $x < [$box xMax] + $margin
+                && $y >= [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+            $group addInst $instance
+            incr claimed
+        }
+    }
+    puts "combiner region: $claimed new cells join its group"
+}
+
 # DESIGN
 read_db $build_dir/cts/bdet.odb
 set ::clock_tree_built 1
@@ -29,6 +53,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $hold_margin
+claim_region_cells
 detailed_placement
 global_route -end_incremental
 
@@ -36,6 +61,7 @@ global_route -end_incremental
 # Diodes go in on the global routes so that the detailed router sees them. The margin
 # keeps nets that the router lengthens under the limit.
 repair_antennas sg13g2_antennanp -ratio_margin 20
+claim_region_cells
 detailed_placement
 check_placement
 write_db $stage_dir/global.odb

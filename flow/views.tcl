@@ -25,7 +25,7 @@ foreach lef $cell_lefs {
 foreach library $libraries {
     read_liberty $library
 }
-read_db $build_dir/final/bdet.odb
+read_db $build_dir/eco/bdet.odb
 
 # CONSTRAINTS
 # The model would count the port's driving cell into every arc, so the copy read here

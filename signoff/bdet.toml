@@ -4,8 +4,8 @@ related_clocks = [["clk", "axil_clk"]]
 
 [files]
 synth = "build/synth/bdet.v"
-def = "build/final/bdet.def"
-gds = "build/final/bdet.gds"
+def = "build/eco/bdet.def"
+gds = "build/eco/bdet.gds"
 
 # PORT BUDGETS BEYOND THE LOCKED ONES
 # Scan ports have no functional budget. They are timed against the tester at 2 ns in and
@@ -42,6 +42,12 @@ name = "bist_*"
 modes = ["shift"]
 input_ns = [0.0, 3.6]
 output_ns = [0.0, 3.6]
+
+# DECKS
+# The kit's extra DRC rules run on one core and take over an hour on this die; a release
+# over 10,000 cells leaves them out too.
+[decks]
+extra_rules = false
 
 # MODES
 [[mode]]
