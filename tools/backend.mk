@@ -63,8 +63,8 @@ gds: $(FINAL_DIR)/bdet.gds
 
 # ABSTRACT AND TIMING VIEWS
 # Each corner is written in a session of its own.
-$(VIEWS_DIR)/inputs.sha: $(FINAL_DIR)/bdet.def FORCE
-	$(call content_stamp,$(FINAL_DIR)/bdet.odb flow/views.tcl $(BACKEND_COMMON))
+$(VIEWS_DIR)/inputs.sha: $(ECO_DIR)/bdet.gds FORCE
+	$(call content_stamp,$(ECO_DIR)/bdet.odb flow/views.tcl $(BACKEND_COMMON))
 
 $(VIEWS_DIR)/bdet.lef: $(VIEWS_DIR)/inputs.sha
 	@for corner in $(VIEW_CORNERS); do \
@@ -76,8 +76,8 @@ $(VIEWS_DIR)/bdet.lef: $(VIEWS_DIR)/inputs.sha
 views: $(VIEWS_DIR)/bdet.lef
 
 # LAYOUT PICTURE
-$(PICTURE_DIR)/inputs.sha: $(FINAL_DIR)/bdet.def FORCE
-	$(call content_stamp,$(FINAL_DIR)/bdet.def flow/picture.tcl flow/settings.tcl)
+$(PICTURE_DIR)/inputs.sha: $(ECO_DIR)/bdet.gds FORCE
+	$(call content_stamp,$(ECO_DIR)/bdet.def flow/picture.tcl flow/settings.tcl)
 
 $(PICTURE_DIR)/bdet.png: $(PICTURE_DIR)/inputs.sha
 	QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) openroad -threads $(THREADS) -gui -exit flow/picture.tcl \
