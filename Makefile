@@ -45,3 +45,23 @@ FUNCTION_CHECKS ?= lock,design,bench
 
 function:
 	signoff run signoff/bdet.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function -j $(THREADS)
+
+# SIGN-OFF
+# Rebuilds every result to GDS, runs the sign-off command, then our own gate-level checks
+# on the final netlist. Every step runs; the exit code reports any failure.
+SIGNOFF_JOBS ?= 12
+FINAL_NETLIST := $(BUILD)/eco/bdet.v
+
+.PHONY: signoff own-checks
+signoff: eco views picture
+	@status=0; \
+	signoff run signoff/bdet.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	@status=0; \
+	for check in scan-shift scan-shift-broken reset-state reset-state-broken; do \
+		$(MAKE) --no-print-directory $$check GATESIM_NETLIST=$(FINAL_NETLIST) || status=1; \
+	done; \
+	exit $$status
