@@ -962,6 +962,7 @@ typedef struct {
 
 bist_read_t bist_reads[$];
 logic [63:0] memory_image [MEMORIES][256];
+logic [63:0] last_read [MEMORIES] = '{default: '0};   // word that each read-data register holds
 
 function automatic logic [63:0] width_mask(int memory);
     return MEMORY_WIDTH[memory] == 64 ? '1 : (64'd1 << MEMORY_WIDTH[memory]) - 64'd1;
@@ -1000,6 +1001,7 @@ task automatic bist_access(int memory, bit write, int address, logic [63:0] data
         read.address = address;
         read.data = memory_image[memory][word];
         bist_reads.push_back(read);
+        last_read[memory] = read.data;
     end
     @(negedge clk);
     bist_men = '0;
@@ -1061,6 +1063,27 @@ task automatic bist_memory_test(bit every_word);
             if (depth > 5) bist_access(memory, 1'b0, MEMORY_DEPTH[memory] + 5, '0, '0);
             bist_access(memory, 1'b1, 3 * MEMORY_DEPTH[memory] + 2, random64(), '1);
             bist_access(memory, 1'b0, 2, '0, '0);
+        end
+        bist_idle(BIST_READ_LATENCY + 2);
+    end
+endtask
+
+// Every read-data register still holds its last test read, and the sweep has left every word zero.
+// Only valid when no sample has been taken since the restart, because any slot reads the SRAMs.
+task automatic bist_sweep_check(string label);
+    for (int memory = 0; memory < MEMORIES; memory++) begin
+        bist_sel = memory;
+        bist_idle(BIST_READ_LATENCY);
+        if (bist_dout !== last_read[memory]) begin
+            fail($sformatf("%s: bist_dout of SRAM %0d reads %h before any test read, expected the last word read %h",
+                           label, memory, bist_dout, last_read[memory]));
+        end
+    end
+    for (int memory = 0; memory < MEMORIES; memory++) begin
+        bist_sel = memory;
+        for (int address = 0; address < MEMORY_DEPTH[memory]; address++) begin
+            memory_image[memory][address] = '0;
+            bist_access(memory, 1'b0, address, '0, '0);
         end
         bist_idle(BIST_READ_LATENCY + 2);
     end
@@ -1299,6 +1322,12 @@ endtask
 task automatic run_bist();
     int waited;
 
+    // sweep after rst_n, before any sample
+    bist_idle(FIRST_SAMPLE_EDGE);
+    bist_enter();
+    bist_sweep_check("after rst_n");
+    bist_exit();
+
     // entry in the first cycle after rst_n ends, with the full memory test
     clk_phase(1'b1);
     assert_core_reset();
@@ -1311,6 +1340,12 @@ task automatic run_bist();
     bist_memory_test(1'b1);
     bist_exit();
     note("memory test done");
+
+    // sweep after the session, with no sample in between
+    bist_idle(FIRST_SAMPLE_EDGE);
+    bist_enter();
+    bist_sweep_check("after BIST");
+    bist_exit();
 
     // entry and exit at the full input rate
     send_frames(10);
@@ -1398,6 +1433,23 @@ task automatic run_cluster();
             note(line);
         end
     end
+
+    // Carriers longer than the 256-row limit, each closed at the limit and reopened. There is one
+    // for every table entry, so that every entry holds a cluster that reaches the limit. Noise is
+    // off because a single missed row would close a cluster early.
+    check_idle("before the long carriers");
+    pulse_resets(1'b1, 1'b0, random32() % 2);
+    bursts.delete();
+    noise_on = 1'b0;
+    for (int carrier = 0; carrier < 8; carrier++) begin
+        int subband = 4 + 8 * carrier;
+        add_carrier(0, 360 * FRAME, subband, strong_amplitude, (random32() % 1000) / 1000.0);
+        expect_reports(subband - 3, subband + 3, FIRST_HIT_ROW, FIRST_HIT_ROW + 255, 1, 1,
+                       $sformatf("carrier at subband %0d up to the 256-row limit", subband));
+        expect_reports(subband - 3, subband + 3, FIRST_HIT_ROW + 256, 440, 1, 1,
+                       $sformatf("carrier at subband %0d after the 256-row limit", subband));
+    end
+    send_frames(440);
 endtask
 
 // RESETS
