@@ -6,14 +6,15 @@ file mkdir $stage_dir
 # COMBINER REGION
 # Cells added here belong to no group, so the legalizer would push those that lie in the
 # combiner's exclusive region out past the SRAM rows, far from their nets. Each one inside
-# the region, or in the SRAM halo beside it, joins its group before legalization.
+# the region joins its group before legalization. A cell in the halo beside the region
+# stays out of the group, because the legalizer does not pull group members in.
 proc claim_region_cells {} {
     set block [ord::get_db_block]
     set region [$block findRegion combiner]
     if {$region eq "NULL"} return
     set group [lindex [$region getGroups] 0]
     set box [lindex [$region getBoundaries] 0]
-    set margin [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}]
+    set margin 0
     set claimed 0
     foreach instance [$block getInsts] {
         if {[$instance getGroup] ne "NULL" || [[$instance getMaster] isBlock]} continue
@@ -66,8 +67,9 @@ foreach net [$block getNets] {
 # REPAIR
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # Only new and resized cells may move. The others are locked around legalization and
 # released after it, so that their wires stay valid.

@@ -44,6 +44,11 @@ global_placement -timing_driven -routability_driven -density $place_density
 # SCAN CHAINS
 stitch_scan_chains $scan_chains $scan_axil_chain $synchronizer_first_stage
 
+# PORT BUFFERS
+# Every port that switches gets its own buffer, so that the chip sees one known load and
+# drive at each pin.
+buffer_ports -inputs -outputs
+
 # REPAIR AND LEGALIZATION
 # Buffers that placement and repair add belong to no group, so the legalizer would push
 # those inside the combiner's exclusive region out past the SRAM rows, hundreds of

@@ -89,22 +89,30 @@ proc connect_chain {index order} {
         set previous [[$inst findITerm Q] getNet]
     }
 
-    # The RTL ties scan_out low; the tie cell goes once nothing else reads it.
+    # The RTL ties scan_out low through a tie cell and, after synthesis, a buffer. Once the
+    # port moves to the chain, that driver chain reads nothing, so it goes, net by net.
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     set old_net [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $previous
-    if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
-        set iterms [$old_net getITerms]
-        foreach iterm $iterms {
-            set tie [$iterm getInst]
-            if {[string match sg13g2_tie* [[$tie getMaster] getName]] && [llength $iterms] == 1} {
-                odb::dbInst_destroy $tie
+    while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] <= 1} {
+        set next_net "NULL"
+        foreach iterm [$old_net getITerms] {
+            set driver [$iterm getInst]
+            if {![regexp {^sg13g2_(tie|buf_|inv_)} [[$driver getMaster] getName]]} {
+                break
             }
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    set next_net [$input getNet]
+                }
+            }
+            odb::dbInst_destroy $driver
         }
-        if {[llength [$old_net getITerms]] == 0} {
+        if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
             odb::dbNet_destroy $old_net
         }
+        set old_net $next_net
     }
 }
 

@@ -85,5 +85,6 @@ set scan_pairs {
 # PLACEMENT
 set place_density 0.55
 set hold_margin 0.1
+set eco_hold_margin 0.03                    ;# the tree and routing stages already padded to 0.1 ns
 set threads 4
 set synchronizer_first_stage {*_sync.stages?0?*}

@@ -43,6 +43,27 @@ modes = ["shift"]
 input_ns = [0.0, 3.6]
 output_ns = [0.0, 3.6]
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[10]", "m_axis_tdata[11]", "m_axis_tdata[12]", "m_axis_tdata[13]", "m_axis_tdata[14]", "m_axis_tdata[15]",
+         "m_axis_tdata[22]", "m_axis_tdata[23]",
+         "m_axis_tdata[30]", "m_axis_tdata[31]",
+         "s_axil_bresp", "s_axil_rresp"]
+reason = "reserved report bits are 0 by the report format, and every AXI4-Lite response is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_arprot", "s_axil_awprot", "s_axil_wstrb",
+         "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
+         "s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]",
+         "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]"]
+reason = "the protection and strobe inputs are ignored (whole-word writes), configuration registers are at most 10 bits wide, and sample bits outside I [11:0] and Q [27:16] carry nothing"
+
+[[retimed]]
+registers = ["u_cluster.*"]
+reason = "synthesis simplifies the cluster table's allocation and close logic with invariants that hold from reset (a free entry's span, age and lines are zero); the equivalence check of the placed netlist against the RTL from reset proves it"
+
 # DECKS
 # The kit's extra DRC rules run on one core and take over an hour on this die; a release
 # over 10,000 cells leaves them out too.
