@@ -41,7 +41,7 @@ tables-check:
 	@tclsh model/generate_tables.tcl $(LANES)
 	@git diff --exit-code -- rtl/bdet_coefficient_rom.v rtl/bdet_twiddle_rom.v model/bdet_tables.svh
 
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function:
 	signoff run signoff/bdet.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function -j $(THREADS)

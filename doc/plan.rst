@@ -641,9 +641,34 @@ um\ :sup:`2` and 24,400 other cells at about 10.5 um\ :sup:`2`). With the SRAMs 
 wide and 1,315 um high, which we round to 1,973 x 1,315 um (4,111 sites and 348 rows).
 Outside the SRAMs the average standard-cell density is then about 33%.
 
-These figures are estimates. The outline is fixed at RTL freeze from the measured area:
+These figures were estimates. The outline is fixed at RTL freeze from the measured area:
 core area = (measured cell area + 569,738 um\ :sup:`2`) / 0.48, at 1.5:1. ``LANES`` is set
 after the first synthesis to come nearest the planned 31,000 cells.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at 6 lanes. Later RTL changes need a reason from a report, a review or a
+failing test. The outline below is measured on the synthesized netlist with every flop
+counted at its scan size (run place-05, ``make floorplan``).
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+   :widths: 50 50
+
+   * - quantity
+     - value
+   * - synthesized cells (40,424 of which 8,601 registers)
+     - 839,189 um\ :sup:`2` at scan size
+   * - SRAMs (8)
+     - 569,738 um\ :sup:`2`
+   * - core at 48.0%, 1.5:1
+     - 2,098.08 x 1,398.60 um (2,934,375 um\ :sup:`2`, 370 rows of 4,371 sites)
+   * - die (core plus 10.08 um west and east, 11.34 um south and north)
+     - 2,118.24 x 1,421.28 um (3,010,612 um\ :sup:`2`)
+
+The core is 7% wider and 6% taller than the estimate above, because the measured cell area
+is 24% over the estimate of 0.675 mm\ :sup:`2`.
 
 Floorplan
 ---------

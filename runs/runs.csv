@@ -9,3 +9,4 @@ place-03,2026-12-23,new cells inside the region join its group before legalizati
 place-04,2026-12-23,quad channel 120 um; channelizer share 0.30; second repair pass,placement,6,46747,49.6,0.715,0.0,-0.528,-0.223,430,2530,,886325,cells placed in the wider channel
 place-05,2026-12-23,placement blockage over the quad channels,placement,6,46609,49.6,0.838,0.0,-0.508,-0.215,0,145,,884850,chosen; rest of overflow in the lower-row channel
 place-06,2026-12-23,quad channel 150 um,placement,6,46693,49.6,0.792,0.0,-0.481,-0.204,1,70,,885465,one gcell edge over at the region's lower edge; not taken
+place-lanes10,2026-12-23,LANES=10 with the place-05 flow,placement,10,49956,49.8,0.678,0.000,-0.439,-0.187,0,110,,938504,DR-07 check at 10 lanes (4 threads)
