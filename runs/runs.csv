@@ -10,3 +10,7 @@ place-04,2026-12-23,quad channel 120 um; channelizer share 0.30; second repair p
 place-05,2026-12-23,placement blockage over the quad channels,placement,6,46609,49.6,0.838,0.0,-0.508,-0.215,0,145,,884850,chosen; rest of overflow in the lower-row channel
 place-06,2026-12-23,quad channel 150 um,placement,6,46693,49.6,0.792,0.0,-0.481,-0.204,1,70,,885465,one gcell edge over at the region's lower edge; not taken
 place-lanes10,2026-12-23,LANES=10 with the place-05 flow,placement,10,49956,49.8,0.678,0.000,-0.439,-0.187,0,110,,938504,DR-07 check at 10 lanes (4 threads)
+place-07,2026-12-23,buffer on every port; scan_out driver chain removed,placement,6,47143,49.7,0.761,0.000,-0.508,-0.215,0,154,,889192,placement of the signed-off layout (8 threads)
+route-01,2026-12-23,clock trees; routing; ECO at 0.03 ns hold margin,eco,6,51312,52.5,0.013,0.000,0.181,0.072,,,0,971239,flow figures after the ECO; setup before the ECO -0.401 on scan_en paths that sign-off holds
+signoff-01,2026-12-23,first full sign-off (place-05 layout),signoff,6,51885,52.9,0.442,0.000,0.229,0.079,,,0,983320,FAIL: structure; electrical; rtl; record
+signoff-02,2026-12-23,after the signoff-01 fixes (route-01 layout),signoff,6,51312,52.5,0.665,0.000,0.273,0.087,,,0,971239,SIGNOFF PASS
