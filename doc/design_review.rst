@@ -96,6 +96,18 @@ the bench run or layout check named here passes. Bench runs are named by their p
      - FIFO and ``m_axis`` register kept through BIST
      - ``test=bist``, ``test=backpressure``
 
+Status
+------
+
+Every bench run named in the table passes in the sign-off run signoff-02, which also
+passes the grid and macros checks on every SRAM (DR-06). The placement of run place-07
+shows no global-route overflow in the combiner region, and the check repeated at 10 lanes
+(run place-lanes10) shows none either (DR-07). After the clock tree the worst hold slack
+on an SRAM data pin is +0.16 ns at the slow corner and +0.11 ns at the fast one, with every
+mask and test pin above that (DR-08, run route-01). For SR-03 the CFAR issues only plain
+reads and full-word writes, and each SRAM wrapper asserts one request per cycle, so a
+write-through (a read and a write together) would stop the bench.
+
 DR-01 Combiner window
 ---------------------
 

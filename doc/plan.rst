@@ -749,6 +749,19 @@ logic bands share what is left.
 * The CFAR, clustering, report FIFO and registers sit in the east, above the CFAR rows
   SRAM and next to the east-edge pins.
 
+As built at RTL freeze (run place-07), the floorplan script places these from the measured
+core of 2,098.08 x 1,398.60 um:
+
+* The channelizer takes the west 30% of the core (629 um) and the quad starts at
+  x = 639 um. Each quad row leaves a 120 um channel between its two SRAMs under a placement
+  blockage, so the buses that cross the rows keep that channel's vertical tracks.
+* The combiner region is the box (639.36, 540.54) to (1,952.32, 884.52) um, 1,313 um by
+  344 um. It holds every combiner cell (7,662 cells, 168,000 um\ :sup:`2`), spread over
+  the band by padding computed from the band's density, and cells that repair adds inside
+  the box join its group.
+* SRAM halos are 12 um. Metal5 straps cross the SRAMs at a 38 um pitch, one for each
+  supply zone of every macro.
+
 .. list-table:: Pin sides
    :header-rows: 1
    :widths: 16 60 24
