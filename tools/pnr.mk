@@ -70,7 +70,7 @@ $(EQCHECK_DIR)/pass: $(EQCHECK_DIR)/inputs.sha
 EQ_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach kind,256x32 256x48 256x64 64x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(kind)_c2_bm_bist_slow_1p08V_125C.lib)
 
-eqcheck: $(EQCHECK_DIR)/pass
+equivalence: $(EQCHECK_DIR)/pass
 
 # EARLY SIGN-OFF
 early: $(PLACE_DIR)/bdet.odb
