@@ -4,7 +4,7 @@ LANES ?= 6
 BUILD := build
 THREADS ?= 4
 
-.PHONY: all tables sim bench synth floorplan place early check-floorplan check-floorplan-bad eqcheck signoff clean
+.PHONY: all tables sim bench synth floorplan place early check-floorplan check-floorplan-bad equivalence signoff clean
 
 all: place
 
@@ -22,7 +22,7 @@ clean:
 
 # CONTINUOUS INTEGRATION
 # Each check runs even when an earlier one failed; the tally decides the exit code.
-CI_CHECKS := tables-check function synth place check-floorplan check-floorplan-bad eqcheck early
+CI_CHECKS := tables-check function synth place check-floorplan check-floorplan-bad equivalence early
 
 .PHONY: ci tables-check function
 ci:
