@@ -8,14 +8,9 @@ wide at a 75.6 um pitch (20 rows), each centred on a Metal1 rail of its own net 
 the rail at 18.9 um above the core's edge, VSS nine rows higher), connected to TopMetal1
 only, so that no via stack of one net passes through a strap of the other.
 
-The grid generator stopped at the floorplan:
-
-.. code-block:: text
-
-   [WARNING PDN-0178] Remaining channel (10.0800, 173.6600) - (2108.1600, 189.2200) on Metal1 for nets: VDD
-   [WARNING PDN-0178] Remaining channel (10.0800, 207.6800) - (2108.1600, 223.2400) on Metal1 for nets: VSS
-   ... 52 such channels, one around every Metal5 strap
-   [ERROR PDN-0179] Unable to repair all channels.
+The grid generator stopped at the floorplan with 52 warnings of a remaining channel on
+Metal1, one around every Metal5 strap, and the error that it could not repair them (log
+excerpt in ``tools/logs/pdn-01.txt``).
 
 Each channel is the band of rails around one strap whose stacks to TopMetal1 the
 generator takes as blocked by the strap. Connecting Metal1 to Metal5 directly would put a
@@ -27,6 +22,6 @@ list the missing core straps as a departure in the README.
 Figure                    place-07       pdn-01
 ========================= ============== ==============
 Metal5 straps over rows   none           52
-Grid generator            passes         PDN-0179
+Grid generator            passes         stops
 check_power_grid          passes         not reached
 ========================= ============== ==============

@@ -17,8 +17,8 @@ Changes:
   supply zone. check_power_grid passes on VDD and VSS.
 
 The overflow fell from 14,641 to 389 in the region. The worst setup paths are now the
-reset and scan_en trees. repair_timing had reported none (``RSZ-0098 No setup
-violations found``, WNS +0.33 ns), so they appeared in legalization: its maximum
+reset and scan_en trees. repair_timing had reported none (WNS +0.33 ns, log excerpt
+in ``tools/logs/place-02.txt``), so they appeared in legalization: its maximum
 displacement was 414 um. The 988 buffers that placement and repair put into the band
 belong to no group, and the legalizer pushed them out of the exclusive region, past the
 SRAM rows.

@@ -6,8 +6,8 @@ scan outputs cleaned, 47,143 cells, zero overflow in the combiner region, 154 el
 through ``make cts route finish eco`` at 8 threads, in about four minutes.
 
 - **Clock trees.** clk got 2,143 buffers and axil_clk 13, with leaves of at most eight
-  sinks. The tree builder ran with ``-max_skew 0.3`` because unbounded it spent 0.8 ns of
-  skew on data paths. Leaf buffers that repair would have left outside the combiner's
+  sinks. The tree builder ran with a skew bound of 0.3 ns (the setting is in
+  ``tools/logs/route-01.txt``) because unbounded it spent 0.8 ns of skew on data paths. Leaf buffers that repair would have left outside the combiner's
   region are moved to their registers and join the region's group before legalization.
 - **SRAM clock advance (DR-08).** Each SRAM's clock pins move up the tree to the first net
   early enough for an advance of the data and mask hold value less 0.30 ns, which the
