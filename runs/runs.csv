@@ -15,3 +15,4 @@ route-01,2026-12-23,clock trees; routing; ECO at 0.03 ns hold margin,eco,6,51312
 signoff-01,2026-12-23,first full sign-off (place-05 layout),signoff,6,51885,52.9,0.442,0.000,0.229,0.079,,,0,983320,FAIL: structure; electrical; rtl; record
 signoff-02,2026-12-23,after the signoff-01 fixes (route-01 layout),signoff,6,51312,52.5,0.665,0.000,0.273,0.087,,,0,971239,SIGNOFF PASS
 pdn-01,2026-12-23,Metal5 straps over the rows on rails of their own net,floorplan,6,,,,,,,,,,,failed: the grid generator could not repair the channels around the straps; not taken
+signoff-03,2026-12-23,make signoff from a clean clone of 0da1cfc,signoff,6,51312,52.5,0.665,0.000,0.273,0.087,,,0,971239,SIGNOFF PASS with record; own gate-level checks pass
