@@ -70,3 +70,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_subband"    # from the sustained workload's FIGURE cycles_per_subband
 max = 4.0
+
+# OUTLINE
+# Fixed at RTL freeze: 48% utilization of the synthesized cells at scan size and the eight
+# SRAMs, 1.5:1, core 2,098.08 x 1,398.60 um inside a die of 2,118.24 x 1,421.28 um.
+[[goal]]
+figure = "die_area_um2"
+max = 3010613
