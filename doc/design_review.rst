@@ -1,9 +1,8 @@
 Design review
 =============
 
-The architecture plan was reviewed against the customer's requirements before design
-work, and its design review found DR-01 to DR-11. A second review of the fixed plan found
-SR-01 to SR-05. Every finding is fixed in the specification. A finding stays open until
+The specification was reviewed before design work, and that review found DR-01 to DR-11.
+A second review of the fixed specification found SR-01 to SR-05. Every finding is fixed in the specification. A finding stays open until
 the bench run or layout check named here passes. Bench runs are named by their plusargs.
 
 .. list-table::
@@ -170,7 +169,7 @@ placement run reports global-route overflow over the combiner region, once also 
 DR-08 SRAM hold
 ---------------
 
-The plan sized the clock advance from the address hold (0.85 ns), while data and mask need
+The first specification sized the clock advance from the address hold (0.85 ns), while data and mask need
 up to 1.02 ns at the slow corner, which left 1,664 data and mask pins about 0.17 ns short.
 The advance now comes from the data and mask values of each SRAM and corner (the
 specification, section Clocking). The clock tree run reports hold slack at slow and fast
@@ -195,14 +194,14 @@ DR-11 Warm-up
 -------------
 
 A decision rests only on samples after the reset from row 82, and clustering looks one row
-further, so the planned 72 let noise give false hits on low reference sums. Hits are now
+further, so the first value of 72 let noise give false hits on low reference sums. Hits are now
 suppressed up to row 84 after ``rst_n`` and after BIST. ``test=warmup`` counts hits in the
 first 100 time steps after each reset and after BIST exit.
 
 SR-01 CFAR reference window
 ---------------------------
 
-The architecture plan left the reference window open, so a window next to the cell under
+The first specification left the reference window open, so a window next to the cell under
 test took in the burst's own metrics, which spread over neighbouring subbands through the
 filter and the drift tracks. A strong burst then raised its own threshold. The reference
 is now the whole 16-row columns with ``5 <= |s - k| <= 12``, which excludes the own column

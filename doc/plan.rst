@@ -10,8 +10,8 @@ two-dimensional CFAR test. We harden it as one flat block, ``bdet``, in IHP SG13
 
 This note is the specification from which the RTL, the reference model and the testbench
 are written. What is seen at the ports and registers, the resets and the integration
-rules are in the interface specification. Where this note differs from the architecture
-plan, this note holds, and the project's design review lists the differences.
+rules are in the interface specification. The design review lists every change that its
+findings made to this note.
 
 Notation
 --------
@@ -23,7 +23,7 @@ requantization rounds half up and then saturates:
 * ``sat_sN(x)`` clamps to ``-2^(N-1) .. 2^(N-1)-1`` and ``sat_uN(x)`` to ``0 .. 2^N-1``.
 
 The parameter ``LANES`` (legal 6 to 10) sets the number of drift tracks, ``T = 4 * LANES``.
-It is 6 (24 tracks), the value nearest the planned 31,000 cells after the first synthesis
+It is 6 (24 tracks), the value nearest the estimated 31,000 cells after the first synthesis
 (40,319 cells at 6 lanes, 41,193 at 8 and 42,824 at 10, run synth-lanes6 to synth-lanes10).
 Figures below are for ``LANES = 6`` unless stated.
 
@@ -85,8 +85,8 @@ Data flow
      - 1,600
      - 300
 
-The cell and flop counts are the architecture plan's estimates (31,000 cells and 6,600
-flops in total). The sizes measured at RTL freeze replace them in the outline below.
+The cell and flop counts are the first estimates (31,000 cells and 6,600 flops in
+total). The sizes measured at RTL freeze replace them in the outline below.
 
 Slots and items
 ---------------
@@ -643,7 +643,7 @@ Outside the SRAMs the average standard-cell density is then about 33%.
 
 These figures were estimates. The outline is fixed at RTL freeze from the measured area:
 core area = (measured cell area + 569,738 um\ :sup:`2`) / 0.48, at 1.5:1. ``LANES`` is set
-after the first synthesis to come nearest the planned 31,000 cells.
+after the first synthesis to come nearest the estimated 31,000 cells.
 
 RTL freeze
 ~~~~~~~~~~

@@ -1,7 +1,7 @@
 pdn-01: Metal5 straps over the standard-cell rows (not taken)
 =============================================================
 
-The customer's requirements put the grid on Metal5 and TopMetal1. The grid of place-07
+The specification puts the grid on Metal5 and TopMetal1. The grid of place-07
 has Metal5 straps only across the SRAMs; over the rows, Metal1 rails reach the TopMetal1
 straps through via stacks. This trial added horizontal Metal5 straps over the rows, 1.8 um
 wide at a 75.6 um pitch (20 rows), each centred on a Metal1 rail of its own net (VDD on
