@@ -641,7 +641,7 @@ um\ :sup:`2` and 24,400 other cells at about 10.5 um\ :sup:`2`). With the SRAMs 
 wide and 1,315 um high, which we round to 1,973 x 1,315 um (4,111 sites and 348 rows).
 Outside the SRAMs the average standard-cell density is then about 33%.
 
-These figures were estimates. The outline is fixed at RTL freeze from the measured area:
+These figures were estimates. The outline was fixed at RTL freeze from the measured area:
 core area = (measured cell area + 569,738 um\ :sup:`2`) / 0.48, at 1.5:1. ``LANES`` is set
 after the first synthesis to come nearest the estimated 31,000 cells.
 
@@ -669,6 +669,18 @@ counted at its scan size (run place-05, ``make floorplan``).
 
 The core is 7% wider and 6% taller than the estimate above, because the measured cell area
 is 24% over the estimate of 0.675 mm\ :sup:`2`.
+
+Since RTL freeze the core and the die are fixed figures of the floorplan settings, and
+the floorplan no longer sizes them. It reports the utilization that it measures on the
+scan netlist, and ``make check-floorplan`` holds that figure to 48% within 0.5 points.
+The tolerance is derived from what a resized core would do. At 48% a change of 0.5
+points is 1.04% of the core's area (about 14,700 um\ :sup:`2`, 230 scan flops or 0.9% of
+the cell area). A core sized afresh for it would differ by 0.52% on each side, 7.3 um in
+height and 10.9 um in width, which is two rows and 23 sites. A netlist within the
+tolerance therefore would have given nearly the same die, and one outside it no longer
+fits the outline that the die price was set on, so the outline must be reviewed before
+layout goes on. The check rejects a copy of the floorplan in which every cell of drive 1
+takes its drive-2 twin (50.3%).
 
 Floorplan
 ---------

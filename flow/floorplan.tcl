@@ -37,19 +37,20 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $aspect_ratio / $site_width) * $site_width}]
-set core_llx [expr {ceil($core_margin / $site_width) * $site_width}]
-set core_lly [expr {ceil($core_margin / $row_height) * $row_height}]
 set core_urx [expr {$core_llx + $core_width}]
 set core_ury [expr {$core_lly + $core_height}]
 initialize_floorplan -site $site \
     -die_area [list 0 0 [expr {$core_urx + $core_llx}] [expr {$core_ury + $core_lly}]] \
     -core_area [list $core_llx $core_lly $core_urx $core_ury]
-puts [format "FLOORPLAN cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
-    $cell_area $macro_area $core_width $core_height \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "FLOORPLAN cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, utilization %.2f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {100.0 * $utilization}]]
+set report [open $build_dir/floorplan/report.txt w]
+puts $report [format "cell_area_um2 %.0f" $cell_area]
+puts $report [format "sram_area_um2 %.0f" $macro_area]
+puts $report [format "core_um %.2f %.2f" $core_width $core_height]
+puts $report [format "utilization_pct %.2f" [expr {100.0 * $utilization}]]
+close $report
 
 # Tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

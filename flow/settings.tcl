@@ -25,9 +25,15 @@ foreach kind $sram_kinds {
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 
 # FLOORPLAN
+# The outline is fixed at RTL freeze (specification, section RTL freeze). The scan netlist
+# must fill it to 48% within the tolerance that the same section derives.
+set core_width 2098.08                      ;# 4,371 sites
+set core_height 1398.60                     ;# 370 rows
+set core_llx 10.08
+set core_lly 11.34
 set target_utilization 0.48
+set utilization_tolerance 0.005
 set aspect_ratio 1.5                        ;# width over height
-set core_margin 10.0
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
