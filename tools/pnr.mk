@@ -40,11 +40,18 @@ $(PLACE_DIR)/bdet.odb: $(PLACE_DIR)/inputs.sha
 place: $(PLACE_DIR)/bdet.odb
 
 # FLOORPLAN AND SCAN CHECK
+# The outline and the scan netlist's utilization are checked on the floorplan, the rest
+# on the placement.
 check-floorplan: $(PLACE_DIR)/bdet.odb
+	$(LAYPNR) -log $(FLOORPLAN_DIR)/check_outline.log flow/check_outline.tcl
 	$(LAYPNR) -log $(PLACE_DIR)/check_floorplan.log flow/check_floorplan.tcl
 
-# The check must reject a placement whose SRAM is turned and whose pins left their edges.
+# The checks must reject a netlist that outgrew the outline, and a placement whose SRAM
+# is turned and whose pins left their edges.
 check-floorplan-bad: $(PLACE_DIR)/bdet.odb
+	@if CHECK_EDIT=tests/cases/netlist_grown.tcl $(LAYPNR) -log $(FLOORPLAN_DIR)/check_outline_bad.log \
+		flow/check_outline.tcl; then echo "ERROR: the check passed a netlist that does not fit"; exit 1; \
+		else echo "the check rejected the grown netlist, as it should"; fi
 	@if CHECK_EDIT=tests/cases/floorplan_bad.tcl $(LAYPNR) -log $(PLACE_DIR)/check_floorplan_bad.log \
 		flow/check_floorplan.tcl; then echo "ERROR: the check passed a bad floorplan"; exit 1; \
 		else echo "the check rejected the bad floorplan, as it should"; fi
