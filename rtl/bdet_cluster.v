@@ -62,8 +62,8 @@ end
 // The line of an entry holds its hit bits of the previous row from subband s - 1
 // upward at the bottom and those of the current row below s at the top. It shifts
 // down by one for every cell, so the touch test reads fixed positions.
-reg        entry_open    [0:7];
-reg        entry_added   [0:7];     // a hit joined in this row
+reg [7:0]  entry_open;
+reg [7:0]  entry_added;             // a hit joined in this row
 reg [7:0]  entry_span    [0:7];     // row minus start row
 reg [64:0] entry_line    [0:7];
 reg [9:0]  entry_metric  [0:7];

@@ -60,10 +60,6 @@ names = ["s_axil_arprot", "s_axil_awprot", "s_axil_wstrb",
          "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]"]
 reason = "the protection and strobe inputs are ignored (whole-word writes), configuration registers are at most 10 bits wide, and sample bits outside I [11:0] and Q [27:16] carry nothing"
 
-[[retimed]]
-registers = ["u_cluster.*"]
-reason = "synthesis simplifies the cluster table's allocation and close logic with invariants that hold from reset (a free entry's span, age and lines are zero); the equivalence check of the placed netlist against the RTL from reset proves it"
-
 # DECKS
 # The kit's extra DRC rules run on one core and take over an hour on this die; a release
 # over 10,000 cells leaves them out too.
