@@ -651,7 +651,7 @@ RTL freeze
 The RTL is frozen at 6 lanes. Later RTL changes need a reason from a report, a review or a
 failing test. One change has been made since. The cluster table's open and joined flags
 were single-bit arrays (``reg entry_open [0:7]``), whose bits the sign-off's RTL check
-paired with the netlist's in the other order, so that the 40 registers that read them
+appears to pair with the netlist's in the other order (run rtl-01), so that the 40 registers that read them
 (open, joined, free, touched and closed flags) seemed to differ from the RTL. They are now
 8-bit vectors. The function is the same, and synthesis writes the same netlist byte for
 byte. The check then passes with no register taken out of its proof. The outline below is measured on the synthesized netlist with every flop

@@ -13,8 +13,9 @@ We ran ``signoff run --only rtl`` on the route-01 netlist with the entry removed
 module (``reg entry_open [0:7]`` and ``reg entry_added [0:7]``): the open, joined, free,
 touched and closed flags of the eight entries. The netlist's logic for them is right; the
 free flag of entry 0, for example, loads the inverse of open flag 0 when stage 1 is high,
-as the RTL says. No register that reads only multi-bit arrays or vectors failed. The check
-pairs the bits of a single-bit array with the netlist's in the other order.
+as the RTL says. No register that reads only multi-bit arrays or vectors failed. We take
+the cause to be the pairing of a single-bit array's bits with the netlist's, which the
+check reads in the other order; we did not trace it inside the check.
 
 The two arrays are now 8-bit vectors. Synthesis writes the same netlist byte for byte (the
 floorplan and placement stages saw no change of their input), and the check passes with
