@@ -53,6 +53,14 @@ if {$mode eq "func"} {
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
+
+# FANOUT
+# The kit's Liberty sets default_max_fanout 8, and the sign-off holds every net to it,
+# clock nets included, so the limit is the kit's and this line only restates it. Slew and
+# load would allow far more: a drive-1 cell may drive 0.3 pF at the slow corner, and a
+# load with its share of wire (2.7 fF of pin, about 20 um at 0.17 fF/um) is about 6 fF, so
+# about 48 loads. Placement without this line, or with 1000 here, keeps the same limit
+# (runs place-09 and place-10).
 set_max_fanout 8 [current_design]
 
 # PORT DELAYS

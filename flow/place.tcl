@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/scan.tcl
+source flow/buffer_census.tcl
 
 read_db $build_dir/floorplan/bdet.odb
 read_sdc $sdc_file
@@ -39,7 +40,11 @@ set_placement_padding -instances $combiner_cells -left $combiner_padding -right 
 puts [format "COMBINER density %.3f, padding %d sites each side" $region_density $combiner_padding]
 
 # GLOBAL PLACEMENT
+set census $build_dir/place/buffers.txt
+file delete $census
+buffer_census $census floorplan
 global_placement -timing_driven -routability_driven -density $place_density
+buffer_census $census global_placement
 
 # SCAN CHAINS
 stitch_scan_chains $scan_chains $scan_axil_chain $synchronizer_first_stage
@@ -48,6 +53,7 @@ stitch_scan_chains $scan_chains $scan_axil_chain $synchronizer_first_stage
 # Every port that switches gets its own buffer, so that the chip sees one known load and
 # drive at each pin.
 buffer_ports -inputs -outputs
+buffer_census $census buffer_ports
 
 # REPAIR AND LEGALIZATION
 # Buffers that placement and repair add belong to no group, so the legalizer would push
@@ -69,7 +75,9 @@ proc claim_region_cells {region} {
 }
 estimate_parasitics -placement
 repair_design
+buffer_census $census repair_design
 repair_timing -setup
+buffer_census $census repair_timing
 claim_region_cells $region
 detailed_placement
 
@@ -80,6 +88,7 @@ repair_timing -setup
 claim_region_cells $region
 detailed_placement
 check_placement -verbose
+buffer_census $census placed
 global_connect
 foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net -error_file $build_dir/place/grid_$net.rpt} message]} {

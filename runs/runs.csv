@@ -16,3 +16,7 @@ signoff-01,2026-12-23,first full sign-off (place-05 layout),signoff,6,51885,52.9
 signoff-02,2026-12-23,after the signoff-01 fixes (route-01 layout),signoff,6,51312,52.5,0.665,0.000,0.273,0.087,,,0,971239,SIGNOFF PASS
 pdn-01,2026-12-23,Metal5 straps over the rows on rails of their own net,floorplan,6,,,,,,,,,,,failed: the grid generator could not repair the channels around the straps; not taken
 signoff-03,2026-12-23,make signoff from a clean clone of 0da1cfc,signoff,6,51312,52.5,0.665,0.000,0.273,0.087,,,0,971239,SIGNOFF PASS with record; own gate-level checks pass
+rtl-01,2026-12-23,cluster flags as vectors; retimed entry removed,rtl check,6,,,,,,,,,,,PASS without the retimed entry (40 registers failed with it removed and single-bit arrays)
+place-08,2026-12-23,buffer census in placement,placement,6,47143,49.7,0.761,0.000,-0.508,-0.215,0,154,,889192,fanout limit of 8 needs 3100 of the 6727 added cells
+place-09,2026-12-23,no set_max_fanout in the constraints,placement,6,46982,49.7,0.751,0.000,-0.500,-0.212,1,95,,889101,the Liberty's limit of 8 still holds every net
+place-10,2026-12-23,set_max_fanout 1000,placement,6,46982,49.7,0.751,0.000,-0.500,-0.212,1,95,,889101,same as place-09
