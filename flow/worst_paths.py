@@ -1,0 +1,83 @@
+"""Worst setup and hold paths of each mode and corner, from the sign-off's timing reports.
+
+Prints one reStructuredText table: for every mode, corner and check, the worst path of each
+path group, with its start, end, unit and slack.
+"""
+import argparse
+import pathlib
+import re
+import sys
+
+
+def unit_of(pin):
+    name = pin.split("/")[0]
+    parts = name.split(".")
+    if len(parts) > 1 and parts[0].startswith("u_"):
+        if parts[1].startswith("u_") or parts[1].startswith("g_"):
+            return parts[0] + "." + parts[1].split("[")[0]
+        return parts[0]
+    return "port" if "." not in name and "/" not in pin else name
+
+
+def short(point):
+    match = re.match(r"^(\S+) \((input|output) port clocked by (\S+)\)$", point)
+    if match:
+        return f"{match.group(1)} ({match.group(2)})"
+    return point.split(" ")[0]
+
+
+def paths_of(report):
+    paths = []
+    current = {}
+    for line in report.read_text().splitlines():
+        if line.startswith("Startpoint:"):
+            current = {"start": short(line.split(":", 1)[1].strip())}
+        elif line.startswith("Endpoint:"):
+            current["end"] = short(line.split(":", 1)[1].strip())
+        elif line.startswith("Path Group:"):
+            current["group"] = line.split(":", 1)[1].strip()
+        else:
+            match = re.match(r"^\s+(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)", line)
+            if match and current:
+                current["slack"] = float(match.group(1))
+                paths.append(current)
+                current = {}
+    return paths
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("timing", help="the sign-off's timing folder (MODE/CORNER/setup.rpt)")
+    arguments = parser.parse_args()
+    root = pathlib.Path(arguments.timing)
+    rows = []
+    for mode in sorted(path.name for path in root.iterdir() if path.is_dir()):
+        for corner in sorted(path.name for path in (root / mode).iterdir() if path.is_dir()):
+            for check in ("setup", "hold"):
+                report = root / mode / corner / f"{check}.rpt"
+                if not report.exists():
+                    sys.exit(f"worst_paths: {report} is missing")
+                paths = paths_of(report)
+                if not paths:
+                    sys.exit(f"worst_paths: no path in {report}")
+                worst = {}
+                for path in paths:
+                    group = path.get("group", "-")
+                    if group not in worst or path["slack"] < worst[group]["slack"]:
+                        worst[group] = path
+                for group, path in sorted(worst.items(), key=lambda item: item[1]["slack"]):
+                    rows.append((mode, corner.split("_")[0], check, group, path["start"],
+                                 path["end"], unit_of(path["end"]), f"{path['slack']:+.3f}"))
+    header = ("mode", "corner", "check", "group", "start", "end", "unit", "slack (ns)")
+    widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
+    rule = " ".join("=" * width for width in widths)
+    print(rule)
+    print(" ".join(str(value).ljust(width) for value, width in zip(header, widths)))
+    print(rule)
+    for row in rows:
+        print(" ".join(str(value).ljust(width) for value, width in zip(row, widths)))
+    print(rule)
+
+
+if __name__ == "__main__":
+    main()
