@@ -59,6 +59,25 @@ signoff: eco views picture
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# FULL DRC DECK AND DENSITY
+# The sign-off configuration leaves out the kit's extra DRC rules and its density rules,
+# which take over an hour on this die. Each run here adds one of them to a copy of that
+# configuration under build/ and runs the DRC alone, on the GDS of the ECO stage.
+DECKS_DIR := $(BUILD)/decks
+
+.PHONY: drc-extra drc-density
+drc-extra: eco
+	@mkdir -p $(DECKS_DIR)
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/bdet.toml > $(DECKS_DIR)/bdet_extra.toml
+	@grep -q '^extra_rules = true$$' $(DECKS_DIR)/bdet_extra.toml || { echo "ERROR: no [decks] extra_rules line to turn on"; exit 1; }
+	signoff run $(DECKS_DIR)/bdet_extra.toml --only drc --out $(DECKS_DIR)/extra -j $(THREADS)
+
+drc-density: eco
+	@mkdir -p $(DECKS_DIR)
+	sed -e 's/^extra_rules = false$$/extra_rules = false\ndensity = true/' signoff/bdet.toml > $(DECKS_DIR)/bdet_density.toml
+	@grep -q '^density = true$$' $(DECKS_DIR)/bdet_density.toml || { echo "ERROR: no [decks] extra_rules line to add density beside"; exit 1; }
+	signoff run $(DECKS_DIR)/bdet_density.toml --only drc --out $(DECKS_DIR)/density -j $(THREADS)
+
 own-checks:
 	@status=0; \
 	for check in scan-shift scan-shift-broken reset-state reset-state-broken; do \
