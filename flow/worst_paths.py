@@ -1,7 +1,7 @@
 """Worst setup and hold paths of each mode and corner, from the sign-off's timing reports.
 
-Prints one reStructuredText table: for every mode, corner and check, the worst path of each
-path group, with its start, end, unit and slack.
+Prints one reStructuredText table: for every mode, corner and check, or for every report
+named with --report, the worst path of each path group, with its start, end, unit and slack.
 """
 import argparse
 import pathlib
@@ -45,37 +45,51 @@ def paths_of(report):
     return paths
 
 
+def worst_rows(report, labels):
+    if not report.exists():
+        sys.exit(f"worst_paths: {report} is missing")
+    paths = paths_of(report)
+    if not paths:
+        sys.exit(f"worst_paths: no path in {report}")
+    worst = {}
+    for path in paths:
+        group = path.get("group", "-")
+        if group not in worst or path["slack"] < worst[group]["slack"]:
+            worst[group] = path
+    return [labels + (group, path["start"], path["end"], unit_of(path["end"]), f"{path['slack']:+.3f}")
+            for group, path in sorted(worst.items(), key=lambda item: item[1]["slack"])]
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("timing", help="the sign-off's timing folder (MODE/CORNER/setup.rpt)")
+    parser.add_argument("timing", nargs="?", help="the sign-off's timing folder (MODE/CORNER/setup.rpt)")
+    parser.add_argument("--report", action="append", default=[], metavar="LABEL=FILE",
+                        help="a single timing report of the flow, such as build/place/setup_slow.rpt")
     arguments = parser.parse_args()
-    root = pathlib.Path(arguments.timing)
     rows = []
-    for mode in sorted(path.name for path in root.iterdir() if path.is_dir()):
-        for corner in sorted(path.name for path in (root / mode).iterdir() if path.is_dir()):
-            for check in ("setup", "hold"):
-                report = root / mode / corner / f"{check}.rpt"
-                if not report.exists():
-                    sys.exit(f"worst_paths: {report} is missing")
-                paths = paths_of(report)
-                if not paths:
-                    sys.exit(f"worst_paths: no path in {report}")
-                worst = {}
-                for path in paths:
-                    group = path.get("group", "-")
-                    if group not in worst or path["slack"] < worst[group]["slack"]:
-                        worst[group] = path
-                for group, path in sorted(worst.items(), key=lambda item: item[1]["slack"]):
-                    rows.append((mode, corner.split("_")[0], check, group, path["start"],
-                                 path["end"], unit_of(path["end"]), f"{path['slack']:+.3f}"))
-    header = ("mode", "corner", "check", "group", "start", "end", "unit", "slack (ns)")
+    if arguments.timing:
+        root = pathlib.Path(arguments.timing)
+        if not root.is_dir():
+            sys.exit(f"worst_paths: {root} is not a folder")
+        for mode in sorted(path.name for path in root.iterdir() if path.is_dir()):
+            for corner in sorted(path.name for path in (root / mode).iterdir() if path.is_dir()):
+                for check in ("setup", "hold"):
+                    rows += worst_rows(root / mode / corner / f"{check}.rpt", (mode, corner.split("_")[0], check))
+        header = ("mode", "corner", "check", "group", "start", "end", "unit", "slack (ns)")
+    else:
+        for item in arguments.report:
+            label, _, name = item.partition("=")
+            rows += worst_rows(pathlib.Path(name), (label,))
+        header = ("report", "group", "start", "end", "unit", "slack (ns)")
+    if not rows:
+        sys.exit("worst_paths: nothing to read")
     widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
     rule = " ".join("=" * width for width in widths)
     print(rule)
-    print(" ".join(str(value).ljust(width) for value, width in zip(header, widths)))
+    print(" ".join(str(value).ljust(width) for value, width in zip(header, widths)).rstrip())
     print(rule)
     for row in rows:
-        print(" ".join(str(value).ljust(width) for value, width in zip(row, widths)))
+        print(" ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip())
     print(rule)
 
 

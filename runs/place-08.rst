@@ -56,3 +56,26 @@ held to the same limit (their leaves take 8 sinks at most).
 
 Only placement was run for place-09 and place-10, in scratch copies of the flow. Their
 small differences from place-08 come from the changed constraints file alone.
+
+Worst paths at placement (place-08, ideal clocks, before hold repair), written by
+``flow/worst_paths.py`` from ``build/place/setup_slow.rpt``, ``hold_slow.rpt`` and
+``hold_fast.rpt``:
+
+========== ============ ===================================================== ============================================================== ======================= ==========
+report     group        start                                                 end                                                            unit                    slack (ns)
+========== ============ ===================================================== ============================================================== ======================= ==========
+setup slow clk          u_combiner.u_store.g_macro[1].u_sram.g_256x48.u_macro u_combiner.u_store.g_macro[1].u_sram.read_data[23]$_DFFE_PP0P_ u_combiner.u_store      +0.760
+setup slow asynchronous u_reset_sync.stages[1]$_DFF_PN0_                      u_transform.u_twiddle_0.value_im[7]$_DFFE_PP0P_                u_transform.u_twiddle_0 +1.360
+setup slow path delay   u_control.q2$_DFF_PP0_                                u_correlator.u_state.g_64x64.u_macro/A_BIST_EN                 u_correlator.u_state    +1.770
+setup slow axil_clk     scan_en (input)                                       u_registers.cfar_scale[6]$_DFFE_PP0P_                          u_registers             +2.100
+hold slow  clk          u_cfar.group_word[34]$_DFFE_PP0P_                     u_cfar.u_rows.g_256x64.u_macro                                 u_cfar.u_rows           -0.510
+hold slow  axil_clk     scan_in[7] (input)                                    u_axil_reset_sync.stages[0]$_DFF_PN0_                          u_axil_reset_sync       +0.390
+hold slow  asynchronous u_axil_reset_sync.stages[1]$_DFF_PN0_                 u_registers.cfar_scale[4]$_DFFE_PP0P_                          u_registers             +1.520
+hold fast  clk          u_cfar.group_word[34]$_DFFE_PP0P_                     u_cfar.u_rows.g_256x64.u_macro                                 u_cfar.u_rows           -0.210
+hold fast  axil_clk     scan_in[7] (input)                                    u_axil_reset_sync.stages[0]$_DFF_PN0_                          u_axil_reset_sync       +0.120
+hold fast  asynchronous u_axil_reset_sync.stages[1]$_DFF_PN0_                 u_registers.cfar_scale[4]$_DFFE_PP0P_                          u_registers             +0.590
+========== ============ ===================================================== ============================================================== ======================= ==========
+
+Setup is limited by the read of a partial-magnitude SRAM into its output register, which
+the combiner's select and add trees follow. The hold misses into the CFAR rows SRAM's data
+pins are the SRAM hold that the clock tree stage meets by clocking the SRAMs early (DR-08).
