@@ -3,12 +3,13 @@
 CTS_DIR := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
 FINAL_DIR := $(BUILD)/final
-VIEWS_DIR := $(BUILD)/views
+VIEWS_DIR := $(BUILD)/handoff
 PICTURE_DIR := $(BUILD)/picture
 ECO_DIR := $(BUILD)/eco
 BACKEND_COMMON := flow/settings.tcl flow/load.tcl constraints/bdet.sdc
 BACKEND_PNR := BUILD=$(BUILD) laypnr -threads $(THREADS) -exit -no_splash
 VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
 
 # laypnr's tree builder spends skew on data paths unless -max_skew bounds it, and the
 # sign-off keeps port registers within 300 ps of the mean arrival.
@@ -61,17 +62,22 @@ $(FINAL_DIR)/bdet.gds: $(FINAL_DIR)/gds.sha
 
 gds: $(FINAL_DIR)/bdet.gds
 
-# ABSTRACT AND TIMING VIEWS
-# Each corner is written in a session of its own.
+# HAND-OFF VIEWS
+# Each corner's timing model is written in a session of its own, and so are the stand-alone
+# constraints of each mode and corner, which read that corner's parasitics.
 $(VIEWS_DIR)/inputs.sha: $(ECO_DIR)/bdet.gds FORCE
-	$(call content_stamp,$(ECO_DIR)/bdet.odb flow/views.tcl $(BACKEND_COMMON))
+	$(call content_stamp,$(ECO_DIR)/bdet.odb $(ECO_DIR)/bdet.gds flow/views.tcl $(BACKEND_COMMON))
 
 $(VIEWS_DIR)/bdet.lef: $(VIEWS_DIR)/inputs.sha
-	@for corner in $(VIEW_CORNERS); do \
-		VIEW_CORNER=$$corner $(BACKEND_PNR) -log $(VIEWS_DIR)/views_$$corner.log flow/views.tcl > /dev/null \
-			|| { tail -30 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
-	done
-	@ls $(VIEWS_DIR)/bdet.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bdet_$(corner).lib)
+	@rm -f $@
+	@mkdir -p $(VIEWS_DIR)/work
+	@for corner in $(VIEW_CORNERS); do for view in model $(VIEW_MODES); do \
+		log=$(VIEWS_DIR)/work/views_$${view}_$$corner.log; \
+		VIEW_CORNER=$$corner VIEW_KIND=$$view $(BACKEND_PNR) -log $$log flow/views.tcl > /dev/null \
+			|| { tail -30 $$log; rm -f $@; exit 1; }; \
+	done; done
+	cp $(ECO_DIR)/bdet.gds $(VIEWS_DIR)/bdet.gds
+	@ls $(VIEWS_DIR)
 
 views: $(VIEWS_DIR)/bdet.lef
 
