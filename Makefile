@@ -84,3 +84,61 @@ own-checks:
 		$(MAKE) --no-print-directory $$check GATESIM_NETLIST=$(FINAL_NETLIST) || status=1; \
 	done; \
 	exit $$status
+
+# HAND-OFF
+# The views of the signed-off layout, checked against the specification and timed at the
+# boundary as the chip's timer sees them. Each check must also reject its bad input.
+.PHONY: handoff copy-views check-abstract check-abstract-bad check-boundary check-boundary-bad
+HANDOFF_CHECKS := check-abstract check-abstract-bad check-boundary check-boundary-bad
+OPENROAD_CHECK := BUILD=$(BUILD) openroad -threads $(THREADS) -exit -no_splash
+
+handoff: views
+	@status=0; \
+	for check in $(HANDOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# The committed views are copies of the built ones, which sign-off compares.
+COMMITTED_VIEWS := bdet.lef $(foreach corner,$(VIEW_CORNERS),bdet_$(corner).lib)
+
+copy-views: $(VIEWS_DIR)/bdet.lef
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+
+check-abstract: $(VIEWS_DIR)/bdet.lef
+	$(OPENROAD_CHECK) -log $(VIEWS_DIR)/work/check_abstract.log flow/check_abstract.tcl > /dev/null \
+		|| { grep -E '^(FAIL|Error)' $(VIEWS_DIR)/work/check_abstract.log; exit 1; }
+	@sed -n '/^abstract /,$$p' $(VIEWS_DIR)/work/check_abstract.log
+
+# The bad abstract has a sample pin on the east edge, a VDD shape on Metal5, an obstruction
+# on TopMetal2 and no scan_out[7], and the check must name each of them.
+check-abstract-bad: $(VIEWS_DIR)/bdet.lef
+	tclsh tests/cases/abstract_bad.tcl $(VIEWS_DIR)/bdet.lef $(VIEWS_DIR)/work/abstract_bad.lef
+	@log=$(VIEWS_DIR)/work/check_abstract_bad.log; \
+	if ABSTRACT=$(VIEWS_DIR)/work/abstract_bad.lef ABSTRACT_REPORT=$(VIEWS_DIR)/work/abstract_bad.rpt \
+		$(OPENROAD_CHECK) -log $$log flow/check_abstract.tcl > /dev/null; then \
+		echo "ERROR: the abstract check passed the bad abstract"; exit 1; fi; \
+	grep '^FAIL' $$log; \
+	for fault in 'pin s_axis_tvalid lies on the east edge' 'supply pin VDD has a shape on Metal5' \
+		'obstructions on TopMetal2' 'scan_out\[7\] is a port of the netlist but no pin'; do \
+		grep -q "^FAIL .*$$fault" $$log || { echo "ERROR: the abstract check missed: $$fault"; exit 1; }; \
+	done; \
+	echo "the abstract check rejected the bad abstract, as it should"
+
+check-boundary: $(VIEWS_DIR)/bdet.lef
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+		BUILD=$(BUILD) BOUNDARY_CORNER=$$corner sta -no_splash -exit flow/check_boundary.tcl \
+			> $(VIEWS_DIR)/work/check_boundary_$$corner.log 2>&1 || status=1; \
+		grep -E '^(FAIL|Error|BOUNDARY)' $(VIEWS_DIR)/work/check_boundary_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# The bad slow view gives m_axis_tvalid 4 ns more clock-to-output delay.
+check-boundary-bad: $(VIEWS_DIR)/bdet.lef
+	tclsh tests/cases/boundary_bad.tcl $(VIEWS_DIR)/bdet_slow.lib $(VIEWS_DIR)/work/boundary_bad.lib
+	@log=$(VIEWS_DIR)/work/check_boundary_bad.log; \
+	if BUILD=$(BUILD) BOUNDARY_CORNER=slow BOUNDARY_LIBERTY=$(VIEWS_DIR)/work/boundary_bad.lib \
+		BOUNDARY_REPORT=$(VIEWS_DIR)/work/boundary_bad.rpt sta -no_splash -exit flow/check_boundary.tcl > $$log 2>&1; then \
+		echo "ERROR: the boundary check passed the bad view"; exit 1; fi; \
+	grep '^FAIL' $$log; \
+	grep -q '^FAIL m_axis_tvalid misses setup' $$log || { echo "ERROR: the boundary check missed m_axis_tvalid"; exit 1; }; \
+	echo "the boundary check rejected the bad view, as it should"
