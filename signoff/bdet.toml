@@ -7,6 +7,24 @@ synth = "build/synth/bdet.v"
 def = "build/eco/bdet.def"
 gds = "build/eco/bdet.gds"
 
+# HAND-OFF VIEWS
+# make views writes them into build/handoff, and make copy-views copies them into views/
+[[rebuilt]]
+committed = "views/bdet.lef"
+built = "build/handoff/bdet.lef"
+
+[[rebuilt]]
+committed = "views/bdet_slow.lib"
+built = "build/handoff/bdet_slow.lib"
+
+[[rebuilt]]
+committed = "views/bdet_typ.lib"
+built = "build/handoff/bdet_typ.lib"
+
+[[rebuilt]]
+committed = "views/bdet_fast.lib"
+built = "build/handoff/bdet_fast.lib"
+
 # PORT BUDGETS BEYOND THE LOCKED ONES
 # Scan ports have no functional budget. They are timed against the tester at 2 ns in and
 # out, and in shift mode the functional ports keep the budgets that they have at speed.
