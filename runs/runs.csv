@@ -20,3 +20,4 @@ rtl-01,2026-12-23,cluster flags as vectors; retimed entry removed,rtl check,6,,,
 place-08,2026-12-23,buffer census in placement,placement,6,47143,49.7,0.761,0.000,-0.508,-0.215,0,154,,889192,fanout limit of 8 needs 3100 of the 6727 added cells
 place-09,2026-12-23,no set_max_fanout in the constraints,placement,6,46982,49.7,0.751,0.000,-0.500,-0.212,1,95,,889101,the Liberty's limit of 8 still holds every net
 place-10,2026-12-23,set_max_fanout 1000,placement,6,46982,49.7,0.751,0.000,-0.500,-0.212,1,95,,889101,same as place-09
+handoff-01,2026-12-23,hand-off views in one folder with stand-alone SDC; abstract and boundary checks,handoff,6,51312,52.5,0.724,0.000,0.282,0.076,,,0,971239,route-01 layout; slack columns are the worst port slack from the views (boundary check)
