@@ -9,13 +9,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Block supply pins are the TopMetal1 straps. TopMetal2 stays free for the chip.
-# Horizontal Metal5 straps over the rows would block the via stacks from the rails
-# beside them, so the core takes Metal5 only over the SRAMs.
+# Metal5 runs along the rails. The grid generator drops the stack of a rail that lies
+# under a Metal5 strap of its own net, and with no Metal1 to Metal5 connect that rail is
+# left open. The core straps therefore lie in the middle of a row, clear of the Metal5
+# landings of both rails' stacks, and join TopMetal1 only.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer Metal5 -width $core_strap_width -pitch $core_strap_pitch \
+    -offset $core_strap_offset -spacing [expr {$core_strap_pitch / 2 - $core_strap_width}] -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch \
     -offset $top_strap_offset -spacing [expr {$top_strap_pitch / 2 - $top_strap_width}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM GRID
 # The SRAM supplies are upright Metal4 stripes (VDD!, VDDARRAY!, VSS!), which only

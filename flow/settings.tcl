@@ -69,6 +69,12 @@ set rail_width 0.44
 set top_strap_width 2.2
 set top_strap_pitch 75.6
 set top_strap_offset 13.6
+# Core Metal5 straps lie in the middle of a row (offsets are strap centres). A stack's
+# landing reaches 0.31 um from its rail's centre, so the gap is 3.16 um and a strap of
+# up to 2.68 um keeps the 0.24 um spacing on both sides.
+set core_strap_width 1.0
+set core_strap_pitch 75.6
+set core_strap_offset 20.79                 ;# 5.5 rows, between a VDD and a VSS rail
 set sram_strap_width 1.8
 # Every Metal5 strap over an SRAM takes tracks from the only layer that crosses it, so
 # each supply zone gets one VDD strap and no more. VSS lies at the offset and VDD half a
