@@ -36,7 +36,7 @@ add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -pitch $sram_st
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
-pdngen
+pdngen -failed_via_report $build_dir/floorplan/grid_failed_vias.rpt
 
 # CONNECTIVITY
 foreach net {VDD VSS} {
