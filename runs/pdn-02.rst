@@ -54,26 +54,26 @@ The place-07 figures come from ``make place`` rebuilt on this branch before the 
 which gave exactly place-07's report. The routed figures on the left are those of
 route-01 and signoff-02.
 
-================================================ ============================ ============================
+================================================ ============================== =================================
 Figure                                           place-07, route-01, signoff-02 pdn-02
-================================================ ============================ ============================
-Metal5 straps over the rows                      none                         37 rows, 55.4 mm
-Grid generator                                   passes, 17 stacks not placed passes, the same 17
-check_power_grid, floorplan and placement        connected                    connected
-Metal2, Metal3, Metal4 resources at global route 654,943, 788,257, 654,823    the same
-Metal5 resources at global route                 937,471                      906,451 (-3.3%)
-Overflow, combiner region / total                0 / 154                      0 / 82
-Setup WNS / TNS at placement, slow (ns)          +0.761 / 0                   +0.746 / 0
-Cells at placement                               47,143                       47,119
-Router violations, antenna violations            0, 0                         0, 0
-After the ECO, setup slow, hold slow / fast (ns) +0.013, +0.181 / +0.072      +0.044, +0.115 / +0.055
-Static drop, sign-off, VDD / VSS                 0.30% on the worst rail      0.37% (4.46 mV) / 0.23% (2.81 mV)
-Drop estimate at placement, VDD / VSS            2.48% / 2.58%                2.20% / 2.39%
-Sign-off setup / hold slack (ns)                 +0.665 / +0.087              +0.409 / +0.092
-Sign-off grid, power, routing, DRC, LVS          pass                         pass
-Sign-off electrical                              pass                         one pin over (301.1 fF of 300)
-Power, test=workload, typical                    94.7 mW                      94.4 mW
-================================================ ============================ ============================
+================================================ ============================== =================================
+Metal5 straps over the rows                      none                           37 rows, 55.4 mm
+Grid generator                                   passes, 17 stacks not placed   passes, the same 17
+check_power_grid, floorplan and placement        connected                      connected
+Metal2, Metal3, Metal4 resources at global route 654,943, 788,257, 654,823      the same
+Metal5 resources at global route                 937,471                        906,451 (-3.3%)
+Overflow, combiner region / total                0 / 154                        0 / 82
+Setup WNS / TNS at placement, slow (ns)          +0.761 / 0                     +0.746 / 0
+Cells at placement                               47,143                         47,119
+Router violations, antenna violations            0, 0                           0, 0
+After the ECO, setup slow, hold slow / fast (ns) +0.013, +0.181 / +0.072        +0.044, +0.115 / +0.055
+Static drop, sign-off, VDD / VSS                 0.30% on the worst rail        0.37% (4.46 mV) / 0.23% (2.81 mV)
+Drop estimate at placement, VDD / VSS            2.48% / 2.58%                  2.20% / 2.39%
+Sign-off setup / hold slack (ns)                 +0.665 / +0.087                +0.409 / +0.092
+Sign-off grid, power, routing, DRC, LVS          pass                           pass
+Sign-off electrical                              pass                           one pin over (301.1 fF of 300)
+Power, test=workload, typical                    94.7 mW                        94.4 mW
+================================================ ============================== =================================
 
 The 17 stacks that the generator can't place lie on the channelizer history SRAM's east
 halo, with or without the core straps (``build/floorplan/grid_failed_vias.rpt``, which the
