@@ -5,7 +5,7 @@ The specification puts the grid on Metal5 and TopMetal1. This run adds horizonta
 straps over the standard-cell rows, 1.0 um wide, one of each net every 20 rows (75.6 um),
 each in the middle of a row between a VDD and a VSS rail and joined to the TopMetal1
 straps only. It meets every target of the grid item and is the flow's grid from commit
-52e3e92.
+0a630eb.
 
 Why pdn-01 stopped
 ------------------

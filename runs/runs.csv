@@ -21,5 +21,5 @@ place-08,2026-12-23,buffer census in placement,placement,6,47143,49.7,0.761,0.00
 place-09,2026-12-23,no set_max_fanout in the constraints,placement,6,46982,49.7,0.751,0.000,-0.500,-0.212,1,95,,889101,the Liberty's limit of 8 still holds every net
 place-10,2026-12-23,set_max_fanout 1000,placement,6,46982,49.7,0.751,0.000,-0.500,-0.212,1,95,,889101,same as place-09
 handoff-01,2026-12-23,hand-off views in one folder with stand-alone SDC; abstract and boundary checks,handoff,6,51312,52.5,0.724,0.000,0.282,0.076,,,0,971239,route-01 layout; slack columns are the worst port slack from the views (boundary check)
-pdn-02,2026-12-23,52e3e92: Metal5 straps in the middle of the rows joined to TopMetal1,eco,6,51163,52.5,0.044,0.000,0.115,0.055,0,82,0,971531,chosen; overflow and setup +0.746 at placement; static drop 0.37% VDD and 0.23% VSS; sign-off setup +0.409; electrical fails on one pin (301.1 of 300 fF)
+pdn-02,2026-12-23,0a630eb: Metal5 straps in the middle of the rows joined to TopMetal1,eco,6,51163,52.5,0.044,0.000,0.115,0.055,0,82,0,971531,chosen; overflow and setup +0.746 at placement; static drop 0.37% VDD and 0.23% VSS; sign-off setup +0.409; electrical fails on one pin (301.1 of 300 fF)
 pdn-03,2026-12-23,Metal5 straps on rails of their own net with single-cut Metal1 to Metal5 stacks every 15.12 um,placement,6,47724,49.9,0.790,0.000,-0.489,-0.208,57,1404,,893773,failed: overflow where the quad channels meet the combiner region; Metal2 and Metal4 lose 0.66% of their resources; not taken
