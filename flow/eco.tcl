@@ -67,7 +67,9 @@ foreach net [$block getNets] {
 # REPAIR
 remove_fillers
 global_route -start_incremental
-repair_design
+# Sign-off extracts the slow corner's wires 12% heavier than this extraction (run
+# handoff-01), so design repair keeps 15% of every capacitance limit in hand.
+repair_design -cap_margin 15
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $eco_hold_margin
 
