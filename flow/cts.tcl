@@ -27,40 +27,30 @@ proc claim_region_cells {} {
     puts "combiner region: $claimed new cells join its group"
 }
 
-# The tree builder leaves its buffers outside the exclusive region, up to 300 um from the
-# registers they drive there. A leaf buffer whose loads lie in the region is moved to the
-# middle of them, where claim_region_cells finds it.
-proc centre_region_leaves {} {
+# CLOCK ARRIVALS
+# Late arrival of the rising edge at each register clock pin of a clock, SRAMs left out.
+proc register_arrivals {clock scene} {
     set block [ord::get_db_block]
-    set region [$block findRegion combiner]
-    if {$region eq "NULL"} return
-    set box [lindex [$region getBoundaries] 0]
-    set moved 0
-    foreach instance [$block getInsts] {
-        if {[$instance getGroup] ne "NULL" || ![string match sg13g2_buf_* [[$instance getMaster] getName]]} continue
-        set output [$instance findITerm X]
-        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
-        set xs {}
-        set ys {}
-        foreach iterm [[$output getNet] getITerms] {
-            if {$iterm eq $output} continue
-            if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-                set xs {}
-                break
-            }
-            lassign [$iterm getAvgXY] found x y
-            lappend xs $x
-            lappend ys $y
-        }
-        if {![llength $xs]} continue
-        set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
-        set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-            $instance setLocation $x $y
-            incr moved
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        if {[[[$block findInst [get_full_name [get_property $pin instance]]] getMaster] isBlock]} continue
+        with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+        if {[regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text match late]} {
+            lappend arrivals $late
         }
     }
-    puts "combiner region: $moved leaf buffers moved to their registers"
+    return $arrivals
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Mean clk arrival less mean axil_clk arrival, at slow and fast.
+proc clock_offsets {} {
+    lmap scene {slow fast} {
+        expr {[mean [register_arrivals clk $scene]] - [mean [register_arrivals axil_clk $scene]]}
+    }
 }
 
 # DESIGN
@@ -69,77 +59,150 @@ read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# REGION LIFTED FOR THE TREE
+# The tree builder places no buffer inside a placement region, so with the region in place
+# the combiner's registers hung on leaves up to 300 um long from outside it. The region
+# comes down for the tree build and goes up again, with the same box and members, after it.
+set region [$block findRegion combiner]
+set region_type [$region getRegionType]
+set box [lindex [$region getBoundaries] 0]
+set region_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+set region_members {}
+foreach group [$region getGroups] {
+    foreach instance [$group getInsts] {
+        lappend region_members $instance
+        $group removeInst $instance
+    }
+    odb::dbGroup_destroy $group
+}
+odb::dbRegion_destroy $region
 
 # CLOCK TREES
-# Liberty allows a fanout of 8, clock nets included, so leaves take 8 sinks at most. The
-# builder buffers the long trunk from each south pin itself. No buffer distance is given,
-# because a fixed one made the tree more than twice as deep and slow.
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set_cts_config -buf_list $clock_buffers -root_buf sg13g2_buf_16 -sink_clustering_size 8
-clock_tree_synthesis {*}[expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+# Only the leaves get a cell of their own choice. The levels above keep the builder's
+# default slew aim, because a looser one slowed the trunk by 0.2 ns.
+set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_leaf_sinks -sink_clustering_max_diameter $clock_leaf_diameter
+clock_tree_synthesis -sink_clustering_buffer $clock_leaf_buffer \
+    {*}[expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 set_propagated_clock [all_clocks]
+
+set region [odb::dbRegion_create $block combiner]
+$region setRegionType $region_type
+odb::dbBox_create $region {*}$region_box
+set group [odb::dbGroup_create $region combiner]
+foreach instance $region_members {
+    $group addInst $instance
+}
+claim_region_cells
 estimate_parasitics -placement
 
 # SRAM CLOCK ADVANCE
-# The SRAMs' data and mask pins ask for more hold than a register's clock to output gives
-# (hold_rising on A_DIN and A_BM in the slow Liberty). Each SRAM's clock pins therefore
-# leave their leaf for the first net up the tree whose driver is early enough by the hold
-# less that clock to output, and a buffer beside the macro drives them from there.
-set sram_data_hold {
-    RM_IHPSG13_1P_256x32_c2_bm_bist 0.85
-    RM_IHPSG13_1P_256x48_c2_bm_bist 1.02
-    RM_IHPSG13_1P_256x64_c2_bm_bist 0.99
-    RM_IHPSG13_1P_64x64_c2_bm_bist  0.99
-}
-set launch_delay 0.30                       ;# register clock to output at slow, ns
-set tap_buffer_delay 0.15                   ;# the new buffer and its short net, ns
+# The SRAMs' data and mask pins ask for more hold than a register's clock to output gives.
+# Each SRAM's clock pins therefore get a buffer of their own, which climbs the tree from
+# the SRAM's leaf one net at a time until the advance measured at A_CLK meets the target
+# at both corners. The buffer sits beside the driver of the net that it hangs on, so that
+# the long wire to the SRAM loads only the SRAM's own branch. That wire gets repeaters,
+# because unbuffered it left the north SRAMs short of the advance at fast, where wire
+# delay shrinks less than cell delay.
 set sram_clock_pins {A_CLK A_BIST_CLK}
+set register_means [lmap scene {slow fast} { mean [register_arrivals clk $scene] }]
+puts [format "SRAM advance: registers of clk at %.3f ns slow, %.3f ns fast mean latency (estimated)" \
+    {*}$register_means]
 
-set register_arrivals {}
-foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
-    if {![get_property [get_property $pin instance] is_macro]} {
-        lappend register_arrivals [get_property $pin arrival_max_rise]
+proc sram_advances {name} {
+    lmap scene {slow fast} register_mean $::register_means {
+        with_output_to_variable text { report_arrival -scene $scene -digits 4 [get_pins $name/A_CLK] }
+        regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text match late
+        expr {$register_mean - $late}
     }
 }
-set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-puts "SRAM advance: registers of clk at [format %.3f $register_mean] ns mean latency (slow, estimated)"
 
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
+# Repeaters on a long SRAM branch, evenly spaced from its buffer to the SRAM
+proc add_repeaters {buffer name} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set sram_pin [[$block findInst $name] findITerm A_CLK]
+    lassign [$sram_pin getAvgXY] found sram_x sram_y
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {(abs($sram_x - $buffer_x) + abs($sram_y - $buffer_y)) / double($units)}]
+    set count [expr {int($distance / $::sram_repeater_distance)}]
+    set load_pin $sram_pin
+    set loads [get_pins [lmap pin $::sram_clock_pins { string cat $name / $pin }]]
+    set repeaters {}
+    for {set index $count} {$index >= 1} {incr index -1} {
+        set fraction [expr {double($index) / ($count + 1)}]
+        set x [expr {($buffer_x + $fraction * ($sram_x - $buffer_x)) / $units}]
+        set y [expr {($buffer_y + $fraction * ($sram_y - $buffer_y)) / $units}]
+        insert_buffer -buffer_cell $::sram_clock_buffer -load_pins $loads -location [list $x $y] \
+            -buffer_name sram_clock_repeater -net_name sram_clock_net
+        set repeater [[[$load_pin getNet] getFirstOutput] getInst]
+        lappend repeaters $repeater
+        set load_pin [$repeater findITerm A]
+        set loads [get_pins [$repeater getName]/A]
+    }
+    return $repeaters
+}
+
+proc remove_repeater {repeater} {
+    set input [[$repeater findITerm A] getNet]
+    set output [[$repeater findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $repeater} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $output
+}
+
 set advance_rows {}
 foreach macro [get_cells -hierarchical *u_macro] {
     set master [get_property $macro ref_name]
-    if {![dict exists $sram_data_hold $master]} continue
+    if {![dict exists $sram_clock_advance $master]} continue
     set name [get_full_name $macro]
-    set advance [expr {[dict get $sram_data_hold $master] - $launch_delay}]
-    set wanted [expr {$register_mean - $advance - $tap_buffer_delay}]
+    set needed [dict get $sram_clock_advance $master]
+    set before [lindex [sram_advances $name] 0]
     set instance [$block findInst $name]
     set leaf [[$instance findITerm A_CLK] getNet]
-    set before [get_property [get_pins $name/A_CLK] arrival_max_rise]
-
-    # Walk up through the tree's buffers until one drives early enough.
-    set tap $leaf
-    while {1} {
-        set driver [$tap getFirstOutput]
-        if {$driver eq "NULL"} break
-        set driver_name [$driver getName]
-        if {[get_property [get_pins $driver_name] arrival_max_rise] <= $wanted} break
-        set input [[$driver getInst] findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
-        set tap [$input getNet]
-    }
 
     set loads {}
     foreach pin_name $sram_clock_pins {
         set iterm [$instance findITerm $pin_name]
         $iterm disconnect
-        $iterm connect $tap
+        $iterm connect $leaf
         lappend loads [get_pins $name/$pin_name]
     }
     lassign [[$instance findITerm A_CLK] getAvgXY] found x y
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins $loads \
         -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
         -buffer_name sram_clock_buffer -net_name sram_clock_net
+    set buffer [[[[$instance findITerm A_CLK] getNet] getFirstOutput] getInst]
+
+    set tap $leaf
+    set repeaters {}
+    while {1} {
+        estimate_parasitics -placement
+        set advances [sram_advances $name]
+        if {[lindex $advances 0] >= [lindex $needed 0] && [lindex $advances 1] >= [lindex $needed 1]} break
+        set driver [$tap getFirstOutput]
+        if {$driver eq "NULL"} break
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set tap [$input getNet]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $tap
+        if {[$tap getFirstOutput] ne "NULL"} {
+            set driver [$tap getFirstOutput]
+        }
+        $buffer setLocation {*}[[$driver getInst] getLocation]
+        foreach repeater $repeaters {
+            remove_repeater $repeater
+        }
+        set repeaters [add_repeaters $buffer $name]
+    }
 
     # Tree buffers left without a load are taken out.
     set net $leaf
@@ -150,21 +213,75 @@ foreach macro [get_cells -hierarchical *u_macro] {
         odb::dbNet_destroy $net
         set net $upper
     }
-    lappend advance_rows $name $master $advance [$tap getName] $before
+    lappend advance_rows $name $master $before [$tap getName] [llength $repeaters]
 }
-centre_region_leaves
+estimate_parasitics -placement
+
+# AXI4-LITE CLOCK BALANCE
+# The chip delivers clk and axil_clk aligned, and axil_clk's 59 registers sit behind a
+# tree far shallower than clk's. Clock buffers ahead of its root delay it to the clk
+# registers' mean. Stages are added while one more would bring the worse of the two
+# corners nearer, because a buffer chain scales between corners a little less than a
+# tree with long wires.
+set axil_root [[lindex [[[$block findBTerm axil_clk] getNet] getITerms] 0] getInst]
+set offsets [clock_offsets]
+set step {0.0 0.0}
+set axil_delay_buffers 0
+while {[lindex $offsets 0] > 0} {
+    lassign $offsets slow fast
+    lassign $step slow_step fast_step
+    if {$axil_delay_buffers && max(abs($slow - $slow_step), abs($fast - $fast_step)) >= max(abs($slow), abs($fast))} {
+        break
+    }
+    lassign [$axil_root getLocation] x y
+    insert_buffer -buffer_cell $axil_delay_buffer -load_pins [get_pins [$axil_root getName]/A] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name axil_clock_delay -net_name axil_clock_delay_net
+    set axil_root [[[[$axil_root findITerm A] getNet] getFirstOutput] getInst]
+    incr axil_delay_buffers
+    estimate_parasitics -placement
+    set previous $offsets
+    set offsets [clock_offsets]
+    set step [lmap before $previous after $offsets { expr {$before - $after} }]
+}
+puts [format "axil_clk: %d delay buffers, clk less axil_clk %.3f ns slow, %.3f ns fast (estimated)" \
+    $axil_delay_buffers {*}$offsets]
+
 claim_region_cells
 detailed_placement
 estimate_parasitics -placement
 
 set advance_report [open $stage_dir/sram_advance.rpt w]
-puts $advance_report [format "%-48s %-32s %8s %8s %8s  %s" SRAM master wanted before after tap]
-foreach {name master advance tap before} $advance_rows {
-    set after [get_property [get_pins $name/A_CLK] arrival_max_rise]
-    puts $advance_report [format "%-48s %-32s %8.3f %8.3f %8.3f  %s" $name $master \
-        $advance [expr {$register_mean - $before}] [expr {$register_mean - $after}] $tap]
+puts $advance_report [format "%-48s %-32s %7s %7s %7s %7s %7s  %-20s %s" SRAM master \
+    "before" "needed" "slow" "needed" "fast" tap repeaters]
+set register_means [lmap scene {slow fast} { mean [register_arrivals clk $scene] }]
+foreach {name master before tap repeaters} $advance_rows {
+    lassign [dict get $sram_clock_advance $master] slow_needed fast_needed
+    lassign [sram_advances $name] slow fast
+    puts $advance_report [format "%-48s %-32s %7.3f %7.3f %7.3f %7.3f %7.3f  %-20s %d" $name $master \
+        $before $slow_needed $slow $fast_needed $fast $tap $repeaters]
 }
 close $advance_report
+
+# SRAM HOLD
+# Worst hold slack on each SRAM pin group at both corners, once on the tree alone and once
+# after hold repair.
+proc report_sram_hold {channel title} {
+    puts $channel $title
+    puts $channel [format "%-48s %-5s %8s %8s %8s %8s" SRAM corner data mask bist_data bist_other]
+    foreach macro [get_cells -hierarchical *u_macro] {
+        set name [get_full_name $macro]
+        foreach corner {slow fast} {
+            set row [list $name $corner]
+            foreach pattern {A_DIN* A_BM* {A_BIST_DIN* A_BIST_BM*} {A_BIST_ADDR* A_BIST_MEN A_BIST_WEN A_BIST_REN}} {
+                set pins [get_pins [lmap pin $pattern { string cat $name / $pin }]]
+                with_output_to_variable text { report_checks -path_delay min -corner $corner -to $pins -format end }
+                lappend row [expr {[regexp {(-?[0-9.]+) \((VIOLATED|MET)\)} $text match slack] ? $slack : "-"}]
+            }
+            puts $channel [format "%-48s %-5s %8s %8s %8s %8s" {*}$row]
+        }
+    }
+}
 
 # TIMING REPAIR
 # Port delays follow the tree from here on, so the constraints are read again.
@@ -172,12 +289,18 @@ set ::clock_tree_built 1
 source $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set sram_report [open $stage_dir/sram_hold.rpt w]
+report_sram_hold $sram_report "tree alone"
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $hold_margin
 claim_region_cells
 detailed_placement
 check_placement
 estimate_parasitics -placement
+puts $sram_report ""
+report_sram_hold $sram_report "after hold repair"
+close $sram_report
+puts [exec cat $stage_dir/sram_advance.rpt $stage_dir/sram_hold.rpt]
 
 # REPORTS
 set summary [open $stage_dir/timing.rpt w]
@@ -190,26 +313,60 @@ foreach corner {slow fast} {
 close $summary
 puts [exec cat $stage_dir/timing.rpt]
 
-set sram_report [open $stage_dir/sram_hold.rpt w]
-puts $sram_report [format "%-48s %-5s %8s %8s %8s %8s" SRAM corner data mask bist_data bist_other]
-foreach macro [get_cells -hierarchical *u_macro] {
-    set name [get_full_name $macro]
-    foreach corner {slow fast} {
-        set row [list $name $corner]
-        foreach pattern {A_DIN* A_BM* {A_BIST_DIN* A_BIST_BM*} {A_BIST_ADDR* A_BIST_MEN A_BIST_WEN A_BIST_REN}} {
-            set pins [get_pins [lmap pin $pattern { string cat $name / $pin }]]
-            with_output_to_variable text { report_checks -path_delay min -corner $corner -to $pins -format end }
-            lappend row [expr {[regexp {(-?[0-9.]+) \((VIOLATED|MET)\)} $text match slack] ? $slack : "-"}]
+# Buffers, leaves and arrivals of each tree
+proc tree_cells {net} {
+    set buffers 0
+    set leaves {}
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set instance [$iterm getInst]
+        set output [$instance findITerm X]
+        if {$output eq "NULL"} { set output [$instance findITerm GCLK] }
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            if {[string match sg13g2_buf_* [[$instance getMaster] getName]]} { incr buffers }
+            lassign [tree_cells [$output getNet]] below_buffers below_leaves
+            incr buffers $below_buffers
+            lappend leaves {*}$below_leaves
+        } else {
+            incr sinks
         }
-        puts $sram_report [format "%-48s %-5s %8s %8s %8s %8s" {*}$row]
+    }
+    if {$sinks} { lappend leaves $sinks }
+    list $buffers $leaves
+}
+
+set clock_report [open $stage_dir/clock.rpt w]
+puts $clock_report [format "%-9s %7s %6s %9s   %-5s %7s %7s %7s %7s" clock buffers leaves "sinks/leaf" \
+    corner mean min max spread]
+foreach clock {clk axil_clk} {
+    lassign [tree_cells [[$block findBTerm $clock] getNet]] buffers leaves
+    foreach scene {slow fast} {
+        set arrivals [register_arrivals $clock $scene]
+        set low [tcl::mathfunc::min {*}$arrivals]
+        set high [tcl::mathfunc::max {*}$arrivals]
+        puts $clock_report [format "%-9s %7d %6d %9.2f   %-5s %7.3f %7.3f %7.3f %7.3f" $clock $buffers \
+            [llength $leaves] [mean $leaves] $scene [mean $arrivals] $low $high [expr {$high - $low}]]
     }
 }
-close $sram_report
-puts [exec cat $stage_dir/sram_hold.rpt]
-with_output_to_variable clock_text { report_clock_latency }
-set clock_report [open $stage_dir/clock.rpt w]
-puts $clock_report $clock_text
+puts $clock_report [format "clk less axil_clk: %.3f ns slow, %.3f ns fast" {*}[clock_offsets]]
+puts $clock_report [format "%-20s %-5s %8s %8s" crossing corner setup hold]
+foreach {launch capture} {clk axil_clk axil_clk clk} {
+    foreach corner {slow fast} {
+        set row [list "$launch to $capture" $corner]
+        foreach side {max min} {
+            with_output_to_variable text {
+                report_checks -path_delay $side -corner $corner -from [get_clocks $launch] -to [get_clocks $capture] -format end
+            }
+            lappend row [expr {[regexp {(-?[0-9.]+) \((VIOLATED|MET)\)} $text match slack] ? $slack : "-"}]
+        }
+        puts $clock_report [format "%-20s %-5s %8s %8s" {*}$row]
+    }
+}
+set hold_buffers [llength [lsearch -all -glob [lmap instance [$block getInsts] { $instance getName }] hold*]]
+puts $clock_report "hold buffers: $hold_buffers"
 close $clock_report
+puts [exec cat $stage_dir/clock.rpt]
 
 write_db $stage_dir/bdet.odb
 write_sdc $stage_dir/bdet.sdc

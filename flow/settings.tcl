@@ -100,3 +100,21 @@ set hold_margin 0.1
 set eco_hold_margin 0.03                    ;# the tree and routing stages already padded to 0.1 ns
 set threads 4
 set synchronizer_first_stage {*_sync.stages?0?*}
+
+# CLOCK TREE
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_leaf_buffer sg13g2_buf_2
+set clock_leaf_sinks 8                      ;# the fanout limit binds before the slew
+set clock_leaf_diameter 100.0               ;# um, keeps a leaf's wire within its slew budget
+set sram_clock_buffer sg13g2_buf_16
+set sram_repeater_distance 400.0            ;# um
+set axil_delay_buffer sg13g2_buf_4
+
+# Clock advance of each SRAM's clock pins under the clk registers' mean, ns at slow and fast
+set sram_clock_advance {
+    RM_IHPSG13_1P_256x32_c2_bm_bist {0.64 0.26}
+    RM_IHPSG13_1P_256x48_c2_bm_bist {0.81 0.32}
+    RM_IHPSG13_1P_256x64_c2_bm_bist {0.78 0.31}
+    RM_IHPSG13_1P_64x64_c2_bm_bist  {0.78 0.31}
+}
