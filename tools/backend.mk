@@ -30,7 +30,7 @@ $(CTS_DIR)/inputs.sha: $(BUILD)/place/bdet.odb FORCE
 
 $(CTS_DIR)/bdet.odb: $(CTS_DIR)/inputs.sha
 	$(call backend_stage,$(CTS_DIR),cts,timing.rpt)
-	@cat $(CTS_DIR)/sram_advance.rpt $(CTS_DIR)/sram_hold.rpt
+	@cat $(CTS_DIR)/sram_advance.rpt $(CTS_DIR)/sram_hold.rpt $(CTS_DIR)/clock.rpt
 
 cts: $(CTS_DIR)/bdet.odb
 
