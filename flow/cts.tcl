@@ -186,7 +186,8 @@ foreach macro [get_cells -hierarchical *u_macro] {
     while {1} {
         estimate_parasitics -placement
         set advances [sram_advances $name]
-        if {[lindex $advances 0] >= [lindex $needed 0] && [lindex $advances 1] >= [lindex $needed 1]} break
+        if {[lindex $advances 0] >= [lindex $needed 0] + $sram_advance_margin
+                && [lindex $advances 1] >= [lindex $needed 1] + $sram_advance_margin} break
         set driver [$tap getFirstOutput]
         if {$driver eq "NULL"} break
         set input [[$driver getInst] findITerm A]

@@ -111,7 +111,10 @@ set sram_clock_buffer sg13g2_buf_16
 set sram_repeater_distance 400.0            ;# um
 set axil_delay_buffer sg13g2_buf_4
 
-# Clock advance of each SRAM's clock pins under the clk registers' mean, ns at slow and fast
+# Clock advance of each SRAM's clock pins under the clk registers' mean, ns at slow and fast.
+# The tree stage asks for the margin on top, because its estimates read the advance up to
+# 0.11 ns above the extracted layout.
+set sram_advance_margin 0.10
 set sram_clock_advance {
     RM_IHPSG13_1P_256x32_c2_bm_bist {0.64 0.26}
     RM_IHPSG13_1P_256x48_c2_bm_bist {0.81 0.32}
