@@ -82,7 +82,7 @@ odb::dbRegion_destroy $region
 
 # CLOCK TREES
 # Only the leaves get a cell of their own choice. The levels above keep the builder's
-# default slew aim, because a looser one slowed the trunk by 0.2 ns.
+# default slew aim, because a looser one made the tree about 0.3 ns slower.
 set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_leaf_sinks -sink_clustering_max_diameter $clock_leaf_diameter
 clock_tree_synthesis -sink_clustering_buffer $clock_leaf_buffer \
