@@ -885,36 +885,115 @@ sharpest data and slowest clock transition.
 ``A = hold + 0.05 - tcq`` ns, where 0.05 ns is the hold uncertainty and ``tcq`` the fastest
 clock-to-output of the launching scan flop (``sg13g2_sdfrbpq_1``, 0.27 ns slow and 0.12 ns
 fast at the lightest load, less 5% early derate). The data and mask values set it, as the
-address and control values are lower.
+address and control values are lower. The advance is counted from the mean arrival of the
+``clk`` registers to the SRAM's ``A_CLK``.
 
 .. list-table:: Clock advance of the SRAM clock pins (ns)
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 40 30 30
 
    * - SRAM
      - needed slow
      - needed fast
-     - target at slow
    * - 256x48
      - 0.81
      - 0.32
-     - 0.85
    * - 256x64, 64x64
      - 0.78
      - 0.31
-     - 0.80
    * - 256x32
      - 0.64
      - 0.26
-     - 0.65
 
-A clock buffer's delay at the fast corner is about 0.44 of its delay at the slow corner, so an
-advance built from the tree's own buffers that meets the slow figure meets the fast one
-as well (0.85 ns gives about 0.37 ns). The advance also adds to the time left for the read
-path, which is about 1.3 ns after the macro's clock-to-output. The write paths lose it but
-keep a wide margin, because the SRAM setup values are negative. Hold cells that remain are
-counted in the area. The clock tree run reports the hold slack at both corners on every
-SRAM data, mask and BIST pin.
+Each SRAM gets a clock buffer of its own (``sg13g2_buf_16``), which climbs the ``clk`` tree
+from the SRAM's leaf one net at a time until the advance is met at slow and at fast. It
+sits beside the driver of the net it hangs on, and the wire from there to the SRAM gets a
+repeater every 400 um. Both corners must be checked, because a long branch is
+wire-dominated and its delay shrinks less from slow to fast than the registers' tree.
+Without repeaters the correlator state got 0.27 ns at fast in a trial, against 0.31 needed. The tree
+stage works on placement estimates, which read the advance up to 0.11 ns higher than the
+extracted layout (run cts-01), so it asks for 0.10 ns on top of the table. The advance
+also adds to the time left for the read path, which is about 1.3 ns after the macro's
+clock-to-output. The write paths lose it but keep a wide margin, because the SRAM setup
+values are negative. The clock tree run reports the hold slack at both corners on every
+SRAM data, mask and BIST pin, on the tree alone and after hold repair.
+
+**Leaves.** The sign-off limit on clock-pin slew is 150 ps at typical, and we size a leaf
+for 120 ps. A register clock pin is 2.94 fF, and the routed leaves of route-01 carried
+1.5 fF of wire per register (11.7 fF for eight). The Liberty tables at typical, with an
+80 ps input edge, give:
+
+.. list-table:: Leaf buffers at typical
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - buffer
+     - slew at 36 fF (8 registers)
+     - load for 120 ps
+     - registers for 120 ps
+   * - ``sg13g2_buf_1``
+     - 155 ps
+     - 27 fF
+     - 6
+   * - ``sg13g2_buf_2``
+     - 84 ps
+     - 55 fF
+     - 12
+   * - ``sg13g2_buf_4``
+     - 54 ps
+     - 106 fF
+     - 24
+
+The slew alone would let ``sg13g2_buf_2`` drive 12 registers, but the Liberty fanout limit
+of 8, which sign-off also holds on clock nets, binds first. A leaf is therefore eight
+registers on ``sg13g2_buf_2``, the smallest buffer that meets the slew. At eight registers
+it has 31 fF, about 210 um of wire, left for a spread-out leaf, so a leaf spans at most
+100 um. The levels above keep the tree builder's own slew aim, because a looser aim made
+the tree about 0.3 ns slower in the trials of run cts-01. In run cts-02 the routed eight-register leaves carry 12.2 fF of wire
+on average and 22 fF at most, and the worst clock-pin slew is 101 ps at typical.
+
+**Insertion delay.** The tree builder places no buffer inside a placement region. With the
+combiner region in place (route-01), the builder left the combiner's leaf buffers outside
+it, up to 300 um from their registers, and 638 leaves there drove a single register. That
+tree had 12 levels and 631 mm of wire, and ``clk`` reached its registers at 2.13 ns at slow. The region is now lifted while the tree is built and put back
+with the same box and members. The tree then has 10 levels and 177 mm of wire. The SRAM
+advance sets the floor. The correlator SRAMs on the north edge lie 1,300 um from the ``clk``
+pin, and their branches start at the input net itself. In run cts-02 the correlator state
+gets 0.81 ns at slow and 0.33 ns at fast against 0.78 and 0.31 needed, so a register tree
+faster by more than 0.02 ns would leave it short.
+
+.. list-table:: Mean clock arrival at the registers (ns), runs route-01 and cts-02
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - clock, run
+     - slow
+     - typical
+     - fast
+   * - ``clk``, route-01
+     - 2.13
+     - 1.36
+     - 0.91
+   * - ``clk``, cts-02
+     - 1.67
+     - 1.07
+     - 0.73
+   * - ``axil_clk``, route-01
+     - 0.60
+     - 0.38
+     - 0.25
+   * - ``axil_clk``, cts-02
+     - 1.76
+     - 1.09
+     - 0.73
+
+**AXI4-Lite clock.** The chip delivers ``clk`` and ``axil_clk`` within 0.1 ns of each other,
+and the block keeps the two register means within 0.2 ns at every corner. ``axil_clk`` has
+59 registers behind a three-level tree, so the flow puts ``sg13g2_buf_4`` stages ahead of its
+root and adds them while one more brings the worse of slow and fast nearer. A chain of
+lightly loaded buffers scales from slow to fast a little less than the ``clk`` tree, which
+is why both corners are weighed. Run cts-02 took nine stages, and ``axil_clk`` arrives
+0.09 ns after ``clk`` at slow, 0.02 ns at typical and 0.00 ns at fast.
 
 Port timing
 -----------
