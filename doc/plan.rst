@@ -949,8 +949,9 @@ of 8, which sign-off also holds on clock nets, binds first. A leaf is therefore 
 registers on ``sg13g2_buf_2``, the smallest buffer that meets the slew. At eight registers
 it has 31 fF, about 210 um of wire, left for a spread-out leaf, so a leaf spans at most
 100 um. The levels above keep the tree builder's own slew aim, because a looser aim made
-the tree about 0.3 ns slower in the trials of run cts-01. In run cts-02 the routed eight-register leaves carry 12.2 fF of wire
-on average and 22 fF at most, and the worst clock-pin slew is 101 ps at typical.
+the tree about 0.3 ns slower in the trials of run cts-01. In run cts-02 the routed
+eight-register leaves carry 12.2 fF of wire on average and 22 fF at most, and the worst
+clock-pin slew is 101 ps at typical.
 
 **Insertion delay.** The tree builder places no buffer inside a placement region. With the
 combiner region in place (route-01), the builder left the combiner's leaf buffers outside
