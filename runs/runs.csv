@@ -23,5 +23,5 @@ place-10,2026-12-23,set_max_fanout 1000,placement,6,46982,49.7,0.751,0.000,-0.50
 handoff-01,2026-12-23,hand-off views in one folder with stand-alone SDC; abstract and boundary checks,handoff,6,51312,52.5,0.724,0.000,0.282,0.076,,,0,971239,route-01 layout; slack columns are the worst port slack from the views (boundary check)
 pdn-02,2026-12-23,0a630eb: Metal5 straps in the middle of the rows joined to TopMetal1,eco,6,51163,52.5,0.044,0.000,0.115,0.055,0,82,0,971531,chosen; overflow and setup +0.746 at placement; static drop 0.37% VDD and 0.23% VSS; sign-off setup +0.409; electrical fails on one pin (301.1 of 300 fF)
 pdn-03,2026-12-23,Metal5 straps on rails of their own net with single-cut Metal1 to Metal5 stacks every 15.12 um,placement,6,47724,49.9,0.790,0.000,-0.489,-0.208,57,1404,,893773,failed: overflow where the quad channels meet the combiner region; Metal2 and Metal4 lose 0.66% of their resources; not taken
-cts-01,2026-12-23,652b796 designed clock trees on the place-07 placement,eco,6,49537,50.6,0.569,0.000,0.231,0.088,,,0,915505,sign-off slack and clocks pass (setup +0.797 hold +0.097); clk 1.66 ns slow; 305 hold buffers; electrical fails slew on one BIST read net; SRAM advance short at slow on two SRAMs
-cts-02,2026-12-23,4b06809 SRAM advance with 0.10 ns over the specification at the tree stage,eco,6,49340,50.6,0.713,0.000,0.305,0.089,,,0,913707,sign-off slack and clocks pass (setup +0.751 hold +0.092); clk 1.67 ns slow; axil_clk within 0.09 ns; 138 hold buffers; 76.5 mW; electrical fails slew on the same BIST read net
+cts-01,2026-12-23,98eba13 designed clock trees on the place-07 placement,eco,6,49537,50.6,0.569,0.000,0.231,0.088,,,0,915505,sign-off slack and clocks pass (setup +0.797 hold +0.097); clk 1.66 ns slow; 305 hold buffers; electrical fails slew on one BIST read net; SRAM advance short at slow on two SRAMs
+cts-02,2026-12-23,e5ef942 SRAM advance with 0.10 ns over the specification at the tree stage,eco,6,49340,50.6,0.713,0.000,0.305,0.089,,,0,913707,sign-off slack and clocks pass (setup +0.751 hold +0.092); clk 1.67 ns slow; axil_clk within 0.09 ns; 138 hold buffers; 76.5 mW; electrical fails slew on the same BIST read net
