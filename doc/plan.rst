@@ -800,9 +800,24 @@ The south pins sit between the channelizer history and the CFAR rows SRAM, which
 772 um of edge for 236 pins. Pins are placed by script on their edges.
 
 **Power grid.** Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps, with
-the block's supply pins on TopMetal1. Metal5 straps cross every SRAM to reach its Metal4
-supply stripes. TopMetal2 is left to the chip. The static IR drop limit is 2% per rail,
-which is the block's own share, since the drop in the chip's grid adds to it.
+the block's supply pins on TopMetal1. Over the rows, a 1.0 um Metal5 strap of each net
+runs every 20 rows (75.6 um) in the middle of a row, between two rails, and joins the
+TopMetal1 straps only (run pdn-02). A strap over a rail of its own net would take that
+rail's via stacks away (run pdn-01), and Metal1 to Metal5 vias along the rails cost the
+quad channels their vertical tracks (run pdn-03). The rows draw about 66 mA, so the
+straps are sized by the TopMetal1 via landing, not by current. Metal5 straps also cross
+every SRAM to reach its Metal4 supply stripes. TopMetal2 is left to the chip. The static
+IR drop limit is 2% per rail, which is the block's own share, since the drop in the
+chip's grid adds to it.
+
+**Fill.** The block is delivered without metal or active fill, so the chip's fill must
+cover it. Its own shapes stay under the kit's density minimums, which the kit's density
+rules check on the whole chip: over the die the GDS has 32.5% Activ (minimum 35%),
+26.7% Metal1, 12.6% Metal2, 17.9% Metal3, 13.6% Metal4 and 7.8% Metal5 (minimum 35% each),
+5.7% TopMetal1 (minimum 25%) and no TopMetal2. Of the deck's 800 x 800 um windows, 15
+are under 25% on each of Metal2 to Metal5 and 3 on Metal1 (run decks-01, on the layout of
+route-01). The chip's fill, run on the chip's GDS, places its shapes between the block's
+own.
 
 Clocking
 --------

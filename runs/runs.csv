@@ -25,3 +25,4 @@ pdn-02,2026-12-23,0a630eb: Metal5 straps in the middle of the rows joined to Top
 pdn-03,2026-12-23,Metal5 straps on rails of their own net with single-cut Metal1 to Metal5 stacks every 15.12 um,placement,6,47724,49.9,0.790,0.000,-0.489,-0.208,57,1404,,893773,failed: overflow where the quad channels meet the combiner region; Metal2 and Metal4 lose 0.66% of their resources; not taken
 cts-01,2026-12-23,98eba13 designed clock trees on the place-07 placement,eco,6,49537,50.6,0.569,0.000,0.231,0.088,,,0,915505,sign-off slack and clocks pass (setup +0.797 hold +0.097); clk 1.66 ns slow; 305 hold buffers; electrical fails slew on one BIST read net; SRAM advance short at slow on two SRAMs
 cts-02,2026-12-23,e5ef942 SRAM advance with 0.10 ns over the specification at the tree stage,eco,6,49340,50.6,0.713,0.000,0.305,0.089,,,0,913707,sign-off slack and clocks pass (setup +0.751 hold +0.092); clk 1.67 ns slow; axil_clk within 0.09 ns; 138 hold buffers; 76.5 mW; electrical fails slew on the same BIST read net
+decks-01,2026-12-23,kit's extra DRC rules and density rules on the route-01 GDS,drc,6,51312,52.5,,,,,,,0,971239,extra rules: 0 markers; density: 71 markers of an unfilled block (Activ 32.5% global)
