@@ -67,9 +67,7 @@ foreach net [$block getNets] {
 # REPAIR
 remove_fillers
 global_route -start_incremental
-# Sign-off extracts the slow corner's wires 12% heavier than this extraction (run
-# handoff-01), so design repair keeps 15% of every slew and capacitance limit in hand.
-repair_design -slew_margin 15 -cap_margin 15
+repair_design
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $eco_hold_margin
 

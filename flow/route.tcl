@@ -50,7 +50,9 @@ set global_seconds [expr {[clock seconds] - $start}]
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+# Sign-off extracts the slow corner's wires 12% heavier than these estimates (run
+# handoff-01), so design repair keeps 15% of each slew and capacitance limit in hand.
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $hold_margin
 claim_region_cells
