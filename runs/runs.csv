@@ -26,3 +26,6 @@ pdn-03,2026-12-23,Metal5 straps on rails of their own net with single-cut Metal1
 cts-01,2026-12-23,98eba13 designed clock trees on the place-07 placement,eco,6,49537,50.6,0.569,0.000,0.231,0.088,,,0,915505,sign-off slack and clocks pass (setup +0.797 hold +0.097); clk 1.66 ns slow; 305 hold buffers; electrical fails slew on one BIST read net; SRAM advance short at slow on two SRAMs
 cts-02,2026-12-23,e5ef942 SRAM advance with 0.10 ns over the specification at the tree stage,eco,6,49340,50.6,0.713,0.000,0.305,0.089,,,0,913707,sign-off slack and clocks pass (setup +0.751 hold +0.092); clk 1.67 ns slow; axil_clk within 0.09 ns; 138 hold buffers; 76.5 mW; electrical fails slew on the same BIST read net
 decks-01,2026-12-23,kit's extra DRC rules and density rules on the route-01 GDS,drc,6,51312,52.5,,,,,,,0,971239,extra rules: 0 markers; density: 71 markers of an unfilled block (Activ 32.5% global)
+route-02,2026-12-23,Metal5 core straps and designed trees; ECO design repair with 15% margins,eco,6,,49.7,0.069,0.000,0.286,0.092,0,82,0,,FAIL in sign-off: an ECO buffer 330 um from its SRAM pin (112 of 64 fF); reset recovery -0.131 ns
+route-03,2026-12-23,design repair margins at placement (35% slew; 20% load),placement,6,47905,49.9,0.544,0.000,,,47,1139,,,not taken: combiner overflow
+route-04,2026-12-23,a49db37 margins of 15% in design repair on global routes; ECO without,eco,6,,49.7,0.788,0.000,0.293,0.092,0,82,0,,taken; sign-off quick check passes (setup +0.881; hold +0.107)
