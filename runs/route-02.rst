@@ -14,7 +14,7 @@ then failed two checks. An SRAM output (``A_DOUT[25]`` of partial magnitudes 1) 
 which may move only new cells on a routed layout, placed it 330 um from the pin. Reset
 recovery at slow missed by 0.131 ns on 5 of 8,601 endpoints, on the path from
 ``u_reset_sync.stages[1]`` to ``u_combiner.u_store.g_macro[3].u_sram.read_data[14]``,
-where the ECO had added 16 repeaters of drive 1 and 2 that zigzag around x = 1,300 to
+where the ECO had added about 15 repeaters, most of drive 1 and 2, that zigzag around x = 1,300 to
 1,500 um. The flow's own slack at slow fell from +0.564 to +0.069 ns in the ECO.
 
 **route-03.** The margins moved to placement instead (35% on slew, 20% on load), where new
