@@ -48,7 +48,8 @@ function:
 
 # SIGN-OFF
 # Rebuilds every result to GDS, runs the sign-off command, then our own gate-level checks
-# on the final netlist. Every step runs; the exit code reports any failure.
+# on the final netlist and the checks of the hand-off views. Every step runs; the exit
+# code reports any failure.
 SIGNOFF_JOBS ?= 12
 FINAL_NETLIST := $(BUILD)/eco/bdet.v
 
@@ -83,6 +84,7 @@ own-checks:
 	for check in scan-shift scan-shift-broken reset-state reset-state-broken; do \
 		$(MAKE) --no-print-directory $$check GATESIM_NETLIST=$(FINAL_NETLIST) || status=1; \
 	done; \
+	for check in $(HANDOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
 # HAND-OFF
