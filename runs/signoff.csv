@@ -1,15 +1,15 @@
 name,figure,value
 bdet,bench_cycles_per_subband,4
-bdet,cell_area_um2,971239
+bdet,cell_area_um2,919605
 bdet,core_area_um2,2.93437e+06
 bdet,die_area_um2,3.01061e+06
 bdet,excepted_endpoints,17622
 bdet,exceptions,7
-bdet,hold_slack_ns,0.087442
+bdet,hold_slack_ns,0.106646
 bdet,max_delays_ns,15
 bdet,period_ns,7.2727
-bdet,power_mw,94.6995
-bdet,setup_slack_ns,0.665462
+bdet,power_mw,76.6598
+bdet,setup_slack_ns,0.8805
 bdet,synth_cells,40416
 bdet,timed_endpoints,55293
-bdet,wire_length_um,3.94976e+06
+bdet,wire_length_um,3.86422e+06
