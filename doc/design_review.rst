@@ -98,12 +98,13 @@ the bench run or layout check named here passes. Bench runs are named by their p
 Status
 ------
 
-Every bench run named in the table passes in the sign-off run signoff-02, which also
-passes the grid and macros checks on every SRAM (DR-06). The placement of run place-07
+Every bench run named in the table passes in the sign-off run signoff-04, which also
+passes the grid and macros checks on every SRAM (DR-06). The placement of run route-04
 shows no global-route overflow in the combiner region, and the check repeated at 10 lanes
-(run place-lanes10) shows none either (DR-07). After the clock tree the worst hold slack
-on an SRAM data pin is +0.16 ns at the slow corner and +0.11 ns at the fast one, with every
-mask and test pin above that (DR-08, run route-01). For SR-03 the CFAR issues only plain
+(run place-lanes10) shows none either (DR-07). After the clock tree of run route-04 the
+worst hold slack on an SRAM data pin is +0.56 ns at the slow corner and +0.28 ns at the
+fast one, with every mask and test pin above that, and each SRAM's clock leads the
+registers' mean by its advance at both corners (DR-08, runs cts-02 and route-04). For SR-03 the CFAR issues only plain
 reads and full-word writes, and each SRAM wrapper asserts one request per cycle, so a
 write-through (a read and a write together) would stop the bench.
 
@@ -172,8 +173,10 @@ DR-08 SRAM hold
 The first specification sized the clock advance from the address hold (0.85 ns), while data and mask need
 up to 1.02 ns at the slow corner, which left 1,664 data and mask pins about 0.17 ns short.
 The advance now comes from the data and mask values of each SRAM and corner (the
-specification, section Clocking). The clock tree run reports hold slack at slow and fast
-on every SRAM data, mask and BIST pin.
+specification, section Clocking). Each SRAM's clock branch climbs the tree, with
+repeaters on long branches, until that advance is met at slow and fast (run cts-02), and
+the clock tree run reports hold slack at slow and fast on every SRAM data, mask and BIST
+pin.
 
 DR-09 Correlator widths
 -----------------------

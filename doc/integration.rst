@@ -9,8 +9,9 @@ pins on the south edge. These notes are for the chip team that places it. What i
 each port and register is specified in the interface specification, which these notes
 do not repeat.
 
-Every figure names the run that made it. The layout is that of run route-01, signed off in
-signoff-02, and the views and their checks come from run handoff-01. Views rebuilt from a
+Every figure names the run that made it. The layout is that of run route-04, with the
+Metal5 core straps of run pdn-02 and the clock trees of runs cts-01 and cts-02, signed off
+in signoff-04. The views and their checks come from run handoff-02. Views rebuilt from a
 later layout replace these figures, and ``make handoff`` prints them again.
 
 Views
@@ -57,10 +58,11 @@ The stand-alone constraints need nothing outside these files. The block's own
 constraints count every port delay from the mean clock arrival at its registers. In the
 stand-alone files that arrival is a number, so there is one file for each mode and
 corner. An input delay holds the late mean arrival for setup and the early one for hold,
-and an output delay the other way round. Timed on the netlist, they give the same input
-slack as the block's constraints (within 1 ps) and up to 0.15 ns less output slack, since
-a number earns no credit for the clock path that the output register shares with the
-reference register (handoff-01).
+and an output delay the other way round. Timed on the netlist, they give the input slack
+of the block's constraints within 17 ps and up to 0.20 ns less output slack (handoff-02).
+The inputs differ a little because the block's constraints count from one register near
+the mean, and the outputs lose more because a number earns no credit for the clock path
+that the output register shares with that register.
 
 Outline and placement
 ---------------------
@@ -70,7 +72,7 @@ Outline and placement
    :widths: 40 60
 
    * - quantity
-     - value (route-01)
+     - value (route-04)
    * - die (``SIZE`` of the abstract)
      - 2,118.24 x 1,421.28 um, origin at the lower left corner
    * - core
@@ -99,7 +101,7 @@ Outline and placement
 Pins
 ----
 
-.. list-table:: Pins by interface (route-01, handoff-01)
+.. list-table:: Pins by interface (route-04, handoff-02)
    :header-rows: 1
    :widths: 22 10 10 8 30 20
 
@@ -152,8 +154,10 @@ Pins
      - x 906.72 and 1,308.96
      -
 
-Each pin is a 0.20 x 0.72 um rectangle that touches its edge. The abstract gives every pin
-its antenna areas, which the chip's router needs for the wires that it brings to them.
+Each pin is a 0.20 x 0.72 um rectangle that touches its edge. The pins, the outline and
+the obstructions are the same as in route-01, and only the antenna areas of the pins have
+changed. The abstract gives every pin its antenna areas, which the chip's router needs for
+the wires that it brings to them.
 
 Supply
 ------
@@ -161,7 +165,7 @@ Supply
 The block has one supply, ``VDD`` (1.2 V typical) and ``VSS``. Its pins are its own
 TopMetal1 straps, which run upright over the whole core.
 
-.. list-table:: TopMetal1 straps (route-01)
+.. list-table:: TopMetal1 straps (route-04)
    :header-rows: 1
    :widths: 20 80
 
@@ -181,20 +185,48 @@ OpenROAD this is a macro grid on the ``bdet`` instance with only
 ``add_pdn_connect -layers {TopMetal1 TopMetal2}``. Every one of the 56 straps must be
 connected, because the block's drop below assumes it.
 
+**Metal5 straps.** Inside the block, horizontal Metal5 straps 1.0 um wide run over the
+standard-cell rows, one of each net every 20 rows, each in the middle of a row between a
+``VDD`` and a ``VSS`` rail (run pdn-02). They join the TopMetal1 straps only, and the rails
+reach TopMetal1 through their own via stacks. The straps are covered by the abstract's
+Metal5 obstruction and are not pins, so the chip connects to the TopMetal1 straps alone.
+
+.. list-table:: Metal5 straps over the rows (route-04)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - net
+     - straps
+   * - ``VDD``
+     - 19, centres at y = 32.13 + 75.6 k um (k = 0 to 18)
+   * - ``VSS``
+     - 18, centres at y = 69.93 + 75.6 k um (k = 0 to 17)
+
+A strap runs from the first to the last TopMetal1 strap of its net (x 60.38 to 2,103.78 um
+for ``VDD``, 22.58 to 2,065.98 um for ``VSS``) and stops at the SRAMs and their halos.
+The three lowest run only between the two south SRAMs, and the two highest only west of
+x = 478.38 um. In all they hold 55.4 mm of Metal5. The SRAMs have Metal5 straps of their
+own, at a 38 um pitch across each macro.
+
 **IR drop.** The block's own share of the static drop is the specification's 2% per rail.
-Sign-off measured 0.30% (3.58 mV) on ``VDD`` and 0.23% (2.71 mV) on ``VSS``, with ideal
-supplies on all 28 straps of each rail (signoff-02). The drop of the chip's grid up to the
-straps adds to it, so the chip's grid may use its own budget less the block's 2%.
+Sign-off measured 0.104% (1.25 mV) on ``VDD`` and 0.096% (1.15 mV) on ``VSS``, with ideal
+supplies on all 28 straps of each rail (signoff-04). Both worst points lie near
+(1,300, 105) um, on a clock buffer and an SRAM clock repeater. The drop of the chip's grid
+up to the straps adds to it, so the chip's grid may use its own budget less the block's 2%.
 
-**Power.** On the sustained workload at the typical corner the block draws 94.7 mW, about
-79 mA at 1.2 V (internal 74.4 mW, switching 20.3 mW, of which clock 30.1 mW and SRAMs
-14.5 mW). Leakage at the typical corner is 0.014 mW. The activity comes from a simulation
-without cell delays, so glitch power is not included (signoff-02).
+**Power.** On the sustained workload (``test=workload``) at the typical corner the block
+draws 76.7 mW, about 64 mA at 1.2 V (internal 60.1 mW, switching 16.6 mW, of which clock
+12.5 mW and SRAMs 14.5 mW). Leakage at the typical corner is 0.012 mW. The activity comes
+from a simulation without cell delays, so glitch power is not included (signoff-04).
 
-**Fill.** The standard-cell rows are filled with the kit's plain fill cells. The layout
-holds no metal or active density fill, and the density rules were not checked. Fill
-over the block must be added with the chip's fill. Its coupling to the block's wires was
-not part of the block's sign-off.
+**Fill.** The block is delivered without metal or active fill. The standard-cell rows hold
+the kit's plain fill cells, and nothing else fills the layout. On route-01 the block's own
+shapes were under the kit's density minimums on Activ and on every layer from Metal1 to
+TopMetal1, and the specification (section Floorplan) gives those densities (run decks-01).
+The density run on route-04 (decks-02) had not finished when these figures were taken.
+The chip's fill must cover the block, and the kit's density rules are checked on the
+chip's GDS. The block has no shape on TopMetal2. The coupling of the chip's fill to the
+block's wires was not part of the block's sign-off.
 
 Clocks
 ------
@@ -208,7 +240,7 @@ change the phase of ``axil_clk`` while either domain is out of reset.
 The chip's tree should bring its own registers that talk to the block to the block's
 mean arrival, because the port budgets count from there.
 
-.. list-table:: Clock arrival at the block's registers after its pin (ns, handoff-01)
+.. list-table:: Clock arrival at the block's registers after its pin (ns, handoff-02 and signoff-04)
    :header-rows: 1
    :widths: 14 10 14 14 14 16 18
 
@@ -221,53 +253,61 @@ mean arrival, because the port budgets count from there.
      - mean in sign-off
    * - ``clk``
      - slow
-     - 2.063
-     - 1.938, 2.188
-     - 1.199
-     - 2.446
-     - 2.131
+     - 1.619
+     - 1.512, 1.726
+     - 0.500
+     - 1.813
+     - 1.699
    * - ``clk``
      - typ
-     - 1.280
-     - 1.200, 1.361
-     - 0.741
-     - 1.528
-     - 1.355
+     - 1.016
+     - 0.945, 1.088
+     - 0.312
+     - 1.139
+     - 1.111
    * - ``clk``
      - fast
-     - 0.835
-     - 0.780, 0.890
-     - 0.475
-     - 1.014
-     - 0.912
+     - 0.666
+     - 0.617, 0.716
+     - 0.204
+     - 0.746
+     - 0.765
    * - ``axil_clk``
      - slow
-     - 0.583
-     - 0.547, 0.618
-     - 0.544
-     - 0.624
-     - 0.598
+     - 1.728
+     - 1.630, 1.826
+     - 1.618
+     - 1.834
+     - 1.739
    * - ``axil_clk``
      - typ
-     - 0.360
-     - 0.337, 0.382
-     - 0.335
-     - 0.385
-     - 0.376
+     - 1.064
+     - 1.002, 1.125
+     - 0.997
+     - 1.130
+     - 1.078
    * - ``axil_clk``
      - fast
-     - 0.232
-     - 0.217, 0.247
-     - 0.215
-     - 0.249
-     - 0.248
+     - 0.706
+     - 0.664, 0.747
+     - 0.660
+     - 0.752
+     - 0.721
 
 The mean is that of the rising-edge flops, with the buffer that the constraints assume
-at the pin. Early and late are the same mean with the 5% derates. The earliest arrivals
-of ``clk`` are the SRAM clock pins, which the tree takes early for their hold. The last
-column is sign-off's figure (signoff-02). Sign-off extracts its own parasitics, with
-which the mean arrival comes out 3 to 9% later than with the router's extraction that the
-views use.
+at the pin. Early and late are the means of the same flops' early and late arrivals with
+the 5% derates. The earliest arrivals of ``clk`` are the SRAM clock pins, which the tree
+takes early for their hold. The last column is sign-off's figure (signoff-04). Sign-off
+extracts its own parasitics, with which the mean arrival of ``clk`` comes out 5, 9 and 15%
+later than with the router's extraction that the views use (slow, typical, fast), and that
+of ``axil_clk`` 1 to 2% later.
+
+The block's tree delays ``axil_clk`` to the mean arrival of the ``clk`` registers (runs
+cts-01 and cts-02), so the two clocks reach their registers together and the paths between
+them rest on the crossing uncertainty, not on skew. In the views ``axil_clk`` arrives
+0.109, 0.047 and 0.039 ns after ``clk`` at slow, typical and fast. In sign-off it arrives
+0.040 ns after ``clk`` at slow and 0.033 and 0.044 ns before it at typical and fast
+(signoff-04).
 
 Resets
 ------
@@ -306,7 +346,7 @@ Shift mode holds ``scan_en`` and ``test_mode`` high and runs both clocks at 50 M
 ``axil_rst_n`` directly. Clock gates pass the clock while ``scan_en`` is high. In
 functional mode both controls must be low.
 
-.. list-table:: Scan chains (place-07, flushed on the final netlist in signoff-03)
+.. list-table:: Scan chains (route-04, flushed on its final netlist in handoff-02)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -326,8 +366,8 @@ functional mode both controls must be low.
 ``scan_in[i]`` starts chain ``i`` and ``scan_out[i]`` ends it. The scan ports are timed
 against the tester at 2.0 ns in and out. The functional views hold no arc for
 ``scan_in``, ``scan_en`` and ``test_mode``, so shift timing rests on the shift-mode
-constraints and on sign-off's shift mode (setup +0.724 ns at slow, hold +0.087 ns at fast,
-signoff-02).
+constraints and on sign-off's shift mode (setup +1.262 ns at slow, hold +0.107 ns at fast,
+signoff-04).
 
 Memory test
 -----------
@@ -356,7 +396,7 @@ uncertainty and 5% on-chip variation.
 The boundary check reads each corner's timing model alone, as the chip's timer would, sets
 the clocks and these budgets and reports setup and hold at every port. Every port meets
 its budget at every corner. The table gives the worst slack of each interface (ns,
-handoff-01).
+handoff-02).
 
 .. list-table::
    :header-rows: 1
@@ -374,84 +414,89 @@ handoff-01).
    * - ``s_axis_*`` in
      - ``clk``
      - 2.9
-     - 1.703
-     - 2.627
-     - 3.156
-     - 0.304
-     - 0.172
-     - 0.104
+     - 1.330
+     - 2.412
+     - 3.012
+     - 0.336
+     - 0.189
+     - 0.100
    * - ``s_axis_tready``
      - ``clk``
      - 2.9
-     - 2.685
-     - 3.266
-     - 3.591
-     - 0.757
-     - 0.419
-     - 0.234
+     - 2.792
+     - 3.323
+     - 3.621
+     - 0.724
+     - 0.398
+     - 0.225
    * - ``m_axis_*`` out
      - ``clk``
      - 3.3
-     - 2.524
-     - 3.009
-     - 3.276
-     - 0.436
-     - 0.232
-     - 0.121
+     - 2.691
+     - 3.100
+     - 3.332
+     - 0.271
+     - 0.137
+     - 0.066
    * - ``m_axis_tready``
      - ``clk``
      - 3.3
-     - 0.724
-     - 1.846
-     - 2.512
-     - 0.282
-     - 0.171
-     - 0.101
+     - 0.760
+     - 1.890
+     - 2.529
+     - 0.769
+     - 0.454
+     - 0.279
    * - ``s_axil_*`` in
      - ``axil_clk``
      - 7.3
-     - 3.841
-     - 5.108
-     - 5.810
-     - 0.329
-     - 0.184
-     - 0.098
+     - 3.446
+     - 4.831
+     - 5.615
+     - 0.364
+     - 0.206
+     - 0.113
    * - ``s_axil_*`` out
      - ``axil_clk``
      - 7.3
-     - 5.869
-     - 6.332
-     - 6.593
-     - 0.420
-     - 0.241
-     - 0.142
+     - 5.691
+     - 6.225
+     - 6.525
+     - 0.312
+     - 0.174
+     - 0.095
    * - ``bist_*`` in
      - ``clk``
      - 3.6
-     - 1.425
-     - 2.214
-     - 2.647
-     - 0.324
-     - 0.175
-     - 0.076
+     - 1.348
+     - 2.159
+     - 2.617
+     - 0.326
+     - 0.186
+     - 0.105
    * - ``bist_dout``
      - ``clk``
      - 3.6
-     - 1.848
-     - 2.502
-     - 2.874
-     - 0.378
-     - 0.198
-     - 0.102
+     - 2.057
+     - 2.621
+     - 2.925
+     - 0.260
+     - 0.136
+     - 0.068
    * - ``scan_out``
      - both
      - 2.0
-     - 3.283
-     - 3.993
-     - 4.392
-     - 0.449
-     - 0.243
-     - 0.134
+     - 3.453
+     - 4.085
+     - 4.449
+     - 0.379
+     - 0.202
+     - 0.106
+
+The worst setup slack is on ``m_axis_tready`` (+0.760 ns at slow), whose input buffer is
+a delay cell of 0.63 ns at slow, and the worst hold slack on ``m_axis_tdata[37]`` (+0.066 ns
+at fast). The netlist, timed on the same parasitics with the stand-alone constraints, reads
+every port within 14 ps of the timing models (handoff-02).
 
 ``scan_out`` is timed here at the functional clocks, which is stricter than shift at
 50 MHz. The resets have no budget, since they are asynchronous. Ports that carry nothing
@@ -475,12 +520,14 @@ What sign-off did not check
 ---------------------------
 
 * The SRAMs are the kit's black boxes in DRC and LVS.
-* The kit's extra DRC rules and its density rules were not run (signoff-02).
+* The kit's extra DRC rules and its density rules are not part of sign-off (signoff-04).
+  They were run on route-01 only (decks-01), where the extra rules gave no marker and the
+  density rules failed as they must on an unfilled block. The density run on route-04
+  (decks-02) had not finished when these figures were taken.
 * The drop is static, with ideal supplies on the TopMetal1 straps, and the power has no
   glitches.
 * The block's views were not checked by the sign-off command beyond their equality with
   the rebuilt ones. The boundary figures above rest on the router's extraction, and
-  sign-off's own extraction gives a clock latency 3 to 9% longer.
-* Two departures from the specification's targets stand in ``signoff/pending``: Metal5
-  straps lie only across the SRAMs (run pdn-01), and the block has 40,424 standard cells
-  against the estimated 31,000 (run synth-lanes6).
+  sign-off's own extraction gives a mean clock arrival up to 15% later (``clk`` at fast).
+* The block has 40,424 standard cells against the estimated 31,000 (run synth-lanes6),
+  which stands in ``signoff/pending`` as a departure from the specification's targets.
