@@ -812,11 +812,11 @@ chip's grid adds to it.
 
 **Fill.** The block is delivered without metal or active fill, so the chip's fill must
 cover it. Its own shapes stay under the kit's density minimums, which the kit's density
-rules check on the whole chip: over the die the GDS has 32.5% Activ (minimum 35%),
-26.7% Metal1, 12.6% Metal2, 17.9% Metal3, 13.6% Metal4 and 7.8% Metal5 (minimum 35% each),
+rules check on the whole chip: over the die the GDS has 32.1% Activ (minimum 35%),
+26.2% Metal1, 12.7% Metal2, 17.8% Metal3, 13.4% Metal4 and 9.2% Metal5 (minimum 35% each),
 5.7% TopMetal1 (minimum 25%) and no TopMetal2. Of the deck's 800 x 800 um windows, 15
-are under 25% on each of Metal2 to Metal5 and 3 on Metal1 (run decks-01, on the layout of
-route-01). The chip's fill, run on the chip's GDS, places its shapes between the block's
+are under 25% on each of Metal2 to Metal5 and 3 on Metal1 (run decks-02, on the final
+layout of route-04). The chip's fill, run on the chip's GDS, places its shapes between the block's
 own.
 
 Clocking
