@@ -220,10 +220,10 @@ draws 76.7 mW, about 64 mA at 1.2 V (internal 60.1 mW, switching 16.6 mW, of whi
 from a simulation without cell delays, so glitch power is not included (signoff-04).
 
 **Fill.** The block is delivered without metal or active fill. The standard-cell rows hold
-the kit's plain fill cells, and nothing else fills the layout. On route-01 the block's own
-shapes were under the kit's density minimums on Activ and on every layer from Metal1 to
-TopMetal1, and the specification (section Floorplan) gives those densities (run decks-01).
-The density run on route-04 (decks-02) had not finished when these figures were taken.
+the kit's plain fill cells, and nothing else fills the layout. The block's own shapes are
+under the kit's density minimums on Activ and on every layer from Metal1 to TopMetal1
+(32.1% Activ and 9.2% to 26.2% on Metal1 to Metal5 over the die, run decks-02), and the
+specification (section Floorplan) gives every figure.
 The chip's fill must cover the block, and the kit's density rules are checked on the
 chip's GDS. The block has no shape on TopMetal2. The coupling of the chip's fill to the
 block's wires was not part of the block's sign-off.
@@ -521,9 +521,8 @@ What sign-off did not check
 
 * The SRAMs are the kit's black boxes in DRC and LVS.
 * The kit's extra DRC rules and its density rules are not part of sign-off (signoff-04).
-  They were run on route-01 only (decks-01), where the extra rules gave no marker and the
-  density rules failed as they must on an unfilled block. The density run on route-04
-  (decks-02) had not finished when these figures were taken.
+  Each ran once on route-01 (decks-01) and once on route-04 (decks-02). The extra rules
+  gave no marker, and the density rules failed as they must on an unfilled block.
 * The drop is static, with ideal supplies on the TopMetal1 straps, and the power has no
   glitches.
 * The block's views were not checked by the sign-off command beyond their equality with
