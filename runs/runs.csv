@@ -32,3 +32,4 @@ route-04,2026-12-23,a49db37 margins of 15% in design repair on global routes; EC
 handoff-02,2026-12-23,4239fef views of route-04 (Metal5 core straps; designed clock trees); checks unchanged,handoff,6,49736,50.8,0.760,0.000,0.260,0.066,,,0,919605,route-04 layout; slack columns are the worst port slack from the views (boundary check); both checks pass and reject their bad inputs; scan flush and reset state pass on the final netlist
 decks-02,2026-12-23,kit's extra DRC rules and density rules on the route-04 GDS,drc,6,49736,50.8,,,,,,,0,919605,extra rules: 0 markers; density: 71 markers of an unfilled block (Activ 32.1% global)
 signoff-04,2026-12-23,route-04 (Metal5 core straps; designed clock trees; no retimed entry),signoff,6,49736,50.8,0.881,0.000,0.341,0.107,,,0,919605,SIGNOFF PASS (30 checks); 76.7 mW; IR 0.10%
+signoff-05,2026-12-23,make signoff from a clean clone of ec9cc7b,signoff,6,49736,50.8,0.881,0.000,0.341,0.107,,,0,919605,SIGNOFF PASS with record (31 checks); own checks and view checks pass; views equal the committed ones
