@@ -5,7 +5,7 @@ The grid of run pdn-02 and the clock trees of run cts-02 were built and tested a
 each on the place-07 placement. These runs join them with the frozen outline and take
 the block from synthesis to GDS (``make eco handoff picture THREADS=8``, about 4.5
 minutes), then judge the layout with ``signoff run --only slack,electrical,clocks``.
-Both helpers' runs had also met a repair miss that sign-off's heavier extraction shows:
+Runs pdn-02 and cts-02 had also met a repair miss that sign-off's heavier extraction shows:
 a pin at 301.1 of 300 fF (pdn-02) and a BIST read net at 2.79 of 2.507 ns (cts-02).
 
 **route-02.** The ECO stage's design repair got 15% margins on slew and load. Sign-off
