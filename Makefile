@@ -84,8 +84,34 @@ own-checks:
 	for check in scan-shift scan-shift-broken reset-state reset-state-broken; do \
 		$(MAKE) --no-print-directory $$check GATESIM_NETLIST=$(FINAL_NETLIST) || status=1; \
 	done; \
-	for check in $(HANDOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in $(HANDOFF_CHECKS) $(PARASITICS_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
+
+# PARASITICS OF THE VIEWS
+# After a sign-off run, every net of the views' SPEF must have sign-off's total resistance
+# and capacitance within 1% at each corner, and each clock's mean arrival in the views
+# must lie within 20 ps of sign-off's.
+.PHONY: check-parasitics check-parasitics-bad
+PARASITICS_CHECKS := check-parasitics check-parasitics-bad
+SIGNOFF_DIR := $(BUILD)/signoff/bdet
+
+check-parasitics: $(VIEWS_DIR)/bdet.lef
+	python3 flow/compare_parasitics.py --views $(VIEWS_DIR) --signoff $(SIGNOFF_DIR) | tee $(VIEWS_DIR)/work/check_parasitics.log | grep -v '^FAIL'; \
+		grep '^FAIL' $(VIEWS_DIR)/work/check_parasitics.log | head -20; \
+		grep -q '^PARASITICS CHECK PASSED' $(VIEWS_DIR)/work/check_parasitics.log
+
+# The bad SPEF has the resistors of clk cut to a quarter and 2% more capacitance on
+# clknet_1_0__f_clk, and the check must name both nets.
+check-parasitics-bad: $(VIEWS_DIR)/bdet.lef
+	python3 tests/cases/spef_bad.py $(VIEWS_DIR)/bdet_slow.spef $(VIEWS_DIR)/work/spef_bad.spef
+	@log=$(VIEWS_DIR)/work/check_parasitics_bad.log; \
+	if python3 flow/compare_parasitics.py --views $(VIEWS_DIR) --signoff $(SIGNOFF_DIR) --corners slow --no-arrival \
+		--spef slow=$(VIEWS_DIR)/work/spef_bad.spef > $$log; then \
+		echo "ERROR: the parasitics check passed the bad SPEF"; exit 1; fi; \
+	grep '^FAIL' $$log; \
+	grep -q '^FAIL slow: net clk total R' $$log || { echo "ERROR: the parasitics check missed clk"; exit 1; }; \
+	grep -q '^FAIL slow: net clknet_1_0__f_clk total C' $$log || { echo "ERROR: the parasitics check missed clknet_1_0__f_clk"; exit 1; }; \
+	echo "the parasitics check rejected the bad SPEF, as it should"
 
 # HAND-OFF
 # The views of the signed-off layout, checked against the specification and timed at the
@@ -100,7 +126,7 @@ handoff: views
 	exit $$status
 
 # The committed views are copies of the built ones, which sign-off compares.
-COMMITTED_VIEWS := bdet.lef $(foreach corner,$(VIEW_CORNERS),bdet_$(corner).lib)
+COMMITTED_VIEWS := bdet.lef $(foreach corner,$(VIEW_CORNERS),bdet_$(corner).lib bdet_shift_$(corner).lib)
 
 copy-views: $(VIEWS_DIR)/bdet.lef
 	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
@@ -127,11 +153,12 @@ check-abstract-bad: $(VIEWS_DIR)/bdet.lef
 
 check-boundary: $(VIEWS_DIR)/bdet.lef
 	@status=0; \
-	for corner in $(VIEW_CORNERS); do \
-		BUILD=$(BUILD) BOUNDARY_CORNER=$$corner sta -no_splash -exit flow/check_boundary.tcl \
-			> $(VIEWS_DIR)/work/check_boundary_$$corner.log 2>&1 || status=1; \
-		grep -E '^(FAIL|Error|BOUNDARY)' $(VIEWS_DIR)/work/check_boundary_$$corner.log || status=1; \
-	done; \
+	for mode in func shift; do for corner in $(VIEW_CORNERS); do \
+		log=$(VIEWS_DIR)/work/check_boundary_$${mode}_$$corner.log; \
+		BUILD=$(BUILD) BOUNDARY_MODE=$$mode BOUNDARY_CORNER=$$corner sta -no_splash -exit flow/check_boundary.tcl \
+			> $$log 2>&1 || status=1; \
+		grep -E '^(FAIL|Error|BOUNDARY)' $$log || status=1; \
+	done; done; \
 	exit $$status
 
 # The bad slow view gives m_axis_tvalid 4 ns more clock-to-output delay.

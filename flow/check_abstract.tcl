@@ -318,22 +318,26 @@ foreach name {VDD VSS} {
     dict unset supplied $name
 }
 compare_ports "the netlist with supplies" $supplied
+set models {}
 foreach corner $corners {
-    set library_file $view_dir/bdet_$corner.lib
+    lappend models bdet_$corner "the $corner Liberty view" bdet_shift_$corner "the $corner shift-mode view"
+}
+foreach {model title} $models {
+    set library_file $view_dir/$model.lib
     read_liberty $library_file
     set ports {}
-    foreach pin [get_lib_pins bdet_$corner/bdet/*] {
+    foreach pin [get_lib_pins $model/bdet/*] {
         if {![$pin is_bus]} { dict set ports [get_name $pin] [get_property $pin direction] }
     }
-    compare_ports "the $corner Liberty view" $ports
+    compare_ports $title $ports
     set handle [open $library_file]
     set supplies_found [regexp -all -inline {pg_pin\("(\w+)"\)} [read $handle]]
     close $handle
     if {[lsort [lmap {all name} $supplies_found { set name }]] ne {VDD VSS}} {
-        fail "the $corner Liberty view does not have exactly the supply pins VDD and VSS"
+        fail "$title does not have exactly the supply pins VDD and VSS"
     }
 }
-puts $report "ports: [dict size $directions] signal pins and VDD, VSS in the abstract, both netlists and the Liberty views at [join $corners {, }]"
+puts $report "ports: [dict size $directions] signal pins and VDD, VSS in the abstract, both netlists and the functional and shift-mode Liberty views at [join $corners {, }]"
 
 close $report
 puts [exec cat $report_file]

@@ -1,8 +1,13 @@
 set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set view_dir $build_dir/handoff
 set corner $::env(BOUNDARY_CORNER)
-set library_file [expr {[info exists ::env(BOUNDARY_LIBERTY)] ? $::env(BOUNDARY_LIBERTY) : "$view_dir/bdet_$corner.lib"}]
-set report_file [expr {[info exists ::env(BOUNDARY_REPORT)] ? $::env(BOUNDARY_REPORT) : "$view_dir/work/boundary_$corner.rpt"}]
+set mode [expr {[info exists ::env(BOUNDARY_MODE)] ? $::env(BOUNDARY_MODE) : "func"}]
+if {$mode ni {func shift}} {
+    error "check_boundary: unknown mode $mode"
+}
+set model [expr {$mode eq "func" ? "bdet_$corner" : "bdet_shift_$corner"}]
+set library_file [expr {[info exists ::env(BOUNDARY_LIBERTY)] ? $::env(BOUNDARY_LIBERTY) : "$view_dir/$model.lib"}]
+set report_file [expr {[info exists ::env(BOUNDARY_REPORT)] ? $::env(BOUNDARY_REPORT) : "$view_dir/work/boundary_${mode}_$corner.rpt"}]
 set cell_libraries {
     slow sg13g2_stdcell_slow_1p08V_125C.lib
     typ  sg13g2_stdcell_typ_1p20V_25C.lib
@@ -25,6 +30,16 @@ set budgets {
     scan_out*       clk      2.0
 }
 
+# In shift mode the tester drives the scan inputs and scan_en 2 ns after its clock edge,
+# and the other ports keep their functional budgets.
+if {$mode eq "shift"} {
+    set budgets [concat {
+        {scan_in\[7\]} axil_clk           2.0
+        scan_in*        clk                2.0
+        scan_en         {clk axil_clk}     2.0
+    } $budgets]
+}
+
 # Ports that carry nothing, by the interface specification
 set unused {
     {s_axis_tdata\[1[2-5]\]} {s_axis_tdata\[2[89]\]} {s_axis_tdata\[3[01]\]}
@@ -42,6 +57,9 @@ set untimed {
     scan_en   "shift mode only"
     test_mode "shift mode only"
     scan_in*  "shift mode only"
+}
+if {$mode eq "shift"} {
+    dict set untimed test_mode "held at 1 in shift mode"
 }
 
 # LIBRARIES
@@ -86,8 +104,13 @@ link_design bdet_boundary
 # CLOCKS
 # Both clocks come from one source with aligned rising edges, and the chip keeps their
 # pins within 0.1 ns of each other, which paths between them see as uncertainty.
-create_clock -name clk -period 7.2727 [get_ports clk]
-create_clock -name axil_clk -period 14.5454 -waveform {0 7.2727} [get_ports axil_clk]
+if {$mode eq "shift"} {
+    create_clock -name clk -period 20.0 [get_ports clk]
+    create_clock -name axil_clk -period 20.0 -waveform {0 10.0} [get_ports axil_clk]
+} else {
+    create_clock -name clk -period 7.2727 [get_ports clk]
+    create_clock -name axil_clk -period 14.5454 -waveform {0 7.2727} [get_ports axil_clk]
+}
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -95,7 +118,11 @@ foreach {launch capture} {clk axil_clk axil_clk clk} {
     set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup 0.32
     set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold 0.15
 }
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports test_mode]
+} else {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
 
 # The views hold the block's delays without derates, so the timer derates them by the
 # specification's 5% as it does every other cell.
@@ -110,7 +137,7 @@ set_load 0.020 [all_outputs]
 # External delays count from the block's mean clock arrival at its registers, early and
 # late as the views measured it, so that the chip's registers are balanced with the
 # block's.
-set latency_file $view_dir/work/latency_func_$corner.txt
+set latency_file $view_dir/work/latency_${mode}_$corner.txt
 set handle [open $latency_file]
 foreach line [split [read $handle] \n] {
     if {[regexp {^(\w+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)} $line -> clock early mean late earliest latest]} {
@@ -140,26 +167,30 @@ foreach port $ports {
     set name [get_full_name $port]
     set budget [budget_of $name]
     if {![llength $budget]} continue
-    lassign $budget clock delay
-    lassign [dict get $arrival $clock] early mean late
-    if {[get_property $port direction] eq "input"} {
-        set_input_delay -clock $clock -max [expr {$delay + $late}] $port
-        set_input_delay -clock $clock -min $early $port
-    } else {
-        set_output_delay -clock $clock -max [expr {$delay - $early}] $port
-        set_output_delay -clock $clock -min [expr {-$late}] $port
+    lassign $budget clocks delay
+    set added {}
+    foreach clock $clocks {
+        lassign [dict get $arrival $clock] early mean late
+        if {[get_property $port direction] eq "input"} {
+            set_input_delay -clock $clock -max [expr {$delay + $late}] {*}$added $port
+            set_input_delay -clock $clock -min $early {*}$added $port
+        } else {
+            set_output_delay -clock $clock -max [expr {$delay - $early}] {*}$added $port
+            set_output_delay -clock $clock -min [expr {-$late}] {*}$added $port
+        }
+        set added -add_delay
     }
 }
 
 # SLACK AT EVERY PORT
 set report [open $report_file w]
-puts $report "boundary timing of $library_file, corner $corner"
+puts $report "boundary timing of $library_file, mode $mode, corner $corner"
 foreach clock {clk axil_clk} {
     puts $report [format "clock %s: mean arrival at the registers %.3f ns (early %.3f, late %.3f), earliest %.3f, latest %.3f" \
         $clock {*}[lrange [dict get $arrival $clock] 1 1] {*}[lrange [dict get $arrival $clock] 0 0] \
         {*}[lrange [dict get $arrival $clock] 2 4]]
 }
-puts $report [format "%-20s %-6s %-8s %6s %9s %9s" port dir clock budget setup hold]
+puts $report [format "%-20s %-6s %-12s %6s %9s %9s" port dir clock budget setup hold]
 set worst {}
 foreach port [lsort -dictionary -index 0 [lmap port $ports { list [get_full_name $port] $port }]] {
     lassign $port name port
@@ -174,20 +205,21 @@ foreach port [lsort -dictionary -index 0 [lmap port $ports { list [get_full_name
         puts $report [format "%-20s %-6s %s" $name $direction $reason]
         continue
     }
-    lassign $budget clock delay
+    lassign $budget clocks delay
+    set clock [join $clocks ,]
     set setup [get_property $port slack_max]
     set hold [get_property $port slack_min]
     set shown [lmap slack [list $setup $hold] {
         expr {[string is double -strict $slack] && abs($slack) < 1e6 ? [format %.3f $slack] : "none"}
     }]
-    puts $report [format "%-20s %-6s %-8s %6.2f %9s %9s" $name $direction $clock $delay {*}$shown]
+    puts $report [format "%-20s %-6s %-12s %6.2f %9s %9s" $name $direction $clock $delay {*}$shown]
     foreach {check slack} [list setup $setup hold $hold] {
         if {![string is double -strict $slack] || abs($slack) > 1e6} {
-            fail "$name has no $check path at $corner"
+            fail "$name has no $check path in $mode mode at $corner"
             continue
         }
         if {$slack < 0} {
-            fail [format "%s misses %s by %.3f ns at %s" $name $check [expr {-$slack}] $corner]
+            fail [format "%s misses %s by %.3f ns in %s mode at %s" $name $check [expr {-$slack}] $mode $corner]
         }
         set key [list $group $direction $check]
         if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
@@ -203,7 +235,7 @@ foreach key [lsort [dict keys $worst]] {
 close $report
 puts [exec grep -A100 "^worst slack" $report_file]
 if {[llength $failures]} {
-    puts "BOUNDARY CHECK FAILED at $corner: [llength $failures] faults"
+    puts "BOUNDARY CHECK FAILED in $mode mode at $corner: [llength $failures] faults"
     exit 1
 }
-puts "BOUNDARY CHECK PASSED at $corner"
+puts "BOUNDARY CHECK PASSED in $mode mode at $corner"

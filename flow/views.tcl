@@ -20,6 +20,31 @@ proc drop_stamp {file_name} {
     }
 }
 
+# The abstract writer gives every signal pin USE SIGNAL, and chip tools look for USE CLOCK
+# on clock pins to build their trees.
+proc mark_clock_pins {file_name pins} {
+    set handle [open $file_name]
+    set lines [split [read $handle] \n]
+    close $handle
+    set pin ""
+    set marked {}
+    set result {}
+    foreach line $lines {
+        if {[regexp {^\s*PIN (\S+)\s*$} $line -> name]} { set pin $name }
+        if {$pin in $pins && [regsub {^(\s*USE) SIGNAL ;} $line {\1 CLOCK ;} line]} {
+            lappend marked $pin
+        }
+        if {[regexp {^\s*END (\S+)\s*$} $line -> name] && $name eq $pin} { set pin "" }
+        lappend result $line
+    }
+    if {[lsort $marked] ne [lsort $pins]} {
+        error "views: marked [lsort $marked] as clock pins in $file_name, expected [lsort $pins]"
+    }
+    set handle [open $file_name w]
+    puts -nonewline $handle [join $result \n]
+    close $handle
+}
+
 # CORNER
 # One corner a session, because with several loaded every view takes the slow corner's
 # clock to output and hides hold at the top. Sign-off times the slow corner with 1.12
@@ -42,7 +67,7 @@ switch $corner {
     }
     default { error "views: unknown corner $corner" }
 }
-if {$view ni {model func shift}} {
+if {$view ni {model shift_model func shift}} {
     error "views: unknown view $view"
 }
 
@@ -58,19 +83,30 @@ read_db $build_dir/eco/bdet.odb
 set ::clock_tree_built 1
 
 # CONSTRAINTS
-# The timing model would count the port's driving cell into every arc, so the model reads
-# a copy of the functional constraints without set_driving_cell. The stand-alone
-# constraints keep it, as sign-off does.
-if {$view eq "model"} {
+# The timing model would count the port's driving cell into every arc, so the models read
+# a copy of the constraints without set_driving_cell. The stand-alone constraints keep it,
+# as sign-off does. The shift model also leaves scan_en free, because it changes between
+# shift and capture and the chip times it to every scan mux. test_mode stays held.
+if {$view in {model shift_model}} {
+    set mode [expr {$view eq "model" ? "func" : "shift"}]
     set source [open $sdc_file]
-    set copy [open $work_dir/model_$corner.sdc w]
+    set copy [open $work_dir/${view}_$corner.sdc w]
+    set lifted 0
     foreach line [split [read $source] \n] {
-        if {![regexp {^\s*set_driving_cell\M} $line]} { puts $copy $line }
+        if {[regexp {^\s*set_driving_cell\M} $line]} continue
+        if {$view eq "shift_model" && [regexp {^\s*set_case_analysis 1 \[get_ports scan_en\]} $line]} {
+            incr lifted
+            continue
+        }
+        puts $copy $line
     }
     close $source
     close $copy
-    set ::SIGNOFF_MODE func
-    read_sdc $work_dir/model_$corner.sdc
+    if {$view eq "shift_model" && $lifted != 1} {
+        error "views: found $lifted case analysis lines on scan_en for shift mode, expected one"
+    }
+    set ::SIGNOFF_MODE $mode
+    read_sdc $work_dir/${view}_$corner.sdc
 } else {
     set ::SIGNOFF_MODE $view
     read_sdc $sdc_file
@@ -78,11 +114,11 @@ if {$view eq "model"} {
 set_propagated_clock [all_clocks]
 
 # PARASITICS
+# The extraction of the DEF with the kit's cut resistances, as sign-off extracts it,
+# with the wire capacitance scaled for the corner.
 set spef_file $view_dir/bdet_$corner.spef
 if {$view eq "model"} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $work_dir/extracted_$corner.spef
-    set source [open $work_dir/extracted_$corner.spef]
+    set source [open $work_dir/extracted.spef]
     set target [open $spef_file w]
     fconfigure $source -buffersize 1048576
     fconfigure $target -buffersize 1048576
@@ -104,7 +140,6 @@ if {$view eq "model"} {
     }
     close $source
     close $target
-    file delete $work_dir/extracted_$corner.spef
 }
 read_spef $spef_file
 
@@ -115,10 +150,17 @@ if {$view eq "model"} {
     if {$corner eq "typ"} {
         write_abstract_lef -bloat_occupied_layers $view_dir/bdet.lef
         drop_stamp $view_dir/bdet.lef
+        mark_clock_pins $view_dir/bdet.lef {clk axil_clk}
         set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
         write_verilog -remove_cells $fill_cells $view_dir/bdet.v
         write_verilog -include_pwr_gnd -remove_cells $fill_cells $view_dir/bdet_pg.v
     }
+    exit
+}
+
+if {$view eq "shift_model"} {
+    write_timing_model -library_name bdet_shift_$corner -cell_name bdet $view_dir/bdet_shift_$corner.lib
+    drop_stamp $view_dir/bdet_shift_$corner.lib
     exit
 }
 

@@ -25,6 +25,18 @@ built = "build/handoff/bdet_typ.lib"
 committed = "views/bdet_fast.lib"
 built = "build/handoff/bdet_fast.lib"
 
+[[rebuilt]]
+committed = "views/bdet_shift_slow.lib"
+built = "build/handoff/bdet_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/bdet_shift_typ.lib"
+built = "build/handoff/bdet_shift_typ.lib"
+
+[[rebuilt]]
+committed = "views/bdet_shift_fast.lib"
+built = "build/handoff/bdet_shift_fast.lib"
+
 # PORT BUDGETS BEYOND THE LOCKED ONES
 # Scan ports have no functional budget. They are timed against the tester at 2 ns in and
 # out, and in shift mode the functional ports keep the budgets that they have at speed.
