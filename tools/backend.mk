@@ -66,12 +66,17 @@ gds: $(FINAL_DIR)/bdet.gds
 # Each corner's timing model is written in a session of its own, and so are the stand-alone
 # constraints of each mode and corner, which read that corner's parasitics.
 $(VIEWS_DIR)/inputs.sha: $(ECO_DIR)/bdet.gds FORCE
-	$(call content_stamp,$(ECO_DIR)/bdet.odb $(ECO_DIR)/bdet.gds flow/views.tcl $(BACKEND_COMMON))
+	$(call content_stamp,$(ECO_DIR)/bdet.odb $(ECO_DIR)/bdet.def $(ECO_DIR)/bdet.gds flow/extract.tcl flow/views.tcl $(BACKEND_COMMON))
 
+# The views' parasitics come from openroad's extraction of the DEF, as sign-off's do.
+# laypnr's own extraction was seen to differ: with the kit's cut resistances its
+# capacitance still lay a median 5% above sign-off's, with 13% of nets within 1%.
 $(VIEWS_DIR)/bdet.lef: $(VIEWS_DIR)/inputs.sha
 	@rm -f $@
 	@mkdir -p $(VIEWS_DIR)/work
-	@for corner in $(VIEW_CORNERS); do for view in model $(VIEW_MODES); do \
+	BUILD=$(BUILD) openroad -threads $(THREADS) -exit -no_splash -log $(VIEWS_DIR)/work/extract.log flow/extract.tcl > /dev/null \
+		|| { tail -30 $(VIEWS_DIR)/work/extract.log; exit 1; }
+	@for corner in $(VIEW_CORNERS); do for view in model shift_model $(VIEW_MODES); do \
 		log=$(VIEWS_DIR)/work/views_$${view}_$$corner.log; \
 		VIEW_CORNER=$$corner VIEW_KIND=$$view $(BACKEND_PNR) -log $$log flow/views.tcl > /dev/null \
 			|| { tail -30 $$log; rm -f $@; exit 1; }; \
