@@ -11,14 +11,14 @@ do not repeat.
 
 Every figure names the run that made it. The layout is that of run route-04, with the
 Metal5 core straps of run pdn-02 and the clock trees of runs cts-01 and cts-02, signed off
-in signoff-04. The views and their checks come from run handoff-02. Views rebuilt from a
+in signoff-04. The views and their checks come from run handoff-03. Views rebuilt from a
 later layout replace these figures, and ``make handoff`` prints them again.
 
 Views
 -----
 
 ``make handoff`` writes every view from the signed-off layout into ``build/handoff/`` and
-then runs the two checks described under Checks below. ``make views`` writes the views
+then runs the checks described under Checks below. ``make views`` writes the views
 alone.
 
 .. list-table::
@@ -34,6 +34,10 @@ alone.
    * - ``bdet_slow.lib``, ``bdet_typ.lib``, ``bdet_fast.lib``
      - timing models of the functional mode, each written with one corner loaded
      - ``views/``
+   * - ``bdet_shift_slow.lib``, ``bdet_shift_typ.lib``, ``bdet_shift_fast.lib``
+     - timing models of the shift mode, with arcs for ``scan_in``, ``scan_out`` and
+       ``scan_en``
+     - ``views/``
    * - ``bdet.v``, ``bdet_pg.v``
      - final netlist, and the same with ``VDD`` and ``VSS`` ports and cell supply pins
      - no
@@ -48,8 +52,13 @@ alone.
      - no
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` (SRAMs at
-``fast_1p32V_m55C``). The parasitics are the router's extraction with the wire
-capacitance scaled by 1.12 at slow and 0.88 at fast, as sign-off scales it. The timing
+``fast_1p32V_m55C``). The parasitics are sign-off's extraction of the layout (OpenROAD's
+extractor on the DEF with the kit's LEFs and rules), with the wire capacitance scaled by
+1.12 at slow and 0.88 at fast, as sign-off scales it. Every net's total resistance and
+capacitance equals sign-off's at each corner, and the mean clock arrivals lie within
+5.5 ps of sign-off's (handoff-03). Up to handoff-02 the views came from the router's own
+extraction, which read the platform's cut resistances (a tenth of the kit's) and gave the
+clocks 5 to 15% less latency than sign-off. The timing
 models hold the arcs without on-chip variation, so the chip's timer derates them like
 any other cell. Each arc has an early and a late timing group, and the early one carries
 an ``sdf_cond``.
@@ -58,8 +67,9 @@ The stand-alone constraints need nothing outside these files. The block's own
 constraints count every port delay from the mean clock arrival at its registers. In the
 stand-alone files that arrival is a number, so there is one file for each mode and
 corner. An input delay holds the late mean arrival for setup and the early one for hold,
-and an output delay the other way round. Timed on the netlist, they give the input slack
-of the block's constraints within 17 ps and up to 0.20 ns less output slack (handoff-02).
+and an output delay the other way round. Timed on the netlist, they gave the input slack
+of the block's constraints within 17 ps and up to 0.20 ns less output slack (handoff-02,
+on the router's extraction; this comparison was not repeated in handoff-03).
 The inputs differ a little because the block's constraints count from one register near
 the mean, and the outputs lose more because a number earns no credit for the clock path
 that the output register shares with that register.
@@ -240,7 +250,7 @@ change the phase of ``axil_clk`` while either domain is out of reset.
 The chip's tree should bring its own registers that talk to the block to the block's
 mean arrival, because the port budgets count from there.
 
-.. list-table:: Clock arrival at the block's registers after its pin (ns, handoff-02 and signoff-04)
+.. list-table:: Clock arrival at the block's registers after its pin (ns, handoff-03 and signoff-04)
    :header-rows: 1
    :widths: 14 10 14 14 14 16 18
 
@@ -253,61 +263,58 @@ mean arrival, because the port budgets count from there.
      - mean in sign-off
    * - ``clk``
      - slow
-     - 1.619
-     - 1.512, 1.726
-     - 0.500
-     - 1.813
+     - 1.694
+     - 1.582, 1.805
+     - 0.512
+     - 1.889
      - 1.699
    * - ``clk``
      - typ
-     - 1.016
-     - 0.945, 1.088
-     - 0.312
-     - 1.139
+     - 1.109
+     - 1.030, 1.187
+     - 0.325
+     - 1.256
      - 1.111
    * - ``clk``
      - fast
-     - 0.666
-     - 0.617, 0.716
-     - 0.204
-     - 0.746
+     - 0.763
+     - 0.706, 0.820
+     - 0.218
+     - 0.882
      - 0.765
    * - ``axil_clk``
      - slow
-     - 1.728
-     - 1.630, 1.826
-     - 1.618
-     - 1.834
+     - 1.738
+     - 1.639, 1.837
+     - 1.627
+     - 1.849
      - 1.739
    * - ``axil_clk``
      - typ
-     - 1.064
-     - 1.002, 1.125
-     - 0.997
-     - 1.130
+     - 1.077
+     - 1.014, 1.139
+     - 1.004
+     - 1.150
      - 1.078
    * - ``axil_clk``
      - fast
-     - 0.706
-     - 0.664, 0.747
-     - 0.660
-     - 0.752
+     - 0.720
+     - 0.677, 0.763
+     - 0.669
+     - 0.773
      - 0.721
 
 The mean is that of the rising-edge flops, with the buffer that the constraints assume
 at the pin. Early and late are the means of the same flops' early and late arrivals with
 the 5% derates. The earliest arrivals of ``clk`` are the SRAM clock pins, which the tree
-takes early for their hold. The last column is sign-off's figure (signoff-04). Sign-off
-extracts its own parasitics, with which the mean arrival of ``clk`` comes out 5, 9 and 15%
-later than with the router's extraction that the views use (slow, typical, fast), and that
-of ``axil_clk`` 1 to 2% later.
+takes early for their hold. The last column is sign-off's figure (signoff-04), which the
+views' means follow within 5.5 ps.
 
 The block's tree delays ``axil_clk`` to the mean arrival of the ``clk`` registers (runs
 cts-01 and cts-02), so the two clocks reach their registers together and the paths between
 them rest on the crossing uncertainty, not on skew. In the views ``axil_clk`` arrives
-0.109, 0.047 and 0.039 ns after ``clk`` at slow, typical and fast. In sign-off it arrives
-0.040 ns after ``clk`` at slow and 0.033 and 0.044 ns before it at typical and fast
-(signoff-04).
+0.044 ns after ``clk`` at slow and 0.032 and 0.043 ns before it at typical and fast
+(handoff-03), as in sign-off (+0.040, -0.033 and -0.044 ns, signoff-04).
 
 Resets
 ------
@@ -365,9 +372,12 @@ functional mode both controls must be low.
 
 ``scan_in[i]`` starts chain ``i`` and ``scan_out[i]`` ends it. The scan ports are timed
 against the tester at 2.0 ns in and out. The functional views hold no arc for
-``scan_in``, ``scan_en`` and ``test_mode``, so shift timing rests on the shift-mode
-constraints and on sign-off's shift mode (setup +1.262 ns at slow, hold +0.107 ns at fast,
-signoff-04).
+``scan_in``, ``scan_en`` and ``test_mode``. The chip times shift through the block with the
+shift-mode models (``bdet_shift_*.lib``), which are written from the shift constraints
+with ``test_mode`` held high and ``scan_en`` left free. ``scan_en`` changes between shift
+and capture, so the models give it setup and hold arcs to every scan mux at the shift
+clock, while ``test_mode`` is static through a test and has no arc. Sign-off's shift mode
+holds both high (setup +1.262 ns at slow, hold +0.107 ns at fast, signoff-04).
 
 Memory test
 -----------
@@ -396,7 +406,7 @@ uncertainty and 5% on-chip variation.
 The boundary check reads each corner's timing model alone, as the chip's timer would, sets
 the clocks and these budgets and reports setup and hold at every port. Every port meets
 its budget at every corner. The table gives the worst slack of each interface (ns,
-handoff-02).
+handoff-03).
 
 .. list-table::
    :header-rows: 1
@@ -414,92 +424,146 @@ handoff-02).
    * - ``s_axis_*`` in
      - ``clk``
      - 2.9
-     - 1.330
-     - 2.412
-     - 3.012
-     - 0.336
-     - 0.189
-     - 0.100
+     - 1.351
+     - 2.421
+     - 3.013
+     - 0.312
+     - 0.164
+     - 0.076
    * - ``s_axis_tready``
      - ``clk``
      - 2.9
-     - 2.792
-     - 3.323
-     - 3.621
-     - 0.724
-     - 0.398
-     - 0.225
+     - 2.777
+     - 3.301
+     - 3.595
+     - 0.721
+     - 0.391
+     - 0.217
    * - ``m_axis_*`` out
      - ``clk``
      - 3.3
-     - 2.691
-     - 3.100
-     - 3.332
-     - 0.271
-     - 0.137
-     - 0.066
+     - 2.684
+     - 3.089
+     - 3.310
+     - 0.251
+     - 0.114
+     - 0.043
    * - ``m_axis_tready``
      - ``clk``
      - 3.3
-     - 0.760
-     - 1.890
-     - 2.529
-     - 0.769
-     - 0.454
-     - 0.279
+     - 0.777
+     - 1.891
+     - 2.519
+     - 0.742
+     - 0.425
+     - 0.250
    * - ``s_axil_*`` in
      - ``axil_clk``
      - 7.3
-     - 3.446
-     - 4.831
-     - 5.615
-     - 0.364
-     - 0.206
-     - 0.113
+     - 3.475
+     - 4.843
+     - 5.618
+     - 0.349
+     - 0.194
+     - 0.102
    * - ``s_axil_*`` out
      - ``axil_clk``
      - 7.3
-     - 5.691
-     - 6.225
-     - 6.525
-     - 0.312
-     - 0.174
-     - 0.095
+     - 5.688
+     - 6.220
+     - 6.520
+     - 0.316
+     - 0.176
+     - 0.097
    * - ``bist_*`` in
      - ``clk``
      - 3.6
-     - 1.348
-     - 2.159
-     - 2.617
-     - 0.326
-     - 0.186
-     - 0.105
+     - 1.375
+     - 2.166
+     - 2.613
+     - 0.311
+     - 0.163
+     - 0.081
    * - ``bist_dout``
      - ``clk``
      - 3.6
-     - 2.057
-     - 2.621
-     - 2.925
-     - 0.260
-     - 0.136
-     - 0.068
+     - 2.021
+     - 2.554
+     - 2.858
+     - 0.277
+     - 0.146
+     - 0.077
    * - ``scan_out``
      - both
      - 2.0
-     - 3.453
-     - 4.085
-     - 4.449
-     - 0.379
-     - 0.202
-     - 0.106
+     - 3.398
+     - 4.029
+     - 4.384
+     - 0.394
+     - 0.207
+     - 0.098
 
-The worst setup slack is on ``m_axis_tready`` (+0.760 ns at slow), whose input buffer is
-a delay cell of 0.63 ns at slow, and the worst hold slack on ``m_axis_tdata[37]`` (+0.066 ns
-at fast). The netlist, timed on the same parasitics with the stand-alone constraints, reads
-every port within 14 ps of the timing models (handoff-02).
+The worst setup slack is on ``m_axis_tready`` (+0.777 ns at slow), whose input buffer is
+a delay cell of 0.63 ns at slow, and the worst hold slack on ``m_axis_tdata[37]`` (+0.043 ns
+at fast, handoff-03). With the router's extraction the views read +0.760 and +0.066 ns
+(handoff-02), so the clock latency that sign-off's extraction adds leaves the chip 23 ps
+less hold at that port. The netlist, timed on the router's extraction with the stand-alone
+constraints, read every port within 14 ps of the timing models (handoff-02).
 
 ``scan_out`` is timed here at the functional clocks, which is stricter than shift at
-50 MHz. The resets have no budget, since they are asynchronous. Ports that carry nothing
+50 MHz.
+
+The same check reads each shift-mode model with both clocks at 50 MHz, ``test_mode`` high,
+the scan ports at 2.0 ns and every other port at its functional budget. Every port meets
+its budget at every corner (ns, handoff-03).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 9 9 9 9 9 9
+
+   * - ports
+     - clock
+     - setup slow
+     - setup typ
+     - setup fast
+     - hold slow
+     - hold typ
+     - hold fast
+   * - ``scan_in``
+     - both
+     - 16.122
+     - 16.781
+     - 17.163
+     - 0.349
+     - 0.185
+     - 0.071
+   * - ``scan_en``
+     - both
+     - 13.645
+     - 15.153
+     - 16.057
+     - 0.617
+     - 0.268
+     - 0.077
+   * - ``scan_out``
+     - both
+     - 16.125
+     - 16.757
+     - 17.112
+     - 0.394
+     - 0.207
+     - 0.098
+   * - other ports
+     - both
+     - 8.929
+     - 10.298
+     - 11.073
+     - 0.251
+     - 0.114
+     - 0.043
+
+The other ports keep the hold slack of the functional mode, since the shift mode changes
+only the clock period and the scan muxes. The resets have no budget, since they are asynchronous. Ports that carry nothing
 (sample bits outside I and Q, reserved report bits, the protection and strobe inputs,
 write data above bit 9, and the response codes) have no arc.
 
@@ -507,14 +571,19 @@ Checks
 ------
 
 ``make handoff`` runs two checks of its own on the views, and each must also reject a bad
-input (``make check-abstract-bad``, ``make check-boundary-bad``).
+input (``make check-abstract-bad``, ``make check-boundary-bad``). ``make signoff`` runs them
+after the sign-off run, with a third that compares the views with sign-off's results.
 
 * ``make check-abstract`` holds the abstract to the specification and the layout: the die
   equals the layout's, every signal pin touches the edge of its interface on a layer no
   higher than Metal5, the supply pins are exactly the layout's TopMetal1 straps, Metal1 to
   TopMetal1 are obstructed over the die, nothing of the abstract or the layout lies on
   TopMetal2, and the pins equal the ports of both netlists and of every timing model.
-* ``make check-boundary`` gives the port table above for each corner.
+* ``make check-boundary`` gives the port tables above for each mode and corner.
+* ``make check-parasitics`` holds every net's total resistance and capacitance in the
+  views' SPEF to sign-off's within 1% at each corner, and each clock's mean arrival in the
+  views to sign-off's within 20 ps. It rejects a SPEF with the resistors of ``clk`` cut to
+  a quarter and 2% more capacitance on one clock net (``make check-parasitics-bad``).
 
 What sign-off did not check
 ---------------------------
@@ -526,7 +595,7 @@ What sign-off did not check
 * The drop is static, with ideal supplies on the TopMetal1 straps, and the power has no
   glitches.
 * The block's views were not checked by the sign-off command beyond their equality with
-  the rebuilt ones. The boundary figures above rest on the router's extraction, and
-  sign-off's own extraction gives a mean clock arrival up to 15% later (``clk`` at fast).
+  the rebuilt ones. The parasitics check above compares them with sign-off's extraction
+  and clock arrival.
 * The block has 40,424 standard cells against the estimated 31,000 (run synth-lanes6),
   which stands in ``signoff/pending`` as a departure from the specification's targets.
