@@ -137,7 +137,7 @@ check-abstract: $(VIEWS_DIR)/bdet.lef
 	@sed -n '/^abstract /,$$p' $(VIEWS_DIR)/work/check_abstract.log
 
 # The bad abstract has a sample pin on the east edge, a VDD shape on Metal5, an obstruction
-# on TopMetal2 and no scan_out[7], and the check must name each of them.
+# on TopMetal2, no scan_out[7] and clk declared USE SIGNAL, and the check must name each.
 check-abstract-bad: $(VIEWS_DIR)/bdet.lef
 	tclsh tests/cases/abstract_bad.tcl $(VIEWS_DIR)/bdet.lef $(VIEWS_DIR)/work/abstract_bad.lef
 	@log=$(VIEWS_DIR)/work/check_abstract_bad.log; \
@@ -146,7 +146,8 @@ check-abstract-bad: $(VIEWS_DIR)/bdet.lef
 		echo "ERROR: the abstract check passed the bad abstract"; exit 1; fi; \
 	grep '^FAIL' $$log; \
 	for fault in 'pin s_axis_tvalid lies on the east edge' 'supply pin VDD has a shape on Metal5' \
-		'obstructions on TopMetal2' 'scan_out\[7\] is a port of the netlist but no pin'; do \
+		'obstructions on TopMetal2' 'scan_out\[7\] is a port of the netlist but no pin' \
+		'clock pin clk is not USE CLOCK'; do \
 		grep -q "^FAIL .*$$fault" $$log || { echo "ERROR: the abstract check missed: $$fault"; exit 1; }; \
 	done; \
 	echo "the abstract check rejected the bad abstract, as it should"

@@ -101,7 +101,11 @@ Outline and placement
 * Pin centres lie on the block's Metal2 tracks (multiples of 0.48 um in x) and Metal3
   tracks (multiples of 0.42 um in y). The block's origin should therefore sit on a
   multiple of 0.48 um in x and 0.42 um in y from the origin of the chip's tracks, so that
-  every pin lies on a chip track.
+  every pin lies on a chip track. This holds only if the chip's vertical tracks run every
+  0.48 um and its horizontal tracks every 0.42 um on Metal1 to Metal5, the pitches of the
+  kit's technology LEF. The stock track script of the OpenROAD flow's platform uses
+  0.42 um on Metal2 and 0.48 um on Metal3 instead, which puts 411 of the 440 pins off
+  track (run trial-01). Replace those tracks before routing to the block.
 * Within 10.08 um of the west and east edges and 10.71 um of the south and north edges
   the block holds only its pins and the wires that leave them, so it needs no halo for
   its own rules. Its pins sit on every second track, so we recommend a placement halo of 10 um along the
@@ -193,7 +197,10 @@ every block strap, and each crossing of equal nets gets TopVia2 cuts. A 2.2 um s
 takes one column of the kit's 0.9 um TopVia2 cuts with their 0.5 um enclosure. In
 OpenROAD this is a macro grid on the ``bdet`` instance with only
 ``add_pdn_connect -layers {TopMetal1 TopMetal2}``. Every one of the 56 straps must be
-connected, because the block's drop below assumes it.
+connected, because the block's drop below assumes it. OpenROAD's ``check_power_grid``
+does not show a strap left open, since it takes the block's supply pin as joined once any
+strap is. Count the TopVia2 cuts on each strap instead. With TopMetal2 straps 10 um wide
+every 100 um of each net, each strap gets 70 cuts in 14 arrays (run trial-01).
 
 **Metal5 straps.** Inside the block, horizontal Metal5 straps 1.0 um wide run over the
 standard-cell rows, one of each net every 20 rows, each in the middle of a row between a
@@ -580,6 +587,12 @@ after the sign-off run, with a third that compares the views with sign-off's res
   TopMetal1 are obstructed over the die, nothing of the abstract or the layout lies on
   TopMetal2, and the pins equal the ports of both netlists and of every timing model.
 * ``make check-boundary`` gives the port tables above for each mode and corner.
+* ``make trial`` builds a test top in ``build/trial`` from the committed abstract and
+  timing models alone, as the chip would: a die 60 um larger on each side, the block at R0
+  on the chip's tracks, a TopMetal2 grid by the recipe under Supply, and every signal pin
+  routed to a top pin on the edge that faces its interface. It passes when all 56 straps
+  carry TopVia2 cuts, the router ends with no violation, every pin is reached, and the
+  clock pins of the timing models are clock pins of the abstract (run trial-01).
 * ``make check-parasitics`` holds every net's total resistance and capacitance in the
   views' SPEF to sign-off's within 1% at each corner, and each clock's mean arrival in the
   views to sign-off's within 20 ps. It rejects a SPEF with the resistors of ``clk`` cut to

@@ -318,6 +318,7 @@ foreach name {VDD VSS} {
     dict unset supplied $name
 }
 compare_ports "the netlist with supplies" $supplied
+set model_clocks {}
 set models {}
 foreach corner $corners {
     lappend models bdet_$corner "the $corner Liberty view" bdet_shift_$corner "the $corner shift-mode view"
@@ -328,6 +329,7 @@ foreach {model title} $models {
     set ports {}
     foreach pin [get_lib_pins $model/bdet/*] {
         if {![$pin is_bus]} { dict set ports [get_name $pin] [get_property $pin direction] }
+        if {[get_property $pin is_clock]} { dict set model_clocks [get_name $pin] 1 }
     }
     compare_ports $title $ports
     set handle [open $library_file]
@@ -337,6 +339,26 @@ foreach {model title} $models {
         fail "$title does not have exactly the supply pins VDD and VSS"
     }
 }
+# CLOCK PINS
+# A chip's tree builder and router take the clocks from the pins' use in the abstract.
+set abstract_clocks {}
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK"} { lappend abstract_clocks [$mterm getName] }
+}
+foreach name [lsort [dict keys $model_clocks]] {
+    if {$name ni $abstract_clocks} {
+        fail "clock pin $name is not USE CLOCK in the abstract, the timing models make it a clock"
+    }
+}
+foreach name $abstract_clocks {
+    if {![dict exists $model_clocks $name]} {
+        fail "pin $name is USE CLOCK in the abstract but no clock of the timing models"
+    }
+}
+if {![dict size $model_clocks]} {
+    fail "the timing models mark no pin as a clock"
+}
+puts $report "clock pins: [lsort $abstract_clocks] in the abstract, [lsort [dict keys $model_clocks]] in the timing models"
 puts $report "ports: [dict size $directions] signal pins and VDD, VSS in the abstract, both netlists and the functional and shift-mode Liberty views at [join $corners {, }]"
 
 close $report

@@ -1,6 +1,6 @@
 # Usage: tclsh abstract_bad.tcl ABSTRACT OUTPUT
-# Moves s_axis_tvalid to the east edge, gives VDD a shape on Metal5, blocks TopMetal2 and
-# drops scan_out[7].
+# Moves s_axis_tvalid to the east edge, gives VDD a shape on Metal5, blocks TopMetal2,
+# drops scan_out[7] and declares clk USE SIGNAL.
 
 lassign $argv abstract_file output_file
 
@@ -32,6 +32,9 @@ foreach line $lines {
         set line "$head[expr {$width - $depth}] $y_min $width $y_max$tail"
         dict set edits moved 1
     }
+    if {$pin eq "clk" && [regsub {^(\s*USE) CLOCK ;} $line {\1 SIGNAL ;} line]} {
+        dict set edits signal 1
+    }
     if {$pin eq "VDD" && ![dict exists $edits supply] && [regexp {^\s*LAYER\s+TopMetal1} $line]} {
         lappend output "      LAYER Metal5 ;" "        RECT  100 100 102 102 ;"
         dict set edits supply 1
@@ -43,7 +46,7 @@ foreach line $lines {
     }
     if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} { set pin "" }
 }
-foreach edit {moved supply blocked dropped} {
+foreach edit {moved supply blocked dropped signal} {
     if {![dict exists $edits $edit]} {
         puts "ERROR: $abstract_file did not take the edit '$edit'"
         exit 1
