@@ -107,3 +107,24 @@ $(ECO_DIR)/bdet.gds: $(ECO_DIR)/inputs.sha
 		|| { tail -20 $(ECO_DIR)/gds.log; exit 1; }
 
 eco: $(ECO_DIR)/bdet.gds
+
+# INTEGRATION TRIAL
+# A test top built from the abstract and timing models in views/ (TRIAL_VIEWS=build/handoff
+# tries the rebuilt ones before they are copied). The picture is drawn even when a check
+# fails, as long as the router wrote its DEF.
+TRIAL_DIR := $(BUILD)/trial
+TRIAL_VIEWS ?= views
+
+.PHONY: trial
+trial:
+	@mkdir -p $(TRIAL_DIR)
+	@rm -f $(TRIAL_DIR)/bdet_trial.def $(TRIAL_DIR)/bdet_trial.png
+	@status=0; \
+	TRIAL_VIEWS=$(TRIAL_VIEWS) $(BACKEND_PNR) -log $(TRIAL_DIR)/trial.log flow/trial.tcl > /dev/null || status=1; \
+	grep -E '^(TRIAL|FAIL|Error|\[ERROR)' $(TRIAL_DIR)/trial.log || status=1; \
+	if [ -s $(TRIAL_DIR)/bdet_trial.def ]; then \
+		QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) TRIAL_VIEWS=$(TRIAL_VIEWS) TRIAL_PICTURE=$(TRIAL_DIR)/bdet_trial.png \
+			openroad -threads $(THREADS) -gui -exit flow/trial.tcl > $(TRIAL_DIR)/picture.log 2>&1 \
+			&& test -s $(TRIAL_DIR)/bdet_trial.png || { tail -20 $(TRIAL_DIR)/picture.log; status=1; }; \
+	fi; \
+	exit $$status
