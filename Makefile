@@ -117,7 +117,7 @@ check-parasitics-bad: $(VIEWS_DIR)/bdet.lef
 # The views of the signed-off layout, checked against the specification and timed at the
 # boundary as the chip's timer sees them. Each check must also reject its bad input.
 .PHONY: handoff copy-views check-abstract check-abstract-bad check-boundary check-boundary-bad
-HANDOFF_CHECKS := check-abstract check-abstract-bad check-boundary check-boundary-bad
+HANDOFF_CHECKS := check-abstract check-abstract-bad check-boundary check-boundary-bad trial
 OPENROAD_CHECK := BUILD=$(BUILD) openroad -threads $(THREADS) -exit -no_splash
 
 handoff: views

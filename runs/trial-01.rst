@@ -60,6 +60,14 @@ Results
    TRIAL pins reached: 440 of 440
    TRIAL PASSED
 
+.. image:: ../doc/images/trial.png
+   :width: 640
+   :alt: test top: the block under the chip's TopMetal2 straps, pins routed to the die edges
+
+The picture (``build/trial/bdet_trial.png``, reduced to 800 pixels and 64 colours for the
+repository) shows the block under the chip's TopMetal2 straps and the short wires from
+its pins to the die edges.
+
 A pin counts as reached when the wires of its net join the top pin to the block pin. A
 strap counts as connected when a TopVia2 array of its net
 lies on it. Each crossing takes one column of five 0.9 um cuts, as the notes expect for a
