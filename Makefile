@@ -113,6 +113,13 @@ check-parasitics-bad: $(VIEWS_DIR)/bdet.lef
 	grep -q '^FAIL slow: net clknet_1_0__f_clk total C' $$log || { echo "ERROR: the parasitics check missed clknet_1_0__f_clk"; exit 1; }; \
 	echo "the parasitics check rejected the bad SPEF, as it should"
 
+# REGISTER-TO-REGISTER PATHS BY UNIT
+# The worst internal setup path at slow and hold path at fast of each unit, timed on the
+# layout, constraints and parasitics of a sign-off run (SIGNOFF_DIR).
+.PHONY: unit-paths
+unit-paths:
+	BUILD=$(BUILD) THREADS=$(THREADS) SIGNOFF_DIR=$(SIGNOFF_DIR) sh flow/unit_paths.sh
+
 # HAND-OFF
 # The views of the signed-off layout, checked against the specification and timed at the
 # boundary as the chip's timer sees them. Each check must also reject its bad input.
