@@ -37,3 +37,4 @@ release-01,2026-12-23,signoff --release on route-04 (commit ec9cc7b),release,6,4
 handoff-03,2026-12-23,f9fbfab views extracted as sign-off extracts; shift-mode models; clock pins USE CLOCK,handoff,6,49736,50.8,0.777,0.000,0.251,0.043,,,0,919605,route-04 layout; every net's R and C equal sign-off's; mean clock arrival within 5.5 ps; boundary check passes in func and shift mode
 trial-01,2026-12-23,f9fbfab test top from the committed abstract and timing models,trial,6,,,,,,,,,0,,views of 4239fef: fails on clk and axil_clk USE SIGNAL; views of f9fbfab: passes (56 of 56 straps; 0 router violations; 440 of 440 pins)
 signoff-06,2026-12-23,28c1b23 route-04 with the views of handoff-03 and the integration trial,signoff,6,49736,50.8,0.881,0.000,0.341,0.107,,,0,919605,SIGNOFF PASS (30 checks); rebuilt 7 of 7; figures equal signoff-04; internal paths of each unit (correlator +1.040 ns first); parasitics check passes
+fill-01,2026-12-23,route-04 with the router's metal fill (platform rules; grounded; extracted and timed as sign-off),fill,6,49736,50.8,0.854,0.000,0.317,0.104,,,,919605,setup -27 ps func and -110 ps shift at slow; hold -3 ps at fast; the extractor does not see floating fill; Metal2 and Metal3 windows stay under 25% even with the kit's fill shapes

@@ -1,0 +1,112 @@
+"""Compares two extractions net by net, or two timing runs endpoint by endpoint."""
+import argparse
+import pathlib
+import re
+import sys
+
+
+# SPEF TOTALS
+def net_totals(path):
+    names = {}
+    totals = {}
+    unit = None
+    in_map = False
+    with open(path) as spef:
+        for line in spef:
+            if line.startswith("*C_UNIT"):
+                value, scale = line.split()[1:3]
+                unit = float(value) * {"PF": 1e3, "FF": 1.0}[scale.upper()]
+            elif line.startswith("*NAME_MAP"):
+                in_map = True
+            elif in_map and line.startswith("*") and not line.startswith("*D_NET"):
+                if line.startswith("*PORTS") or line.startswith("*POWER_NETS") or line.startswith("*GROUND_NETS"):
+                    in_map = False
+                    continue
+                fields = line.split()
+                if len(fields) == 2:
+                    names[fields[0]] = fields[1]
+            elif line.startswith("*D_NET"):
+                in_map = False
+                fields = line.split()
+                if len(fields) != 3:
+                    sys.exit(f"{path}: cannot read '{line.strip()}'")
+                totals[names.get(fields[1], fields[1])] = float(fields[2])
+    if unit is None:
+        sys.exit(f"{path}: no *C_UNIT line")
+    if not totals:
+        sys.exit(f"{path}: no *D_NET line")
+    return {name: total * unit for name, total in totals.items()}
+
+
+def compare_caps(arguments):
+    before = net_totals(arguments.before)
+    after = net_totals(arguments.after)
+    if set(before) != set(after):
+        missing = sorted(set(before) ^ set(after))
+        sys.exit(f"the extractions hold different nets, for example {missing[:5]}")
+    changes = sorted(((after[name] - before[name], name) for name in before), reverse=True)
+    total_before = sum(before.values())
+    total_after = sum(after.values())
+    changed = [delta for delta, _ in changes if abs(delta) > 1e-6]
+    raised = [delta for delta in changed if delta > 0]
+    print(f"nets                 {len(before)}")
+    print(f"nets changed         {len(changed)} ({len(raised)} up)")
+    print(f"total capacitance    {total_before / 1e3:.3f} pF -> {total_after / 1e3:.3f} pF "
+          f"({100 * (total_after / total_before - 1):+.2f}%)")
+    ratios = sorted((after[name] / before[name] - 1 for name in before if before[name] > 0))
+    for share in (0.5, 0.9, 0.99):
+        print(f"increase, {int(share * 100)}th percentile  {100 * ratios[int(share * (len(ratios) - 1))]:+.2f}%")
+    print(f"largest increase     {100 * ratios[-1]:+.2f}%")
+    print("nets with the largest increase (fF):")
+    for delta, name in changes[:arguments.count]:
+        print(f"  {name:60s} {before[name]:9.3f} -> {after[name]:9.3f}  {delta:+8.3f}")
+
+
+# ENDPOINT SLACKS
+def endpoint_slacks(path):
+    slacks = {}
+    row = re.compile(r"^(\S+) .*\s(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+) \((MET|VIOLATED)\)$")
+    for line in pathlib.Path(path).read_text().splitlines():
+        match = row.match(line.strip())
+        if match:
+            pin, slack = match.group(1), float(match.group(4))
+            slacks[pin] = min(slack, slacks.get(pin, slack))
+        elif re.match(r"^\S+ \(", line.strip()):
+            sys.exit(f"{path}: cannot read '{line.strip()}'")
+    if not slacks:
+        sys.exit(f"{path}: no endpoint found")
+    return slacks
+
+
+def compare_slacks(arguments):
+    before = endpoint_slacks(arguments.before)
+    after = endpoint_slacks(arguments.after)
+    if set(before) != set(after):
+        missing = sorted(set(before) ^ set(after))
+        sys.exit(f"the runs time different endpoints, for example {missing[:5]}")
+    changes = sorted((after[pin] - before[pin], pin) for pin in before)
+    worst_before = min(before.values())
+    worst_after = min(after.values())
+    print(f"endpoints {len(before)}  worst {worst_before:.4f} -> {worst_after:.4f} ns")
+    for label, slacks in (("worst before", before), ("worst after", after)):
+        pin = min(slacks, key=slacks.get)
+        print(f"  {label:12s} {pin:57s} {before[pin]:8.4f} -> {after[pin]:8.4f}  {(after[pin] - before[pin]) * 1e3:+7.1f} ps")
+    print("  largest changes")
+    for delta, pin in changes[:arguments.count]:
+        print(f"  {pin:70s} {before[pin]:8.4f} -> {after[pin]:8.4f}  {delta * 1e3:+7.1f} ps")
+
+
+parser = argparse.ArgumentParser(description=__doc__)
+commands = parser.add_subparsers(dest="command", required=True)
+caps = commands.add_parser("caps", help="total capacitance of each net in two SPEF files")
+caps.add_argument("before")
+caps.add_argument("after")
+caps.add_argument("--count", type=int, default=10)
+caps.set_defaults(run=compare_caps)
+slacks = commands.add_parser("slacks", help="slack of each endpoint in two endpoint reports")
+slacks.add_argument("before")
+slacks.add_argument("after")
+slacks.add_argument("--count", type=int, default=5)
+slacks.set_defaults(run=compare_slacks)
+arguments = parser.parse_args()
+arguments.run(arguments)
