@@ -243,7 +243,58 @@ under the kit's density minimums on Activ and on every layer from Metal1 to TopM
 specification (section Floorplan) gives every figure.
 The chip's fill must cover the block, and the kit's density rules are checked on the
 chip's GDS. The block has no shape on TopMetal2. The coupling of the chip's fill to the
-block's wires was not part of the block's sign-off.
+block's wires was not part of the block's sign-off, so we measured it on a copy of the
+layout (run fill-01).
+
+The measurement assumed the fill rules of the OpenROAD flow's platform, which lie within
+the kit's rules: 2 x 5 um shapes on Metal1 to Metal5, 1.2 um apart and 1.0 um from metal,
+and 10 x 5 um shapes on TopMetal1, 3.0 um apart and 4.9 um from TopMetal1. The fill was
+extracted as grounded metal, because sign-off's extractor does not see floating fill, so
+the figures bound a floating fill from above. Net capacitance rose 4.8% in total (median
+net 2.0%), and every slack stayed positive:
+
+.. list-table:: Worst slack without and with grounded fill (ns, fill-01)
+   :header-rows: 1
+   :widths: 16 16 22 22 24
+
+   * - mode
+     - corner
+     - setup, unfilled and filled
+     - hold, unfilled and filled
+     - margin lost
+   * - func
+     - slow
+     - +0.881, +0.854
+     - +0.341, +0.317
+     - 27 ps setup
+   * - func
+     - fast
+     - +2.589, +2.582
+     - +0.107, +0.104
+     - 3 ps hold
+   * - shift
+     - slow
+     - +1.262, +1.152
+     - +0.341, +0.317
+     - 110 ps setup
+   * - shift
+     - fast
+     - +3.439, +3.373
+     - +0.107, +0.104
+     - 3 ps hold
+
+The fill delays the clock trees (67 ps at slow at one leaf), which mostly cancels on
+paths clocked at both ends. Shift setup loses most, on the 5 ns bound from the memory-test
+enable to ``A_BIST_EN`` of every SRAM, which has no capture clock. The kit's own fill shapes
+at the kit's smallest spacing to metal cost at most 20 ps more. The views and the port
+slacks above are of the unfilled block, and the ports were not timed with fill.
+
+Fill at these rules does not reach the kit's density minimums over the block. Metal1 to
+Metal5 stay between 20.5 and 31.8% over the die, and 15 of 15 windows of 800 um on Metal2
+and 10 on Metal3 stay under 25%. With the kit's fill shapes 14 Metal2 and 13 Metal3
+windows still do, because the block's wiring leaves too little room for fill. The chip's
+density check will flag the block's area on Metal2 and Metal3 unless the chip takes a
+waiver for it, and we list this as open (README).
 
 Clocks
 ------
@@ -604,7 +655,10 @@ What sign-off did not check
 * The SRAMs are the kit's black boxes in DRC and LVS.
 * The kit's extra DRC rules and its density rules are not part of sign-off (signoff-04).
   Each ran once on route-01 (decks-01) and once on route-04 (decks-02). The extra rules
-  gave no marker, and the density rules failed as they must on an unfilled block.
+  gave no marker, and the density rules failed as they must on an unfilled block. With
+  fill, Metal2 and Metal3 windows still fail (fill-01, under Floorplan).
+* Fill was timed by our own script as grounded metal (fill-01), not by sign-off, and
+  floating fill was not extracted.
 * The drop is static, with ideal supplies on the TopMetal1 straps, and the power has no
   glitches.
 * The block's views were not checked by the sign-off command beyond their equality with
