@@ -35,3 +35,7 @@ channelizer and twiddle products and the correlator's product. The check's proof
 close them. The equivalence check of the placed netlist against the RTL (``make
 equivalence``, in CI) proves every register, these included, and sign-off's own equivalence
 check proves the final netlist equal to the synthesized one.
+
+The number of points left to random cycles varies from run to run on the same netlist,
+with what the check's solver settles within its budget: 235 in this run, 114 in
+signoff-04, and 233 in release-01 and signoff-06.
