@@ -38,3 +38,5 @@ handoff-03,2026-12-23,f9fbfab views extracted as sign-off extracts; shift-mode m
 trial-01,2026-12-23,f9fbfab test top from the committed abstract and timing models,trial,6,,,,,,,,,0,,views of 4239fef: fails on clk and axil_clk USE SIGNAL; views of f9fbfab: passes (56 of 56 straps; 0 router violations; 440 of 440 pins)
 signoff-06,2026-12-23,28c1b23 route-04 with the views of handoff-03 and the integration trial,signoff,6,49736,50.8,0.881,0.000,0.341,0.107,,,0,919605,SIGNOFF PASS (30 checks); rebuilt 7 of 7; figures equal signoff-04; internal paths of each unit (correlator +1.040 ns first); parasitics check passes
 fill-01,2026-12-23,route-04 with the router's metal fill (platform rules; grounded; extracted and timed as sign-off),fill,6,49736,50.8,0.854,0.000,0.317,0.104,,,,919605,setup -27 ps func and -110 ps shift at slow; hold -3 ps at fast; the extractor does not see floating fill; Metal2 and Metal3 windows stay under 25% even with the kit's fill shapes
+signoff-07,2026-12-23,make signoff and make handoff from a clean clone of 0518725,signoff,6,49736,50.8,0.881,0.000,0.341,0.107,,,0,919605,SIGNOFF PASS with record (31 checks); own checks; view checks; trial and parasitics check pass; views equal the committed ones
+release-02,2026-12-23,signoff --release on route-04 (commit 0518725),release,6,49736,50.8,0.881,0.000,0.341,0.107,,,0,919605,SIGNOFF PASS (31 checks); extra DRC rules and density left out by the release bars (run decks-02)
