@@ -137,3 +137,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the eight chains are stitched after global placement"
+
+# BENCHES
+# The clock gate bench binds a checker to the kit's clock gate cell, which the design's bench
+# may not do, so it stands apart and runs for coverage and mutants only.
+[[extra_bench]]
+top = "clock_gate_tb"
+files = ["tb/clock_gate_tb.sv"]
+plusargs = ["+seed=1"]
