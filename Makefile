@@ -179,3 +179,32 @@ check-boundary-bad: $(VIEWS_DIR)/bdet.lef
 	grep '^FAIL' $$log; \
 	grep -q '^FAIL m_axis_tvalid misses setup' $$log || { echo "ERROR: the boundary check missed m_axis_tvalid"; exit 1; }; \
 	echo "the boundary check rejected the bad view, as it should"
+
+# FLOW RC AGAINST SIGN-OFF
+# The routed stages' worst setup at slow, worst hold at fast and each clock's mean arrival
+# must lie within 50 ps of sign-off's on the same layout (SIGNOFF_DIR, a sign-off run of at
+# least its timing checks). rc-settings fits the flow's RC settings to such a run.
+.PHONY: rc-settings rc-compare rc-compare-bad
+RC_COMPARE_DIR := $(BUILD)/rc_compare
+
+rc-settings:
+	python3 flow/derive_rc.py --def $(ECO_DIR)/bdet.def --signoff $(SIGNOFF_DIR) \
+		--tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --output flow/rc.tcl
+
+rc-compare:
+	@mkdir -p $(RC_COMPARE_DIR)
+	python3 flow/rc_compare.py --build $(BUILD) --signoff $(SIGNOFF_DIR) > $(RC_COMPARE_DIR)/rc_compare.log; \
+		cat $(RC_COMPARE_DIR)/rc_compare.log; grep -q '^RC CHECK PASSED' $(RC_COMPARE_DIR)/rc_compare.log
+
+# The bad reports have the slow setup 92 ps lower and clk 60 ps earlier at slow, and the
+# check must name both.
+rc-compare-bad:
+	@mkdir -p $(RC_COMPARE_DIR)
+	python3 tests/cases/rc_reports_bad.py $(BUILD) $(RC_COMPARE_DIR)/bad
+	@log=$(RC_COMPARE_DIR)/rc_compare_bad.log; \
+	if python3 flow/rc_compare.py --build $(RC_COMPARE_DIR)/bad --signoff $(SIGNOFF_DIR) > $$log; then \
+		echo "ERROR: the RC check passed the bad reports"; exit 1; fi; \
+	grep '^FAIL' $$log; \
+	grep -q '^FAIL route: setup slow differs' $$log || { echo "ERROR: the RC check missed the route stage's setup"; exit 1; }; \
+	grep -q '^FAIL eco: clk slow arrival differs' $$log || { echo "ERROR: the RC check missed the ECO stage's clk arrival"; exit 1; }; \
+	echo "the RC check rejected the bad reports, as it should"

@@ -27,25 +27,6 @@ proc claim_region_cells {} {
     puts "combiner region: $claimed new cells join its group"
 }
 
-# CLOCK ARRIVALS
-# Late arrival of the rising edge at each register clock pin of a clock, SRAMs left out.
-proc register_arrivals {clock scene} {
-    set block [ord::get_db_block]
-    set arrivals {}
-    foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
-        if {[[[$block findInst [get_full_name [get_property $pin instance]]] getMaster] isBlock]} continue
-        with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
-        if {[regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text match late]} {
-            lappend arrivals $late
-        }
-    }
-    return $arrivals
-}
-
-proc mean {values} {
-    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
-
 # Mean clk arrival less mean axil_clk arrival, at slow and fast.
 proc clock_offsets {} {
     lmap scene {slow fast} {
@@ -56,7 +37,7 @@ proc clock_offsets {} {
 # DESIGN
 read_db $build_dir/place/bdet.odb
 read_sdc $sdc_file
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 set block [ord::get_db_block]

@@ -34,7 +34,7 @@ read_db $build_dir/final/bdet.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal3-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
@@ -45,7 +45,7 @@ set block [ord::get_db_block]
 # PARASITICS
 extract_parasitics -ext_model_file $rules
 write_spef $stage_dir/before.spef
-read_spef $stage_dir/before.spef
+read_corner_spefs $stage_dir/before.spef
 set results {}
 foreach corner {slow fast} {
     foreach side {-max -min} {
@@ -138,7 +138,7 @@ write_verilog -remove_cells $fill_cells $stage_dir/bdet.v
 # REPORTS
 extract_parasitics -ext_model_file $rules
 write_spef $stage_dir/bdet.spef
-read_spef $stage_dir/bdet.spef
+read_corner_spefs $stage_dir/bdet.spef
 set summary [open $stage_dir/timing.rpt w]
 puts $summary [format "%-5s %-5s %9s %9s %9s %9s" corner check "WNS" "TNS" "WNS" "TNS"]
 puts $summary [format "%-5s %-5s %19s %19s" "" "" "before (ns)" "after (ns)"]
@@ -148,6 +148,19 @@ foreach corner {slow fast} {
         puts $summary [format "%-5s %-5s %9.3f %9.3f %9.3f %9.3f" $corner $check $wns $tns \
             [worst_slack $side -corner $corner] [total_negative_slack $side -corner $corner]]
     }
+}
+# Sign-off's functional mode holds scan_en and test_mode low, and its shift mode runs at
+# 50 MHz. The flow's own mode times the shift paths at the functional period, so its worst
+# setup can lie on scan_en. The functional figures are given apart for the comparison.
+set ::SIGNOFF_MODE func
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+foreach {corner check side} {slow setup -max fast hold -min} {
+    puts $summary [format "func  %-5s %-5s WNS %7.3f ns" $corner $check [worst_slack $side -corner $corner]]
+}
+foreach clock {clk axil_clk} {
+    puts $summary [format "%-8s mean arrival  slow %.4f ns  fast %.4f ns" $clock \
+        {*}[lmap scene {slow fast} { mean_clock_arrival $clock $scene }]]
 }
 puts $summary "cells new or resized [llength $changed]"
 puts $summary "nets routed again [dict size $touched]"

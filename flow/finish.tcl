@@ -8,7 +8,7 @@ read_db $build_dir/route/bdet.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 
 # FILL
 # Plain fill cells only, because the decap cells break rule M1.b next to some cells.
@@ -42,7 +42,7 @@ write_verilog -include_pwr_gnd -remove_cells $fill_cells $stage_dir/bdet_power.v
 # REPORTS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stage_dir/bdet.spef
-read_spef $stage_dir/bdet.spef
+read_corner_spefs $stage_dir/bdet.spef
 set summary [open $stage_dir/timing.rpt w]
 foreach corner {slow fast} {
     foreach {check side} {setup -max hold -min} {

@@ -4,7 +4,7 @@ source flow/buffer_census.tcl
 
 read_db $build_dir/floorplan/bdet.odb
 read_sdc $sdc_file
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]

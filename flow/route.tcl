@@ -32,7 +32,7 @@ read_db $build_dir/cts/bdet.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_dont_use $dont_use_cells
 
 # GLOBAL ROUTE
@@ -87,7 +87,7 @@ if {$violations > 50} {
 # REPORTS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stage_dir/bdet.spef
-read_spef $stage_dir/bdet.spef
+read_corner_spefs $stage_dir/bdet.spef
 set summary [open $stage_dir/timing.rpt w]
 foreach corner {slow fast} {
     foreach {check side} {setup -max hold -min} {
@@ -101,6 +101,20 @@ foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
         incr wire_length [[$net getWire] getLength]
     }
+}
+
+# Sign-off's functional mode holds scan_en and test_mode low, and its shift mode runs at
+# 50 MHz. The flow's own mode times the shift paths at the functional period, so its worst
+# setup can lie on scan_en. The functional figures are given apart for the comparison.
+set ::SIGNOFF_MODE func
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+foreach {corner check side} {slow setup -max fast hold -min} {
+    puts $summary [format "func  %-5s %-5s WNS %7.3f ns" $corner $check [worst_slack $side -corner $corner]]
+}
+foreach clock {clk axil_clk} {
+    puts $summary [format "%-8s mean arrival  slow %.4f ns  fast %.4f ns" $clock \
+        {*}[lmap scene {slow fast} { mean_clock_arrival $clock $scene }]]
 }
 puts $summary "router violations $violations"
 puts $summary "antenna violations [check_antennas -report_file $stage_dir/antenna.rpt]"

@@ -16,11 +16,23 @@ foreach kind $sram_kinds {
     }
     lappend cell_lefs $lef
 }
-set slow_libs [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-set fast_libs [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+# Liberty follows the same rule. The kit's standard-cell Liberty is a later revision whose
+# pin capacitances differ, and with it the routed stages read setup about 0.1 ns worse than
+# sign-off on the same parasitics (run rc-01).
+proc platform_or_kit {platform_file kit_file} {
+    expr {[file exists $platform_file] ? $platform_file : $kit_file}
+}
+set slow_libs {}
+set fast_libs {}
+foreach {corner list_name} {slow_1p08V_125C slow_libs fast_1p32V_m40C fast_libs} {
+    lappend $list_name [platform_or_kit $platform_dir/lib/sg13g2_stdcell_$corner.lib \
+        $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]
+}
 foreach kind $sram_kinds {
-    lappend slow_libs $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_${kind}_c2_bm_bist_slow_1p08V_125C.lib
-    lappend fast_libs $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_${kind}_c2_bm_bist_fast_1p32V_m55C.lib
+    foreach {corner list_name} {slow_1p08V_125C slow_libs fast_1p32V_m55C fast_libs} {
+        set name RM_IHPSG13_1P_${kind}_c2_bm_bist_$corner.lib
+        lappend $list_name [platform_or_kit $platform_dir/lib/$name $kit_dir/sg13g2_sram/lib/$name]
+    }
 }
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 

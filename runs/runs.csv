@@ -40,4 +40,5 @@ signoff-06,2026-12-23,28c1b23 route-04 with the views of handoff-03 and the inte
 fill-01,2026-12-23,route-04 with the router's metal fill (platform rules; grounded; extracted and timed as sign-off),fill,6,49736,50.8,0.854,0.000,0.317,0.104,,,,919605,setup -27 ps func and -110 ps shift at slow; hold -3 ps at fast; the extractor does not see floating fill; Metal2 and Metal3 windows stay under 25% even with the kit's fill shapes
 signoff-07,2026-12-23,make signoff and make handoff from a clean clone of 0518725,signoff,6,49736,50.8,0.881,0.000,0.341,0.107,,,0,919605,SIGNOFF PASS with record (31 checks); own checks; view checks; trial and parasitics check pass; views equal the committed ones
 release-02,2026-12-23,signoff --release on route-04 (commit 0518725),release,6,49736,50.8,0.881,0.000,0.341,0.107,,,0,919605,SIGNOFF PASS (31 checks); extra DRC rules and density left out by the release bars (run decks-02)
+rc-01,2026-12-23,own RC settings fitted to sign-off (flow/rc.tcl); platform Liberty; stages read SPEF per corner,eco,6,47051,49.7,0.822,0.000,0.291,0.106,0,45,0,,sign-off timing only (8 of 8 pass); flow vs sign-off: arrivals within 7 ps and hold within 9 ps; setup at slow 79 ps low from the router's extraction (was 92 ps and clk 138 ps early); layout not taken
 mutants-01,2026-12-23,clock gate bench tb/clock_gate_tb.sv as an extra bench,mutants,6,,,,,,,,,,,30 of 30 and 20 of 20 caught (28 of 30 by the design's bench alone); survivors 11 and 12 caught by clock_gate_tb.seed=1; coverage 94.2% and 95.6% unchanged; mutant check 472 s
