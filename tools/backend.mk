@@ -6,7 +6,7 @@ FINAL_DIR := $(BUILD)/final
 VIEWS_DIR := $(BUILD)/handoff
 PICTURE_DIR := $(BUILD)/picture
 ECO_DIR := $(BUILD)/eco
-BACKEND_COMMON := flow/settings.tcl flow/load.tcl constraints/bdet.sdc
+BACKEND_COMMON := flow/settings.tcl flow/load.tcl flow/rc.tcl constraints/bdet.sdc
 BACKEND_PNR := BUILD=$(BUILD) laypnr -threads $(THREADS) -exit -no_splash
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift

@@ -3,7 +3,7 @@
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
 EQCHECK_DIR := $(BUILD)/eqcheck
-FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/scan.tcl
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/rc.tcl flow/scan.tcl
 LAYPNR := BUILD=$(BUILD) laypnr -threads $(THREADS) -exit -no_splash
 
 # A constraint that matches nothing is only a warning in the timer, so the logs are
