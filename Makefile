@@ -50,34 +50,54 @@ function:
 # Rebuilds every result to GDS, runs the sign-off command, then our own gate-level checks
 # on the final netlist and the checks of the hand-off views. Every step runs; the exit
 # code reports any failure.
-SIGNOFF_JOBS ?= 12
+SIGNOFF_JOBS ?= 8
+DENSITY_JOBS ?= 6
 FINAL_NETLIST := $(BUILD)/eco/bdet.v
 
 .PHONY: signoff own-checks
+# The density run goes beside the sign-off run, since each spends most of its time in DRC.
 signoff: eco views picture
-	@status=0; \
+	@status=0; mkdir -p $(DECKS_DIR); \
+	$(MAKE) --no-print-directory drc-density THREADS=$(DENSITY_JOBS) > $(DECKS_DIR)/drc_density.log 2>&1 & density=$$!; \
 	signoff run signoff/bdet.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	wait $$density || status=1; \
+	tail -20 $(DECKS_DIR)/drc_density.log; \
+	for check in own-checks fill-timing fill-timing-bad drc-density-bad; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	exit $$status
 
 # FULL DRC DECK AND DENSITY
-# The sign-off configuration leaves out the kit's extra DRC rules and its density rules,
-# which take over an hour on this die. Each run here adds one of them to a copy of that
-# configuration under build/ and runs the DRC alone, on the GDS of the ECO stage.
+# The sign-off configuration leaves out the kit's extra DRC rules and its density rules.
+# Each run here adds one of them to a copy of that configuration under build/ and runs
+# the DRC alone, on the final GDS.
 DECKS_DIR := $(BUILD)/decks
 
-.PHONY: drc-extra drc-density
+.PHONY: drc-extra drc-density drc-density-bad
 drc-extra: eco
 	@mkdir -p $(DECKS_DIR)
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/bdet.toml > $(DECKS_DIR)/bdet_extra.toml
 	@grep -q '^extra_rules = true$$' $(DECKS_DIR)/bdet_extra.toml || { echo "ERROR: no [decks] extra_rules line to turn on"; exit 1; }
 	signoff run $(DECKS_DIR)/bdet_extra.toml --only drc --out $(DECKS_DIR)/extra -j $(THREADS)
 
+# The density rules run on the filled GDS. Every marker must lie on TopMetal2, which the
+# block leaves to the chip.
 drc-density: eco
 	@mkdir -p $(DECKS_DIR)
 	sed -e 's/^extra_rules = false$$/extra_rules = false\ndensity = true/' signoff/bdet.toml > $(DECKS_DIR)/bdet_density.toml
 	@grep -q '^density = true$$' $(DECKS_DIR)/bdet_density.toml || { echo "ERROR: no [decks] extra_rules line to add density beside"; exit 1; }
-	signoff run $(DECKS_DIR)/bdet_density.toml --only drc --out $(DECKS_DIR)/density -j $(THREADS)
+	-signoff run $(DECKS_DIR)/bdet_density.toml --only drc --out $(DECKS_DIR)/density -j $(THREADS)
+	python3 flow/density_items.py $(DECKS_DIR)/density/report.json
+
+# The bad report has a Metal2 window marker and lacks the GDS check.
+drc-density-bad:
+	python3 tests/cases/density_report_bad.py $(DECKS_DIR)/density/report.json $(DECKS_DIR)/density_bad/report.json
+	@if python3 flow/density_items.py $(DECKS_DIR)/density_bad/report.json > $(DECKS_DIR)/density_bad/check.log; then \
+		echo "ERROR: the density check passed the bad report"; exit 1; fi; \
+	grep '^FAIL' $(DECKS_DIR)/density_bad/check.log; \
+	grep -q '^FAIL rule/M2Fil.h' $(DECKS_DIR)/density_bad/check.log || { echo "ERROR: the density check missed M2Fil.h"; exit 1; }; \
+	grep -q '^FAIL gds/cells' $(DECKS_DIR)/density_bad/check.log || { echo "ERROR: the density check missed gds/cells"; exit 1; }; \
+	echo "the density check rejected the bad report, as it should"
 
 own-checks:
 	@status=0; \
@@ -86,6 +106,66 @@ own-checks:
 	done; \
 	for check in $(HANDOFF_CHECKS) $(PARASITICS_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
+
+# BLOCK FILL
+# The block's own fill goes into the top cell of the final GDS, on Metal1 to TopMetal1,
+# Activ and GatPoly. TopMetal2 is left to the chip. The report gives the room for fill and
+# the density reached by layer, region and 800 um window.
+FILL_JOBS ?= 7
+CORE_BOX = $(shell echo 'source flow/settings.tcl; puts "$$core_llx $$core_lly [expr {$$core_llx + $$core_width}] [expr {$$core_lly + $$core_height}]"' | tclsh)
+
+$(ECO_DIR)/fill.sha: $(ECO_DIR)/bdet_unfilled.gds FORCE
+	$(call content_stamp,$(ECO_DIR)/bdet_unfilled.gds flow/fill.py,CORE=$(CORE_BOX))
+
+$(ECO_DIR)/bdet.gds: $(ECO_DIR)/fill.sha
+	@rm -f $@
+	$(PYTHON_EXE) flow/fill.py --gds $(ECO_DIR)/bdet_unfilled.gds --output $@ --shapes $(ECO_DIR)/fill_shapes.txt \
+		--report $(ECO_DIR)/fill.rpt --core $(CORE_BOX) --jobs $(FILL_JOBS) > $(ECO_DIR)/fill.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/fill.log; rm -f $@; exit 1; }
+	@cat $(ECO_DIR)/fill.rpt
+
+# TIMING WITH FILL
+# openroad puts the fill on a copy of the final layout, extracts it as sign-off does and
+# times both modes at slow and fast. The extractor does not see fill objects, so the fill
+# is drawn as grounded metal, the pessimistic case. Every worst slack must stay at or above
+# zero.
+.PHONY: fill-timing fill-timing-bad
+FILL_DIR := $(BUILD)/fill
+FILL_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+FILL_OPENROAD := BUILD=$(BUILD) openroad -no_splash -no_init -threads 1 -exit flow/fill_timing.tcl
+
+fill-timing: eco
+	@rm -rf $(FILL_DIR)/timing
+	@mkdir -p $(FILL_DIR)/logs
+	FILL_STEP=fill FILL_SHAPES=$(ECO_DIR)/fill_shapes.txt $(FILL_OPENROAD) > $(FILL_DIR)/logs/fill.log 2>&1 \
+		|| { tail -20 $(FILL_DIR)/logs/fill.log; exit 1; }
+	@grep '^FILL' $(FILL_DIR)/logs/fill.log
+	@status=0; for layout in unfilled grounded; do \
+		FILL_STEP=extract FILL_LAYOUT=$$layout $(FILL_OPENROAD) > $(FILL_DIR)/logs/extract_$$layout.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	[ $$status -eq 0 ] || { tail -5 $(FILL_DIR)/logs/extract_*.log; exit 1; }
+	python3 flow/fill_compare.py caps $(FILL_DIR)/unfilled.spef $(FILL_DIR)/grounded.spef
+	@for mode in func shift; do for corner in $(FILL_CORNERS); do for layout in unfilled grounded; do \
+		echo $$mode $$corner $$layout; done; done; done | \
+	xargs -P $(THREADS) -n 3 sh -c 'FILL_STEP=time SIGNOFF_MODE=$$0 SIGNOFF_CORNER=$$1 FILL_LAYOUT=$$2 \
+		$(FILL_OPENROAD) > $(FILL_DIR)/logs/time_$$0_$$1_$$2.log 2>&1 || { tail -5 $(FILL_DIR)/logs/time_$$0_$$1_$$2.log; exit 1; }'
+	@for mode in func shift; do for corner in $(FILL_CORNERS); do for check in setup hold; do \
+		python3 flow/fill_compare.py slacks $(FILL_DIR)/timing/$${mode}_$${corner}_unfilled/$${check}_endpoints.rpt \
+			$(FILL_DIR)/timing/$${mode}_$${corner}_grounded/$${check}_endpoints.rpt || exit 1; done; done; done
+	@cat $(FILL_DIR)/timing/*/summary.txt
+	python3 flow/fill_compare.py summary $(FILL_DIR)/timing/*_grounded/summary.txt
+
+# The bad summaries miss setup in func mode at slow and lack shift mode's hold at fast.
+fill-timing-bad:
+	python3 tests/cases/fill_summary_bad.py $(FILL_DIR)/bad $(wildcard $(FILL_DIR)/timing/*_grounded/summary.txt)
+	@log=$(FILL_DIR)/bad/check.log; \
+	if python3 flow/fill_compare.py summary $(FILL_DIR)/bad/*.txt > $$log; then \
+		echo "ERROR: the fill timing check passed the bad summaries"; exit 1; fi; \
+	grep '^FAIL' $$log; \
+	grep -q '^FAIL func slow_1p08V_125C setup' $$log || { echo "ERROR: the fill timing check missed the setup miss"; exit 1; }; \
+	grep -q '^FAIL shift fast_1p32V_m40C hold' $$log || { echo "ERROR: the fill timing check missed the lost figure"; exit 1; }; \
+	echo "the fill timing check rejected the bad summaries, as it should"
 
 # PARASITICS OF THE VIEWS
 # After a sign-off run, every net of the views' SPEF must have sign-off's total resistance

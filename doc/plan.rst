@@ -810,14 +810,43 @@ every SRAM to reach its Metal4 supply stripes. TopMetal2 is left to the chip. Th
 IR drop limit is 2% per rail, which is the block's own share, since the drop in the
 chip's grid adds to it.
 
-**Fill.** The block is delivered without metal or active fill, so the chip's fill must
-cover it. Its own shapes stay under the kit's density minimums, which the kit's density
-rules check on the whole chip: over the die the GDS has 32.1% Activ (minimum 35%),
-26.2% Metal1, 12.7% Metal2, 17.8% Metal3, 13.4% Metal4 and 9.2% Metal5 (minimum 35% each),
-5.7% TopMetal1 (minimum 25%) and no TopMetal2. Of the deck's 800 x 800 um windows, 15
-are under 25% on each of Metal2 to Metal5 and 3 on Metal1 (run decks-02, on the final
-layout of route-04). The chip's fill, run on the chip's GDS, places its shapes between the block's
-own.
+**Fill.** The block is delivered filled, and the kit's density rules pass over its
+outline on every layer but TopMetal2, which is the chip's. The fill is drawn on the
+filler datatype of each layer in the top cell of the GDS, after the ECO stage. It is made
+of squares on a fixed grid, cut back to the room that the block's own shapes leave and
+opened to the minimum width, so a square keeps the largest size that fits. Front-end fill
+stays outside every placed cell, and Metal1 to Metal4 fill stays off the SRAMs, whose
+layout owns those layers. Every fill layer also keeps its spacing to other shapes from the
+die edge, because the chip's wiring may run up to the outline.
+
+=============== ======== ======== ============ ============ =================================
+Layer           Square   Minimum  Fill to fill Fill to      Rules
+                (um)     width    (um)         shapes (um)
+=============== ======== ======== ============ ============ =================================
+Metal1 to 3     5.0      1.0      0.6          0.42         MFil.a2, M1Fil.a1, MFil.b, MFil.c
+Metal4          5.0      1.0      1.2          0.42         as Metal1, wider gap
+Metal5          5.0      1.0      2.0          0.42         as Metal1, wider gap
+TopMetal1       10.0     5.0      3.0          3.0          TM1Fil.a, a1, b, c
+Activ           5.0      1.0      1.0          1.1 to cells AFil.a, a1, b, c, d
+GatPoly         5.0      0.7      0.8          1.1 to cells GFil.a, b, c, d, e
+=============== ======== ======== ============ ============ =================================
+
+Where the kit's decks and its rule table give different values (MFil.b 0.42 or 0.6 um,
+AFil.b 0.42 or 1.0 um), the larger one is used. A cell outline contains every front-end
+shape of the cell, so front-end fill keeps the largest of its spacings (1.1 um to Cont and
+GatPoly, 1.0 um to NWell) from the outline. GatPoly fill keeps 1.1 um from Activ fill too,
+and Activ takes the room first because its density is the one that is short. The wider
+gaps on Metal4 and Metal5 keep them under the global maximum, since both layers have most
+of the die free.
+
+The density rules are a global minimum of 35% on Activ and on Metal1 to Metal5 (maximum
+55% and 60%), 25% on TopMetal1 (maximum 70%), 15% on GatPoly, and 25% to 75% on Metal1 to
+Metal5 (25% to 65% on Activ) in every 800 x 800 um window at a 400 um step. The block's
+own shapes give Activ 32.2%, Metal1 26.6%, Metal2 13.0%, Metal3 18.3%, Metal4 13.3%,
+Metal5 8.7% and TopMetal1 5.7%. With the fill they reach 36.5%, 45.0%, 46.5%, 42.4%, 42.2%,
+39.0% and 48.1%, and the lowest window is 34.3% on Activ and 34.8% on Metal5 (run fill-02).
+Activ fill fits only in the channels, the halos and the die margin, so Activ has the least
+margin, 1.5 points.
 
 Clocking
 --------

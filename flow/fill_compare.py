@@ -1,4 +1,5 @@
-"""Compares two extractions net by net, or two timing runs endpoint by endpoint."""
+"""Compares two extractions net by net, or two timing runs endpoint by endpoint, and holds
+the filled layout's worst slacks to zero."""
 import argparse
 import pathlib
 import re
@@ -96,6 +97,35 @@ def compare_slacks(arguments):
         print(f"  {pin:70s} {before[pin]:8.4f} -> {after[pin]:8.4f}  {delta * 1e3:+7.1f} ps")
 
 
+# WORST SLACKS
+def check_summaries(arguments):
+    expected = {(mode, corner, check) for mode in arguments.modes.split(",")
+                for corner in arguments.corners.split(",") for check in ("setup", "hold")}
+    row = re.compile(r"^(\S+) (\S+) (\S+) (setup|hold) WNS (-?\d+\.\d+) TNS (-?\d+\.\d+)$")
+    found = {}
+    failures = []
+    for path in arguments.summaries:
+        for line in pathlib.Path(path).read_text().splitlines():
+            match = row.match(line.strip())
+            if not match:
+                sys.exit(f"{path}: cannot read '{line.strip()}'")
+            mode, corner, layout, check, worst, total = match.groups()
+            if layout != arguments.layout:
+                continue
+            found[(mode, corner, check)] = float(worst)
+            if float(worst) < 0:
+                failures.append(f"FAIL {mode} {corner} {check}: worst slack {float(worst):+.4f} ns")
+    for key in sorted(expected - set(found)):
+        failures.append(f"FAIL {' '.join(key)}: no figure for the {arguments.layout} layout")
+    for key in sorted(found):
+        print(f"{arguments.layout} {' '.join(key)} worst slack {found[key]:+.4f} ns")
+    for failure in failures:
+        print(failure)
+    if failures:
+        sys.exit(1)
+    print(f"FILL TIMING PASSED: {len(found)} worst slacks of the {arguments.layout} layout at or above zero")
+
+
 parser = argparse.ArgumentParser(description=__doc__)
 commands = parser.add_subparsers(dest="command", required=True)
 caps = commands.add_parser("caps", help="total capacitance of each net in two SPEF files")
@@ -108,5 +138,11 @@ slacks.add_argument("before")
 slacks.add_argument("after")
 slacks.add_argument("--count", type=int, default=5)
 slacks.set_defaults(run=compare_slacks)
+summary = commands.add_parser("summary", help="every worst slack of one layout at or above zero")
+summary.add_argument("summaries", nargs="+")
+summary.add_argument("--layout", default="grounded")
+summary.add_argument("--modes", default="func,shift")
+summary.add_argument("--corners", default="slow_1p08V_125C,fast_1p32V_m40C")
+summary.set_defaults(run=check_summaries)
 arguments = parser.parse_args()
 arguments.run(arguments)

@@ -14,11 +14,12 @@ foreach lef $cell_lefs {
 }
 
 # FILL
-# The platform's fill rules are applied over the whole die as a chip flow would. Every
-# layout goes through the same DEF writer, so that the three extractions differ only in
-# their fill.
+# The block's own fill (FILL_SHAPES, written with its GDS) is put on the routed layout.
+# Every layout goes through the same DEF writer, so that the three extractions differ only
+# in their fill. Front-end fill has no layer in the LEF, and the extractor would not see it.
 if {$step eq "fill"} {
     set input_def [expr {[info exists ::env(FILL_DEF)] ? $::env(FILL_DEF) : "$build_dir/eco/bdet.def"}]
+    set shapes_file [expr {[info exists ::env(FILL_SHAPES)] ? $::env(FILL_SHAPES) : "$build_dir/eco/fill_shapes.txt"}]
     read_def $input_def
     set block [ord::get_db_block]
     if {[llength [$block getFills]]} {
@@ -26,31 +27,36 @@ if {$step eq "fill"} {
     }
     write_def $work_dir/unfilled.def
 
-    set rules [expr {[info exists ::env(FILL_RULES)] ? $::env(FILL_RULES) : "$platform_dir/fill.json"}]
-    density_fill -rules $rules
-
-    # TopMetal2 is left to the chip, so its fill is taken out again.
+    set tech [ord::get_db_tech]
     set units [$block getDbUnitsPerMicron]
-    set listing [open $work_dir/fills.txt w]
     set counts {}
-    foreach fill [$block getFills] {
-        set layer [[$fill getTechLayer] getName]
-        if {$layer eq "TopMetal2"} {
-            odb::dbFill_destroy $fill
+    set listing [open $shapes_file]
+    set number 0
+    while {[gets $listing line] >= 0} {
+        incr number
+        if {[scan $line "%s %f %f %f %f" name x1 y1 x2 y2] != 5} {
+            error "fill_timing.tcl: $shapes_file:$number: cannot read '$line'"
+        }
+        if {$name in {Activ GatPoly}} {
+            dict incr counts $name
             continue
         }
-        dict incr counts $layer
-        set rect [$fill getRect]
-        puts $listing [format "%s %.3f %.3f %.3f %.3f" $layer \
-            [expr {double([$rect xMin]) / $units}] [expr {double([$rect yMin]) / $units}] \
-            [expr {double([$rect xMax]) / $units}] [expr {double([$rect yMax]) / $units}]]
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL"} {
+            error "fill_timing.tcl: $shapes_file:$number: no layer $name"
+        }
+        odb::dbFill_create $block 0 0 $layer [expr {round($x1 * $units)}] [expr {round($y1 * $units)}] \
+            [expr {round($x2 * $units)}] [expr {round($y2 * $units)}]
+        dict incr counts $name
     }
     close $listing
     foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
         if {![dict exists $counts $layer]} {
             error "fill_timing.tcl: no fill on $layer"
         }
-        puts "FILL $layer [dict get $counts $layer]"
+    }
+    dict for {layer count} $counts {
+        puts "FILL $layer $count"
     }
     write_def $work_dir/floating.def
 

@@ -1,0 +1,274 @@
+"""Draws the block's own fill into the top cell of its GDS and measures the room for it."""
+import argparse
+import multiprocessing
+import sys
+import time
+
+import klayout.db as kdb
+
+# FILL RULES
+# Spacings and sizes in um, from the kit's rules (specification, section Floorplan). Where the
+# kit's decks and its rule table differ, the larger spacing is kept (MFil.b 0.42 against
+# 0.6, AFil.b 0.42 against 1.0). Every fill layer keeps its spacing to other shapes also
+# from the die edge, since the chip's wiring may come up to the outline. Metal4 and Metal5
+# have the most room, and wider gaps between their fill keep them under the global maximum
+# of 60% (Mn.k).
+METAL_FILL = {"size": 5.0, "width": 1.0, "space": 0.6, "to_metal": 0.42}
+LAYERS = {
+    "Metal1": dict(METAL_FILL, drawing=[(8, 0), (8, 2)], fill=(8, 22), sram_owned=True),
+    "Metal2": dict(METAL_FILL, drawing=[(10, 0), (10, 2)], fill=(10, 22), sram_owned=True),
+    "Metal3": dict(METAL_FILL, drawing=[(30, 0), (30, 2)], fill=(30, 22), sram_owned=True),
+    "Metal4": dict(METAL_FILL, space=1.2, drawing=[(50, 0), (50, 2)], fill=(50, 22), sram_owned=True),
+    "Metal5": dict(METAL_FILL, space=2.0, drawing=[(67, 0), (67, 2)], fill=(67, 22), sram_owned=False),
+    "TopMetal1": {"size": 10.0, "width": 5.0, "space": 3.0, "to_metal": 3.0,
+                  "drawing": [(126, 0), (126, 2)], "fill": (126, 22), "sram_owned": False},
+    "Activ": {"size": 5.0, "width": 1.0, "space": 1.0, "to_metal": 0.42,
+              "drawing": [(1, 0), (1, 20)], "fill": (1, 22), "sram_owned": True},
+    "GatPoly": {"size": 5.0, "width": 0.7, "space": 0.8, "to_metal": 1.1,
+                "drawing": [(5, 0)], "fill": (5, 22), "sram_owned": True},
+}
+
+# Other layers that fill keeps away from. Front-end fill stays outside every placed cell,
+# and the largest of its spacings to the layers inside a cell is kept from the cell's
+# outline, which holds all of them (AFil.c, AFil.d, GFil.d, GFil.e).
+TRANS = (26, 0)
+CELL_SPACE = {"Activ": 1.1, "GatPoly": 1.1}
+ACTIV_FILL_SPACE = 1.1                             # GFil.d, GatPoly fill to Activ fill
+METAL_TRANS = {"TopMetal1": 4.9}                   # TM1Fil.d; Metal1 to Metal5 fill 1.0 (MFil.d)
+EDGE = {"Activ": 1.1}                              # AFil.c, from a neighbour's Cont or GatPoly
+
+# Grid of the fill shapes by layer (um), so that fill on neighbouring layers does not stack
+OFFSETS = {"Metal1": 0.0, "Metal2": 2.8, "Metal3": 1.4, "Metal4": 4.2, "Metal5": 0.7,
+           "TopMetal1": 0.0, "Activ": 0.0, "GatPoly": 3.0}
+
+# Density rules: global minimum and maximum, and the 800 um window's (Mn.j, Mn.k, MFil.h,
+# MFil.k, TM1.c, TM1.d, AFil.g to AFil.g3, GFil.g)
+DENSITY = {
+    "Metal1": (0.35, 0.60, 0.25, 0.75), "Metal2": (0.35, 0.60, 0.25, 0.75),
+    "Metal3": (0.35, 0.60, 0.25, 0.75), "Metal4": (0.35, 0.60, 0.25, 0.75),
+    "Metal5": (0.35, 0.60, 0.25, 0.75), "TopMetal1": (0.25, 0.70, 0.0, 1.0),
+    "Activ": (0.35, 0.55, 0.25, 0.65), "GatPoly": (0.15, 1.0, 0.0, 1.0),
+}
+WINDOW = 800.0
+WINDOW_STEP = 400.0
+
+
+def region(layout, top, layers):
+    result = kdb.Region()
+    for layer, datatype in layers:
+        index = layout.find_layer(layer, datatype)
+        if index is not None:
+            result += kdb.Region(top.begin_shapes_rec(index))
+    return result.merged()
+
+
+def um(value, dbu):
+    return int(round(value / dbu))
+
+
+def grid_cells(die, pitch, size, offset, dbu):
+    """Squares of the fill size on a grid whose gaps are the fill spacing."""
+    cells = kdb.Region()
+    x = die.left + um(offset, dbu)
+    step = um(pitch, dbu)
+    side = um(size, dbu)
+    columns = []
+    while x < die.right:
+        columns.append(x)
+        x += step
+    y = die.bottom + um(offset, dbu)
+    while y < die.top:
+        for x in columns:
+            cells.insert(kdb.Box(x, y, x + side, y + side))
+        y += step
+    return cells
+
+
+def windows(die, dbu):
+    """800 um windows at a 400 um step, with the last row and column on the die's edge."""
+    size, step = um(WINDOW, dbu), um(WINDOW_STEP, dbu)
+
+    def starts(low, high):
+        values = list(range(low, max(high - size, low) + 1, step))
+        if values[-1] + size < high:
+            values.append(high - size)
+        return values
+
+    return [kdb.Box(x, y, min(x + size, die.right), min(y + size, die.top))
+            for y in starts(die.bottom, die.top) for x in starts(die.left, die.right)]
+
+
+def fill_layer(job):
+    """Returns the fill of one layer and its measurement; runs in a process of its own."""
+    name, gds, core, started = job
+    rule = LAYERS[name]
+    layout = kdb.Layout()
+    layout.read(gds)
+    top = layout.top_cell()
+    dbu = layout.dbu
+    die = top.bbox()
+    log = lambda text: print(f"fill: {name}: {text} ({time.time() - started:.0f} s)", flush=True)
+
+    # Placed cells, by kind
+    srams, cells = kdb.Region(), kdb.Region()
+    for instance in top.each_inst():
+        child = layout.cell(instance.cell_index)
+        if child.name.startswith("VIA"):
+            continue
+        (srams if child.name.startswith("RM_IHPSG13") else cells).insert(instance.bbox())
+    srams.merge()
+    cells.merge()
+
+    # Keep-out
+    drawing = region(layout, top, rule["drawing"])
+    log(f"{drawing.count()} drawn polygons")
+    if name in CELL_SPACE:
+        keepout = (cells + srams).sized(um(CELL_SPACE[name], dbu))
+        keepout += region(layout, top, [TRANS]).sized(um(1.1, dbu))
+        if name == "GatPoly":
+            keepout += region(layout, top, [LAYERS["Activ"]["fill"]]).sized(um(ACTIV_FILL_SPACE, dbu))
+    else:
+        keepout = drawing.sized(um(rule["to_metal"], dbu))
+        keepout += region(layout, top, [TRANS]).sized(um(METAL_TRANS.get(name, 1.0), dbu))
+    if rule["sram_owned"]:
+        keepout += srams
+    inset = um(EDGE.get(name, rule["to_metal"]), dbu)
+    edge = kdb.Region(die) - kdb.Region(die.enlarged(-inset, -inset))
+    keepout += edge
+    keepout.merge()
+
+    # Room for fill: what is left after the keep-out, less what is narrower than a fill shape
+    half_width = um(rule["width"] / 2, dbu)
+    room = (kdb.Region(die) - keepout).sized(-half_width).sized(half_width)
+    log("room measured")
+
+    # Fill: the room cut into squares of the largest fill size at the fill spacing, each
+    # opened again to the minimum width. Pieces that the opening left too close, or with
+    # a corner touching another, are dropped.
+    pitch = rule["size"] + rule["space"]
+    pieces = (room & grid_cells(die, pitch, rule["size"], OFFSETS[name], dbu))
+    pieces = pieces.sized(-half_width).sized(half_width).merged()
+    bad = pieces.width_check(um(rule["width"], dbu)).polygons(1)
+    bad += pieces.space_check(um(rule["space"], dbu)).polygons(1)
+    if not bad.is_empty():
+        pieces -= pieces.interacting(bad)
+    log(f"{pieces.count()} fill shapes")
+
+    # Measurement by region and window
+    core_box = kdb.Box(*(um(value, dbu) for value in core))
+    parts = {"srams": srams, "rows": cells & kdb.Region(core_box),
+             "channels": kdb.Region(core_box) - srams - cells, "margin": kdb.Region(die) - kdb.Region(core_box)}
+    scale = dbu * dbu
+    table = {"layer": name, "die": die.area() * scale, "parts": {}, "windows": []}
+    for part, area in parts.items():
+        table["parts"][part] = {
+            "area": area.area() * scale,
+            "drawn": (drawing & area).area() * scale,
+            "room": (room & area).area() * scale,
+            "fill": (pieces & area).area() * scale,
+        }
+    for window in windows(die, dbu):
+        box = kdb.Region(window)
+        table["windows"].append({
+            "box": [value * dbu for value in (window.left, window.bottom, window.right, window.top)],
+            "area": window.area() * scale,
+            "drawn": (drawing & box).area() * scale,
+            "room": (room & box).area() * scale,
+            "fill": (pieces & box).area() * scale,
+        })
+    log("measured")
+    shapes = []
+    for polygon in pieces.each():
+        for piece in ([polygon] if polygon.is_box() else polygon.decompose_trapezoids(kdb.Polygon.TD_htrapezoids)):
+            box = piece.bbox()
+            shapes.append((box.left, box.bottom, box.right, box.top))
+    return table, shapes
+
+
+def report(tables, output):
+    lines = []
+    lines.append("Global density by layer (% of the die): drawn, room for fill, drawn with fill at the rules' limits")
+    lines.append(f"{'layer':10s} {'drawn':>7s} {'room':>7s} {'filled':>7s} {'minimum':>8s} {'maximum':>8s}")
+    for table in tables:
+        die = table["die"]
+        drawn = sum(part["drawn"] for part in table["parts"].values())
+        room = sum(part["room"] for part in table["parts"].values())
+        fill = sum(part["fill"] for part in table["parts"].values())
+        low, high = DENSITY[table["layer"]][:2]
+        lines.append(f"{table['layer']:10s} {100 * drawn / die:6.1f}% {100 * room / die:6.1f}% "
+                     f"{100 * (drawn + fill) / die:6.1f}% {100 * low:7.0f}% {100 * high:7.0f}%")
+    lines.append("")
+    lines.append("By region (% of the region's area): drawn, room, fill")
+    lines.append(f"{'layer':10s} {'region':9s} {'area mm2':>9s} {'drawn':>7s} {'room':>7s} {'fill':>7s}")
+    for table in tables:
+        for part, figures in table["parts"].items():
+            area = figures["area"]
+            if area <= 0:
+                continue
+            lines.append(f"{table['layer']:10s} {part:9s} {area / 1e6:9.3f} {100 * figures['drawn'] / area:6.1f}% "
+                         f"{100 * figures['room'] / area:6.1f}% {100 * figures['fill'] / area:6.1f}%")
+    lines.append("")
+    lines.append("800 um windows (% of the window): drawn, room, drawn with fill; lowest and highest window")
+    lines.append(f"{'layer':10s} {'windows':>7s} {'lowest drawn':>13s} {'lowest filled':>14s} {'highest filled':>15s} {'under min':>9s}")
+    for table in tables:
+        low = DENSITY[table["layer"]][2]
+        drawn = [window["drawn"] / window["area"] for window in table["windows"]]
+        filled = [(window["drawn"] + window["fill"]) / window["area"] for window in table["windows"]]
+        under = sum(1 for value in filled if value < low)
+        lines.append(f"{table['layer']:10s} {len(filled):7d} {100 * min(drawn):12.1f}% {100 * min(filled):13.1f}% "
+                     f"{100 * max(filled):14.1f}% {under:9d}")
+    text = "\n".join(lines) + "\n"
+    with open(output, "w") as handle:
+        handle.write(text)
+    print(text)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--gds", required=True, help="block GDS without fill")
+    parser.add_argument("--output", required=True, help="block GDS with fill in its top cell")
+    parser.add_argument("--shapes", required=True, help="fill rectangles, one a line: layer x1 y1 x2 y2 (um)")
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--core", required=True, type=float, nargs=4, help="core box (um)")
+    parser.add_argument("--layers", default=",".join(LAYERS))
+    parser.add_argument("--jobs", type=int, default=4)
+    arguments = parser.parse_args()
+
+    started = time.time()
+    names = arguments.layers.split(",")
+    # GatPoly fill keeps clear of Activ fill, so Activ goes first.
+    first = [name for name in names if name != "GatPoly"]
+    with multiprocessing.get_context("spawn").Pool(arguments.jobs) as pool:
+        results = dict(zip(first, pool.map(fill_layer, [(name, arguments.gds, arguments.core, started) for name in first])))
+
+    layout = kdb.Layout()
+    layout.read(arguments.gds)
+    top = layout.top_cell()
+    for name, (table, shapes) in results.items():
+        target = top.shapes(layout.layer(*LAYERS[name]["fill"]))
+        for shape in shapes:
+            target.insert(kdb.Box(*shape))
+    if "GatPoly" in names:
+        staged = arguments.output + ".activ.gds"
+        layout.write(staged)
+        results["GatPoly"] = fill_layer(("GatPoly", staged, arguments.core, started))
+        target = top.shapes(layout.layer(*LAYERS["GatPoly"]["fill"]))
+        for shape in results["GatPoly"][1]:
+            target.insert(kdb.Box(*shape))
+    # No time stamps, so that the same fill gives the same file
+    options = kdb.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(arguments.output, options)
+
+    # Rectangles for the timing of the filled layout
+    dbu = layout.dbu
+    with open(arguments.shapes, "w") as listing:
+        for name in names:
+            for left, bottom, right, top_edge in results[name][1]:
+                listing.write(f"{name} {left * dbu:.3f} {bottom * dbu:.3f} {right * dbu:.3f} {top_edge * dbu:.3f}\n")
+    report([results[name][0] for name in names], arguments.report)
+    print(f"fill: wrote {arguments.output} in {time.time() - started:.0f} s")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
