@@ -101,7 +101,8 @@ picture: $(PICTURE_DIR)/bdet.png
 $(ECO_DIR)/inputs.sha: $(FINAL_DIR)/bdet.def FORCE
 	$(call content_stamp,$(FINAL_DIR)/bdet.odb flow/eco.tcl flow/merge_gds.py $(BACKEND_COMMON))
 
-$(ECO_DIR)/bdet.gds: $(ECO_DIR)/inputs.sha
+# The fill stage (Makefile) draws the block's fill into the final GDS.
+$(ECO_DIR)/bdet_unfilled.gds: $(ECO_DIR)/inputs.sha
 	$(call backend_stage,$(ECO_DIR),eco,timing.rpt)
 	$(PYTHON_EXE) flow/merge_gds.py --def $(ECO_DIR)/bdet.def --output $@ > $(ECO_DIR)/gds.log 2>&1 \
 		|| { tail -20 $(ECO_DIR)/gds.log; exit 1; }
@@ -128,33 +129,3 @@ trial:
 			&& test -s $(TRIAL_DIR)/bdet_trial.png || { tail -20 $(TRIAL_DIR)/picture.log; status=1; }; \
 	fi; \
 	exit $$status
-
-# FILL TIMING
-# The router places the platform's fill on a copy of the final layout, and openroad
-# extracts and times it as sign-off does, since the router's extractor differs (handoff-03).
-FILL_DIR := $(BUILD)/fill
-FILL_CORNERS := slow_1p08V_125C fast_1p32V_m40C
-FILL_OPENROAD := BUILD=$(BUILD) openroad -no_splash -no_init -threads 1 -exit flow/fill_timing.tcl
-
-.PHONY: fill-timing
-fill-timing: eco
-	@mkdir -p $(FILL_DIR)/logs
-	FILL_STEP=fill $(BACKEND_PNR) -log $(FILL_DIR)/logs/fill.log flow/fill_timing.tcl > /dev/null \
-		|| { tail -20 $(FILL_DIR)/logs/fill.log; exit 1; }
-	@for layout in unfilled floating grounded; do log=$(FILL_DIR)/logs/extract_$$layout.log; \
-		FILL_STEP=extract FILL_LAYOUT=$$layout $(FILL_OPENROAD) > $$log 2>&1 || { tail -20 $$log; exit 1; }; done
-	$(PYTHON_EXE) flow/fill_compare.py caps $(FILL_DIR)/unfilled.spef $(FILL_DIR)/floating.spef
-	$(PYTHON_EXE) flow/fill_compare.py caps $(FILL_DIR)/unfilled.spef $(FILL_DIR)/grounded.spef
-	@for mode in func shift; do for corner in $(FILL_CORNERS); do for layout in unfilled grounded; do \
-		log=$(FILL_DIR)/logs/time_$${mode}_$${corner}_$$layout.log; \
-		FILL_STEP=time SIGNOFF_MODE=$$mode SIGNOFF_CORNER=$$corner FILL_LAYOUT=$$layout $(FILL_OPENROAD) > $$log 2>&1 \
-			|| { tail -20 $$log; exit 1; }; done; done; done
-	@cat $(FILL_DIR)/timing/*/summary.txt
-	@for mode in func shift; do for corner in $(FILL_CORNERS); do for check in setup hold; do \
-		$(PYTHON_EXE) flow/fill_compare.py slacks $(FILL_DIR)/timing/$${mode}_$${corner}_unfilled/$${check}_endpoints.rpt \
-			$(FILL_DIR)/timing/$${mode}_$${corner}_grounded/$${check}_endpoints.rpt || exit 1; done; done; done
-	$(PYTHON_EXE) flow/fill_gds.py --gds $(ECO_DIR)/bdet.gds --fills $(FILL_DIR)/fills.txt --output $(FILL_DIR)/bdet_filled.gds
-	-cd $(FILL_DIR) && $(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=bdet_filled.gds \
-		--topcell=bdet --density_only --density_thr=$(THREADS) --run_dir=density > logs/density.log 2>&1
-	@grep -q 'Completed running Density checks' $(FILL_DIR)/logs/density.log || { echo "ERROR: density deck did not run"; exit 1; }
-	@grep 'Density %' $(FILL_DIR)/logs/density.log
