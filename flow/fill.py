@@ -13,7 +13,7 @@ import klayout.db as kdb
 # from the die edge, since the chip's wiring may come up to the outline. Metal4 and Metal5
 # have the most room, and wider gaps between their fill keep them under the global maximum
 # of 60% (Mn.k).
-METAL_FILL = {"size": 5.0, "width": 1.0, "space": 0.6, "to_metal": 0.42}
+METAL_FILL = {"size": 5.0, "width": 1.0, "space": 0.6, "least_space": 0.6, "to_metal": 0.42}
 LAYERS = {
     "Metal1": dict(METAL_FILL, drawing=[(8, 0), (8, 2)], fill=(8, 22), sram_owned=True),
     "Metal2": dict(METAL_FILL, drawing=[(10, 0), (10, 2)], fill=(10, 22), sram_owned=True),
@@ -98,6 +98,44 @@ def windows(die, dbu):
             for y in starts(die.bottom, die.top) for x in starts(die.left, die.right)]
 
 
+def cut_fill(name, layout, top, cells, srams, drawing=None, extra=None, space=None):
+    """Room for fill on one layer and the fill cut from it."""
+    rule = LAYERS[name]
+    dbu = layout.dbu
+    die = top.bbox()
+
+    # Keep-out
+    if name in CELL_SPACE:
+        keepout = (cells + srams).sized(um(CELL_SPACE[name], dbu))
+        keepout += region(layout, top, [TRANS]).sized(um(1.1, dbu))
+    else:
+        keepout = drawing.sized(um(rule["to_metal"], dbu))
+        keepout += region(layout, top, [TRANS]).sized(um(METAL_TRANS.get(name, 1.0), dbu))
+    if extra is not None:
+        keepout += extra
+    if rule["sram_owned"]:
+        keepout += srams
+    inset = um(EDGE.get(name, rule["to_metal"]), dbu)
+    keepout += kdb.Region(die) - kdb.Region(die.enlarged(-inset, -inset))
+    keepout.merge()
+
+    # Room for fill: what is left after the keep-out, less what is narrower than a fill shape
+    half_width = um(rule["width"] / 2, dbu)
+    room = (kdb.Region(die) - keepout).sized(-half_width).sized(half_width)
+
+    # Fill: the room cut into squares of the largest fill size at the fill spacing, each
+    # opened again to the minimum width. Pieces that the opening left too close, or with
+    # a corner touching another, are dropped.
+    space = rule["space"] if space is None else space
+    pieces = room & grid_cells(die, rule["size"] + space, rule["size"], OFFSETS[name], dbu)
+    pieces = pieces.sized(-half_width).sized(half_width).merged()
+    bad = pieces.width_check(um(rule["width"], dbu)).polygons(1)
+    bad += pieces.space_check(um(space, dbu)).polygons(1)
+    if not bad.is_empty():
+        pieces -= pieces.interacting(bad)
+    return room, pieces
+
+
 def fill_layer(job):
     """Returns the fill of one layer and its measurement; runs in a process of its own."""
     name, gds, core, started = job
@@ -119,39 +157,15 @@ def fill_layer(job):
     srams.merge()
     cells.merge()
 
-    # Keep-out
     drawing = region(layout, top, rule["drawing"])
     log(f"{drawing.count()} drawn polygons")
-    if name in CELL_SPACE:
-        keepout = (cells + srams).sized(um(CELL_SPACE[name], dbu))
-        keepout += region(layout, top, [TRANS]).sized(um(1.1, dbu))
-        if name == "GatPoly":
-            keepout += region(layout, top, [LAYERS["Activ"]["fill"]]).sized(um(ACTIV_FILL_SPACE, dbu))
-    else:
-        keepout = drawing.sized(um(rule["to_metal"], dbu))
-        keepout += region(layout, top, [TRANS]).sized(um(METAL_TRANS.get(name, 1.0), dbu))
-    if rule["sram_owned"]:
-        keepout += srams
-    inset = um(EDGE.get(name, rule["to_metal"]), dbu)
-    edge = kdb.Region(die) - kdb.Region(die.enlarged(-inset, -inset))
-    keepout += edge
-    keepout.merge()
-
-    # Room for fill: what is left after the keep-out, less what is narrower than a fill shape
-    half_width = um(rule["width"] / 2, dbu)
-    room = (kdb.Region(die) - keepout).sized(-half_width).sized(half_width)
-    log("room measured")
-
-    # Fill: the room cut into squares of the largest fill size at the fill spacing, each
-    # opened again to the minimum width. Pieces that the opening left too close, or with
-    # a corner touching another, are dropped.
-    pitch = rule["size"] + rule["space"]
-    pieces = (room & grid_cells(die, pitch, rule["size"], OFFSETS[name], dbu))
-    pieces = pieces.sized(-half_width).sized(half_width).merged()
-    bad = pieces.width_check(um(rule["width"], dbu)).polygons(1)
-    bad += pieces.space_check(um(rule["space"], dbu)).polygons(1)
-    if not bad.is_empty():
-        pieces -= pieces.interacting(bad)
+    extra = kdb.Region()
+    if name == "GatPoly":
+        extra = cut_fill("Activ", layout, top, cells, srams)[1].sized(um(ACTIV_FILL_SPACE, dbu))
+    room, pieces = cut_fill(name, layout, top, cells, srams, drawing, extra)
+    limit = pieces
+    if rule["space"] > rule.get("least_space", rule["space"]):
+        limit = cut_fill(name, layout, top, cells, srams, drawing, extra, rule["least_space"])[1]
     log(f"{pieces.count()} fill shapes")
 
     # Measurement by region and window
@@ -166,6 +180,7 @@ def fill_layer(job):
             "drawn": (drawing & area).area() * scale,
             "room": (room & area).area() * scale,
             "fill": (pieces & area).area() * scale,
+            "limit": (limit & area).area() * scale,
         }
     for window in windows(die, dbu):
         box = kdb.Region(window)
@@ -175,6 +190,7 @@ def fill_layer(job):
             "drawn": (drawing & box).area() * scale,
             "room": (room & box).area() * scale,
             "fill": (pieces & box).area() * scale,
+            "limit": (limit & box).area() * scale,
         })
     log("measured")
     shapes = []
@@ -187,28 +203,29 @@ def fill_layer(job):
 
 def report(tables, output):
     lines = []
-    lines.append("Global density by layer (% of the die): drawn, room for fill, drawn with fill at the rules' limits")
-    lines.append(f"{'layer':10s} {'drawn':>7s} {'room':>7s} {'filled':>7s} {'minimum':>8s} {'maximum':>8s}")
+    lines.append("Global density by layer (% of the die): drawn, room for fill, drawn with fill at the")
+    lines.append("rules' smallest spacing, and drawn with the delivered fill")
+    lines.append(f"{'layer':10s} {'drawn':>7s} {'room':>7s} {'limit':>7s} {'filled':>7s} {'minimum':>8s} {'maximum':>8s}")
     for table in tables:
         die = table["die"]
-        drawn = sum(part["drawn"] for part in table["parts"].values())
-        room = sum(part["room"] for part in table["parts"].values())
-        fill = sum(part["fill"] for part in table["parts"].values())
+        total = {key: sum(part[key] for part in table["parts"].values()) for key in ("drawn", "room", "limit", "fill")}
         low, high = DENSITY[table["layer"]][:2]
-        lines.append(f"{table['layer']:10s} {100 * drawn / die:6.1f}% {100 * room / die:6.1f}% "
-                     f"{100 * (drawn + fill) / die:6.1f}% {100 * low:7.0f}% {100 * high:7.0f}%")
+        lines.append(f"{table['layer']:10s} {100 * total['drawn'] / die:6.1f}% {100 * total['room'] / die:6.1f}% "
+                     f"{100 * (total['drawn'] + total['limit']) / die:6.1f}% {100 * (total['drawn'] + total['fill']) / die:6.1f}% "
+                     f"{100 * low:7.0f}% {100 * high:7.0f}%")
     lines.append("")
-    lines.append("By region (% of the region's area): drawn, room, fill")
-    lines.append(f"{'layer':10s} {'region':9s} {'area mm2':>9s} {'drawn':>7s} {'room':>7s} {'fill':>7s}")
+    lines.append("By region (% of the region's area): drawn, room, fill at the smallest spacing, delivered fill")
+    lines.append(f"{'layer':10s} {'region':9s} {'area mm2':>9s} {'drawn':>7s} {'room':>7s} {'limit':>7s} {'fill':>7s}")
     for table in tables:
         for part, figures in table["parts"].items():
             area = figures["area"]
             if area <= 0:
                 continue
             lines.append(f"{table['layer']:10s} {part:9s} {area / 1e6:9.3f} {100 * figures['drawn'] / area:6.1f}% "
-                         f"{100 * figures['room'] / area:6.1f}% {100 * figures['fill'] / area:6.1f}%")
+                         f"{100 * figures['room'] / area:6.1f}% {100 * figures['limit'] / area:6.1f}% "
+                         f"{100 * figures['fill'] / area:6.1f}%")
     lines.append("")
-    lines.append("800 um windows (% of the window): drawn, room, drawn with fill; lowest and highest window")
+    lines.append("800 um windows (% of the window): lowest drawn, lowest and highest with the delivered fill")
     lines.append(f"{'layer':10s} {'windows':>7s} {'lowest drawn':>13s} {'lowest filled':>14s} {'highest filled':>15s} {'under min':>9s}")
     for table in tables:
         low = DENSITY[table["layer"]][2]
@@ -236,10 +253,9 @@ def main():
 
     started = time.time()
     names = arguments.layers.split(",")
-    # GatPoly fill keeps clear of Activ fill, so Activ goes first.
-    first = [name for name in names if name != "GatPoly"]
+    # GatPoly fill keeps clear of Activ fill, which its process cuts again.
     with multiprocessing.get_context("spawn").Pool(arguments.jobs) as pool:
-        results = dict(zip(first, pool.map(fill_layer, [(name, arguments.gds, arguments.core, started) for name in first])))
+        results = dict(zip(names, pool.map(fill_layer, [(name, arguments.gds, arguments.core, started) for name in names])))
 
     layout = kdb.Layout()
     layout.read(arguments.gds)
@@ -247,13 +263,6 @@ def main():
     for name, (table, shapes) in results.items():
         target = top.shapes(layout.layer(*LAYERS[name]["fill"]))
         for shape in shapes:
-            target.insert(kdb.Box(*shape))
-    if "GatPoly" in names:
-        staged = arguments.output + ".activ.gds"
-        layout.write(staged)
-        results["GatPoly"] = fill_layer(("GatPoly", staged, arguments.core, started))
-        target = top.shapes(layout.layer(*LAYERS["GatPoly"]["fill"]))
-        for shape in results["GatPoly"][1]:
             target.insert(kdb.Box(*shape))
     # No time stamps, so that the same fill gives the same file
     options = kdb.SaveLayoutOptions()
