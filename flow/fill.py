@@ -234,6 +234,16 @@ def report(tables, output):
         under = sum(1 for value in filled if value < low)
         lines.append(f"{table['layer']:10s} {len(filled):7d} {100 * min(drawn):12.1f}% {100 * min(filled):13.1f}% "
                      f"{100 * max(filled):14.1f}% {under:9d}")
+    lines.append("")
+    lines.append("Every 800 um window (% of the window): drawn, room, delivered fill, drawn with fill")
+    lines.append(f"{'layer':10s} {'window (um)':>27s} {'drawn':>7s} {'room':>7s} {'fill':>7s} {'filled':>7s}")
+    for table in tables:
+        for window in table["windows"]:
+            area = window["area"]
+            corner = "{:.0f},{:.0f} {:.0f},{:.0f}".format(*window["box"])
+            lines.append(f"{table['layer']:10s} {corner:>27s} {100 * window['drawn'] / area:6.1f}% "
+                         f"{100 * window['room'] / area:6.1f}% {100 * window['fill'] / area:6.1f}% "
+                         f"{100 * (window['drawn'] + window['fill']) / area:6.1f}%")
     text = "\n".join(lines) + "\n"
     with open(output, "w") as handle:
         handle.write(text)
