@@ -180,8 +180,8 @@ check-parasitics: $(VIEWS_DIR)/bdet.lef
 		grep '^FAIL' $(VIEWS_DIR)/work/check_parasitics.log | head -20; \
 		grep -q '^PARASITICS CHECK PASSED' $(VIEWS_DIR)/work/check_parasitics.log
 
-# The bad SPEF has the resistors of clk cut to a quarter and 2% more capacitance on
-# clknet_1_0__f_clk, and the check must name both nets.
+# The bad SPEF has the resistors of clk cut to a quarter and 2% more capacitance on the
+# first clock tree net, and the check must name both nets.
 check-parasitics-bad: $(VIEWS_DIR)/bdet.lef
 	python3 tests/cases/spef_bad.py $(VIEWS_DIR)/bdet_slow.spef $(VIEWS_DIR)/work/spef_bad.spef
 	@log=$(VIEWS_DIR)/work/check_parasitics_bad.log; \
@@ -190,7 +190,7 @@ check-parasitics-bad: $(VIEWS_DIR)/bdet.lef
 		echo "ERROR: the parasitics check passed the bad SPEF"; exit 1; fi; \
 	grep '^FAIL' $$log; \
 	grep -q '^FAIL slow: net clk total R' $$log || { echo "ERROR: the parasitics check missed clk"; exit 1; }; \
-	grep -q '^FAIL slow: net clknet_1_0__f_clk total C' $$log || { echo "ERROR: the parasitics check missed clknet_1_0__f_clk"; exit 1; }; \
+	grep -q '^FAIL slow: net clknet_[^ ]* total C' $$log || { echo "ERROR: the parasitics check missed the clock tree net"; exit 1; }; \
 	echo "the parasitics check rejected the bad SPEF, as it should"
 
 # REGISTER-TO-REGISTER PATHS BY UNIT

@@ -2,7 +2,7 @@
 # Usage: spef_bad.py SPEF OUTPUT
 # Writes a copy of a SPEF in which every resistor of the net clk is cut to a quarter, as
 # the router's extraction with the platform's cut resistances gave it, and the total
-# capacitance of clknet_1_0__f_clk is 2% higher.
+# capacitance of the first clock tree net (clknet_*) is 2% higher.
 
 import sys
 
@@ -12,6 +12,7 @@ net = None
 section = None
 resistors = 0
 capacitances = 0
+tree_net = None
 with open(source) as handle, open(target, "w") as output:
     for line in handle:
         fields = line.split()
@@ -20,7 +21,9 @@ with open(source) as handle, open(target, "w") as output:
         elif fields and fields[0] == "*D_NET":
             net = names.get(fields[1], fields[1])
             section = None
-            if net == "clknet_1_0__f_clk":
+            if tree_net is None and net.startswith("clknet_"):
+                tree_net = net
+            if net == tree_net:
                 line = f"{fields[0]} {fields[1]} {float(fields[2]) * 1.02:.6g}\n"
                 capacitances += 1
         elif fields and fields[0] == "*RES":
@@ -34,5 +37,5 @@ with open(source) as handle, open(target, "w") as output:
             resistors += 1
         output.write(line)
 if not resistors or not capacitances:
-    sys.exit(f"spef_bad: changed {resistors} resistors of clk and {capacitances} totals of clknet_1_0__f_clk")
-print(f"spef_bad: {resistors} resistors of clk cut to a quarter, clknet_1_0__f_clk 2% more capacitance")
+    sys.exit(f"spef_bad: changed {resistors} resistors of clk and {capacitances} totals of {tree_net}")
+print(f"spef_bad: {resistors} resistors of clk cut to a quarter, {tree_net} 2% more capacitance")
