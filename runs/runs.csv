@@ -42,3 +42,8 @@ signoff-07,2026-12-23,make signoff and make handoff from a clean clone of 051872
 release-02,2026-12-23,signoff --release on route-04 (commit 0518725),release,6,49736,50.8,0.881,0.000,0.341,0.107,,,0,919605,SIGNOFF PASS (31 checks); extra DRC rules and density left out by the release bars (run decks-02)
 rc-01,2026-12-23,own RC settings fitted to sign-off (flow/rc.tcl); platform Liberty; stages read SPEF per corner,eco,6,47051,49.7,0.822,0.000,0.291,0.106,0,45,0,,sign-off timing only (8 of 8 pass); flow vs sign-off: arrivals within 7 ps and hold within 9 ps; setup at slow 79 ps low from the router's extraction (was 92 ps and clk 138 ps early); layout not taken
 mutants-01,2026-12-23,clock gate bench tb/clock_gate_tb.sv as an extra bench,mutants,6,,,,,,,,,,,30 of 30 and 20 of 20 caught (28 of 30 by the design's bench alone); survivors 11 and 12 caught by clock_gate_tb.seed=1; coverage 94.2% and 95.6% unchanged; mutant check 472 s
+handoff-04,2026-12-23,e9c0ca6 views of the signoff-08 layout (own RC settings; own fill); checks unchanged,handoff,6,50977,51.2,1.116,0.000,0.287,0.085,,,0,931729,signoff-08 layout; slack columns are the worst port slack from the views (boundary check); every net's R and C equal sign-off's (51604 nets); mean clock arrival within 2.9 ps; boundary check passes in func and shift mode; abstract check passes
+trial-02,2026-12-23,e9c0ca6 test top from the committed abstract and timing models,trial,6,,,,,,,,,0,,views of e9c0ca6: passes (56 of 56 straps; 0 router violations; 440 of 440 pins); routing as in trial-01
+fill-02,2026-12-23,7158f2f block fill after the ECO (flow/fill.py) on the rc-01 layout; density rules and grounded-fill timing,fill,6,50977,51.2,0.383,0.000,0.297,0.093,,,0,931729,density deck on the filled GDS: only TM2.c (TopMetal2 is the chip's); Activ 36.5% and Metal1 to 5 39.0 to 46.5%; lowest window 34.3%; capacitance +13.6% grounded; setup -439 ps func and -336 ps shift at slow; hold -13 ps at fast
+signoff-08,2026-12-23,7158f2f filled GDS; rc-01 layout; views rebuilt and committed,signoff,6,50977,51.2,0.822,0.000,0.291,0.106,0,45,0,931729,SIGNOFF PASS with record (30 checks); DRC and LVS on the filled GDS; mutants 30 of 30 and 20 of 20; IR 0.087%; 76.84 mW
+release-03,2026-12-23,7158f2f signoff --release on the signoff-08 layout,release,6,50977,51.2,0.822,0.000,0.291,0.106,,,,931729,void: drc and lvs stopped on an empty build/eco/bdet.gds because a concurrent make in the same folder rewrote the GDS during the run; rerun as release-04
