@@ -47,3 +47,4 @@ trial-02,2026-12-23,e9c0ca6 test top from the committed abstract and timing mode
 fill-02,2026-12-23,7158f2f block fill after the ECO (flow/fill.py) on the rc-01 layout; density rules and grounded-fill timing,fill,6,50977,51.2,0.383,0.000,0.297,0.093,,,0,931729,density deck on the filled GDS: only TM2.c (TopMetal2 is the chip's); Activ 36.5% and Metal1 to 5 39.0 to 46.5%; lowest window 34.3%; capacitance +13.6% grounded; setup -439 ps func and -336 ps shift at slow; hold -13 ps at fast
 signoff-08,2026-12-23,7158f2f filled GDS; rc-01 layout; views rebuilt and committed,signoff,6,50977,51.2,0.822,0.000,0.291,0.106,0,45,0,931729,SIGNOFF PASS with record (30 checks); DRC and LVS on the filled GDS; mutants 30 of 30 and 20 of 20; IR 0.087%; 76.84 mW
 release-03,2026-12-23,7158f2f signoff --release on the signoff-08 layout,release,6,50977,51.2,0.822,0.000,0.291,0.106,,,,931729,void: drc and lvs stopped on an empty build/eco/bdet.gds because a concurrent make in the same folder rewrote the GDS during the run; rerun as release-04
+release-04,2026-12-23,7158f2f signoff --release on the signoff-08 layout,release,6,50977,51.2,0.822,0.000,0.291,0.106,,,0,931729,SIGNOFF PASS (31 checks); mutants 11 and 12 survive at a release (extra benches not counted); extra DRC rules and density left out by the release bars (run fill-02)
