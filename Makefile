@@ -135,16 +135,20 @@ FILL_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 FILL_OPENROAD := BUILD=$(BUILD) openroad -no_splash -no_init -threads 1 -exit flow/fill_timing.tcl
 
 fill-timing: eco
-	@rm -rf $(FILL_DIR)/timing
+	@rm -rf $(FILL_DIR)/timing $(FILL_DIR)/bad $(FILL_DIR)/*.spef $(FILL_DIR)/*.def
 	@mkdir -p $(FILL_DIR)/logs
 	FILL_STEP=fill FILL_SHAPES=$(ECO_DIR)/fill_shapes.txt $(FILL_OPENROAD) > $(FILL_DIR)/logs/fill.log 2>&1 \
 		|| { tail -20 $(FILL_DIR)/logs/fill.log; exit 1; }
 	@grep '^FILL' $(FILL_DIR)/logs/fill.log
-	@status=0; for layout in unfilled grounded; do \
+	@status=0; pids=""; for layout in unfilled grounded; do \
 		FILL_STEP=extract FILL_LAYOUT=$$layout $(FILL_OPENROAD) > $(FILL_DIR)/logs/extract_$$layout.log 2>&1 & \
+		pids="$$pids $$!"; \
 	done; \
-	for job in $$(jobs -p); do wait $$job || status=1; done; \
-	[ $$status -eq 0 ] || { tail -5 $(FILL_DIR)/logs/extract_*.log; exit 1; }
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	[ $$status -eq 0 ] || { tail -5 $(FILL_DIR)/logs/extract_*.log; exit 1; }; \
+	for layout in unfilled grounded; do for corner in $(FILL_CORNERS); do \
+		test -s $(FILL_DIR)/$${layout}_$$corner.spef || { echo "ERROR: no $${layout}_$$corner.spef"; exit 1; }; \
+	done; done
 	python3 flow/fill_compare.py caps $(FILL_DIR)/unfilled.spef $(FILL_DIR)/grounded.spef
 	@for mode in func shift; do for corner in $(FILL_CORNERS); do for layout in unfilled grounded; do \
 		echo $$mode $$corner $$layout; done; done; done | \
