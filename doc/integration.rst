@@ -9,10 +9,13 @@ pins on the south edge. These notes are for the chip team that places it. What i
 each port and register is specified in the interface specification, which these notes
 do not repeat.
 
-Every figure names the run that made it. The layout is that of run route-04, with the
-Metal5 core straps of run pdn-02 and the clock trees of runs cts-01 and cts-02, signed off
-in signoff-04. The views and their checks come from run handoff-03. Views rebuilt from a
-later layout replace these figures, and ``make handoff`` prints them again.
+Every figure names the run that made it. The layout is that of release 1.2. It keeps the
+floorplan, the Metal5 core straps of run pdn-02 and the clock tree design of runs cts-01
+and cts-02, and was placed and routed again with the flow's own RC settings (run rc-01)
+and filled by the flow's fill stage (run fill-02). It was signed off in signoff-08. The
+views and their checks come from run handoff-04, and the integration trial from trial-02.
+Views rebuilt from a later layout replace these figures, and ``make handoff`` prints them
+again.
 
 Views
 -----
@@ -48,7 +51,7 @@ alone.
      - stand-alone constraints of each mode at each corner
      - no
    * - ``bdet.gds``
-     - layout, with the kit's cells and SRAMs
+     - layout, with the kit's cells and SRAMs and the block's fill
      - no
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` (SRAMs at
@@ -56,7 +59,7 @@ The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` (
 extractor on the DEF with the kit's LEFs and rules), with the wire capacitance scaled by
 1.12 at slow and 0.88 at fast, as sign-off scales it. Every net's total resistance and
 capacitance equals sign-off's at each corner, and the mean clock arrivals lie within
-5.5 ps of sign-off's (handoff-03). Up to handoff-02 the views came from the router's own
+2.9 ps of sign-off's (handoff-04). Up to handoff-02 the views came from the router's own
 extraction, which read the platform's cut resistances (a tenth of the kit's) and gave the
 clocks 5 to 15% less latency than sign-off. The timing
 models hold the arcs without on-chip variation, so the chip's timer derates them like
@@ -69,7 +72,7 @@ stand-alone files that arrival is a number, so there is one file for each mode a
 corner. An input delay holds the late mean arrival for setup and the early one for hold,
 and an output delay the other way round. Timed on the netlist, they gave the input slack
 of the block's constraints within 17 ps and up to 0.20 ns less output slack (handoff-02,
-on the router's extraction; this comparison was not repeated in handoff-03).
+on route-04 with the router's extraction; this comparison was not repeated since).
 The inputs differ a little because the block's constraints count from one register near
 the mean, and the outputs lose more because a number earns no credit for the clock path
 that the output register shares with that register.
@@ -82,7 +85,7 @@ Outline and placement
    :widths: 40 60
 
    * - quantity
-     - value (route-04)
+     - value (handoff-04)
    * - die (``SIZE`` of the abstract)
      - 2,118.24 x 1,421.28 um, origin at the lower left corner
    * - core
@@ -107,15 +110,17 @@ Outline and placement
   0.42 um on Metal2 and 0.48 um on Metal3 instead, which puts 411 of the 440 pins off
   track (run trial-01). Replace those tracks before routing to the block.
 * Within 10.08 um of the west and east edges and 10.71 um of the south and north edges
-  the block holds only its pins and the wires that leave them, so it needs no halo for
-  its own rules. Its pins sit on every second track, so we recommend a placement halo of 10 um along the
-  west, east and south edges, to let the chip's router reach each pin on its own track.
+  the block holds only its pins, the wires that leave them and its fill, which keeps its
+  spacing to other shapes from the die edge too (run fill-02), so it needs no halo for its
+  own rules. Its pins sit on every second track, so we recommend a placement halo of 10 um
+  along the west, east and south edges, to let the chip's router reach each pin on its own
+  track.
   The north edge has no pins and may abut.
 
 Pins
 ----
 
-.. list-table:: Pins by interface (route-04, handoff-02)
+.. list-table:: Pins by interface (handoff-04)
    :header-rows: 1
    :widths: 22 10 10 8 30 20
 
@@ -179,7 +184,7 @@ Supply
 The block has one supply, ``VDD`` (1.2 V typical) and ``VSS``. Its pins are its own
 TopMetal1 straps, which run upright over the whole core.
 
-.. list-table:: TopMetal1 straps (route-04)
+.. list-table:: TopMetal1 straps (handoff-04)
    :header-rows: 1
    :widths: 20 80
 
@@ -200,7 +205,7 @@ OpenROAD this is a macro grid on the ``bdet`` instance with only
 connected, because the block's drop below assumes it. OpenROAD's ``check_power_grid``
 does not show a strap left open, since it takes the block's supply pin as joined once any
 strap is. Count the TopVia2 cuts on each strap instead. With TopMetal2 straps 10 um wide
-every 100 um of each net, each strap gets 70 cuts in 14 arrays (run trial-01).
+every 100 um of each net, each strap gets 70 cuts in 14 arrays (run trial-02).
 
 **Metal5 straps.** Inside the block, horizontal Metal5 straps 1.0 um wide run over the
 standard-cell rows, one of each net every 20 rows, each in the middle of a row between a
@@ -208,7 +213,7 @@ standard-cell rows, one of each net every 20 rows, each in the middle of a row b
 reach TopMetal1 through their own via stacks. The straps are covered by the abstract's
 Metal5 obstruction and are not pins, so the chip connects to the TopMetal1 straps alone.
 
-.. list-table:: Metal5 straps over the rows (route-04)
+.. list-table:: Metal5 straps over the rows (signoff-08)
    :header-rows: 1
    :widths: 20 80
 
@@ -226,34 +231,83 @@ x = 478.38 um. In all they hold 55.4 mm of Metal5. The SRAMs have Metal5 straps 
 own, at a 38 um pitch across each macro.
 
 **IR drop.** The block's own share of the static drop is the specification's 2% per rail.
-Sign-off measured 0.104% (1.25 mV) on ``VDD`` and 0.096% (1.15 mV) on ``VSS``, with ideal
-supplies on all 28 straps of each rail (signoff-04). Both worst points lie near
-(1,300, 105) um, on a clock buffer and an SRAM clock repeater. The drop of the chip's grid
+Sign-off measured 0.071% (0.85 mV) on ``VDD`` and 0.087% (1.05 mV) on ``VSS``, with ideal
+supplies on all 28 straps of each rail (signoff-08). Both worst points lie on the same
+``clk`` tree buffer (``clkbuf_4_2_0_clk``) near (621, 531) um. The drop of the chip's grid
 up to the straps adds to it, so the chip's grid may use its own budget less the block's 2%.
 
 **Power.** On the sustained workload (``test=workload``) at the typical corner the block
-draws 76.7 mW, about 64 mA at 1.2 V (internal 60.1 mW, switching 16.6 mW, of which clock
-12.5 mW and SRAMs 14.5 mW). Leakage at the typical corner is 0.012 mW. The activity comes
-from a simulation without cell delays, so glitch power is not included (signoff-04).
+draws 76.8 mW, about 64 mA at 1.2 V. Of this, 60.1 mW is internal and 16.7 mW switching
+power, and by group the clock takes 12.6 mW and the SRAMs 14.5 mW. Leakage at the typical
+corner is 0.013 mW. The activity comes from a simulation without cell delays, so glitch
+power is not included (signoff-08).
 
-**Fill.** The block is delivered without metal or active fill. The standard-cell rows hold
-the kit's plain fill cells, and nothing else fills the layout. The block's own shapes are
-under the kit's density minimums on Activ and on every layer from Metal1 to TopMetal1
-(32.1% Activ and 9.2% to 26.2% on Metal1 to Metal5 over the die, run decks-02), and the
-specification (section Floorplan) gives every figure.
-The chip's fill must cover the block, and the kit's density rules are checked on the
-chip's GDS. The block has no shape on TopMetal2. The coupling of the chip's fill to the
-block's wires was not part of the block's sign-off, so we measured it on a copy of the
-layout (run fill-01).
+**Fill.** The block is delivered filled. Its GDS holds fill on the filler datatype of
+Activ, GatPoly and Metal1 to TopMetal1 in its top cell, drawn after the ECO stage with the
+kit's fill rules (specification, section Floorplan), and the kit's density rules pass over
+the block on every layer but TopMetal2 (run fill-02). The block has no shape on TopMetal2,
+so the chip's fill must cover it there. On every other layer the chip's fill must keep off
+the block's outline, because the block's fill already meets the minimums and its spacings
+to the outline assume that nothing is drawn inside it. The block's fill keeps its spacing
+to other shapes (0.42 um on Metal1 to Metal5, 3.0 um on TopMetal1, 1.1 um on Activ and
+GatPoly) from the die edge too, so the chip's wiring may run up to the outline. No density
+waiver is needed for the block.
 
-The measurement assumed the fill rules of the OpenROAD flow's platform, which lie within
-the kit's rules: 2 x 5 um shapes on Metal1 to Metal5, 1.2 um apart and 1.0 um from metal,
-and 10 x 5 um shapes on TopMetal1, 3.0 um apart and 4.9 um from TopMetal1. The fill was
-extracted as grounded metal, because sign-off's extractor does not see floating fill, so
-the figures bound a floating fill from above. Net capacitance rose 4.8% in total (median
-net 2.0%), and every slack stayed positive:
+.. list-table:: Density over the die, without and with the block's fill (fill-02)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
 
-.. list-table:: Worst slack without and with grounded fill (ns, fill-01)
+   * - layer
+     - drawn
+     - with fill
+     - lowest 800 um window
+     - kit's minimum
+   * - Activ
+     - 32.2%
+     - 36.5%
+     - 34.3%
+     - 35%, window 25%
+   * - Metal1
+     - 26.6%
+     - 45.0%
+     - 41.8%
+     - 35%, window 25%
+   * - Metal2
+     - 13.0%
+     - 46.5%
+     - 40.6%
+     - 35%, window 25%
+   * - Metal3
+     - 18.3%
+     - 42.4%
+     - 35.7%
+     - 35%, window 25%
+   * - Metal4
+     - 13.3%
+     - 42.2%
+     - 36.1%
+     - 35%, window 25%
+   * - Metal5
+     - 8.7%
+     - 39.0%
+     - 34.8%
+     - 35%, window 25%
+   * - TopMetal1
+     - 5.7%
+     - 48.1%
+     - 47.4%
+     - 25%
+   * - GatPoly
+     - 23.3%
+     - 23.3%
+     - 21.2%
+     - 15%
+
+The fill was timed as grounded metal, because sign-off's extractor does not see floating
+fill, so the figures bound the delivered floating fill from above. Net capacitance rises
+13.6% in total (median net 9.3%), and every slack stays positive:
+
+.. list-table:: Worst slack without and with grounded fill (ns, fill-02)
    :header-rows: 1
    :widths: 16 16 22 22 24
 
@@ -264,37 +318,31 @@ net 2.0%), and every slack stayed positive:
      - margin lost
    * - func
      - slow
-     - +0.881, +0.854
-     - +0.341, +0.317
-     - 27 ps setup
+     - +0.822, +0.383
+     - +0.291, +0.297
+     - 439 ps setup
    * - func
      - fast
-     - +2.589, +2.582
-     - +0.107, +0.104
-     - 3 ps hold
+     - +2.611, +2.548
+     - +0.106, +0.093
+     - 13 ps hold
    * - shift
      - slow
-     - +1.262, +1.152
-     - +0.341, +0.317
-     - 110 ps setup
+     - +1.151, +0.814
+     - +0.291, +0.297
+     - 336 ps setup
    * - shift
      - fast
-     - +3.439, +3.373
-     - +0.107, +0.104
-     - 3 ps hold
+     - +3.414, +3.276
+     - +0.106, +0.093
+     - 13 ps hold
 
-The fill delays the clock trees (67 ps at slow at one leaf), which mostly cancels on
-paths clocked at both ends. Shift setup loses most, on the 5 ns bound from the memory-test
-enable to ``A_BIST_EN`` of every SRAM, which has no capture clock. The kit's own fill shapes
-at the kit's smallest spacing to metal cost at most 20 ps more. The views and the port
-slacks above are of the unfilled block, and the ports were not timed with fill.
-
-Fill at these rules does not reach the kit's density minimums over the block. Metal1 to
-Metal5 stay between 20.5 and 31.8% over the die, and 15 of 15 windows of 800 um on Metal2
-and 10 on Metal3 stay under 25%. With the kit's fill shapes 14 Metal2 and 13 Metal3
-windows still do, because the block's wiring leaves too little room for fill. The chip's
-density check will flag the block's area on Metal2 and Metal3 unless the chip takes a
-waiver for it, and we list this as open (README).
+Setup loses most on the memory-test nets, long wires driven by the SRAMs' outputs and by
+small inverters, whose capacitance grows by half or more with fill on both sides. The
+worst func setup path with fill ends at ``u_bist.bist_dout[47]``, an SRAM output, and the
+worst shift setup path is the 5 ns bound from the memory-test enable to ``A_BIST_EN``. The
+views and the port slacks in this note are of the unfilled layout, as sign-off times it,
+and the ports were not timed with fill.
 
 Clocks
 ------
@@ -308,7 +356,7 @@ change the phase of ``axil_clk`` while either domain is out of reset.
 The chip's tree should bring its own registers that talk to the block to the block's
 mean arrival, because the port budgets count from there.
 
-.. list-table:: Clock arrival at the block's registers after its pin (ns, handoff-03 and signoff-04)
+.. list-table:: Clock arrival at the block's registers after its pin (ns, handoff-04 and signoff-08)
    :header-rows: 1
    :widths: 14 10 14 14 14 16 18
 
@@ -321,58 +369,58 @@ mean arrival, because the port budgets count from there.
      - mean in sign-off
    * - ``clk``
      - slow
-     - 1.694
-     - 1.582, 1.805
-     - 0.512
-     - 1.889
-     - 1.699
+     - 1.877
+     - 1.784, 1.971
+     - 0.555
+     - 2.057
+     - 1.879
    * - ``clk``
      - typ
-     - 1.109
-     - 1.030, 1.187
-     - 0.325
-     - 1.256
-     - 1.111
+     - 1.202
+     - 1.119, 1.284
+     - 0.341
+     - 1.356
+     - 1.205
    * - ``clk``
      - fast
-     - 0.763
-     - 0.706, 0.820
-     - 0.218
-     - 0.882
-     - 0.765
+     - 0.806
+     - 0.766, 0.846
+     - 0.233
+     - 0.916
+     - 0.806
    * - ``axil_clk``
      - slow
-     - 1.738
-     - 1.639, 1.837
-     - 1.627
-     - 1.849
-     - 1.739
+     - 1.901
+     - 1.806, 1.996
+     - 1.799
+     - 2.012
+     - 1.901
    * - ``axil_clk``
      - typ
-     - 1.077
-     - 1.014, 1.139
-     - 1.004
-     - 1.150
-     - 1.078
+     - 1.185
+     - 1.117, 1.254
+     - 1.111
+     - 1.261
+     - 1.186
    * - ``axil_clk``
      - fast
-     - 0.720
-     - 0.677, 0.763
-     - 0.669
-     - 0.773
-     - 0.721
+     - 0.805
+     - 0.765, 0.845
+     - 0.759
+     - 0.855
+     - 0.805
 
 The mean is that of the rising-edge flops, with the buffer that the constraints assume
 at the pin. Early and late are the means of the same flops' early and late arrivals with
 the 5% derates. The earliest arrivals of ``clk`` are the SRAM clock pins, which the tree
-takes early for their hold. The last column is sign-off's figure (signoff-04), which the
-views' means follow within 5.5 ps.
+takes early for their hold. The last column is sign-off's figure (signoff-08), which the
+views' means follow within 2.9 ps.
 
 The block's tree delays ``axil_clk`` to the mean arrival of the ``clk`` registers (runs
 cts-01 and cts-02), so the two clocks reach their registers together and the paths between
 them rest on the crossing uncertainty, not on skew. In the views ``axil_clk`` arrives
-0.044 ns after ``clk`` at slow and 0.032 and 0.043 ns before it at typical and fast
-(handoff-03), as in sign-off (+0.040, -0.033 and -0.044 ns, signoff-04).
+0.023 ns after ``clk`` at slow and 0.016 and 0.001 ns before it at typical and fast
+(handoff-04), as in sign-off (+0.022, -0.019 and -0.001 ns, signoff-08).
 
 Resets
 ------
@@ -411,7 +459,7 @@ Shift mode holds ``scan_en`` and ``test_mode`` high and runs both clocks at 50 M
 ``axil_rst_n`` directly. Clock gates pass the clock while ``scan_en`` is high. In
 functional mode both controls must be low.
 
-.. list-table:: Scan chains (route-04, flushed on its final netlist in handoff-02)
+.. list-table:: Scan chains (netlist of handoff-04, flushed on route-04 in handoff-02)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -435,7 +483,7 @@ shift-mode models (``bdet_shift_*.lib``), which are written from the shift const
 with ``test_mode`` held high and ``scan_en`` left free. ``scan_en`` changes between shift
 and capture, so the models give it setup and hold arcs to every scan mux at the shift
 clock, while ``test_mode`` is static through a test and has no arc. Sign-off's shift mode
-holds both high (setup +1.262 ns at slow, hold +0.107 ns at fast, signoff-04).
+holds both high (setup +1.151 ns at slow, hold +0.106 ns at fast, signoff-08).
 
 Memory test
 -----------
@@ -464,7 +512,7 @@ uncertainty and 5% on-chip variation.
 The boundary check reads each corner's timing model alone, as the chip's timer would, sets
 the clocks and these budgets and reports setup and hold at every port. Every port meets
 its budget at every corner. The table gives the worst slack of each interface (ns,
-handoff-03).
+handoff-04).
 
 .. list-table::
    :header-rows: 1
@@ -482,98 +530,98 @@ handoff-03).
    * - ``s_axis_*`` in
      - ``clk``
      - 2.9
-     - 1.351
-     - 2.421
-     - 3.013
-     - 0.312
-     - 0.164
-     - 0.076
+     - 1.322
+     - 2.280
+     - 3.008
+     - 0.427
+     - 0.193
+     - 0.150
    * - ``s_axis_tready``
      - ``clk``
      - 2.9
-     - 2.777
-     - 3.301
-     - 3.595
-     - 0.721
-     - 0.391
-     - 0.217
+     - 2.433
+     - 3.090
+     - 3.543
+     - 1.042
+     - 0.511
+     - 0.312
    * - ``m_axis_*`` out
      - ``clk``
      - 3.3
-     - 2.684
-     - 3.089
-     - 3.310
-     - 0.251
-     - 0.114
-     - 0.043
+     - 2.725
+     - 3.063
+     - 3.333
+     - 0.331
+     - 0.142
+     - 0.110
    * - ``m_axis_tready``
      - ``clk``
      - 3.3
-     - 0.777
-     - 1.891
-     - 2.519
-     - 0.742
-     - 0.425
-     - 0.250
+     - 1.116
+     - 2.048
+     - 2.738
+     - 0.504
+     - 0.229
+     - 0.156
    * - ``s_axil_*`` in
      - ``axil_clk``
      - 7.3
-     - 3.475
-     - 4.843
-     - 5.618
-     - 0.349
-     - 0.194
-     - 0.102
+     - 3.950
+     - 5.052
+     - 5.808
+     - 0.381
+     - 0.193
+     - 0.122
    * - ``s_axil_*`` out
      - ``axil_clk``
      - 7.3
-     - 5.688
-     - 6.220
-     - 6.520
-     - 0.316
-     - 0.176
+     - 5.584
+     - 6.143
+     - 6.489
+     - 0.322
+     - 0.156
      - 0.097
    * - ``bist_*`` in
      - ``clk``
      - 3.6
-     - 1.375
-     - 2.166
-     - 2.613
-     - 0.311
-     - 0.163
-     - 0.081
+     - 1.366
+     - 2.101
+     - 2.620
+     - 0.287
+     - 0.129
+     - 0.108
    * - ``bist_dout``
      - ``clk``
      - 3.6
-     - 2.021
-     - 2.554
-     - 2.858
-     - 0.277
-     - 0.146
-     - 0.077
+     - 1.870
+     - 2.494
+     - 2.899
+     - 0.338
+     - 0.126
+     - 0.085
    * - ``scan_out``
      - both
      - 2.0
-     - 3.398
-     - 4.029
-     - 4.384
-     - 0.394
-     - 0.207
-     - 0.098
+     - 3.350
+     - 3.963
+     - 4.381
+     - 0.683
+     - 0.306
+     - 0.183
 
-The worst setup slack is on ``m_axis_tready`` (+0.777 ns at slow), whose input buffer is
-a delay cell of 0.63 ns at slow, and the worst hold slack on ``m_axis_tdata[37]`` (+0.043 ns
-at fast, handoff-03). With the router's extraction the views read +0.760 and +0.066 ns
-(handoff-02), so the clock latency that sign-off's extraction adds leaves the chip 23 ps
-less hold at that port. The netlist, timed on the router's extraction with the stand-alone
-constraints, read every port within 14 ps of the timing models (handoff-02).
+The worst setup slack is on ``m_axis_tready`` (+1.116 ns at slow), whose paths end at the
+report FIFO's output fields, and the worst hold slack on ``bist_dout[62]`` (+0.085 ns at
+fast, handoff-04). The route-04 views gave +0.777 ns on the same port and +0.043 ns on
+``m_axis_tdata[37]`` (handoff-03). The netlist of route-04, timed on the router's extraction
+with the stand-alone constraints, read every port within 14 ps of the timing models
+(handoff-02). This comparison was not repeated on the new layout.
 
 ``scan_out`` is timed here at the functional clocks, which is stricter than shift at
 50 MHz.
 
 The same check reads each shift-mode model with both clocks at 50 MHz, ``test_mode`` high,
 the scan ports at 2.0 ns and every other port at its functional budget. Every port meets
-its budget at every corner (ns, handoff-03).
+its budget at every corner (ns, handoff-04).
 
 .. list-table::
    :header-rows: 1
@@ -589,36 +637,36 @@ its budget at every corner (ns, handoff-03).
      - hold fast
    * - ``scan_in``
      - both
-     - 16.122
-     - 16.781
-     - 17.163
-     - 0.349
-     - 0.185
-     - 0.071
+     - 16.267
+     - 16.850
+     - 17.215
+     - 0.443
+     - 0.186
+     - 0.126
    * - ``scan_en``
      - both
-     - 13.645
-     - 15.153
-     - 16.057
-     - 0.617
-     - 0.268
-     - 0.077
+     - 13.277
+     - 14.810
+     - 15.935
+     - 0.774
+     - 0.366
+     - 0.221
    * - ``scan_out``
      - both
-     - 16.125
-     - 16.757
-     - 17.112
-     - 0.394
-     - 0.207
-     - 0.098
+     - 16.078
+     - 16.690
+     - 17.109
+     - 0.683
+     - 0.306
+     - 0.183
    * - other ports
      - both
-     - 8.929
-     - 10.298
-     - 11.073
-     - 0.251
-     - 0.114
-     - 0.043
+     - 9.405
+     - 10.507
+     - 11.262
+     - 0.287
+     - 0.126
+     - 0.085
 
 The other ports keep the hold slack of the functional mode, since the shift mode changes
 only the clock period and the scan muxes. The resets have no budget, since they are asynchronous. Ports that carry nothing
@@ -643,7 +691,8 @@ after the sign-off run, with a third that compares the views with sign-off's res
   on the chip's tracks, a TopMetal2 grid by the recipe under Supply, and every signal pin
   routed to a top pin on the edge that faces its interface. It passes when all 56 straps
   carry TopVia2 cuts, the router ends with no violation, every pin is reached, and the
-  clock pins of the timing models are clock pins of the abstract (run trial-01).
+  clock pins of the timing models are clock pins of the abstract (runs trial-01 and
+  trial-02).
 * ``make check-parasitics`` holds every net's total resistance and capacitance in the
   views' SPEF to sign-off's within 1% at each corner, and each clock's mean arrival in the
   views to sign-off's within 20 ps. It rejects a SPEF with the resistors of ``clk`` cut to
@@ -653,16 +702,18 @@ What sign-off did not check
 ---------------------------
 
 * The SRAMs are the kit's black boxes in DRC and LVS.
-* The kit's extra DRC rules and its density rules are not part of sign-off (signoff-04).
-  Each ran once on route-01 (decks-01) and once on route-04 (decks-02). The extra rules
-  gave no marker, and the density rules failed as they must on an unfilled block. With
-  fill, Metal2 and Metal3 windows still fail (fill-01, under Floorplan).
-* Fill was timed by our own script as grounded metal (fill-01), not by sign-off, and
+* The kit's extra DRC rules and its density rules are not part of sign-off (signoff-08).
+  The block is now filled with its own fill, and on the filled GDS the density rules pass
+  except TopMetal2's global minimum (TM2.c), which the chip's fill must meet (run fill-02,
+  see Fill under Supply). The extra rules gave no marker on the unfilled route-01 and
+  route-04 layouts (decks-01, decks-02) and have not yet been run on the filled layout.
+* Fill was timed by our own script as grounded metal (fill-02), not by sign-off, and
   floating fill was not extracted.
 * The drop is static, with ideal supplies on the TopMetal1 straps, and the power has no
   glitches.
 * The block's views were not checked by the sign-off command beyond their equality with
   the rebuilt ones. The parasitics check above compares them with sign-off's extraction
   and clock arrival.
-* The block has 40,424 standard cells against the estimated 31,000 (run synth-lanes6),
-  which stands in ``signoff/pending`` as a departure from the specification's targets.
+* The synthesized block has 40,416 standard cells against the estimated 31,000 (run
+  synth-lanes6, counted again in signoff-08), which stands in ``signoff/pending`` as a
+  departure from the specification's targets.
