@@ -107,6 +107,12 @@ shift  fast   setup  +3.414   +3.276   -138
 shift  fast   hold   +0.106   +0.093   -13
 ====== ====== ====== ======== ======== ==========
 
+The first run of ``make fill-timing`` started its two extractions in the background and
+did not wait for them, because the shell's job list is empty inside a command
+substitution. Its timing read complete SPEF files only because each timing session loads
+its libraries first. The target now waits on the process ids, starts from an empty folder
+and checks every SPEF, and its second run gave the same figures to the last digit.
+
 Every slack stays above zero, and the summary check passes (``FILL TIMING PASSED: 8 worst
 slacks of the grounded layout at or above zero``). ``make fill-timing-bad`` gives it a
 summary with a setup miss and a lost figure, and it names both.
