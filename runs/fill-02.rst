@@ -1,5 +1,5 @@
 fill-02: the block's own fill at the kit's density rules
-=======================================================
+========================================================
 
 Run fill-01 concluded that no fill at the kit's spacings could lift the block's Metal2 and
 Metal3 800 um windows to 25%, and the block went out unfilled with a request for a density
@@ -48,6 +48,28 @@ Metal3 were never short of room. Metal1 has the least room in the rows, because 
 own Metal1 and the rails take most of it, but its cells bring 25% by themselves. Activ
 fill fits only outside the cells, in the channels and halos (0.148 mm2) and the die
 margin (0.076 mm2), about 6% of the die. The report lists every window of every layer.
+
+Every 800 um window of the three tightest layers (% of the window): drawn, room, and drawn
+with the delivered fill. The report gives every layer.
+
+.. code-block:: text
+
+   window (um)          Metal2: drawn room  filled  Metal3: drawn room  filled  Activ: drawn room  filled
+   0,0 800,800                   9.6% 56.1%   50.7%         13.6% 44.8%   47.2%        32.3%  3.8%   35.0%
+   400,0 1200,800               10.8% 49.3%   46.6%         16.7% 32.6%   40.8%        32.7%  3.6%   35.2%
+   800,0 1600,800               13.8% 40.1%   42.2%         21.1% 20.5%   35.7%        32.5%  6.5%   37.0%
+   1200,0 2000,800              15.3% 39.6%   43.7%         21.5% 23.1%   38.3%        32.1%  7.3%   37.1%
+   1318,0 2118,800              15.2% 41.1%   44.8%         21.1% 25.5%   39.6%        32.3%  6.6%   36.9%
+   0,400 800,1200                8.8% 55.6%   49.7%         11.7% 49.2%   48.6%        32.8%  2.6%   34.6%
+   400,400 1200,1200            14.3% 41.0%   43.9%         19.7% 27.3%   39.8%        32.8%  4.5%   35.8%
+   800,400 1600,1200            16.4% 35.2%   41.4%         23.1% 17.6%   35.7%        31.4%  9.5%   37.9%
+   1200,400 2000,1200           16.2% 34.4%   40.6%         21.9% 20.7%   36.9%        31.4%  9.6%   38.0%
+   1318,400 2118,1200           15.0% 38.4%   42.5%         20.7% 24.0%   38.3%        32.2%  7.2%   37.2%
+   0,621 800,1421                8.4% 60.3%   53.4%         10.7% 55.9%   53.4%        31.8%  3.6%   34.3%
+   400,621 1200,1421            14.5% 42.0%   45.0%         19.7% 29.1%   41.3%        32.7%  4.8%   36.0%
+   800,621 1600,1421            15.8% 36.5%   41.8%         22.9% 17.9%   35.8%        32.3%  7.6%   37.6%
+   1200,621 2000,1421           14.7% 37.3%   41.3%         20.9% 22.0%   36.9%        32.3%  7.8%   37.7%
+   1318,621 2118,1421           13.6% 41.2%   43.2%         19.5% 26.1%   38.7%        32.6%  6.8%   37.3%
 
 Fill at the rules' smallest spacing would put Metal4 at 57.4% and Metal5 at 62.1% over
 the die, over the global maximum of 60%. Their fill therefore keeps 1.2 um and 2.0 um

@@ -17,22 +17,22 @@ DRC and LVS read the filled GDS, with the fill in its top cell on the filler dat
 passed with the SRAMs as the kit's black boxes. The mutant check now counts the clock gate
 bench (run mutants-01).
 
-============================== ================= =================
-Figure                         signoff-06        signoff-08
-============================== ================= =================
-Setup, func, slow              +0.881 ns         +0.822 ns
-Setup, shift, slow             +1.262 ns         +1.151 ns
-Hold, fast                     +0.107 ns         +0.106 ns
-clk mean arrival, slow         1.699 ns          1.879 ns
-Clock skew (sign-off's)                          0.181 ns
-Placed cells                   49,736            50,977
-Cell area                      919,605 um2       931,729 um2
-Wire length                    3.864 m           3.947 m
-Power, test=workload, typical  76.66 mW          76.84 mW
-Static IR drop, worst rail     0.104%            0.087% (VSS, 1.05 mV)
+============================== ================== ==================
+Figure                         signoff-06         signoff-08
+============================== ================== ==================
+Setup, func, slow              +0.881 ns          +0.822 ns
+Setup, shift, slow             +1.262 ns          +1.151 ns
+Hold, fast                     +0.107 ns          +0.106 ns
+clk mean arrival, slow         1.699 ns           1.879 ns
+Clock skew (sign-off's)                           0.181 ns
+Placed cells                   49,736             50,977
+Cell area                      919,605 um2        931,729 um2
+Wire length                    3.864 m            3.947 m
+Power, test=workload, typical  76.66 mW           76.84 mW
+Static IR drop, worst rail     0.104%             0.087% (VSS, 1.05 mV)
 Mutants caught                 28 of 30, 20 of 20 30 of 30, 20 of 20
-RTL points on random cycles    233               234
-============================== ================= =================
+RTL points on random cycles    233                234
+============================== ================== ==================
 
 The worst setup path at slow runs from ``u_cluster.touch[7]`` to ``u_cluster.span[2]``
 (func) and from ``u_control.q2`` to ``A_BIST_EN`` of a magnitude SRAM (shift). The worst
