@@ -459,7 +459,7 @@ Shift mode holds ``scan_en`` and ``test_mode`` high and runs both clocks at 50 M
 ``axil_rst_n`` directly. Clock gates pass the clock while ``scan_en`` is high. In
 functional mode both controls must be low.
 
-.. list-table:: Scan chains (netlist of handoff-04, flushed on route-04 in handoff-02)
+.. list-table:: Scan chains (netlist of handoff-04, flushed in signoff-09)
    :header-rows: 1
    :widths: 30 30 40
 
