@@ -706,7 +706,7 @@ What sign-off did not check
   The block is now filled with its own fill, and on the filled GDS the density rules pass
   except TopMetal2's global minimum (TM2.c), which the chip's fill must meet (run fill-02,
   see Fill under Supply). The extra rules gave no marker on the unfilled route-01 and
-  route-04 layouts (decks-01, decks-02) and have not yet been run on the filled layout.
+  route-04 layouts (decks-01, decks-02), nor on the filled GDS of release 1.2 (decks-03).
 * Fill was timed by our own script as grounded metal (fill-02), not by sign-off, and
   floating fill was not extracted.
 * The drop is static, with ideal supplies on the TopMetal1 straps, and the power has no

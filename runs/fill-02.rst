@@ -147,14 +147,21 @@ from the memory-test enable to ``A_BIST_EN`` and loses 336 ps. Fill at 0.42 um o
 sides of a wire on every layer costs far more than fill-01's sparse raster (+4.8% of
 capacitance), and the memory-test nets carry the most wire per unit of drive.
 
+The kit's extra rules, which hold the fill's minimum width and its spacing to other fill
+(M1Fil.a1, MFil.b, AFil.a1, AFil.b, GFil.b, GFil.c, TM1Fil.a, TM1Fil.b), are left out of
+sign-off on a block of this size. ``make drc-extra`` ran them on the same filled GDS (run decks-03)
+(its hash equal to signoff-08's) apart, on two cores in 8,375 s:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8375 s
+   deck pass ran 862 KLayout rules; markers in build/decks/extra/drc
+
 Not checked
 -----------
 
 * Floating fill, which is what the GDS holds, because the extractor does not see fill
   objects. Grounded fill bounds it from above.
-* The kit's extra rules, which hold the fill's minimum width and its spacing to other fill
-  (M1Fil.a1, MFil.b, AFil.a1, AFil.b, GFil.b, GFil.c, TM1Fil.a, TM1Fil.b). The fill keeps
-  them by construction, and sign-off leaves the extra rules out on a block of this size.
 * The views and the port budgets are of the unfilled layout, as sign-off times it.
 * Fill over the SRAMs on Metal5 and TopMetal1 couples to the SRAMs' own wiring, which
   their Liberty files do not model.

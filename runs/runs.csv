@@ -49,3 +49,4 @@ signoff-08,2026-12-23,7158f2f filled GDS; rc-01 layout; views rebuilt and commit
 release-03,2026-12-23,7158f2f signoff --release on the signoff-08 layout,release,6,50977,51.2,0.822,0.000,0.291,0.106,,,,931729,void: drc and lvs stopped on an empty build/eco/bdet.gds because a concurrent make in the same folder rewrote the GDS during the run; rerun as release-04
 release-04,2026-12-23,7158f2f signoff --release on the signoff-08 layout,release,6,50977,51.2,0.822,0.000,0.291,0.106,,,0,931729,SIGNOFF PASS (31 checks); mutants 11 and 12 survive at a release (extra benches not counted); extra DRC rules and density left out by the release bars (run fill-02)
 signoff-09,2026-12-23,make signoff and make handoff from a clean clone of da21cd0,signoff,6,50977,51.2,0.822,0.000,0.291,0.106,0,45,0,931729,SIGNOFF PASS with record (31 checks); density only TM2.c; scan flush; reset state; views equal the committed ones; DEF and GDS byte-equal to signoff-08; fill timing and every bad input; 48 min
+decks-03,2026-12-23,7158f2f the kit's extra DRC rules on the filled GDS (make drc-extra on two cores),drc,6,50977,51.2,,,,,,,0,931729,862 rules and no marker; fill width and fill spacing rules included; 8375 s
