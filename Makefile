@@ -127,8 +127,9 @@ $(ECO_DIR)/bdet.gds: $(ECO_DIR)/fill.sha
 # TIMING WITH FILL
 # openroad puts the fill on a copy of the final layout, extracts it as sign-off does and
 # times both modes at slow and fast. The extractor does not see fill objects, so the fill
-# is drawn as grounded metal, the pessimistic case. Every worst slack must stay at or above
-# zero.
+# is drawn as grounded metal, which bounds the floating fill from above. The bounded run
+# reads the unfilled extraction for early paths and the grounded one for late paths, and
+# each of its worst slacks must stay at or above zero.
 .PHONY: fill-timing fill-timing-bad
 FILL_DIR := $(BUILD)/fill
 FILL_CORNERS := slow_1p08V_125C fast_1p32V_m40C
@@ -150,21 +151,24 @@ fill-timing: eco
 		test -s $(FILL_DIR)/$${layout}_$$corner.spef || { echo "ERROR: no $${layout}_$$corner.spef"; exit 1; }; \
 	done; done
 	python3 flow/fill_compare.py caps $(FILL_DIR)/unfilled.spef $(FILL_DIR)/grounded.spef
-	@for mode in func shift; do for corner in $(FILL_CORNERS); do for layout in unfilled grounded; do \
+	@for mode in func shift; do for corner in $(FILL_CORNERS); do for layout in unfilled grounded bounded; do \
 		echo $$mode $$corner $$layout; done; done; done | \
 	xargs -P $(THREADS) -n 3 sh -c 'FILL_STEP=time SIGNOFF_MODE=$$0 SIGNOFF_CORNER=$$1 FILL_LAYOUT=$$2 \
 		$(FILL_OPENROAD) > $(FILL_DIR)/logs/time_$$0_$$1_$$2.log 2>&1 || { tail -5 $(FILL_DIR)/logs/time_$$0_$$1_$$2.log; exit 1; }'
 	@for mode in func shift; do for corner in $(FILL_CORNERS); do for check in setup hold; do \
-		python3 flow/fill_compare.py slacks $(FILL_DIR)/timing/$${mode}_$${corner}_unfilled/$${check}_endpoints.rpt \
-			$(FILL_DIR)/timing/$${mode}_$${corner}_grounded/$${check}_endpoints.rpt || exit 1; done; done; done
+		for layout in grounded bounded; do \
+			echo "$$mode $$corner $$check, unfilled -> $$layout"; \
+			python3 flow/fill_compare.py slacks $(FILL_DIR)/timing/$${mode}_$${corner}_unfilled/$${check}_endpoints.rpt \
+				$(FILL_DIR)/timing/$${mode}_$${corner}_$$layout/$${check}_endpoints.rpt || exit 1; \
+		done; done; done; done
 	@cat $(FILL_DIR)/timing/*/summary.txt
-	python3 flow/fill_compare.py summary $(FILL_DIR)/timing/*_grounded/summary.txt
+	python3 flow/fill_compare.py summary --layout bounded $(FILL_DIR)/timing/*_bounded/summary.txt
 
 # The bad summaries miss setup in func mode at slow and lack shift mode's hold at fast.
 fill-timing-bad:
-	python3 tests/cases/fill_summary_bad.py $(FILL_DIR)/bad $(wildcard $(FILL_DIR)/timing/*_grounded/summary.txt)
+	python3 tests/cases/fill_summary_bad.py $(FILL_DIR)/bad $(wildcard $(FILL_DIR)/timing/*_bounded/summary.txt)
 	@log=$(FILL_DIR)/bad/check.log; \
-	if python3 flow/fill_compare.py summary $(FILL_DIR)/bad/*.txt > $$log; then \
+	if python3 flow/fill_compare.py summary --layout bounded $(FILL_DIR)/bad/*.txt > $$log; then \
 		echo "ERROR: the fill timing check passed the bad summaries"; exit 1; fi; \
 	grep '^FAIL' $$log; \
 	grep -q '^FAIL func slow_1p08V_125C setup' $$log || { echo "ERROR: the fill timing check missed the setup miss"; exit 1; }; \

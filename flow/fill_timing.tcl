@@ -134,8 +134,19 @@ if {$step eq "time"} {
     }
     read_def $work_dir/unfilled.def
 
-    set spef $work_dir/${layout}_$corner.spef
-    read_spef $spef
+    # Floating fill adds to each net between nothing and its grounded capacitance. The
+    # bounded layout times early paths without fill and late paths with grounded fill,
+    # so that setup and hold each take the side that hurts them.
+    switch $layout {
+        unfilled - grounded { set parasitics [list {} $work_dir/${layout}_$corner.spef] }
+        bounded {
+            set parasitics [list -min $work_dir/unfilled_$corner.spef -max $work_dir/grounded_$corner.spef]
+        }
+        default { error "fill_timing.tcl: FILL_LAYOUT must be unfilled, grounded or bounded, not '$layout'" }
+    }
+    foreach {side spef} $parasitics {
+        read_spef {*}$side $spef
+    }
     set ::clock_tree_built 1
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
@@ -145,7 +156,9 @@ if {$step eq "time"} {
 
     # The port delays asked the timer for clock arrivals, after which it keeps each net's
     # reduced model. Reading the parasitics again makes the output loads count.
-    read_spef $spef
+    foreach {side spef} $parasitics {
+        read_spef {*}$side $spef
+    }
 
     set report_dir $work_dir/timing/${mode}_${corner}_$layout
     file mkdir $report_dir
@@ -156,7 +169,7 @@ if {$step eq "time"} {
         error "fill_timing.tcl: cannot read $report_dir/annotation.rpt"
     }
     if {$partial > 0} {
-        error "fill_timing.tcl: $partial drivers are partly without parasitics in $spef"
+        error "fill_timing.tcl: $partial drivers are partly without parasitics in [dict values $parasitics]"
     }
     set summary [open $report_dir/summary.txt w]
     foreach {check side} {setup max hold min} {

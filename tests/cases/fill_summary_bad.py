@@ -1,5 +1,5 @@
-"""Writes the filled layout's timing summaries with a setup miss in func mode at slow and
-without the hold figure of shift mode at fast."""
+"""Writes the filled layout's bounded timing summaries with a setup miss in func mode at
+slow and without the hold figure of shift mode at fast."""
 import pathlib
 import sys
 
@@ -9,9 +9,9 @@ for path in sys.argv[2:]:
     lines = []
     for line in pathlib.Path(path).read_text().splitlines():
         fields = line.split()
-        if fields[:4] == ["func", "slow_1p08V_125C", "grounded", "setup"]:
+        if fields[:4] == ["func", "slow_1p08V_125C", "bounded", "setup"]:
             fields[5] = "-0.010000"
-        if fields[:4] == ["shift", "fast_1p32V_m40C", "grounded", "hold"]:
+        if fields[:4] == ["shift", "fast_1p32V_m40C", "bounded", "hold"]:
             continue
         lines.append(" ".join(fields))
     (target / (pathlib.Path(path).parent.name + ".txt")).write_text("\n".join(lines) + "\n")
