@@ -66,16 +66,28 @@ gds: $(FINAL_DIR)/bdet.gds
 # Each corner's timing model is written in a session of its own, and so are the stand-alone
 # constraints of each mode and corner, which read that corner's parasitics.
 $(VIEWS_DIR)/inputs.sha: $(ECO_DIR)/bdet.gds FORCE
-	$(call content_stamp,$(ECO_DIR)/bdet.odb $(ECO_DIR)/bdet.def $(ECO_DIR)/bdet.gds flow/extract.tcl flow/views.tcl $(BACKEND_COMMON))
+	$(call content_stamp,$(ECO_DIR)/bdet.odb $(ECO_DIR)/bdet.def $(ECO_DIR)/bdet.gds $(ECO_DIR)/fill_shapes.txt \
+		flow/extract.tcl flow/fill_timing.tcl flow/views.tcl $(BACKEND_COMMON))
 
-# The views' parasitics come from openroad's extraction of the DEF, as sign-off's do.
+# The views' parasitics come from openroad's extraction of the DEF, as sign-off's do, and
+# from the same extraction with the block's fill drawn as grounded metal (fill_timing.tcl).
 # laypnr's own extraction was seen to differ: with the kit's cut resistances its
 # capacitance still lay a median 5% above sign-off's, with 13% of nets within 1%.
+VIEWS_FILL := FILL_WORK=$(VIEWS_DIR)/work/fill BUILD=$(BUILD) openroad -no_splash -no_init -threads 1 -exit flow/fill_timing.tcl
+
 $(VIEWS_DIR)/bdet.lef: $(VIEWS_DIR)/inputs.sha
 	@rm -f $@
-	@mkdir -p $(VIEWS_DIR)/work
-	BUILD=$(BUILD) openroad -threads $(THREADS) -exit -no_splash -log $(VIEWS_DIR)/work/extract.log flow/extract.tcl > /dev/null \
-		|| { tail -30 $(VIEWS_DIR)/work/extract.log; exit 1; }
+	@rm -rf $(VIEWS_DIR)/work/fill
+	@mkdir -p $(VIEWS_DIR)/work/fill
+	@status=0; \
+	BUILD=$(BUILD) openroad -threads $(THREADS) -exit -no_splash -log $(VIEWS_DIR)/work/extract.log flow/extract.tcl \
+		> /dev/null & unfilled=$$!; \
+	{ FILL_STEP=fill FILL_SHAPES=$(ECO_DIR)/fill_shapes.txt $(VIEWS_FILL) > $(VIEWS_DIR)/work/fill/fill.log 2>&1 \
+		&& FILL_STEP=extract FILL_LAYOUT=grounded $(VIEWS_FILL) > $(VIEWS_DIR)/work/fill/extract.log 2>&1; } & grounded=$$!; \
+	wait $$unfilled || { tail -30 $(VIEWS_DIR)/work/extract.log; status=1; }; \
+	wait $$grounded || { tail -30 $(VIEWS_DIR)/work/fill/*.log; status=1; }; \
+	exit $$status
+	@grep '^FILL' $(VIEWS_DIR)/work/fill/fill.log
 	@for corner in $(VIEW_CORNERS); do for view in model shift_model $(VIEW_MODES); do \
 		log=$(VIEWS_DIR)/work/views_$${view}_$$corner.log; \
 		VIEW_CORNER=$$corner VIEW_KIND=$$view $(BACKEND_PNR) -log $$log flow/views.tcl > /dev/null \
