@@ -56,13 +56,15 @@ FINAL_NETLIST := $(BUILD)/eco/bdet.v
 
 .PHONY: signoff own-checks
 # The density run goes beside the sign-off run, since each spends most of its time in DRC.
+# The fill timing comes before the view checks, whose parasitics check reads its grounded
+# extraction.
 signoff: eco views picture
 	@status=0; mkdir -p $(DECKS_DIR); \
 	$(MAKE) --no-print-directory drc-density THREADS=$(DENSITY_JOBS) > $(DECKS_DIR)/drc_density.log 2>&1 & density=$$!; \
 	signoff run signoff/bdet.toml -j $(SIGNOFF_JOBS) || status=1; \
 	wait $$density || status=1; \
 	tail -20 $(DECKS_DIR)/drc_density.log; \
-	for check in own-checks fill-timing fill-timing-bad drc-density-bad; do \
+	for check in fill-timing fill-timing-bad own-checks drc-density-bad; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -176,30 +178,36 @@ fill-timing-bad:
 	echo "the fill timing check rejected the bad summaries, as it should"
 
 # PARASITICS OF THE VIEWS
-# After a sign-off run, every net of the views' SPEF must have sign-off's total resistance
-# and capacitance within 1% at each corner, and each clock's mean arrival in the views
-# must lie within 20 ps of sign-off's.
+# After a sign-off run and the fill timing, every net of the views' unfilled SPEF must have
+# sign-off's total resistance and capacitance within 1% at each corner, and every net of
+# the views' grounded-fill SPEF those of the fill timing's grounded extraction. Each
+# clock's mean arrival without fill in the views must lie within 20 ps of sign-off's.
 .PHONY: check-parasitics check-parasitics-bad
 PARASITICS_CHECKS := check-parasitics check-parasitics-bad
 SIGNOFF_DIR := $(BUILD)/signoff/bdet
+PARASITICS_COMPARE := python3 flow/compare_parasitics.py --views $(VIEWS_DIR) --signoff $(SIGNOFF_DIR) --grounded $(FILL_DIR)
 
 check-parasitics: $(VIEWS_DIR)/bdet.lef
-	python3 flow/compare_parasitics.py --views $(VIEWS_DIR) --signoff $(SIGNOFF_DIR) | tee $(VIEWS_DIR)/work/check_parasitics.log | grep -v '^FAIL'; \
+	$(PARASITICS_COMPARE) | tee $(VIEWS_DIR)/work/check_parasitics.log | grep -v '^FAIL'; \
 		grep '^FAIL' $(VIEWS_DIR)/work/check_parasitics.log | head -20; \
 		grep -q '^PARASITICS CHECK PASSED' $(VIEWS_DIR)/work/check_parasitics.log
 
-# The bad SPEF has the resistors of clk cut to a quarter and 2% more capacitance on the
-# first clock tree net, and the check must name both nets.
+# Each bad SPEF, unfilled and grounded, has the resistors of clk cut to a quarter and 2%
+# more capacitance on the first clock tree net, and the check must name both nets in both.
 check-parasitics-bad: $(VIEWS_DIR)/bdet.lef
 	python3 tests/cases/spef_bad.py $(VIEWS_DIR)/bdet_slow.spef $(VIEWS_DIR)/work/spef_bad.spef
+	python3 tests/cases/spef_bad.py $(VIEWS_DIR)/bdet_slow_fill.spef $(VIEWS_DIR)/work/spef_fill_bad.spef
 	@log=$(VIEWS_DIR)/work/check_parasitics_bad.log; \
-	if python3 flow/compare_parasitics.py --views $(VIEWS_DIR) --signoff $(SIGNOFF_DIR) --corners slow --no-arrival \
-		--spef slow=$(VIEWS_DIR)/work/spef_bad.spef > $$log; then \
+	if $(PARASITICS_COMPARE) --corners slow --no-arrival --spef slow=$(VIEWS_DIR)/work/spef_bad.spef \
+		--spef slow_fill=$(VIEWS_DIR)/work/spef_fill_bad.spef > $$log; then \
 		echo "ERROR: the parasitics check passed the bad SPEF"; exit 1; fi; \
 	grep '^FAIL' $$log; \
-	grep -q '^FAIL slow: net clk total R' $$log || { echo "ERROR: the parasitics check missed clk"; exit 1; }; \
-	grep -q '^FAIL slow: net clknet_[^ ]* total C' $$log || { echo "ERROR: the parasitics check missed the clock tree net"; exit 1; }; \
-	echo "the parasitics check rejected the bad SPEF, as it should"
+	for layout in slow 'slow fill'; do \
+		grep -q "^FAIL $$layout: net clk total R" $$log || { echo "ERROR: the parasitics check missed clk ($$layout)"; exit 1; }; \
+		grep -q "^FAIL $$layout: net clknet_[^ ]* total C" $$log \
+			|| { echo "ERROR: the parasitics check missed the clock tree net ($$layout)"; exit 1; }; \
+	done; \
+	echo "the parasitics check rejected the bad SPEF files, as it should"
 
 # REGISTER-TO-REGISTER PATHS BY UNIT
 # The worst internal setup path at slow and hold path at fast of each unit, timed on the

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Compare the hand-off views' parasitics and clock arrival with sign-off's."""
+"""Compare the hand-off views' parasitics with the extractions that they came from, and
+their clock arrival with sign-off's."""
 
 import argparse
 import json
@@ -8,6 +9,9 @@ import sys
 from pathlib import Path
 
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
+# The grounded-fill extraction of the fill timing, scaled for slow and fast; typical is
+# the extraction itself.
+GROUNDED = {"slow": "grounded_slow_1p08V_125C.spef", "typ": "grounded.spef", "fast": "grounded_fast_1p32V_m40C.spef"}
 MODES = ("func", "shift")
 CLOCKS = ("clk", "axil_clk")
 UNITS = {"FF": 1e-3, "PF": 1.0, "NF": 1e3, "OHM": 1.0, "KOHM": 1e3}
@@ -74,13 +78,13 @@ def relative(value, reference):
     return abs(value - reference) / abs(reference)
 
 
-def compare_corner(corner, views_spef, signoff_spef, tolerance, failures):
+def compare_corner(corner, views_spef, signoff_spef, source, tolerance, failures):
     views = read_spef(views_spef)
     signoff = read_spef(signoff_spef)
     missing = sorted(set(signoff) - set(views))
     extra = sorted(set(views) - set(signoff))
     for name in missing[:10]:
-        failures.append(f"{corner}: net {name} of sign-off's parasitics is missing from the views'")
+        failures.append(f"{corner}: net {name} of {source} parasitics is missing from the views'")
     if len(missing) > 10:
         failures.append(f"{corner}: {len(missing) - 10} more nets missing from the views'")
     worst = {"R": (0.0, ""), "C": (0.0, "")}
@@ -94,12 +98,12 @@ def compare_corner(corner, views_spef, signoff_spef, tolerance, failures):
                 worst[kind] = (error, name)
             if error > tolerance:
                 if over[kind] < 10:
-                    failures.append(f"{corner}: net {name} total {kind} {value:.6g} against sign-off's {reference:.6g}")
+                    failures.append(f"{corner}: net {name} total {kind} {value:.6g} against {source} {reference:.6g}")
                 over[kind] += 1
     for kind in ("R", "C"):
         if over[kind] > 10:
             failures.append(f"{corner}: {over[kind] - 10} more nets with total {kind} off by more than {tolerance:.0%}")
-    print(f"PARASITICS {corner}: {len(signoff)} nets of sign-off, {len(views)} in the views "
+    print(f"PARASITICS {corner}: {len(signoff)} nets of {source} extraction, {len(views)} in the views "
           f"({len(extra)} only there, {len(missing)} missing); "
           f"worst R {worst['R'][0]:.3%} ({worst['R'][1]}), worst C {worst['C'][0]:.3%} ({worst['C'][1]}); "
           f"over {tolerance:.0%}: R {over['R']}, C {over['C']}")
@@ -110,13 +114,15 @@ def compare_arrival(views_dir, report, tolerance, failures):
         for mode in MODES:
             path = views_dir / "work" / f"latency_{mode}_{corner}.txt"
             means = {}
+            bounded = {}
             for line in path.read_text().splitlines():
                 if line.startswith("#") or not line.strip():
                     continue
                 fields = line.split()
-                if len(fields) != 6:
+                if len(fields) != 7:
                     raise SpefError(f"{path}: unparsed line '{line}'")
-                means[fields[0]] = float(fields[2])
+                means[fields[0]] = float(fields[6])
+                bounded[fields[0]] = float(fields[2])
             for clock in CLOCKS:
                 key = f"clock_arrival_{clock}_{mode}_{full}_ns"
                 if clock not in means:
@@ -127,7 +133,8 @@ def compare_arrival(views_dir, report, tolerance, failures):
                     continue
                 difference = means[clock] - report[key]
                 print(f"ARRIVAL {mode} {corner} {clock}: views {means[clock]:.4f} ns, "
-                      f"sign-off {report[key]:.4f} ns, difference {difference * 1000:+.1f} ps")
+                      f"sign-off {report[key]:.4f} ns, difference {difference * 1000:+.1f} ps; "
+                      f"bounded mean {bounded[clock]:.4f} ns")
                 if abs(difference) > tolerance:
                     failures.append(f"{mode} {corner}: mean arrival of {clock} differs from sign-off's "
                                     f"by {difference * 1000:+.1f} ps")
@@ -137,8 +144,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", type=Path, default=Path("build/handoff"))
     parser.add_argument("--signoff", type=Path, default=Path("build/signoff/bdet"))
+    parser.add_argument("--grounded", type=Path, default=Path("build/fill"),
+                        help="folder of the fill timing's grounded-fill extraction")
     parser.add_argument("--spef", action="append", default=[],
-                        help="CORNER=FILE, a views' SPEF in place of the built one")
+                        help="CORNER=FILE or CORNER_fill=FILE, a views' SPEF in place of the built one")
     parser.add_argument("--corners", default="slow,typ,fast")
     parser.add_argument("--no-arrival", action="store_true")
     parser.add_argument("--tolerance", type=float, default=0.01)
@@ -151,7 +160,10 @@ def main():
         for corner in arguments.corners.split(","):
             views_spef = Path(replaced.get(corner, arguments.views / f"bdet_{corner}.spef"))
             signoff_spef = arguments.signoff / "parasitics" / f"{CORNERS[corner]}.spef"
-            compare_corner(corner, views_spef, signoff_spef, arguments.tolerance, failures)
+            compare_corner(corner, views_spef, signoff_spef, "sign-off's", arguments.tolerance, failures)
+            views_spef = Path(replaced.get(f"{corner}_fill", arguments.views / f"bdet_{corner}_fill.spef"))
+            grounded_spef = arguments.grounded / GROUNDED[corner]
+            compare_corner(f"{corner} fill", views_spef, grounded_spef, "the fill timing's", arguments.tolerance, failures)
         if not arguments.no_arrival:
             report = json.loads((arguments.signoff / "report.json").read_text())["figures"]
             compare_arrival(arguments.views, report, arguments.arrival_ps / 1000, failures)

@@ -114,25 +114,27 @@ if {$view in {model shift_model}} {
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# The extraction of the DEF with the kit's cut resistances, as sign-off extracts it,
-# with the wire capacitance scaled for the corner.
-set spef_file $view_dir/bdet_$corner.spef
-if {$view eq "model"} {
-    set source [open $work_dir/extracted.spef]
-    set target [open $spef_file w]
+# Two extractions of the DEF with the kit's cut resistances, as sign-off extracts it: the
+# layout alone, and the layout with its fill drawn as grounded metal. The delivered fill
+# floats and adds to each net between nothing and its grounded capacitance, so early
+# paths take the unfilled extraction and late paths the grounded one. Each has its wire
+# capacitance scaled for the corner.
+proc scale_parasitics {source_file target_file scale} {
+    set source [open $source_file]
+    set target [open $target_file w]
     fconfigure $source -buffersize 1048576
     fconfigure $target -buffersize 1048576
     set in_capacitance 0
     while {[gets $source line] >= 0} {
         if {$in_capacitance && [string index $line 0] ne "*"} {
             set at [string last " " $line]
-            set value [expr {[string range $line $at+1 end] * $capacitance_scale}]
+            set value [expr {[string range $line $at+1 end] * $scale}]
             puts $target "[string range $line 0 $at][format %.6g $value]"
             continue
         }
         if {[string match {\*D_NET *} $line]} {
             set at [string last " " $line]
-            set value [expr {[string range $line $at+1 end] * $capacitance_scale}]
+            set value [expr {[string range $line $at+1 end] * $scale}]
             set line "[string range $line 0 $at][format %.6g $value]"
         }
         set in_capacitance [expr {$line eq "*CAP"}]
@@ -141,7 +143,22 @@ if {$view eq "model"} {
     close $source
     close $target
 }
-read_spef $spef_file
+set unfilled_spef $view_dir/bdet_$corner.spef
+set fill_spef $view_dir/bdet_${corner}_fill.spef
+if {$view eq "model"} {
+    scale_parasitics $work_dir/extracted.spef $unfilled_spef $capacitance_scale
+    scale_parasitics $work_dir/fill/grounded.spef $fill_spef $capacitance_scale
+}
+read_spef $unfilled_spef
+
+# The parasitics check holds the mean clock arrival without fill to sign-off's.
+if {$view in {func shift}} {
+    set unfilled_mean {}
+    foreach clock {clk axil_clk} {
+        dict set unfilled_mean $clock [mean_clock_arrival $clock]
+    }
+}
+read_spef -max $fill_spef
 
 # TIMING MODEL, ABSTRACT AND NETLISTS
 if {$view eq "model"} {
@@ -170,7 +187,7 @@ if {$view eq "shift_model"} {
 # The early and late means stand for the derated arrival at a reference register, so
 # that the numbers below time the ports as the reference pins do.
 set latency [open $work_dir/latency_${view}_$corner.txt w]
-puts $latency "# clock early_ns mean_ns late_ns earliest_ns latest_ns"
+puts $latency "# clock early_ns mean_ns late_ns earliest_ns latest_ns unfilled_mean_ns"
 set arrival {}
 foreach clock {clk axil_clk} {
     set early 0.0
@@ -197,7 +214,8 @@ foreach clock {clk axil_clk} {
     if {![regexp -line {^\s*([\d.]+)\s+([\d.]+) latency$} $rising -> earliest latest]} {
         error "views: no latency of $clock in the report"
     }
-    puts $latency [format "%s %.4f %.4f %.4f %.4f %.4f" $clock $early $mean $late $earliest $latest]
+    puts $latency [format "%s %.4f %.4f %.4f %.4f %.4f %.4f" $clock $early $mean $late $earliest $latest \
+        [dict get $unfilled_mean $clock]]
 }
 close $latency
 
@@ -213,7 +231,7 @@ close $source
 set target [open $view_dir/bdet_${view}_$corner.sdc w]
 puts $target "# bdet, mode $view, corner $corner: stand-alone constraints written by make views"
 puts $target "# from constraints/bdet.sdc. Port delays hold the mean clock arrival at the registers"
-puts $target "# (early and late, ns):"
+puts $target "# (early without fill and late with grounded fill, ns):"
 dict for {clock times} $arrival {
     puts $target [format "#   %s %.4f %.4f" $clock {*}$times]
 }
