@@ -57,14 +57,14 @@ FINAL_NETLIST := $(BUILD)/eco/bdet.v
 .PHONY: signoff own-checks
 # The density run goes beside the sign-off run, since each spends most of its time in DRC.
 # The fill timing comes before the view checks, whose parasitics check reads its grounded
-# extraction.
+# extraction, and the fill power reads the sign-off run's activity.
 signoff: eco views picture
 	@status=0; mkdir -p $(DECKS_DIR); \
 	$(MAKE) --no-print-directory drc-density THREADS=$(DENSITY_JOBS) > $(DECKS_DIR)/drc_density.log 2>&1 & density=$$!; \
 	signoff run signoff/bdet.toml -j $(SIGNOFF_JOBS) || status=1; \
 	wait $$density || status=1; \
 	tail -20 $(DECKS_DIR)/drc_density.log; \
-	for check in fill-timing fill-timing-bad own-checks drc-density-bad; do \
+	for check in fill-timing fill-timing-bad fill-power fill-power-bad own-checks drc-density-bad; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -176,6 +176,39 @@ fill-timing-bad:
 	grep -q '^FAIL func slow_1p08V_125C setup' $$log || { echo "ERROR: the fill timing check missed the setup miss"; exit 1; }; \
 	grep -q '^FAIL shift fast_1p32V_m40C hold' $$log || { echo "ERROR: the fill timing check missed the lost figure"; exit 1; }; \
 	echo "the fill timing check rejected the bad summaries, as it should"
+
+# POWER WITH FILL
+# The sustained workload's power at typical, with the activity of a sign-off run
+# (SIGNOFF_DIR), on the fill timing's extractions without fill and with the fill as
+# grounded metal, the upper bound of the floating fill. The figure without fill must lie
+# within 0.5% of sign-off's.
+.PHONY: fill-power fill-power-bad
+FILL_POWER_DIR := $(FILL_DIR)/power
+
+fill-power:
+	@rm -rf $(FILL_POWER_DIR)
+	@mkdir -p $(FILL_POWER_DIR)
+	@status=0; pids=""; for layout in unfilled grounded; do \
+		FILL_LAYOUT=$$layout SIGNOFF_DIR=$(SIGNOFF_DIR) BUILD=$(BUILD) openroad -no_splash -no_init -threads 1 -exit \
+			flow/fill_power.tcl > $(FILL_POWER_DIR)/power_$$layout.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	[ $$status -eq 0 ] || { tail -5 $(FILL_POWER_DIR)/power_*.log; exit 1; }
+	python3 flow/fill_power.py --unfilled $(FILL_POWER_DIR)/power_unfilled.rpt \
+		--grounded $(FILL_POWER_DIR)/power_grounded.rpt --signoff $(SIGNOFF_DIR)/report.json
+
+# The bad reports have the unfilled total 2% high and no total with grounded fill.
+fill-power-bad:
+	python3 tests/cases/power_report_bad.py $(FILL_POWER_DIR)/power_unfilled.rpt $(FILL_POWER_DIR)/power_grounded.rpt \
+		$(FILL_POWER_DIR)/bad
+	@log=$(FILL_POWER_DIR)/bad/check.log; \
+	if python3 flow/fill_power.py --unfilled $(FILL_POWER_DIR)/bad/power_unfilled.rpt \
+		--grounded $(FILL_POWER_DIR)/bad/power_grounded.rpt --signoff $(SIGNOFF_DIR)/report.json > $$log; then \
+		echo "ERROR: the fill power check passed the bad reports"; exit 1; fi; \
+	grep '^FAIL' $$log; \
+	grep -q '^FAIL unfilled: total' $$log || { echo "ERROR: the fill power check missed the unfilled total"; exit 1; }; \
+	grep -q '^FAIL .*power_grounded.rpt: no Total line' $$log || { echo "ERROR: the fill power check missed the lost total"; exit 1; }; \
+	echo "the fill power check rejected the bad reports, as it should"
 
 # PARASITICS OF THE VIEWS
 # After a sign-off run and the fill timing, every net of the views' unfilled SPEF must have
