@@ -13,9 +13,9 @@ Every figure names the run that made it. The layout is that of release 1.2. It k
 floorplan, the Metal5 core straps of run pdn-02 and the clock tree design of runs cts-01
 and cts-02, and was placed and routed again with the flow's own RC settings (run rc-01)
 and filled by the flow's fill stage (run fill-02). It was signed off in signoff-08. The
-views and their checks come from run handoff-04, and the integration trial from trial-02.
-Views rebuilt from a later layout replace these figures, and ``make handoff`` prints them
-again.
+views, which bound the block's fill, and their checks come from run handoff-05, and the
+integration trial passed on them in the same run. Views rebuilt from a later layout or fill
+replace these figures, and ``make handoff`` prints them again.
 
 Views
 -----
@@ -45,7 +45,10 @@ alone.
      - final netlist, and the same with ``VDD`` and ``VSS`` ports and cell supply pins
      - no
    * - ``bdet_slow.spef``, ``bdet_typ.spef``, ``bdet_fast.spef``
-     - parasitics of the three corners that sign-off times
+     - parasitics of the three corners without fill, as sign-off times them
+     - no
+   * - ``bdet_slow_fill.spef``, ``bdet_typ_fill.spef``, ``bdet_fast_fill.spef``
+     - parasitics of the three corners with the block's fill as grounded metal
      - no
    * - ``bdet_func_*.sdc``, ``bdet_shift_*.sdc``
      - stand-alone constraints of each mode at each corner
@@ -57,22 +60,46 @@ alone.
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` (SRAMs at
 ``fast_1p32V_m55C``). The parasitics are sign-off's extraction of the layout (OpenROAD's
 extractor on the DEF with the kit's LEFs and rules), with the wire capacitance scaled by
-1.12 at slow and 0.88 at fast, as sign-off scales it. Every net's total resistance and
-capacitance equals sign-off's at each corner, and the mean clock arrivals lie within
-2.9 ps of sign-off's (handoff-04). Up to handoff-02 the views came from the router's own
-extraction, which read the platform's cut resistances (a tenth of the kit's) and gave the
-clocks 5 to 15% less latency than sign-off. The timing
-models hold the arcs without on-chip variation, so the chip's timer derates them like
-any other cell. Each arc has an early and a late timing group, and the early one carries
-an ``sdf_cond``.
+1.12 at slow and 0.88 at fast, as sign-off scales it. The ``_fill`` files are the same
+extraction of the layout with the block's fill drawn as VSS metal, scaled the same way.
+Every net's total resistance and capacitance equals sign-off's at each corner in the
+unfilled files and the fill timing's grounded extraction in the ``_fill`` files, and the
+mean clock arrivals without fill lie within 2.9 ps of sign-off's (handoff-05). Up to
+handoff-02 the views came from the router's own extraction, which read the platform's cut
+resistances (a tenth of the kit's) and gave the clocks 5 to 15% less latency than
+sign-off. The timing models hold the arcs without on-chip variation, so the chip's timer
+derates them like any other cell. Each arc has an early and a late timing group, and the
+early one carries an ``sdf_cond``.
+
+**Fill in the views.** The GDS holds the block's fill, which floats. Sign-off's extractor
+does not see it, and a floating shape adds to each net between nothing and the capacitance
+that it adds when grounded. Every view that carries delays therefore bounds the fill from
+both sides, with early paths on the unfilled extraction and late paths on the grounded
+one:
+
+* The timing models are written with that pair. Their late clock-to-output arcs and
+  maximum clock tree paths equal those of a model written with grounded fill, and their
+  early arcs and minimum clock tree paths those of a model without fill. Setup checks take
+  late data against the early clock, and hold checks early data against the late clock,
+  so each is at least as large as in either model alone (handoff-05). A model written
+  with grounded fill alone would not bound the layout, because the fill slows the capture
+  clock too. Such a model had setup checks up to 148 ps and hold checks up to 122 ps below
+  those of the unfilled model at slow.
+* The SPEF comes as the same pair. The chip's timer should read ``bdet_slow.spef`` with
+  ``read_spef -min`` and ``bdet_slow_fill.spef`` with ``read_spef -max``, and so on. Either
+  file alone bounds neither check.
+* The stand-alone constraints count every port delay from the early mean clock arrival
+  without fill and the late mean arrival with grounded fill.
+* The abstract and the netlists carry no delays and are the same with or without fill.
 
 The stand-alone constraints need nothing outside these files. The block's own
 constraints count every port delay from the mean clock arrival at its registers. In the
 stand-alone files that arrival is a number, so there is one file for each mode and
-corner. An input delay holds the late mean arrival for setup and the early one for hold,
-and an output delay the other way round. Timed on the netlist, they gave the input slack
-of the block's constraints within 17 ps and up to 0.20 ns less output slack (handoff-02,
-on route-04 with the router's extraction; this comparison was not repeated since).
+corner. An input delay holds the late mean arrival (with grounded fill) for setup and the
+early one (without fill) for hold, and an output delay the other way round. Timed on the
+netlist, they gave the input slack of the block's constraints within 17 ps and up to
+0.20 ns less output slack (handoff-02, on route-04 with the router's extraction; this
+comparison was not repeated since).
 The inputs differ a little because the block's constraints count from one register near
 the mean, and the outputs lose more because a number earns no credit for the clock path
 that the output register shares with that register.
@@ -240,7 +267,11 @@ up to the straps adds to it, so the chip's grid may use its own budget less the 
 draws 76.8 mW, about 64 mA at 1.2 V. Of this, 60.1 mW is internal and 16.7 mW switching
 power, and by group the clock takes 12.6 mW and the SRAMs 14.5 mW. Leakage at the typical
 corner is 0.013 mW. The activity comes from a simulation without cell delays, so glitch
-power is not included (signoff-08).
+power is not included (signoff-08). Sign-off computes it without fill. With the same
+activity and the block's fill as grounded metal, the upper bound of the floating fill, the
+block draws 78.07 mW, with 1.27 mW more switching and 0.04 mW less internal power, about
+65 mA (``make fill-power``, run fill-03). The same measurement without fill gives
+sign-off's figure to within 0.001 mW.
 
 **Fill.** The block is delivered filled. Its GDS holds fill on the filler datatype of
 Activ, GatPoly and Metal1 to TopMetal1 in its top cell, drawn after the ECO stage with the
@@ -303,46 +334,51 @@ waiver is needed for the block.
      - 21.2%
      - 15%
 
-The fill was timed as grounded metal, because sign-off's extractor does not see floating
-fill, so the figures bound the delivered floating fill from above. Net capacitance rises
-13.6% in total (median net 9.3%), and every slack stays positive:
+The fill was timed bounded from both sides, with early paths without fill and late paths
+with the fill as grounded metal, because sign-off's extractor does not see floating fill.
+Grounded fill raises the net capacitance by 13.6% in total (median net 9.3%). Every slack
+stays positive, and the bounded pair is the figure that holds for the delivered GDS
+(fill-03, whose unfilled and grounded runs repeat fill-02 to the picosecond):
 
-.. list-table:: Worst slack without and with grounded fill (ns, fill-02)
+.. list-table:: Worst slack without fill, with grounded fill and bounded (ns, fill-03)
    :header-rows: 1
-   :widths: 16 16 22 22 24
+   :widths: 12 12 26 26 24
 
    * - mode
      - corner
-     - setup, unfilled and filled
-     - hold, unfilled and filled
-     - margin lost
+     - setup: unfilled, grounded, bounded
+     - hold: unfilled, grounded, bounded
+     - bounded against unfilled
    * - func
      - slow
-     - +0.822, +0.383
-     - +0.291, +0.297
-     - 439 ps setup
+     - +0.822, +0.383, +0.339
+     - +0.291, +0.297, +0.162
+     - 484 ps setup
    * - func
      - fast
-     - +2.611, +2.548
-     - +0.106, +0.093
-     - 13 ps hold
+     - +2.611, +2.548, +2.506
+     - +0.106, +0.093, +0.053
+     - 53 ps hold
    * - shift
      - slow
-     - +1.151, +0.814
-     - +0.291, +0.297
+     - +1.151, +0.814, +0.814
+     - +0.291, +0.297, +0.162
      - 336 ps setup
    * - shift
      - fast
-     - +3.414, +3.276
-     - +0.106, +0.093
-     - 13 ps hold
+     - +3.414, +3.276, +3.276
+     - +0.106, +0.093, +0.053
+     - 53 ps hold
 
 Setup loses most on the memory-test nets, long wires driven by the SRAMs' outputs and by
 small inverters, whose capacitance grows by half or more with fill on both sides. The
 worst func setup path with fill ends at ``u_bist.bist_dout[47]``, an SRAM output, and the
-worst shift setup path is the 5 ns bound from the memory-test enable to ``A_BIST_EN``. The
-views and the port slacks in this note are of the unfilled layout, as sign-off times it,
-and the ports were not timed with fill.
+worst shift setup path is the 5 ns bound from the memory-test enable to ``A_BIST_EN``.
+Grounded fill on both sides of a hold path slows launch and capture alike, so it hides
+the hold loss, which the bounded pair shows: the worst hold at fast, on a scan input of the
+combiner (``pair_sum[1][8]``), drops from +0.106 to +0.053 ns, and at slow on the
+memory-test mask register from +0.291 to +0.162 ns. The views, the port slacks and the
+power in these notes bound the fill in the same way.
 
 Clocks
 ------
@@ -356,65 +392,76 @@ change the phase of ``axil_clk`` while either domain is out of reset.
 The chip's tree should bring its own registers that talk to the block to the block's
 mean arrival, because the port budgets count from there.
 
-.. list-table:: Clock arrival at the block's registers after its pin (ns, handoff-04 and signoff-08)
+.. list-table:: Clock arrival at the block's registers after its pin (ns, handoff-05 and signoff-08)
    :header-rows: 1
-   :widths: 14 10 14 14 14 16 18
+   :widths: 12 9 12 13 13 11 13 17
 
    * - clock
      - corner
-     - mean
-     - early, late
+     - mean, no fill
+     - early, no fill
+     - late, grounded fill
      - earliest
-     - latest
+     - latest, grounded fill
      - mean in sign-off
    * - ``clk``
      - slow
      - 1.877
-     - 1.784, 1.971
+     - 1.784
+     - 2.134
      - 0.555
-     - 2.057
+     - 2.228
      - 1.879
    * - ``clk``
      - typ
      - 1.202
-     - 1.119, 1.284
+     - 1.119
+     - 1.384
      - 0.341
-     - 1.356
+     - 1.473
      - 1.205
    * - ``clk``
      - fast
      - 0.806
-     - 0.766, 0.846
+     - 0.766
+     - 0.909
      - 0.233
-     - 0.916
+     - 0.994
      - 0.806
    * - ``axil_clk``
      - slow
      - 1.901
-     - 1.806, 1.996
+     - 1.806
+     - 2.052
      - 1.799
-     - 2.012
+     - 2.068
      - 1.901
    * - ``axil_clk``
      - typ
      - 1.185
-     - 1.117, 1.254
+     - 1.117
+     - 1.288
      - 1.111
-     - 1.261
+     - 1.298
      - 1.186
    * - ``axil_clk``
      - fast
      - 0.805
-     - 0.765, 0.845
+     - 0.765
+     - 0.865
      - 0.759
-     - 0.855
+     - 0.879
      - 0.805
 
-The mean is that of the rising-edge flops, with the buffer that the constraints assume
-at the pin. Early and late are the means of the same flops' early and late arrivals with
-the 5% derates. The earliest arrivals of ``clk`` are the SRAM clock pins, which the tree
-takes early for their hold. The last column is sign-off's figure (signoff-08), which the
-views' means follow within 2.9 ps.
+The mean is that of the rising-edge flops without fill, with the buffer that the
+constraints assume at the pin, and it is the figure that the chip's tree should meet.
+Early and late are the means of the same flops' early arrival without fill and late
+arrival with grounded fill, with the 5% derates. Without fill the late means were 1.971,
+1.284 and 0.846 ns for ``clk`` and 1.996, 1.254 and 0.845 ns for ``axil_clk``
+(handoff-04), so grounded fill delays the late ``clk`` arrival by up to 163 ps. The
+earliest arrivals of ``clk`` are the SRAM clock pins, which the tree takes early for their
+hold. The last column is sign-off's figure (signoff-08), which the views' means without
+fill follow within 2.9 ps.
 
 The block's tree delays ``axil_clk`` to the mean arrival of the ``clk`` registers (runs
 cts-01 and cts-02), so the two clocks reach their registers together and the paths between
@@ -510,13 +557,17 @@ counted from the block's mean clock arrival, with 0.22 ns of setup and 0.05 ns o
 uncertainty and 5% on-chip variation.
 
 The boundary check reads each corner's timing model alone, as the chip's timer would, sets
-the clocks and these budgets and reports setup and hold at every port. Every port meets
-its budget at every corner. The table gives the worst slack of each interface (ns,
-handoff-04).
+the clocks and these budgets and reports setup and hold at every port. It takes the chip's
+registers at the block's late clock arrival for setup at the inputs and hold at the
+outputs, and at the early arrival for the other two, so with the fill bounded it allows
+them anywhere from the early arrival without fill to the late arrival with grounded fill.
+Every port meets its budget at every corner. The table gives the worst slack of each
+interface with the fill bounded (handoff-05) and, in brackets, release 1.2's figure
+without fill (ns, handoff-04).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 8 10 9 9 10 10 10 10
+   :widths: 18 8 8 11 11 11 11 11 11
 
    * - ports
      - clock
@@ -530,89 +581,91 @@ handoff-04).
    * - ``s_axis_*`` in
      - ``clk``
      - 2.9
-     - 1.322
-     - 2.280
-     - 3.008
-     - 0.427
-     - 0.193
-     - 0.150
+     - 1.006 (1.322)
+     - 2.086 (2.280)
+     - 2.892 (3.008)
+     - 0.239 (0.427)
+     - 0.075 (0.193)
+     - 0.079 (0.150)
    * - ``s_axis_tready``
      - ``clk``
      - 2.9
-     - 2.433
-     - 3.090
-     - 3.543
-     - 1.042
-     - 0.511
-     - 0.312
+     - 2.097 (2.433)
+     - 2.892 (3.090)
+     - 3.427 (3.543)
+     - 0.876 (1.042)
+     - 0.410 (0.511)
+     - 0.248 (0.312)
    * - ``m_axis_*`` out
      - ``clk``
      - 3.3
-     - 2.725
-     - 3.063
-     - 3.333
-     - 0.331
-     - 0.142
-     - 0.110
+     - 2.485 (2.725)
+     - 2.918 (3.063)
+     - 3.242 (3.333)
+     - 0.166 (0.331)
+     - 0.040 (0.142)
+     - 0.046 (0.110)
    * - ``m_axis_tready``
      - ``clk``
      - 3.3
-     - 1.116
-     - 2.048
-     - 2.738
-     - 0.504
-     - 0.229
-     - 0.156
+     - 0.859 (1.116)
+     - 1.895 (2.048)
+     - 2.645 (2.738)
+     - 0.315 (0.504)
+     - 0.110 (0.229)
+     - 0.080 (0.156)
    * - ``s_axil_*`` in
      - ``axil_clk``
      - 7.3
-     - 3.950
-     - 5.052
-     - 5.808
-     - 0.381
-     - 0.193
-     - 0.122
+     - 3.847 (3.950)
+     - 4.993 (5.052)
+     - 5.772 (5.808)
+     - 0.323 (0.381)
+     - 0.158 (0.193)
+     - 0.101 (0.122)
    * - ``s_axil_*`` out
      - ``axil_clk``
      - 7.3
-     - 5.584
-     - 6.143
-     - 6.489
-     - 0.322
-     - 0.156
-     - 0.097
+     - 5.408 (5.584)
+     - 6.045 (6.143)
+     - 6.435 (6.489)
+     - 0.264 (0.322)
+     - 0.121 (0.156)
+     - 0.076 (0.097)
    * - ``bist_*`` in
      - ``clk``
      - 3.6
-     - 1.366
-     - 2.101
-     - 2.620
-     - 0.287
-     - 0.129
-     - 0.108
+     - 1.054 (1.366)
+     - 1.921 (2.101)
+     - 2.507 (2.620)
+     - 0.131 (0.287)
+     - 0.033 (0.129)
+     - 0.052 (0.108)
    * - ``bist_dout``
      - ``clk``
      - 3.6
-     - 1.870
-     - 2.494
-     - 2.899
-     - 0.338
-     - 0.126
-     - 0.085
+     - 1.623 (1.870)
+     - 2.348 (2.494)
+     - 2.828 (2.899)
+     - 0.173 (0.338)
+     - 0.025 (0.126)
+     - 0.021 (0.085)
    * - ``scan_out``
      - both
      - 2.0
-     - 3.350
-     - 3.963
-     - 4.381
-     - 0.683
-     - 0.306
-     - 0.183
+     - 3.092 (3.350)
+     - 3.803 (3.963)
+     - 4.281 (4.381)
+     - 0.516 (0.683)
+     - 0.204 (0.306)
+     - 0.119 (0.183)
 
-The worst setup slack is on ``m_axis_tready`` (+1.116 ns at slow), whose paths end at the
-report FIFO's output fields, and the worst hold slack on ``bist_dout[62]`` (+0.085 ns at
-fast, handoff-04). The route-04 views gave +0.777 ns on the same port and +0.043 ns on
-``m_axis_tdata[37]`` (handoff-03). The netlist of route-04, timed on the router's extraction
+The worst setup slack is on ``m_axis_tready`` (+0.859 ns at slow, +1.116 ns without fill),
+whose paths end at the report FIFO's output fields, and the worst hold slack on
+``bist_dout[62]`` (+0.021 ns at fast, +0.085 ns without fill, handoff-05). At typical
+``bist_dout[62]`` keeps +0.025 ns and the memory-test inputs +0.033 ns.
+The route-04 views gave +0.777 ns on the same port and +0.043 ns on ``m_axis_tdata[37]``
+(handoff-03). The netlist of route-04, timed on the router's extraction
 with the stand-alone constraints, read every port within 14 ps of the timing models
 (handoff-02). This comparison was not repeated on the new layout.
 
@@ -621,11 +674,12 @@ with the stand-alone constraints, read every port within 14 ps of the timing mod
 
 The same check reads each shift-mode model with both clocks at 50 MHz, ``test_mode`` high,
 the scan ports at 2.0 ns and every other port at its functional budget. Every port meets
-its budget at every corner (ns, handoff-04).
+its budget at every corner (ns, fill bounded, handoff-05, and in brackets without fill,
+handoff-04).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 9 9 9 9 9 9
+   :widths: 16 8 12 12 12 12 12 12
 
    * - ports
      - clock
@@ -637,36 +691,36 @@ its budget at every corner (ns, handoff-04).
      - hold fast
    * - ``scan_in``
      - both
-     - 16.267
-     - 16.850
-     - 17.215
-     - 0.443
-     - 0.186
-     - 0.126
+     - 16.022 (16.267)
+     - 16.705 (16.850)
+     - 17.129 (17.215)
+     - 0.275 (0.443)
+     - 0.089 (0.186)
+     - 0.065 (0.126)
    * - ``scan_en``
      - both
-     - 13.277
-     - 14.810
-     - 15.935
-     - 0.774
-     - 0.366
-     - 0.221
+     - 13.015 (13.277)
+     - 14.659 (14.810)
+     - 15.844 (15.935)
+     - 0.656 (0.774)
+     - 0.282 (0.366)
+     - 0.169 (0.221)
    * - ``scan_out``
      - both
-     - 16.078
-     - 16.690
-     - 17.109
-     - 0.683
-     - 0.306
-     - 0.183
+     - 15.819 (16.078)
+     - 16.530 (16.690)
+     - 17.008 (17.109)
+     - 0.516 (0.683)
+     - 0.204 (0.306)
+     - 0.119 (0.183)
    * - other ports
      - both
-     - 9.405
-     - 10.507
-     - 11.262
-     - 0.287
-     - 0.126
-     - 0.085
+     - 9.302 (9.405)
+     - 10.448 (10.507)
+     - 11.227 (11.262)
+     - 0.131 (0.287)
+     - 0.025 (0.126)
+     - 0.021 (0.085)
 
 The other ports keep the hold slack of the functional mode, since the shift mode changes
 only the clock period and the scan muxes. The resets have no budget, since they are asynchronous. Ports that carry nothing
@@ -694,9 +748,11 @@ after the sign-off run, with a third that compares the views with sign-off's res
   clock pins of the timing models are clock pins of the abstract (runs trial-01 and
   trial-02).
 * ``make check-parasitics`` holds every net's total resistance and capacitance in the
-  views' SPEF to sign-off's within 1% at each corner, and each clock's mean arrival in the
-  views to sign-off's within 20 ps. It rejects a SPEF with the resistors of ``clk`` cut to
-  a quarter and 2% more capacitance on one clock net (``make check-parasitics-bad``).
+  views' unfilled SPEF to sign-off's within 1% at each corner, and in the grounded-fill
+  SPEF to the extraction of ``make fill-timing``, and each clock's mean arrival without
+  fill in the views to sign-off's within 20 ps. It rejects a SPEF of either kind with the
+  resistors of ``clk`` cut to a quarter and 2% more capacitance on one clock net
+  (``make check-parasitics-bad``).
 
 What sign-off did not check
 ---------------------------
@@ -707,8 +763,9 @@ What sign-off did not check
   except TopMetal2's global minimum (TM2.c), which the chip's fill must meet (run fill-02,
   see Fill under Supply). The extra rules gave no marker on the unfilled route-01 and
   route-04 layouts (decks-01, decks-02), nor on the filled GDS of release 1.2 (decks-03).
-* Fill was timed by our own script as grounded metal (fill-02), not by sign-off, and
-  floating fill was not extracted.
+* Fill is timed by our own scripts, bounded by the extractions without fill and with the
+  fill grounded (fill-03, handoff-05), not by sign-off. Floating fill was not extracted,
+  which stands in ``signoff/pending`` with the bounds.
 * The drop is static, with ideal supplies on the TopMetal1 straps, and the power has no
   glitches.
 * The block's views were not checked by the sign-off command beyond their equality with

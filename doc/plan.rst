@@ -848,6 +848,27 @@ Metal5 8.7% and TopMetal1 5.7%. With the fill they reach 36.5%, 45.0%, 46.5%, 42
 Activ fill fits only in the channels, the halos and the die margin, so Activ has the least
 margin, 1.5 points.
 
+**Fill in timing.** The fill floats, and sign-off's extractor does not see floating shapes,
+so sign-off times the layout as if it had no fill. A floating shape adds to each net between
+nothing and the capacitance that it would add if grounded. We bound it from both sides:
+early paths are timed without fill and late paths with the fill drawn as grounded metal,
+so that a fast launch can meet a capture clock that the fill slows. Every setup and hold
+slack of both modes at slow and fast must hold on that pair (``make fill-timing``). The
+hand-off views are built on the same pair at every corner:
+
+* Each timing model is written with the unfilled parasitics for early and the grounded
+  ones for late paths. Its late clock-to-output arcs and maximum clock tree path come from
+  the grounded side, its early arcs and minimum clock tree path from the unfilled side, and
+  its setup and hold checks from late data against the early clock and early data against
+  the late clock. Each check is therefore at least as strict as with either extraction
+  alone.
+* The SPEF is delivered as the pair, the unfilled file for early and the grounded-fill file
+  for late paths.
+* The stand-alone constraints count the port delays from the early clock arrival without
+  fill and the late arrival with grounded fill.
+
+The workload power is given on both extractions, and the grounded one is the upper bound.
+
 Clocking
 --------
 
