@@ -50,3 +50,5 @@ release-03,2026-12-23,7158f2f signoff --release on the signoff-08 layout,release
 release-04,2026-12-23,7158f2f signoff --release on the signoff-08 layout,release,6,50977,51.2,0.822,0.000,0.291,0.106,,,0,931729,SIGNOFF PASS (31 checks); mutants 11 and 12 survive at a release (extra benches not counted); extra DRC rules and density left out by the release bars (run fill-02)
 signoff-09,2026-12-23,make signoff and make handoff from a clean clone of da21cd0,signoff,6,50977,51.2,0.822,0.000,0.291,0.106,0,45,0,931729,SIGNOFF PASS with record (31 checks); density only TM2.c; scan flush; reset state; views equal the committed ones; DEF and GDS byte-equal to signoff-08; fill timing and every bad input; 48 min
 decks-03,2026-12-23,7158f2f the kit's extra DRC rules on the filled GDS (make drc-extra on two cores),drc,6,50977,51.2,,,,,,,0,931729,862 rules and no marker; fill width and fill spacing rules included; 8375 s
+fill-03,2026-12-24,c109e5e fill timing bounded (unfilled parasitics -min and grounded fill -max) on the signoff-08 layout and fill-02 fill; 6e3c3e3 fill power,fill,6,50977,51.2,0.339,0.000,0.162,0.053,,,,931729,bounded slacks in func and shift at slow and fast all positive (grounded alone +0.383 and +0.093); hold -53 ps at fast against unfilled; workload power 76.843 mW unfilled (sign-off 76.843) and 78.073 mW with grounded fill; 3 min 42 s
+handoff-05,2026-12-24,be0d621 views of the signoff-08 layout bounding the fill (unfilled -min and grounded fill -max; both SPEF files delivered),handoff,6,50977,51.2,0.859,0.000,0.131,0.021,,,0,931729,slack columns are the worst port slack from the views (boundary check); handoff-04 without fill gave +1.116 +0.287 +0.085; boundary check passes in both modes at every corner; trial passes; parasitics check passes on both SPEF kinds; rebuilt 7 of 7
