@@ -16,7 +16,9 @@ read_liberty [platform_or_kit $platform_dir/lib/sg13g2_stdcell_$corner.lib \
 # The timer drops the workload activity of the SRAM outputs, whose arc from A_CLK is
 # clocked, and of every pin behind them. A run-time copy of each SRAM Liberty gives that
 # arc as combinational, so that the activity holds. It is the only clocked arc of the file.
-set library_dir $work_dir/power
+# Each layout's session writes its own copies, because the two run side by side.
+set power_dir $work_dir/power
+set library_dir $power_dir/$layout
 file mkdir $library_dir
 foreach kind $sram_kinds {
     set name RM_IHPSG13_1P_${kind}_c2_bm_bist_$corner.lib
@@ -73,6 +75,6 @@ if {[dict keys $sources] ne "user"} {
 }
 
 # POWER
-set report $library_dir/power_$layout.rpt
+set report $power_dir/power_$layout.rpt
 report_power -digits 6 > $report
 puts [exec cat $report]
