@@ -27,7 +27,6 @@ proc claim_region_cells {} {
     }
     puts "combiner region: $claimed new cells join its group"
 }
-set rules $platform_dir/rcx_patterns.rules
 
 # DESIGN
 read_db $build_dir/final/bdet.odb
@@ -43,16 +42,18 @@ foreach {layer adjustment} $layer_adjustments {
 set block [ord::get_db_block]
 
 # PARASITICS
-extract_parasitics -ext_model_file $rules
-write_spef $stage_dir/before.spef
+# The repair times the final layout on openroad's extraction of its DEF, as sign-off
+# extracts it. The router's own extraction reads setup about 80 ps worse (run rc-01).
+file copy -force $build_dir/final/bdet.spef $stage_dir/before.spef
 read_corner_spefs $stage_dir/before.spef
-set results {}
+set before [open $stage_dir/before.txt w]
 foreach corner {slow fast} {
     foreach side {-max -min} {
-        dict set results $corner$side before [list [worst_slack $side -corner $corner] \
+        puts $before [list $corner $side [worst_slack $side -corner $corner] \
             [total_negative_slack $side -corner $corner]]
     }
 }
+close $before
 
 # The cells and the pin count of each net before the repair show afterwards what changed.
 set masters {}
@@ -135,36 +136,10 @@ write_db $stage_dir/bdet.odb
 write_def $stage_dir/bdet.def
 write_verilog -remove_cells $fill_cells $stage_dir/bdet.v
 
-# REPORTS
-extract_parasitics -ext_model_file $rules
-write_spef $stage_dir/bdet.spef
-read_corner_spefs $stage_dir/bdet.spef
-set summary [open $stage_dir/timing.rpt w]
-puts $summary [format "%-5s %-5s %9s %9s %9s %9s" corner check "WNS" "TNS" "WNS" "TNS"]
-puts $summary [format "%-5s %-5s %19s %19s" "" "" "before (ns)" "after (ns)"]
-foreach corner {slow fast} {
-    foreach {check side} {setup -max hold -min} {
-        lassign [dict get $results $corner$side before] wns tns
-        puts $summary [format "%-5s %-5s %9.3f %9.3f %9.3f %9.3f" $corner $check $wns $tns \
-            [worst_slack $side -corner $corner] [total_negative_slack $side -corner $corner]]
-    }
-}
-# Sign-off's functional mode holds scan_en and test_mode low, and its shift mode runs at
-# 50 MHz. The flow's own mode times the shift paths at the functional period, so its worst
-# setup can lie on scan_en. The functional figures are given apart for the comparison.
-set ::SIGNOFF_MODE func
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-foreach {corner check side} {slow setup -max fast hold -min} {
-    puts $summary [format "func  %-5s %-5s WNS %7.3f ns" $corner $check [worst_slack $side -corner $corner]]
-}
-foreach clock {clk axil_clk} {
-    puts $summary [format "%-8s mean arrival  slow %.4f ns  fast %.4f ns" $clock \
-        {*}[lmap scene {slow fast} { mean_clock_arrival $clock $scene }]]
-}
-puts $summary "cells new or resized [llength $changed]"
-puts $summary "nets routed again [dict size $touched]"
-puts $summary "router violations $violations"
-puts $summary "antenna violations $antennas"
-close $summary
-puts [exec cat $stage_dir/timing.rpt]
+# STAGE FIGURES
+set figures [open $stage_dir/figures.txt w]
+puts $figures "cells new or resized [llength $changed]"
+puts $figures "nets routed again [dict size $touched]"
+puts $figures "router violations $violations"
+puts $figures "antenna violations $antennas"
+close $figures

@@ -33,26 +33,15 @@ drt::check_drc -output_file $stage_dir/drc.rpt
 set markers [regexp -all -line {^\s*violation type} [exec cat $stage_dir/drc.rpt]]
 
 # OUTPUTS
-# The database and DEF are written before extraction, which drops the router's patches.
 write_db $stage_dir/bdet.odb
 write_def $stage_dir/bdet.def
 write_verilog -remove_cells $fill_cells $stage_dir/bdet.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $stage_dir/bdet_power.v
 
-# REPORTS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/bdet.spef
-read_corner_spefs $stage_dir/bdet.spef
-set summary [open $stage_dir/timing.rpt w]
-foreach corner {slow fast} {
-    foreach {check side} {setup -max hold -min} {
-        puts $summary [format "%-5s %-5s WNS %7.3f ns  TNS %9.3f ns" $corner $check \
-            [worst_slack $side -corner $corner] [total_negative_slack $side -corner $corner]]
-    }
-}
-puts $summary "router violations $markers"
-puts $summary "antenna violations $antennas"
-close $summary
-puts [exec cat $stage_dir/timing.rpt]
+# STAGE FIGURES
+set figures [open $stage_dir/figures.txt w]
+puts $figures "router violations $markers"
+puts $figures "antenna violations $antennas"
+close $figures
 with_output_to_variable area_text { report_design_area }
 puts $area_text

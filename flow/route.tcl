@@ -80,21 +80,14 @@ if {[file exists $stage_dir/drc.rpt]} {
     set violations [regexp -all -line {^\s*violation type} [exec cat $stage_dir/drc.rpt]]
 }
 write_db $stage_dir/bdet.odb
+write_def $stage_dir/bdet.def
 if {$violations > 50} {
     error "route: $violations violations left after detailed routing, see $stage_dir/drc.rpt"
 }
 
-# REPORTS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/bdet.spef
-read_corner_spefs $stage_dir/bdet.spef
-set summary [open $stage_dir/timing.rpt w]
-foreach corner {slow fast} {
-    foreach {check side} {setup -max hold -min} {
-        puts $summary [format "%-5s %-5s WNS %7.3f ns  TNS %9.3f ns" $corner $check \
-            [worst_slack $side -corner $corner] [total_negative_slack $side -corner $corner]]
-    }
-}
+# STAGE FIGURES
+# The timing report comes from a session of its own on openroad's extraction of the DEF,
+# which appends these lines.
 set block [ord::get_db_block]
 set wire_length 0
 foreach net [$block getNets] {
@@ -102,23 +95,9 @@ foreach net [$block getNets] {
         incr wire_length [[$net getWire] getLength]
     }
 }
-
-# Sign-off's functional mode holds scan_en and test_mode low, and its shift mode runs at
-# 50 MHz. The flow's own mode times the shift paths at the functional period, so its worst
-# setup can lie on scan_en. The functional figures are given apart for the comparison.
-set ::SIGNOFF_MODE func
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-foreach {corner check side} {slow setup -max fast hold -min} {
-    puts $summary [format "func  %-5s %-5s WNS %7.3f ns" $corner $check [worst_slack $side -corner $corner]]
-}
-foreach clock {clk axil_clk} {
-    puts $summary [format "%-8s mean arrival  slow %.4f ns  fast %.4f ns" $clock \
-        {*}[lmap scene {slow fast} { mean_clock_arrival $clock $scene }]]
-}
-puts $summary "router violations $violations"
-puts $summary "antenna violations [check_antennas -report_file $stage_dir/antenna.rpt]"
-puts $summary [format "wire length %.0f um" [expr {double($wire_length) / [$block getDbUnitsPerMicron]}]]
-puts $summary "global route $global_seconds s, detailed route $detailed_seconds s"
-close $summary
-puts [exec cat $stage_dir/timing.rpt]
+set figures [open $stage_dir/figures.txt w]
+puts $figures "router violations $violations"
+puts $figures "antenna violations [check_antennas -report_file $stage_dir/antenna.rpt]"
+puts $figures [format "wire length %.0f um" [expr {double($wire_length) / [$block getDbUnitsPerMicron]}]]
+puts $figures "global route $global_seconds s, detailed route $detailed_seconds s"
+close $figures
