@@ -21,7 +21,34 @@ export CTS_ARGS ?= -max_skew 0.3
 define backend_stage
 	$(BACKEND_PNR) -log $(1)/$(2).log flow/$(2).tcl > /dev/null \
 		|| { tail -30 $(1)/$(2).log; exit 1; }
-	@cat $(1)/$(3)
+	$(if $(3),@cat $(1)/$(3))
+endef
+
+# STAGE TIMING
+# The routed stages are timed on sign-off's kind of extraction: openroad extracts the
+# stage's DEF (flow/extract.tcl), and a short laypnr session reads the stage's database
+# with that SPEF and writes timing.rpt. laypnr's own extraction read setup 79 ps below
+# sign-off's (run rc-01). Each step has its own content stamp. The SPEF carries its date,
+# so the report's stamp takes the extraction's stamp in its place.
+# Arguments: stage folder, the stage's output that comes with the DEF, stage name, the
+# stage's figure files that the report reads.
+BACKEND_EXTRACT := BUILD=$(BUILD) openroad -threads $(THREADS) -exit -no_splash
+
+define stage_timing
+$(1)/extract.sha: $(1)/$(2) FORCE
+	$$(call content_stamp,$(1)/bdet.def flow/extract.tcl flow/settings.tcl)
+
+$(1)/bdet.spef: $(1)/extract.sha
+	EXTRACT_DEF=$(1)/bdet.def EXTRACT_SPEF=$$@ $$(BACKEND_EXTRACT) -log $(1)/extract.log flow/extract.tcl > /dev/null \
+		|| { tail -30 $(1)/extract.log; exit 1; }
+
+$(1)/timing.sha: $(1)/bdet.spef FORCE
+	$$(call content_stamp,$(1)/bdet.odb $(1)/extract.sha $(4) flow/stage_timing.tcl $$(BACKEND_COMMON))
+
+$(1)/timing.rpt: $(1)/timing.sha
+	STAGE=$(3) $$(BACKEND_PNR) -log $(1)/timing.log flow/stage_timing.tcl > /dev/null \
+		|| { tail -30 $(1)/timing.log; exit 1; }
+	@cat $$@
 endef
 
 # CLOCK TREE
@@ -39,18 +66,22 @@ $(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/bdet.odb FORCE
 	$(call content_stamp,$(CTS_DIR)/bdet.odb flow/route.tcl $(BACKEND_COMMON))
 
 $(ROUTE_DIR)/bdet.odb: $(ROUTE_DIR)/inputs.sha
-	$(call backend_stage,$(ROUTE_DIR),route,timing.rpt)
+	$(call backend_stage,$(ROUTE_DIR),route)
 
-route: $(ROUTE_DIR)/bdet.odb
+$(eval $(call stage_timing,$(ROUTE_DIR),bdet.odb,route,$(ROUTE_DIR)/figures.txt))
+
+route: $(ROUTE_DIR)/timing.rpt
 
 # FILL, FINAL DATABASE, DEF AND NETLIST
-$(FINAL_DIR)/inputs.sha: $(ROUTE_DIR)/bdet.odb FORCE
+$(FINAL_DIR)/inputs.sha: $(ROUTE_DIR)/bdet.odb FORCE | $(ROUTE_DIR)/timing.rpt
 	$(call content_stamp,$(ROUTE_DIR)/bdet.odb flow/finish.tcl $(BACKEND_COMMON))
 
 $(FINAL_DIR)/bdet.def: $(FINAL_DIR)/inputs.sha
-	$(call backend_stage,$(FINAL_DIR),finish,timing.rpt)
+	$(call backend_stage,$(FINAL_DIR),finish)
 
-finish: $(FINAL_DIR)/bdet.def
+$(eval $(call stage_timing,$(FINAL_DIR),bdet.def,final,$(FINAL_DIR)/figures.txt))
+
+finish: $(FINAL_DIR)/timing.rpt
 
 # GDS
 $(FINAL_DIR)/gds.sha: $(FINAL_DIR)/bdet.def FORCE
@@ -110,12 +141,21 @@ $(PICTURE_DIR)/bdet.png: $(PICTURE_DIR)/inputs.sha
 picture: $(PICTURE_DIR)/bdet.png
 
 # ECO ON THE FINAL DATABASE
-$(ECO_DIR)/inputs.sha: $(FINAL_DIR)/bdet.def FORCE
-	$(call content_stamp,$(FINAL_DIR)/bdet.odb flow/eco.tcl flow/merge_gds.py $(BACKEND_COMMON))
+# The repair reads the finish stage's extraction, so that it works on sign-off's view of
+# the layout.
+$(ECO_DIR)/inputs.sha: $(FINAL_DIR)/bdet.spef FORCE | $(FINAL_DIR)/timing.rpt
+	$(call content_stamp,$(FINAL_DIR)/bdet.odb $(FINAL_DIR)/extract.sha flow/eco.tcl $(BACKEND_COMMON))
+
+$(ECO_DIR)/bdet.odb: $(ECO_DIR)/inputs.sha
+	$(call backend_stage,$(ECO_DIR),eco)
+
+$(eval $(call stage_timing,$(ECO_DIR),bdet.odb,eco,$(ECO_DIR)/figures.txt $(ECO_DIR)/before.txt))
 
 # The fill stage (Makefile) draws the block's fill into the final GDS.
-$(ECO_DIR)/bdet_unfilled.gds: $(ECO_DIR)/inputs.sha
-	$(call backend_stage,$(ECO_DIR),eco,timing.rpt)
+$(ECO_DIR)/gds.sha: $(ECO_DIR)/bdet.odb FORCE
+	$(call content_stamp,$(ECO_DIR)/bdet.def flow/merge_gds.py)
+
+$(ECO_DIR)/bdet_unfilled.gds: $(ECO_DIR)/gds.sha | $(ECO_DIR)/timing.rpt
 	$(PYTHON_EXE) flow/merge_gds.py --def $(ECO_DIR)/bdet.def --output $@ > $(ECO_DIR)/gds.log 2>&1 \
 		|| { tail -20 $(ECO_DIR)/gds.log; exit 1; }
 
