@@ -108,9 +108,26 @@ nets routed again                        27             19
 placed cells without fill, SRAMs         50,977         50,972
 ======================================== ============== ==============
 
-Sign-off's figures on the new layout are those of signoff-08 within 0.1 ps (setup +0.8223
-ns, hold +0.10551 against +0.10554 ns), except the worst shift-mode setup at slow, +1.146
-against +1.151 ns.
+The whole sign-off then ran on the new layout in a folder of its own (``signoff run
+signoff/bdet.toml --out build/signoff/full -j 8``, 15 minutes) and passed, with the record
+check and the committed views:
+
+.. code-block:: text
+
+   PASS  lvs          13 of 13 items passed, 859 s
+   PASS  drc          3 of 3 items passed, 894 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... cell_area_um2=9.3167e+05 wire_length_um=3.9485e+06 power_mw=76.842 period_ns=7.2727 setup_slack_ns=0.8223 hold_slack_ns=0.10551 ...
+   SIGNOFF PASS bdet: 31 passed; not applicable: frozen, levels, faults
+
+Its figures are those of signoff-08 within 0.1 ps (setup +0.8223 ns, hold +0.10551 against
++0.10554 ns), except the worst shift-mode setup at slow (+1.146 against +1.151 ns). Cell
+area is 931,665 against 931,729 um\ :sup:`2`, and utilization (51.17%), power (76.84 mW)
+and IR drop (0.087%) are as before. Our own checks pass on it: ``make own-checks``
+(scan flush, reset state, abstract, boundary, trial and parasitics checks, each with its
+bad input), ``make fill-timing`` (grounded fill: setup +0.383 ns at slow, hold +0.0925 ns
+at fast) and ``make drc-density`` (TM2.c the only marker), each also rejecting its bad
+input.
 
 A second build of the same commit from an empty folder
 (``make eco BUILD=/var/cache/bdet-h-rc-twice THREADS=4``, 8 minutes with the fill) gave a
@@ -121,9 +138,8 @@ in the GDS time stamps. At a fixed thread count the flow repeats exactly.
 Not checked
 -----------
 
-- The full sign-off did not run on the new layout (timing checks only), and neither did
-  DRC, LVS, the fill timing, the gate-level checks or the hand-off checks. The views were
-  rebuilt but not committed. They differ from the committed ones in the last digits of
-  their timing tables, and the LEF is unchanged.
-- The new ECO layout is not a release. Release 1.2's layout stays the signed-off one until
-  ``make signoff`` has run on this commit.
+- The kit's extra DRC rules (``make drc-extra``) did not run on the new GDS.
+- The views were rebuilt but not committed. Sign-off's rebuilt check holds the committed
+  ones to them and passes. They differ in the last digits of the timing tables, and the
+  LEF is unchanged.
+- The new layout is not a release. Release 1.2's layout stays the released one.
