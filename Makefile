@@ -64,7 +64,7 @@ signoff: eco views picture
 	signoff run signoff/bdet.toml -j $(SIGNOFF_JOBS) || status=1; \
 	wait $$density || status=1; \
 	tail -20 $(DECKS_DIR)/drc_density.log; \
-	for check in fill-timing fill-timing-bad fill-power fill-power-bad own-checks drc-density-bad; do \
+	for check in fill-timing fill-timing-bad fill-limits-bad fill-power fill-power-bad own-checks drc-density-bad; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -117,14 +117,24 @@ FILL_JOBS ?= 7
 CORE_BOX = $(shell echo 'source flow/settings.tcl; puts "$$core_llx $$core_lly [expr {$$core_llx + $$core_width}] [expr {$$core_lly + $$core_height}]"' | tclsh)
 
 $(ECO_DIR)/fill.sha: $(ECO_DIR)/bdet_unfilled.gds FORCE
-	$(call content_stamp,$(ECO_DIR)/bdet_unfilled.gds flow/fill.py,CORE=$(CORE_BOX))
+	$(call content_stamp,$(ECO_DIR)/bdet_unfilled.gds $(ECO_DIR)/bdet.def flow/fill.py flow/net_classes.py,CORE=$(CORE_BOX))
 
 $(ECO_DIR)/bdet.gds: $(ECO_DIR)/fill.sha
 	@rm -f $@
-	$(PYTHON_EXE) flow/fill.py --gds $(ECO_DIR)/bdet_unfilled.gds --output $@ --shapes $(ECO_DIR)/fill_shapes.txt \
+	$(PYTHON_EXE) flow/fill.py --gds $(ECO_DIR)/bdet_unfilled.gds --def $(ECO_DIR)/bdet.def --output $@ --shapes $(ECO_DIR)/fill_shapes.txt \
 		--report $(ECO_DIR)/fill.rpt --core $(CORE_BOX) --jobs $(FILL_JOBS) > $(ECO_DIR)/fill.log 2>&1 \
 		|| { tail -20 $(ECO_DIR)/fill.log; rm -f $@; exit 1; }
 	@cat $(ECO_DIR)/fill.rpt
+
+# What a grounded fill shape costs the neighbouring nets, by layer and by gap beside a wire
+# or above and below it, extracted as sign-off extracts. The fill's gaps derive from it.
+.PHONY: fill-cost
+fill-cost: $(ECO_DIR)/bdet_unfilled.gds
+	@mkdir -p $(BUILD)/fill_cost
+	BUILD=$(BUILD) $(PYTHON_EXE) flow/fill_cost.py --gds $(ECO_DIR)/bdet_unfilled.gds --def $(ECO_DIR)/bdet.def \
+		--work $(BUILD)/fill_cost --report $(BUILD)/fill_cost/cost.rpt --jobs $(THREADS) > $(BUILD)/fill_cost/cost.log 2>&1 \
+		|| { tail -20 $(BUILD)/fill_cost/cost.log; exit 1; }
+	@cat $(BUILD)/fill_cost/cost.rpt
 
 # TIMING WITH FILL
 # openroad puts the fill on a copy of the final layout, extracts it as sign-off does and
@@ -152,7 +162,7 @@ fill-timing: eco
 	for layout in unfilled grounded; do for corner in $(FILL_CORNERS); do \
 		test -s $(FILL_DIR)/$${layout}_$$corner.spef || { echo "ERROR: no $${layout}_$$corner.spef"; exit 1; }; \
 	done; done
-	python3 flow/fill_compare.py caps $(FILL_DIR)/unfilled.spef $(FILL_DIR)/grounded.spef
+	python3 flow/fill_compare.py caps $(FILL_DIR)/unfilled.spef $(FILL_DIR)/grounded.spef --def $(ECO_DIR)/bdet.def
 	@for mode in func shift; do for corner in $(FILL_CORNERS); do for layout in unfilled grounded bounded; do \
 		echo $$mode $$corner $$layout; done; done; done | \
 	xargs -P $(THREADS) -n 3 sh -c 'FILL_STEP=time SIGNOFF_MODE=$$0 SIGNOFF_CORNER=$$1 FILL_LAYOUT=$$2 \
@@ -165,6 +175,7 @@ fill-timing: eco
 		done; done; done; done
 	@cat $(FILL_DIR)/timing/*/summary.txt
 	python3 flow/fill_compare.py summary --layout bounded $(FILL_DIR)/timing/*_bounded/summary.txt
+	python3 flow/fill_compare.py setup-loss $(FILL_DIR)/timing/*_unfilled/summary.txt $(FILL_DIR)/timing/*_grounded/summary.txt
 
 # The bad summaries miss setup in func mode at slow and lack shift mode's hold at fast.
 fill-timing-bad:
@@ -209,6 +220,27 @@ fill-power-bad:
 	grep -q '^FAIL unfilled: total' $$log || { echo "ERROR: the fill power check missed the unfilled total"; exit 1; }; \
 	grep -q '^FAIL .*power_grounded.rpt: no Total line' $$log || { echo "ERROR: the fill power check missed the lost total"; exit 1; }; \
 	echo "the fill power check rejected the bad reports, as it should"
+
+# The bad extractions raise every net 10%, or the clock nets alone 5%; the bad summaries
+# lose 200 ps of setup in func mode and lack shift mode's.
+.PHONY: fill-limits-bad
+fill-limits-bad:
+	python3 tests/cases/fill_caps_bad.py $(FILL_DIR)/unfilled.spef $(ECO_DIR)/bdet.def $(FILL_DIR)/bad_limits
+	@log=$(FILL_DIR)/bad_limits/check.log; \
+	if python3 flow/fill_compare.py caps $(FILL_DIR)/unfilled.spef $(FILL_DIR)/bad_limits/total.spef --def $(ECO_DIR)/bdet.def > $$log; then \
+		echo "ERROR: the capacitance check passed every net 10% up"; exit 1; fi; \
+	grep -q '^FAIL total capacitance' $$log || { echo "ERROR: the capacitance check missed the total"; exit 1; }; \
+	if python3 flow/fill_compare.py caps $(FILL_DIR)/unfilled.spef $(FILL_DIR)/bad_limits/clock.spef --def $(ECO_DIR)/bdet.def > $$log; then \
+		echo "ERROR: the capacitance check passed the clock nets 5% up"; exit 1; fi; \
+	grep -q "^FAIL clock nets' capacitance" $$log || { echo "ERROR: the capacitance check missed the clock nets"; exit 1; }; \
+	grep -q '^FAIL total' $$log && { echo "ERROR: the capacitance check failed the total of the clock case"; exit 1; }; \
+	python3 tests/cases/fill_loss_bad.py $(FILL_DIR)/bad_limits $(wildcard $(FILL_DIR)/timing/*/summary.txt); \
+	if python3 flow/fill_compare.py setup-loss $(FILL_DIR)/bad_limits/*.txt > $$log; then \
+		echo "ERROR: the setup loss check passed the bad summaries"; exit 1; fi; \
+	grep '^FAIL' $$log; \
+	grep -q '^FAIL func slow_1p08V_125C: the fill takes' $$log || { echo "ERROR: the setup loss check missed the func loss"; exit 1; }; \
+	grep -q '^FAIL shift slow_1p08V_125C: no setup figure' $$log || { echo "ERROR: the setup loss check missed the lost figure"; exit 1; }; \
+	echo "the capacitance and setup loss checks rejected the bad inputs, as they should"
 
 # PARASITICS OF THE VIEWS
 # After a sign-off run and the fill timing, every net of the views' unfilled SPEF must have

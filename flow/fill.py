@@ -6,20 +6,20 @@ import time
 
 import klayout.db as kdb
 
+import net_classes
+
 # FILL RULES
 # Spacings and sizes in um, from the kit's rules (specification, section Floorplan). Where the
 # kit's decks and its rule table differ, the larger spacing is kept (MFil.b 0.42 against
 # 0.6, AFil.b 0.42 against 1.0). Every fill layer keeps its spacing to other shapes also
-# from the die edge, since the chip's wiring may come up to the outline. Metal4 and Metal5
-# have the most room, and wider gaps between their fill keep them under the global maximum
-# of 60% (Mn.k).
-METAL_FILL = {"size": 5.0, "width": 1.0, "space": 0.6, "least_space": 0.6, "to_metal": 0.42}
+# from the die edge, since the chip's wiring may come up to the outline.
+METAL_FILL = {"size": 5.0, "width": 1.0, "space": 0.6, "to_metal": 0.42}
 LAYERS = {
     "Metal1": dict(METAL_FILL, drawing=[(8, 0), (8, 2)], fill=(8, 22), sram_owned=True),
     "Metal2": dict(METAL_FILL, drawing=[(10, 0), (10, 2)], fill=(10, 22), sram_owned=True),
     "Metal3": dict(METAL_FILL, drawing=[(30, 0), (30, 2)], fill=(30, 22), sram_owned=True),
-    "Metal4": dict(METAL_FILL, space=1.2, drawing=[(50, 0), (50, 2)], fill=(50, 22), sram_owned=True),
-    "Metal5": dict(METAL_FILL, space=2.0, drawing=[(67, 0), (67, 2)], fill=(67, 22), sram_owned=False),
+    "Metal4": dict(METAL_FILL, drawing=[(50, 0), (50, 2)], fill=(50, 22), sram_owned=True),
+    "Metal5": dict(METAL_FILL, drawing=[(67, 0), (67, 2)], fill=(67, 22), sram_owned=False),
     "TopMetal1": {"size": 10.0, "width": 5.0, "space": 3.0, "to_metal": 3.0,
                   "drawing": [(126, 0), (126, 2)], "fill": (126, 22), "sram_owned": False},
     "Activ": {"size": 5.0, "width": 1.0, "space": 1.0, "to_metal": 0.42,
@@ -40,6 +40,26 @@ EDGE = {"Activ": 1.1}                              # AFil.c, from a neighbour's 
 # Grid of the fill shapes by layer (um), so that fill on neighbouring layers does not stack
 OFFSETS = {"Metal1": 0.0, "Metal2": 2.8, "Metal3": 1.4, "Metal4": 4.2, "Metal5": 0.7,
            "TopMetal1": 0.0, "Activ": 0.0, "GatPoly": 3.0}
+
+# DESIGNED FILL
+# Gaps in um, from the fill cost measurement (specification, section Floorplan). Fill keeps
+# the kit's spacing from the supply and a wider gap from signal wires: the widest of the
+# tiers at which a 100 um tile still reaches the layer's target. Clock wires keep wider
+# gaps beside the fill and above and below it, and memory-test wires beside it, and above
+# and below it only on the layers with room to spare. A tile takes only the fill that the
+# target needs, the pieces of least cost first.
+METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+SIGNAL_GAPS = {layer: [2.0, 1.2, 0.8, 0.42] for layer in METALS[:5]}
+SIGNAL_GAPS["TopMetal1"] = [3.0]
+CLOCK_GAP = {"Metal1": 2.0, "Metal2": 2.0, "Metal3": 1.2, "Metal4": 2.0, "Metal5": 2.0, "TopMetal1": 3.0}
+CLOCK_STACK = {"Metal1": 1.5, "Metal2": 1.5, "Metal3": 1.0, "Metal4": 1.5, "Metal5": 1.5, "TopMetal1": 1.5}
+TEST_GAP = 1.2                                     # beside memory-test wires
+TEST_STACK = {"Metal5": 0.5, "TopMetal1": 0.5}     # off memory-test wires above and below
+TARGET = {"Metal1": 0.37, "Metal2": 0.37, "Metal3": 0.37, "Metal4": 0.37, "Metal5": 0.37, "TopMetal1": 0.28}
+TILE = 100.0
+TILE_CEILING = 0.55                                # highest tile target, under the 60% maximum
+BESIDE_WEIGHT = 1.0                                # per um2 of fill within 1 um beyond the gap
+STACK_WEIGHT = 4.0                                 # per um2 of fill over or under a signal wire
 
 # Density rules: global minimum and maximum, and the 800 um window's (Mn.j, Mn.k, MFil.h,
 # MFil.k, TM1.c, TM1.d, AFil.g to AFil.g3, GFil.g)
@@ -136,9 +156,132 @@ def cut_fill(name, layout, top, cells, srams, drawing=None, extra=None, space=No
     return room, pieces
 
 
+def boxes_region(boxes, dbu):
+    result = kdb.Region()
+    for left, bottom, right, top in boxes:
+        result.insert(kdb.Box(um(left, dbu), um(bottom, dbu), um(right, dbu), um(top, dbu)))
+    return result.merged()
+
+
+def block_nets(def_file, dbu):
+    """Clock, memory-test and supply wires of the routed layout, by layer."""
+    design = net_classes.Design(def_file)
+    classes = net_classes.classify(design)
+    wires = {}
+    for kind in (net_classes.CLOCK, net_classes.MEMORY_TEST):
+        members = sorted(name for name, value in classes.items() if value == kind)
+        wires[kind] = {layer: boxes_region(boxes, dbu) for layer, boxes in net_classes.net_boxes(design, members).items()}
+    wires["supply"] = {layer: boxes_region(boxes, dbu) for layer, boxes in net_classes.power_boxes(design).items()}
+    return wires
+
+
+def designed_keepout(name, wires, dbu):
+    """Keep-out of the designed fill around clock and memory-test wires, beside the fill and
+    on the layers above and below."""
+    empty = kdb.Region()
+    keepout = wires[net_classes.CLOCK].get(name, empty).sized(um(CLOCK_GAP[name], dbu))
+    keepout += wires[net_classes.MEMORY_TEST].get(name, empty).sized(um(TEST_GAP, dbu))
+    index = METALS.index(name)
+    for neighbour in METALS[max(index - 1, 0):index + 2]:
+        if neighbour != name:
+            keepout += wires[net_classes.CLOCK].get(neighbour, empty).sized(um(CLOCK_STACK[name], dbu))
+            if name in TEST_STACK:
+                keepout += wires[net_classes.MEMORY_TEST].get(neighbour, empty).sized(um(TEST_STACK[name], dbu))
+    return keepout.merged()
+
+
+def choose(name, tiers, drawing, signals, die, dbu):
+    """Fills each tile to the layer's target: from the widest gap whose pieces reach it,
+    and there with the pieces of least cost per area."""
+    rule = LAYERS[name]
+    pitch = um(rule["size"] + rule["space"], dbu)
+    per_tile = max(1, round(TILE / (rule["size"] + rule["space"])))
+    origin_x, origin_y = die.left + um(OFFSETS[name], dbu), die.bottom + um(OFFSETS[name], dbu)
+    columns = (die.right - origin_x) // (pitch * per_tile) + 1
+    rows = (die.top - origin_y) // (pitch * per_tile) + 1
+
+    def tile_of(box):
+        center = box.center()
+        return ((center.y - origin_y) // pitch // per_tile) * columns + (center.x - origin_x) // pitch // per_tile
+
+    # Drawn area and need of each tile; tiles follow the grid, so a square lies in one tile
+    tiles = kdb.Region()
+    for row in range(rows):
+        for column in range(columns):
+            left = die.left if column == 0 else origin_x + column * per_tile * pitch
+            bottom = die.bottom if row == 0 else origin_y + row * per_tile * pitch
+            box = kdb.Box(left, bottom, min(origin_x + (column + 1) * per_tile * pitch, die.right),
+                          min(origin_y + (row + 1) * per_tile * pitch, die.top))
+            tiles.insert(kdb.BoxWithProperties(box, {1: row * columns + column}))
+    need = {tile.properties()[1]: TARGET[name] * tile.area() for tile in tiles.each()}
+    for part in tiles.and_(drawing, kdb.Region.NoPropertyConstraint).each():
+        need[part.properties()[1]] -= part.area()
+
+    # Cost of each piece: area close beside a signal wire, and area over or under one
+    stacked = kdb.Region()
+    for layer, signal in signals.items():
+        if layer != name:
+            stacked += signal
+    stacked.merge()
+    offers = []
+    for gap, pieces in tiers:
+        polygons = list(pieces.each())
+        indexed = kdb.Region()
+        for number, polygon in enumerate(polygons):
+            indexed.insert(kdb.PolygonWithProperties(polygon, {1: number}))
+        cost = [0.0] * len(polygons)
+        near = signals[name].sized(um(gap + 1.0, dbu))
+        for weight, area in ((BESIDE_WEIGHT, near), (STACK_WEIGHT, stacked)):
+            # Clipped first: a boolean that keeps properties is slow on the whole layer
+            for part in indexed.and_(area & pieces, kdb.Region.NoPropertyConstraint).each():
+                cost[part.properties()[1]] += weight * part.area()
+        members = {}
+        for number, polygon in enumerate(polygons):
+            members.setdefault(tile_of(polygon.bbox()), []).append(
+                (cost[number] / polygon.area(), polygon.bbox().left, polygon.bbox().bottom, polygon))
+        offers.append((gap, members))
+
+    # Tiles short of room fall under the target, so the others are filled above it until
+    # the layer as a whole reaches it.
+    area = {tile.properties()[1]: tile.area() for tile in tiles.each()}
+    drawn = {tile: TARGET[name] * area[tile] - need[tile] for tile in need}
+    most = {tile: sum(polygon.area() for *_, polygon in members) for tile, members in offers[-1][1].items()}
+
+    def reached(level):
+        return sum(max(drawn[tile], min(level * area[tile], drawn[tile] + most.get(tile, 0))) for tile in need)
+
+    level = TARGET[name]
+    if reached(level) < TARGET[name] * die.area():
+        low, high = level, TILE_CEILING
+        for _ in range(30):
+            middle = (low + high) / 2
+            low, high = (middle, high) if reached(middle) < TARGET[name] * die.area() else (low, middle)
+        level = high
+        need = {tile: level * area[tile] - drawn[tile] for tile in need}
+
+    chosen = kdb.Region()
+    gaps = {}
+    for tile in sorted(need):
+        if need[tile] <= 0:
+            continue
+        candidates = []
+        for gap, members in offers:
+            candidates = members.get(tile, [])
+            if sum(polygon.area() for *_, polygon in candidates) >= need[tile]:
+                break
+        gaps[tile] = gap
+        taken = 0
+        for *_, polygon in sorted(candidates, key=lambda entry: entry[:3]):
+            if taken >= need[tile]:
+                break
+            chosen.insert(polygon)
+            taken += polygon.area()
+    return chosen, gaps, level
+
+
 def fill_layer(job):
     """Returns the fill of one layer and its measurement; runs in a process of its own."""
-    name, gds, core, started = job
+    name, gds, def_file, core, started = job
     rule = LAYERS[name]
     layout = kdb.Layout()
     layout.read(gds)
@@ -162,11 +305,25 @@ def fill_layer(job):
     extra = kdb.Region()
     if name == "GatPoly":
         extra = cut_fill("Activ", layout, top, cells, srams)[1].sized(um(ACTIV_FILL_SPACE, dbu))
-    room, pieces = cut_fill(name, layout, top, cells, srams, drawing, extra)
-    limit = pieces
-    if rule["space"] > rule.get("least_space", rule["space"]):
-        limit = cut_fill(name, layout, top, cells, srams, drawing, extra, rule["least_space"])[1]
-    log(f"{pieces.count()} fill shapes")
+    if name in METALS:
+        wires = block_nets(def_file, dbu)
+        signals = {}
+        for layer in METALS[max(METALS.index(name) - 1, 0):METALS.index(name) + 2]:
+            signals[layer] = region(layout, top, LAYERS[layer]["drawing"]) - wires["supply"].get(layer, kdb.Region())
+        tiers = []
+        classes = designed_keepout(name, wires, dbu)
+        for gap in SIGNAL_GAPS[name]:
+            extra = classes + signals[name].sized(um(gap, dbu))
+            tiers.append((gap,) + cut_fill(name, layout, top, cells, srams, drawing, extra))
+            log(f"room at {gap} um from signal wires")
+        room, limit = tiers[-1][1:]
+        pieces, gaps, level = choose(name, [(gap, fill) for gap, _, fill in tiers], drawing, signals, die, dbu)
+        spread = ", ".join(f"{gap} um {sum(1 for value in gaps.values() if value == gap)}" for gap in SIGNAL_GAPS[name])
+        log(f"tile target {100 * level:.1f}%, tiles by gap: {spread}")
+    else:
+        room, limit = cut_fill(name, layout, top, cells, srams, drawing, extra)
+        pieces = limit
+    log(f"{pieces.count()} fill shapes of {limit.count()} that the room takes")
 
     # Measurement by region and window
     core_box = kdb.Box(*(um(value, dbu) for value in core))
@@ -203,18 +360,19 @@ def fill_layer(job):
 
 def report(tables, output):
     lines = []
-    lines.append("Global density by layer (% of the die): drawn, room for fill, drawn with fill at the")
-    lines.append("rules' smallest spacing, and drawn with the delivered fill")
-    lines.append(f"{'layer':10s} {'drawn':>7s} {'room':>7s} {'limit':>7s} {'filled':>7s} {'minimum':>8s} {'maximum':>8s}")
+    lines.append("Global density by layer (% of the die): drawn, room for fill at the designed gaps, drawn")
+    lines.append("with all the fill that the room takes, drawn with the delivered fill, and the target")
+    lines.append(f"{'layer':10s} {'drawn':>7s} {'room':>7s} {'limit':>7s} {'filled':>7s} {'target':>7s} {'minimum':>8s} {'maximum':>8s}")
     for table in tables:
         die = table["die"]
         total = {key: sum(part[key] for part in table["parts"].values()) for key in ("drawn", "room", "limit", "fill")}
         low, high = DENSITY[table["layer"]][:2]
+        target = f"{100 * TARGET[table['layer']]:.1f}%" if table["layer"] in TARGET else "room"
         lines.append(f"{table['layer']:10s} {100 * total['drawn'] / die:6.1f}% {100 * total['room'] / die:6.1f}% "
                      f"{100 * (total['drawn'] + total['limit']) / die:6.1f}% {100 * (total['drawn'] + total['fill']) / die:6.1f}% "
-                     f"{100 * low:7.0f}% {100 * high:7.0f}%")
+                     f"{target:>7s} {100 * low:7.0f}% {100 * high:7.0f}%")
     lines.append("")
-    lines.append("By region (% of the region's area): drawn, room, fill at the smallest spacing, delivered fill")
+    lines.append("By region (% of the region's area): drawn, room, fill that the room takes, delivered fill")
     lines.append(f"{'layer':10s} {'region':9s} {'area mm2':>9s} {'drawn':>7s} {'room':>7s} {'limit':>7s} {'fill':>7s}")
     for table in tables:
         for part, figures in table["parts"].items():
@@ -253,6 +411,7 @@ def report(tables, output):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--gds", required=True, help="block GDS without fill")
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the same layout, for the nets' classes")
     parser.add_argument("--output", required=True, help="block GDS with fill in its top cell")
     parser.add_argument("--shapes", required=True, help="fill rectangles, one a line: layer x1 y1 x2 y2 (um)")
     parser.add_argument("--report", required=True)
@@ -265,7 +424,8 @@ def main():
     names = arguments.layers.split(",")
     # GatPoly fill keeps clear of Activ fill, which its process cuts again.
     with multiprocessing.get_context("spawn").Pool(arguments.jobs) as pool:
-        results = dict(zip(names, pool.map(fill_layer, [(name, arguments.gds, arguments.core, started) for name in names])))
+        results = dict(zip(names, pool.map(fill_layer, [(name, arguments.gds, arguments.def_file, arguments.core, started)
+                                                 for name in names])))
 
     layout = kdb.Layout()
     layout.read(arguments.gds)

@@ -5,6 +5,8 @@ import pathlib
 import re
 import sys
 
+import net_classes
+
 
 # SPEF TOTALS
 def net_totals(path):
@@ -61,6 +63,36 @@ def compare_caps(arguments):
     print("nets with the largest increase (fF):")
     for delta, name in changes[:arguments.count]:
         print(f"  {name:60s} {before[name]:9.3f} -> {after[name]:9.3f}  {delta:+8.3f}")
+
+    # By net class, against the specification's limits
+    classes = net_classes.class_table(arguments.def_file)
+    named = {net_classes.plain(name): name for name in before}
+    unknown = sorted(set(named) - set(classes))
+    if unknown:
+        sys.exit(f"FAIL {len(unknown)} nets of the extraction are not in {arguments.def_file}, for example {unknown[:5]}")
+    increases = {}
+    print("by class              nets    before pF   after pF   increase")
+    for kind in net_classes.CLASSES:
+        members = [name for plain, name in named.items() if classes[plain] == kind]
+        if not members:
+            sys.exit(f"FAIL no {kind} nets in {arguments.def_file}")
+        kind_before = sum(before[name] for name in members)
+        kind_after = sum(after[name] for name in members)
+        increases[kind] = kind_after / kind_before - 1
+        print(f"  {kind:18s} {len(members):6d} {kind_before / 1e3:10.3f} {kind_after / 1e3:10.3f}   {100 * increases[kind]:+6.2f}%")
+    failures = []
+    total_increase = total_after / total_before - 1
+    if total_increase > arguments.total_limit:
+        failures.append(f"FAIL total capacitance rises {100 * total_increase:+.2f}%, "
+                        f"more than {100 * arguments.total_limit:.0f}%")
+    if increases[net_classes.CLOCK] > arguments.clock_limit:
+        failures.append(f"FAIL clock nets' capacitance rises {100 * increases[net_classes.CLOCK]:+.2f}%, "
+                        f"more than {100 * arguments.clock_limit:.0f}%")
+    for failure in failures:
+        print(failure)
+    if failures:
+        sys.exit(1)
+    print(f"FILL CAPACITANCE PASSED: total {100 * total_increase:+.2f}%, clock nets {100 * increases[net_classes.CLOCK]:+.2f}%")
 
 
 # ENDPOINT SLACKS
@@ -126,12 +158,47 @@ def check_summaries(arguments):
     print(f"FILL TIMING PASSED: {len(found)} worst slacks of the {arguments.layout} layout at or above zero")
 
 
+# SETUP LOSS
+def check_setup_loss(arguments):
+    row = re.compile(r"^(\S+) (\S+) (\S+) (setup|hold) WNS (-?\d+\.\d+) TNS (-?\d+\.\d+)$")
+    found = {}
+    for path in arguments.summaries:
+        for line in pathlib.Path(path).read_text().splitlines():
+            match = row.match(line.strip())
+            if not match:
+                sys.exit(f"{path}: cannot read '{line.strip()}'")
+            mode, corner, layout, check, worst, _ = match.groups()
+            if check == "setup" and corner == arguments.corner:
+                found[(mode, layout)] = float(worst)
+    failures = []
+    for mode in arguments.modes.split(","):
+        figures = [found.get((mode, layout)) for layout in (arguments.before, arguments.after)]
+        if None in figures:
+            failures.append(f"FAIL {mode} {arguments.corner}: no setup figure for the {arguments.before} "
+                            f"and {arguments.after} layouts")
+            continue
+        loss = figures[0] - figures[1]
+        print(f"{mode} {arguments.corner} worst setup {figures[0]:+.4f} -> {figures[1]:+.4f} ns, "
+              f"loss {1e3 * loss:.1f} ps")
+        if loss > arguments.limit:
+            failures.append(f"FAIL {mode} {arguments.corner}: the fill takes {1e3 * loss:.1f} ps of setup, "
+                            f"more than {1e3 * arguments.limit:.0f} ps")
+    for failure in failures:
+        print(failure)
+    if failures:
+        sys.exit(1)
+    print(f"FILL SETUP LOSS PASSED: at most {1e3 * arguments.limit:.0f} ps in every mode at {arguments.corner}")
+
+
 parser = argparse.ArgumentParser(description=__doc__)
 commands = parser.add_subparsers(dest="command", required=True)
 caps = commands.add_parser("caps", help="total capacitance of each net in two SPEF files")
 caps.add_argument("before")
 caps.add_argument("after")
 caps.add_argument("--count", type=int, default=10)
+caps.add_argument("--def", dest="def_file", required=True, help="routed DEF, for the nets' classes")
+caps.add_argument("--total-limit", type=float, default=0.08)
+caps.add_argument("--clock-limit", type=float, default=0.03)
 caps.set_defaults(run=compare_caps)
 slacks = commands.add_parser("slacks", help="slack of each endpoint in two endpoint reports")
 slacks.add_argument("before")
@@ -144,5 +211,13 @@ summary.add_argument("--layout", default="bounded")
 summary.add_argument("--modes", default="func,shift")
 summary.add_argument("--corners", default="slow_1p08V_125C,fast_1p32V_m40C")
 summary.set_defaults(run=check_summaries)
+loss = commands.add_parser("setup-loss", help="worst setup of the filled layout against the unfilled one")
+loss.add_argument("summaries", nargs="+")
+loss.add_argument("--before", default="unfilled")
+loss.add_argument("--after", default="grounded")
+loss.add_argument("--corner", default="slow_1p08V_125C")
+loss.add_argument("--modes", default="func,shift")
+loss.add_argument("--limit", type=float, default=0.150, help="ns")
+loss.set_defaults(run=check_setup_loss)
 arguments = parser.parse_args()
 arguments.run(arguments)
