@@ -148,7 +148,7 @@ FILL_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 FILL_OPENROAD := BUILD=$(BUILD) openroad -no_splash -no_init -threads 1 -exit flow/fill_timing.tcl
 
 fill-timing: eco
-	@rm -rf $(FILL_DIR)/timing $(FILL_DIR)/bad $(FILL_DIR)/*.spef $(FILL_DIR)/*.def
+	@rm -rf $(FILL_DIR)/timing $(FILL_DIR)/bad $(FILL_DIR)/*.spef $(FILL_DIR)/*.def $(FILL_DIR)/caps.*
 	@mkdir -p $(FILL_DIR)/logs
 	FILL_STEP=fill FILL_SHAPES=$(ECO_DIR)/fill_shapes.txt $(FILL_OPENROAD) > $(FILL_DIR)/logs/fill.log 2>&1 \
 		|| { tail -20 $(FILL_DIR)/logs/fill.log; exit 1; }
@@ -162,7 +162,8 @@ fill-timing: eco
 	for layout in unfilled grounded; do for corner in $(FILL_CORNERS); do \
 		test -s $(FILL_DIR)/$${layout}_$$corner.spef || { echo "ERROR: no $${layout}_$$corner.spef"; exit 1; }; \
 	done; done
-	python3 flow/fill_compare.py caps $(FILL_DIR)/unfilled.spef $(FILL_DIR)/grounded.spef --def $(ECO_DIR)/bdet.def
+	@status=0; python3 flow/fill_compare.py caps $(FILL_DIR)/unfilled.spef $(FILL_DIR)/grounded.spef --def $(ECO_DIR)/bdet.def \
+		> $(FILL_DIR)/caps.txt || status=1; cat $(FILL_DIR)/caps.txt; echo $$status > $(FILL_DIR)/caps.status
 	@for mode in func shift; do for corner in $(FILL_CORNERS); do for layout in unfilled grounded bounded; do \
 		echo $$mode $$corner $$layout; done; done; done | \
 	xargs -P $(THREADS) -n 3 sh -c 'FILL_STEP=time SIGNOFF_MODE=$$0 SIGNOFF_CORNER=$$1 FILL_LAYOUT=$$2 \
@@ -176,6 +177,7 @@ fill-timing: eco
 	@cat $(FILL_DIR)/timing/*/summary.txt
 	python3 flow/fill_compare.py summary --layout bounded $(FILL_DIR)/timing/*_bounded/summary.txt
 	python3 flow/fill_compare.py setup-loss $(FILL_DIR)/timing/*_unfilled/summary.txt $(FILL_DIR)/timing/*_grounded/summary.txt
+	@grep -q '^0$$' $(FILL_DIR)/caps.status || { grep '^FAIL' $(FILL_DIR)/caps.txt; exit 1; }
 
 # The bad summaries miss setup in func mode at slow and lack shift mode's hold at fast.
 fill-timing-bad:

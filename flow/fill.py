@@ -118,7 +118,7 @@ def windows(die, dbu):
             for y in starts(die.bottom, die.top) for x in starts(die.left, die.right)]
 
 
-def cut_fill(name, layout, top, cells, srams, drawing=None, extra=None, space=None):
+def cut_fill(name, layout, top, cells, srams, drawing=None, extra=None):
     """Room for fill on one layer and the fill cut from it."""
     rule = LAYERS[name]
     dbu = layout.dbu
@@ -146,7 +146,7 @@ def cut_fill(name, layout, top, cells, srams, drawing=None, extra=None, space=No
     # Fill: the room cut into squares of the largest fill size at the fill spacing, each
     # opened again to the minimum width. Pieces that the opening left too close, or with
     # a corner touching another, are dropped.
-    space = rule["space"] if space is None else space
+    space = rule["space"]
     pieces = room & grid_cells(die, rule["size"] + space, rule["size"], OFFSETS[name], dbu)
     pieces = pieces.sized(-half_width).sized(half_width).merged()
     bad = pieces.width_check(um(rule["width"], dbu)).polygons(1)

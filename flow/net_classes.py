@@ -57,7 +57,7 @@ class Design:
                 elif section == "NETS":
                     if text.startswith("- "):
                         name = plain(text.split()[1])
-                        current = {"pins": [], "use": "SIGNAL", "rule": None, "wiring": [], "routed": False}
+                        current = {"pins": [], "use": "SIGNAL", "wiring": [], "routed": False}
                         self.nets[name] = current
                         text = text.split(None, 2)[2] if len(text.split()) > 2 else ""
                     if current is None:
@@ -82,9 +82,6 @@ class Design:
         match = re.search(r"\+ USE (\w+)", text)
         if match:
             net["use"] = match.group(1)
-        match = re.search(r"\+ NONDEFAULTRULE (\S+)", text)
-        if match:
-            net["rule"] = match.group(1)
 
 
 def classify(design):
