@@ -276,7 +276,7 @@ sign-off's figure to within 0.001 mW.
 **Fill.** The block is delivered filled. Its GDS holds fill on the filler datatype of
 Activ, GatPoly and Metal1 to TopMetal1 in its top cell, drawn after the ECO stage with the
 kit's fill rules (specification, section Floorplan), and the kit's density rules pass over
-the block on every layer but TopMetal2 (run fill-02). The block has no shape on TopMetal2,
+the block on every layer but TopMetal2 (run fill-03). The block has no shape on TopMetal2,
 so the chip's fill must cover it there. On every other layer the chip's fill must keep off
 the block's outline, because the block's fill already meets the minimums and its spacings
 to the outline assume that nothing is drawn inside it. The block's fill keeps its spacing
@@ -284,7 +284,13 @@ to other shapes (0.42 um on Metal1 to Metal5, 3.0 um on TopMetal1, 1.1 um on Act
 GatPoly) from the die edge too, so the chip's wiring may run up to the outline. No density
 waiver is needed for the block.
 
-.. list-table:: Density over the die, without and with the block's fill (fill-02)
+The metal fill is designed for its cost to the block's nets (run fill-03). It keeps up to
+2.0 um from signal wires where the room allows, keeps off the clock nets and the
+memory-test nets beside them and above and below, and fills each layer to a target of 37%
+(TopMetal1 28%) instead of all the room. The specification (section Floorplan) gives the
+gaps and their derivation.
+
+.. list-table:: Density over the die, without and with the block's fill (fill-03)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -300,33 +306,33 @@ waiver is needed for the block.
      - 35%, window 25%
    * - Metal1
      - 26.6%
-     - 45.0%
-     - 41.8%
+     - 37.0%
+     - 36.7%
      - 35%, window 25%
    * - Metal2
      - 13.0%
-     - 46.5%
-     - 40.6%
+     - 36.3%
+     - 30.9%
      - 35%, window 25%
    * - Metal3
      - 18.3%
-     - 42.4%
-     - 35.7%
+     - 36.7%
+     - 30.9%
      - 35%, window 25%
    * - Metal4
      - 13.3%
-     - 42.2%
-     - 36.1%
+     - 37.1%
+     - 32.7%
      - 35%, window 25%
    * - Metal5
      - 8.7%
-     - 39.0%
-     - 34.8%
+     - 37.1%
+     - 33.4%
      - 35%, window 25%
    * - TopMetal1
      - 5.7%
-     - 48.1%
-     - 47.4%
+     - 28.3%
+     - 24.6%
      - 25%
    * - GatPoly
      - 23.3%
@@ -760,7 +766,7 @@ What sign-off did not check
 * The SRAMs are the kit's black boxes in DRC and LVS.
 * The kit's extra DRC rules and its density rules are not part of sign-off (signoff-08).
   The block is now filled with its own fill, and on the filled GDS the density rules pass
-  except TopMetal2's global minimum (TM2.c), which the chip's fill must meet (run fill-02,
+  except TopMetal2's global minimum (TM2.c), which the chip's fill must meet (run fill-03,
   see Fill under Supply). The extra rules gave no marker on the unfilled route-01 and
   route-04 layouts (decks-01, decks-02), nor on the filled GDS of release 1.2 (decks-03).
 * Fill is timed by our own scripts, bounded by the extractions without fill and with the

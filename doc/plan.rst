@@ -823,9 +823,7 @@ die edge, because the chip's wiring may run up to the outline.
 Layer           Square   Minimum  Fill to fill Fill to      Rules
                 (um)     width    (um)         shapes (um)
 =============== ======== ======== ============ ============ =================================
-Metal1 to 3     5.0      1.0      0.6          0.42         MFil.a2, M1Fil.a1, MFil.b, MFil.c
-Metal4          5.0      1.0      1.2          0.42         as Metal1, wider gap
-Metal5          5.0      1.0      2.0          0.42         as Metal1, wider gap
+Metal1 to 5     5.0      1.0      0.6          0.42         MFil.a2, M1Fil.a1, MFil.b, MFil.c
 TopMetal1       10.0     5.0      3.0          3.0          TM1Fil.a, a1, b, c
 Activ           5.0      1.0      1.0          1.1 to cells AFil.a, a1, b, c, d
 GatPoly         5.0      0.7      0.8          1.1 to cells GFil.a, b, c, d, e
@@ -835,18 +833,86 @@ Where the kit's decks and its rule table give different values (MFil.b 0.42 or 0
 AFil.b 0.42 or 1.0 um), the larger one is used. A cell outline contains every front-end
 shape of the cell, so front-end fill keeps the largest of its spacings (1.1 um to Cont and
 GatPoly, 1.0 um to NWell) from the outline. GatPoly fill keeps 1.1 um from Activ fill too,
-and Activ takes the room first because its density is the one that is short. The wider
-gaps on Metal4 and Metal5 keep them under the global maximum, since both layers have most
-of the die free.
+and Activ takes the room first because its density is the one that is short. Activ and
+GatPoly fill lie below Metal1 and fill all the room they have.
+
+The metal fill is designed for its cost to the block's nets, since every fill shape adds
+capacitance to the wires beside, above and below it. We measured that cost on the layout
+itself (run fill-03, ``make fill-cost``). Trial fills on one layer at a time, as grounded
+metal, were extracted as sign-off extracts and compared with the unfilled extraction. The
+cost per um of wire edge that sees the fill is, in fF per um:
+
+========= ======= ======= ======= ======= ======= ========== ==========
+Wire      Beside  Beside  Beside  Beside  Beside  Fill above Fill below
+layer     0.42 um 0.8 um  1.2 um  2.0 um  3.0 um  the wire   the wire
+========= ======= ======= ======= ======= ======= ========== ==========
+Metal1    0.057   0.042   0.012   0.006   0.005   0.029
+Metal2    0.024   0.014   0.009   0.008   0.011   0.028      0.018
+Metal3    0.034   0.016   0.009   0.004   0.002   0.028      0.020
+Metal4    0.037   0.024   0.018   0.013   0.014   0.032      0.022
+Metal5    0.052   0.033   0.030   0.032   0.036   0.022      0.036
+========= ======= ======= ======= ======= ======= ========== ==========
+
+A signal wire carries 0.128 fF per um on average (569 pF over 4,447 mm), so fill at
+0.42 um on both sides of a Metal3 wire adds half of that, and fill over or under it a
+sixth to a quarter per side. Beside the wire the cost falls three to four times from 0.42
+to 1.2 um and little beyond 2.0 um. On Metal4 and Metal5 it falls more slowly, because
+fill there also reaches down to the wires of the layer below. The fill is therefore made
+as follows:
+
+* Fill keeps the kit's 0.42 um from the supply rails and straps, which cost no timing.
+* From signal wires it keeps the widest of 2.0, 1.2, 0.8 and 0.42 um at which a 100 um
+  tile still reaches the layer's target, so the gap is wide wherever the room allows.
+* Clock nets (every net of the clock trees, 1,551 nets marked USE CLOCK) and the
+  memory-test nets (3,319 nets: the SRAMs' BIST pins, the bist ports and the memory-test
+  unit's data pins, with the buffers between them) keep the gaps of the table below.
+  Clock nets cost the most per um of wire, because they switch every cycle. The
+  memory-test nets are long and driven by small cells and SRAM outputs, so they lost the
+  most setup. Their wires are 1,328 mm, nearly a third of the block's, so they keep off
+  fill above and below only where the room allows it.
+* Each tile takes only the fill that its target needs, and the cheapest pieces first:
+  fill area over or under a signal wire costs four times the area within 1 um beyond the
+  gap beside one, which is the ratio of the two costs per um of area. Tiles short of room
+  stay under the target, and the other tiles are filled above it until the layer as a
+  whole reaches it.
+
+=========== =========== =========== =========== =========== =========== ========
+Fill layer  Signal      Clock       Clock wires Memory-test Memory-test Density
+            wires (um)  wires (um)  above and   wires (um)  wires above target
+                                    below (um)              and below
+=========== =========== =========== =========== =========== =========== ========
+Metal1      2.0 to 0.42 2.0         1.5         1.2         none        37%
+Metal2      2.0 to 0.42 2.0         1.5         1.2         none        37%
+Metal3      2.0 to 0.42 1.2         1.0         1.2         none        37%
+Metal4      2.0 to 0.42 2.0         1.5         1.2         none        37%
+Metal5      2.0 to 0.42 2.0         1.5         1.2         0.5         37%
+TopMetal1   3.0         3.0         1.5         3.0         0.5         28%
+=========== =========== =========== =========== =========== =========== ========
+
+The targets stand 2 points over the kit's global minimum of 35% (25% on TopMetal1) and 12
+points over its window minimum of 25%, which fill that meets every tile's target keeps by
+itself. Metal3 sets the margin: with the gaps above, all the fill that its room takes
+brings it to 38.3%, so the margin cannot be wider there, and its clock gaps are the
+narrowest. Keeping Metal3 fill off the footprint of the memory-test wires on Metal2 and
+Metal4 would take another 3.6 points of its fill (run fill-03), which its room does not
+have.
 
 The density rules are a global minimum of 35% on Activ and on Metal1 to Metal5 (maximum
 55% and 60%), 25% on TopMetal1 (maximum 70%), 15% on GatPoly, and 25% to 75% on Metal1 to
 Metal5 (25% to 65% on Activ) in every 800 x 800 um window at a 400 um step. The block's
 own shapes give Activ 32.2%, Metal1 26.6%, Metal2 13.0%, Metal3 18.3%, Metal4 13.3%,
-Metal5 8.7% and TopMetal1 5.7%. With the fill they reach 36.5%, 45.0%, 46.5%, 42.4%, 42.2%,
-39.0% and 48.1%, and the lowest window is 34.3% on Activ and 34.8% on Metal5 (run fill-02).
-Activ fill fits only in the channels, the halos and the die margin, so Activ has the least
-margin, 1.5 points.
+Metal5 8.7% and TopMetal1 5.7%. With the fill they reach 36.5%, 37.0%, 36.3%, 36.7%,
+37.1%, 37.1% and 28.3%, and the lowest window is 30.9% on Metal2 and Metal3 (run fill-03).
+Metal2 and Metal3 stay under their target because their room runs out, and Activ has the
+least margin, 1.5 points, because its fill fits only in the channels, the halos and the
+die margin.
+
+Timed as grounded metal against the unfilled layout, the fill may raise the total net
+capacitance by at most 8% and the clock nets' by at most 3%, and take at most 150 ps from
+the worst setup at slow in each mode (``make fill-timing``). With this fill the total
+rises 8.2% and the clock nets' 3.4%, against 13.6% and 20.2% for the fill that took all
+the room (runs fill-02 and fill-03), so both capacitance limits are still open. The worst
+setup at slow loses 136 ps in func mode and 132 ps in shift mode.
 
 **Fill in timing.** The fill floats, and sign-off's extractor does not see floating shapes,
 so sign-off times the layout as if it had no fill. A floating shape adds to each net between
