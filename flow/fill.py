@@ -46,7 +46,8 @@ OFFSETS = {"Metal1": 0.0, "Metal2": 2.8, "Metal3": 1.4, "Metal4": 4.2, "Metal5":
 # the kit's spacing from the supply and a wider gap from signal wires: the widest of the
 # tiers at which a 100 um tile still reaches the layer's target. Clock wires keep wider
 # gaps beside the fill and above and below it, and memory-test wires beside it, and above
-# and below it only on the layers with room to spare. A tile takes only the fill that the
+# and below it only on the layers with room to spare. Those layers also keep off the clock
+# wires of every layer below them. A tile takes only the fill that the
 # target needs, the pieces of least cost first.
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 SIGNAL_GAPS = {layer: [2.0, 1.2, 0.8, 0.42] for layer in METALS[:5]}
@@ -54,7 +55,8 @@ SIGNAL_GAPS["TopMetal1"] = [3.0]
 CLOCK_GAP = {"Metal1": 2.0, "Metal2": 2.0, "Metal3": 1.2, "Metal4": 2.0, "Metal5": 2.0, "TopMetal1": 3.0}
 CLOCK_STACK = {"Metal1": 1.5, "Metal2": 1.5, "Metal3": 1.0, "Metal4": 1.5, "Metal5": 1.5, "TopMetal1": 1.5}
 TEST_GAP = 1.2                                     # beside memory-test wires
-TEST_STACK = {"Metal5": 0.5, "TopMetal1": 0.5}     # off memory-test wires above and below
+TEST_STACK = {"Metal4": 0.5, "Metal5": 0.5, "TopMetal1": 0.5}     # off memory-test wires above and below
+CLOCK_BELOW = {"Metal4": 1.5, "Metal5": 1.5, "TopMetal1": 1.5}   # off clock wires on every layer below
 TARGET = {"Metal1": 0.37, "Metal2": 0.37, "Metal3": 0.37, "Metal4": 0.37, "Metal5": 0.37, "TopMetal1": 0.28}
 TILE = 100.0
 TILE_CEILING = 0.55                                # highest tile target, under the 60% maximum
@@ -187,6 +189,11 @@ def designed_keepout(name, wires, dbu):
             keepout += wires[net_classes.CLOCK].get(neighbour, empty).sized(um(CLOCK_STACK[name], dbu))
             if name in TEST_STACK:
                 keepout += wires[net_classes.MEMORY_TEST].get(neighbour, empty).sized(um(TEST_STACK[name], dbu))
+
+    # Fill on the upper layers still couples to clock wires two and more layers down.
+    if name in CLOCK_BELOW:
+        for lower in METALS[:index]:
+            keepout += wires[net_classes.CLOCK].get(lower, empty).sized(um(CLOCK_BELOW[name], dbu))
     return keepout.merged()
 
 
