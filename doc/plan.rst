@@ -838,7 +838,7 @@ GatPoly fill lie below Metal1 and fill all the room they have.
 
 The metal fill is designed for its cost to the block's nets, since every fill shape adds
 capacitance to the wires beside, above and below it. We measured that cost on the layout
-itself (run fill-03, ``make fill-cost``). Trial fills on one layer at a time, as grounded
+itself (run fill-04, ``make fill-cost``). Trial fills on one layer at a time, as grounded
 metal, were extracted as sign-off extracts and compared with the unfilled extraction. The
 cost per um of wire edge that sees the fill is, in fF per um:
 
@@ -870,6 +870,10 @@ as follows:
   memory-test nets are long and driven by small cells and SRAM outputs, so they lost the
   most setup. Their wires are 1,328 mm, nearly a third of the block's, so they keep off
   fill above and below only where the room allows it.
+* Fill on Metal4, Metal5 and TopMetal1 also keeps 1.5 um off the clock wires of every
+  layer below it. Extracting the fill one layer at a time showed that each of Metal3 to
+  TopMetal1 still added 0.5 to 0.8% to the clock nets through wires two and more layers
+  down, and only the upper layers have the room to give (run fill-04).
 * Each tile takes only the fill that its target needs, and the cheapest pieces first:
   fill area over or under a signal wire costs four times the area within 1 um beyond the
   gap beside one, which is the ratio of the two costs per um of area. Tiles short of room
@@ -884,7 +888,7 @@ Fill layer  Signal      Clock       Clock wires Memory-test Memory-test Density
 Metal1      2.0 to 0.42 2.0         1.5         1.2         none        37%
 Metal2      2.0 to 0.42 2.0         1.5         1.2         none        37%
 Metal3      2.0 to 0.42 1.2         1.0         1.2         none        37%
-Metal4      2.0 to 0.42 2.0         1.5         1.2         none        37%
+Metal4      2.0 to 0.42 2.0         1.5         1.2         0.5         37%
 Metal5      2.0 to 0.42 2.0         1.5         1.2         0.5         37%
 TopMetal1   3.0         3.0         1.5         3.0         0.5         28%
 =========== =========== =========== =========== =========== =========== ========
@@ -894,25 +898,31 @@ points over its window minimum of 25%, which fill that meets every tile's target
 itself. Metal3 sets the margin: with the gaps above, all the fill that its room takes
 brings it to 38.3%, so the margin cannot be wider there, and its clock gaps are the
 narrowest. Keeping Metal3 fill off the footprint of the memory-test wires on Metal2 and
-Metal4 would take another 3.6 points of its fill (run fill-03), which its room does not
-have.
+Metal4 would take another 3.6 points of its fill (run fill-04), which its room does not
+have. Metal4 pays for the clock nets' limit instead: its keep-offs from the lower clock
+wires and from the memory-test wires leave it room for 37.3% in all, so it comes to 35.7%
+and not to its target. That is the thinnest global margin of the block's metal layers,
+0.7 points, and its lowest window of 26.3% stands 1.3 points over the window minimum.
 
 The density rules are a global minimum of 35% on Activ and on Metal1 to Metal5 (maximum
 55% and 60%), 25% on TopMetal1 (maximum 70%), 15% on GatPoly, and 25% to 75% on Metal1 to
 Metal5 (25% to 65% on Activ) in every 800 x 800 um window at a 400 um step. The block's
 own shapes give Activ 32.2%, Metal1 26.6%, Metal2 13.0%, Metal3 18.3%, Metal4 13.3%,
 Metal5 8.7% and TopMetal1 5.7%. With the fill they reach 36.5%, 37.0%, 36.3%, 36.7%,
-37.1%, 37.1% and 28.3%, and the lowest window is 30.9% on Metal2 and Metal3 (run fill-03).
-Metal2 and Metal3 stay under their target because their room runs out, and Activ has the
-least margin, 1.5 points, because its fill fits only in the channels, the halos and the
-die margin.
+35.7%, 37.1% and 27.1%, and the lowest windows are 26.3% on Metal4, 30.9% on Metal2 and
+Metal3 and 20.5% on TopMetal1, which has no window rule (run signoff-10, ``make
+drc-density`` with TM2.c as its only marker). Metal2, Metal3 and Metal4 stay under their
+target because their room runs out. Activ's fill fits only in the channels, the halos and
+the die margin, so Activ keeps 1.5 points of margin.
 
 Timed as grounded metal against the unfilled layout, the fill may raise the total net
 capacitance by at most 8% and the clock nets' by at most 3%, and take at most 150 ps from
 the worst setup at slow in each mode (``make fill-timing``). With this fill the total
-rises 8.2% and the clock nets' 3.4%, against 13.6% and 20.2% for the fill that took all
-the room (runs fill-02 and fill-03), so both capacitance limits are still open. The worst
-setup at slow loses 136 ps in func mode and 132 ps in shift mode.
+rises 7.4%, the clock nets' 2.7% and the memory-test nets' 3.7%, against 13.6% and 20.2%
+for the fill that took all the room (runs fill-02 and signoff-10). The worst setup at slow
+loses 134 ps in func mode and 78 ps in shift mode, and with the fill bounded from both
+sides every slack holds (setup +0.679 ns func and +1.068 ns shift at slow, hold +0.100 ns
+at fast, run signoff-10).
 
 **Fill in timing.** The fill floats, and sign-off's extractor does not see floating shapes,
 so sign-off times the layout as if it had no fill. A floating shape adds to each net between

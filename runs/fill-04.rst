@@ -6,8 +6,9 @@ found, so Metal1 to Metal5 reached 39.0 to 46.5% against a minimum of 35%. Timed
 grounded metal it added 13.6% to the total net capacitance, 20.2% to the clock nets',
 and took 439 ps from the worst func setup and 336 ps from the worst shift setup at slow.
 We measured what a fill shape costs a neighbouring net on this layout, derived gaps and
-density targets from that, and drew the fill again. The layout is that of release 1.2
-(the ECO stage of signoff-08); only the fill stage changed.
+density targets from that, and drew the fill again. Attempts a to c were drawn on the
+layout of release 1.2 (the ECO stage of signoff-08), and the delivered attempt c2 on the
+layout of release 1.3 (signoff-10).
 
 Measurement
 -----------
@@ -206,13 +207,39 @@ memory-test keep-off on Metal4 as well (c2) the capacitance limits are met:
 
 Every slack of c2 stays positive (hold +0.110 ns at fast). Its cost is Metal4's density
 margin: Metal4 comes to 35.7% with its lowest window at 26.3%, 0.7 and 1.3 points over the
-rules, and TopMetal1 to 27.1%. Attempt c was not run through ``make eco`` or the kit's
-density deck, so it is not delivered. Attempt b stays the delivered fill, the best that
-passed the density rules, and the capacitance row stays in ``signoff/pending`` (row
-``fill_capacitance``) with b's figures. Taking c2 means accepting Metal4's smaller margin
-and running ``make eco``, ``make drc-density`` and ``make fill-timing`` on it.
+rules, and TopMetal1 to 27.1%.
 
-The kit's density rules ran through sign-off's DRC on the GDS of attempt b
+Attempt c2 delivered
+--------------------
+
+Attempt c2 meets every limit that attempt b misses, and its density stays over the rules,
+so it became the fill: ``flow/fill.py`` gained the two keep-offs (commit 3349e51), and
+``make signoff`` built it through the fill stage on the layout of run rc-02, whose ECO
+differs from release 1.2's in 12 cells (run signoff-10). The fill stage took 1,436 s on
+eight processes. Its figures match the trial's:
+
+.. code-block:: text
+
+   Metal4       13.3%   31.8%   37.3%   35.7%   37.0%      35%      60%
+   TopMetal1     5.7%   46.6%   27.1%   27.1%   28.0%      25%      70%
+   total capacitance    569.257 pF -> 611.204 pF (+7.37%)
+     clock                1548     24.210     24.856    +2.67%
+     memory-test          3313    181.994    188.715    +3.69%
+     other               46738    363.053    397.634    +9.53%
+   FILL CAPACITANCE PASSED: total +7.37%, clock nets +2.67%
+   func slow_1p08V_125C worst setup +0.8223 -> +0.6886 ns, loss 133.7 ps
+   shift slow_1p08V_125C worst setup +1.1458 -> +1.0677 ns, loss 78.1 ps
+   FILL TIMING PASSED: 8 worst slacks of the bounded layout at or above zero
+   DENSITY CHECK PASSED: the only markers are on TopMetal2, the chip's layer
+
+With the fill bounded from both sides (unfilled parasitics for early and grounded fill for
+late paths) the worst setup at slow is +0.679 ns in func and +1.068 ns in shift mode, and
+the worst hold at fast +0.100 ns, against +0.339 ns and +0.053 ns with fill-02's fill on
+release 1.2's layout (run fill-03). The workload power at typical is 76.843 mW without and
+77.317 mW with grounded fill, against 78.073 mW with fill-02's fill. Sign-off's DRC and
+LVS passed on the filled GDS (run signoff-10).
+
+Before c2, the kit's density rules ran through sign-off's DRC on the GDS of attempt b
 (``make drc-density``, 779 s on four threads, 590 rules with the main rules). The only
 marker is the one the block leaves to the chip:
 
@@ -236,10 +263,8 @@ Not checked
 -----------
 
 * Floating fill, which the extractor does not see. Grounded fill bounds it from above.
-* The min/max timing of the parallel change to the fill timing. The slacks here are from
-  the single extraction of ``make fill-timing``.
-* The power with fill. The capacitance by class is given above, and the workload power
-  with grounded fill is measured apart.
+* Attempts a, b and c were timed on one extraction with grounded fill only. The bounded
+  timing was run on the delivered fill alone (signoff-10).
 * The keep-offs use each net's routed wires and via landings from the DEF. Cell pins
   inside the cells (the flops' clock pins on Metal1) are not kept off, so fill on Metal2
   can still lie over them.
