@@ -83,7 +83,7 @@ Memory-test, above and below   0.5 um on Metal4, Metal5 and 0.5 um on Metal5 and
                                TopMetal1 fill               TopMetal1 fill
 ============================== ============================ ============================
 
-The GDS of attempt b was drawn by the fill stage of commit 59b78d4. Commit 2e274cc changes
+The GDS of attempt b was drawn by the fill stage of commit 6c443be. Commit 18c7552 changes
 only the comments of ``flow/fill.py`` and drops an unused argument, so ``make eco`` gives
 the same fill.
 

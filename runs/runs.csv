@@ -53,4 +53,5 @@ decks-03,2026-12-23,7158f2f the kit's extra DRC rules on the filled GDS (make dr
 fill-03,2026-12-24,c109e5e fill timing bounded (unfilled parasitics -min and grounded fill -max) on the signoff-08 layout and fill-02 fill; 6e3c3e3 fill power,fill,6,50977,51.2,0.339,0.000,0.162,0.053,,,,931729,bounded slacks in func and shift at slow and fast all positive (grounded alone +0.383 and +0.093); hold -53 ps at fast against unfilled; workload power 76.843 mW unfilled (sign-off 76.843) and 78.073 mW with grounded fill; 3 min 42 s
 handoff-05,2026-12-24,be0d621 views of the signoff-08 layout bounding the fill (unfilled -min and grounded fill -max; both SPEF files delivered),handoff,6,50977,51.2,0.859,0.000,0.131,0.021,,,0,931729,slack columns are the worst port slack from the views (boundary check); handoff-04 without fill gave +1.116 +0.287 +0.085; boundary check passes in both modes at every corner; trial passes; parasitics check passes on both SPEF kinds; rebuilt 7 of 7
 rc-02,2026-12-24,6e0d0e8 routed stages timed on openroad's extraction of their DEF; ECO repairs on the final DEF's extraction,signoff,6,50972,51.2,0.822,0.000,0.291,0.106,0,45,0,931665,SIGNOFF PASS with record (31 checks) on the new ECO layout; flow vs sign-off: setup 0.3 ps and hold 4.5 ps (ECO) and arrivals 1.3 ps; ECO 12 cells new or resized (was 19); routing byte-equal to signoff-08; second build byte-equal; own checks; fill timing; density only TM2.c; rc_setup closed
-fill-04,2026-12-24,2e274cc designed fill (flow/fill.py) on the rc-01 layout; fill cost measurement; attempts a b c,fill,6,50977,51.2,0.687,0.000,0.297,0.109,,,0,931729,attempt b delivered: density deck only TM2.c; Metal1 to 5 36.3 to 37.1%; lowest window 30.9%; LVS pass; capacitance +8.23% grounded (clock +3.40%; limits 8% and 3%; pending); setup -136 ps func and -132 ps shift at slow; attempt c met 7.37% and 2.66% with Metal4 at 35.7% (not density-checked)
+fill-04,2026-12-24,18c7552 designed fill (flow/fill.py) on the rc-01 layout; fill cost measurement; attempts a b c; c2 in 3349e51,fill,6,50977,51.2,0.687,0.000,0.297,0.109,,,0,931729,attempt b: density deck only TM2.c; Metal1 to 5 36.3 to 37.1%; capacitance +8.23% grounded (clock +3.40%); setup -136 ps func and -132 ps shift; attempt c2 met 7.37% and 2.66% with Metal4 at 35.7% and became the delivered fill (built and density-checked in signoff-10)
+signoff-10,2026-12-24,3349e51 make signoff: rc-02 layout with the designed fill (fill-04 c2); 01a74c3 views committed and signoff --record,signoff,6,50972,51.2,0.822,0.000,0.291,0.106,0,45,0,931665,SIGNOFF PASS with --record (30 checks); DRC and LVS on the filled GDS; density only TM2.c; fill capacitance +7.37% (clock +2.67%); setup loss 134 ps func and 78 ps shift; bounded setup +0.679 and hold +0.100; power 76.84 mW and 77.32 mW with grounded fill; 49 min
