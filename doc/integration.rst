@@ -9,13 +9,18 @@ pins on the south edge. These notes are for the chip team that places it. What i
 each port and register is specified in the interface specification, which these notes
 do not repeat.
 
-Every figure names the run that made it. The layout is that of release 1.2. It keeps the
+Every figure names the run that made it. The layout is that of release 1.3. It keeps the
 floorplan, the Metal5 core straps of run pdn-02 and the clock tree design of runs cts-01
-and cts-02, and was placed and routed again with the flow's own RC settings (run rc-01)
-and filled by the flow's fill stage (run fill-02). It was signed off in signoff-08. The
-views, which bound the block's fill, and their checks come from run handoff-05, and the
-integration trial passed on them in the same run. Views rebuilt from a later layout or fill
-replace these figures, and ``make handoff`` prints them again.
+and cts-02, and was placed and routed with the flow's own RC settings (run rc-01). The
+routed stages and the ECO time and repair on OpenROAD's extraction of the DEF (run rc-02),
+so the ECO adds 12 cells where release 1.2's added 19, and the layout differs from release
+1.2 only in those cells (50,972 placed cells, 931,665 um2 of cell area). The fill is the
+designed fill of run fill-04 (attempt c2). The make signoff run on this layout is
+signoff-10, in which every sign-off check passed on the filled GDS except the one that
+compares the committed views with the rebuilt ones, since the views committed then were
+release 1.2's. The views, which bound the block's fill, and their checks come from run
+handoff-06, made in the same build, and the integration trial passed on them. Views rebuilt
+from a later layout or fill replace these figures, and ``make handoff`` prints them again.
 
 Views
 -----
@@ -64,7 +69,7 @@ extractor on the DEF with the kit's LEFs and rules), with the wire capacitance s
 extraction of the layout with the block's fill drawn as VSS metal, scaled the same way.
 Every net's total resistance and capacitance equals sign-off's at each corner in the
 unfilled files and the fill timing's grounded extraction in the ``_fill`` files, and the
-mean clock arrivals without fill lie within 2.9 ps of sign-off's (handoff-05). Up to
+mean clock arrivals without fill lie within 2.9 ps of sign-off's (handoff-06). Up to
 handoff-02 the views came from the router's own extraction, which read the platform's cut
 resistances (a tenth of the kit's) and gave the clocks 5 to 15% less latency than
 sign-off. The timing models hold the arcs without on-chip variation, so the chip's timer
@@ -81,9 +86,10 @@ one:
   maximum clock tree paths equal those of a model written with grounded fill, and their
   early arcs and minimum clock tree paths those of a model without fill. Setup checks take
   late data against the early clock, and hold checks early data against the late clock,
-  so each is at least as large as in either model alone (handoff-05). A model written
-  with grounded fill alone would not bound the layout, because the fill slows the capture
-  clock too. Such a model had setup checks up to 148 ps and hold checks up to 122 ps below
+  so each is at least as large as in either model alone (handoff-05, on release 1.2's
+  layout and fill, not repeated on this one). A model written with grounded fill alone
+  would not bound the layout, because the fill slows the capture clock too. With release
+  1.2's fill such a model had setup checks up to 148 ps and hold checks up to 122 ps below
   those of the unfilled model at slow.
 * The SPEF comes as the same pair. The chip's timer should read ``bdet_slow.spef`` with
   ``read_spef -min`` and ``bdet_slow_fill.spef`` with ``read_spef -max``, and so on. Either
@@ -240,7 +246,7 @@ standard-cell rows, one of each net every 20 rows, each in the middle of a row b
 reach TopMetal1 through their own via stacks. The straps are covered by the abstract's
 Metal5 obstruction and are not pins, so the chip connects to the TopMetal1 straps alone.
 
-.. list-table:: Metal5 straps over the rows (signoff-08)
+.. list-table:: Metal5 straps over the rows (signoff-10)
    :header-rows: 1
    :widths: 20 80
 
@@ -512,7 +518,7 @@ Shift mode holds ``scan_en`` and ``test_mode`` high and runs both clocks at 50 M
 ``axil_rst_n`` directly. Clock gates pass the clock while ``scan_en`` is high. In
 functional mode both controls must be low.
 
-.. list-table:: Scan chains (netlist of handoff-04, flushed in signoff-09)
+.. list-table:: Scan chains (netlist of signoff-10, flushed in the same run)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -775,8 +781,11 @@ What sign-off did not check
 * The drop is static, with ideal supplies on the TopMetal1 straps, and the power has no
   glitches.
 * The block's views were not checked by the sign-off command beyond their equality with
-  the rebuilt ones. The parasitics check above compares them with sign-off's extraction
-  and clock arrival.
+  the rebuilt ones. In signoff-10 that check failed on the six timing models, because the
+  views committed then were release 1.2's. The views of handoff-06 were committed after
+  the run and are byte-equal to the build's, but sign-off's check was not run on them in
+  signoff-10. The parasitics check above compares them with sign-off's extraction and clock
+  arrival.
 * The synthesized block has 40,416 standard cells against the estimated 31,000 (run
-  synth-lanes6, counted again in signoff-08), which stands in ``signoff/pending`` as a
+  synth-lanes6, counted again in signoff-10), which stands in ``signoff/pending`` as a
   departure from the specification's targets.
