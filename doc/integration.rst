@@ -282,21 +282,31 @@ sign-off's figure to within 0.001 mW.
 **Fill.** The block is delivered filled. Its GDS holds fill on the filler datatype of
 Activ, GatPoly and Metal1 to TopMetal1 in its top cell, drawn after the ECO stage with the
 kit's fill rules (specification, section Floorplan), and the kit's density rules pass over
-the block on every layer but TopMetal2 (run fill-03). The block has no shape on TopMetal2,
-so the chip's fill must cover it there. On every other layer the chip's fill must keep off
+the block on every layer but TopMetal2 (``make drc-density`` in signoff-10). The block has
+no shape on TopMetal2, so the chip's fill must cover it there. On every other layer the chip's fill must keep off
 the block's outline, because the block's fill already meets the minimums and its spacings
 to the outline assume that nothing is drawn inside it. The block's fill keeps its spacing
 to other shapes (0.42 um on Metal1 to Metal5, 3.0 um on TopMetal1, 1.1 um on Activ and
 GatPoly) from the die edge too, so the chip's wiring may run up to the outline. No density
 waiver is needed for the block.
 
-The metal fill is designed for its cost to the block's nets (run fill-03). It keeps up to
-2.0 um from signal wires where the room allows, keeps off the clock nets and the
-memory-test nets beside them and above and below, and fills each layer to a target of 37%
-(TopMetal1 28%) instead of all the room. The specification (section Floorplan) gives the
-gaps and their derivation.
+The metal fill is designed for its cost to the block's nets (run fill-04, attempt c2). It
+keeps up to 2.0 um from signal wires where the room allows and fills each layer to a
+target of 37% (TopMetal1 28%) instead of all the room. It keeps further off the nets whose
+timing it would cost most:
 
-.. list-table:: Density over the die, without and with the block's fill (fill-03)
+* Clock wires keep 2.0 um beside them (1.2 um on Metal3, 3.0 um on TopMetal1) and 1.5 um
+  to the fill on the layers above and below (1.0 um for Metal3 fill).
+* Metal4, Metal5 and TopMetal1 fill also keeps 1.5 um off the clock wires of every layer
+  below it, not only the next one.
+* Memory-test wires keep 1.2 um beside them, and Metal4, Metal5 and TopMetal1 fill keeps
+  0.5 um off the memory-test wires above and below.
+
+The specification (section Floorplan) gives the gaps and their derivation. The price of
+the clock keep-off is Metal4's margin, which comes to 35.7% over the die and 26.3% in its
+lowest window.
+
+.. list-table:: Density over the die, without and with the block's fill (signoff-10)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -327,18 +337,18 @@ gaps and their derivation.
      - 35%, window 25%
    * - Metal4
      - 13.3%
-     - 37.1%
-     - 32.7%
+     - 35.7%
+     - 26.3%
      - 35%, window 25%
    * - Metal5
      - 8.7%
      - 37.1%
-     - 33.4%
+     - 31.2%
      - 35%, window 25%
    * - TopMetal1
      - 5.7%
-     - 28.3%
-     - 24.6%
+     - 27.1%
+     - 20.5%
      - 25%
    * - GatPoly
      - 23.3%
@@ -770,13 +780,14 @@ What sign-off did not check
 ---------------------------
 
 * The SRAMs are the kit's black boxes in DRC and LVS.
-* The kit's extra DRC rules and its density rules are not part of sign-off (signoff-08).
-  The block is now filled with its own fill, and on the filled GDS the density rules pass
-  except TopMetal2's global minimum (TM2.c), which the chip's fill must meet (run fill-03,
-  see Fill under Supply). The extra rules gave no marker on the unfilled route-01 and
-  route-04 layouts (decks-01, decks-02), nor on the filled GDS of release 1.2 (decks-03).
+* The kit's extra DRC rules and its density rules are not part of sign-off (signoff-10).
+  On the filled GDS the density rules pass except TopMetal2's global minimum (TM2.c), which
+  the chip's fill must meet (``make drc-density`` in signoff-10, see Fill under Supply).
+  The extra rules gave no marker on the unfilled route-01 and route-04 layouts (decks-01,
+  decks-02), nor on the filled GDS of release 1.2 (decks-03). They were not run on the GDS
+  of release 1.3.
 * Fill is timed by our own scripts, bounded by the extractions without fill and with the
-  fill grounded (fill-03, handoff-05), not by sign-off. Floating fill was not extracted,
+  fill grounded (signoff-10, handoff-06), not by sign-off. Floating fill was not extracted,
   which stands in ``signoff/pending`` with the bounds.
 * The drop is static, with ideal supplies on the TopMetal1 straps, and the power has no
   glitches.
