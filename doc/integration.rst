@@ -273,11 +273,11 @@ up to the straps adds to it, so the chip's grid may use its own budget less the 
 draws 76.8 mW, about 64 mA at 1.2 V. Of this, 60.1 mW is internal and 16.7 mW switching
 power, and by group the clock takes 12.6 mW and the SRAMs 14.5 mW. Leakage at the typical
 corner is 0.013 mW. The activity comes from a simulation without cell delays, so glitch
-power is not included (signoff-08). Sign-off computes it without fill. With the same
+power is not included (signoff-10). Sign-off computes it without fill. With the same
 activity and the block's fill as grounded metal, the upper bound of the floating fill, the
-block draws 78.07 mW, with 1.27 mW more switching and 0.04 mW less internal power, about
-65 mA (``make fill-power``, run fill-03). The same measurement without fill gives
-sign-off's figure to within 0.001 mW.
+block draws 77.32 mW, with 0.48 mW more switching and 0.003 mW less internal power, about
+64 mA (``make fill-power`` in signoff-10). The same measurement without fill gives
+sign-off's figure to within 0.001 mW. Release 1.2's fill added 1.23 mW (run fill-03).
 
 **Fill.** The block is delivered filled. Its GDS holds fill on the filler datatype of
 Activ, GatPoly and Metal1 to TopMetal1 in its top cell, drawn after the ECO stage with the
@@ -358,11 +358,12 @@ lowest window.
 
 The fill was timed bounded from both sides, with early paths without fill and late paths
 with the fill as grounded metal, because sign-off's extractor does not see floating fill.
-Grounded fill raises the net capacitance by 13.6% in total (median net 9.3%). Every slack
-stays positive, and the bounded pair is the figure that holds for the delivered GDS
-(fill-03, whose unfilled and grounded runs repeat fill-02 to the picosecond):
+Grounded fill raises the net capacitance by 7.37% in total (median net 5.60%), by 2.67% on
+the clock nets, 3.69% on the memory-test nets and 9.53% on the others, within the
+specification's 8% in total and 3% on the clock nets. Every slack stays positive, and the
+bounded pair is the figure that holds for the delivered GDS (signoff-10):
 
-.. list-table:: Worst slack without fill, with grounded fill and bounded (ns, fill-03)
+.. list-table:: Worst slack without fill, with grounded fill and bounded (ns, signoff-10)
    :header-rows: 1
    :widths: 12 12 26 26 24
 
@@ -373,34 +374,36 @@ stays positive, and the bounded pair is the figure that holds for the delivered 
      - bounded against unfilled
    * - func
      - slow
-     - +0.822, +0.383, +0.339
-     - +0.291, +0.297, +0.162
-     - 484 ps setup
+     - +0.822, +0.689, +0.679
+     - +0.291, +0.300, +0.278
+     - 143 ps setup
    * - func
      - fast
-     - +2.611, +2.548, +2.506
-     - +0.106, +0.093, +0.053
-     - 53 ps hold
+     - +2.611, +2.570, +2.567
+     - +0.106, +0.110, +0.100
+     - 5 ps hold
    * - shift
      - slow
-     - +1.151, +0.814, +0.814
-     - +0.291, +0.297, +0.162
-     - 336 ps setup
+     - +1.146, +1.068, +1.068
+     - +0.291, +0.300, +0.278
+     - 78 ps setup
    * - shift
      - fast
-     - +3.414, +3.276, +3.276
-     - +0.106, +0.093, +0.053
-     - 53 ps hold
+     - +3.412, +3.379, +3.379
+     - +0.106, +0.110, +0.100
+     - 5 ps hold
 
-Setup loses most on the memory-test nets, long wires driven by the SRAMs' outputs and by
-small inverters, whose capacitance grows by half or more with fill on both sides. The
-worst func setup path with fill ends at ``u_bist.bist_dout[47]``, an SRAM output, and the
-worst shift setup path is the 5 ns bound from the memory-test enable to ``A_BIST_EN``.
-Grounded fill on both sides of a hold path slows launch and capture alike, so it hides
-the hold loss, which the bounded pair shows: the worst hold at fast, on a scan input of the
-combiner (``pair_sum[1][8]``), drops from +0.106 to +0.053 ns, and at slow on the
-memory-test mask register from +0.291 to +0.162 ns. The views, the port slacks and the
-power in these notes bound the fill in the same way.
+Grounded fill takes 133.7 ps from the worst func setup and 78.1 ps from the worst shift
+setup at slow, within the specification's 150 ps. The worst func setup path with fill is
+a channelizer product (``u_polyphase.product_q[26]``, +0.824 ns without fill), and the
+worst shift setup path is the 5 ns bound from the memory-test enable to ``A_BIST_EN`` of a
+magnitude SRAM. The largest single losses lie on the functional SRAM address nets
+(``A_ADDR[5]`` of the fourth magnitude SRAM, 383 ps at slow, with +2.32 ns left). Grounded
+fill on both sides of a hold path slows launch and capture alike, so it hides the hold
+loss, which the bounded pair shows: the worst hold at fast, on a scan input of the
+combiner (``pair_sum[1][8]``), drops from +0.106 to +0.100 ns, and at slow on the
+memory-test mask register (``bist_bm[29]``) from +0.291 to +0.278 ns. The views, the port
+slacks and the power in these notes bound the fill in the same way.
 
 Clocks
 ------
