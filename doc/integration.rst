@@ -417,7 +417,7 @@ change the phase of ``axil_clk`` while either domain is out of reset.
 The chip's tree should bring its own registers that talk to the block to the block's
 mean arrival, because the port budgets count from there.
 
-.. list-table:: Clock arrival at the block's registers after its pin (ns, handoff-05 and signoff-08)
+.. list-table:: Clock arrival at the block's registers after its pin (ns, handoff-06 and signoff-10)
    :header-rows: 1
    :widths: 12 9 12 13 13 11 13 17
 
@@ -433,66 +433,68 @@ mean arrival, because the port budgets count from there.
      - slow
      - 1.877
      - 1.784
-     - 2.134
+     - 1.992
      - 0.555
-     - 2.228
+     - 2.073
      - 1.879
    * - ``clk``
      - typ
      - 1.202
      - 1.119
-     - 1.384
+     - 1.296
      - 0.341
-     - 1.473
+     - 1.368
      - 1.205
    * - ``clk``
      - fast
      - 0.806
      - 0.766
-     - 0.909
+     - 0.854
      - 0.233
-     - 0.994
+     - 0.924
      - 0.806
    * - ``axil_clk``
      - slow
      - 1.901
      - 1.806
-     - 2.052
+     - 2.002
      - 1.799
-     - 2.068
+     - 2.017
      - 1.901
    * - ``axil_clk``
      - typ
      - 1.185
      - 1.117
-     - 1.288
+     - 1.257
      - 1.111
-     - 1.298
+     - 1.264
      - 1.186
    * - ``axil_clk``
      - fast
      - 0.805
      - 0.765
-     - 0.865
+     - 0.847
      - 0.759
-     - 0.879
+     - 0.857
      - 0.805
 
 The mean is that of the rising-edge flops without fill, with the buffer that the
 constraints assume at the pin, and it is the figure that the chip's tree should meet.
 Early and late are the means of the same flops' early arrival without fill and late
-arrival with grounded fill, with the 5% derates. Without fill the late means were 1.971,
-1.284 and 0.846 ns for ``clk`` and 1.996, 1.254 and 0.845 ns for ``axil_clk``
-(handoff-04), so grounded fill delays the late ``clk`` arrival by up to 163 ps. The
-earliest arrivals of ``clk`` are the SRAM clock pins, which the tree takes early for their
-hold. The last column is sign-off's figure (signoff-08), which the views' means without
-fill follow within 2.9 ps.
+arrival with grounded fill, with the 5% derates. Release 1.2's late means without fill
+were 1.971, 1.284 and 0.846 ns for ``clk`` and 1.996, 1.254 and 0.845 ns for ``axil_clk``
+(handoff-04), and the unfilled means of this layout equal release 1.2's within 0.1 ps. The
+designed fill keeps off the clock wires, so grounded fill delays the late ``clk`` arrival
+by up to 21 ps, where release 1.2's fill delayed it by 163 ps (handoff-05). The earliest
+arrivals of ``clk`` are the SRAM clock pins, which the tree takes early for their hold. The
+last column is sign-off's figure (signoff-10), which the views' means without fill follow
+within 2.9 ps.
 
 The block's tree delays ``axil_clk`` to the mean arrival of the ``clk`` registers (runs
 cts-01 and cts-02), so the two clocks reach their registers together and the paths between
 them rest on the crossing uncertainty, not on skew. In the views ``axil_clk`` arrives
 0.023 ns after ``clk`` at slow and 0.016 and 0.001 ns before it at typical and fast
-(handoff-04), as in sign-off (+0.022, -0.019 and -0.001 ns, signoff-08).
+(handoff-06), as in sign-off (+0.022, -0.019 and -0.001 ns, signoff-10).
 
 Resets
 ------
