@@ -589,7 +589,7 @@ registers at the block's late clock arrival for setup at the inputs and hold at 
 outputs, and at the early arrival for the other two, so with the fill bounded it allows
 them anywhere from the early arrival without fill to the late arrival with grounded fill.
 Every port meets its budget at every corner. The table gives the worst slack of each
-interface with the fill bounded (handoff-05) and, in brackets, release 1.2's figure
+interface with the fill bounded (handoff-06) and, in brackets, release 1.2's figure
 without fill (ns, handoff-04).
 
 .. list-table::
@@ -608,89 +608,91 @@ without fill (ns, handoff-04).
    * - ``s_axis_*`` in
      - ``clk``
      - 2.9
-     - 1.006 (1.322)
-     - 2.086 (2.280)
-     - 2.892 (3.008)
-     - 0.239 (0.427)
-     - 0.075 (0.193)
-     - 0.079 (0.150)
+     - 1.178 (1.322)
+     - 2.193 (2.280)
+     - 2.957 (3.008)
+     - 0.403 (0.427)
+     - 0.178 (0.193)
+     - 0.142 (0.150)
    * - ``s_axis_tready``
      - ``clk``
      - 2.9
-     - 2.097 (2.433)
-     - 2.892 (3.090)
-     - 3.427 (3.543)
-     - 0.876 (1.042)
-     - 0.410 (0.511)
-     - 0.248 (0.312)
+     - 2.256 (2.433)
+     - 2.989 (3.090)
+     - 3.485 (3.543)
+     - 1.019 (1.042)
+     - 0.497 (0.511)
+     - 0.303 (0.312)
    * - ``m_axis_*`` out
      - ``clk``
      - 3.3
-     - 2.485 (2.725)
-     - 2.918 (3.063)
-     - 3.242 (3.333)
-     - 0.166 (0.331)
-     - 0.040 (0.142)
-     - 0.046 (0.110)
+     - 2.665 (2.725)
+     - 3.031 (3.063)
+     - 3.315 (3.333)
+     - 0.310 (0.331)
+     - 0.129 (0.142)
+     - 0.102 (0.110)
    * - ``m_axis_tready``
      - ``clk``
      - 3.3
-     - 0.859 (1.116)
-     - 1.895 (2.048)
-     - 2.645 (2.738)
-     - 0.315 (0.504)
-     - 0.110 (0.229)
-     - 0.080 (0.156)
+     - 1.026 (1.116)
+     - 1.996 (2.048)
+     - 2.708 (2.738)
+     - 0.479 (0.504)
+     - 0.213 (0.229)
+     - 0.146 (0.156)
    * - ``s_axil_*`` in
      - ``axil_clk``
      - 7.3
-     - 3.847 (3.950)
-     - 4.993 (5.052)
-     - 5.772 (5.808)
-     - 0.323 (0.381)
-     - 0.158 (0.193)
-     - 0.101 (0.122)
+     - 3.897 (3.950)
+     - 5.023 (5.052)
+     - 5.790 (5.808)
+     - 0.374 (0.381)
+     - 0.189 (0.193)
+     - 0.120 (0.122)
    * - ``s_axil_*`` out
      - ``axil_clk``
      - 7.3
-     - 5.408 (5.584)
-     - 6.045 (6.143)
-     - 6.435 (6.489)
-     - 0.264 (0.322)
-     - 0.121 (0.156)
-     - 0.076 (0.097)
+     - 5.478 (5.584)
+     - 6.087 (6.143)
+     - 6.459 (6.489)
+     - 0.315 (0.322)
+     - 0.152 (0.156)
+     - 0.095 (0.097)
    * - ``bist_*`` in
      - ``clk``
      - 3.6
-     - 1.054 (1.366)
-     - 1.921 (2.101)
-     - 2.507 (2.620)
-     - 0.131 (0.287)
-     - 0.033 (0.129)
-     - 0.052 (0.108)
+     - 1.236 (1.366)
+     - 2.029 (2.101)
+     - 2.574 (2.620)
+     - 0.274 (0.287)
+     - 0.121 (0.129)
+     - 0.104 (0.108)
    * - ``bist_dout``
      - ``clk``
      - 3.6
-     - 1.623 (1.870)
-     - 2.348 (2.494)
-     - 2.828 (2.899)
-     - 0.173 (0.338)
-     - 0.025 (0.126)
-     - 0.021 (0.085)
+     - 1.841 (1.870)
+     - 2.478 (2.494)
+     - 2.893 (2.899)
+     - 0.316 (0.338)
+     - 0.113 (0.126)
+     - 0.077 (0.085)
    * - ``scan_out``
      - both
      - 2.0
-     - 3.092 (3.350)
-     - 3.803 (3.963)
-     - 4.281 (4.381)
-     - 0.516 (0.683)
-     - 0.204 (0.306)
-     - 0.119 (0.183)
+     - 3.288 (3.350)
+     - 3.928 (3.963)
+     - 4.366 (4.381)
+     - 0.660 (0.683)
+     - 0.293 (0.306)
+     - 0.175 (0.183)
 
-The worst setup slack is on ``m_axis_tready`` (+0.859 ns at slow, +1.116 ns without fill),
+The worst setup slack is on ``m_axis_tready`` (+1.026 ns at slow, +1.116 ns without fill),
 whose paths end at the report FIFO's output fields, and the worst hold slack on
-``bist_dout[62]`` (+0.021 ns at fast, +0.085 ns without fill, handoff-05). At typical
-``bist_dout[62]`` keeps +0.025 ns and the memory-test inputs +0.033 ns.
+``bist_dout[62]`` (+0.077 ns at fast, +0.085 ns without fill, handoff-06). At typical
+``bist_dout[62]`` keeps +0.113 ns and the memory-test inputs +0.121 ns. With release 1.2's
+fill the bounded views gave +0.859 and +0.021 ns on the same ports (handoff-05), because
+that fill delayed the late clock arrival by up to 163 ps.
 The route-04 views gave +0.777 ns on the same port and +0.043 ns on ``m_axis_tdata[37]``
 (handoff-03). The netlist of route-04, timed on the router's extraction
 with the stand-alone constraints, read every port within 14 ps of the timing models
@@ -701,8 +703,8 @@ with the stand-alone constraints, read every port within 14 ps of the timing mod
 
 The same check reads each shift-mode model with both clocks at 50 MHz, ``test_mode`` high,
 the scan ports at 2.0 ns and every other port at its functional budget. Every port meets
-its budget at every corner (ns, fill bounded, handoff-05, and in brackets without fill,
-handoff-04).
+its budget at every corner (ns, fill bounded, handoff-06, and in brackets release 1.2's
+figure without fill, handoff-04).
 
 .. list-table::
    :header-rows: 1
@@ -718,39 +720,40 @@ handoff-04).
      - hold fast
    * - ``scan_in``
      - both
-     - 16.022 (16.267)
-     - 16.705 (16.850)
-     - 17.129 (17.215)
-     - 0.275 (0.443)
-     - 0.089 (0.186)
-     - 0.065 (0.126)
+     - 16.214 (16.267)
+     - 16.820 (16.850)
+     - 17.200 (17.215)
+     - 0.433 (0.443)
+     - 0.180 (0.186)
+     - 0.123 (0.126)
    * - ``scan_en``
      - both
-     - 13.015 (13.277)
-     - 14.659 (14.810)
-     - 15.844 (15.935)
-     - 0.656 (0.774)
-     - 0.282 (0.366)
-     - 0.169 (0.221)
+     - 13.155 (13.277)
+     - 14.740 (14.810)
+     - 15.893 (15.935)
+     - 0.767 (0.774)
+     - 0.359 (0.366)
+     - 0.217 (0.221)
    * - ``scan_out``
      - both
-     - 15.819 (16.078)
-     - 16.530 (16.690)
-     - 17.008 (17.109)
-     - 0.516 (0.683)
-     - 0.204 (0.306)
-     - 0.119 (0.183)
+     - 16.015 (16.078)
+     - 16.655 (16.690)
+     - 17.093 (17.109)
+     - 0.660 (0.683)
+     - 0.293 (0.306)
+     - 0.175 (0.183)
    * - other ports
      - both
-     - 9.302 (9.405)
-     - 10.448 (10.507)
-     - 11.227 (11.262)
-     - 0.131 (0.287)
-     - 0.025 (0.126)
-     - 0.021 (0.085)
+     - 9.352 (9.405)
+     - 10.478 (10.507)
+     - 11.245 (11.262)
+     - 0.274 (0.287)
+     - 0.113 (0.126)
+     - 0.077 (0.085)
 
 The other ports keep the hold slack of the functional mode, since the shift mode changes
-only the clock period and the scan muxes. The resets have no budget, since they are asynchronous. Ports that carry nothing
+only the clock period and the scan muxes. The resets have no budget, since they are
+asynchronous. Ports that carry nothing
 (sample bits outside I and Q, reserved report bits, the protection and strobe inputs,
 write data above bit 9, and the response codes) have no arc.
 
