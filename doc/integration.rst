@@ -483,11 +483,11 @@ constraints assume at the pin, and it is the figure that the chip's tree should 
 Early and late are the means of the same flops' early arrival without fill and late
 arrival with grounded fill, with the 5% derates. Release 1.2's late means without fill
 were 1.971, 1.284 and 0.846 ns for ``clk`` and 1.996, 1.254 and 0.845 ns for ``axil_clk``
-(handoff-04), and the unfilled means of this layout equal release 1.2's within 0.1 ps. The
-designed fill keeps off the clock wires, so grounded fill delays the late ``clk`` arrival
-by up to 21 ps, where release 1.2's fill delayed it by 163 ps (handoff-05). The earliest
-arrivals of ``clk`` are the SRAM clock pins, which the tree takes early for their hold. The
-last column is sign-off's figure (signoff-10), which the views' means without fill follow
+(handoff-04), and the unfilled means of this layout equal release 1.2's to the
+picosecond. The designed fill keeps off the clock wires, so grounded fill delays the late
+``clk`` arrival by up to 21 ps, where release 1.2's fill delayed it by 163 ps
+(handoff-05). The earliest arrivals of ``clk`` are the SRAM clock pins, which the tree
+takes early for their hold. The last column is sign-off's figure (signoff-10), which the views' means without fill follow
 within 2.9 ps.
 
 The block's tree delays ``axil_clk`` to the mean arrival of the ``clk`` registers (runs
