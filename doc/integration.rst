@@ -16,11 +16,12 @@ routed stages and the ECO time and repair on OpenROAD's extraction of the DEF (r
 so the ECO adds 12 cells where release 1.2's added 19, and the layout differs from release
 1.2 only in those cells (50,972 placed cells, 931,665 um2 of cell area). The fill is the
 designed fill of run fill-04 (attempt c2). The make signoff run on this layout is
-signoff-10, in which every sign-off check passed on the filled GDS except the one that
-compares the committed views with the rebuilt ones, since the views committed then were
-release 1.2's. The views, which bound the block's fill, and their checks come from run
-handoff-06, made in the same build, and the integration trial passed on them. Views rebuilt
-from a later layout or fill replace these figures, and ``make handoff`` prints them again.
+signoff-10. Every sign-off check passed in it, DRC and LVS on the filled GDS, except the
+one that compares the committed views with the rebuilt ones, since the views committed
+then were release 1.2's. The views, which bound the block's fill, and their checks come
+from run handoff-06, made in the same build, and the integration trial passed on them.
+Views rebuilt from a later layout or fill replace these figures, and ``make handoff``
+prints them again.
 
 Views
 -----
@@ -283,12 +284,12 @@ sign-off's figure to within 0.001 mW. Release 1.2's fill added 1.23 mW (run fill
 Activ, GatPoly and Metal1 to TopMetal1 in its top cell, drawn after the ECO stage with the
 kit's fill rules (specification, section Floorplan), and the kit's density rules pass over
 the block on every layer but TopMetal2 (``make drc-density`` in signoff-10). The block has
-no shape on TopMetal2, so the chip's fill must cover it there. On every other layer the chip's fill must keep off
-the block's outline, because the block's fill already meets the minimums and its spacings
-to the outline assume that nothing is drawn inside it. The block's fill keeps its spacing
-to other shapes (0.42 um on Metal1 to Metal5, 3.0 um on TopMetal1, 1.1 um on Activ and
-GatPoly) from the die edge too, so the chip's wiring may run up to the outline. No density
-waiver is needed for the block.
+no shape on TopMetal2, so the chip's fill must cover it there. On every other layer the
+chip's fill must keep off the block's outline, because the block's fill already meets the
+minimums and its spacings to the outline assume that nothing is drawn inside it. The
+block's fill keeps its spacing to other shapes (0.42 um on Metal1 to Metal5, 3.0 um on
+TopMetal1, 1.1 um on Activ and GatPoly) from the die edge too, so the chip's wiring may
+run up to the outline. No density waiver is needed for the block.
 
 The metal fill is designed for its cost to the block's nets (run fill-04, attempt c2). It
 keeps up to 2.0 um from signal wires where the room allows and fills each layer to a
@@ -483,12 +484,12 @@ constraints assume at the pin, and it is the figure that the chip's tree should 
 Early and late are the means of the same flops' early arrival without fill and late
 arrival with grounded fill, with the 5% derates. Release 1.2's late means without fill
 were 1.971, 1.284 and 0.846 ns for ``clk`` and 1.996, 1.254 and 0.845 ns for ``axil_clk``
-(handoff-04), and the unfilled means of this layout equal release 1.2's to the
-picosecond. The designed fill keeps off the clock wires, so grounded fill delays the late
-``clk`` arrival by up to 21 ps, where release 1.2's fill delayed it by 163 ps
-(handoff-05). The earliest arrivals of ``clk`` are the SRAM clock pins, which the tree
-takes early for their hold. The last column is sign-off's figure (signoff-10), which the views' means without fill follow
-within 2.9 ps.
+(handoff-04), and the unfilled means of this layout equal release 1.2's to the picosecond.
+The designed fill keeps off the clock wires, so grounded fill delays the late ``clk``
+arrival by up to 21 ps, where release 1.2's fill delayed it by 163 ps (handoff-05). The
+earliest arrivals of ``clk`` are the SRAM clock pins, which the tree takes early for their
+hold. The last column is sign-off's figure (signoff-10), which the views' means without
+fill follow within 2.9 ps.
 
 The block's tree delays ``axil_clk`` to the mean arrival of the ``clk`` registers (runs
 cts-01 and cts-02), so the two clocks reach their registers together and the paths between
