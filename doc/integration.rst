@@ -16,12 +16,13 @@ routed stages and the ECO time and repair on OpenROAD's extraction of the DEF (r
 so the ECO adds 12 cells where release 1.2's added 19, and the layout differs from release
 1.2 only in those cells (50,972 placed cells, 931,665 um2 of cell area). The fill is the
 designed fill of run fill-04 (attempt c2). The make signoff run on this layout is
-signoff-10. Every sign-off check passed in it, DRC and LVS on the filled GDS, except the
-one that compares the committed views with the rebuilt ones, since the views committed
-then were release 1.2's. The views, which bound the block's fill, and their checks come
-from run handoff-06, made in the same build, and the integration trial passed on them.
-Views rebuilt from a later layout or fill replace these figures, and ``make handoff``
-prints them again.
+signoff-10. Its first sign-off run failed only the check that compares the committed views
+with the rebuilt ones, since the views committed then were release 1.2's. With the views
+of handoff-06 committed, sign-off with record passed every check, DRC and LVS on the
+filled GDS included (SIGNOFF PASS). The views, which bound the block's fill, and their
+checks come from run handoff-06, made in the same build, and the integration trial passed
+on them. Views rebuilt from a later layout or fill replace these figures, and
+``make handoff`` prints them again.
 
 Views
 -----
@@ -266,7 +267,7 @@ own, at a 38 um pitch across each macro.
 
 **IR drop.** The block's own share of the static drop is the specification's 2% per rail.
 Sign-off measured 0.071% (0.85 mV) on ``VDD`` and 0.087% (1.05 mV) on ``VSS``, with ideal
-supplies on all 28 straps of each rail (signoff-08). Both worst points lie on the same
+supplies on all 28 straps of each rail (signoff-10). Both worst points lie on the same
 ``clk`` tree buffer (``clkbuf_4_2_0_clk``) near (621, 531) um. The drop of the chip's grid
 up to the straps adds to it, so the chip's grid may use its own budget less the block's 2%.
 
@@ -558,7 +559,7 @@ shift-mode models (``bdet_shift_*.lib``), which are written from the shift const
 with ``test_mode`` held high and ``scan_en`` left free. ``scan_en`` changes between shift
 and capture, so the models give it setup and hold arcs to every scan mux at the shift
 clock, while ``test_mode`` is static through a test and has no arc. Sign-off's shift mode
-holds both high (setup +1.151 ns at slow, hold +0.106 ns at fast, signoff-08).
+holds both high (setup +1.146 ns at slow, hold +0.106 ns at fast, signoff-10).
 
 Memory test
 -----------
@@ -793,19 +794,16 @@ What sign-off did not check
   On the filled GDS the density rules pass except TopMetal2's global minimum (TM2.c), which
   the chip's fill must meet (``make drc-density`` in signoff-10, see Fill under Supply).
   The extra rules gave no marker on the unfilled route-01 and route-04 layouts (decks-01,
-  decks-02), nor on the filled GDS of release 1.2 (decks-03). They were not run on the GDS
-  of release 1.3.
+  decks-02), nor on the filled GDS of release 1.2 (decks-03). Sign-off did not run them
+  on the GDS of release 1.3 in signoff-10.
 * Fill is timed by our own scripts, bounded by the extractions without fill and with the
   fill grounded (signoff-10, handoff-06), not by sign-off. Floating fill was not extracted,
   which stands in ``signoff/pending`` with the bounds.
 * The drop is static, with ideal supplies on the TopMetal1 straps, and the power has no
   glitches.
 * The block's views were not checked by the sign-off command beyond their equality with
-  the rebuilt ones. In signoff-10 that check failed on the six timing models, because the
-  views committed then were release 1.2's. The views of handoff-06 were committed after
-  the run and are byte-equal to the build's, but sign-off's check was not run on them in
-  signoff-10. The parasitics check above compares them with sign-off's extraction and clock
-  arrival.
+  the rebuilt ones. The parasitics check above compares them with sign-off's extraction
+  and clock arrival.
 * The synthesized block has 40,416 standard cells against the estimated 31,000 (run
   synth-lanes6, counted again in signoff-10), which stands in ``signoff/pending`` as a
   departure from the specification's targets.
