@@ -16,7 +16,10 @@ which covers the ECO's DEF and the fill shapes, in the build of run signoff-10 (
 3349e51), with early paths on the unfilled extraction and late paths on the grounded-fill
 extraction as in handoff-05. ``make copy-views`` put the abstract and the six timing
 models into ``views/`` (commit 01a74c3). They are byte-equal to the build's, and the
-abstract is byte-equal to that of handoff-04.
+abstract is byte-equal to that of handoff-04. Sign-off's check of the committed views
+against the rebuilt ones failed in the first sign-off run of signoff-10, because
+``views/`` still held release 1.2's models at commit 3349e51, and passed (7 of 7) in its
+run with record on commit 01a74c3.
 
 Results
 -------
@@ -108,10 +111,6 @@ for this layout without fill. The late arrival without fill was not recorded aga
 Not checked
 -----------
 
-* Sign-off's check of the committed views against the rebuilt ones failed in signoff-10 on
-  the six timing models, because ``views/`` still held release 1.2's at commit 3349e51.
-  The copies of commit 01a74c3 are byte-equal to the build's, but the check was not run
-  again on them in this run.
 * The model writer's treatment of the SPEF pair was compared arc by arc in handoff-05 on
   release 1.2's fill, and that comparison was not repeated.
 * The timing models were not timed against the netlist with the SPEF pair, and the chip
