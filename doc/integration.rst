@@ -794,8 +794,8 @@ What sign-off did not check
   On the filled GDS the density rules pass except TopMetal2's global minimum (TM2.c), which
   the chip's fill must meet (``make drc-density`` in signoff-10, see Fill under Supply).
   The extra rules gave no marker on the unfilled route-01 and route-04 layouts (decks-01,
-  decks-02), nor on the filled GDS of release 1.2 (decks-03). Sign-off did not run them
-  on the GDS of release 1.3 in signoff-10.
+  decks-02), nor on the filled GDS of release 1.2 (decks-03), nor on the filled GDS of
+  release 1.3 (decks-04, 862 rules, fill width and spacing included).
 * Fill is timed by our own scripts, bounded by the extractions without fill and with the
   fill grounded (signoff-10, handoff-06), not by sign-off. Floating fill was not extracted,
   which stands in ``signoff/pending`` with the bounds.

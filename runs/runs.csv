@@ -58,3 +58,4 @@ signoff-10,2026-12-24,3349e51 make signoff: rc-02 layout with the designed fill 
 handoff-06,2026-12-24,01a74c3 views of the release 1.3 layout (rc-02 ECO and fill-04 attempt c2 fill) bounding the fill; built in signoff-10's build,handoff,6,50972,51.2,1.026,0.000,0.274,0.077,,,0,931665,slack columns are the worst port slack from the views (boundary check); handoff-04 without fill gave +1.116 +0.287 +0.085 and handoff-05 +0.859 +0.131 +0.021; boundary check passes in both modes at every corner; trial passes; parasitics check passes on both SPEF kinds (arrivals within 2.9 ps); sign-off's rebuilt check passes on the committed views (signoff-10 with record; 7 of 7)
 release-05,2026-12-24,d5d20b7 signoff --release on the signoff-10 layout,release,6,50972,51.2,0.822,0.000,0.291,0.106,,,0,931665,SIGNOFF PASS (31 checks); mutants 11 and 12 survive at a release (extra benches not counted); extra DRC rules and density left out by the release bars (runs signoff-10 and decks-04)
 signoff-11,2026-12-24,make signoff and make handoff from a clean clone of d5d20b7,signoff,6,50972,51.2,0.822,0.000,0.291,0.106,0,45,0,931665,SIGNOFF PASS with record (31 checks); density only TM2.c; fill capacitance timing setup loss and power checks; scan flush; reset state; boundary; trial; parasitics; every bad input; DEF GDS and netlist byte-equal to signoff-10; views equal the committed ones; 49 min
+decks-04,2026-12-24,3349e51 the kit's extra DRC rules on a copy of signoff-10's filled GDS (signoff --only drc with extra_rules on two cores),drc,6,50972,51.2,,,,,,,0,931665,862 rules and no marker; fill width and fill spacing rules included; 4828 s

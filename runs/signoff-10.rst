@@ -65,5 +65,5 @@ shift  fast   +3.412           +3.379           +0.100
 
 The scan flush through all eight chains, the four-state reset check, the abstract and
 boundary checks, the integration trial and the parasitics check passed, and every bad input
-was rejected. The kit's extra DRC rules were run apart on a copy of the same GDS (run
-decks-04).
+was rejected. The kit's extra DRC rules ran apart on a copy of the same GDS and gave no
+marker (run decks-04).
