@@ -951,10 +951,115 @@ Clocking
 ``clk`` (137.5 MHz, 7.2727 ns) and ``axil_clk`` (68.75 MHz, 14.5454 ns) are a synchronous
 pair from one source, with the rising edges of ``axil_clk`` on every other rising edge of
 ``clk``. They are timed together, with 0.1 ns of pin-to-pin skew added to the uncertainty of
-the paths that cross. Each tree starts at its south pin. The transform's delay lines run
-on clocks gated by ``sg13g2_slgcp_1`` with the test enable on ``scan_en``. In shift mode both
-clocks run at 50 MHz. There are eight scan chains, stitched by location after global
-placement, chain 7 on ``axil_clk`` and the others on ``clk``.
+the paths that cross. Each tree starts at its south pin. In shift mode both clocks run at
+50 MHz. There are eight scan chains, stitched by location after global placement, chain 7
+on ``axil_clk`` and the others on ``clk``.
+
+**Clock gating.** Most of the datapath takes a new value once per four-cycle slot or less,
+so a register bank that is clocked in every cycle spends three clock edges in four holding
+its value, and its hold multiplexer switches with it. Such banks run on a gated branch of
+``clk`` instead. The rules are these:
+
+* Every gate is the clock gate wrapper (``bdet_clock_gate``) around the kit's
+  ``sg13g2_slgcp_1``. Its test enable is ``scan_en``, so in shift mode every gate is open and
+  every register stays on its chain.
+* A bank is the set of registers of one unit that load under one condition. Its enable is
+  exactly the condition under which any of its registers may change, so the gated bank
+  takes the same value as the ungated one at every edge, and its always block loses the
+  branch that held the value.
+* The enable is a register output or a decode of registers of the cycle before the edge
+  (stage bits, item valids, pointers). It is low from the moment ``rst_n`` falls, because
+  those registers reset asynchronously to 0.
+* ``restart`` resets to 1, so it cannot enable a gate. A bank that ``restart`` clears takes
+  ``clear_enable`` instead, a register of the control unit that equals ``restart`` in every
+  cycle except during reset and in the first cycle after it. The bank then holds its reset
+  value, which equals the value that ``restart`` would clear it to, and every item valid is
+  still low in that cycle.
+* A gate is worth its cost from eight registers on an enable that is high in one cycle of
+  four or less. Below that the gate cell and its leaf buffer take about as much power as
+  the edges saved, and the register keeps its multiplexer. The figures behind this are in
+  run power-01.
+
+These banks stay on the free-running clock:
+
+* item and stage valid shift registers, the slot phase, and every one-bit flag, because
+  they change in most cycles or are too small;
+* multiplier operand, product and sum pipelines that take a new value in each cycle of the
+  slot (polyphase filter, twiddle multipliers, correlator, combiner lanes);
+* the reset synchronizers and the ``bist_en`` stages;
+* the 59 registers on ``axil_clk``, whose port logic loads in most ``axil_clk`` cycles of a
+  register access and which are too few to pay for a gate.
+
+.. list-table:: Gated register banks
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - unit
+     - banks
+     - enable
+   * - transform
+     - delay lines and outputs of the six butterflies
+     - item pulse of each stage
+   * - combiner
+     - window body and offset flags
+     - ``entry_shift``
+   * - combiner
+     - window heads
+     - ``entry_shift``, or the prefetch beyond subband 63
+   * - combiner
+     - result subband, metric and track
+     - their stage valid
+   * - magnitude store
+     - item, address and segment rotation registers
+     - ``mag_valid`` and the item stages
+   * - CFAR
+     - sliding window and cell line
+     - ``stage[7]``
+   * - CFAR
+     - group assembly, item context, column sums, reference sums, threshold and decision
+       registers, row configuration
+     - ``metric_valid``, the return tag or the stage that loads each
+   * - clustering
+     - hit registers, touch and pair registers, the table lines, each entry's best hit and
+       ages, the closed buffer, the report word
+     - the cell stage that loads each, ``target`` per entry, the row end
+   * - report FIFO
+     - each entry and the output register
+     - push to that entry, pop
+   * - counters
+     - each 32-bit counter, the configuration shadows
+     - its pulse or a clear, ``shadow_load``
+   * - correlator
+     - item, state and final registers
+     - ``bin_valid`` and the stage that loads each
+   * - polyphase filter
+     - sample and address registers, coefficient index, branch sums and outputs
+     - ``sample_valid`` and the stages that load each
+   * - transform
+     - twiddle value and weight registers, output registers, positions
+     - ``in_valid``, ``step[7]``, the item pulses
+   * - SRAM wrappers
+     - read data register
+     - the read of the cycle before
+
+**Gates in the tree.** A gate is placed by the placer among the registers that it drives,
+and the tree builder hangs it on the ``clk`` tree like a register and builds a subtree of
+eight-register leaves below it. The register clock pins behind a gate must arrive with the
+rest of ``clk``: the builder balances the gate's own insertion delay and that of its
+subtree against the free branches, and the tree stage reports the mean arrival of the
+gated and the free registers at slow and fast. The enable reaches the gate's latch, which
+closes at the rising edge of the gate's own clock pin. That pin is earlier than the
+registers' clock by the delay of the subtree below the gate (about 0.5 ns at slow), so the
+enable path has the period less that delay, less the setup uncertainty and the gate's
+setup time. The enables are one or two cells from a register, so the budget leaves several
+nanoseconds. Sign-off times it as the clock gating check at every corner.
+
+**Scan.** In shift mode ``scan_en`` opens every gate through its test enable, which the
+latch samples while the clock is low, so the first shift edge after ``scan_en`` rises
+already reaches every register. In capture (``scan_en`` low, ``test_mode`` high) each gate
+follows its functional enable, whose registers are on the chains, so the captured values
+are those of the gated design. ``scan_en`` is timed in shift mode to the test enable of
+every gate as to any register.
 
 **SRAM hold.** The hold constraints of the SRAM inputs, read from the kit's Liberty files
 at a clock and data transition of 0.107 ns (the larger of rise and fall), are:
