@@ -88,6 +88,7 @@ bdet_reset_sync u_axil_reset_clk_sync (
 // CONTROL
 wire       bist_mode;
 wire       restart;
+wire       clear_enable;
 wire       sweep;
 wire [7:0] sweep_address;
 wire       running;
@@ -101,6 +102,7 @@ bdet_control u_control (
     .bist_en        (bist_en),
     .bist_mode      (bist_mode),
     .restart        (restart),
+    .clear_enable   (clear_enable),
     .sweep          (sweep),
     .sweep_address  (sweep_address),
     .running        (running),
@@ -121,6 +123,8 @@ bdet_input u_input (
     .clk            (clk),
     .rst_n          (clk_reset_n),
     .restart        (restart),
+    .clear_enable   (clear_enable),
+    .scan_en        (scan_en),
     .running_next   (running_next),
     .bist_hold_next (bist_hold_next),
     .s_axis_tdata   (s_axis_tdata),
@@ -186,6 +190,8 @@ bdet_polyphase u_polyphase (
     .clk                    (clk),
     .rst_n                  (clk_reset_n),
     .restart                (restart),
+    .clear_enable           (clear_enable),
+    .scan_en                (scan_en),
     .hold                   (hold),
     .sample_valid           (sample_valid),
     .sample_i               (sample_i),
@@ -217,6 +223,7 @@ bdet_transform u_transform (
     .clk             (clk),
     .rst_n           (clk_reset_n),
     .restart         (restart),
+    .clear_enable    (clear_enable),
     .scan_en         (scan_en),
     .branch_valid    (branch_valid),
     .branch_re       (branch_re),
@@ -240,6 +247,8 @@ bdet_correlator u_correlator (
     .clk                    (clk),
     .rst_n                  (clk_reset_n),
     .restart                (restart),
+    .clear_enable           (clear_enable),
+    .scan_en                (scan_en),
     .hold                   (hold),
     .bin_valid              (bin_valid),
     .bin_re                 (bin_re),
@@ -278,6 +287,7 @@ bdet_combiner #(
     .clk                        (clk),
     .rst_n                      (clk_reset_n),
     .restart                    (restart),
+    .clear_enable               (clear_enable),
     .scan_en                    (scan_en),
     .hold                       (hold),
     .mag_valid                  (mag_valid),
@@ -327,6 +337,7 @@ bdet_cfar u_cfar (
     .clk                 (clk),
     .rst_n               (clk_reset_n),
     .restart             (restart),
+    .clear_enable        (clear_enable),
     .scan_en             (scan_en),
     .hold                (hold),
     .metric_valid        (metric_valid),
@@ -367,6 +378,8 @@ bdet_cluster u_cluster (
     .clk                (clk),
     .rst_n              (clk_reset_n),
     .restart            (restart),
+    .clear_enable       (clear_enable),
+    .scan_en            (scan_en),
     .cell_valid         (cell_valid),
     .cell_hit           (cell_hit),
     .cell_metric        (cell_metric),
@@ -386,6 +399,7 @@ wire dropped_pulse;
 bdet_report_fifo u_report_fifo (
     .clk           (clk),
     .rst_n         (clk_reset_n),
+    .scan_en       (scan_en),
     .report_valid  (report_valid),
     .report_data   (report_data),
     .m_axis_tdata  (m_axis_tdata),
@@ -445,6 +459,7 @@ bdet_registers #(
 bdet_counters u_counters (
     .clk                  (clk),
     .rst_n                (clk_reset_n),
+    .scan_en              (scan_en),
     .axil_reset_n         (axil_reset_clk_n),
     .detect_enable        (detect_enable),
     .report_enable        (report_enable),

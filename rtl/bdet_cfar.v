@@ -3,6 +3,7 @@ module bdet_cfar (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        restart,
+    input  wire        clear_enable,      // restart, but low in reset and the cycle after it
     input  wire        hold,
     input  wire        scan_en,
 

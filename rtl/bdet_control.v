@@ -5,6 +5,7 @@ module bdet_control (
     input  wire       bist_en,
     output wire       bist_mode,      // A_BIST_EN of every SRAM
     output reg        restart,
+    output reg        clear_enable,   // restart, but low in reset and the cycle after it
     output reg        sweep,
     output reg  [7:0] sweep_address,
     output reg        running,
@@ -58,6 +59,18 @@ always @(posedge clk or negedge rst_n) begin
             sweep         <= ~sweep_last;
             sweep_address <= sweep_address + 8'd1;
         end
+    end
+end
+
+// CLEAR ENABLE
+// restart resets to 1 and so cannot enable a clock gate. This copy takes the same next value,
+// bist_hold_next, but resets to 0. The cleared banks already hold their reset values in the
+// one cycle after reset where the two differ.
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        clear_enable <= 1'b0;
+    end else begin
+        clear_enable <= bist_hold_next;
     end
 end
 

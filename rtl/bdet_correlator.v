@@ -3,6 +3,8 @@ module bdet_correlator (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        restart,
+    input  wire        clear_enable,      // restart, but low in reset and the cycle after it
+    input  wire        scan_en,
     input  wire        hold,
 
     input  wire        bin_valid,

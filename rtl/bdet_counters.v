@@ -2,6 +2,7 @@
 module bdet_counters (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        axil_reset_n,          // axil_clk domain reset, released on clk
 
     // configuration from axil_clk

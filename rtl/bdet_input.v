@@ -3,6 +3,8 @@ module bdet_input (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        restart,
+    input  wire        clear_enable,      // restart, but low in reset and the cycle after it
+    input  wire        scan_en,
     input  wire        running_next,
     input  wire        bist_hold_next,
 

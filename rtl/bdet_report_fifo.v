@@ -2,6 +2,7 @@
 module bdet_report_fifo (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire        report_valid,
     input  wire [63:0] report_data,
