@@ -190,6 +190,7 @@ bdet_sram #(
 ) u_rows (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .read(access_read),
     .read_address(access_address),
     .write(access_write),

@@ -78,6 +78,8 @@ bdet_magnitude_store u_store (
     .clk(clk),
     .rst_n(rst_n),
     .restart(restart),
+    .clear_enable(clear_enable),
+    .scan_en(scan_en),
     .hold(hold),
     .mag_valid(mag_valid),
     .mag(mag),

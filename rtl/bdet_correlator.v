@@ -116,6 +116,7 @@ bdet_sram #(
 ) u_history (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .read(history_read),
     .read_address({bin_subband, frame[2:1]}),
     .write(history_write),
@@ -146,6 +147,7 @@ bdet_sram #(
 ) u_state (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .read(state_read),
     .read_address(bin_subband),
     .write(state_write),

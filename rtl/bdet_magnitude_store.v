@@ -3,6 +3,8 @@ module bdet_magnitude_store (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         restart,
+    input  wire         clear_enable,       // restart, but low in reset and the cycle after it
+    input  wire         scan_en,
     input  wire         hold,
 
     input  wire         mag_valid,
@@ -182,6 +184,7 @@ generate
         ) u_sram (
             .clk(clk),
             .rst_n(rst_n),
+            .scan_en(scan_en),
             .read(read_request),
             .read_address(read_address),
             .write(write_select[macro] & ~hold),

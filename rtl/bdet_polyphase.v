@@ -85,6 +85,7 @@ bdet_sram #(
 ) u_history (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .read(history_read),
     .read_address(history_read_address),
     .write(history_write),

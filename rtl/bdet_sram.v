@@ -6,6 +6,7 @@ module bdet_sram #(
 ) (
     input  wire                 clk,
     input  wire                 rst_n,
+    input  wire                 scan_en,
 
     input  wire                 read,            // read request
     input  wire [ADDR_BITS-1:0] read_address,
