@@ -79,11 +79,22 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
-always @(posedge clk or negedge rst_n) begin
+// The enable uses s_axis_tvalid in its own cycle, so the input delay of the port also
+// bounds the enable path of this gate.
+wire sample_clk;
+
+bdet_clock_gate u_sample_gate (
+    .clk(clk),
+    .enable(accept),
+    .test_enable(scan_en),
+    .gated_clk(sample_clk)
+);
+
+always @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
         sample_i <= 12'd0;
         sample_q <= 12'd0;
-    end else if (accept) begin
+    end else begin
         sample_i <= s_axis_tdata[11:0];
         sample_q <= s_axis_tdata[27:16];
     end
