@@ -27,10 +27,10 @@ function [WIDTH-1:0] pack;
 endfunction
 
 // STORAGE
-reg [WIDTH-1:0] entry [0:3];
-reg [1:0]       write_pointer;
-reg [1:0]       read_pointer;
-reg [2:0]       count;
+wire [WIDTH-1:0] entry [0:3];
+reg  [1:0]       write_pointer;
+reg  [1:0]       read_pointer;
+reg  [2:0]       count;
 
 wire full = (count == 3'd4);
 wire push = report_valid & ~full;
@@ -56,16 +56,30 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
-always @(posedge clk or negedge rst_n) begin : storage_write
-    integer index;
-    if (!rst_n) begin
-        for (index = 0; index < 4; index = index + 1) begin
-            entry[index] <= {WIDTH{1'b0}};
+genvar index;
+generate
+    for (index = 0; index < 4; index = index + 1) begin : g_entry
+        reg [WIDTH-1:0] data;
+        wire            entry_clk;
+
+        assign entry[index] = data;
+
+        bdet_clock_gate u_entry_gate (
+            .clk(clk),
+            .enable(push & (write_pointer == index)),
+            .test_enable(scan_en),
+            .gated_clk(entry_clk)
+        );
+
+        always @(posedge entry_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                data <= {WIDTH{1'b0}};
+            end else begin
+                data <= pack(report_data);
+            end
         end
-    end else if (push) begin
-        entry[write_pointer] <= pack(report_data);
     end
-end
+endgenerate
 
 // OUTPUT REGISTER
 reg [WIDTH-1:0] output_fields;
@@ -80,10 +94,21 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
-always @(posedge clk or negedge rst_n) begin
+// The enable uses m_axis_tready in its own cycle, so the input delay of the port also
+// bounds the enable path of this gate.
+wire output_clk;
+
+bdet_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(pop),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+);
+
+always @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
         output_fields <= {WIDTH{1'b0}};
-    end else if (pop) begin
+    end else begin
         output_fields <= entry[read_pointer];
     end
 end
