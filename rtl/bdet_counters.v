@@ -36,6 +36,8 @@ module bdet_counters (
 );
 
 // CONFIGURATION SHADOWS
+// These stay on the free-running clock. shadow_load is high whenever running is low, in
+// reset as well, so it cannot enable a clock gate.
 wire shadow_load = frame_start | ~running;
 
 always @(posedge clk or negedge rst_n) begin
@@ -73,62 +75,116 @@ end
 wire clear = clear_request & axil_reset_n;
 
 // COUNTERS
-always @(posedge clk or negedge rst_n) begin
+wire sample_clk;
+
+bdet_clock_gate u_sample_gate (
+    .clk(clk),
+    .enable(clear | sample_pulse),
+    .test_enable(scan_en),
+    .gated_clk(sample_clk)
+);
+
+always @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
         sample_count <= 32'd0;
     end else if (clear) begin
         sample_count <= 32'd0;
-    end else if (sample_pulse) begin
+    end else begin
         sample_count <= sample_count + 32'd1;
     end
 end
 
-always @(posedge clk or negedge rst_n) begin
+wire time_step_clk;
+
+bdet_clock_gate u_time_step_gate (
+    .clk(clk),
+    .enable(clear | time_step_pulse),
+    .test_enable(scan_en),
+    .gated_clk(time_step_clk)
+);
+
+always @(posedge time_step_clk or negedge rst_n) begin
     if (!rst_n) begin
         time_step_count <= 32'd0;
     end else if (clear) begin
         time_step_count <= 32'd0;
-    end else if (time_step_pulse) begin
+    end else begin
         time_step_count <= time_step_count + 32'd1;
     end
 end
 
-always @(posedge clk or negedge rst_n) begin
+wire hit_clk;
+
+bdet_clock_gate u_hit_gate (
+    .clk(clk),
+    .enable(clear | hit_pulse),
+    .test_enable(scan_en),
+    .gated_clk(hit_clk)
+);
+
+always @(posedge hit_clk or negedge rst_n) begin
     if (!rst_n) begin
         hit_count <= 32'd0;
     end else if (clear) begin
         hit_count <= 32'd0;
-    end else if (hit_pulse) begin
+    end else begin
         hit_count <= hit_count + 32'd1;
     end
 end
 
-always @(posedge clk or negedge rst_n) begin
+wire report_clk;
+
+bdet_clock_gate u_report_gate (
+    .clk(clk),
+    .enable(clear | report_pulse),
+    .test_enable(scan_en),
+    .gated_clk(report_clk)
+);
+
+always @(posedge report_clk or negedge rst_n) begin
     if (!rst_n) begin
         report_count <= 32'd0;
     end else if (clear) begin
         report_count <= 32'd0;
-    end else if (report_pulse) begin
+    end else begin
         report_count <= report_count + 32'd1;
     end
 end
 
-always @(posedge clk or negedge rst_n) begin
+wire dropped_clk;
+
+bdet_clock_gate u_dropped_gate (
+    .clk(clk),
+    .enable(clear | dropped_pulse),
+    .test_enable(scan_en),
+    .gated_clk(dropped_clk)
+);
+
+always @(posedge dropped_clk or negedge rst_n) begin
     if (!rst_n) begin
         dropped_count <= 32'd0;
     end else if (clear) begin
         dropped_count <= 32'd0;
-    end else if (dropped_pulse) begin
+    end else begin
         dropped_count <= dropped_count + 32'd1;
     end
 end
 
-always @(posedge clk or negedge rst_n) begin
+wire lost_hit_clk;
+
+bdet_clock_gate u_lost_hit_gate (
+    .clk(clk),
+    .enable(clear | lost_hit_pulse),
+    .test_enable(scan_en),
+    .gated_clk(lost_hit_clk)
+);
+
+always @(posedge lost_hit_clk or negedge rst_n) begin
     if (!rst_n) begin
         lost_hit_count <= 32'd0;
     end else if (clear) begin
         lost_hit_count <= 32'd0;
-    end else if (lost_hit_pulse) begin
+    end else begin
         lost_hit_count <= lost_hit_count + 32'd1;
     end
 end
