@@ -40,23 +40,46 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
-always @(posedge clk or negedge rst_n) begin
+wire cell_clk;
+
+bdet_clock_gate u_cell_gate (
+    .clk(clk),
+    .enable(cell_valid),
+    .test_enable(scan_en),
+    .gated_clk(cell_clk)
+);
+
+always @(posedge cell_clk or negedge rst_n) begin
     if (!rst_n) begin
-        hit                 <= 1'b0;
-        hit_metric          <= 10'd0;
-        hit_track           <= 6'd0;
-        hit_subband         <= 6'd0;
-        close_row           <= 32'd0;
-        close_report_enable <= 1'b0;
-    end else if (cell_valid) begin
+        hit         <= 1'b0;
+        hit_metric  <= 10'd0;
+        hit_track   <= 6'd0;
+        hit_subband <= 6'd0;
+    end else begin
         hit         <= cell_hit;
         hit_metric  <= cell_metric;
         hit_track   <= cell_track;
         hit_subband <= cell_subband;
-        if (cell_subband == 6'd63) begin
-            close_row           <= cell_row;
-            close_report_enable <= cell_report_enable;
-        end
+    end
+end
+
+// ROW OF THE LAST CELL
+wire close_clk;
+
+bdet_clock_gate u_close_gate (
+    .clk(clk),
+    .enable(cell_valid & (cell_subband == 6'd63)),
+    .test_enable(scan_en),
+    .gated_clk(close_clk)
+);
+
+always @(posedge close_clk or negedge rst_n) begin
+    if (!rst_n) begin
+        close_row           <= 32'd0;
+        close_report_enable <= 1'b0;
+    end else begin
+        close_row           <= cell_row;
+        close_report_enable <= cell_report_enable;
     end
 end
 
@@ -64,14 +87,14 @@ end
 // The line of an entry holds its hit bits of the previous row from subband s - 1
 // upward at the bottom and those of the current row below s at the top. It shifts
 // down by one for every cell, so the touch test reads fixed positions.
-reg [7:0]  entry_open;
-reg [7:0]  entry_added;             // a hit joined in this row
-reg [7:0]  entry_span    [0:7];     // row minus start row
-reg [64:0] entry_line    [0:7];
-reg [9:0]  entry_metric  [0:7];
-reg [7:0]  entry_age     [0:7];     // row minus row of the best hit
-reg [5:0]  entry_subband [0:7];
-reg [5:0]  entry_track   [0:7];
+reg  [7:0]  entry_open;
+reg  [7:0]  entry_added;             // a hit joined in this row
+wire [7:0]  entry_span    [0:7];     // row minus start row
+reg  [64:0] entry_line    [0:7];
+wire [9:0]  entry_metric  [0:7];
+wire [7:0]  entry_age     [0:7];     // row minus row of the best hit
+wire [5:0]  entry_subband [0:7];
+wire [5:0]  entry_track   [0:7];
 
 // TOUCH TEST
 wire       first_cell = (hit_subband == 6'd0);
@@ -93,12 +116,20 @@ end
 
 reg [7:0] touch;
 reg [7:0] free;
+wire      touch_clk;
 
-always @(posedge clk or negedge rst_n) begin
+bdet_clock_gate u_touch_gate (
+    .clk(clk),
+    .enable(stage[1]),
+    .test_enable(scan_en),
+    .gated_clk(touch_clk)
+);
+
+always @(posedge touch_clk or negedge rst_n) begin
     if (!rst_n) begin
         touch <= 8'd0;
         free  <= 8'd0;
-    end else if (stage[1]) begin
+    end else begin
         touch <= touch_now;
         free  <= free_now;
     end
@@ -178,8 +209,16 @@ reg [7:0]  target;
 reg [7:0]  merged;
 reg        joined;
 reg [7:0]  span;
+wire       select_clk;
 
-always @(posedge clk or negedge rst_n) begin
+bdet_clock_gate u_select_gate (
+    .clk(clk),
+    .enable(stage[2]),
+    .test_enable(scan_en),
+    .gated_clk(select_clk)
+);
+
+always @(posedge select_clk or negedge rst_n) begin
     if (!rst_n) begin
         half_key[0]   <= 24'd0;
         half_key[1]   <= 24'd0;
@@ -190,7 +229,7 @@ always @(posedge clk or negedge rst_n) begin
         merged        <= 8'd0;
         joined        <= 1'b0;
         span          <= 8'd0;
-    end else if (stage[2]) begin
+    end else begin
         half_key[0]   <= half_key_now[0];
         half_key[1]   <= half_key_now[1];
         half_track[0] <= half_track_now[0];
@@ -275,37 +314,92 @@ always @(posedge clk or negedge rst_n) begin : table_control
     end
 end
 
-always @(posedge clk or negedge rst_n) begin : table_data
+// ENTRY LINES
+// Every line shifts for every cell, so the lines of all entries share one gate.
+wire line_clk;
+
+bdet_clock_gate u_line_gate (
+    .clk(clk),
+    .enable(stage[3]),
+    .test_enable(scan_en),
+    .gated_clk(line_clk)
+);
+
+always @(posedge line_clk or negedge rst_n) begin : line_shift
     integer index;
     if (!rst_n) begin
         for (index = 0; index < 8; index = index + 1) begin
-            entry_span[index]    <= 8'd0;
-            entry_line[index]    <= 65'd0;
-            entry_metric[index]  <= 10'd0;
-            entry_age[index]     <= 8'd0;
-            entry_subband[index] <= 6'd0;
-            entry_track[index]   <= 6'd0;
+            entry_line[index] <= 65'd0;
         end
-    end else if (stage[3]) begin
+    end else begin
         for (index = 0; index < 8; index = index + 1) begin
             if (target[index]) begin
-                entry_span[index]    <= span;
-                entry_line[index]    <= {1'b1, merged_line[64:1]};
-                entry_metric[index]  <= best_key[23:14];
-                entry_age[index]     <= best_key[13:6];
-                entry_subband[index] <= ~best_key[5:0];
-                entry_track[index]   <= best_track;
+                entry_line[index] <= {1'b1, merged_line[64:1]};
             end else begin
                 entry_line[index] <= {1'b0, entry_line[index][64:1]};
             end
         end
-    end else if (row_end) begin
-        for (index = 0; index < 8; index = index + 1) begin
-            entry_span[index] <= entry_span[index] + 8'd1;
-            entry_age[index]  <= entry_age[index] + 8'd1;
-        end
     end
 end
+
+// ENTRY BEST HITS, SPANS AND AGES
+// Spans and ages also count at the row end, so they have a gate of their own.
+generate
+    for (entry = 0; entry < 8; entry = entry + 1) begin : g_entry
+        reg [9:0] metric;
+        reg [5:0] subband;
+        reg [5:0] track;
+        reg [7:0] row_span;
+        reg [7:0] age;
+        wire      best_clk;
+        wire      count_clk;
+
+        assign entry_metric[entry]  = metric;
+        assign entry_subband[entry] = subband;
+        assign entry_track[entry]   = track;
+        assign entry_span[entry]    = row_span;
+        assign entry_age[entry]     = age;
+
+        bdet_clock_gate u_best_gate (
+            .clk(clk),
+            .enable(stage[3] & target[entry]),
+            .test_enable(scan_en),
+            .gated_clk(best_clk)
+        );
+
+        bdet_clock_gate u_count_gate (
+            .clk(clk),
+            .enable((stage[3] & target[entry]) | (~stage[3] & row_end)),
+            .test_enable(scan_en),
+            .gated_clk(count_clk)
+        );
+
+        always @(posedge best_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                metric  <= 10'd0;
+                subband <= 6'd0;
+                track   <= 6'd0;
+            end else begin
+                metric  <= best_key[23:14];
+                subband <= ~best_key[5:0];
+                track   <= best_track;
+            end
+        end
+
+        always @(posedge count_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                row_span <= 8'd0;
+                age      <= 8'd0;
+            end else if (stage[3]) begin
+                row_span <= span;
+                age      <= best_key[13:6];
+            end else begin
+                row_span <= row_span + 8'd1;
+                age      <= age + 8'd1;
+            end
+        end
+    end
+endgenerate
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -324,7 +418,16 @@ reg [7:0] closed_age     [0:7];
 reg [5:0] closed_subband [0:7];
 reg [5:0] closed_track   [0:7];
 
-always @(posedge clk or negedge rst_n) begin : closed_data
+wire closed_clk;
+
+bdet_clock_gate u_closed_gate (
+    .clk(clk),
+    .enable(row_end),
+    .test_enable(scan_en),
+    .gated_clk(closed_clk)
+);
+
+always @(posedge closed_clk or negedge rst_n) begin : closed_data
     integer index;
     if (!rst_n) begin
         for (index = 0; index < 8; index = index + 1) begin
@@ -333,7 +436,7 @@ always @(posedge clk or negedge rst_n) begin : closed_data
             closed_subband[index] <= 6'd0;
             closed_track[index]   <= 6'd0;
         end
-    end else if (row_end) begin
+    end else begin
         for (index = 0; index < 8; index = index + 1) begin
             closed_metric[index]  <= entry_metric[index];
             closed_age[index]     <= entry_age[index];
@@ -372,10 +475,19 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
-always @(posedge clk or negedge rst_n) begin
+wire report_clk;
+
+bdet_clock_gate u_report_gate (
+    .clk(clk),
+    .enable(closed != 8'd0),
+    .test_enable(scan_en),
+    .gated_clk(report_clk)
+);
+
+always @(posedge report_clk or negedge rst_n) begin
     if (!rst_n) begin
         report_data <= 64'd0;
-    end else if (closed != 8'd0) begin
+    end else begin
         report_data <= {close_row - {24'd0, closed_age[emit_index]}, 2'd0, closed_subband[emit_index],
                         2'd0, closed_track[emit_index], 6'd0, closed_metric[emit_index]};
     end
