@@ -78,10 +78,12 @@ wire       history_write = ~hold & sample_valid;
 wire [7:0] history_read_address = {slot_address[7:6] - read_back, slot_address[5:0]};
 wire [31:0] history_read_data;
 
+// Three reads in every four cycles leave nothing to gain from a read data gate.
 bdet_sram #(
     .DEPTH(256),
     .WIDTH(32),
-    .ADDR_BITS(8)
+    .ADDR_BITS(8),
+    .GATED_READ(0)
 ) u_history (
     .clk(clk),
     .rst_n(rst_n),

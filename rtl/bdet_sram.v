@@ -2,7 +2,8 @@
 module bdet_sram #(
     parameter DEPTH = 256,
     parameter WIDTH = 64,
-    parameter ADDR_BITS = 8
+    parameter ADDR_BITS = 8,
+    parameter GATED_READ = 1       // 0 for a macro that reads in most cycles
 ) (
     input  wire                 clk,
     input  wire                 rst_n,
@@ -47,13 +48,34 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
-always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-        read_data <= {WIDTH{1'b0}};
-    end else if (read_pending) begin
-        read_data <= data_out;
+generate
+    if (GATED_READ) begin : g_gated_read
+        wire read_clk;
+
+        bdet_clock_gate u_read_gate (
+            .clk(clk),
+            .enable(read_pending),
+            .test_enable(scan_en),
+            .gated_clk(read_clk)
+        );
+
+        always @(posedge read_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                read_data <= {WIDTH{1'b0}};
+            end else begin
+                read_data <= data_out;
+            end
+        end
+    end else begin : g_free_read
+        always @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                read_data <= {WIDTH{1'b0}};
+            end else if (read_pending) begin
+                read_data <= data_out;
+            end
+        end
     end
-end
+endgenerate
 
 // MACRO
 generate
