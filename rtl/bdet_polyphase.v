@@ -47,23 +47,40 @@ reg [7:0] sample_number;     // n mod 256 of the next sample
 reg [7:0] slot_address;      // n mod 256 of the sample in flight
 reg [11:0] current_i;
 reg [11:0] current_q;
+wire       number_clk;
+wire       sample_clk;
 
-always @(posedge clk or negedge rst_n) begin
+// restart is high in reset, so clear_enable opens the gate for the restart clear instead.
+bdet_clock_gate u_number_gate (
+    .clk(clk),
+    .enable(clear_enable | sample_valid),
+    .test_enable(scan_en),
+    .gated_clk(number_clk)
+);
+
+always @(posedge number_clk or negedge rst_n) begin
     if (!rst_n) begin
         sample_number <= 8'd0;
     end else if (restart) begin
         sample_number <= 8'd0;
-    end else if (sample_valid) begin
+    end else begin
         sample_number <= sample_number + 8'd1;
     end
 end
 
-always @(posedge clk or negedge rst_n) begin
+bdet_clock_gate u_sample_gate (
+    .clk(clk),
+    .enable(sample_valid),
+    .test_enable(scan_en),
+    .gated_clk(sample_clk)
+);
+
+always @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
         slot_address <= 8'd0;
         current_i    <= 12'd0;
         current_q    <= 12'd0;
-    end else if (sample_valid) begin
+    end else begin
         slot_address <= sample_number;
         current_i    <= sample_i;
         current_q    <= sample_q;
@@ -185,12 +202,20 @@ wire in_range_i = (scaled_i[15:13] == 3'b000) | (scaled_i[15:13] == 3'b111);
 wire in_range_q = (scaled_q[15:13] == 3'b000) | (scaled_q[15:13] == 3'b111);
 wire [13:0] limit_i = scaled_i[15] ? 14'h2000 : 14'h1fff;
 wire [13:0] limit_q = scaled_q[15] ? 14'h2000 : 14'h1fff;
+wire        output_clk;
 
-always @(posedge clk or negedge rst_n) begin
+bdet_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(stage[8]),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+);
+
+always @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
         branch_re <= 14'd0;
         branch_im <= 14'd0;
-    end else if (stage[8]) begin
+    end else begin
         branch_re <= in_range_i ? scaled_i[13:0] : limit_i;
         branch_im <= in_range_q ? scaled_q[13:0] : limit_q;
     end
