@@ -55,6 +55,8 @@ end
 // STAGE POSITIONS
 // Position in the frame of the data entering each stage. Every stage sees the same items, so
 // the counters only differ by the delay in items ahead of the stage (32, 48, 56, 60, 62, 63).
+// They stay on clk. A gate is closed during reset, and a two-state simulator that starts with
+// rst_n low never sees the falling edge that would load their nonzero reset values.
 reg [5:0] position_0a;
 reg [5:0] position_0b;
 reg [5:0] position_0t;
@@ -174,6 +176,7 @@ bdet_transform_twiddle u_twiddle_0 (
     .clk(clk),
     .rst_n(rst_n),
     .restart(restart),
+    .scan_en(scan_en),
     .in_valid(pulse_0t),
     .twiddle_index(exponent_0),
     .in_re(data_0b_re),
@@ -221,6 +224,7 @@ bdet_transform_twiddle u_twiddle_1 (
     .clk(clk),
     .rst_n(rst_n),
     .restart(restart),
+    .scan_en(scan_en),
     .in_valid(pulse_1t),
     .twiddle_index(exponent_1),
     .in_re(data_1b_re),
@@ -265,6 +269,7 @@ bdet_transform_butterfly #(.DELAY(1)) u_butterfly_2b (
 // restart and are not emitted.
 reg [5:0] output_position;
 reg       output_started;
+wire      bin_clk;
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -286,12 +291,19 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
-always @(posedge clk or negedge rst_n) begin
+bdet_clock_gate u_bin_gate (
+    .clk(clk),
+    .enable(pulse_2b),
+    .test_enable(scan_en),
+    .gated_clk(bin_clk)
+);
+
+always @(posedge bin_clk or negedge rst_n) begin
     if (!rst_n) begin
         bin_subband     <= 6'd0;
         bin_position    <= 6'd0;
         bin_frame_start <= 1'b0;
-    end else if (pulse_2b) begin
+    end else begin
         bin_subband     <= {output_position[0], output_position[1], output_position[2],
                             output_position[3], output_position[4], output_position[5]};
         bin_position    <= output_position;

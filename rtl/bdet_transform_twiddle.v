@@ -3,6 +3,7 @@ module bdet_transform_twiddle (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        restart,
+    input  wire        scan_en,
 
     input  wire        in_valid,
     input  wire [5:0]  twiddle_index,
@@ -43,14 +44,22 @@ reg signed [13:0] value_re;
 reg signed [13:0] value_im;
 reg signed [15:0] weight_re;
 reg signed [15:0] weight_im;
+wire              input_clk;
 
-always @(posedge clk or negedge rst_n) begin
+bdet_clock_gate u_input_gate (
+    .clk(clk),
+    .enable(in_valid),
+    .test_enable(scan_en),
+    .gated_clk(input_clk)
+);
+
+always @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
         value_re  <= 14'sd0;
         value_im  <= 14'sd0;
         weight_re <= 16'sd0;
         weight_im <= 16'sd0;
-    end else if (in_valid) begin
+    end else begin
         value_re  <= in_re;
         value_im  <= in_im;
         weight_re <= rom_re;
@@ -82,18 +91,36 @@ end
 // SUMS
 reg signed [30:0] real_sum;
 reg signed [30:0] imaginary_sum;
+wire              real_clk;
+wire              imaginary_clk;
 
-always @(posedge clk or negedge rst_n) begin
+bdet_clock_gate u_real_gate (
+    .clk(clk),
+    .enable(step[4]),
+    .test_enable(scan_en),
+    .gated_clk(real_clk)
+);
+
+always @(posedge real_clk or negedge rst_n) begin
     if (!rst_n) begin
-        real_sum      <= 31'sd0;
+        real_sum <= 31'sd0;
+    end else begin
+        real_sum <= product_last - product;
+    end
+end
+
+bdet_clock_gate u_imaginary_gate (
+    .clk(clk),
+    .enable(step[6]),
+    .test_enable(scan_en),
+    .gated_clk(imaginary_clk)
+);
+
+always @(posedge imaginary_clk or negedge rst_n) begin
+    if (!rst_n) begin
         imaginary_sum <= 31'sd0;
     end else begin
-        if (step[4]) begin
-            real_sum <= product_last - product;
-        end
-        if (step[6]) begin
-            imaginary_sum <= product_last + product;
-        end
+        imaginary_sum <= product_last + product;
     end
 end
 
@@ -106,12 +133,20 @@ wire in_range_re = (scaled_re[16:13] == 4'b0000) | (scaled_re[16:13] == 4'b1111)
 wire in_range_im = (scaled_im[16:13] == 4'b0000) | (scaled_im[16:13] == 4'b1111);
 wire [13:0] limit_re = scaled_re[16] ? 14'h2000 : 14'h1fff;
 wire [13:0] limit_im = scaled_im[16] ? 14'h2000 : 14'h1fff;
+wire        output_clk;
 
-always @(posedge clk or negedge rst_n) begin
+bdet_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(step[7]),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+);
+
+always @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
         out_re <= 14'd0;
         out_im <= 14'd0;
-    end else if (step[7]) begin
+    end else begin
         out_re <= in_range_re ? scaled_re[13:0] : limit_re;
         out_im <= in_range_im ? scaled_im[13:0] : limit_im;
     end
