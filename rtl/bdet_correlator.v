@@ -69,8 +69,16 @@ reg [5:0]         item_position;
 reg               item_frame_start;
 reg [7:0]         item_history_address;
 reg               item_half;
+wire              item_clk;
 
-always @(posedge clk or negedge rst_n) begin
+bdet_clock_gate u_item_gate (
+    .clk(clk),
+    .enable(bin_valid),
+    .test_enable(scan_en),
+    .gated_clk(item_clk)
+);
+
+always @(posedge item_clk or negedge rst_n) begin
     if (!rst_n) begin
         item_re              <= 14'sd0;
         item_im              <= 14'sd0;
@@ -79,7 +87,7 @@ always @(posedge clk or negedge rst_n) begin
         item_frame_start     <= 1'b0;
         item_history_address <= 8'd0;
         item_half            <= 1'b0;
-    end else if (bin_valid) begin
+    end else begin
         item_re              <= bin_re;
         item_im              <= bin_im;
         item_subband         <= bin_subband;
@@ -187,8 +195,16 @@ wire signed [17:0] old_sum_im = state_read_data[63:46];
 wire [29:0]        old_entry = item_half ? history_read_data[61:32] : history_read_data[29:0];
 wire signed [14:0] old_product_re = old_entry[14:0];
 wire signed [14:0] old_product_im = old_entry[29:15];
+wire               state_clk;
 
-always @(posedge clk or negedge rst_n) begin
+bdet_clock_gate u_state_gate (
+    .clk(clk),
+    .enable(stage[2]),
+    .test_enable(scan_en),
+    .gated_clk(state_clk)
+);
+
+always @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
         current_re            <= 14'sd0;
         current_im            <= 14'sd0;
@@ -201,7 +217,7 @@ always @(posedge clk or negedge rst_n) begin
         state_frame_start     <= 1'b0;
         state_history_address <= 8'd0;
         state_half            <= 1'b0;
-    end else if (stage[2]) begin
+    end else begin
         current_re            <= item_re;
         current_im            <= item_im;
         previous_re           <= state_read_data[13:0];
@@ -240,18 +256,37 @@ end
 // RAW PRODUCT
 reg signed [28:0] raw_re;
 reg signed [28:0] raw_im;
+wire              write_clk;
+wire              raw_clk;
 
-always @(posedge clk or negedge rst_n) begin
+// Offset 6 gate, shared with the write capture
+bdet_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(stage[6]),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+);
+
+always @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
         raw_re <= 29'sd0;
+    end else begin
+        raw_re <= product_last + product;
+    end
+end
+
+bdet_clock_gate u_raw_gate (
+    .clk(clk),
+    .enable(stage[8]),
+    .test_enable(scan_en),
+    .gated_clk(raw_clk)
+);
+
+always @(posedge raw_clk or negedge rst_n) begin
+    if (!rst_n) begin
         raw_im <= 29'sd0;
     end else begin
-        if (stage[6]) begin
-            raw_re <= product_last + product;
-        end
-        if (stage[8]) begin
-            raw_im <= product_last - product;
-        end
+        raw_im <= product_last - product;
     end
 end
 
@@ -264,12 +299,20 @@ wire in_range_re = (scaled_re[22:14] == 9'h000) | (scaled_re[22:14] == 9'h1ff);
 wire in_range_im = (scaled_im[22:14] == 9'h000) | (scaled_im[22:14] == 9'h1ff);
 wire [14:0] limit_re = scaled_re[22] ? 15'h4000 : 15'h3fff;
 wire [14:0] limit_im = scaled_im[22] ? 15'h4000 : 15'h3fff;
+wire        requantized_clk;
 
-always @(posedge clk or negedge rst_n) begin
+bdet_clock_gate u_requantized_gate (
+    .clk(clk),
+    .enable(stage[9]),
+    .test_enable(scan_en),
+    .gated_clk(requantized_clk)
+);
+
+always @(posedge requantized_clk or negedge rst_n) begin
     if (!rst_n) begin
         product_re <= 15'sd0;
         product_im <= 15'sd0;
-    end else if (stage[9]) begin
+    end else begin
         product_re <= in_range_re ? scaled_re[14:0] : limit_re;
         product_im <= in_range_im ? scaled_im[14:0] : limit_im;
     end
@@ -286,7 +329,7 @@ reg               write_frame_start;
 reg signed [17:0] write_partial_re;
 reg signed [17:0] write_partial_im;
 
-always @(posedge clk or negedge rst_n) begin
+always @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
         write_re              <= 14'd0;
         write_im              <= 14'd0;
@@ -297,7 +340,7 @@ always @(posedge clk or negedge rst_n) begin
         write_half            <= 1'b0;
         write_partial_re      <= 18'sd0;
         write_partial_im      <= 18'sd0;
-    end else if (stage[6]) begin
+    end else begin
         write_re              <= current_re;
         write_im              <= current_im;
         write_subband         <= state_subband;
@@ -310,14 +353,23 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
-always @(posedge clk or negedge rst_n) begin
+wire final_clk;
+
+bdet_clock_gate u_final_gate (
+    .clk(clk),
+    .enable(stage[10]),
+    .test_enable(scan_en),
+    .gated_clk(final_clk)
+);
+
+always @(posedge final_clk or negedge rst_n) begin
     if (!rst_n) begin
         final_re          <= 14'd0;
         final_im          <= 14'd0;
         final_subband     <= 6'd0;
         final_position    <= 6'd0;
         final_frame_start <= 1'b0;
-    end else if (stage[10]) begin
+    end else begin
         final_re          <= write_re;
         final_im          <= write_im;
         final_subband     <= write_subband;
@@ -327,11 +379,11 @@ always @(posedge clk or negedge rst_n) begin
 end
 
 // RUNNING SUM
-always @(posedge clk or negedge rst_n) begin
+always @(posedge final_clk or negedge rst_n) begin
     if (!rst_n) begin
         sum_re <= 18'sd0;
         sum_im <= 18'sd0;
-    end else if (stage[10]) begin
+    end else begin
         sum_re <= write_partial_re + product_re;
         sum_im <= write_partial_im + product_im;
     end
@@ -342,22 +394,39 @@ reg [17:0] absolute_re;
 reg [17:0] absolute_im;
 reg [17:0] larger;
 reg [17:0] smaller;
+wire       absolute_clk;
+wire       compare_clk;
+wire       magnitude_clk;
 
-always @(posedge clk or negedge rst_n) begin
+bdet_clock_gate u_absolute_gate (
+    .clk(clk),
+    .enable(stage[11]),
+    .test_enable(scan_en),
+    .gated_clk(absolute_clk)
+);
+
+always @(posedge absolute_clk or negedge rst_n) begin
     if (!rst_n) begin
         absolute_re <= 18'd0;
         absolute_im <= 18'd0;
-    end else if (stage[11]) begin
+    end else begin
         absolute_re <= sum_re[17] ? -sum_re : sum_re;
         absolute_im <= sum_im[17] ? -sum_im : sum_im;
     end
 end
 
-always @(posedge clk or negedge rst_n) begin
+bdet_clock_gate u_compare_gate (
+    .clk(clk),
+    .enable(stage[12]),
+    .test_enable(scan_en),
+    .gated_clk(compare_clk)
+);
+
+always @(posedge compare_clk or negedge rst_n) begin
     if (!rst_n) begin
         larger  <= 18'd0;
         smaller <= 18'd0;
-    end else if (stage[12]) begin
+    end else begin
         larger  <= (absolute_re > absolute_im) ? absolute_re : absolute_im;
         smaller <= (absolute_re > absolute_im) ? absolute_im : absolute_re;
     end
@@ -365,13 +434,20 @@ end
 
 wire [19:0] magnitude_sum = {1'b0, larger, 1'b0} + {2'b00, smaller} + 20'd8;
 
-always @(posedge clk or negedge rst_n) begin
+bdet_clock_gate u_magnitude_gate (
+    .clk(clk),
+    .enable(stage[13]),
+    .test_enable(scan_en),
+    .gated_clk(magnitude_clk)
+);
+
+always @(posedge magnitude_clk or negedge rst_n) begin
     if (!rst_n) begin
         mag             <= 12'd0;
         mag_subband     <= 6'd0;
         mag_position    <= 6'd0;
         mag_frame_start <= 1'b0;
-    end else if (stage[13]) begin
+    end else begin
         mag             <= (magnitude_sum[19:16] == 4'd0) ? magnitude_sum[15:4] : 12'hfff;
         mag_subband     <= final_subband;
         mag_position    <= final_position;
