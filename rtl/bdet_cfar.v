@@ -90,20 +90,79 @@ always @(posedge clk or negedge rst_n) begin
 end
 
 // GROUP ASSEMBLY
-reg [47:0] assembly;
+// Each 16-bit part and the full word load under their own subband decode.
+wire assembly_0_load = metric_valid & (metric_subband[1:0] == 2'd0);
+wire assembly_1_load = metric_valid & (metric_subband[1:0] == 2'd1);
+wire assembly_2_load = metric_valid & (metric_subband[1:0] == 2'd2);
+wire group_word_load = metric_valid & (metric_subband[1:0] == 2'd3);
+
+wire assembly_0_clk;
+wire assembly_1_clk;
+wire assembly_2_clk;
+wire group_word_clk;
+
+bdet_clock_gate u_assembly_0_gate (
+    .clk(clk),
+    .enable(assembly_0_load),
+    .test_enable(scan_en),
+    .gated_clk(assembly_0_clk)
+);
+
+bdet_clock_gate u_assembly_1_gate (
+    .clk(clk),
+    .enable(assembly_1_load),
+    .test_enable(scan_en),
+    .gated_clk(assembly_1_clk)
+);
+
+bdet_clock_gate u_assembly_2_gate (
+    .clk(clk),
+    .enable(assembly_2_load),
+    .test_enable(scan_en),
+    .gated_clk(assembly_2_clk)
+);
+
+bdet_clock_gate u_group_word_gate (
+    .clk(clk),
+    .enable(group_word_load),
+    .test_enable(scan_en),
+    .gated_clk(group_word_clk)
+);
+
+reg [15:0] assembly_0;
+reg [15:0] assembly_1;
+reg [15:0] assembly_2;
 reg [63:0] group_word;
 
-always @(posedge clk or negedge rst_n) begin
+always @(posedge assembly_0_clk or negedge rst_n) begin
     if (!rst_n) begin
-        assembly   <= 48'd0;
+        assembly_0 <= 16'd0;
+    end else begin
+        assembly_0 <= entry;
+    end
+end
+
+always @(posedge assembly_1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+        assembly_1 <= 16'd0;
+    end else begin
+        assembly_1 <= entry;
+    end
+end
+
+always @(posedge assembly_2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+        assembly_2 <= 16'd0;
+    end else begin
+        assembly_2 <= entry;
+    end
+end
+
+always @(posedge group_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
         group_word <= 64'd0;
-    end else if (metric_valid) begin
-        case (metric_subband[1:0])
-            2'd0: assembly[15:0]  <= entry;
-            2'd1: assembly[31:16] <= entry;
-            2'd2: assembly[47:32] <= entry;
-            default: group_word   <= {entry, assembly};
-        endcase
+    end else begin
+        group_word <= {entry, assembly_2, assembly_1, assembly_0};
     end
 end
 
@@ -123,16 +182,12 @@ reg       last_valid;
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-        access_enable   <= 1'b0;
-        access_position <= 2'd0;
-        access_group    <= 4'd0;
-        access_row      <= 4'd0;
-        first_subband   <= 6'd0;
-        first_valid     <= 1'b0;
-        middle_subband  <= 6'd0;
-        middle_valid    <= 1'b0;
-        last_subband    <= 6'd0;
-        last_valid      <= 1'b0;
+        access_enable  <= 1'b0;
+        first_valid    <= 1'b0;
+        middle_subband <= 6'd0;
+        middle_valid   <= 1'b0;
+        last_subband   <= 6'd0;
+        last_valid     <= 1'b0;
     end else if (restart) begin
         access_enable <= 1'b0;
         first_valid   <= 1'b0;
@@ -140,12 +195,8 @@ always @(posedge clk or negedge rst_n) begin
         last_valid    <= 1'b0;
     end else begin
         if (metric_valid) begin
-            access_enable   <= group_ready;
-            access_position <= metric_subband[1:0];
-            access_group    <= metric_subband[5:2] - 4'd1;
-            access_row      <= (metric_subband[5:2] == 4'd0) ? row_now - 4'd1 : row_now;
-            first_subband   <= metric_subband - LAG;
-            first_valid     <= decision_armed | decision_start;
+            access_enable <= group_ready;
+            first_valid   <= decision_armed | decision_start;
         end
         if (stage[4]) begin
             middle_subband <= first_subband;
@@ -155,6 +206,32 @@ always @(posedge clk or negedge rst_n) begin
             last_subband <= middle_subband;
             last_valid   <= middle_valid;
         end
+    end
+end
+
+// A restart blocks this load without clearing the bank. clear_enable stands in for
+// restart here, as the two differ only while metric_valid is still low after reset.
+wire context_load = metric_valid & ~clear_enable;
+wire context_clk;
+
+bdet_clock_gate u_context_gate (
+    .clk(clk),
+    .enable(context_load),
+    .test_enable(scan_en),
+    .gated_clk(context_clk)
+);
+
+always @(posedge context_clk or negedge rst_n) begin
+    if (!rst_n) begin
+        access_position <= 2'd0;
+        access_group    <= 4'd0;
+        access_row      <= 4'd0;
+        first_subband   <= 6'd0;
+    end else begin
+        access_position <= metric_subband[1:0];
+        access_group    <= metric_subband[5:2] - 4'd1;
+        access_row      <= (metric_subband[5:2] == 4'd0) ? row_now - 4'd1 : row_now;
+        first_subband   <= metric_subband - LAG;
     end
 end
 
@@ -186,7 +263,8 @@ wire [63:0] read_data;
 bdet_sram #(
     .DEPTH(256),
     .WIDTH(64),
-    .ADDR_BITS(8)
+    .ADDR_BITS(8),
+    .GATED_READ(0)
 ) u_rows (
     .clk(clk),
     .rst_n(rst_n),
@@ -233,6 +311,7 @@ always @(posedge clk or negedge rst_n) begin
 end
 
 // COLUMN SUMS
+// The accumulators load in 15 of every 16 return cycles and stay on clk.
 reg [13:0] column_accumulator [0:3];
 reg [13:0] column_sum [0:3];
 reg [63:0] cell_group;
@@ -242,22 +321,40 @@ always @(posedge clk or negedge rst_n) begin : column_update
     if (!rst_n) begin
         for (index = 0; index < 4; index = index + 1) begin
             column_accumulator[index] <= 14'd0;
-            column_sum[index]         <= 14'd0;
         end
-        cell_group <= 64'd0;
     end else if (return_valid[1]) begin
         for (index = 0; index < 4; index = index + 1) begin
             if (return_first[1]) begin
                 column_accumulator[index] <= {4'd0, group_word[16 * index + 6 +: 10]};
-            end else if (return_last[1]) begin
-                column_sum[index] <= column_accumulator[index] + {4'd0, read_data[16 * index + 6 +: 10]};
-            end else begin
+            end else if (!return_last[1]) begin
                 column_accumulator[index] <= column_accumulator[index] + {4'd0, read_data[16 * index + 6 +: 10]};
             end
         end
-        if (return_last[1]) begin
-            cell_group <= read_data;
+    end
+end
+
+wire column_load = return_valid[1] & return_last[1];
+wire column_clk;
+
+bdet_clock_gate u_column_gate (
+    .clk(clk),
+    .enable(column_load),
+    .test_enable(scan_en),
+    .gated_clk(column_clk)
+);
+
+always @(posedge column_clk or negedge rst_n) begin : column_finish
+    integer index;
+    if (!rst_n) begin
+        for (index = 0; index < 4; index = index + 1) begin
+            column_sum[index] <= 14'd0;
         end
+        cell_group <= 64'd0;
+    end else begin
+        for (index = 0; index < 4; index = index + 1) begin
+            column_sum[index] <= column_accumulator[index] + {4'd0, read_data[16 * index + 6 +: 10]};
+        end
+        cell_group <= read_data;
     end
 end
 
@@ -316,26 +413,45 @@ generate
     end
 endgenerate
 
-always @(posedge clk or negedge rst_n) begin : reference_add
+wire quarter_clk;
+wire reference_clk;
+
+bdet_clock_gate u_quarter_gate (
+    .clk(clk),
+    .enable(stage[8]),
+    .test_enable(scan_en),
+    .gated_clk(quarter_clk)
+);
+
+bdet_clock_gate u_reference_gate (
+    .clk(clk),
+    .enable(stage[9]),
+    .test_enable(scan_en),
+    .gated_clk(reference_clk)
+);
+
+always @(posedge quarter_clk or negedge rst_n) begin : quarter_add
     integer index;
     if (!rst_n) begin
         for (index = 0; index < 4; index = index + 1) begin
             quarter_sum[index] <= 16'd0;
         end
+    end else begin
+        for (index = 0; index < 4; index = index + 1) begin
+            quarter_sum[index] <= {2'd0, reference_column[4 * index]}
+                                + {2'd0, reference_column[4 * index + 1]}
+                                + {2'd0, reference_column[4 * index + 2]}
+                                + {2'd0, reference_column[4 * index + 3]};
+        end
+    end
+end
+
+always @(posedge reference_clk or negedge rst_n) begin
+    if (!rst_n) begin
         reference_sum <= 18'd0;
     end else begin
-        if (stage[8]) begin
-            for (index = 0; index < 4; index = index + 1) begin
-                quarter_sum[index] <= {2'd0, reference_column[4 * index]}
-                                    + {2'd0, reference_column[4 * index + 1]}
-                                    + {2'd0, reference_column[4 * index + 2]}
-                                    + {2'd0, reference_column[4 * index + 3]};
-            end
-        end
-        if (stage[9]) begin
-            reference_sum <= {2'd0, quarter_sum[0]} + {2'd0, quarter_sum[1]}
-                           + {2'd0, quarter_sum[2]} + {2'd0, quarter_sum[3]};
-        end
+        reference_sum <= {2'd0, quarter_sum[0]} + {2'd0, quarter_sum[1]}
+                       + {2'd0, quarter_sum[2]} + {2'd0, quarter_sum[3]};
     end
 end
 
@@ -352,13 +468,23 @@ wire       current_report_enable = row_first ? report_enable : row_report_enable
 wire [7:0] current_scale         = row_first ? scale : row_scale;
 wire [9:0] current_min_metric    = row_first ? min_metric : row_min_metric;
 
-always @(posedge clk or negedge rst_n) begin
+wire row_load = stage[10] & last_valid & row_first;
+wire row_clk;
+
+bdet_clock_gate u_row_gate (
+    .clk(clk),
+    .enable(row_load),
+    .test_enable(scan_en),
+    .gated_clk(row_clk)
+);
+
+always @(posedge row_clk or negedge rst_n) begin
     if (!rst_n) begin
         row_detect_enable <= 1'b0;
         row_report_enable <= 1'b0;
         row_scale         <= 8'd0;
         row_min_metric    <= 10'd0;
-    end else if (stage[10] && last_valid && row_first) begin
+    end else begin
         row_detect_enable <= detect_enable;
         row_report_enable <= report_enable;
         row_scale         <= scale;
@@ -388,16 +514,47 @@ reg        final_minimum;
 reg        final_detect;
 reg        final_report;
 
-always @(posedge clk or negedge rst_n) begin
+wire test_clk;
+wire final_clk;
+
+bdet_clock_gate u_test_gate (
+    .clk(clk),
+    .enable(stage[10]),
+    .test_enable(scan_en),
+    .gated_clk(test_clk)
+);
+
+bdet_clock_gate u_final_gate (
+    .clk(clk),
+    .enable(stage[11]),
+    .test_enable(scan_en),
+    .gated_clk(final_clk)
+);
+
+always @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
-        product_low   <= 22'd0;
-        product_high  <= 22'd0;
-        test_metric   <= 10'd0;
-        test_count    <= 5'd0;
-        test_track    <= 6'd0;
-        test_minimum  <= 1'b0;
-        test_detect   <= 1'b0;
-        test_report   <= 1'b0;
+        product_low  <= 22'd0;
+        product_high <= 22'd0;
+        test_metric  <= 10'd0;
+        test_count   <= 5'd0;
+        test_track   <= 6'd0;
+        test_minimum <= 1'b0;
+        test_detect  <= 1'b0;
+        test_report  <= 1'b0;
+    end else begin
+        product_low  <= reference_sum * current_scale[3:0];
+        product_high <= reference_sum * current_scale[7:4];
+        test_metric  <= cell_entry[15:6];
+        test_track   <= cell_entry[5:0];
+        test_count   <= {1'b0, left_count} + {1'b0, right_count};
+        test_minimum <= (cell_entry[15:6] >= current_min_metric);
+        test_detect  <= current_detect_enable;
+        test_report  <= current_report_enable;
+    end
+end
+
+always @(posedge final_clk or negedge rst_n) begin
+    if (!rst_n) begin
         threshold     <= 26'd0;
         level         <= 15'd0;
         final_metric  <= 10'd0;
@@ -406,25 +563,13 @@ always @(posedge clk or negedge rst_n) begin
         final_detect  <= 1'b0;
         final_report  <= 1'b0;
     end else begin
-        if (stage[10]) begin
-            product_low  <= reference_sum * current_scale[3:0];
-            product_high <= reference_sum * current_scale[7:4];
-            test_metric  <= cell_entry[15:6];
-            test_track   <= cell_entry[5:0];
-            test_count   <= {1'b0, left_count} + {1'b0, right_count};
-            test_minimum <= (cell_entry[15:6] >= current_min_metric);
-            test_detect  <= current_detect_enable;
-            test_report  <= current_report_enable;
-        end
-        if (stage[11]) begin
-            threshold     <= {4'd0, product_low} + {product_high, 4'd0};
-            level         <= test_metric * test_count;
-            final_metric  <= test_metric;
-            final_track   <= test_track;
-            final_minimum <= test_minimum;
-            final_detect  <= test_detect;
-            final_report  <= test_report;
-        end
+        threshold     <= {4'd0, product_low} + {product_high, 4'd0};
+        level         <= test_metric * test_count;
+        final_metric  <= test_metric;
+        final_track   <= test_track;
+        final_minimum <= test_minimum;
+        final_detect  <= test_detect;
+        final_report  <= test_report;
     end
 end
 
@@ -436,6 +581,8 @@ wire        next_warm = warm | (row_first & (next_row == 32'd76));
 wire        decision  = stage[12] & last_valid;
 wire        hit       = final_detect & final_minimum & next_warm & ({4'd0, level, 8'd0} >= {1'b0, threshold});
 
+// cell_row stays on clk because its reset value is not zero. A simulation that starts
+// with rst_n already low resets registers only at clock edges, which a closed gate never gives.
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         cell_valid <= 1'b0;
@@ -459,14 +606,24 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
-always @(posedge clk or negedge rst_n) begin
+// CELL OUTPUT
+wire cell_clk;
+
+bdet_clock_gate u_cell_gate (
+    .clk(clk),
+    .enable(decision),
+    .test_enable(scan_en),
+    .gated_clk(cell_clk)
+);
+
+always @(posedge cell_clk or negedge rst_n) begin
     if (!rst_n) begin
         cell_hit           <= 1'b0;
         cell_metric        <= 10'd0;
         cell_track         <= 6'd0;
         cell_subband       <= 6'd0;
         cell_report_enable <= 1'b0;
-    end else if (decision) begin
+    end else begin
         cell_hit           <= hit;
         cell_metric        <= final_metric;
         cell_track         <= final_track;

@@ -159,11 +159,24 @@ generate
         localparam [6:0] FIRST_BEYOND = 64 - lag;
         reg [11:0] head;
         wire       beyond = ({1'b0, window_subband} >= FIRST_BEYOND);
+        wire       head_clk;
 
-        always @(posedge clk or negedge rst_n) begin
+        // Lag 0 is never beyond subband 63, so its head takes the window clock.
+        if (lag == 0) begin : g_head_on_window
+            assign head_clk = window_clk;
+        end else begin : g_head_gate
+            bdet_clock_gate u_head_gate (
+                .clk(clk),
+                .enable(entry_shift || (entry_prefetch && beyond)),
+                .test_enable(scan_en),
+                .gated_clk(head_clk)
+            );
+        end
+
+        always @(posedge head_clk or negedge rst_n) begin
             if (!rst_n) begin
                 head <= 12'd0;
-            end else if (entry_shift || (entry_prefetch && beyond)) begin
+            end else begin
                 head <= entry_data[12*lag +: 12];
             end
         end
@@ -277,13 +290,22 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
-always @(posedge clk or negedge rst_n) begin
+wire result_clk;
+
+bdet_clock_gate u_result_gate (
+    .clk(clk),
+    .enable(stage_valid[7]),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+);
+
+always @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
         metric <= 15'd0;
         metric_track <= 6'd0;
         metric_subband <= 6'd0;
         metric_row_start <= 1'b0;
-    end else if (stage_valid[7]) begin
+    end else begin
         metric <= best[20:6];
         metric_track <= best[5:0];
         metric_subband <= result_subband;

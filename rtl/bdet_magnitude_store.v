@@ -44,12 +44,21 @@ reg [8:0]  frame;                 // frame of the item, modulo 512
 reg        first_frame;
 reg [4:1]  item_stage;            // item one to four cycles old
 
-always @(posedge clk or negedge rst_n) begin
+wire item_clk;
+
+bdet_clock_gate u_item_gate (
+    .clk(clk),
+    .enable(mag_valid),
+    .test_enable(scan_en),
+    .gated_clk(item_clk)
+);
+
+always @(posedge item_clk or negedge rst_n) begin
     if (!rst_n) begin
         item_mag <= 12'd0;
         item_subband <= 6'd0;
         subband <= 6'd0;
-    end else if (mag_valid) begin
+    end else begin
         item_mag <= mag;
         item_subband <= mag_subband;
         subband <= mag_position;
@@ -57,6 +66,9 @@ always @(posedge clk or negedge rst_n) begin
 end
 
 // The first frame after a restart becomes frame 0, whose combiner pass is time step -1.
+// The frame registers stay on clk because their reset values are not zero. A simulation
+// that starts with rst_n already low resets registers only at clock edges, which a closed
+// gate never gives.
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         frame <= 9'h1ff;
@@ -128,30 +140,61 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
-always @(posedge clk or negedge rst_n) begin
+// Each address register loads for the normal read of its parity or, one cycle
+// later, for the prefetch read.
+wire read_address_odd_load = item_stage[1] ? step[0] : (item_stage[2] & frame[0]);
+wire read_address_even_load = item_stage[1] ? ~step[0] : (item_stage[2] & ~frame[0]);
+wire read_address_odd_clk;
+wire read_address_even_clk;
+
+bdet_clock_gate u_read_address_odd_gate (
+    .clk(clk),
+    .enable(read_address_odd_load),
+    .test_enable(scan_en),
+    .gated_clk(read_address_odd_clk)
+);
+
+bdet_clock_gate u_read_address_even_gate (
+    .clk(clk),
+    .enable(read_address_even_load),
+    .test_enable(scan_en),
+    .gated_clk(read_address_even_clk)
+);
+
+always @(posedge read_address_odd_clk or negedge rst_n) begin
     if (!rst_n) begin
-        read_address_even <= 8'd0;
         read_address_odd <= 8'd0;
     end else if (item_stage[1]) begin
-        if (step[0]) begin
-            read_address_odd <= normal_address;
-        end else begin
-            read_address_even <= normal_address;
-        end
-    end else if (item_stage[2]) begin
-        if (frame[0]) begin
-            read_address_odd <= prefetch_address;
-        end else begin
-            read_address_even <= prefetch_address;
-        end
+        read_address_odd <= normal_address;
+    end else begin
+        read_address_odd <= prefetch_address;
     end
 end
 
-always @(posedge clk or negedge rst_n) begin
+always @(posedge read_address_even_clk or negedge rst_n) begin
+    if (!rst_n) begin
+        read_address_even <= 8'd0;
+    end else if (item_stage[1]) begin
+        read_address_even <= normal_address;
+    end else begin
+        read_address_even <= prefetch_address;
+    end
+end
+
+wire write_clk;
+
+bdet_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(item_stage[3]),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+);
+
+always @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
         write_address <= 8'd0;
         write_position <= 2'd0;
-    end else if (item_stage[3]) begin
+    end else begin
         write_address <= write_address_next;
         write_position <= frame[4:3];
     end
