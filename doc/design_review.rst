@@ -2,8 +2,12 @@ Design review
 =============
 
 The specification was reviewed before design work, and that review found DR-01 to DR-11.
-A second review of the fixed specification found SR-01 to SR-05. Every finding is fixed in the specification. A finding stays open until
-the bench run or layout check named here passes. Bench runs are named by their plusargs.
+A second review of the fixed specification found SR-01 to SR-05. The clock gating plan of
+release 1.4 (specification, section Clocking) changed the clock structure, so it was
+reviewed once more before its RTL, from the requirements, the specification and the plan
+alone, and that review found CG-01 to CG-08. Every finding is fixed in the specification. A
+finding stays open until the bench run or layout check named here passes. Bench runs are
+named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -94,6 +98,48 @@ the bench run or layout check named here passes. Bench runs are named by their p
      - serious
      - FIFO and ``m_axis`` register kept through BIST
      - ``test=bist``, ``test=backpressure``
+
+   * - CG-01
+     - hold multiplexers removed, scan netlist below the floorplan check's 47.5%
+     - blocking
+     - outline kept, utilization held from above only
+     - ``make check-floorplan``
+   * - CG-02
+     - a bank whose restart value differs from its reset value
+     - serious
+     - every cleared bank listed with both values, all equal
+     - bank table, ``make revision-compare``
+   * - CG-03
+     - counters that ``restart`` clears keep their count after BIST
+     - serious
+     - ``clear_enable`` in the enable of every cleared bank
+     - ``test=bist``, ``make revision-compare``
+   * - CG-04
+     - an enable that misses a load or adds one, seen only at a report
+     - serious
+     - enables taken from the original load conditions, ports compared with release 1.3
+       in every cycle
+     - ``make revision-compare``
+   * - CG-05
+     - SRAM read data register closed during BIST reads
+     - serious
+     - enable is ``read_pending``, which covers BIST reads
+     - ``test=bist``, ``make revision-compare``
+   * - CG-06
+     - gates on banks that load in most cycles, and figures that do not add up
+     - minor
+     - such banks stay on ``clk``, power from measurement
+     - run power-01
+   * - CG-07
+     - no bound on gated against free arrival, SRAM advance counted from the mean
+     - minor
+     - gated branch means within 0.05 ns of the free mean, hold on every SRAM pin reported
+     - clock tree stage, sign-off
+   * - CG-08
+     - FIFO pop enable uses ``m_axis_tready`` in the same cycle
+     - minor
+     - exception stated, covered by the port budget
+     - sign-off ``slack``
 
 Status
 ------
@@ -246,3 +292,76 @@ Taking ``bist_en`` as a datapath reset also cleared the output register, so a re
 report FIFO and the output register are now reset by ``rst_n`` only and drain during BIST.
 ``test=bist`` raises ``bist_en`` with reports waiting and ``m_axis_tready`` low, and
 ``test=backpressure`` holds ``m_axis_tready`` low until reports are dropped.
+
+CG-01 Utilization after the hold multiplexers go
+------------------------------------------------
+
+About 4,500 registers lose their hold multiplexer and some 100 gates come in, which takes
+roughly 38,000 um\ :sup:`2` out of the scan netlist, 1.3 points of utilization. The
+floorplan check held the netlist to 48% within 0.5 points in both directions, so it would
+fail although the netlist fits the outline better than before. The outline of release 1.3
+is kept, because the chip has integrated its abstract. The check now holds the outline
+exactly and the utilization from above only (specification, section RTL freeze).
+
+CG-02 Clear value against reset value
+-------------------------------------
+
+``clear_enable`` is low in the one cycle after reset in which ``restart`` is high, so a bank
+that ``restart`` clears keeps its reset value there. That is only right where the reset
+value equals the clear value. Each cleared bank is listed with both values in the
+specification, where they must be equal. ``make revision-compare`` runs each reset
+alone, in mid-traffic, against the RTL of release 1.3.
+
+CG-03 Counters after a BIST session
+-----------------------------------
+
+A position or frame counter that ``restart`` clears, on a gate opened only by its item
+pulse, would keep its count through a BIST session and misalign every later frame. Each
+such bank has ``clear_enable`` in its enable. ``test=bist`` compares every report after a
+session with the model.
+
+CG-04 Enables that miss a load
+------------------------------
+
+The bench compares reports only, so a gated bank that misses its last load at a slot
+boundary, or takes an extra one, shows only where the value reaches a report. Examples
+are the combiner's window heads, which take the prefetched entry one cycle after the
+shift, and the CFAR's group assembly, which writes one part per item. Each enable is the
+original load condition of its bank, and each part of a register that loads under its own
+decode is a bank of its own. ``make revision-compare`` runs release 1.3's RTL and the new
+RTL from one random stimulus, with gaps, backpressure, register accesses, BIST and resets,
+and compares every output port in every cycle.
+
+CG-05 Read data during BIST
+---------------------------
+
+A read data register gated by the functional read alone would never load in a BIST
+session. Its enable is the wrapper's ``read_pending``, which follows the BIST read in BIST
+mode. ``test=bist`` reads every SRAM back through ``bist_dout``.
+
+CG-06 Banks that load in most cycles
+------------------------------------
+
+The polyphase accumulator loads on four edges of four, the CFAR column sums on 15 of 16
+return cycles, and the read data registers of the channelizer history and the CFAR rows on
+three of four and 15 of 16 cycles. A gate saves nothing on them, so they stay on ``clk``. A
+hold multiplexer draws little while it holds, so its removal saves area rather than power.
+The savings are those of the clock pins and of the leaf buffers below each gate, measured
+in run power-01.
+
+CG-07 Gated against free arrival
+--------------------------------
+
+A path from a free register into a gated one needs hold repair at fast once the gated
+branch arrives 0.02 to 0.03 ns late, and the correlator state SRAM keeps only 0.02 ns of
+advance over the mean. The tree stage reports the mean arrival of every gated branch
+against the free registers at slow and fast and aims at 0.05 ns, and sign-off times hold on
+every SRAM pin from the registers that launch into it.
+
+CG-08 Enable from a port
+------------------------
+
+The report FIFO's pop decodes ``m_axis_tready`` in the same cycle, so its enable starts at
+a port. The budget is the period less the 3.3 ns input delay of the interface, about 3 ns
+to the latch, which sign-off times at every corner. It is the only enable that starts at a
+port.

@@ -967,14 +967,19 @@ its value, and its hold multiplexer switches with it. Such banks run on a gated 
   exactly the condition under which any of its registers may change, so the gated bank
   takes the same value as the ungated one at every edge, and its always block loses the
   branch that held the value.
-* The enable is a register output or a decode of registers of the cycle before the edge
-  (stage bits, item valids, pointers). It is low from the moment ``rst_n`` falls, because
-  those registers reset asynchronously to 0.
+* The enable is the bank's original load condition, a register output or a decode of
+  registers of the cycle before the edge (stage bits, item valids, pointers). It is low
+  from the moment ``rst_n`` falls, because those registers reset asynchronously to 0. The
+  report FIFO's pop is the one enable that also decodes a port (``m_axis_tready``), within
+  that port's budget.
+* A register whose parts load under different decodes (the CFAR's group assembly writes one
+  part per item) is a bank for each part.
 * ``restart`` resets to 1, so it cannot enable a gate. A bank that ``restart`` clears takes
   ``clear_enable`` instead, a register of the control unit that equals ``restart`` in every
   cycle except during reset and in the first cycle after it. The bank then holds its reset
-  value, which equals the value that ``restart`` would clear it to, and every item valid is
-  still low in that cycle.
+  value, which must equal the value that ``restart`` would clear it to, and every item
+  valid is still low in that cycle. Every counter and position that ``restart`` clears has
+  ``clear_enable`` in its enable, so that it starts again after a BIST session.
 * A gate is worth its cost from eight registers on an enable that is high in one cycle of
   four or less. Below that the gate cell and its leaf buffer take about as much power as
   the edges saved, and the register keeps its multiplexer. The figures behind this are in
@@ -985,10 +990,15 @@ These banks stay on the free-running clock:
 * item and stage valid shift registers, the slot phase, and every one-bit flag, because
   they change in most cycles or are too small;
 * multiplier operand, product and sum pipelines that take a new value in each cycle of the
-  slot (polyphase filter, twiddle multipliers, correlator, combiner lanes);
+  slot (polyphase filter, twiddle multipliers, correlator, combiner lanes), the polyphase
+  branch accumulator (four loads in four cycles) and the CFAR column sums (15 in 16);
+* the read data registers of the channelizer history and the CFAR rows, whose macros
+  read in three cycles of four and 15 of 16;
+* the memory-test input registers and ``bist_dout``, which follow their ports in every
+  cycle and have no hold condition;
 * the reset synchronizers and the ``bist_en`` stages;
-* the 59 registers on ``axil_clk``, whose port logic loads in most ``axil_clk`` cycles of a
-  register access and which are too few to pay for a gate.
+* the 59 registers on ``axil_clk``, which run at half the rate and load only on register
+  accesses, so that gating them would save well under 0.1 mW (run power-01).
 
 .. list-table:: Gated register banks
    :header-rows: 1
@@ -1033,26 +1043,29 @@ These banks stay on the free-running clock:
      - item, state and final registers
      - ``bin_valid`` and the stage that loads each
    * - polyphase filter
-     - sample and address registers, coefficient index, branch sums and outputs
+     - sample and address registers, coefficient index, branch outputs
      - ``sample_valid`` and the stages that load each
    * - transform
      - twiddle value and weight registers, output registers, positions
      - ``in_valid``, ``step[7]``, the item pulses
    * - SRAM wrappers
-     - read data register
-     - the read of the cycle before
+     - read data register of the correlator and partial-magnitude macros
+     - ``read_pending``, the functional or BIST read of the cycle before
 
 **Gates in the tree.** A gate is placed by the placer among the registers that it drives,
 and the tree builder hangs it on the ``clk`` tree like a register and builds a subtree of
 eight-register leaves below it. The register clock pins behind a gate must arrive with the
 rest of ``clk``: the builder balances the gate's own insertion delay and that of its
-subtree against the free branches, and the tree stage reports the mean arrival of the
-gated and the free registers at slow and fast. The enable reaches the gate's latch, which
+subtree against the free branches, and the tree stage reports the mean arrival of every
+gated branch against the free registers at slow and fast. We aim at 0.05 ns, because a
+free register that launches into a gated one needs hold repair at fast once the gated
+branch is 0.02 to 0.03 ns late. The enable reaches the gate's latch, which
 closes at the rising edge of the gate's own clock pin. That pin is earlier than the
 registers' clock by the delay of the subtree below the gate (about 0.5 ns at slow), so the
-enable path has the period less that delay, less the setup uncertainty and the gate's
-setup time. The enables are one or two cells from a register, so the budget leaves several
-nanoseconds. Sign-off times it as the clock gating check at every corner.
+enable path has the period less that delay, less the setup uncertainty, the 5% derates
+and the gate's setup time, about 5.9 ns from a register at slow. The enables are one or
+two cells from a register, so the budget leaves several nanoseconds. Sign-off times it as
+the clock gating check at every corner.
 
 **Scan.** In shift mode ``scan_en`` opens every gate through its test enable, which the
 latch samples while the clock is low, so the first shift edge after ``scan_en`` rises
