@@ -69,23 +69,29 @@ each 100 um tile it takes the widest signal gap of 2.0, 1.2, 0.8 and 0.42 um who
 reaches the target, and within the tile it keeps the pieces of least cost until the
 target is met. Attempt a filled each tile to 38% (TopMetal1 30%). Attempt b fills the
 tiles above the target where others are short of room, until the layer as a whole meets
-it, with the gaps and targets of the specification.
+it. Attempt c2, the delivered fill, adds two keep-offs on the upper layers to attempt b
+(section Attempt c2 delivered), and its gaps and targets are those of the specification.
 
-============================== ============================ ============================
-Setting                        Attempt a                    Attempt b (delivered)
-============================== ============================ ============================
-Tile target                    38%, TopMetal1 30%, each     37%, TopMetal1 28%, per
-                               tile on its own              layer
-Clock wires, beside            1.2 um                       2.0 um, Metal3 1.2 um
-Clock wires, above and below   1.0 um                       1.5 um, Metal3 fill 1.0 um
-Memory-test wires, beside      1.2 um                       1.2 um
-Memory-test, above and below   0.5 um on Metal4, Metal5 and 0.5 um on Metal5 and
-                               TopMetal1 fill               TopMetal1 fill
-============================== ============================ ============================
+============================== ===================== ===================== ======================
+Setting                        Attempt a             Attempt b             Attempt c2 (delivered)
+============================== ===================== ===================== ======================
+Tile target                    38%, TopMetal1 30%,   37%, TopMetal1 28%,   37%, TopMetal1 28%,
+                               each tile on its own  per layer             per layer
+Clock wires, beside            1.2 um                2.0 um, Metal3 1.2 um 2.0 um, Metal3 1.2 um
+Clock wires, above and below   1.0 um                1.5 um, Metal3 fill   1.5 um, Metal3 fill
+                                                     1.0 um                1.0 um
+Clock wires, every lower layer none                  none                  1.5 um on Metal4,
+                                                                           Metal5 and TopMetal1
+                                                                           fill
+Memory-test wires, beside      1.2 um                1.2 um                1.2 um
+Memory-test, above and below   0.5 um on Metal4,     0.5 um on Metal5 and  0.5 um on Metal4,
+                               Metal5 and TopMetal1  TopMetal1 fill        Metal5 and TopMetal1
+                               fill                                        fill
+============================== ===================== ===================== ======================
 
 The GDS of attempt b was drawn by the fill stage of commit 6c443be. Commit 18c7552 changes
-only the comments of ``flow/fill.py`` and drops an unused argument, so ``make eco`` gives
-the same fill.
+only the comments of ``flow/fill.py`` and drops an unused argument, so ``make eco`` at that
+commit gives the same fill. From commit 3349e51 on, it gives the fill of attempt c2.
 
 Attempt a failed the density rules: each tile stopped at 38%, but tiles short of room
 stayed under it and nothing made up for them, so Metal3 reached only 33.7% and Metal4
