@@ -1,0 +1,137 @@
+Gloucester-BDET releases
+========================
+
+A release of Gloucester-BDET is a commit of this repository from which ``make signoff``
+and ``make handoff`` rebuild the signed-off layout, its GDS and the hand-off views. The
+repository keeps no tags, so a release is named by its commit, and each stays buildable
+from its commit with ``make signoff``.
+
+We check every release twice. A clean clone of the commit rebuilds everything with
+``make signoff`` (and ``make handoff`` from release 1.1 on), and ``signoff run
+signoff/bdet.toml --release`` runs on the same layout in a folder of its own. Both gave
+SIGNOFF PASS for every release below. As the release bars say for a block of over 10,000
+cells, the release run leaves out the kit's extra DRC rules, and it does not run the
+density rules, so both run apart on the same GDS.
+
+========= ========= ============================================ =========================
+Release   Commit    Layout and views                             Runs
+========= ========= ============================================ =========================
+1.3       d5d20b7   signoff-10 layout, designed fill, bounded    signoff-11, release-05
+1.2       da21cd0   signoff-08 layout, own fill, own RC          signoff-09, release-04
+1.1       0518725   route-04, views on sign-off's parasitics     signoff-07, release-02
+1.0       ec9cc7b   route-04, views on the router's extraction   signoff-05, release-01
+========= ========= ============================================ =========================
+
+The runs are the clean-clone run and the release run of each release.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit d5d20b7, and later commits change only documents and run records.
+It gives the chip team a new GDS and views that describe it, and changes the following:
+
+- The timing models and SPEF bound the delivered fill from both sides. Each model is
+  written with the unfilled parasitics for early and the grounded-fill parasitics for late
+  paths, so its late arcs carry the fill and its early arcs do not, and its setup and hold
+  checks are at least as strict as with either extraction alone. The SPEF comes as a pair
+  per corner, ``bdet_slow.spef`` without fill (``read_spef -min``) and
+  ``bdet_slow_fill.spef`` with grounded fill (``read_spef -max``). The worst port setup is
+  +1.026 ns (``m_axis_tready``, slow) and hold +0.077 ns (``bist_dout[62]``, fast),
+  against +1.116 and +0.085 ns in release 1.2's unfilled views (run handoff-06). The
+  integration notes, section Views, say how each view bounds the fill.
+- The fill is designed for its cost: wider gaps to signal wires where the room allows,
+  keep-offs around the clock and memory-test nets, and a density target of 37% per metal
+  layer (28% on TopMetal1) instead of all the room (run fill-04). As grounded metal it
+  adds 7.4% to the net capacitance (2.7% on the clock nets) against 13.6%, and takes 134
+  ps from the worst func setup against 439 ps. The kit's density rules still pass except
+  TM2.c, with thinner margins (Metal4 35.7%).
+- With the fill bounded, every slack holds at every corner in both modes: setup +0.679 ns
+  at slow, hold +0.100 ns at fast. The workload power is 76.8 mW without and 77.3 mW with
+  grounded fill (run signoff-10).
+- The ECO repairs on sign-off's kind of extraction (run rc-02), so it added 12 cells
+  instead of 19. Placement, clock trees and routing are those of release 1.2, and the
+  abstract is unchanged.
+
+A clean clone of d5d20b7 rebuilt everything with ``make signoff`` and ``make handoff`` in
+49 minutes. It gave SIGNOFF PASS with the record check (31 checks), the density rules with
+TM2.c as the only marker, every own check passing and every bad input rejected, a DEF and
+GDS byte-equal to signoff-10's and views equal to the committed ones (run signoff-11).
+The release run on the same layout gave SIGNOFF PASS with 31 checks (run release-05). The
+kit's extra DRC rules gave no marker on a copy of the same filled GDS (run decks-04). The
+two pending rows (``size_estimate``, ``fill_bounded``) are the project's own and stay
+open.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit da21cd0. It gives the chip team a new layout and changes the
+following:
+
+- The block comes filled. Its GDS holds fill on Activ, GatPoly and Metal1 to TopMetal1 in
+  the top cell, and the kit's density rules pass over it except on TopMetal2, which the
+  chip fills (run fill-02). The chip needs no density waiver for the block, and its own
+  fill must keep off the block's outline on those layers. With the fill timed as grounded
+  metal every slack holds, the worst setup at +0.383 ns and hold at +0.093 ns.
+- The flow builds the layout with RC settings fitted to sign-off's extraction, with the
+  kit's cut resistances (run rc-01). The clock trees come out about 0.18 ns later than in
+  release 1.1 (``clk`` 1.879 ns at slow), and sign-off's setup slack is +0.822 ns against
+  +0.881 ns, hold +0.106 ns (run signoff-08).
+- The views, netlists and SPEF are of the new layout. The worst port setup is +1.116 ns at
+  slow and hold +0.085 ns at fast (run handoff-04), and the integration trial passes on
+  them (run trial-02).
+- The surviving mutants of release 1.1 are caught by a clock gate bench (run mutants-01).
+  Sign-off's release bars count only the design's bench, which alone catches 28 of 30 and
+  20 of 20.
+
+A clean clone of da21cd0 rebuilt everything with ``make signoff`` and ``make handoff`` in
+49 minutes. It gave SIGNOFF PASS with the record check (31 checks), the density rules with
+TM2.c as the only marker, every own check passing, a DEF and GDS byte-equal to
+signoff-08's and views equal to the committed ones (run signoff-09). The release run on
+the same layout gave SIGNOFF PASS with 31 checks (run release-04). An earlier release run
+of the same layout was void, because a concurrent build in the same folder rewrote the GDS
+while it ran (run release-03, recorded with release-04). The two pending rows of that
+release (``size_estimate``, ``rc_setup``) were the project's own, and run rc-02 later
+closed ``rc_setup``.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 0518725. The layout is that of release 1.0, so the GDS, the
+netlists and every sign-off figure are unchanged. For the chip team it changes the
+following:
+
+- The SPEF and the timing models now come from sign-off's extraction of the layout. Every
+  net's total resistance and capacitance equals sign-off's, and the mean clock arrivals
+  lie within 5.5 ps of sign-off's (run handoff-03). Release 1.0's views put the clocks 5
+  to 15% early, because the router's extraction read a tenth of the kit's via resistance.
+  The worst port hold slack is now +0.043 ns at fast, against +0.066 ns in release 1.0.
+- Shift-mode timing models (``bdet_shift_slow.lib`` and so on) time ``scan_in``,
+  ``scan_out`` and ``scan_en`` at 50 MHz.
+- The abstract declares ``clk`` and ``axil_clk`` as ``USE CLOCK``.
+- The integration notes give the chip's track pitches, the count of TopVia2 cuts on each
+  strap, the timing cost of fill over the block and the density windows that fill cannot
+  lift (runs trial-01 and fill-01).
+
+A clean clone of 0518725 rebuilt everything with ``make signoff`` and ``make handoff`` and
+gave SIGNOFF PASS with the record check (31 checks), the same figures as signoff-06, views
+equal to the committed ones byte for byte, and every own check passing (run signoff-07).
+The release run on the same layout gave SIGNOFF PASS with 31 checks passed (run
+release-02). The kit's extra DRC rules and its density rules ran apart on the same GDS
+(run decks-02). The three pending rows of that release (``size_estimate``,
+``density_windows``, ``fill_floating``) were the project's own.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ec9cc7b, the first release. It gives the chip team the layout of
+route-04 (sign-off record signoff-04) without fill, and views written on the router's
+extraction. The chip's fill must cover the block.
+
+A clean clone of ec9cc7b rebuilt everything with ``make signoff`` and gave SIGNOFF PASS
+with the record check, the same figures as signoff-04, views equal to the committed ones,
+and every own check passing (run signoff-05). The release run on the same layout gave
+SIGNOFF PASS with 31 checks passed (run release-01). The kit's extra DRC rules and its
+density rules ran apart on the same GDS (run decks-02), where the extra rules gave no
+marker and the density rules show the unfilled block that the chip's fill must cover. The
+one pending row, the cell count against the estimate (``size_estimate``), was the
+project's own.
