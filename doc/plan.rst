@@ -687,6 +687,12 @@ fits the outline that the die price was set on, so the outline must be reviewed 
 layout goes on. The check rejects a copy of the floorplan in which every cell of drive 1
 takes its drive-2 twin (50.3%).
 
+Release 1.4 gates the register banks that load once per slot and drops their hold
+multiplexers, so its scan netlist is smaller. The chip has integrated the abstract of
+release 1.3, so the outline stays as it is. The check now holds the utilization from above
+only: a smaller netlist leaves more room in the same outline, while a larger one would
+still call for a review of the outline.
+
 Floorplan
 ---------
 

@@ -43,8 +43,9 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$used / ([microns [$core dx]] * [microns [$core dy]])}]
 puts [format "scan netlist utilization %.2f%% (%.0f um2)" [expr {100 * $utilization}] $used]
-if {abs($utilization - $target_utilization) > $utilization_tolerance} {
-    fail [format "scan netlist utilization %.2f%% lies outside %.1f%% +/- %.1f points" \
+# A netlist may shrink inside the frozen outline, but never grow past the tolerance.
+if {$utilization - $target_utilization > $utilization_tolerance} {
+    fail [format "scan netlist utilization %.2f%% lies above %.1f%% + %.1f points" \
         [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
 }
 

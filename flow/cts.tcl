@@ -61,6 +61,28 @@ foreach group [$region getGroups] {
 }
 odb::dbRegion_destroy $region
 
+# GATES AT THEIR BANKS
+# A clock gate drives one bank through its own subtree, so it is moved to the centre of
+# the registers that it clocks. The subtree then stays short, and the enable path, which
+# starts among the same registers, too.
+set moved_gates 0
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} continue
+    $gate setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+    incr moved_gates
+}
+detailed_placement
+puts "clock gates moved to their banks: $moved_gates"
+
 # CLOCK TREES
 # Only the leaves get a cell of their own choice. The levels above keep the builder's
 # default slew aim, because a looser one made the tree about 0.3 ns slower.
@@ -345,6 +367,69 @@ foreach {launch capture} {clk axil_clk axil_clk clk} {
         puts $clock_report [format "%-20s %-5s %8s %8s" {*}$row]
     }
 }
+# Gated branches against the free registers of clk
+proc branch_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set instance [$iterm getInst]
+        set output [$instance findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend sinks {*}[branch_sinks [$output getNet]]
+        } elseif {![[$instance getMaster] isBlock]} {
+            lappend sinks [$instance getName]
+        }
+    }
+    return $sinks
+}
+
+set gate_of [dict create]
+set gate_names {}
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    lappend gate_names [$gate getName]
+    foreach sink [branch_sinks [[$gate findITerm GCLK] getNet]] {
+        dict set gate_of $sink [$gate getName]
+    }
+}
+set branch_arrivals [dict create]
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set instance [$block findInst [get_full_name [get_property $pin instance]]]
+    if {[[$instance getMaster] isBlock]} continue
+    set branch [expr {[dict exists $gate_of [$instance getName]] ? [dict get $gate_of [$instance getName]] : "free"}]
+    foreach scene {slow fast} {
+        with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+        if {[regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text match late]} {
+            dict lappend branch_arrivals $branch,$scene $late
+        }
+    }
+}
+set free_means [lmap scene {slow fast} { mean [dict get $branch_arrivals free,$scene] }]
+set gate_report [open $stage_dir/gates.rpt w]
+puts $gate_report [format "free registers of clk: %d, mean %.3f ns slow, %.3f ns fast" \
+    [llength [dict get $branch_arrivals free,slow]] {*}$free_means]
+puts $gate_report [format "%-60s %9s %8s %8s %8s %8s" gate registers slow fast "slow off" "fast off"]
+set worst_offset 0.0
+set gated 0
+foreach name $gate_names {
+    if {![dict exists $branch_arrivals $name,slow]} {
+        puts $gate_report [format "%-60s %9d" $name 0]
+        continue
+    }
+    set count [llength [dict get $branch_arrivals $name,slow]]
+    incr gated $count
+    set means [lmap scene {slow fast} { mean [dict get $branch_arrivals $name,$scene] }]
+    set offsets [lmap value $means free $free_means { expr {$value - $free} }]
+    foreach offset $offsets {
+        if {abs($offset) > abs($worst_offset)} { set worst_offset $offset }
+    }
+    puts $gate_report [format "%-60s %9d %8.3f %8.3f %+8.3f %+8.3f" $name $count {*}$means {*}$offsets]
+}
+puts $gate_report [format "gates %d, gated registers %d, worst branch offset %+.3f ns" \
+    [llength $gate_names] $gated $worst_offset]
+close $gate_report
+puts [exec tail -1 $stage_dir/gates.rpt]
+
 set hold_buffers [llength [lsearch -all -glob [lmap instance [$block getInsts] { $instance getName }] hold*]]
 puts $clock_report "hold buffers: $hold_buffers"
 close $clock_report

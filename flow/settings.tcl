@@ -38,7 +38,7 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 
 # FLOORPLAN
 # The outline is fixed at RTL freeze (specification, section RTL freeze). The scan netlist
-# must fill it to 48% within the tolerance that the same section derives.
+# may fill it to at most 48% plus the tolerance that the same section derives.
 set core_width 2098.08                      ;# 4,371 sites
 set core_height 1398.60                     ;# 370 rows
 set core_llx 10.08

@@ -145,3 +145,10 @@ reason = "scan flops are swapped in after the floorplan and the eight chains are
 top = "clock_gate_tb"
 files = ["tb/clock_gate_tb.sv"]
 plusargs = ["+seed=1"]
+
+# POWER
+# Release 1.4 gates the register banks that load once per slot. The sustained workload at
+# typical must draw at most 65.0 mW, 15% below release 1.3's 76.84 mW (run signoff-10).
+[[goal]]
+figure = "power_mw"
+max = 65.0
