@@ -46,6 +46,41 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/bdet.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function -j $(THREADS)
 
+# CLOCK GATE BENCH
+# The extra bench of sign-off, run on its own. The broken copy of the RTL ORs ~rst_n into
+# the enable of the first clock gate of the CFAR, and the bench must fail on it.
+CLOCK_GATE_DIR := $(BUILD)/clock_gate
+VERILATOR_BENCH := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(SIM_THREADS)
+
+.PHONY: clock-gate-bench clock-gate-bench-broken
+
+$(CLOCK_GATE_DIR)/bench.f: $(SIM_FILES) FORCE
+	@mkdir -p $(@D)
+	grep -v 'bdet_model\|bdet_tb.sv\|incdir' $(SIM_FILES) > $@
+	echo tb/clock_gate_tb.sv >> $@
+
+clock-gate-bench: $(CLOCK_GATE_DIR)/bench.f
+	$(VERILATOR_BENCH) -f $< --top-module clock_gate_tb -Mdir $(CLOCK_GATE_DIR)/obj > $(CLOCK_GATE_DIR)/build.log 2>&1 \
+		|| { tail -20 $(CLOCK_GATE_DIR)/build.log; exit 1; }
+	$(CLOCK_GATE_DIR)/obj/Vclock_gate_tb +seed=1 > $(CLOCK_GATE_DIR)/run.log 2>&1; status=$$?; \
+		grep -v '^- ' $(CLOCK_GATE_DIR)/run.log | tail -3; \
+		[ $$status -eq 0 ] && grep -v '^\s*$$' $(CLOCK_GATE_DIR)/run.log | grep -v '^- ' | tail -1 | grep -qx 'BENCH PASS'
+
+clock-gate-bench-broken: $(CLOCK_GATE_DIR)/bench.f
+	rm -rf $(CLOCK_GATE_DIR)/broken
+	mkdir -p $(CLOCK_GATE_DIR)/broken
+	cp -r rtl $(CLOCK_GATE_DIR)/broken/rtl
+	sed -i '0,/\.enable(\(.*\)),$$/s//.enable(\1 | ~rst_n),/' $(CLOCK_GATE_DIR)/broken/rtl/bdet_cfar.v
+	@grep -q '\.enable(.* | ~rst_n),$$' $(CLOCK_GATE_DIR)/broken/rtl/bdet_cfar.v || { echo "ERROR: no clock gate enable to break in bdet_cfar.v"; exit 1; }
+	sed 's#^-y rtl$$#-y $(CLOCK_GATE_DIR)/broken/rtl#' $< > $(CLOCK_GATE_DIR)/broken/bench.f
+	$(VERILATOR_BENCH) -f $(CLOCK_GATE_DIR)/broken/bench.f --top-module clock_gate_tb -Mdir $(CLOCK_GATE_DIR)/broken/obj \
+		> $(CLOCK_GATE_DIR)/broken/build.log 2>&1 || { tail -20 $(CLOCK_GATE_DIR)/broken/build.log; exit 1; }
+	$(CLOCK_GATE_DIR)/broken/obj/Vclock_gate_tb +seed=1 > $(CLOCK_GATE_DIR)/broken/run.log 2>&1; status=$$?; \
+		grep '^BENCH FAIL' $(CLOCK_GATE_DIR)/broken/run.log | head -4; \
+		if [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $(CLOCK_GATE_DIR)/broken/run.log; then \
+		echo "the clock gate bench failed on the broken enable, as it should"; \
+		else echo "ERROR: the clock gate bench passed the broken enable"; exit 1; fi
+
 # SIGN-OFF
 # Rebuilds every result to GDS, runs the sign-off command, then our own gate-level checks
 # on the final netlist and the checks of the hand-off views. Every step runs; the exit
