@@ -691,7 +691,9 @@ Release 1.4 gates the register banks that load once per slot and drops their hol
 multiplexers, so its scan netlist is smaller. The chip has integrated the abstract of
 release 1.3, so the outline stays as it is. The check now holds the utilization from above
 only: a smaller netlist leaves more room in the same outline, while a larger one would
-still call for a review of the outline.
+still call for a review of the outline. At 46.03% (run gating-01) the drive-2 copy no
+longer reaches the bound, so the bad input now gives every cell of drive 1 its drive-4
+twin, or its drive-2 twin where there is no drive 4, and the check rejects it at 48.57%.
 
 Floorplan
 ---------
