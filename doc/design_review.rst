@@ -363,5 +363,5 @@ CG-08 Enable from a port
 
 The report FIFO's pop decodes ``m_axis_tready`` in the same cycle, so its enable starts at
 a port. The budget is the period less the 3.3 ns input delay of the interface, about 3 ns
-to the latch, which sign-off times at every corner. It is the only enable that starts at a
-port.
+to the latch, which sign-off times at every corner. The sample input's register takes
+``s_axis_tvalid`` the same way, within that port's 2.9 ns.

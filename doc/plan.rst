@@ -977,9 +977,7 @@ its value, and its hold multiplexer switches with it. Such banks run on a gated 
   branch that held the value.
 * The enable is the bank's original load condition, a register output or a decode of
   registers of the cycle before the edge (stage bits, item valids, pointers). It is low
-  from the moment ``rst_n`` falls, because those registers reset asynchronously to 0. The
-  report FIFO's pop is the one enable that also decodes a port (``m_axis_tready``), within
-  that port's budget.
+  from the moment ``rst_n`` falls, because those registers reset asynchronously to 0.
 * A register whose parts load under different decodes (the CFAR's group assembly writes one
   part per item) is a bank for each part.
 * ``restart`` resets to 1, so it cannot enable a gate. A bank that ``restart`` clears takes
@@ -1059,6 +1057,22 @@ These banks stay on the free-running clock:
    * - SRAM wrappers
      - read data register of the correlator and partial-magnitude macros
      - ``read_pending``, the functional or BIST read of the cycle before
+
+The RTL keeps these banks of the table on ``clk``:
+
+* the CFAR's row number and the store's frame registers, whose reset values are not
+  zero. The testbench holds ``rst_n`` low from time zero, so in simulation a register
+  behind a closed gate never sees its reset take effect, and the CFAR's row number then
+  came out wrong. Silicon resets them asynchronously either way;
+* the transform's stage positions and output position, six registers each, and the
+  polyphase coefficient index and branch sums, whose enables are high in every cycle at
+  the full rate;
+* the counters' configuration shadows, whose enable ``shadow_load`` is high in reset;
+* the cluster table's open and joined flags, one bit each.
+
+The twiddle units' real and imaginary sums are gated as well, since they load once per
+slot. The sample input's register and the report FIFO's output register take enables that
+decode ``s_axis_tvalid`` and ``m_axis_tready``, each within its port's budget.
 
 **Gates in the tree.** A gate is placed by the placer among the registers that it drives,
 and the tree builder hangs it on the ``clk`` tree like a register and builds a subtree of
