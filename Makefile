@@ -81,6 +81,62 @@ clock-gate-bench-broken: $(CLOCK_GATE_DIR)/bench.f
 		echo "the clock gate bench failed on the broken enable, as it should"; \
 		else echo "ERROR: the clock gate bench passed the broken enable"; exit 1; fi
 
+# RELEASE COMPARE
+# The RTL of release 1.3 (d5d20b7), with its modules renamed, runs beside the RTL of the
+# checkout from the same stimulus, and every output port must agree in every cycle. The
+# broken copy of the checkout's RTL leaves the items of subband 63 out of the enable of the
+# CFAR window gate, and the compare must fail on it.
+REVISION_DIR := $(BUILD)/revision
+REVISION_BASE := d5d20b7
+REVISION_SEEDS := 1 2 3
+REVISION_CYCLES := 2000000
+REVISION_BROKEN_CYCLES := 300000
+
+.PHONY: revision-compare revision-compare-broken
+
+# The SRAM and clock gate models are shared by both designs.
+$(REVISION_DIR)/release.f: tests/cases/prefix_modules.tcl $(SIM_FILES) FORCE
+	rm -rf $(REVISION_DIR)/base $(REVISION_DIR)/release
+	mkdir -p $(REVISION_DIR)/base
+	git archive $(REVISION_BASE) rtl | tar -x -C $(REVISION_DIR)/base
+	tclsh tests/cases/prefix_modules.tcl $(REVISION_DIR)/base/rtl $(REVISION_DIR)/release r13_
+	ls $(REVISION_DIR)/release/*.v > $@
+	grep 'RM_IHPSG13\|sg13g2_slgcp_1' $(SIM_FILES) >> $@
+
+# $(1) is the folder of the new RTL, $(2) the output folder.
+define revision_build
+	@mkdir -p $(2)
+	{ echo +define+FUNCTIONAL; echo -y $(1); echo +libext+.v; cat $(REVISION_DIR)/release.f; echo tb/revision_tb.sv; } > $(2)/bench.f
+	$(VERILATOR_BENCH) -f $(2)/bench.f --top-module revision_tb -Mdir $(2)/obj > $(2)/build.log 2>&1 \
+		|| { tail -20 $(2)/build.log; exit 1; }
+endef
+
+revision-compare: $(REVISION_DIR)/release.f
+	$(call revision_build,rtl,$(REVISION_DIR)/compare)
+	@failed=""; \
+	for seed in $(REVISION_SEEDS); do \
+		log=$(REVISION_DIR)/compare/seed$$seed.log; \
+		$(REVISION_DIR)/compare/obj/Vrevision_tb +seed=$$seed +cycles=$(REVISION_CYCLES) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+		status=$$?; echo "seed $$seed:"; grep -v '^- ' $$log | tail -4; \
+		if [ $$status -ne 0 ] || ! grep -v '^\s*$$' $$log | grep -v '^- ' | tail -1 | grep -qx 'BENCH PASS'; then \
+		failed="$$failed $$seed"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "the release compare failed for seeds$$failed"; exit 1; fi
+
+revision-compare-broken: $(REVISION_DIR)/release.f
+	rm -rf $(REVISION_DIR)/broken
+	mkdir -p $(REVISION_DIR)/broken
+	cp -r rtl $(REVISION_DIR)/broken/rtl
+	sed -i 's/\.enable(stage\[7\]),$$/.enable(stage[7] \& (middle_subband != 63)),/' $(REVISION_DIR)/broken/rtl/bdet_cfar.v
+	@grep -q 'middle_subband != 63)),$$' $(REVISION_DIR)/broken/rtl/bdet_cfar.v || { echo "ERROR: no CFAR window gate enable to break in bdet_cfar.v"; exit 1; }
+	$(call revision_build,$(REVISION_DIR)/broken/rtl,$(REVISION_DIR)/broken)
+	$(REVISION_DIR)/broken/obj/Vrevision_tb +seed=1 +cycles=$(REVISION_BROKEN_CYCLES) +period_ns=$(SIM_PERIOD_NS) \
+		> $(REVISION_DIR)/broken/seed1.log 2>&1; status=$$?; \
+		grep '^MISMATCH' $(REVISION_DIR)/broken/seed1.log | head -4; grep -v '^- ' $(REVISION_DIR)/broken/seed1.log | tail -3; \
+		if [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $(REVISION_DIR)/broken/seed1.log && grep -q '^MISMATCH' $(REVISION_DIR)/broken/seed1.log; then \
+		echo "the release compare rejected the broken copy, as it should"; \
+		else echo "ERROR: the release compare passed the broken copy"; exit 1; fi
+
 # SIGN-OFF
 # Rebuilds every result to GDS, runs the sign-off command, then our own gate-level checks
 # on the final netlist and the checks of the hand-off views. Every step runs; the exit
