@@ -78,4 +78,35 @@ What failed, and is open:
 - Setup at slow after routing is -2.054 ns (TNS -84.9 ns) where the tree stage had
   +0.990 ns. The paths were not read before the session ended. With the overflow above,
   detours are the first suspect.
-- No power figure was measured: the ECO, fill and sign-off run did not complete.
+- The ECO stage made setup at slow worse (-3.793 ns, TNS -405 ns) and the run stopped
+  there, without fill.
+
+Power. Sign-off's power check alone (``signoff run --only power``) on the ECO stage's DEF
+of this run gives the workload power at typical below. The layout misses setup, so this is
+an estimate of what the gates save, not a sign-off figure.
+
+.. list-table:: Workload power at typical (mW)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - group
+     - release 1.3 (signoff-10)
+     - gating-01, ECO stage
+   * - total
+     - 76.84
+     - 57.79
+   * - registers (sequential)
+     - 40.80
+     - 26.43
+   * - clock network
+     - 12.59
+     - 9.87
+   * - combinational
+     - 8.93
+     - 6.96
+   * - SRAMs
+     - 14.53
+     - 14.54
+   * - leakage
+     - 0.013
+     - 0.013
