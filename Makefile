@@ -223,6 +223,66 @@ fill-power-bad:
 	grep -q '^FAIL .*power_grounded.rpt: no Total line' $$log || { echo "ERROR: the fill power check missed the lost total"; exit 1; }; \
 	echo "the fill power check rejected the bad reports, as it should"
 
+# POWER BY UNIT AND REGISTER CENSUS
+# The workload power of a sign-off run (SIGNOFF_DIR) at typical by group and by unit, with
+# the share of each unit's register power that its clock pins take. Its totals must lie
+# within 1% of sign-off's. The census counts a netlist's registers by clock and unit, and
+# the held ones by base name. power-causes puts the two together with the activity.
+.PHONY: power-units power-units-bad register-census register-census-bad power-causes
+POWER_UNITS_DIR := $(BUILD)/power_units
+POWER_UNITS := BUILD=$(BUILD) SIGNOFF_DIR=$(SIGNOFF_DIR) openroad -no_splash -no_init -threads 1 -exit flow/power_units.tcl
+CENSUS_DIR := $(BUILD)/register_census
+NETLIST ?= $(SYNTH_DIR)/bdet.v
+
+power-units:
+	@mkdir -p $(POWER_UNITS_DIR)
+	POWER_UNITS_DIR=$(POWER_UNITS_DIR) $(POWER_UNITS) > $(POWER_UNITS_DIR)/power_units.log 2>&1 \
+		|| { grep -E '^(FAIL|Error|POWER)' $(POWER_UNITS_DIR)/power_units.log; exit 1; }
+	@cat $(POWER_UNITS_DIR)/power_units.rpt
+
+# One run has no activity file, the other a layout without its SRAMs.
+power-units-bad:
+	@mkdir -p $(POWER_UNITS_DIR)/bad
+	@status=0; \
+	POWER_UNITS_DIR=$(POWER_UNITS_DIR)/bad/activity POWER_ACTIVITY=$(POWER_UNITS_DIR)/bad/activity/absent.tcl \
+		$(POWER_UNITS) > $(POWER_UNITS_DIR)/bad/activity.log 2>&1 & activity=$$!; \
+	POWER_UNITS_DIR=$(POWER_UNITS_DIR)/bad/srams POWER_EDIT=tests/cases/power_no_srams.tcl \
+		$(POWER_UNITS) > $(POWER_UNITS_DIR)/bad/srams.log 2>&1 & srams=$$!; \
+	wait $$activity && { echo "ERROR: the power check passed without activity"; status=1; }; \
+	wait $$srams && { echo "ERROR: the power check passed a layout without SRAMs"; status=1; }; \
+	grep -h '^FAIL' $(POWER_UNITS_DIR)/bad/activity.log $(POWER_UNITS_DIR)/bad/srams.log; \
+	grep -q '^FAIL no activity file' $(POWER_UNITS_DIR)/bad/activity.log || { echo "ERROR: the power check missed the activity"; status=1; }; \
+	grep -q '^FAIL group SRAMs is empty' $(POWER_UNITS_DIR)/bad/srams.log || { echo "ERROR: the power check missed the empty group"; status=1; }; \
+	[ $$status -eq 0 ] && echo "the power check rejected the missing activity and the empty group, as it should"; \
+	exit $$status
+
+register-census:
+	@mkdir -p $(CENSUS_DIR)
+	@status=0; python3 flow/register_census.py $(NETLIST) --list --held $(CENSUS_DIR)/held.tsv \
+		> $(CENSUS_DIR)/census.txt || status=1; \
+	awk '/^Held registers/ {skip = 1} /^(FAIL|REGISTER CENSUS)/ {skip = 0} !skip' $(CENSUS_DIR)/census.txt; \
+	echo "held registers by base name: $(CENSUS_DIR)/census.txt"; \
+	exit $$status
+
+# One netlist has no register, the other a cell connected by position.
+register-census-bad:
+	@mkdir -p $(CENSUS_DIR)/bad
+	@status=0; for case in no_registers unparsed; do \
+		if python3 flow/register_census.py tests/cases/census_$$case.v > $(CENSUS_DIR)/bad/$$case.log; then \
+			echo "ERROR: the census passed tests/cases/census_$$case.v"; status=1; fi; \
+		grep '^FAIL' $(CENSUS_DIR)/bad/$$case.log; \
+	done; \
+	grep -q '^FAIL no registers in' $(CENSUS_DIR)/bad/no_registers.log || { echo "ERROR: the census missed the empty netlist"; status=1; }; \
+	grep -q '^FAIL .*census_unparsed.v:[0-9]*: unparsed' $(CENSUS_DIR)/bad/unparsed.log || { echo "ERROR: the census missed the unparsed line"; status=1; }; \
+	[ $$status -eq 0 ] && echo "the census rejected the netlist without registers and the unparsed line, as it should"; \
+	exit $$status
+
+power-causes:
+	@status=0; python3 flow/power_causes.py --signoff $(SIGNOFF_DIR) --power $(POWER_UNITS_DIR)/instances.tsv \
+		--held $(CENSUS_DIR)/held.tsv --liberty $(POWER_UNITS_DIR)/liberty --netlist $(NETLIST) \
+		> $(POWER_UNITS_DIR)/causes.txt || status=1; \
+	cat $(POWER_UNITS_DIR)/causes.txt; exit $$status
+
 # The bad extractions raise every net 10%, or the clock nets alone 5%; the bad summaries
 # lose 200 ps of setup in func mode and lack shift mode's.
 .PHONY: fill-limits-bad
