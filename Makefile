@@ -227,7 +227,8 @@ fill-power-bad:
 # The workload power of a sign-off run (SIGNOFF_DIR) at typical by group and by unit, with
 # the share of each unit's register power that its clock pins take. Its totals must lie
 # within 1% of sign-off's. The census counts a netlist's registers by clock and unit, and
-# the held ones by base name. power-causes puts the two together with the activity.
+# the held ones by base name, with each bank's power when CENSUS_POWER names the power
+# table of a layout of that netlist. power-causes puts the two together with the activity.
 .PHONY: power-units power-units-bad register-census register-census-bad power-causes
 POWER_UNITS_DIR := $(BUILD)/power_units
 POWER_UNITS := BUILD=$(BUILD) SIGNOFF_DIR=$(SIGNOFF_DIR) openroad -no_splash -no_init -threads 1 -exit flow/power_units.tcl
@@ -259,7 +260,7 @@ power-units-bad:
 register-census:
 	@mkdir -p $(CENSUS_DIR)
 	@status=0; python3 flow/register_census.py $(NETLIST) --list --held $(CENSUS_DIR)/held.tsv \
-		> $(CENSUS_DIR)/census.txt || status=1; \
+		$(if $(CENSUS_POWER),--power $(CENSUS_POWER)) > $(CENSUS_DIR)/census.txt || status=1; \
 	awk '/^Held registers/ {skip = 1} /^(FAIL|REGISTER CENSUS)/ {skip = 0} !skip' $(CENSUS_DIR)/census.txt; \
 	echo "held registers by base name: $(CENSUS_DIR)/census.txt"; \
 	exit $$status
