@@ -59,3 +59,4 @@ handoff-06,2026-12-24,01a74c3 views of the release 1.3 layout (rc-02 ECO and fil
 release-05,2026-12-24,d5d20b7 signoff --release on the signoff-10 layout,release,6,50972,51.2,0.822,0.000,0.291,0.106,,,0,931665,SIGNOFF PASS (31 checks); mutants 11 and 12 survive at a release (extra benches not counted); extra DRC rules and density left out by the release bars (runs signoff-10 and decks-04)
 signoff-11,2026-12-24,make signoff and make handoff from a clean clone of d5d20b7,signoff,6,50972,51.2,0.822,0.000,0.291,0.106,0,45,0,931665,SIGNOFF PASS with record (31 checks); density only TM2.c; fill capacitance timing setup loss and power checks; scan flush; reset state; boundary; trial; parasitics; every bad input; DEF GDS and netlist byte-equal to signoff-10; views equal the committed ones; 49 min
 decks-04,2026-12-24,3349e51 the kit's extra DRC rules on a copy of signoff-10's filled GDS (signoff --only drc with extra_rules on two cores),drc,6,50972,51.2,,,,,,,0,931665,862 rules and no marker; fill width and fill spacing rules included; 4828 s
+power-01,2026-12-24,2cbb7e2 power by group and unit and register census on the release 1.3 layout (clean clone of d5d20b7 with its make signoff build),power,6,50972,51.2,,,,,,,,931665,76.844 mW at typical against sign-off 76.842 (+0.002%); clock network 12.59 registers 40.80 (30.89 on clock pins) combinational 8.93 SRAMs 14.53; 8601 registers: 3183 gated 59 on axil_clk 5359 on clk; 4069 with feedback through at most 3 cells (3522 held and 547 counting); SRAM clock pins 22.24 mW with one request a cycle against the timer's 13.87 (estimate); cells added by layout 13485 taking 15.87 mW
