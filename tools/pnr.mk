@@ -15,7 +15,7 @@ endef
 
 # FLOORPLAN
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/bdet.v FORCE
-	$(call content_stamp,$(SYNTH_DIR)/bdet.v constraints/bdet.sdc flow/floorplan.tcl flow/pdn.tcl $(FLOW_COMMON))
+	$(call content_stamp,$(SYNTH_DIR)/bdet.v constraints/bdet.sdc flow/floorplan.tcl flow/pdn.tcl flow/pin_places.tcl $(FLOW_COMMON))
 
 $(FLOORPLAN_DIR)/bdet.odb: $(FLOORPLAN_DIR)/inputs.sha
 	$(LAYPNR) -log $(FLOORPLAN_DIR)/floorplan.log flow/floorplan.tcl > /dev/null \
