@@ -20,9 +20,28 @@ tables:
 clean:
 	rm -rf $(BUILD)/*
 
+# PIN TABLE
+# flow/pin_places.tcl is generated from the abstract of release 1.3, which the chip has
+# integrated, so that every later floorplan keeps its pins. The check regenerates it
+# beside the committed copy and compares the two.
+PIN_SOURCE := d5d20b7
+PIN_LABEL := the abstract of release 1.3 (views/bdet.lef at commit $(PIN_SOURCE))
+
+.PHONY: pin-table pin-table-check
+pin-table:
+	mkdir -p $(BUILD)
+	git show $(PIN_SOURCE):views/bdet.lef > $(BUILD)/release_1.3.lef
+	python3 flow/pin_table.py $(BUILD)/release_1.3.lef flow/pin_places.tcl "$(PIN_LABEL)"
+
+pin-table-check:
+	mkdir -p $(BUILD)
+	git show $(PIN_SOURCE):views/bdet.lef > $(BUILD)/release_1.3.lef
+	python3 flow/pin_table.py $(BUILD)/release_1.3.lef $(BUILD)/pin_places.tcl "$(PIN_LABEL)"
+	cmp $(BUILD)/pin_places.tcl flow/pin_places.tcl
+
 # CONTINUOUS INTEGRATION
 # Each check runs even when an earlier one failed; the tally decides the exit code.
-CI_CHECKS := tables-check function synth place check-floorplan check-floorplan-bad equivalence early
+CI_CHECKS := tables-check pin-table-check function synth place check-floorplan check-floorplan-bad equivalence early
 
 .PHONY: ci tables-check function
 ci:

@@ -63,6 +63,17 @@ foreach {role master pattern orients} $sram_roles {
         if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
             fail "$role $name is not fixed"
         }
+        if {![dict exists $sram_places $name]} {
+            fail "$role $name has no place in the settings"
+        } else {
+            lassign [dict get $sram_places $name] want_x want_y
+            set x [[$inst getBBox] xMin]
+            set y [[$inst getBBox] yMin]
+            if {abs(double($x) / $dbu - $want_x) > 0.001 || abs(double($y) / $dbu - $want_y) > 0.001} {
+                fail [format "%s %s lies at %.2f %.2f, not at release 1.3's %.2f %.2f" $role $name \
+                    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $want_x $want_y]
+            }
+        }
     }
 }
 foreach first $macros {
@@ -158,6 +169,42 @@ foreach {side patterns} [list west $west_pins east $east_pins south $south_pins]
         }
     }
 }
+
+# PIN PLACES
+# Every pin must lie where the pin table (release 1.3's abstract) puts it, on its layer and
+# at its size. The table's commands are read here as records, not run.
+set pin_places {}
+proc place_pin {args} {
+    array set option $args
+    lappend ::pin_places $option(-pin_name) $option(-layer) $option(-location) $option(-pin_size)
+}
+source flow/pin_places.tcl
+rename place_pin {}
+set pins_checked 0
+foreach {name layer location size} $pin_places {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        fail "pin table names $name, which the block lacks"
+        continue
+    }
+    set box [pin_box $bterm]
+    if {$box eq ""} {
+        continue
+    }
+    lassign $location x y
+    lassign $size w h
+    set want [list [expr {$x - $w / 2}] [expr {$y - $h / 2}] [expr {$x + $w / 2}] [expr {$y + $h / 2}]]
+    set have [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]
+    set moved 0
+    foreach a $have b $want {
+        if {abs($a - $b) > 0.001} { set moved 1 }
+    }
+    if {$moved || [[$box getTechLayer] getName] ne $layer} {
+        fail [format "pin %s is %s on %s, not release 1.3's %s on %s" $name $have [[$box getTechLayer] getName] $want $layer]
+    }
+    incr pins_checked
+}
+puts "pins at their places checked: $pins_checked"
 
 # ROUTING LAYERS
 if {$min_routing_layer ne "Metal1" || $max_routing_layer ne "Metal5"} {

@@ -100,7 +100,8 @@ place_macro -macro_name $state -location [list $state_x [expr {$core_ury - $stat
 place_macro -macro_name $history -location [list $history_x [expr {$core_ury - $history_height}]] -orientation R0 -exact
 
 # Quad of partial magnitudes with the combiner band between its rows.
-# The band is sized for the combiner's cells at its own density, plus the halos.
+# The band keeps release 1.3's height, and the combiner's cells must fit it at their own
+# density, plus the halos.
 lassign [dict get $sram_names magnitude] magnitude0 magnitude1 magnitude2 magnitude3
 lassign [macro_size $magnitude0] quad_width quad_height
 set quad_span [expr {2 * $quad_width + $quad_channel}]
@@ -109,8 +110,14 @@ set quad_x [expr {floor($quad_x / $site_width) * $site_width}]
 if {$quad_x < $core_llx + $core_width / 4} {
     error "floorplan: the quad ($quad_span um) leaves too little room for the channelizer"
 }
-set band_height [expr {$combiner_area / ($combiner_density * $quad_span) + 2 * $macro_halo}]
-set band_height [expr {ceil($band_height / $row_height) * $row_height}]
+set band_need [expr {$combiner_area / ($combiner_density * $quad_span) + 2 * $macro_halo}]
+set band_height [expr {$combiner_band_rows * $row_height}]
+if {$band_need > $band_height} {
+    error [format "floorplan: the combiner needs a band of %.2f um at density %.2f, over the %d rows (%.2f um) that the outline keeps" \
+        $band_need $combiner_density $combiner_band_rows $band_height]
+}
+puts [format "COMBINER BAND %d rows, %.2f um; the cells need %.2f um at density %.2f" \
+    $combiner_band_rows $band_height $band_need $combiner_density]
 set band_lly [expr {$core_lly + round(($core_height - $band_height) / 2 / $row_height) * $row_height}]
 set band_ury [expr {$band_lly + $band_height}]
 set east_x [expr {$quad_x + $quad_width + $quad_channel}]
@@ -150,22 +157,20 @@ puts [format "COMBINER REGION %.2f %.2f %.2f %.2f um, %d cells, %.0f um2" \
     $quad_x $band_lly [expr {$quad_x + $quad_span}] $band_ury $members $combiner_area]
 
 # PINS
-proc port_names {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] {
-            lappend names [get_full_name $port]
-        }
+# Every pin keeps its place, layer and size in the abstract that the chip integrated
+# (release 1.3). The table was generated from that abstract; a port that it lacks stops
+# the floorplan.
+source flow/pin_places.tcl
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[llength [$bterm getBPins]] == 0} {
+        lappend unplaced [$bterm getName]
     }
-    return $names
 }
-lassign [macro_size $channelizer] channelizer_width
-set south_begin [expr {$core_llx + $channelizer_width + $macro_halo}]
-set south_end [expr {$core_urx - $cfar_width - $macro_halo}]
-set_io_pin_constraint -pin_names [port_names $west_pins] -region left:*
-set_io_pin_constraint -pin_names [port_names $east_pins] -region right:*
-set_io_pin_constraint -pin_names [port_names $south_pins] -region bottom:$south_begin-$south_end
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 20
+if {[llength $unplaced]} {
+    error "floorplan: [llength $unplaced] ports have no place in the pin table, first [lindex $unplaced 0]"
+}
 
 # POWER GRID
 source flow/pdn.tcl

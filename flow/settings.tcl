@@ -53,6 +53,11 @@ set macro_halo 12.0
 set quad_channel 120.0                      ;# between the two SRAMs of each quad row
 set channelizer_share 0.30                  ;# west share of the core width before the quad
 set combiner_density 0.40                   ;# room for the window buses over the lanes
+# The combiner band between the quad rows is 91 rows tall, as in release 1.3, so that the
+# quad SRAMs keep the places that the chip's abstract shows (specification, section RTL
+# freeze). The floorplan fails if the combiner's cells would need more rows than this at
+# the combiner density.
+set combiner_band_rows 91
 set combiner_pattern u_combiner*
 
 # Role, SRAM, instance pattern, orientation. Roles with several SRAMs take them in name order.
@@ -62,6 +67,19 @@ set sram_roles {
     correlator_state    RM_IHPSG13_1P_64x64_c2_bm_bist  *u_correlator* R0
     magnitude           RM_IHPSG13_1P_256x48_c2_bm_bist *u_combiner*   {R0 R0 MX MX}
     cfar_rows           RM_IHPSG13_1P_256x64_c2_bm_bist *u_cfar*       MX
+}
+
+# Lower-left corner of each SRAM in microns, as release 1.3 placed them and as the chip's
+# abstract shows them. The placement check holds every SRAM to its corner.
+set sram_places {
+    u_polyphase.u_history.g_256x32.u_macro                  {10.08 11.34}
+    u_cfar.u_rows.g_256x64.u_macro                          {1323.68 11.34}
+    u_combiner.u_store.g_macro[0].u_sram.g_256x48.u_macro   {639.36 884.52}
+    u_combiner.u_store.g_macro[1].u_sram.g_256x48.u_macro   {1355.84 884.52}
+    u_combiner.u_store.g_macro[2].u_sram.g_256x48.u_macro   {639.36 421.76}
+    u_combiner.u_store.g_macro[3].u_sram.g_256x48.u_macro   {1355.84 421.76}
+    u_correlator.u_history.g_256x64.u_macro                 {515.20 1291.16}
+    u_correlator.u_state.g_64x64.u_macro                    {1323.68 1345.58}
 }
 
 # Pins by edge
