@@ -786,6 +786,18 @@ core of 2,098.08 x 1,398.60 um:
   the box join its group.
 * SRAM halos are 12 um. Metal5 straps cross the SRAMs at a 38 um pitch, one for each
   supply zone of every macro.
+* From release 1.4 the band keeps its 91 rows and every pin keeps its place, layer and
+  size in release 1.3's abstract, however large the netlist, so that the abstract stays
+  as the chip integrated it. The placement check holds each SRAM and each pin to those
+  places.
+* From release 1.4 the BIST unit has a region of its own west of the band, the box
+  (400, 560) to (627, 870) um, which its cells must keep to and other cells may share.
+  The unit drives and reads all eight SRAMs at once. Left free, it sat by its pins in the
+  south, and its buses to the two north SRAMs crossed both quad rows through the 120 um
+  channels, with the store's read data and the reset tree on top. On the gated netlist
+  that left 2,943 tracks of global-route overflow at placement, 219 of them in the
+  combiner region; with the region, 25 and 0 (run gating-02). From the region the ways
+  north, south and into the band's west end pass no SRAM row.
 
 .. list-table:: Pin sides
    :header-rows: 1

@@ -156,6 +156,27 @@ foreach inst [$block getInsts] {
 puts [format "COMBINER REGION %.2f %.2f %.2f %.2f um, %d cells, %.0f um2" \
     $quad_x $band_lly [expr {$quad_x + $quad_span}] $band_ury $members $combiner_area]
 
+# BIST REGION
+# The BIST unit drives and reads all eight SRAMs, north, south and in the band at once.
+# Left to itself it sits by its pins in the south, and its buses to the north SRAMs then
+# cross both quad rows through the two channels. Its region lies west of the band, where
+# the ways north, south and into the band pass no SRAM row.
+if {[info exists bist_region]} {
+    lassign $bist_region x1 y1 x2 y2
+    set bist [odb::dbRegion_create $block bist]
+    $bist setRegionType INCLUSIVE
+    odb::dbBox_create $bist [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    set bist_group [odb::dbGroup_create $bist bist]
+    set bist_members 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] && [string match $bist_pattern [$inst getName]]} {
+            $bist_group addInst $inst
+            incr bist_members
+        }
+    }
+    puts [format "BIST REGION %.2f %.2f %.2f %.2f um, %d cells" $x1 $y1 $x2 $y2 $bist_members]
+}
+
 # PINS
 # Every pin keeps its place, layer and size in the abstract that the chip integrated
 # (release 1.3). The table was generated from that abstract; a port that it lacks stops

@@ -59,6 +59,8 @@ set combiner_density 0.40                   ;# room for the window buses over th
 # the combiner density.
 set combiner_band_rows 91
 set combiner_pattern u_combiner*
+set bist_region {400.0 560.0 627.0 870.0}
+set bist_pattern u_bist.*
 
 # Role, SRAM, instance pattern, orientation. Roles with several SRAMs take them in name order.
 set sram_roles {
