@@ -340,7 +340,7 @@ Memory test port
 held in restart, with ``s_axis_tready``, the functional SRAM enables and the sweep off. The
 second stage drives every SRAM's ``A_BIST_EN``. The other test inputs (``bist_men``,
 ``bist_wen``, ``bist_ren``, ``bist_addr``, ``bist_din``, ``bist_bm`` and ``bist_sel``) are
-registered once at the south edge and broadcast to every SRAM, each SRAM taking its own
+registered once in the BIST unit and broadcast to every SRAM, each SRAM taking its own
 ``bist_men`` bit. The test clock of every SRAM is ``clk``.
 
 .. list-table:: Access latency (inputs sampled at edge ``e``)
@@ -359,7 +359,9 @@ registered once at the south edge and broadcast to every SRAM, each SRAM taking 
        ``e + 3``
 
 ``bist_dout`` is the selected SRAM's read-data register, zero-extended to 64 bits. It holds
-the last word read from that SRAM. A cycle with ``bist_wen`` and ``bist_ren`` both set is
+the last word read from that SRAM. From release 1.4 the magnitude store chooses among its
+four SRAMs (``bist_sel`` 3 to 6) by the same registered select, beside their pins, and the
+BIST unit takes that one 48-bit bus; the value on ``bist_dout`` is unchanged. A cycle with ``bist_wen`` and ``bist_ren`` both set is
 passed on as it is, and its read data is whatever the macro returns.
 
 Below, ``B0`` is the first ``clk`` edge that samples the new value of ``bist_en``.

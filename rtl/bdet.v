@@ -148,10 +148,8 @@ wire [63:0] bist_mask;
 wire [31:0] channelizer_bist_read_data;
 wire [63:0] correlator_history_bist_read_data;
 wire [63:0] correlator_state_bist_read_data;
-wire [47:0] magnitude_0_bist_read_data;
-wire [47:0] magnitude_1_bist_read_data;
-wire [47:0] magnitude_2_bist_read_data;
-wire [47:0] magnitude_3_bist_read_data;
+wire [2:0]  bist_read_select;
+wire [47:0] magnitude_bist_read_data;
 wire [63:0] cfar_bist_read_data;
 
 bdet_bist u_bist (
@@ -174,10 +172,8 @@ bdet_bist u_bist (
     .channelizer_read_data        (channelizer_bist_read_data),
     .correlator_history_read_data (correlator_history_bist_read_data),
     .correlator_state_read_data   (correlator_state_bist_read_data),
-    .magnitude_0_read_data        (magnitude_0_bist_read_data),
-    .magnitude_1_read_data        (magnitude_1_bist_read_data),
-    .magnitude_2_read_data        (magnitude_2_bist_read_data),
-    .magnitude_3_read_data        (magnitude_3_bist_read_data),
+    .read_select                  (bist_read_select),
+    .magnitude_read_data          (magnitude_bist_read_data),
     .cfar_read_data               (cfar_bist_read_data)
 );
 
@@ -309,10 +305,8 @@ bdet_combiner #(
     .bist_address               (bist_address),
     .bist_data                  (bist_data),
     .bist_mask                  (bist_mask),
-    .magnitude_0_bist_read_data (magnitude_0_bist_read_data),
-    .magnitude_1_bist_read_data (magnitude_1_bist_read_data),
-    .magnitude_2_bist_read_data (magnitude_2_bist_read_data),
-    .magnitude_3_bist_read_data (magnitude_3_bist_read_data)
+    .bist_select                (bist_read_select),
+    .magnitude_bist_read_data   (magnitude_bist_read_data)
 );
 
 // CFAR

@@ -24,10 +24,8 @@ module bdet_bist (
     input  wire [31:0] channelizer_read_data,
     input  wire [63:0] correlator_history_read_data,
     input  wire [63:0] correlator_state_read_data,
-    input  wire [47:0] magnitude_0_read_data,
-    input  wire [47:0] magnitude_1_read_data,
-    input  wire [47:0] magnitude_2_read_data,
-    input  wire [47:0] magnitude_3_read_data,
+    output wire [2:0]  read_select,            // to the magnitude store's own select
+    input  wire [47:0] magnitude_read_data,    // partial magnitudes 0 to 3, chosen there
     input  wire [63:0] cfar_read_data
 );
 
@@ -55,6 +53,8 @@ always @(posedge clk or negedge rst_n) begin
 end
 
 // READ-BACK MULTIPLEXER
+// The magnitude store picks partial magnitudes 0 to 3 by the same select.
+assign read_select = select;
 reg [63:0] selected_data;
 
 always @(*) begin
@@ -62,10 +62,10 @@ always @(*) begin
         3'd0:    selected_data = {32'd0, channelizer_read_data};
         3'd1:    selected_data = correlator_history_read_data;
         3'd2:    selected_data = correlator_state_read_data;
-        3'd3:    selected_data = {16'd0, magnitude_0_read_data};
-        3'd4:    selected_data = {16'd0, magnitude_1_read_data};
-        3'd5:    selected_data = {16'd0, magnitude_2_read_data};
-        3'd6:    selected_data = {16'd0, magnitude_3_read_data};
+        3'd3,
+        3'd4,
+        3'd5,
+        3'd6:    selected_data = {16'd0, magnitude_read_data};
         default: selected_data = cfar_read_data;
     endcase
 end

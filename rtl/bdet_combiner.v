@@ -30,10 +30,8 @@ module bdet_combiner #(
     input  wire [7:0]   bist_address,
     input  wire [63:0]  bist_data,
     input  wire [63:0]  bist_mask,
-    output wire [47:0]  magnitude_0_bist_read_data,
-    output wire [47:0]  magnitude_1_bist_read_data,
-    output wire [47:0]  magnitude_2_bist_read_data,
-    output wire [47:0]  magnitude_3_bist_read_data
+    input  wire [2:0]   bist_select,
+    output wire [47:0]  magnitude_bist_read_data   // partial magnitudes 0 to 3, by bist_select
 );
 
 // Cycles from the first read request of a subband to its registered maximum.
@@ -101,10 +99,8 @@ bdet_magnitude_store u_store (
     .bist_address(bist_address),
     .bist_data(bist_data),
     .bist_mask(bist_mask),
-    .magnitude_0_bist_read_data(magnitude_0_bist_read_data),
-    .magnitude_1_bist_read_data(magnitude_1_bist_read_data),
-    .magnitude_2_bist_read_data(magnitude_2_bist_read_data),
-    .magnitude_3_bist_read_data(magnitude_3_bist_read_data)
+    .bist_select(bist_select),
+    .bist_read_data(magnitude_bist_read_data)
 );
 
 // WINDOW

@@ -29,10 +29,8 @@ module bdet_magnitude_store (
     input  wire [7:0]   bist_address,
     input  wire [63:0]  bist_data,
     input  wire [63:0]  bist_mask,
-    output wire [47:0]  magnitude_0_bist_read_data,
-    output wire [47:0]  magnitude_1_bist_read_data,
-    output wire [47:0]  magnitude_2_bist_read_data,
-    output wire [47:0]  magnitude_3_bist_read_data
+    input  wire [2:0]   bist_select,        // read-back select, partial magnitudes 0 to 3 at 3 to 6
+    output wire [47:0]  bist_read_data      // the selected SRAM's read data, for the read-back
 );
 
 // ITEM REGISTERS
@@ -248,10 +246,15 @@ generate
     end
 endgenerate
 
-assign magnitude_0_bist_read_data = read_data[47:0];
-assign magnitude_1_bist_read_data = read_data[95:48];
-assign magnitude_2_bist_read_data = read_data[143:96];
-assign magnitude_3_bist_read_data = read_data[191:144];
+// BIST READ-BACK SELECT
+// The read-back chooses among the four SRAMs here, beside their pins, so that one bus of
+// 48 wires leaves the combiner band for the BIST unit in place of four. The select keeps
+// its own module border in synthesis, so that its cells stay in this unit.
+bdet_bist_select u_bist_select (
+    .select(bist_select),
+    .read_data(read_data),
+    .selected(bist_read_data)
+);
 
 // ENTRY ROTATION
 // One rotator serves both reads: time step n in the cycle of entry_shift,
@@ -283,5 +286,26 @@ generate
         assign entry_data[12*lag +: 12] = segment_entries[12*segment +: 12];
     end
 endgenerate
+
+endmodule
+
+// Read-back select of the four partial-magnitude SRAMs. Selects 3 to 6 name partial
+// magnitudes 0 to 3 and differ in their two low bits; for the other selects the BIST
+// unit takes another SRAM and ignores this bus.
+(* keep_hierarchy *)
+module bdet_bist_select (
+    input  wire [2:0]   select,
+    input  wire [191:0] read_data,
+    output reg  [47:0]  selected
+);
+
+always @(*) begin
+    case (select[1:0])
+        2'd3:    selected = read_data[47:0];
+        2'd0:    selected = read_data[95:48];
+        2'd1:    selected = read_data[143:96];
+        default: selected = read_data[191:144];
+    endcase
+end
 
 endmodule
