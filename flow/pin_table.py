@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the pin places of a block's abstract as place_pin commands.
-
-Usage: pin_table.py ABSTRACT.lef OUTPUT.tcl LABEL
-
-Every signal pin of the abstract has one rectangle on one layer; the command places the
-pin with the rectangle's centre and size, fixed. Supply pins are left to the power grid.
-The label names the abstract in the output's header. A pin with no rectangle, with more
-than one, or a line inside a pin that is not understood stops the script.
-"""
-import re
 import sys
 
 
@@ -49,7 +39,7 @@ def read_pins(path):
 
 def main():
     if len(sys.argv) != 4:
-        sys.exit(__doc__)
+        sys.exit("usage: pin_table.py ABSTRACT.lef OUTPUT.tcl LABEL")
     source, target, label = sys.argv[1:]
     pins = read_pins(source)
     lines = [

@@ -55,6 +55,141 @@ stitch_scan_chains $scan_chains $scan_axil_chain $synchronizer_first_stage
 buffer_ports -inputs -outputs
 buffer_census $census buffer_ports
 
+# RESET TREE
+# Timing-driven global placement buffers the reset net while the cells still lie in a heap.
+# The tree then keeps that early shape: on the gated netlist its branches crossed the quad
+# rows through the channels about 150 times per channel, and routing repairs made chains
+# of up to 59 buffers on it (run gating-02). repair_design, given the bare net, built a
+# tree 26 buffers deep. The tree's buffers are taken out here and the net is built again
+# as a tree of the loads' places: each level splits its loads at the median of the longer
+# side until at most eight remain in a group, and puts a buffer at each group's centre.
+# Repairs must not size these buffers down: sized for slack and area they fell to the
+# smallest buffer, whose long nets the noise checks then flagged and cut into chains.
+proc reset_tree_buffers {root} {
+    set buffers {}
+    set frontier [list $root]
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isOutputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+                lappend buffers [$inst getName]
+                lappend next [[$inst findITerm X] getNet]
+            }
+        }
+        set frontier $next
+    }
+    return $buffers
+}
+
+proc split_loads {loads size} {
+    set groups [expr {([llength $loads] + $size - 1) / $size}]
+    if {$groups <= 1} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set first [expr {round([llength $sorted] * double($groups / 2) / $groups)}]
+    concat [split_loads [lrange $sorted 0 [expr {$first - 1}]] $size] [split_loads [lrange $sorted $first end] $size]
+}
+
+set reset_flop [lindex [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] $reset_flop_pattern] 0]
+if {$reset_flop eq ""} {
+    error "place: no reset synchronizer stage matches $reset_flop_pattern"
+}
+set reset_root ""
+foreach iterm [[[[$block findInst $reset_flop] findITerm Q] getNet] getITerms] {
+    if {[string match *mux* [[[$iterm getInst] getMaster] getName]]} {
+        set reset_root [[[$iterm getInst] findITerm X] getNet]
+    }
+}
+if {$reset_root eq ""} {
+    error "place: the reset synchronizer $reset_flop drives no test-mode multiplexer"
+}
+set reset_buffers [reset_tree_buffers $reset_root]
+if {[llength $reset_buffers]} {
+    remove_buffers {*}$reset_buffers
+}
+proc drive_group {group master name} {
+    set block [ord::get_db_block]
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group]))}]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block [string map {reset_tree reset_net} $name]]
+    $net setSigType SIGNAL
+    foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm X] connect $net
+    [$buffer findITerm A] connect $::reset_root
+    lappend ::reset_tree $buffer
+    list [$buffer findITerm A] $x $y
+}
+
+# The tree of each zone (the band, north and south of it, and west and east of it) comes
+# to one buffer, so that only the trunks from the root cross the quad rows.
+set dbu [$block getDbUnitsPerMicron]
+set band [lindex [[$block findRegion combiner] getBoundaries] 0]
+set zones {}
+foreach iterm [$reset_root getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    if {$y >= [$band yMax]} {
+        set zone north
+    } elseif {$y < [$band yMin]} {
+        set zone south
+    } elseif {$x < [$band xMin]} {
+        set zone west
+    } elseif {$x >= [$band xMax]} {
+        set zone east
+    } else {
+        set zone band
+    }
+    dict lappend zones $zone [list $iterm $x $y]
+}
+set reset_tree {}
+set levels 0
+set tops {}
+dict for {zone loads} $zones {
+    set level 0
+    while {[llength $loads] > 1} {
+        set master [[ord::get_db] findMaster [lindex $reset_tree_buffers [expr {min($level, [llength $reset_tree_buffers] - 1)}]]]
+        set next {}
+        set index 0
+        foreach group [split_loads $loads $reset_tree_fanout] {
+            lappend next [drive_group $group $master reset_tree_${zone}_${level}_$index]
+            incr index
+        }
+        set loads $next
+        incr level
+    }
+    set levels [expr {max($levels, $level)}]
+    lappend tops {*}$loads
+}
+# The root buffer sits by the test-mode multiplexer, which lies by the reset pins.
+set root_master [[ord::get_db] findMaster [lindex $reset_tree_buffers end]]
+set root_pin [drive_group $tops $root_master reset_tree_root]
+set mux_place [[[$reset_root getFirstOutput] getInst] getLocation]
+[[lindex $root_pin 0] getInst] setLocation {*}$mux_place
+set added [llength $reset_tree]
+set level [expr {$levels + 1}]
+foreach buffer $reset_tree {
+    $buffer setDoNotTouch 1
+}
+puts [format "RESET tree of %s: %d buffers taken out, %d put in over %d levels" [$reset_root getName] \
+    [llength $reset_buffers] $added $level]
+
 # REPAIR AND LEGALIZATION
 # Buffers that placement and repair add belong to no group, so the legalizer would push
 # those inside the combiner's exclusive region out past the SRAM rows, hundreds of

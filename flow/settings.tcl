@@ -132,6 +132,9 @@ set hold_margin 0.1
 set eco_hold_margin 0.03                    ;# the tree and routing stages already padded to 0.1 ns
 set threads 4
 set synchronizer_first_stage {*_sync.stages?0?*}
+set reset_flop_pattern {u_reset_sync.stages*1*}  ;# drives the test-mode multiplexer at the root of the reset tree
+set reset_tree_fanout 8                     ;# the kit's fanout limit
+set reset_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}  ;# by level, from the loads up
 
 # CLOCK TREE
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
