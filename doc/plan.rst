@@ -798,6 +798,18 @@ core of 2,098.08 x 1,398.60 um:
   that left 2,943 tracks of global-route overflow at placement, 219 of them in the
   combiner region; with the region, 25 and 0 (run gating-02). From the region the ways
   north, south and into the band's west end pass no SRAM row.
+* From release 1.4 placement builds the reset tree itself, from the test-mode
+  multiplexer behind the reset synchronizer to the 8,540 reset pins of ``clk``. The tree
+  that timing-driven placement leaves was shaped while the cells still lay in a heap. On
+  the gated netlist its branches crossed both quad rows many times, and the routing and
+  ECO repairs grew it to 59 levels, with recovery at slow 2 ns short. The new tree splits
+  the loads by zone (band, north, south, west, east) and then at the median of the longer
+  side into groups of at most eight, with a buffer at each group's centre. Each zone ends
+  in one buffer, a root buffer sits by the multiplexer, and the tree's buffers are kept
+  from being sized down (run gating-02).
+* The placer swells cells until global routes use 80% of the capacity, because the
+  placement's overflow measure applies the layer adjustments and the placer does not
+  (run gating-02).
 
 .. list-table:: Pin sides
    :header-rows: 1

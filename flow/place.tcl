@@ -43,7 +43,12 @@ puts [format "COMBINER density %.3f, padding %d sites each side" $region_density
 set census $build_dir/place/buffers.txt
 file delete $census
 buffer_census $census floorplan
-global_placement -timing_driven -routability_driven -density $place_density
+# The placer swells cells in congested places until global routes use 80% of the capacity
+# in place of all of it. This stage's own measure cuts the capacity by the layer
+# adjustments, which the placer does not see: over three draws of the placer's seed the
+# default left overflow in the combiner region once (6 tracks; 60, 33 and 46 in all), 0.8
+# never (23, 30 and 19 in all), at the same slack (run gating-02).
+global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.8 -density $place_density
 buffer_census $census global_placement
 
 # SCAN CHAINS
