@@ -514,6 +514,80 @@ check-boundary-bad: $(VIEWS_DIR)/bdet.lef
 	grep -q '^FAIL m_axis_tvalid misses setup' $$log || { echo "ERROR: the boundary check missed m_axis_tvalid"; exit 1; }; \
 	echo "the boundary check rejected the bad view, as it should"
 
+# TIMING MODEL ARCS
+# Each corner's functional model is written again from the hand-off netlist with the
+# unfilled extraction, the grounded-fill one and the pair, in a session each. The pair's
+# model must equal the delivered one, and every arc of it must follow the single models as
+# flow/arc_compare.py states. The layout is then timed at a few ports with the SPEF pair
+# and the stand-alone constraints, beside the delivered model's arcs. The views must
+# already be built: this target reads them and never rebuilds them.
+.PHONY: arc-models arc-compare arc-compare-bad
+ARC_DIR := $(BUILD)/arc
+ARC_CORNERS ?= slow fast
+ARC_OUTPUTS := m_axis_tvalid s_axis_tready s_axil_rdata[0] bist_dout[62]
+ARC_INPUTS := m_axis_tready s_axis_tvalid s_axil_wdata[0] bist_bm[29]
+ARC_VIEWS := $(VIEWS_DIR)/bdet.v $(foreach corner,$(ARC_CORNERS),$(addprefix $(VIEWS_DIR)/,bdet_$(corner).lib \
+	bdet_$(corner).spef bdet_$(corner)_fill.spef bdet_func_$(corner).sdc))
+ARC_COMPARE := python3 flow/arc_compare.py --models $(ARC_DIR)
+
+arc-models:
+	@for file in $(ARC_VIEWS); do test -s $$file || { echo "FAIL missing view $$file (make views writes it)"; exit 1; }; done
+	@mkdir -p $(ARC_DIR)
+	@for corner in $(ARC_CORNERS); do for parasitics in unfilled grounded pair; do \
+		rm -f $(ARC_DIR)/bdet_$${corner}_$$parasitics.lib; \
+		log=$(ARC_DIR)/model_$${corner}_$$parasitics.log; \
+		ARC_CORNER=$$corner ARC_PARASITICS=$$parasitics ARC_DIR=$(ARC_DIR) $(BACKEND_PNR) -log $$log flow/arc_model.tcl \
+			> /dev/null || { tail -30 $$log; exit 1; }; \
+	done; done
+
+arc-compare: arc-models
+	@status=0; \
+	$(ARC_COMPARE) --corners $(ARC_CORNERS) --delivered $(VIEWS_DIR) > $(ARC_DIR)/arc_compare.log || status=1; \
+	cat $(ARC_DIR)/arc_compare.log; \
+	for corner in $(ARC_CORNERS); do \
+		log=$(ARC_DIR)/ports_$$corner.log; \
+		ARC_CORNER=$$corner ARC_DIR=$(ARC_DIR) ARC_OUTPUTS='$(ARC_OUTPUTS)' ARC_INPUTS='$(ARC_INPUTS)' \
+			$(BACKEND_PNR) -log $$log flow/arc_ports.tcl > /dev/null || { tail -30 $$log; status=1; continue; }; \
+		echo "Ports at $$corner, the layout with the SPEF pair against the delivered model"; \
+		python3 flow/arc_ports.py --report $(ARC_DIR)/ports_$$corner.rpt --model $(VIEWS_DIR)/bdet_$$corner.lib \
+			--sdc $(VIEWS_DIR)/bdet_func_$$corner.sdc --outputs $(ARC_OUTPUTS) --inputs $(ARC_INPUTS) \
+			| tee $(ARC_DIR)/ports_$$corner.txt; \
+		grep -q '^PORT TIMING REPORTED' $(ARC_DIR)/ports_$$corner.txt || status=1; \
+	done; \
+	exit $$status
+
+# At slow: the pair's model with one setup value 1 ps under the larger single model and
+# one hold arc removed, the grounded model given as the pair's, no pair model, and an
+# unfilled model cut in the middle; and a port that the port report lacks. The check must
+# name each fault.
+arc-compare-bad: arc-models
+	python3 tests/cases/arc_bad.py $(ARC_DIR)/bdet_slow_pair.lib $(ARC_DIR)/bdet_slow_unfilled.lib \
+		$(ARC_DIR)/bdet_slow_grounded.lib $(ARC_DIR)/bad
+	@status=0; \
+	for case in lowered:slow_pair=$(ARC_DIR)/bad/lowered.lib grounded:slow_pair=$(ARC_DIR)/bdet_slow_grounded.lib \
+		absent:slow_pair=$(ARC_DIR)/bad/absent.lib truncated:slow_unfilled=$(ARC_DIR)/bad/truncated.lib; do \
+		name=$${case%%:*}; log=$(ARC_DIR)/bad/$$name.log; \
+		if $(ARC_COMPARE) --corners slow --model $${case#*:} > $$log; then \
+			echo "ERROR: the arc check passed the $$name model"; status=1; fi; \
+		grep '^FAIL' $$log | grep -v ' point [0-9]' | head -6; \
+	done; \
+	grep -q '^FAIL slow: m_axis_tready from clk setup_rising rise_constraint point 0 .* under the larger' $(ARC_DIR)/bad/lowered.log \
+		|| { echo "ERROR: the arc check missed the lowered setup value"; status=1; }; \
+	grep -q '^FAIL slow: s_axis_tvalid from clk hold_rising .* missing in the pair model' $(ARC_DIR)/bad/lowered.log \
+		|| { echo "ERROR: the arc check missed the removed hold arc"; status=1; }; \
+	grep -q '^FAIL slow: setup_rising breaks its rule' $(ARC_DIR)/bad/grounded.log \
+		|| { echo "ERROR: the arc check missed the grounded model's setup"; status=1; }; \
+	grep -q '^FAIL slow: no pair model' $(ARC_DIR)/bad/absent.log || { echo "ERROR: the arc check missed the absent model"; status=1; }; \
+	grep -q '^FAIL slow: .*truncated.lib:[0-9]*: ' $(ARC_DIR)/bad/truncated.log || { echo "ERROR: the arc check missed the cut model"; status=1; }; \
+	log=$(ARC_DIR)/bad/ports.log; \
+	if python3 flow/arc_ports.py --report $(ARC_DIR)/ports_slow.rpt --model $(VIEWS_DIR)/bdet_slow.lib \
+		--sdc $(VIEWS_DIR)/bdet_func_slow.sdc --outputs m_axis_tvalid scan_out[0] --inputs m_axis_tready > $$log; then \
+		echo "ERROR: the port timing passed a port without a report"; status=1; fi; \
+	grep '^FAIL' $$log; \
+	grep -q '^FAIL no report of scan_out\[0\] output' $$log || { echo "ERROR: the port timing missed scan_out[0]"; status=1; }; \
+	[ $$status -eq 0 ] && echo "the arc check rejected every bad model and the port timing the missing port, as they should"; \
+	exit $$status
+
 # FLOW RC AGAINST SIGN-OFF
 # The routed stages' worst setup at slow, worst hold at fast and each clock's mean arrival
 # must lie within 50 ps of sign-off's on the same layout (SIGNOFF_DIR, a sign-off run of at
