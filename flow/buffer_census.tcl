@@ -3,10 +3,10 @@
 # for every buffer tree the buffers that a fanout limit of 8 alone would need: a net with
 # N sinks needs at least ceil((N - 8) / 7) buffers below its driver.
 proc census_prefix {name} {
-    if {[regexp {^(rebuffer|fanout|load_slew|wire|split|input|output|hold|clone|max_length|clkbuf|sram_clock_buffer)\d} $name -> prefix]} {
+    if {[regexp {^(rebuffer|fanout|load_slew|wire|split|input|output|hold|clone|max_length|clkbuf|sram_clock_buffer|sram_clock_repeater|gate_clock_delay|axil_clock_delay)\d} $name -> prefix]} {
         return $prefix
     }
-    if {[regexp {^(clkbuf|clkload|delaybuf)_} $name -> prefix]} {
+    if {[regexp {^(clkbuf|clkload|delaybuf|reset_tree)_} $name -> prefix]} {
         return $prefix
     }
     return netlist

@@ -221,6 +221,115 @@ foreach macro [get_cells -hierarchical *u_macro] {
 }
 estimate_parasitics -placement
 
+# GATED BRANCHES
+# The builder balances a gated branch against the free registers of clk only coarsely:
+# small banks behind a gate came out up to 0.129 ns early at slow (run gating-02). Each
+# branch that is early by more than the aim gets delay buffers ahead of its gate's clock
+# pin, one at a time, while one more brings the worse of its two corners nearer.
+proc branch_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set instance [$iterm getInst]
+        set output [$instance findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend sinks {*}[branch_sinks [$output getNet]]
+        } elseif {![[$instance getMaster] isBlock]} {
+            lappend sinks [$instance getName]
+        }
+    }
+    return $sinks
+}
+
+proc branch_arrivals {gate_of} {
+    set block [ord::get_db_block]
+    set arrivals [dict create]
+    foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+        set instance [$block findInst [get_full_name [get_property $pin instance]]]
+        if {[[$instance getMaster] isBlock]} continue
+        set branch [expr {[dict exists $gate_of [$instance getName]] ? [dict get $gate_of [$instance getName]] : "free"}]
+        foreach scene {slow fast} {
+            with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+            if {[regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text match late]} {
+                dict lappend arrivals $branch,$scene $late
+            }
+        }
+    }
+    return $arrivals
+}
+
+proc branch_offsets {gate_of} {
+    set arrivals [branch_arrivals $gate_of]
+    set free [lmap scene {slow fast} { mean [dict get $arrivals free,$scene] }]
+    set offsets [dict create]
+    foreach key [dict keys $arrivals *,slow] {
+        set gate [lindex [split $key ,] 0]
+        if {$gate eq "free"} continue
+        dict set offsets $gate [lmap scene {slow fast} base $free { expr {[mean [dict get $arrivals $gate,$scene]] - $base} }]
+    }
+    return $offsets
+}
+
+set gate_of [dict create]
+set gate_names {}
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    lappend gate_names [$gate getName]
+    foreach sink [branch_sinks [[$gate findITerm GCLK] getNet]] {
+        dict set gate_of $sink [$gate getName]
+    }
+}
+set branch_delays 0
+set branch_climbs 0
+set offsets [branch_offsets $gate_of]
+# A late branch first climbs one level: its gate takes its clock from the net above its
+# leaf buffer, which leaves it early, and the delay buffers below bring it back.
+dict for {gate offset} $offsets {
+    if {[lindex $offset 0] <= $gate_branch_aim} continue
+    set clock_pin [[$block findInst $gate] findITerm CLK]
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
+    set parent [[[$driver getInst] findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    incr branch_climbs
+}
+if {$branch_climbs} {
+    estimate_parasitics -placement
+    set offsets [branch_offsets $gate_of]
+}
+for {set round 0} {$round < $gate_delay_rounds} {incr round} {
+    set added {}
+    dict for {gate offset} $offsets {
+        if {[lindex $offset 0] >= -$gate_branch_aim} continue
+        set instance [$block findInst $gate]
+        lassign [$instance getLocation] x y
+        insert_buffer -buffer_cell $gate_delay_buffer -load_pins [get_pins $gate/CLK] \
+            -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+            -buffer_name gate_clock_delay -net_name gate_clock_delay_net
+        lappend added $gate [[[[$instance findITerm CLK] getNet] getFirstOutput] getInst] $offset
+    }
+    if {![llength $added]} break
+    estimate_parasitics -placement
+    set offsets [branch_offsets $gate_of]
+    foreach {gate buffer before} $added {
+        set after [dict get $offsets $gate]
+        if {max(abs([lindex $after 0]), abs([lindex $after 1])) >= max(abs([lindex $before 0]), abs([lindex $before 1]))} {
+            set input [[$buffer findITerm A] getNet]
+            set output [[$buffer findITerm X] getNet]
+            [[$block findInst $gate] findITerm CLK] disconnect
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+            [[$block findInst $gate] findITerm CLK] connect $input
+            dict set offsets $gate $before
+        } else {
+            incr branch_delays
+        }
+    }
+    estimate_parasitics -placement
+}
+puts "gated branches: $branch_climbs gates a level up, $branch_delays delay buffers ahead of gates"
+
 # AXI4-LITE CLOCK BALANCE
 # The chip delivers clk and axil_clk aligned, and axil_clk's 59 registers sit behind a
 # tree far shallower than clk's. Clock buffers ahead of its root delay it to the clk
@@ -367,43 +476,7 @@ foreach {launch capture} {clk axil_clk axil_clk clk} {
         puts $clock_report [format "%-20s %-5s %8s %8s" {*}$row]
     }
 }
-# Gated branches against the free registers of clk
-proc branch_sinks {net} {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set instance [$iterm getInst]
-        set output [$instance findITerm X]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-            lappend sinks {*}[branch_sinks [$output getNet]]
-        } elseif {![[$instance getMaster] isBlock]} {
-            lappend sinks [$instance getName]
-        }
-    }
-    return $sinks
-}
-
-set gate_of [dict create]
-set gate_names {}
-foreach gate [$block getInsts] {
-    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
-    lappend gate_names [$gate getName]
-    foreach sink [branch_sinks [[$gate findITerm GCLK] getNet]] {
-        dict set gate_of $sink [$gate getName]
-    }
-}
-set branch_arrivals [dict create]
-foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
-    set instance [$block findInst [get_full_name [get_property $pin instance]]]
-    if {[[$instance getMaster] isBlock]} continue
-    set branch [expr {[dict exists $gate_of [$instance getName]] ? [dict get $gate_of [$instance getName]] : "free"}]
-    foreach scene {slow fast} {
-        with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
-        if {[regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text match late]} {
-            dict lappend branch_arrivals $branch,$scene $late
-        }
-    }
-}
+set branch_arrivals [branch_arrivals $gate_of]
 set free_means [lmap scene {slow fast} { mean [dict get $branch_arrivals free,$scene] }]
 set gate_report [open $stage_dir/gates.rpt w]
 puts $gate_report [format "free registers of clk: %d, mean %.3f ns slow, %.3f ns fast" \

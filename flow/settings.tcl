@@ -145,6 +145,9 @@ set clock_leaf_diameter 100.0               ;# um, keeps a leaf's wire within it
 set sram_clock_buffer sg13g2_buf_16
 set sram_repeater_distance 400.0            ;# um
 set axil_delay_buffer sg13g2_buf_4
+set gate_delay_buffer sg13g2_buf_2
+set gate_branch_aim 0.05                    ;# ns, a gated branch against the free registers of clk
+set gate_delay_rounds 3
 
 # Clock advance of each SRAM's clock pins under the clk registers' mean, ns at slow and fast.
 # The tree stage asks for the margin on top, because its estimates read the advance up to
