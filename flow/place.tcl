@@ -213,11 +213,44 @@ proc claim_region_cells {region} {
     }
     puts "COMBINER region claims $claimed new cells"
 }
+# A buffer on a store SRAM's read data that is not in the combiner's group is kept out of
+# the band, so placement put some beyond the SRAM row, and the read data wires went round
+# the SRAM: twelve read data pins drove up to 105 fF against their limit of 64 (run
+# gating-02). Such buffers outside the band go beside their SRAM pin on the band's side,
+# where the region then claims them.
+proc pull_sram_buffers {region} {
+    set block [ord::get_db_block]
+    set box [lindex [$region getBoundaries] 0]
+    set gap [expr {round(($::macro_halo + 2 * $::row_height) * [$block getDbUnitsPerMicron])}]
+    set pulled 0
+    foreach sram [$block getInsts] {
+        if {![[$sram getMaster] isBlock] || ![string match $::combiner_pattern [$sram getName]]} continue
+        set edge [$sram getBBox]
+        foreach iterm [$sram getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} continue
+            set y [expr {[$edge yMin] >= [$box yMax] ? [$edge yMin] - $gap : [$edge yMax] + $gap}]
+            foreach load [[$iterm getNet] getITerms] {
+                set inst [$load getInst]
+                if {$inst eq $sram || [$inst getGroup] ne "NULL"} continue
+                if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+                lassign [$inst getLocation] load_x load_y
+                if {$load_y >= [$box yMin] && $load_y < [$box yMax]} continue
+                $inst setLocation $x $y
+                incr pulled
+            }
+        }
+    }
+    puts "SRAM read data buffers moved to their pins: $pulled"
+}
+
 estimate_parasitics -placement
 repair_design
 buffer_census $census repair_design
 repair_timing -setup
 buffer_census $census repair_timing
+pull_sram_buffers $region
 claim_region_cells $region
 detailed_placement
 
@@ -225,6 +258,7 @@ detailed_placement
 # repairs the paths that it lengthened.
 estimate_parasitics -placement
 repair_timing -setup
+pull_sram_buffers $region
 claim_region_cells $region
 detailed_placement
 check_placement -verbose
