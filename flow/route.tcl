@@ -35,6 +35,40 @@ set_propagated_clock [all_clocks]
 source flow/rc.tcl
 set_dont_use $dont_use_cells
 
+# SRAM INPUT DIODES
+# Sign-off counts an SRAM input's gate area from Metal2, where the SRAM's LEF declares it
+# on Metal3, so the router's antenna check passed a long Metal2 wire into an SRAM pin that
+# sign-off failed (ratio 287 against 200 on a BIST address pin, run gating-02). Every SRAM
+# input whose driver lies farther than the limit gets a diode beside the pin, outside the
+# SRAM's halo.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set diode_master [[ord::get_db] findMaster $sram_diode_cell]
+set gap [expr {round(($macro_halo + $row_height) * $dbu)}]
+set diodes 0
+foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} continue
+    set box [$sram getBBox]
+    foreach iterm [$sram getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [$iterm getAvgXY] found x y
+        lassign [$driver getAvgXY] found driver_x driver_y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $sram_diode_distance * $dbu} continue
+        set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
+        set side [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $gap : [$box yMax] + $gap}]
+        $diode setLocation $x $side
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect [$iterm getNet]
+        incr diodes
+    }
+}
+global_connect
+claim_region_cells
+detailed_placement
+puts "SRAM input diodes: $diodes"
+
 # GLOBAL ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal3-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {

@@ -127,6 +127,8 @@ set scan_pairs {
 }
 
 # PLACEMENT
+set sram_diode_cell sg13g2_antennanp
+set sram_diode_distance 200.0               ;# um from an SRAM input to its driver, beyond which the input gets a diode
 set place_density 0.55
 set hold_margin 0.1
 set eco_hold_margin 0.03                    ;# the tree and routing stages already padded to 0.1 ns
