@@ -290,6 +290,7 @@ dict for {gate offset} $offsets {
     set driver [[$clock_pin getNet] getFirstOutput]
     if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
     set parent [[[$driver getInst] findITerm A] getNet]
+    if {[llength [$parent getITerms]] > $clock_leaf_sinks} continue
     $clock_pin disconnect
     $clock_pin connect $parent
     incr branch_climbs

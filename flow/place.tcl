@@ -60,6 +60,16 @@ stitch_scan_chains $scan_chains $scan_axil_chain $synchronizer_first_stage
 buffer_ports -inputs -outputs
 buffer_census $census buffer_ports
 
+# The reset ports' buffers must stay: a repair once took rst_n's away, and the port then
+# met its synchronizer's flop directly.
+foreach port {rst_n axil_rst_n} {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            [$iterm getInst] setDoNotTouch 1
+        }
+    }
+}
+
 # RESET TREE
 # Timing-driven global placement buffers the reset net while the cells still lie in a heap.
 # The tree then keeps that early shape: on the gated netlist its branches crossed the quad
