@@ -902,8 +902,11 @@ as follows:
   memory-test nets are long and driven by small cells and SRAM outputs, so they lost the
   most setup. Their wires are 1,328 mm, nearly a third of the block's, so they keep off
   fill above and below only where the room allows it.
-* Fill on Metal4, Metal5 and TopMetal1 also keeps 1.5 um off the clock wires of every
-  layer below it. Extracting the fill one layer at a time showed that each of Metal3 to
+* Fill on Metal4 and Metal5 also keeps 1.5 um off the clock wires of every layer below
+  it, and TopMetal1 fill 0.5 um. From release 1.4 TopMetal1 fill keeps only that gap from
+  the wires below, because the gated clock trees and the BIST unit's longer buses left it
+  room for 24.8% at the gaps of release 1.3, under the 25% minimum, and 28.1% with these
+  gaps (run signoff-12). Extracting the fill one layer at a time showed that each of Metal3 to
   TopMetal1 still added 0.5 to 0.8% to the clock nets through wires two and more layers
   down, and only the upper layers have the room to give (run fill-04).
 * Each tile takes only the fill that its target needs, and the cheapest pieces first:
@@ -922,7 +925,7 @@ Metal2      2.0 to 0.42 2.0         1.5         1.2         none        37%
 Metal3      2.0 to 0.42 1.2         1.0         1.2         none        37%
 Metal4      2.0 to 0.42 2.0         1.5         1.2         0.5         37%
 Metal5      2.0 to 0.42 2.0         1.5         1.2         0.5         37%
-TopMetal1   3.0         3.0         1.5         3.0         0.5         28%
+TopMetal1   3.0         3.0         0.5         3.0         none        28%
 =========== =========== =========== =========== =========== =========== ========
 
 The targets stand 2 points over the kit's global minimum of 35% (25% on TopMetal1) and 12
