@@ -9,20 +9,19 @@ pins on the south edge. These notes are for the chip team that places it. What i
 each port and register is specified in the interface specification, which these notes
 do not repeat.
 
-Every figure names the run that made it. The layout is that of release 1.3. It keeps the
-floorplan, the Metal5 core straps of run pdn-02 and the clock tree design of runs cts-01
-and cts-02, and was placed and routed with the flow's own RC settings (run rc-01). The
-routed stages and the ECO time and repair on OpenROAD's extraction of the DEF (run rc-02),
-so the ECO adds 12 cells where release 1.2's added 19, and the layout differs from release
-1.2 only in those cells (50,972 placed cells, 931,665 um2 of cell area). The fill is the
-designed fill of run fill-04 (attempt c2). The make signoff run on this layout is
-signoff-10. Its first sign-off run failed only the check that compares the committed views
-with the rebuilt ones, since the views committed then were release 1.2's. With the views
-of handoff-06 committed, sign-off with record passed every check, DRC and LVS on the
-filled GDS included (SIGNOFF PASS). The views, which bound the block's fill, and their
-checks come from run handoff-06, made in the same build, and the integration trial passed
-on them. Views rebuilt from a later layout or fill replace these figures, and
-``make handoff`` prints them again.
+Every figure names the run that made it. The layout is that of release 1.4, a new layout
+of the gated RTL (runs gating-02 and signoff-12) inside release 1.3's outline: the die,
+every pin's place, layer and size, the supply straps and the SRAM places are those of
+release 1.3, and the abstract differs from release 1.3's only in the antenna figures of
+327 pins, which describe the new routing behind each pin. The block holds 44,213 placed
+cells (887,360 um2 of cell area). Placement gives the BIST unit a region west of the
+combiner band, builds the reset tree from the flops' places, and the routing stage puts
+a diode beside every SRAM input with a distant driver. The make signoff run on this
+layout, with its views committed, gave SIGNOFF PASS with record (signoff-12). The views,
+which bound the block's fill, and their checks come from the same build, and the
+integration trial passed on them. Views rebuilt from a later layout or fill replace these
+figures, and ``make handoff`` prints them again. Figures of earlier releases keep their
+runs.
 
 Views
 -----
@@ -272,19 +271,22 @@ supplies on all 28 straps of each rail (signoff-10). Both worst points lie on th
 up to the straps adds to it, so the chip's grid may use its own budget less the block's 2%.
 
 **Power.** On the sustained workload (``test=workload``) at the typical corner the block
-draws 76.8 mW, about 64 mA at 1.2 V. Of this, 60.1 mW is internal and 16.7 mW switching
-power, and by group the clock takes 12.6 mW and the SRAMs 14.5 mW. Leakage at the typical
-corner is 0.013 mW. The activity comes from a simulation without cell delays, so glitch
-power is not included (signoff-10). Sign-off computes it without fill. With the same
-activity and the block's fill as grounded metal, the upper bound of the floating fill, the
-block draws 77.32 mW, with 0.48 mW more switching and 0.003 mW less internal power, about
-64 mA (``make fill-power`` in signoff-10). The same measurement without fill gives
-sign-off's figure to within 0.001 mW. Release 1.2's fill added 1.23 mW (run fill-03).
+draws 58.1 mW, about 48 mA at 1.2 V, against 76.8 mW in release 1.3. Of this, 45.4 mW is
+internal and 12.7 mW switching power, and by group the registers take 26.2 mW, the clock
+network 10.1 mW and the SRAMs 14.5 mW. Leakage at the typical corner is 0.012 mW. The
+activity comes from a simulation without cell delays, so glitch power is not included
+(signoff-12). Sign-off computes it without fill. With the same activity and the block's
+fill as grounded metal, the upper bound of the floating fill, the block draws 58.52 mW,
+with 0.39 mW more switching power (``make fill-power`` in signoff-12). From release 1.4,
+94 clock gates hold 6,770 of the 8,602 registers while their banks keep their values, so
+the current draw changes with the data rate more than before: the figures are those of the
+sustained workload at one sample every four cycles.
 
 **Fill.** The block is delivered filled. Its GDS holds fill on the filler datatype of
 Activ, GatPoly and Metal1 to TopMetal1 in its top cell, drawn after the ECO stage with the
 kit's fill rules (specification, section Floorplan), and the kit's density rules pass over
-the block on every layer but TopMetal2 (``make drc-density`` in signoff-10). The block has
+the block on every layer but TopMetal2 and, from release 1.4, Metal4 (``make drc-density``
+in signoff-12, listed under What sign-off did not check). The block has
 no shape on TopMetal2, so the chip's fill must cover it there. On every other layer the
 chip's fill must keep off the block's outline, because the block's fill already meets the
 minimums and its spacings to the outline assume that nothing is drawn inside it. The
@@ -419,7 +421,32 @@ change the phase of ``axil_clk`` while either domain is out of reset.
 The chip's tree should bring its own registers that talk to the block to the block's
 mean arrival, because the port budgets count from there.
 
-.. list-table:: Clock arrival at the block's registers after its pin (ns, handoff-06 and signoff-10)
+From release 1.4 the mean arrivals without fill are those below, the views' figure first and
+sign-off's in brackets (signoff-12); the table after them is release 1.3's and was not
+written again for release 1.4's layout.
+
+.. list-table:: Mean clock arrival at the block's registers, release 1.4 (ns)
+   :header-rows: 1
+   :widths: 20 26 26 28
+
+   * - clock
+     - slow
+     - typ
+     - fast
+   * - ``clk``
+     - 1.896 (1.897)
+     - 1.208 (1.210)
+     - 0.815 (0.815)
+   * - ``axil_clk``
+     - 1.910 (1.910)
+     - 1.194 (1.195)
+     - 0.813 (0.813)
+
+The 94 gated branches of ``clk`` are balanced against its free registers by the tree
+stage, the worst within 0.060 ns at slow (run gating-02), and ``axil_clk`` lies within
+0.015 ns of ``clk`` at every corner.
+
+.. list-table:: Clock arrival at the block's registers after its pin, release 1.3 (ns, handoff-06 and signoff-10)
    :header-rows: 1
    :widths: 12 9 12 13 13 11 13 17
 
@@ -520,6 +547,11 @@ clears. They may be asserted and released at any time and in any order.
      - 2 ``axil_clk`` cycles
      - clears the registers and the AXI4-Lite handshakes, whose pending responses are
        dropped. The ``clk`` domain runs on.
+
+From release 1.4 the ``clk`` domain's reset reaches its 8,540 flops through a tree that
+placement builds from the flops' places, with a root buffer beside the test-mode
+multiplexer behind the synchronizer (specification, section Floorplan). Its recovery and
+removal checks are timed like any path, in sign-off and in the timing models.
 
 After a release, the first AXI4-Lite handshake can be at the fourth ``axil_clk`` edge, the
 first sample is accepted at the 262nd ``clk`` edge, and the memory-test registers sample
@@ -790,9 +822,13 @@ What sign-off did not check
 ---------------------------
 
 * The SRAMs are the kit's black boxes in DRC and LVS.
-* The kit's extra DRC rules and its density rules are not part of sign-off (signoff-10).
-  On the filled GDS the density rules pass except TopMetal2's global minimum (TM2.c), which
-  the chip's fill must meet (``make drc-density`` in signoff-10, see Fill under Supply).
+* The kit's extra DRC rules and its density rules are not part of sign-off. On release
+  1.4's filled GDS the density rules fail on Metal4 besides TopMetal2's global minimum
+  (TM2.c), which the chip's fill must meet: the global Metal4 density is 32.5% against 35%
+  (M4.j) and one 800 um window at (800, 400) um lies under 25% (M4Fil.h). The block's fill
+  finds no more room on Metal4 (``make drc-density`` in signoff-12), so the chip needs a
+  waiver for Metal4 over the block or must take release 1.3's GDS. Release 1.3's passed
+  except TM2.c (signoff-10).
   The extra rules gave no marker on the unfilled route-01 and route-04 layouts (decks-01,
   decks-02), nor on the filled GDS of release 1.2 (decks-03), nor on the filled GDS of
   release 1.3 (decks-04, 862 rules, fill width and spacing included).
@@ -804,6 +840,7 @@ What sign-off did not check
 * The block's views were not checked by the sign-off command beyond their equality with
   the rebuilt ones. The parasitics check above compares them with sign-off's extraction
   and clock arrival.
+* The extra DRC rules were not run on release 1.4's GDS.
 * The synthesized block has 40,416 standard cells against the estimated 31,000 (run
   synth-lanes6, counted again in signoff-10), which stands in ``signoff/pending`` as a
   departure from the specification's targets.

@@ -16,6 +16,7 @@ density rules, so both run apart on the same GDS.
 ========= ========= ============================================ =========================
 Release   Commit    Layout and views                             Runs
 ========= ========= ============================================ =========================
+1.4       cbb9a58   signoff-12 layout, clock-gated RTL           signoff-13, release-06
 1.3       d5d20b7   signoff-10 layout, designed fill, bounded    signoff-11, release-05
 1.2       da21cd0   signoff-08 layout, own fill, own RC          signoff-09, release-04
 1.1       0518725   route-04, views on sign-off's parasitics     signoff-07, release-02
@@ -23,6 +24,38 @@ Release   Commit    Layout and views                             Runs
 ========= ========= ============================================ =========================
 
 The runs are the clean-clone run and the release run of each release.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit cbb9a58, and later commits change only documents and run records.
+It is a new revision built from the RTL, not an ECO, and gives the chip team a new GDS,
+netlists and views in release 1.3's outline. It changes the following:
+
+- The workload power at typical is 58.13 mW against 76.84 mW (-24.3%), 58.52 mW with the
+  fill as grounded metal (run signoff-12). 94 clock gates hold 6,770 of the 8,602
+  registers while their banks keep their values. The function is that of release 1.3 in
+  every cycle at every port (``make revision-compare``).
+- The die, every pin's place, layer and size, the supply straps and the SRAM places are
+  release 1.3's, so the abstract differs only in the antenna figures of 327 pins. The
+  integration trial passes on it.
+- Setup +0.846 ns at slow and hold +0.094 ns at fast; with the fill bounded, +0.786 and
+  +0.091 ns. The worst port setup is +1.118 ns (``m_axis_tready``, slow) and hold +0.090
+  ns (``scan_in[0]``, fast, shift mode), against +1.026 and +0.077 ns.
+- The clock arrives at the registers about 0.02 ns later than in release 1.3 (``clk``
+  1.897 ns at slow). The integration notes, section Clocks, give every corner.
+- The kit's density rules now fail on Metal4 over the block (M4.j, 32.5% against 35%, and
+  one M4Fil.h window), besides TopMetal2. The chip needs a waiver for Metal4 over the block.
+  The integration notes, section What sign-off did not check, say why.
+- Inside the block: the BIST unit has a region west of the combiner band, the reset tree
+  is built by placement from the flops' places, every SRAM input with a distant driver has
+  an antenna diode, and the TopMetal1 fill keeps 0.5 um from the clock wires below it
+  (runs gating-02 and signoff-12).
+
+``signoff run signoff/bdet.toml --record`` on the layout built by ``make signoff`` at
+commit f156a85, with the views of cbb9a58 committed, gave SIGNOFF PASS with 30 checks
+(run signoff-12). The clean-clone rebuild and the release run are recorded in signoff-13
+and release-06.
 
 Release 1.3
 -----------

@@ -62,3 +62,5 @@ decks-04,2026-12-24,3349e51 the kit's extra DRC rules on a copy of signoff-10's 
 gating-01,2026-12-24,gated RTL of the unit branches (f82af23 but the CFAR rows read gate),route,6,40950,46.0,-2.054,-84.937,0.298,0.063,155,2478,,1225764,first gated layout; 95 gates and 6834 gated registers; combiner overflow 155 at placement; setup at slow lost after routing; not signed off
 power-01,2026-12-24,2cbb7e2 power by group and unit and register census on the release 1.3 layout (clean clone of d5d20b7 with its make signoff build),power,6,50972,51.2,,,,,,,,931665,76.844 mW at typical against sign-off 76.842 (+0.002%); clock network 12.59 registers 40.80 (30.89 on clock pins) combinational 8.93 SRAMs 14.53; 8601 registers: 3183 gated 59 on axil_clk 5359 on clk; 4069 with feedback through at most 3 cells (3522 held and 547 counting); SRAM clock pins 22.24 mW with one request a cycle against the timer's 13.87 (estimate); cells added by layout 13485 taking 15.87 mW
 arc-01,2026-12-24,548b948 make arc-compare and arc-compare-bad on release 1.3's views (build of d5d20b7),views,6,50972,51.2,,,,,,,,931665,ARC CHECK PASSED at slow and fast; pair model equal to the delivered one but area and supply pins; setup and hold at least the larger single model by 0.14 and 0.13 ps (slow) and 0.04 ps (fast); ports within 3.6 ps of the layout with the 5% derate on delay arcs; typical fails by 0.17 ps of hold (not in the default); 28 s
+gating-02,2026-12-24,f156a85 gated RTL with 1.3's pins and band; BIST region; store read-back select; reset tree from the loads' places; routability at 80%; gated branches balanced; SRAM input diodes,route,6,40973,48.4,0.846,0.000,0.329,0.094,0,19,0,850114,flow's own figures after the ECO (func); overflow 54 at routing; worst gated branch +0.060 ns; 94 gates; 6770 gated registers
+signoff-12,2026-12-24,cbb9a58 make signoff at f156a85 then signoff run --record with the views committed,signoff,6,44213,49.7,0.846,0.000,,0.094,,,0,887360,SIGNOFF PASS 30 checks; power 58.133 mW (goal 65.0; grounded fill 58.524); fill +7.36% and clock nets +2.20%; loss 50/58 ps; density fails M4.j (Metal4 32.5%) and M4Fil.h besides TM2.c; IR 0.121%
