@@ -16,7 +16,7 @@ density rules, so both run apart on the same GDS.
 ========= ========= ============================================ =========================
 Release   Commit    Layout and views                             Runs
 ========= ========= ============================================ =========================
-1.4       cbb9a58   signoff-12 layout, clock-gated RTL           signoff-13, release-06
+1.4       e1d5da7   signoff-12 layout, clock-gated RTL           signoff-13, release-06
 1.3       d5d20b7   signoff-10 layout, designed fill, bounded    signoff-11, release-05
 1.2       da21cd0   signoff-08 layout, own fill, own RC          signoff-09, release-04
 1.1       0518725   route-04, views on sign-off's parasitics     signoff-07, release-02
@@ -28,7 +28,9 @@ The runs are the clean-clone run and the release run of each release.
 Release 1.4
 -----------
 
-Release 1.4 is commit cbb9a58, and later commits change only documents and run records.
+Release 1.4 is commit e1d5da7, whose flow and RTL are those of f156a85, whose views were
+committed in cbb9a58 and which records the figures of signoff-12. Later commits change only
+documents and run records.
 It is a new revision built from the RTL, not an ECO, and gives the chip team a new GDS,
 netlists and views in release 1.3's outline. It changes the following:
 
@@ -54,8 +56,14 @@ netlists and views in release 1.3's outline. It changes the following:
 
 ``signoff run signoff/bdet.toml --record`` on the layout built by ``make signoff`` at
 commit f156a85, with the views of cbb9a58 committed, gave SIGNOFF PASS with 30 checks
-(run signoff-12). The clean-clone rebuild and the release run are recorded in signoff-13
-and release-06.
+(run signoff-12). A clean clone of cbb9a58 rebuilt everything with ``make signoff`` and
+``make handoff`` in 46 minutes: a DEF and GDS byte-equal to signoff-12's, views equal to the
+committed ones, every own check passing with its bad input rejected, and the density rules
+failing on Metal4 as in signoff-12. Its sign-off failed only the record check, since the
+figures were recorded one commit later; on e1d5da7 the same build gave SIGNOFF PASS with
+the record check, 30 checks (run signoff-13). The release run on the layout of signoff-12 gave SIGNOFF PASS with 31 checks
+(run release-06). The two pending rows (``size_estimate``, ``fill_bounded``) are the
+project's own and stay open.
 
 Release 1.3
 -----------

@@ -64,3 +64,5 @@ power-01,2026-12-24,2cbb7e2 power by group and unit and register census on the r
 arc-01,2026-12-24,548b948 make arc-compare and arc-compare-bad on release 1.3's views (build of d5d20b7),views,6,50972,51.2,,,,,,,,931665,ARC CHECK PASSED at slow and fast; pair model equal to the delivered one but area and supply pins; setup and hold at least the larger single model by 0.14 and 0.13 ps (slow) and 0.04 ps (fast); ports within 3.6 ps of the layout with the 5% derate on delay arcs; typical fails by 0.17 ps of hold (not in the default); 28 s
 gating-02,2026-12-24,f156a85 gated RTL with 1.3's pins and band; BIST region; store read-back select; reset tree from the loads' places; routability at 80%; gated branches balanced; SRAM input diodes,route,6,40973,48.4,0.846,0.000,0.329,0.094,0,19,0,850114,flow's own figures after the ECO (func); overflow 54 at routing; worst gated branch +0.060 ns; 94 gates; 6770 gated registers
 signoff-12,2026-12-24,cbb9a58 make signoff at f156a85 then signoff run --record with the views committed,signoff,6,44213,49.7,0.846,0.000,,0.094,,,0,887360,SIGNOFF PASS 30 checks; power 58.133 mW (goal 65.0; grounded fill 58.524); fill +7.36% and clock nets +2.20%; loss 50/58 ps; density fails M4.j (Metal4 32.5%) and M4Fil.h besides TM2.c; IR 0.121%
+signoff-13,2026-12-24,make signoff and make handoff from a clean clone of cbb9a58; signoff run again on e1d5da7,signoff,6,44213,49.7,0.846,0.000,,0.094,,,0,887360,DEF and GDS byte-equal to signoff-12; views equal to the committed ones; own checks pass; density fails on Metal4; record failed at cbb9a58 and passed at e1d5da7 (SIGNOFF PASS 30 checks); 46 min
+release-06,2026-12-24,signoff run --release on the layout of signoff-12 (figures of e1d5da7),release,6,44213,49.7,0.846,0.000,,0.094,,,0,887360,SIGNOFF PASS 31 checks; 16 min; mutant survivors 12 and 16 (caught by the clock gate bench) and 92 (control set; no catching test)
