@@ -1,6 +1,55 @@
 `timescale 1ns/1ps
 
+// FLOP CHECK STATE
+package reset_state_tb_pkg;
+
+event reset_held;
+int   flops_checked = 0;
+int   flops_failed = 0;
+
+endpackage
+
+// Bound to the kit's storage cells, so that it sees every register of a flat netlist. While
+// both resets are held, each cell must have its reset pin asserted and its output at the
+// level that the pin forces. A latch without a reset pin fails outright.
+module flop_reset_check (
+    input wire RESET_B,
+    input wire SET_B,
+    input wire Q
+);
+
+import reset_state_tb_pkg::*;
+
+always @(reset_held) begin
+    flops_checked++;
+    if (!(RESET_B === 1'b0 && SET_B === 1'b1 && Q === 1'b0) && !(RESET_B === 1'b1 && SET_B === 1'b0 && Q === 1'b1)) begin
+        flops_failed++;
+        if (flops_failed <= 20) begin
+            $display("%.1f ns: not held in reset: %m (RESET_B %b, SET_B %b, Q %b)", $realtime, RESET_B, SET_B, Q);
+        end
+    end
+end
+
+endmodule
+
+bind sg13g2_dfrbp_1   flop_reset_check u_reset_check (.RESET_B(RESET_B), .SET_B(1'b1), .Q(Q));
+bind sg13g2_dfrbp_2   flop_reset_check u_reset_check (.RESET_B(RESET_B), .SET_B(1'b1), .Q(Q));
+bind sg13g2_dfrbpq_1  flop_reset_check u_reset_check (.RESET_B(RESET_B), .SET_B(1'b1), .Q(Q));
+bind sg13g2_dfrbpq_2  flop_reset_check u_reset_check (.RESET_B(RESET_B), .SET_B(1'b1), .Q(Q));
+bind sg13g2_sdfrbp_1  flop_reset_check u_reset_check (.RESET_B(RESET_B), .SET_B(1'b1), .Q(Q));
+bind sg13g2_sdfrbp_2  flop_reset_check u_reset_check (.RESET_B(RESET_B), .SET_B(1'b1), .Q(Q));
+bind sg13g2_sdfrbpq_1 flop_reset_check u_reset_check (.RESET_B(RESET_B), .SET_B(1'b1), .Q(Q));
+bind sg13g2_sdfrbpq_2 flop_reset_check u_reset_check (.RESET_B(RESET_B), .SET_B(1'b1), .Q(Q));
+bind sg13g2_sdfbbp_1  flop_reset_check u_reset_check (.RESET_B(RESET_B), .SET_B(SET_B), .Q(Q));
+bind sg13g2_dlhr_1    flop_reset_check u_reset_check (.RESET_B(RESET_B), .SET_B(1'b1), .Q(Q));
+bind sg13g2_dlhrq_1   flop_reset_check u_reset_check (.RESET_B(RESET_B), .SET_B(1'b1), .Q(Q));
+bind sg13g2_dllr_1    flop_reset_check u_reset_check (.RESET_B(RESET_B), .SET_B(1'b1), .Q(Q));
+bind sg13g2_dllrq_1   flop_reset_check u_reset_check (.RESET_B(RESET_B), .SET_B(1'b1), .Q(Q));
+bind sg13g2_dlhq_1    flop_reset_check u_reset_check (.RESET_B(1'b1), .SET_B(1'b1), .Q(Q));
+
 module reset_state_tb;
+
+import reset_state_tb_pkg::*;
 
 localparam real CLOCK_PERIOD = 7.2727;     // clk, 137.5 MHz
 localparam int RST_CYCLES = 4;             // shortest rst_n, in clk cycles
@@ -222,6 +271,32 @@ task automatic wait_for_tready(input string cause);
     end
 endtask
 
+// BOTH RESETS
+// Both resets are asserted together in the middle of a clk cycle and held for their minimum
+// lengths, which span the same time. Releasing axil_rst_n on a clk falling edge keeps its
+// release off the clk edges that sample it. The storage cells are checked one cycle before
+// the release, so that no edge of the release can race the check.
+int reset_count = 0;
+int flops_per_reset = 0;
+
+task automatic reset_both();
+    int checked_before;
+    @(negedge clk);
+    while (axil_clk !== 1'b1) @(negedge clk);
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    repeat (RST_CYCLES - 1) @(negedge clk);
+    checked_before = flops_checked;
+    -> reset_held;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2 * AXIL_RST_CYCLES - RST_CYCLES) @(negedge clk);
+    axil_rst_n = 1'b1;
+    reset_count++;
+    flops_per_reset = flops_checked - checked_before;
+    $display("resets released at %.3f ns, %0d storage cells checked in reset", $realtime, flops_per_reset);
+endtask
+
 // SEQUENCE
 logic [31:0] read_data;
 
@@ -229,20 +304,9 @@ initial begin
     repeat (IDLE_CYCLES) @(negedge clk);
 
     // Reset
-    // Both resets are asserted together in the middle of a clk cycle and held for their
-    // minimum lengths, which span the same time. Releasing axil_rst_n on a clk falling
-    // edge keeps its release off the clk edges that sample it.
-    @(negedge clk);
-    while (axil_clk !== 1'b1) @(negedge clk);
     $display("control outputs before reset: %b", control);
-    rst_n = 1'b0;
-    axil_rst_n = 1'b0;
-    repeat (RST_CYCLES) @(negedge clk);
-    rst_n = 1'b1;
-    repeat (2 * AXIL_RST_CYCLES - RST_CYCLES) @(negedge clk);
-    axil_rst_n = 1'b1;
+    reset_both();
     checking = 1'b1;
-    $display("resets released at %.3f ns", $realtime);
 
     // Sweep and traffic
     wait_for_tready("rst_n");
@@ -273,13 +337,27 @@ initial begin
     wait_for_tready("the BIST session");
     repeat (STREAM_CYCLES / 4) @(negedge clk);
 
+    // Reset in mid-traffic
+    // The gated banks now hold values of the stream, and every gate closes as rst_n falls, so
+    // only the asynchronous reset can clear them.
+    reset_both();
+    wait_for_tready("the resets in mid-traffic");
+    repeat (STREAM_CYCLES / 4) @(negedge clk);
+
     // Result
     $display("%0d cycles checked, %0d samples accepted, %0d cycles with an unknown output", checked_cycles, accepted, unknown_cycles);
-    if (unknown_cycles != 0 || failures != 0 || accepted == 0) begin
-        $display("FAIL: reset state, %0d cycles with unknown outputs, %0d other failures", unknown_cycles, failures);
+    $display("%0d resets, %0d storage cell checks, %0d cells not held in reset", reset_count, flops_checked, flops_failed);
+    if (flops_checked == 0) begin
+        $display("no storage cell of the kit found in the netlist");
+        failures++;
+    end
+    if (unknown_cycles != 0 || flops_failed != 0 || failures != 0 || accepted == 0) begin
+        $display("FAIL: reset state, %0d cycles with unknown outputs, %0d cells not held in reset, %0d other failures",
+                 unknown_cycles, flops_failed, failures);
         $fatal(1);
     end
-    $display("PASS: reset state, no control output unknown after reset");
+    $display("PASS: reset state, %0d storage cells held in reset at each of %0d resets, no control output unknown after reset",
+             flops_per_reset, reset_count);
     $finish;
 end
 
