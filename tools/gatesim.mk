@@ -9,8 +9,9 @@ CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp
 	$(foreach kind,256x32 256x48 256x64 64x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_$(kind)_c2_bm_bist.v)
 BROKEN_CHAIN := 3
 RESET_FAULT_FLOP := u_input.phase[0]
+HIDDEN_FAULT_REGISTER := u_cluster.g_entry[0].row_span
 
-.PHONY: scan-shift scan-shift-broken reset-state reset-state-broken
+.PHONY: scan-shift scan-shift-broken reset-state reset-state-broken reset-state-hidden-broken
 
 # NETLIST UNDER TEST
 # The netlist is copied before use, because a placement run may rewrite it meanwhile.
@@ -53,3 +54,18 @@ reset-state-broken: $(GATESIM_DIR)/bdet.v
 		if [ $$status -ne 0 ] && grep -q '^FAIL: reset state' $(GATESIM_DIR)/reset_broken.log; then \
 		echo "the reset check failed on the unreset flop, as it should"; \
 		else echo "ERROR: the reset check did not catch the unreset flop"; exit 1; fi
+
+# Every bit of one cluster entry's row span loses its reset. No port shows it, so the
+# storage cell check must catch it on its own.
+reset-state-hidden-broken: $(GATESIM_DIR)/bdet.v
+	cp $< $(GATESIM_DIR)/hidden_broken.v
+	for bit in 0 1 2 3 4 5 6 7; do \
+		tclsh tests/cases/tie_pin.tcl $(GATESIM_DIR)/hidden_broken.v $(GATESIM_DIR)/hidden_broken.v "$(HIDDEN_FAULT_REGISTER)[$$bit]" RESET_B "1'b1" || exit 1; \
+	done
+	$(GATESIM) $(CELL_MODELS) $(GATESIM_DIR)/hidden_broken.v tb/reset_state_tb.sv --top reset_state_tb \
+		> $(GATESIM_DIR)/hidden_broken.log 2>&1; status=$$?; grep 'not held in reset:' $(GATESIM_DIR)/hidden_broken.log | head -4; \
+		tail -4 $(GATESIM_DIR)/hidden_broken.log; \
+		if [ $$status -ne 0 ] && grep -q '^FAIL: reset state' $(GATESIM_DIR)/hidden_broken.log \
+			&& grep -q '0 cycles with unknown outputs' $(GATESIM_DIR)/hidden_broken.log; then \
+		echo "the storage cell check failed on the unreset row span, as it should"; \
+		else echo "ERROR: the reset check did not catch the unreset row span by its storage cells"; exit 1; fi
