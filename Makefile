@@ -100,6 +100,39 @@ clock-gate-bench-broken: $(CLOCK_GATE_DIR)/bench.f
 		echo "the clock gate bench failed on the broken enable, as it should"; \
 		else echo "ERROR: the clock gate bench passed the broken enable"; exit 1; fi
 
+# ROW SPAN PROOF
+# Sign-off's mutant 92 drops the reset of cluster entry 0's row span, and no bench can see
+# it. The proof adds a shadow of the span without its reset to a copy of the cluster and
+# shows by induction that the table reads the same value from either. The broken shadow
+# loads a wrong span, and the proof must fail on it.
+SPAN_PROOF_DIR := $(BUILD)/span_proof
+
+define span_proof_setup
+	rm -rf $(1)
+	mkdir -p $(1)
+	sed '/^endmodule/,$$d' rtl/bdet_cluster.v > $(1)/bdet_cluster.v
+	cat tests/cases/span_shadow.v >> $(1)/bdet_cluster.v
+	cp rtl/bdet_clock_gate.v tb/models/sg13g2_slgcp_1.v tests/cases/span_proof.sby $(1)/
+endef
+
+.PHONY: span-proof span-proof-broken
+
+span-proof:
+	$(call span_proof_setup,$(SPAN_PROOF_DIR))
+	(cd $(SPAN_PROOF_DIR) && sby -f span_proof.sby > sby.log 2>&1); status=$$?; \
+		grep -E 'summary: (successful|engine|  reached)|DONE' $(SPAN_PROOF_DIR)/sby.log; \
+		[ $$status -eq 0 ] && [ $$(grep -c 'DONE (PASS' $(SPAN_PROOF_DIR)/sby.log) -eq 2 ]
+
+span-proof-broken:
+	$(call span_proof_setup,$(SPAN_PROOF_DIR)/broken)
+	sed -i 's/shadow_span <= span;/shadow_span <= span ^ 8'"'"'d1;/' $(SPAN_PROOF_DIR)/broken/bdet_cluster.v
+	@grep -q 'span ^ 8' $(SPAN_PROOF_DIR)/broken/bdet_cluster.v || { echo "ERROR: no shadow load to break"; exit 1; }
+	(cd $(SPAN_PROOF_DIR)/broken && sby -f span_proof.sby prove > sby.log 2>&1); status=$$?; \
+		grep -E 'failed assertion|DONE' $(SPAN_PROOF_DIR)/broken/sby.log; \
+		if [ $$status -ne 0 ] && grep -q 'DONE (FAIL' $(SPAN_PROOF_DIR)/broken/sby.log; then \
+		echo "the span proof failed on the broken shadow, as it should"; \
+		else echo "ERROR: the span proof passed the broken shadow"; exit 1; fi
+
 # RELEASE COMPARE
 # The RTL of release 1.3 (d5d20b7), with its modules renamed, runs beside the RTL of the
 # checkout from the same stimulus, and every output port must agree in every cycle. The
