@@ -18,7 +18,7 @@ always @(*) begin
     if (rst_n && entry_open[0]) begin
         assert (shadow_span == entry_span[0]);
     end
-    if (rst_n && touch[0] && stage[2]) begin
+    if (rst_n && touch[0]) begin
         assert (shadow_span == entry_span[0]);
     end
     cover (rst_n && touch[0] && stage[2] && entry_span[0] != 8'd0);
