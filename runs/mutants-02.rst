@@ -15,7 +15,7 @@ The row span of a cluster table entry is read in two places only, and both are m
 the entry's own state:
 
 - the merged span (``rtl/bdet_cluster.v:199``) takes an entry's span only where ``touch``
-  is set, and ``touch`` is set only for an entry that was open at stage 1;
+  is set, and ``touch`` is set only for an entry that was open when it loaded;
 - the close test (``rtl/bdet_cluster.v:283``) is ANDed with ``entry_open``.
 
 ``entry_open`` is set only at an edge with ``stage[3]`` and ``target`` high for the entry.
@@ -34,6 +34,20 @@ The clock gate bench runs through it as through the design:
 
    94 clock gates checked, 94 with their enable high at a reset, 21 targeted resets, 85606 samples, 356747 cycles
    BENCH PASS
+
+``make span-proof`` checks this on a copy of the cluster with free inputs. It adds a
+shadow of entry 0's span without its reset, and proves by induction that the shadow equals
+the span whenever the entry is open or touched, from the first reset on. The cover trace
+reaches a touched entry with a span other than 0 at step 10. ``make span-proof-broken``
+loads the shadow with a wrong span, and the proof fails on it:
+
+.. code-block:: text
+
+   SBY [span_proof_prove] summary: successful proof by k-induction.
+   SBY [span_proof_prove] DONE (PASS, rc=0)
+   SBY [span_proof_cover] DONE (PASS, rc=0)
+   SBY [span_proof_prove] summary:   failed assertion bdet_cluster._witness_.check_assert_bdet_cluster_v_514_295 at bdet_cluster.v:514.9-514.46 step 8
+   the span proof failed on the broken shadow, as it should
 
 The missing reset is still a fault. Every flop must have an asynchronous reset from its domain's
 synchronizer (interface document, section Resets), and a register behind a clock gate gets no
@@ -123,8 +137,8 @@ What was checked and what was not
 
 - Mutant 92 is still a survivor of sign-off. No bench that sign-off runs can catch it,
   because its flat netlist names no register. The bars are met without it.
-- The argument that the span is never read before it is loaded rests on the RTL as read
-  above. We did not prove it formally.
+- The span proof covers the cluster alone, with every input free. That the span feeds
+  nothing but the two reads above rests on the RTL as read.
 - The reset-state bench ran in the team's simulator on the final netlist of release 1.4,
   which was not rebuilt. The scan flush, gate-level simulation and ``make signoff`` were
   not run, since nothing that they read changed.

@@ -66,4 +66,4 @@ gating-02,2026-12-24,f156a85 gated RTL with 1.3's pins and band; BIST region; st
 signoff-12,2026-12-24,cbb9a58 make signoff at f156a85 then signoff run --record with the views committed,signoff,6,44213,49.7,0.846,0.000,,0.094,,,0,887360,SIGNOFF PASS 30 checks; power 58.133 mW (goal 65.0; grounded fill 58.524); fill +7.36% and clock nets +2.20%; loss 50/58 ps; density fails M4.j (Metal4 32.5%) and M4Fil.h besides TM2.c; IR 0.121%
 signoff-13,2026-12-24,make signoff and make handoff from a clean clone of cbb9a58; signoff run again on e1d5da7,signoff,6,44213,49.7,0.846,0.000,,0.094,,,0,887360,DEF and GDS byte-equal to signoff-12; views equal to the committed ones; own checks pass; density fails on Metal4; record failed at cbb9a58 and passed at e1d5da7 (SIGNOFF PASS 30 checks); 46 min
 release-06,2026-12-24,signoff run --release on the layout of signoff-12 (figures of e1d5da7),release,6,44213,49.7,0.846,0.000,,0.094,,,0,887360,SIGNOFF PASS 31 checks; 16 min; mutant survivors 12 and 16 (caught by the clock gate bench) and 92 (control set; no catching test)
-mutants-02,2026-12-24,b7aee8f reset-state bench checks every storage cell in reset; signoff run --only lock design bench coverage mutants,mutants,6,,,,,,,,,,,30 of 30 and 19 of 20 caught (1 set aside); survivor 92 unchanged since no port or cell pin of the flat netlist shows it; coverage 94.4% and 95.4% unchanged; gate-level reset check holds 8602 cells at each of 2 resets and catches 92's netlist form (16 cell checks); 489 s
+mutants-02,2026-12-24,b7aee8f reset-state bench checks every storage cell in reset; signoff run --only lock design bench coverage mutants,mutants,6,,,,,,,,,,,30 of 30 and 19 of 20 caught (1 set aside); survivor 92 unchanged since no port or cell pin of the flat netlist shows it; coverage 94.4% and 95.4% unchanged; gate-level reset check holds 8602 cells at each of 2 resets and catches 92's netlist form (16 cell checks); make span-proof proves the stale span is never read; 489 s
