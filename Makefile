@@ -249,7 +249,7 @@ own-checks:
 	for check in scan-shift scan-shift-broken reset-state reset-state-broken reset-state-hidden-broken; do \
 		$(MAKE) --no-print-directory $$check GATESIM_NETLIST=$(FINAL_NETLIST) || status=1; \
 	done; \
-	for check in $(HANDOFF_CHECKS) $(PARASITICS_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in span-proof span-proof-broken $(HANDOFF_CHECKS) $(PARASITICS_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
 # BLOCK FILL
