@@ -49,10 +49,11 @@ loads the shadow with a wrong span, and the proof fails on it:
    SBY [span_proof_prove] summary:   failed assertion bdet_cluster._witness_.check_assert_bdet_cluster_v_514_295 at bdet_cluster.v:514.9-514.46 step 8
    the span proof failed on the broken shadow, as it should
 
-The missing reset is still a fault. Every flop must have an asynchronous reset from its domain's
-synchronizer (interface document, section Resets), and a register behind a clock gate gets no
-edge while ``rst_n`` is low, because every gate enable is low from the moment ``rst_n``
-falls (specification, section Clocking). Its reset is the only thing that clears it.
+The missing reset is still a fault. Every flop must have an asynchronous reset from its
+domain's synchronizer (interface document, section Resets), and a register behind a clock
+gate gets no edge while ``rst_n`` is low, because every gate enable is low from the moment
+``rst_n`` falls (specification, section Clocking). Its reset is the only thing that
+clears it.
 
 The check
 ---------
