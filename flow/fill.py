@@ -18,7 +18,7 @@ LAYERS = {
     "Metal1": dict(METAL_FILL, drawing=[(8, 0), (8, 2)], fill=(8, 22), sram_owned=True),
     "Metal2": dict(METAL_FILL, drawing=[(10, 0), (10, 2)], fill=(10, 22), sram_owned=True),
     "Metal3": dict(METAL_FILL, drawing=[(30, 0), (30, 2)], fill=(30, 22), sram_owned=True),
-    "Metal4": dict(METAL_FILL, drawing=[(50, 0), (50, 2)], fill=(50, 22), sram_owned=True),
+    "Metal4": dict(METAL_FILL, drawing=[(50, 0), (50, 2)], fill=(50, 22), sram_owned=True, packing="bands"),
     "Metal5": dict(METAL_FILL, drawing=[(67, 0), (67, 2)], fill=(67, 22), sram_owned=False),
     "TopMetal1": {"size": 10.0, "width": 5.0, "space": 3.0, "to_metal": 3.0,
                   "drawing": [(126, 0), (126, 2)], "fill": (126, 22), "sram_owned": False},
@@ -54,8 +54,10 @@ SIGNAL_GAPS = {layer: [2.0, 1.2, 0.8, 0.42] for layer in METALS[:5]}
 SIGNAL_GAPS["TopMetal1"] = [3.0]
 CLOCK_GAP = {"Metal1": 2.0, "Metal2": 2.0, "Metal3": 1.2, "Metal4": 2.0, "Metal5": 2.0, "TopMetal1": 3.0}
 CLOCK_STACK = {"Metal1": 1.5, "Metal2": 1.5, "Metal3": 1.0, "Metal4": 1.5, "Metal5": 1.5, "TopMetal1": 1.5}
-TEST_GAP = 1.2                                     # beside memory-test wires
-TEST_STACK = {"Metal4": 0.5, "Metal5": 0.5, "TopMetal1": 0.0}     # off memory-test wires above and below
+# Metal4's room is broken up by the gated clock trees and the memory-test buses, so it keeps
+# less beside memory-test wires and nothing above and below them.
+TEST_GAP = {"Metal1": 1.2, "Metal2": 1.2, "Metal3": 1.2, "Metal4": 0.8, "Metal5": 1.2, "TopMetal1": 1.2}
+TEST_STACK = {"Metal4": 0.0, "Metal5": 0.5, "TopMetal1": 0.0}     # off memory-test wires above and below
 CLOCK_BELOW = {"Metal4": 1.5, "Metal5": 1.5, "TopMetal1": 0.5}   # off clock wires on every layer below
 TARGET = {"Metal1": 0.37, "Metal2": 0.37, "Metal3": 0.37, "Metal4": 0.37, "Metal5": 0.37, "TopMetal1": 0.28}
 TILE = 100.0
@@ -149,13 +151,69 @@ def cut_fill(name, layout, top, cells, srams, drawing=None, extra=None):
     # opened again to the minimum width. Pieces that the opening left too close, or with
     # a corner touching another, are dropped.
     space = rule["space"]
+    if rule.get("packing") == "bands":
+        return room, band_pieces(room, die, rule, OFFSETS[name], dbu)
     pieces = room & grid_cells(die, rule["size"] + space, rule["size"], OFFSETS[name], dbu)
     pieces = pieces.sized(-half_width).sized(half_width).merged()
-    bad = pieces.width_check(um(rule["width"], dbu)).polygons(1)
-    bad += pieces.space_check(um(space, dbu)).polygons(1)
+    bad = fill_faults(pieces, rule, dbu)
     if not bad.is_empty():
         pieces -= pieces.interacting(bad)
     return room, pieces
+
+
+def fill_faults(pieces, rule, dbu):
+    bad = pieces.width_check(um(rule["width"], dbu)).polygons(1)
+    bad += pieces.space_check(um(rule["space"], dbu)).polygons(1)
+    return bad
+
+
+def band_pieces(room, die, rule, offset, dbu):
+    """Room cut into rows of the fill size across the layer's vertical wires. A piece of a
+    row wider than the fill size is split into equal columns at the fill spacing."""
+    size, space = um(rule["size"], dbu), um(rule["space"], dbu)
+    half_width = um(rule["width"] / 2, dbu)
+
+    # Rows stop at the fill spacing short of each tile's right edge, so that no piece spans
+    # two tiles, which may take their fill at different gaps.
+    tile = (size + space) * tile_squares(rule)
+    edges = list(range(die.left + um(offset, dbu) + tile, die.right, tile))
+    spans = list(zip([die.left] + edges, [edge - space for edge in edges] + [die.right]))
+    rows = kdb.Region()
+    y = die.bottom + um(offset, dbu)
+    while y < die.top:
+        for left, right in spans:
+            rows.insert(kdb.Box(left, y, right, y + size))
+        y += size + space
+    slices = (room & rows).merged()
+
+    pieces = kdb.Region()
+    for polygon in slices.each():
+        box = polygon.bbox()
+        if box.width() <= size:
+            pieces.insert(polygon)
+            continue
+        count = -(-(box.width() + space) // (size + space))
+        column = (box.width() - (count - 1) * space) // count
+        columns = kdb.Region()
+        for index in range(count):
+            left = box.left + index * (column + space)
+            columns.insert(kdb.Box(left, box.bottom, left + column, box.top))
+        pieces += kdb.Region(polygon) & columns
+    pieces = pieces.sized(-half_width).sized(half_width).merged()
+
+    # A piece with a notch or a neighbour under the spacing loses the part near the fault
+    # and is opened again, up to three times, and is dropped if it still has one.
+    bad = fill_faults(pieces, rule, dbu)
+    faulty = pieces.interacting(bad)
+    pieces -= faulty
+    for _ in range(3):
+        if faulty.is_empty():
+            break
+        trimmed = (faulty - bad.sized(space)).sized(-half_width).sized(half_width).merged()
+        bad = fill_faults(trimmed + pieces, rule, dbu)
+        faulty = trimmed.interacting(bad)
+        pieces += trimmed - faulty
+    return pieces.merged()
 
 
 def boxes_region(boxes, dbu):
@@ -182,7 +240,7 @@ def designed_keepout(name, wires, dbu):
     on the layers above and below."""
     empty = kdb.Region()
     keepout = wires[net_classes.CLOCK].get(name, empty).sized(um(CLOCK_GAP[name], dbu))
-    keepout += wires[net_classes.MEMORY_TEST].get(name, empty).sized(um(TEST_GAP, dbu))
+    keepout += wires[net_classes.MEMORY_TEST].get(name, empty).sized(um(TEST_GAP[name], dbu))
     index = METALS.index(name)
     for neighbour in METALS[max(index - 1, 0):index + 2]:
         if neighbour != name:
@@ -197,19 +255,24 @@ def designed_keepout(name, wires, dbu):
     return keepout.merged()
 
 
+def tile_squares(rule):
+    return max(1, round(TILE / (rule["size"] + rule["space"])))
+
+
 def choose(name, tiers, drawing, signals, die, dbu):
     """Fills each tile to the layer's target: from the widest gap whose pieces reach it,
     and there with the pieces of least cost per area."""
     rule = LAYERS[name]
     pitch = um(rule["size"] + rule["space"], dbu)
-    per_tile = max(1, round(TILE / (rule["size"] + rule["space"])))
+    per_tile = tile_squares(rule)
     origin_x, origin_y = die.left + um(OFFSETS[name], dbu), die.bottom + um(OFFSETS[name], dbu)
     columns = (die.right - origin_x) // (pitch * per_tile) + 1
     rows = (die.top - origin_y) // (pitch * per_tile) + 1
 
     def tile_of(box):
         center = box.center()
-        return ((center.y - origin_y) // pitch // per_tile) * columns + (center.x - origin_x) // pitch // per_tile
+        row = max(0, (center.y - origin_y) // pitch // per_tile)
+        return row * columns + max(0, (center.x - origin_x) // pitch // per_tile)
 
     # Drawn area and need of each tile; tiles follow the grid, so a square lies in one tile
     tiles = kdb.Region()
