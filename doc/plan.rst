@@ -849,8 +849,8 @@ of squares on a fixed grid, cut back to the room that the block's own shapes lea
 opened to the minimum width, so a square keeps the largest size that fits. Metal4 fill is
 cut from its room instead, because a fixed grid wastes the narrow gaps between its
 vertical wires. The room is cut into rows 5 um high at the fill spacing, each row piece
-wider than 5 um is split into equal columns, and a piece with a notch under the spacing
-is trimmed at the notch rather than dropped. Rows stop short of every 100 um tile edge,
+wider than 5 um is split into equal columns on the kit's 5 nm grid, and a piece with a
+notch under the spacing is trimmed at the notch rather than dropped. Rows stop short of every 100 um tile edge,
 so each piece lies in one tile. Front-end fill
 stays outside every placed cell, and Metal1 to Metal4 fill stays off the SRAMs, whose
 layout owns those layers. Every fill layer also keeps its spacing to other shapes from the
@@ -928,7 +928,7 @@ Fill layer  Signal      Clock       Clock wires Memory-test Memory-test Density
 Metal1      2.0 to 0.42 2.0         1.5         1.2         none        37%
 Metal2      2.0 to 0.42 2.0         1.5         1.2         none        37%
 Metal3      2.0 to 0.42 1.2         1.0         1.2         none        37%
-Metal4      2.0 to 0.42 2.0         1.5         0.8         none        37%
+Metal4      2.0 to 0.42 2.0         1.5         0.8         none        36%
 Metal5      2.0 to 0.42 2.0         1.5         1.2         0.5         37%
 TopMetal1   3.0         3.0         0.5         3.0         none        28%
 =========== =========== =========== =========== =========== =========== ========

@@ -37,6 +37,8 @@ ACTIV_FILL_SPACE = 1.1                             # GFil.d, GatPoly fill to Act
 METAL_TRANS = {"TopMetal1": 4.9}                   # TM1Fil.d; Metal1 to Metal5 fill 1.0 (MFil.d)
 EDGE = {"Activ": 1.1}                              # AFil.c, from a neighbour's Cont or GatPoly
 
+MANUFACTURING_GRID = 0.005
+
 # Grid of the fill shapes by layer (um), so that fill on neighbouring layers does not stack
 OFFSETS = {"Metal1": 0.0, "Metal2": 2.8, "Metal3": 1.4, "Metal4": 4.2, "Metal5": 0.7,
            "TopMetal1": 0.0, "Activ": 0.0, "GatPoly": 3.0}
@@ -59,7 +61,7 @@ CLOCK_STACK = {"Metal1": 1.5, "Metal2": 1.5, "Metal3": 1.0, "Metal4": 1.5, "Meta
 TEST_GAP = {"Metal1": 1.2, "Metal2": 1.2, "Metal3": 1.2, "Metal4": 0.8, "Metal5": 1.2, "TopMetal1": 1.2}
 TEST_STACK = {"Metal4": 0.0, "Metal5": 0.5, "TopMetal1": 0.0}     # off memory-test wires above and below
 CLOCK_BELOW = {"Metal4": 1.5, "Metal5": 1.5, "TopMetal1": 0.5}   # off clock wires on every layer below
-TARGET = {"Metal1": 0.37, "Metal2": 0.37, "Metal3": 0.37, "Metal4": 0.37, "Metal5": 0.37, "TopMetal1": 0.28}
+TARGET = {"Metal1": 0.37, "Metal2": 0.37, "Metal3": 0.37, "Metal4": 0.36, "Metal5": 0.37, "TopMetal1": 0.28}
 TILE = 100.0
 TILE_CEILING = 0.55                                # highest tile target, under the 60% maximum
 BESIDE_WEIGHT = 1.0                                # per um2 of fill within 1 um beyond the gap
@@ -172,6 +174,7 @@ def band_pieces(room, die, rule, offset, dbu):
     row wider than the fill size is split into equal columns at the fill spacing."""
     size, space = um(rule["size"], dbu), um(rule["space"], dbu)
     half_width = um(rule["width"] / 2, dbu)
+    grid = um(MANUFACTURING_GRID, dbu)
 
     # Rows stop at the fill spacing short of each tile's right edge, so that no piece spans
     # two tiles, which may take their fill at different gaps.
@@ -193,7 +196,7 @@ def band_pieces(room, die, rule, offset, dbu):
             pieces.insert(polygon)
             continue
         count = -(-(box.width() + space) // (size + space))
-        column = (box.width() - (count - 1) * space) // count
+        column = (box.width() - (count - 1) * space) // count // grid * grid
         columns = kdb.Region()
         for index in range(count):
             left = box.left + index * (column + space)
@@ -201,15 +204,20 @@ def band_pieces(room, die, rule, offset, dbu):
         pieces += kdb.Region(polygon) & columns
     pieces = pieces.sized(-half_width).sized(half_width).merged()
 
-    # A piece with a notch or a neighbour under the spacing loses the part near the fault
-    # and is opened again, up to three times, and is dropped if it still has one.
+    # A piece with a notch or a neighbour under the spacing loses the box around the fault,
+    # on the grid, and is opened again, up to three times, and is dropped if it still has one.
     bad = fill_faults(pieces, rule, dbu)
     faulty = pieces.interacting(bad)
     pieces -= faulty
     for _ in range(3):
         if faulty.is_empty():
             break
-        trimmed = (faulty - bad.sized(space)).sized(-half_width).sized(half_width).merged()
+        cut = kdb.Region()
+        for marker in bad.each():
+            box = marker.bbox().enlarged(space, space)
+            cut.insert(kdb.Box(box.left // grid * grid, box.bottom // grid * grid,
+                               -(-box.right // grid) * grid, -(-box.top // grid) * grid))
+        trimmed = (faulty - cut).sized(-half_width).sized(half_width).merged()
         bad = fill_faults(trimmed + pieces, rule, dbu)
         faulty = trimmed.interacting(bad)
         pieces += trimmed - faulty
@@ -421,9 +429,12 @@ def fill_layer(job):
         })
     log("measured")
     shapes = []
+    grid = um(MANUFACTURING_GRID, dbu)
     for polygon in pieces.each():
         for piece in ([polygon] if polygon.is_box() else polygon.decompose_trapezoids(kdb.Polygon.TD_htrapezoids)):
             box = piece.bbox()
+            if not piece.is_box() or any(value % grid for value in (box.left, box.bottom, box.right, box.top)):
+                raise ValueError(f"{name} fill shape {piece} is not a rectangle on the {MANUFACTURING_GRID} um grid")
             shapes.append((box.left, box.bottom, box.right, box.top))
     return table, shapes
 
