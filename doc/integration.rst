@@ -17,9 +17,10 @@ release 1.3, and the abstract differs from release 1.3's only in the antenna fig
 cells (887,360 um2 of cell area). Placement gives the BIST unit a region west of the
 combiner band, builds the reset tree from the flops' places, and the routing stage puts
 a diode beside every SRAM input with a distant driver. The make signoff run on this
-layout, with its views committed, gave SIGNOFF PASS with record (signoff-12). The views,
-which bound the block's fill, and their checks come from the same build, and the
-integration trial passed on them. Views rebuilt from a later layout or fill replace these
+layout, with its views committed, gave SIGNOFF PASS with record (signoff-12), and the
+block's fill was then drawn again on Metal4, whose density had missed the kit's rules
+(signoff-14, commit d15451e). The views, which bound the block's fill, and their checks
+come from the signoff-14 build, and the integration trial passed on them. Views rebuilt from a later layout or fill replace these
 figures, and ``make handoff`` prints them again. Figures of earlier releases keep their
 runs.
 
@@ -276,8 +277,8 @@ internal and 12.7 mW switching power, and by group the registers take 26.2 mW, t
 network 10.1 mW and the SRAMs 14.5 mW. Leakage at the typical corner is 0.012 mW. The
 activity comes from a simulation without cell delays, so glitch power is not included
 (signoff-12). Sign-off computes it without fill. With the same activity and the block's
-fill as grounded metal, the upper bound of the floating fill, the block draws 58.52 mW,
-with 0.39 mW more switching power (``make fill-power`` in signoff-12). From release 1.4,
+fill as grounded metal, the upper bound of the floating fill, the block draws 58.55 mW,
+with 0.41 mW more switching power (``make fill-power`` in signoff-14). From release 1.4,
 94 clock gates hold 6,770 of the 8,602 registers while their banks keep their values, so
 the current draw changes with the data rate more than before: the figures are those of the
 sustained workload at one sample every four cycles.
@@ -285,8 +286,7 @@ sustained workload at one sample every four cycles.
 **Fill.** The block is delivered filled. Its GDS holds fill on the filler datatype of
 Activ, GatPoly and Metal1 to TopMetal1 in its top cell, drawn after the ECO stage with the
 kit's fill rules (specification, section Floorplan), and the kit's density rules pass over
-the block on every layer but TopMetal2 and, from release 1.4, Metal4 (``make drc-density``
-in signoff-12, listed under What sign-off did not check). The block has
+the block on every layer but TopMetal2 (``make drc-density`` in signoff-14). The block has
 no shape on TopMetal2, so the chip's fill must cover it there. On every other layer the
 chip's fill must keep off the block's outline, because the block's fill already meets the
 minimums and its spacings to the outline assume that nothing is drawn inside it. The
@@ -294,23 +294,25 @@ block's fill keeps its spacing to other shapes (0.42 um on Metal1 to Metal5, 3.0
 TopMetal1, 1.1 um on Activ and GatPoly) from the die edge too, so the chip's wiring may
 run up to the outline. No density waiver is needed for the block.
 
-The metal fill is designed for its cost to the block's nets (run fill-04, attempt c2). It
+The metal fill is designed for its cost to the block's nets (runs fill-04 and fill-05). It
 keeps up to 2.0 um from signal wires where the room allows and fills each layer to a
-target of 37% (TopMetal1 28%) instead of all the room. It keeps further off the nets whose
-timing it would cost most:
+target of 37% (Metal4 36%, TopMetal1 28%) instead of all the room. It keeps further off
+the nets whose timing it would cost most:
 
 * Clock wires keep 2.0 um beside them (1.2 um on Metal3, 3.0 um on TopMetal1) and 1.5 um
   to the fill on the layers above and below (1.0 um for Metal3 fill).
-* Metal4, Metal5 and TopMetal1 fill also keeps 1.5 um off the clock wires of every layer
-  below it, not only the next one.
-* Memory-test wires keep 1.2 um beside them, and Metal4, Metal5 and TopMetal1 fill keeps
+* Metal4 and Metal5 fill also keeps 1.5 um off the clock wires of every layer below it,
+  not only the next one, and TopMetal1 fill 0.5 um.
+* Memory-test wires keep 1.2 um beside them (0.8 um on Metal4), and Metal5 fill keeps
   0.5 um off the memory-test wires above and below.
 
-The specification (section Floorplan) gives the gaps and their derivation. The price of
-the clock keep-off is Metal4's margin, which comes to 35.7% over the die and 26.3% in its
-lowest window.
+The specification (section Floorplan) gives the gaps and their derivation. Release 1.4's
+gated clock trees and BIST buses broke Metal4's room into strips, so Metal4 fill is cut
+from its room in 5 um rows instead of on a fixed grid (run fill-05). The first GDS named
+release 1.4 (commit e1d5da7) had the fixed grid and missed the Metal4 density rules, and
+it must not be used.
 
-.. list-table:: Density over the die, without and with the block's fill (signoff-10)
+.. list-table:: Density over the die, without and with the block's fill (signoff-14)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -320,54 +322,54 @@ lowest window.
      - lowest 800 um window
      - kit's minimum
    * - Activ
-     - 32.2%
-     - 36.5%
-     - 34.3%
+     - 32.1%
+     - 36.4%
+     - 34.6%
      - 35%, window 25%
    * - Metal1
-     - 26.6%
+     - 26.2%
      - 37.0%
      - 36.7%
      - 35%, window 25%
    * - Metal2
-     - 13.0%
-     - 36.3%
-     - 30.9%
+     - 13.2%
+     - 35.6%
+     - 31.3%
      - 35%, window 25%
    * - Metal3
      - 18.3%
-     - 36.7%
-     - 30.9%
+     - 35.7%
+     - 30.5%
      - 35%, window 25%
    * - Metal4
-     - 13.3%
-     - 35.7%
-     - 26.3%
+     - 14.4%
+     - 36.0%
+     - 29.1%
      - 35%, window 25%
    * - Metal5
-     - 8.7%
-     - 37.1%
-     - 31.2%
+     - 9.4%
+     - 37.0%
+     - 26.9%
      - 35%, window 25%
    * - TopMetal1
      - 5.7%
-     - 27.1%
-     - 20.5%
+     - 28.1%
+     - 20.2%
      - 25%
    * - GatPoly
-     - 23.3%
-     - 23.3%
-     - 21.2%
+     - 23.7%
+     - 23.7%
+     - 22.1%
      - 15%
 
 The fill was timed bounded from both sides, with early paths without fill and late paths
 with the fill as grounded metal, because sign-off's extractor does not see floating fill.
-Grounded fill raises the net capacitance by 7.37% in total (median net 5.60%), by 2.67% on
-the clock nets, 3.69% on the memory-test nets and 9.53% on the others, within the
+Grounded fill raises the net capacitance by 7.95% in total (median net 5.75%), by 2.29% on
+the clock nets, 5.64% on the memory-test nets and 9.46% on the others, within the
 specification's 8% in total and 3% on the clock nets. Every slack stays positive, and the
-bounded pair is the figure that holds for the delivered GDS (signoff-10):
+bounded pair is the figure that holds for the delivered GDS (signoff-14):
 
-.. list-table:: Worst slack without fill, with grounded fill and bounded (ns, signoff-10)
+.. list-table:: Worst slack without fill, with grounded fill and bounded (ns, signoff-14)
    :header-rows: 1
    :widths: 12 12 26 26 24
 
@@ -378,36 +380,37 @@ bounded pair is the figure that holds for the delivered GDS (signoff-10):
      - bounded against unfilled
    * - func
      - slow
-     - +0.822, +0.689, +0.679
-     - +0.291, +0.300, +0.278
-     - 143 ps setup
+     - +0.846, +0.794, +0.784
+     - +0.330, +0.319, +0.297
+     - 62 ps setup
    * - func
      - fast
-     - +2.611, +2.570, +2.567
-     - +0.106, +0.110, +0.100
-     - 5 ps hold
+     - +2.652, +2.631, +2.623
+     - +0.094, +0.095, +0.093
+     - 1 ps hold
    * - shift
      - slow
-     - +1.146, +1.068, +1.068
-     - +0.291, +0.300, +0.278
-     - 78 ps setup
+     - +1.080, +1.012, +1.012
+     - +0.330, +0.319, +0.297
+     - 68 ps setup
    * - shift
      - fast
-     - +3.412, +3.379, +3.379
-     - +0.106, +0.110, +0.100
-     - 5 ps hold
+     - +3.350, +3.322, +3.322
+     - +0.094, +0.095, +0.093
+     - 1 ps hold
 
-Grounded fill takes 133.7 ps from the worst func setup and 78.1 ps from the worst shift
+Grounded fill takes 52.2 ps from the worst func setup and 68.0 ps from the worst shift
 setup at slow, within the specification's 150 ps. The worst func setup path with fill is
-a channelizer product (``u_polyphase.product_q[26]``, +0.824 ns without fill), and the
-worst shift setup path is the 5 ns bound from the memory-test enable to ``A_BIST_EN`` of a
-magnitude SRAM. The largest single losses lie on the functional SRAM address nets
-(``A_ADDR[5]`` of the fourth magnitude SRAM, 383 ps at slow, with +2.32 ns left). Grounded
-fill on both sides of a hold path slows launch and capture alike, so it hides the hold
-loss, which the bounded pair shows: the worst hold at fast, on a scan input of the
-combiner (``pair_sum[1][8]``), drops from +0.106 to +0.100 ns, and at slow on the
-memory-test mask register (``bist_bm[29]``) from +0.291 to +0.278 ns. The views, the port
-slacks and the power in these notes bound the fill in the same way.
+the polyphase filter's branch sum (``u_polyphase.sum_i[29]``, +0.846 ns without fill),
+and the worst shift setup path is the 5 ns bound from the memory-test enable to
+``A_BIST_EN`` of a combiner SRAM. The largest single loss lies on a functional SRAM
+address net (``A_ADDR[4]`` of the correlator's state SRAM, 431 ps at slow, with +1.87 ns
+left). Grounded fill on both sides of a hold path slows launch and capture alike, so it
+hides the hold loss, which the bounded pair shows: the worst hold at fast, the scan input
+of a filter history register (``u_polyphase.u_history.read_data[0]``), drops from +0.103
+to +0.093 ns, and at slow on an input sample register (``u_input.sample_i[7]``) from
++0.330 to +0.297 ns. The views, the port slacks and the power in these notes bound the
+fill in the same way.
 
 Clocks
 ------
@@ -623,8 +626,8 @@ registers at the block's late clock arrival for setup at the inputs and hold at 
 outputs, and at the early arrival for the other two, so with the fill bounded it allows
 them anywhere from the early arrival without fill to the late arrival with grounded fill.
 Every port meets its budget at every corner. The table gives the worst slack of each
-interface with the fill bounded (handoff-06) and, in brackets, release 1.2's figure
-without fill (ns, handoff-04).
+interface with the fill bounded on release 1.4's views (ns, signoff-14) and, in
+brackets, release 1.3's (handoff-06).
 
 .. list-table::
    :header-rows: 1
@@ -642,103 +645,100 @@ without fill (ns, handoff-04).
    * - ``s_axis_*`` in
      - ``clk``
      - 2.9
-     - 1.178 (1.322)
-     - 2.193 (2.280)
-     - 2.957 (3.008)
-     - 0.403 (0.427)
-     - 0.178 (0.193)
-     - 0.142 (0.150)
+     - 1.479 (1.178)
+     - 2.500 (2.193)
+     - 3.152 (2.957)
+     - 0.291 (0.403)
+     - 0.114 (0.178)
+     - 0.092 (0.142)
    * - ``s_axis_tready``
      - ``clk``
      - 2.9
-     - 2.256 (2.433)
-     - 2.989 (3.090)
-     - 3.485 (3.543)
-     - 1.019 (1.042)
-     - 0.497 (0.511)
-     - 0.303 (0.312)
+     - 2.194 (2.256)
+     - 2.948 (2.989)
+     - 3.442 (3.485)
+     - 1.061 (1.019)
+     - 0.538 (0.497)
+     - 0.337 (0.303)
    * - ``m_axis_*`` out
      - ``clk``
      - 3.3
-     - 2.665 (2.725)
-     - 3.031 (3.063)
-     - 3.315 (3.333)
-     - 0.310 (0.331)
-     - 0.129 (0.142)
-     - 0.102 (0.110)
+     - 2.519 (2.665)
+     - 2.965 (3.031)
+     - 3.284 (3.315)
+     - 0.354 (0.310)
+     - 0.142 (0.129)
+     - 0.103 (0.102)
    * - ``m_axis_tready``
      - ``clk``
      - 3.3
-     - 1.026 (1.116)
-     - 1.996 (2.048)
-     - 2.708 (2.738)
-     - 0.479 (0.504)
-     - 0.213 (0.229)
-     - 0.146 (0.156)
+     - 1.116 (1.026)
+     - 2.030 (1.996)
+     - 2.723 (2.708)
+     - 0.364 (0.479)
+     - 0.182 (0.213)
+     - 0.138 (0.146)
    * - ``s_axil_*`` in
      - ``axil_clk``
      - 7.3
-     - 3.897 (3.950)
-     - 5.023 (5.052)
-     - 5.790 (5.808)
-     - 0.374 (0.381)
-     - 0.189 (0.193)
-     - 0.120 (0.122)
+     - 3.784 (3.897)
+     - 4.969 (5.023)
+     - 5.770 (5.790)
+     - 0.348 (0.374)
+     - 0.161 (0.189)
+     - 0.101 (0.120)
    * - ``s_axil_*`` out
      - ``axil_clk``
      - 7.3
-     - 5.478 (5.584)
-     - 6.087 (6.143)
-     - 6.459 (6.489)
-     - 0.315 (0.322)
-     - 0.152 (0.156)
-     - 0.095 (0.097)
+     - 5.725 (5.478)
+     - 6.224 (6.087)
+     - 6.539 (6.459)
+     - 0.316 (0.315)
+     - 0.153 (0.152)
+     - 0.096 (0.095)
    * - ``bist_*`` in
      - ``clk``
      - 3.6
-     - 1.236 (1.366)
-     - 2.029 (2.101)
-     - 2.574 (2.620)
-     - 0.274 (0.287)
-     - 0.121 (0.129)
-     - 0.104 (0.108)
+     - 1.289 (1.236)
+     - 2.092 (2.029)
+     - 2.628 (2.574)
+     - 0.434 (0.274)
+     - 0.183 (0.121)
+     - 0.111 (0.104)
    * - ``bist_dout``
      - ``clk``
      - 3.6
-     - 1.841 (1.870)
-     - 2.478 (2.494)
-     - 2.893 (2.899)
-     - 0.316 (0.338)
-     - 0.113 (0.126)
-     - 0.077 (0.085)
+     - 1.358 (1.841)
+     - 2.149 (2.478)
+     - 2.669 (2.893)
+     - 0.897 (0.316)
+     - 0.456 (0.113)
+     - 0.295 (0.077)
    * - ``scan_out``
      - both
      - 2.0
-     - 3.288 (3.350)
-     - 3.928 (3.963)
-     - 4.366 (4.381)
-     - 0.660 (0.683)
-     - 0.293 (0.306)
-     - 0.175 (0.183)
+     - 3.335 (3.288)
+     - 3.940 (3.928)
+     - 4.359 (4.366)
+     - 0.440 (0.660)
+     - 0.195 (0.293)
+     - 0.133 (0.175)
 
-The worst setup slack is on ``m_axis_tready`` (+1.026 ns at slow, +1.116 ns without fill),
-whose paths end at the report FIFO's output fields, and the worst hold slack on
-``bist_dout[62]`` (+0.077 ns at fast, +0.085 ns without fill, handoff-06). At typical
-``bist_dout[62]`` keeps +0.113 ns and the memory-test inputs +0.121 ns. With release 1.2's
-fill the bounded views gave +0.859 and +0.021 ns on the same ports (handoff-05), because
-that fill delayed the late clock arrival by up to 163 ps.
-The route-04 views gave +0.777 ns on the same port and +0.043 ns on ``m_axis_tdata[37]``
-(handoff-03). The netlist of route-04, timed on the router's extraction
-with the stand-alone constraints, read every port within 14 ps of the timing models
-(handoff-02). This comparison was not repeated on the new layout.
+The worst setup slack is on ``m_axis_tready`` (+1.116 ns at slow), whose paths end at the
+report FIFO's output fields, and the worst hold slack on ``s_axis_tdata[7]`` (+0.092 ns at
+fast, signoff-14). In release 1.3 the worst hold was on ``bist_dout[62]`` (+0.077 ns),
+and the memory-test read data now keep at least +0.295 ns. The netlist of route-04, timed
+on the router's extraction with the stand-alone constraints, read every port within 14 ps
+of the timing models (handoff-02), and ``make arc-compare`` times eight ports of release
+1.4's layout within 2.9 ps of the derated models (arc-02).
 
 ``scan_out`` is timed here at the functional clocks, which is stricter than shift at
 50 MHz.
 
 The same check reads each shift-mode model with both clocks at 50 MHz, ``test_mode`` high,
 the scan ports at 2.0 ns and every other port at its functional budget. Every port meets
-its budget at every corner (ns, fill bounded, handoff-06, and in brackets release 1.2's
-figure without fill, handoff-04).
+its budget at every corner (ns, fill bounded, signoff-14, and in brackets release 1.3's,
+handoff-06).
 
 .. list-table::
    :header-rows: 1
@@ -754,36 +754,36 @@ figure without fill, handoff-04).
      - hold fast
    * - ``scan_in``
      - both
-     - 16.214 (16.267)
-     - 16.820 (16.850)
-     - 17.200 (17.215)
-     - 0.433 (0.443)
-     - 0.180 (0.186)
-     - 0.123 (0.126)
+     - 16.327 (16.214)
+     - 16.870 (16.820)
+     - 17.264 (17.200)
+     - 0.317 (0.433)
+     - 0.120 (0.180)
+     - 0.090 (0.123)
    * - ``scan_en``
      - both
-     - 13.155 (13.277)
-     - 14.740 (14.810)
-     - 15.893 (15.935)
-     - 0.767 (0.774)
-     - 0.359 (0.366)
-     - 0.217 (0.221)
+     - 13.445 (13.155)
+     - 14.906 (14.740)
+     - 15.883 (15.893)
+     - 0.626 (0.767)
+     - 0.285 (0.359)
+     - 0.192 (0.217)
    * - ``scan_out``
      - both
-     - 16.015 (16.078)
-     - 16.655 (16.690)
-     - 17.093 (17.109)
-     - 0.660 (0.683)
-     - 0.293 (0.306)
-     - 0.175 (0.183)
+     - 15.559 (16.015)
+     - 16.440 (16.655)
+     - 16.974 (17.093)
+     - 0.440 (0.660)
+     - 0.195 (0.293)
+     - 0.133 (0.175)
    * - other ports
      - both
-     - 9.352 (9.405)
-     - 10.478 (10.507)
-     - 11.245 (11.262)
-     - 0.274 (0.287)
-     - 0.113 (0.126)
-     - 0.077 (0.085)
+     - 9.239 (9.352)
+     - 10.424 (10.478)
+     - 11.224 (11.245)
+     - 0.291 (0.274)
+     - 0.114 (0.113)
+     - 0.092 (0.077)
 
 The other ports keep the hold slack of the functional mode, since the shift mode changes
 only the clock period and the scan muxes. The resets have no budget, since they are
@@ -823,17 +823,14 @@ What sign-off did not check
 
 * The SRAMs are the kit's black boxes in DRC and LVS.
 * The kit's extra DRC rules and its density rules are not part of sign-off. On release
-  1.4's filled GDS the density rules fail on Metal4 besides TopMetal2's global minimum
-  (TM2.c), which the chip's fill must meet: the global Metal4 density is 32.5% against 35%
-  (M4.j) and one 800 um window at (800, 400) um lies under 25% (M4Fil.h). The block's fill
-  finds no more room on Metal4 (``make drc-density`` in signoff-12), so the chip needs a
-  waiver for Metal4 over the block or must take release 1.3's GDS. Release 1.3's passed
-  except TM2.c (signoff-10).
+  1.4's filled GDS the density rules mark only TopMetal2's global minimum (TM2.c), which
+  the chip's fill must meet (``make drc-density`` in signoff-14). The first GDS named
+  release 1.4, at commit e1d5da7, also failed on Metal4 (M4.j and M4Fil.h, signoff-12).
   The extra rules gave no marker on the unfilled route-01 and route-04 layouts (decks-01,
   decks-02), nor on the filled GDS of release 1.2 (decks-03), nor on the filled GDS of
   release 1.3 (decks-04, 862 rules, fill width and spacing included).
 * Fill is timed by our own scripts, bounded by the extractions without fill and with the
-  fill grounded (signoff-10, handoff-06), not by sign-off. Floating fill was not extracted,
+  fill grounded (signoff-14), not by sign-off. Floating fill was not extracted,
   which stands in ``signoff/pending`` with the bounds.
 * The drop is static, with ideal supplies on the TopMetal1 straps, and the power has no
   glitches.
@@ -841,6 +838,6 @@ What sign-off did not check
   the rebuilt ones. The parasitics check above compares them with sign-off's extraction
   and clock arrival.
 * The extra DRC rules were not run on release 1.4's GDS.
-* The synthesized block has 40,416 standard cells against the estimated 31,000 (run
-  synth-lanes6, counted again in signoff-10), which stands in ``signoff/pending`` as a
+* The synthesized block has 33,787 standard cells against the estimated 31,000 (run
+  signoff-12, and 40,416 in release 1.3), which stands in ``signoff/pending`` as a
   departure from the specification's targets.

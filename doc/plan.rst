@@ -933,36 +933,39 @@ Metal5      2.0 to 0.42 2.0         1.5         1.2         0.5         37%
 TopMetal1   3.0         3.0         0.5         3.0         none        28%
 =========== =========== =========== =========== =========== =========== ========
 
-The targets stand 2 points over the kit's global minimum of 35% (25% on TopMetal1) and 12
-points over its window minimum of 25%, which fill that meets every tile's target keeps by
-itself. Metal3 sets the margin: with the gaps above, all the fill that its room takes
+The targets stand 2 points over the kit's global minimum of 35% (25% on TopMetal1, and
+Metal4's 1 point, as below) and 12 points over its window minimum of 25%, which fill that
+meets every tile's target keeps by itself. Metal3 sets the margin: with the gaps above, all the fill that its room takes
 brings it to 38.3%, so the margin cannot be wider there, and its clock gaps are the
 narrowest. Keeping Metal3 fill off the footprint of the memory-test wires on Metal2 and
 Metal4 would take another 3.6 points of its fill (run fill-04), which its room does not
-have. Metal4 pays for the clock nets' limit instead: its keep-offs from the lower clock
-wires and from the memory-test wires leave it room for 37.3% in all, so it comes to 35.7%
-and not to its target. That is the thinnest global margin of the block's metal layers,
-0.7 points, and its lowest window of 26.3% stands 1.3 points over the window minimum.
+have. Metal4 pays for the clock nets' limit instead, with its keep-offs from the clock
+wires of every lower layer. In release 1.4 the gated clock trees and the BIST unit's
+buses broke its room into strips between its vertical wires, and with the fixed grid and
+the memory-test keep-offs of release 1.3 it reached only 32.5% (run signoff-12). Metal4
+fill is therefore cut in rows, keeps 0.8 um beside the memory-test wires and none above
+and below them, and has a target of 36%, since at 37% the total capacitance rose 8.04%
+(run fill-05). It comes to 36.0%, with its lowest window at 29.1%.
 
 The density rules are a global minimum of 35% on Activ and on Metal1 to Metal5 (maximum
 55% and 60%), 25% on TopMetal1 (maximum 70%), 15% on GatPoly, and 25% to 75% on Metal1 to
 Metal5 (25% to 65% on Activ) in every 800 x 800 um window at a 400 um step. The block's
-own shapes give Activ 32.2%, Metal1 26.6%, Metal2 13.0%, Metal3 18.3%, Metal4 13.3%,
-Metal5 8.7% and TopMetal1 5.7%. With the fill they reach 36.5%, 37.0%, 36.3%, 36.7%,
-35.7%, 37.1% and 27.1%, and the lowest windows are 26.3% on Metal4, 30.9% on Metal2 and
-Metal3 and 20.5% on TopMetal1, which has no window rule (run signoff-10, ``make
-drc-density`` with TM2.c as its only marker). Metal2, Metal3 and Metal4 stay under their
-target because their room runs out. Activ's fill fits only in the channels, the halos and
-the die margin, so Activ keeps 1.5 points of margin.
+own shapes give Activ 32.1%, Metal1 26.2%, Metal2 13.2%, Metal3 18.3%, Metal4 14.4%,
+Metal5 9.4% and TopMetal1 5.7%. With the fill they reach 36.4%, 37.0%, 35.6%, 35.7%,
+36.0%, 37.0% and 28.1%, and the lowest windows are 29.1% on Metal4, 31.3% on Metal2,
+30.5% on Metal3 and 20.2% on TopMetal1, which has no window rule (run signoff-14, ``make
+drc-density`` with TM2.c as its only marker). Metal2 and Metal3 stay under their target
+because their room runs out. Activ's fill fits only in the channels, the halos and the
+die margin, so Activ keeps 1.4 points of margin.
 
 Timed as grounded metal against the unfilled layout, the fill may raise the total net
 capacitance by at most 8% and the clock nets' by at most 3%, and take at most 150 ps from
-the worst setup at slow in each mode (``make fill-timing``). With this fill the total
-rises 7.4%, the clock nets' 2.7% and the memory-test nets' 3.7%, against 13.6% and 20.2%
-for the fill that took all the room (runs fill-02 and signoff-10). The worst setup at slow
-loses 134 ps in func mode and 78 ps in shift mode, and with the fill bounded from both
-sides every slack holds (setup +0.679 ns func and +1.068 ns shift at slow, hold +0.100 ns
-at fast, run signoff-10).
+the worst setup at slow in each mode (``make fill-timing``). With this fill on release
+1.4's layout the total rises 7.95%, the clock nets' 2.29% and the memory-test nets' 5.64%,
+against 13.6% and 20.2% for the fill that took all the room on release 1.2's (runs fill-02
+and signoff-14). The worst setup at slow loses 52 ps in func mode and 68 ps in shift
+mode, and with the fill bounded from both sides every slack holds (setup +0.784 ns func
+and +1.012 ns shift at slow, hold +0.093 ns at fast, run signoff-14).
 
 **Fill in timing.** The fill floats, and sign-off's extractor does not see floating shapes,
 so sign-off times the layout as if it had no fill. A floating shape adds to each net between

@@ -16,7 +16,7 @@ density rules, so both run apart on the same GDS.
 ========= ========= ============================================ =========================
 Release   Commit    Layout and views                             Runs
 ========= ========= ============================================ =========================
-1.4       e1d5da7   signoff-12 layout, clock-gated RTL           signoff-13, release-06
+1.4       d15451e   signoff-12 layout, Metal4 fill of signoff-14 signoff-15, release-07
 1.3       d5d20b7   signoff-10 layout, designed fill, bounded    signoff-11, release-05
 1.2       da21cd0   signoff-08 layout, own fill, own RC          signoff-09, release-04
 1.1       0518725   route-04, views on sign-off's parasitics     signoff-07, release-02
@@ -28,42 +28,47 @@ The runs are the clean-clone run and the release run of each release.
 Release 1.4
 -----------
 
-Release 1.4 is commit e1d5da7, whose flow and RTL are those of f156a85, whose views were
-committed in cbb9a58 and which records the figures of signoff-12. Later commits change only
-documents and run records.
+Release 1.4 is commit d15451e. Its RTL and flow up to the ECO stage are those of f156a85,
+its fill that of 52d929d, and its views were committed in d15451e, which also holds its
+recorded figures. Later commits change only documents and run records.
 It is a new revision built from the RTL, not an ECO, and gives the chip team a new GDS,
 netlists and views in release 1.3's outline. It changes the following:
 
-- The workload power at typical is 58.13 mW against 76.84 mW (-24.3%), 58.52 mW with the
-  fill as grounded metal (run signoff-12). 94 clock gates hold 6,770 of the 8,602
-  registers while their banks keep their values. The function is that of release 1.3 in
-  every cycle at every port (``make revision-compare``).
+- The workload power at typical is 58.13 mW against 76.84 mW (-24.3%), 58.55 mW with the
+  fill as grounded metal (runs signoff-12 and signoff-14). 94 clock gates hold 6,770 of
+  the 8,602 registers while their banks keep their values. The function is that of
+  release 1.3 in every cycle at every port (``make revision-compare``).
 - The die, every pin's place, layer and size, the supply straps and the SRAM places are
   release 1.3's, so the abstract differs only in the antenna figures of 327 pins. The
   integration trial passes on it.
-- Setup +0.846 ns at slow and hold +0.094 ns at fast; with the fill bounded, +0.786 and
-  +0.091 ns. The worst port setup is +1.118 ns (``m_axis_tready``, slow) and hold +0.090
+- Setup +0.846 ns at slow and hold +0.094 ns at fast; with the fill bounded, +0.784 and
+  +0.093 ns. The worst port setup is +1.116 ns (``m_axis_tready``, slow) and hold +0.090
   ns (``scan_in[0]``, fast, shift mode), against +1.026 and +0.077 ns.
 - The clock arrives at the registers about 0.02 ns later than in release 1.3 (``clk``
   1.897 ns at slow). The integration notes, section Clocks, give every corner.
-- The kit's density rules now fail on Metal4 over the block (M4.j, 32.5% against 35%, and
-  one M4Fil.h window), besides TopMetal2. The chip needs a waiver for Metal4 over the block.
-  The integration notes, section What sign-off did not check, say why.
+- Metal4 fill is cut from its room in rows and keeps 0.8 um beside the memory-test wires
+  and none above and below them, so Metal4 reaches 36.0% and the kit's density rules mark
+  only TopMetal2 (runs fill-05 and signoff-14). The fill raises the net capacitance by
+  7.95%, within the 8% limit.
 - Inside the block: the BIST unit has a region west of the combiner band, the reset tree
   is built by placement from the flops' places, every SRAM input with a distant driver has
   an antenna diode, and the TopMetal1 fill keeps 0.5 um from the clock wires below it
   (runs gating-02 and signoff-12).
 
-``signoff run signoff/bdet.toml --record`` on the layout built by ``make signoff`` at
-commit f156a85, with the views of cbb9a58 committed, gave SIGNOFF PASS with 30 checks
-(run signoff-12). A clean clone of cbb9a58 rebuilt everything with ``make signoff`` and
-``make handoff`` in 46 minutes: a DEF and GDS byte-equal to signoff-12's, views equal to the
-committed ones, every own check passing with its bad input rejected, and the density rules
-failing on Metal4 as in signoff-12. Its sign-off failed only the record check, since the
-figures were recorded one commit later; on e1d5da7 the same build gave SIGNOFF PASS with
-the record check, 30 checks (run signoff-13). The release run on the layout of signoff-12 gave SIGNOFF PASS with 31 checks
-(run release-06). The two pending rows (``size_estimate``, ``fill_bounded``) are the
-project's own and stay open.
+Commit e1d5da7 was first named release 1.4 (runs signoff-13 and release-06). Its layout
+is the same, but its fill missed the kit's Metal4 density rules (M4.j at 32.5% and one
+M4Fil.h window), which the release run does not check. Its GDS and the late arcs of its
+timing models must not be used. d15451e replaces it with the fill of run fill-05, which
+changes only the Metal4 fill shapes in the GDS and the timing models' late arcs, the
+ones that read the grounded-fill extraction. The abstract, the netlists and the
+unfilled SPEF are the same.
+
+``make signoff`` on commit 52d929d, on the layout of signoff-12, and ``signoff run
+signoff/bdet.toml --record`` with the views of d15451e committed gave SIGNOFF PASS with
+31 checks, the density rules with TM2.c as the only marker, and every own check passing
+(run signoff-14). CLEAN_CLONE_RESULT The release run on the layout of signoff-14 gave
+RELEASE_RESULT (run release-07). The two pending rows (``size_estimate``,
+``fill_bounded``) are the project's own and stay open.
 
 Release 1.3
 -----------
