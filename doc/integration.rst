@@ -828,7 +828,8 @@ What sign-off did not check
   release 1.4, at commit e1d5da7, also failed on Metal4 (M4.j and M4Fil.h, signoff-12).
   The extra rules gave no marker on the unfilled route-01 and route-04 layouts (decks-01,
   decks-02), nor on the filled GDS of release 1.2 (decks-03), nor on the filled GDS of
-  release 1.3 (decks-04, 862 rules, fill width and spacing included).
+  release 1.3 (decks-04, 862 rules, fill width and spacing included), nor on the filled
+  GDS of release 1.4 (decks-05).
 * Fill is timed by our own scripts, bounded by the extractions without fill and with the
   fill grounded (signoff-14), not by sign-off. Floating fill was not extracted,
   which stands in ``signoff/pending`` with the bounds.
@@ -837,7 +838,6 @@ What sign-off did not check
 * The block's views were not checked by the sign-off command beyond their equality with
   the rebuilt ones. The parasitics check above compares them with sign-off's extraction
   and clock arrival.
-* The extra DRC rules were not run on release 1.4's GDS.
 * The synthesized block has 33,787 standard cells against the estimated 31,000 (run
   signoff-12, and 40,416 in release 1.3), which stands in ``signoff/pending`` as a
   departure from the specification's targets.
