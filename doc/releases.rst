@@ -60,15 +60,20 @@ is the same, but its fill missed the kit's Metal4 density rules (M4.j at 32.5% a
 M4Fil.h window), which the release run does not check. Its GDS and the late arcs of its
 timing models must not be used. d15451e replaces it with the fill of run fill-05, which
 changes only the Metal4 fill shapes in the GDS and the timing models' late arcs, the
-ones that read the grounded-fill extraction. The abstract, the netlists and the
-unfilled SPEF are the same.
+ones that read the grounded-fill extraction, and the grounded-fill SPEF files. The
+abstract, the netlists and the unfilled SPEF files are the same.
 
 ``make signoff`` on commit 52d929d, on the layout of signoff-12, and ``signoff run
 signoff/bdet.toml --record`` with the views of d15451e committed gave SIGNOFF PASS with
 31 checks, the density rules with TM2.c as the only marker, and every own check passing
-(run signoff-14). CLEAN_CLONE_RESULT The release run on the layout of signoff-14 gave
-RELEASE_RESULT (run release-07). The two pending rows (``size_estimate``,
-``fill_bounded``) are the project's own and stay open.
+(run signoff-14). A clean clone of d15451e rebuilt everything with ``make signoff`` and
+``make handoff`` in 44 minutes, both with status 0: netlists, DEF and GDS byte-equal to
+signoff-14's, views equal to the committed ones, SIGNOFF PASS with the record check,
+density with TM2.c only, and every own check passing with its bad input rejected (run
+signoff-15). The kit's extra DRC rules gave no marker on the same GDS (run decks-05).
+The release run on the layout of signoff-14 gave SIGNOFF PASS with 31 checks (run
+release-07). The two pending rows (``size_estimate``, ``fill_bounded``) are the project's
+own and stay open.
 
 Release 1.3
 -----------

@@ -71,3 +71,5 @@ fill-05,2026-12-24,712ca84 Metal4 fill cut in rows with memory-test gaps of 0.8 
 signoff-14,2026-12-25,52d929d make signoff on the layout of signoff-12 with the new Metal4 fill; d15451e views committed and signoff run --record,signoff,6,44213,49.7,0.846,0.000,,0.094,,,0,887360,SIGNOFF PASS 31 checks; density only TM2.c (Metal4 36.0% and lowest window 29.1%); fill capacitance +7.95% and clock nets +2.29%; loss 52/68 ps; bounded +0.784/+1.012 and hold +0.093; 58.133 mW and 58.547 mW with grounded fill; own checks pass; 42 min
 arc-02,2026-12-25,d15451e make arc-compare and arc-compare-bad on release 1.4's views and ARC_CORNERS=typ,views,6,44213,49.7,,,,,,,,887360,ARC CHECK PASSED at slow typical and fast; setup and hold at least the larger single model by 1.33/1.05 ps (slow) 0.70/0.55 ps (typ) 0.41/0.31 ps (fast); eight ports within 2.9 ps of the derated model; every bad model rejected
 decks-05,2026-12-25,52d929d the kit's extra DRC rules on a copy of signoff-14's filled GDS (signoff --only drc with extra_rules on two cores),drc,6,44213,49.7,,,,,,,0,887360,862 rules and no marker; Metal4 fill width spacing and fill to TRANS rules included; 4074 s
+signoff-15,2026-12-25,make signoff and make handoff from a clean clone of d15451e,signoff,6,44213,49.7,0.846,0.000,,0.094,,,0,887360,SIGNOFF PASS with record (30 checks; lock not applicable); density only TM2.c; fill capacitance timing setup loss and power checks; scan flush; reset state with its hidden fault; span proof; boundary; trial; parasitics; every bad input; netlists DEF and GDS byte-equal to signoff-14; views equal the committed ones; 44 min
+release-07,2026-12-25,signoff run --release on the layout of signoff-14 (commit fbb752d with release 1.4's flow and views),release,6,44213,49.7,0.846,0.000,,0.094,,,0,887360,SIGNOFF PASS 31 checks; 14 min; mutant survivors 12 and 16 (caught by the clock gate bench) and 92 (control set; reachable by no bench of sign-off; caught at gate level by the reset-state bench)
