@@ -134,12 +134,12 @@ span-proof-broken:
 		else echo "ERROR: the span proof passed the broken shadow"; exit 1; fi
 
 # RELEASE COMPARE
-# The RTL of release 1.3 (d5d20b7), with its modules renamed, runs beside the RTL of the
-# checkout from the same stimulus, and every output port must agree in every cycle. The
+# The RTL of the last release (release 1.4, d15451e), with its modules renamed, runs beside
+# the RTL of the checkout from the same stimulus, and every output port must agree in every cycle. The
 # broken copy of the checkout's RTL leaves the items of subband 63 out of the enable of the
 # CFAR window gate, and the compare must fail on it.
 REVISION_DIR := $(BUILD)/revision
-REVISION_BASE := d5d20b7
+REVISION_BASE := d15451e
 REVISION_SEEDS := 1 2 3
 REVISION_CYCLES := 2000000
 REVISION_BROKEN_CYCLES := 300000
@@ -151,7 +151,7 @@ $(REVISION_DIR)/release.f: tests/cases/prefix_modules.tcl $(SIM_FILES) FORCE
 	rm -rf $(REVISION_DIR)/base $(REVISION_DIR)/release
 	mkdir -p $(REVISION_DIR)/base
 	git archive $(REVISION_BASE) rtl | tar -x -C $(REVISION_DIR)/base
-	tclsh tests/cases/prefix_modules.tcl $(REVISION_DIR)/base/rtl $(REVISION_DIR)/release r13_
+	tclsh tests/cases/prefix_modules.tcl $(REVISION_DIR)/base/rtl $(REVISION_DIR)/release base_
 	ls $(REVISION_DIR)/release/*.v > $@
 	grep 'RM_IHPSG13\|sg13g2_slgcp_1' $(SIM_FILES) >> $@
 

@@ -118,7 +118,7 @@ bdet dut (
     .scan_out       (new_scan_out)
 );
 
-// RELEASE 1.3 RTL
+// LAST RELEASE RTL
 wire         old_s_axis_tready;
 wire  [63:0] old_m_axis_tdata;
 wire         old_m_axis_tvalid;
@@ -133,7 +133,7 @@ wire         old_s_axil_rvalid;
 wire  [63:0] old_bist_dout;
 wire  [7:0]  old_scan_out;
 
-r13_bdet release_dut (
+base_bdet release_dut (
     .clk            (clk),
     .axil_clk       (axil_clk),
     .rst_n          (rst_n),
@@ -218,7 +218,7 @@ task automatic compare(string port, logic [63:0] new_value, logic [63:0] old_val
     if (new_value !== old_value) begin
         mismatches++;
         if (mismatches <= MISMATCHES_SHOWN) begin
-            $display("MISMATCH at %.3f ns (cycle %0d): %s is %h, release 1.3 gives %h",
+            $display("MISMATCH at %.3f ns (cycle %0d): %s is %h, the last release gives %h",
                      $realtime, cycle, port, new_value, old_value);
         end
     end
