@@ -69,3 +69,19 @@ reset-state-hidden-broken: $(GATESIM_DIR)/bdet.v
 			&& grep -q '0 cycles with unknown outputs' $(GATESIM_DIR)/hidden_broken.log; then \
 		echo "the storage cell check failed on the unreset row span, as it should"; \
 		else echo "ERROR: the reset check did not catch the unreset row span by its storage cells"; exit 1; fi
+
+# SRAM ACCESS COUNT
+# The bench's workload on the final netlist, as sign-off runs it for its activity, with a
+# counter bound to every SRAM macro.
+SRAM_POWER_DIR := $(BUILD)/sram_power
+SRAM_COUNT_NETLIST ?= $(BUILD)/eco/bdet.v
+
+.PHONY: sram-count
+sram-count:
+	@mkdir -p $(SRAM_POWER_DIR)
+	cp $(SRAM_COUNT_NETLIST) $(SRAM_POWER_DIR)/bdet.v
+	@tail -1 $(SRAM_POWER_DIR)/bdet.v | grep -q endmodule || { echo "ERROR: $(SRAM_COUNT_NETLIST) is incomplete"; exit 1; }
+	$(GATESIM) --timescale 1ns/1ps $(CELL_MODELS) $(SRAM_POWER_DIR)/bdet.v +incdir+model model/bdet_model.sv \
+		tb/bdet_tb.sv tb/sram_count.sv --top bdet_tb +test=workload +period_ns=$(SIM_PERIOD_NS) \
+		> $(SRAM_POWER_DIR)/workload.log 2>&1; status=$$?; grep -v '^SRAM_COUNT' $(SRAM_POWER_DIR)/workload.log | tail -3; \
+		[ $$status -eq 0 ] && grep -q '^BENCH PASS' $(SRAM_POWER_DIR)/workload.log
