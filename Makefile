@@ -207,7 +207,7 @@ signoff: eco views picture
 	signoff run signoff/bdet.toml -j $(SIGNOFF_JOBS) || status=1; \
 	wait $$density || status=1; \
 	tail -20 $(DECKS_DIR)/drc_density.log; \
-	for check in fill-timing fill-timing-bad fill-limits-bad fill-power fill-power-bad own-checks drc-density-bad; do \
+	for check in fill-timing fill-timing-bad fill-limits-bad fill-power fill-power-bad sram-power-check sram-power-check-bad own-checks drc-density-bad; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -426,6 +426,37 @@ power-causes:
 		--held $(CENSUS_DIR)/held.tsv --liberty $(POWER_UNITS_DIR)/liberty --netlist $(NETLIST) \
 		> $(POWER_UNITS_DIR)/causes.txt || status=1; \
 	cat $(POWER_UNITS_DIR)/causes.txt; exit $$status
+
+# SRAM POWER FROM COUNTED ACCESSES
+# The typical Liberty's energies on each SRAM's counted accesses and pin transitions, beside
+# sign-off's figure for it (SIGNOFF_DIR, a sign-off run of the same layout). The additions
+# in signoff/macro_power.toml are written by sram-power-toml, and sram-power-check holds them
+# to a recount within 0.1 mW. The bad copy raises the first addition by 0.2 mW.
+.PHONY: sram-power sram-power-toml sram-power-check sram-power-check-bad
+SRAM_LIBERTY := $(foreach kind,256x32 256x48 256x64 64x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(kind)_c2_bm_bist_typ_1p20V_25C.lib)
+SRAM_POWER = python3 flow/sram_power.py --signoff $(SIGNOFF_DIR) --liberty $(SRAM_LIBERTY) \
+	--period-ns $(SIM_PERIOD_NS) --counts $(SRAM_POWER_DIR)/workload.log --table $(SRAM_POWER_DIR)/sram_power.tsv
+MACRO_POWER := signoff/macro_power.toml
+SRAM_POWER_LABEL ?=
+
+sram-power: sram-count
+	$(SRAM_POWER)
+
+sram-power-toml: sram-count
+	$(SRAM_POWER) --write $(MACRO_POWER) --label "$(SRAM_POWER_LABEL)"
+
+sram-power-check: sram-count
+	$(SRAM_POWER) --check $(MACRO_POWER)
+
+sram-power-check-bad:
+	@mkdir -p $(SRAM_POWER_DIR)/bad
+	awk '/^macro_mw\./ && !done { $$3 = sprintf("%.4f", $$3 + 0.2); done = 1 } { print }' $(MACRO_POWER) > $(SRAM_POWER_DIR)/bad/macro_power.toml
+	@cmp -s $(MACRO_POWER) $(SRAM_POWER_DIR)/bad/macro_power.toml && { echo "ERROR: no addition to raise in $(MACRO_POWER)"; exit 1; }; \
+	if $(SRAM_POWER) --check $(SRAM_POWER_DIR)/bad/macro_power.toml > $(SRAM_POWER_DIR)/bad/check.log; then \
+		echo "ERROR: the SRAM power check passed the raised addition"; exit 1; fi; \
+	grep '^FAIL' $(SRAM_POWER_DIR)/bad/check.log; \
+	grep -q '^FAIL macro .*difference +0.2' $(SRAM_POWER_DIR)/bad/check.log || { echo "ERROR: the SRAM power check failed for another reason"; exit 1; }; \
+	echo "the SRAM power check rejected the raised addition, as it should"
 
 # The bad extractions raise every net 10%, or the clock nets alone 5%; the bad summaries
 # lose 200 ps of setup in func mode and lack shift mode's.

@@ -1,4 +1,4 @@
-include = "signoff/bdet.limits.toml"
+include = ["signoff/bdet.limits.toml", "signoff/macro_power.toml"]
 design = "design.json"
 related_clocks = [["clk", "axil_clk"]]
 
@@ -147,8 +147,9 @@ files = ["tb/clock_gate_tb.sv"]
 plusargs = ["+seed=1"]
 
 # POWER
-# Release 1.4 gates the register banks that load once per slot. The sustained workload at
-# typical must draw at most 65.0 mW, 15% below release 1.3's 76.84 mW (run signoff-10).
+# The sustained workload at typical must draw at most 65.0 mW. The SRAMs' part is counted
+# from their accesses in the workload and added through signoff/macro_power.toml, because
+# the timer takes each SRAM's enables as independent.
 [[goal]]
 figure = "power_mw"
 max = 65.0
