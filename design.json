@@ -12,6 +12,7 @@
     "rtl/bdet_transform_twiddle.v",
     "rtl/bdet_transform.v",
     "rtl/bdet_correlator.v",
+    "rtl/bdet_bist_select.v",
     "rtl/bdet_magnitude_store.v",
     "rtl/bdet_combiner_lane.v",
     "rtl/bdet_combiner.v",
