@@ -589,6 +589,116 @@ The design relies on these properties of the kit's SRAMs (``RM_IHPSG13_1P_*_c2_b
 * Contents are undefined after power-up and after a BIST session, which the sweep covers.
 * ``A_DLY`` is tied high, and ``A_BIST_CLK`` is on the functional clock net.
 
+SRAM power
+----------
+
+The workload power goal (at most 65.0 mW at typical) judges sign-off's figure with the SRAMs
+counted as they are accessed. Sign-off's timer evaluates the ``when`` conditions of each
+SRAM clock pin (``A_MEN & !A_WEN & A_REN`` and the rest) from the separate duty of each
+enable, as if ``A_MEN``, ``A_WEN`` and ``A_REN`` were independent. Our wrappers raise
+``A_MEN`` exactly with one request, so the timer's SRAM figure is low by the share of the
+cycles in which the enables coincide.
+
+We therefore count the accesses. ``tb/sram_count.sv`` is bound to every SRAM macro while the
+bench's workload runs on the final netlist, the run that gives sign-off its activity (same
+netlist, stimulus and cycles). It counts every rising clock edge by the state of
+(``A_MEN``, ``A_WEN``, ``A_REN``), and every transition of the address, data, mask and
+enable pins by the state of ``A_MEN`` after it (``A_BIST_MEN`` for the test pins).
+``flow/sram_power.py`` multiplies the counts by the typical Liberty's energies, holds the
+counted pin transitions to sign-off's activity (they must agree within 0.5%), and sets the
+result beside sign-off's figure for each instance.
+
+.. list-table:: Energies of the typical Liberty (pJ per rising clock edge)
+   :header-rows: 1
+   :widths: 24 19 19 38
+
+   * - macro
+     - read
+     - write
+     - data or mask pin, rise and fall with ``A_MEN``
+   * - 256x32
+     - 26.01
+     - 33.45
+     - 0.118, 0.049
+   * - 256x48
+     - 37.82
+     - 48.44
+     - 0.176, 0.074
+   * - 256x64
+     - 49.63
+     - 63.44
+     - 0.235, 0.099
+   * - 64x64
+     - 39.05
+     - 50.50
+     - 0.239, 0.097
+
+A read is ``A_MEN & !A_WEN & A_REN`` and a write ``A_MEN & A_WEN & !A_REN``. An edge with
+``A_MEN`` low costs nothing when ``A_WEN`` and ``A_REN`` are low too, and the wrappers never
+raise them without ``A_MEN``.
+
+The difference between the count and sign-off's figure of each instance is added to
+sign-off's power through the key ``[power] macro_mw``, which adds one figure to every
+instance of a macro. Where two instances share a macro (the CFAR rows and the correlator
+history, both 256x64, and the four partial-magnitude SRAMs, 256x48), the addition is the
+mean of their differences, so the total is exact and each instance carries the mean. The
+static IR drop takes every instance's power with its addition. ``make sram-power-toml``
+writes the additions into ``signoff/macro_power.toml``, which ``signoff/bdet.toml``
+includes, and ``make sram-power-check`` recounts them on the final layout and fails where
+a committed addition differs from the recount by more than 0.1 mW.
+
+.. list-table:: Counted accesses and power of release 1.4 (workload, 59,396 cycles, typical, run power-02)
+   :header-rows: 1
+   :widths: 28 12 12 16 16 16
+
+   * - SRAM
+     - reads
+     - writes
+     - sign-off (mW)
+     - counted (mW)
+     - difference (mW)
+   * - channelizer history (256x32)
+     - 44,160
+     - 14,976
+     - 3.281
+     - 3.855
+     - +0.574
+   * - correlator history (256x64)
+     - 14,657
+     - 14,913
+     - 1.960
+     - 4.059
+     - +2.099
+   * - correlator state (64x64)
+     - 14,657
+     - 14,721
+     - 1.617
+     - 3.273
+     - +1.656
+   * - partial magnitudes 0 to 3 (256x48)
+     - 32,520
+     - 15,681
+     - 1.119
+     - 4.784
+     - +3.665
+   * - CFAR rows (256x64)
+     - 54,948
+     - 3,920
+     - 6.523
+     - 6.921
+     - +0.398
+   * - total
+     - 160,942
+     - 64,211
+     - 14.500
+     - 22.892
+     - +8.392
+
+The writes include the sweep's. The figures are internal power, and the SRAMs' leakage and
+output switching stay sign-off's. The count lies 0.66 mW above run power-01's estimate,
+which took one request a cycle from the wrapper's assertion and left out the pin
+transitions.
+
 Area and outline
 ----------------
 
