@@ -336,8 +336,8 @@ fill-timing-bad:
 # POWER WITH FILL
 # The sustained workload's power at typical, with the activity of a sign-off run
 # (SIGNOFF_DIR), on the fill timing's extractions without fill and with the fill as
-# grounded metal, the upper bound of the floating fill. The figure without fill must lie
-# within 0.5% of sign-off's.
+# grounded metal, the upper bound of the floating fill. Both take the SRAMs' counted
+# addition as sign-off does, and the figure without fill must lie within 0.5% of sign-off's.
 .PHONY: fill-power fill-power-bad
 FILL_POWER_DIR := $(FILL_DIR)/power
 
@@ -351,7 +351,7 @@ fill-power:
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	[ $$status -eq 0 ] || { tail -5 $(FILL_POWER_DIR)/power_*.log; exit 1; }
 	python3 flow/fill_power.py --unfilled $(FILL_POWER_DIR)/power_unfilled.rpt \
-		--grounded $(FILL_POWER_DIR)/power_grounded.rpt --signoff $(SIGNOFF_DIR)/report.json
+		--grounded $(FILL_POWER_DIR)/power_grounded.rpt --signoff $(SIGNOFF_DIR)/report.json --macro-power $(MACRO_POWER)
 
 # The bad reports have the unfilled total 2% high and no total with grounded fill.
 fill-power-bad:
@@ -359,7 +359,7 @@ fill-power-bad:
 		$(FILL_POWER_DIR)/bad
 	@log=$(FILL_POWER_DIR)/bad/check.log; \
 	if python3 flow/fill_power.py --unfilled $(FILL_POWER_DIR)/bad/power_unfilled.rpt \
-		--grounded $(FILL_POWER_DIR)/bad/power_grounded.rpt --signoff $(SIGNOFF_DIR)/report.json > $$log; then \
+		--grounded $(FILL_POWER_DIR)/bad/power_grounded.rpt --signoff $(SIGNOFF_DIR)/report.json --macro-power $(MACRO_POWER) > $$log; then \
 		echo "ERROR: the fill power check passed the bad reports"; exit 1; fi; \
 	grep '^FAIL' $$log; \
 	grep -q '^FAIL unfilled: total' $$log || { echo "ERROR: the fill power check missed the unfilled total"; exit 1; }; \
@@ -374,7 +374,7 @@ fill-power-bad:
 # table of a layout of that netlist. power-causes puts the two together with the activity.
 .PHONY: power-units power-units-bad register-census register-census-bad power-causes
 POWER_UNITS_DIR := $(BUILD)/power_units
-POWER_UNITS := BUILD=$(BUILD) SIGNOFF_DIR=$(SIGNOFF_DIR) openroad -no_splash -no_init -threads 1 -exit flow/power_units.tcl
+POWER_UNITS = BUILD=$(BUILD) SIGNOFF_DIR=$(SIGNOFF_DIR) MACRO_POWER=$(MACRO_POWER) openroad -no_splash -no_init -threads 1 -exit flow/power_units.tcl
 CENSUS_DIR := $(BUILD)/register_census
 NETLIST ?= $(SYNTH_DIR)/bdet.v
 

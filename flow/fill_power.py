@@ -30,11 +30,39 @@ parser.add_argument("--unfilled", required=True, help="power report without fill
 parser.add_argument("--grounded", required=True, help="power report with the fill as grounded metal")
 parser.add_argument("--signoff", required=True, help="report.json of the sign-off run whose activity was used")
 parser.add_argument("--tolerance", type=float, default=0.005, help="largest share off sign-off's figure")
+parser.add_argument("--macro-power", help="the SRAM additions that sign-off's configuration includes")
 arguments = parser.parse_args()
 
 failures = []
 figures = {"unfilled": read_total(arguments.unfilled, failures),
            "grounded": read_total(arguments.grounded, failures)}
+
+# SRAM ADDITION
+# Sign-off adds each macro's counted addition to every instance of it, which the plain
+# power report leaves out, so both totals take the same sum.
+addition = 0.0
+if arguments.macro_power:
+    try:
+        additions = {}
+        for line in pathlib.Path(arguments.macro_power).read_text().splitlines():
+            match = re.match(r"^macro_mw\.(\S+)\s*=\s*(\S+)$", line.strip())
+            if match:
+                additions[match.group(1)] = float(match.group(2))
+        instances = pathlib.Path(arguments.signoff).parent / "power" / "instances.tsv"
+        cells = [line.split("\t")[1] for line in instances.read_text().splitlines()[1:]]
+        if not additions:
+            failures.append(f"no macro_mw line in {arguments.macro_power}")
+        for cell, value in additions.items():
+            if cell not in cells:
+                failures.append(f"{cell} of {arguments.macro_power} has no instance in {instances}")
+            addition += value * cells.count(cell)
+    except (OSError, ValueError, IndexError) as error:
+        failures.append(f"can't read the SRAM additions: {error}")
+    for values in figures.values():
+        if values:
+            values[0] += addition
+            values[3] += addition
+    print(f"both totals include the SRAMs' counted addition, {addition:+.3f} mW of internal power")
 reference = None
 try:
     reference = float(json.loads(pathlib.Path(arguments.signoff).read_text())["figures"]["power_mw"])

@@ -265,10 +265,31 @@ proc out {text} {
 
 # By group, against sign-off's figures
 set json [exec cat $reference]
+
+# Sign-off's total and SRAM figures carry each macro's counted addition (MACRO_POWER), which
+# this computation leaves out, so the addition is taken off them before they are compared.
+set addition 0.0
+if {[info exists ::env(MACRO_POWER)]} {
+    set handle [open $::env(MACRO_POWER)]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^macro_mw\.(\S+)\s*=\s*(\S+)$} [string trim $line] -> cell value]} {
+            set instances [llength [get_cells -quiet -filter "ref_name == $cell" *]]
+            if {$instances == 0} {
+                lappend failures "macro $cell of $::env(MACRO_POWER) has no instance"
+            }
+            set addition [expr {$addition + $value * $instances}]
+        }
+    }
+    close $handle
+    out [format "Sign-off's total and SRAM figures less the counted SRAM addition of %.3f mW" $addition]
+}
 proc figure {key} {
     if {![regexp "\"$key\":\\s*(\[-0-9.eE+\]+)" $::json -> value]} {
         lappend ::failures "no $key in $::reference"
         return ""
+    }
+    if {$key in {power_mw macro_power_mw}} {
+        set value [expr {$value - $::addition}]
     }
     return $value
 }
