@@ -359,7 +359,7 @@ registered once in the BIST unit and broadcast to every SRAM, each SRAM taking i
        ``e + 3``
 
 ``bist_dout`` is the selected SRAM's read-data register, zero-extended to 64 bits. It holds
-the last word read from that SRAM. From release 1.4 the magnitude store chooses among its
+the last word read from that SRAM, through the test port or by the datapath. From release 1.4 the magnitude store chooses among its
 four SRAMs (``bist_sel`` 3 to 6) by the same registered select, beside their pins, and the
 BIST unit takes that one 48-bit bus; the value on ``bist_dout`` is unchanged. A cycle with ``bist_wen`` and ``bist_ren`` both set is
 passed on as it is, and its read data is whatever the macro returns.
@@ -398,6 +398,20 @@ Below, ``B0`` is the first ``clk`` edge that samples the new value of ``bist_en`
      - sweep done, datapath running
    * - ``B0 + 259`` to ``B0 + 262``
      - ``s_axis_tready`` rises at the first of these edges that starts a phase 0 cycle
+
+**What bist_dout carries.** A session lasts while any of the four ``bist_en`` stages is
+high, from edge ``B0`` of the rising ``bist_en`` to edge ``B0 + 3`` of the falling one. Inside
+a session, once a test read of the selected SRAM has reached ``bist_dout``, it carries the
+last word read through the test port, as the latency table gives. Only that value is
+defined for the chip.
+
+Every other value of ``bist_dout`` comes from the datapath's functional reads, which follow
+the SRAM access schedule of the specification and change with it. This holds outside a
+session, and inside one until its first test read of the selected SRAM, because the last
+functional read, requested before ``B0``, still loads the read-data register at ``B0 + 1``.
+The chip must not rely on such a value. Release 1.5 changes the functional reads of the CFAR
+rows (``bist_sel`` 7) from 15 to two per group of four subbands, so with that select these
+values differ from release 1.4. Every other select shows the same values as in release 1.4.
 
 During a session the report FIFO and the ``m_axis`` register keep their reports and drain
 under ``m_axis_tready``. The counters and the configuration keep their values. After the

@@ -355,11 +355,87 @@ Each combiner result becomes the 16-bit entry ``e(s, n) = {m10, track}`` with
    * - entry of subband ``s``
      - bits ``[16 (s mod 4) +: 16]``, ``[15:6]`` m10 and ``[5:0]`` track
 
-A word holds four subbands of one time step. When the four results of group ``g`` of time
-step ``n`` are in registers, the next four slots make 16 plain accesses: 15 reads of
-``{(n - i) mod 16, g}`` for ``i = 1`` to 15 and one full-word write of the new word at
-``{n mod 16, g}``. The column sum ``C(s)`` is the sum of ``m10`` over rows ``n - 15`` to ``n``
-of subband ``s``. Rows before the restart are zero.
+A word holds four subbands of one time step. The column sum ``C(s)`` is the sum of ``m10``
+over rows ``n - 15`` to ``n`` of subband ``s``. Rows before the restart are zero.
+
+We keep ``C(s)`` of every subband in registers and update it once per row as the new entry
+arrives and the entry of row ``n - 16`` leaves:
+
+.. code-block:: text
+
+    C'(s) = C(s) + m10(s, n) - m10(s, n - 16)
+
+The macro is then read only for the row that leaves the sum and for the row of the cell
+under test. When the four results of group ``g`` of time step ``n`` are in registers, the
+next four slots hold 16 access steps, four in each slot (cycles 1 to 4 after the item
+pulse), numbered 0 to 15. Three of them are used:
+
+.. list-table:: CFAR rows accesses of group ``g`` in row ``n``
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - step
+     - access
+     - address
+   * - 0
+     - read of row ``n - 16``
+     - ``{n mod 16, g}``
+   * - 1
+     - full-word write of the new word
+     - ``{n mod 16, g}``
+   * - 15
+     - read of row ``n - 8``, the row of the cell under test
+     - ``{(n - 8) mod 16, g}``
+
+Step 0 reads exactly the word that step 1 replaces. The write must come after that read
+and before step 12, because the group word takes group ``g + 1`` at the pulse of the item of
+subband ``4g + 7``, one cycle before step 12. The read of row ``n - 8`` stays in step 15, the
+last step, so that the cell line gets its entries in the cycles of release 1.4.
+
+When the read of step 0 returns (two cycles later), the four sums of group ``g`` are
+updated by the formula above, with ``m10(s, n)`` from the group word and ``m10(s, n - 16)``
+from the read data. After the update ``C(s)`` is the sum of ``m10`` over the 16 words at
+``{r, g}`` for ``r = 0`` to 15, which hold rows ``n - 15`` to ``n``. The sweep writes zero into
+every word and clears every sum (see Restart and sweep), so this holds from the restart on.
+
+**Widths.** A sum of 16 entries is at most 16 x 1,023 = 16,368, below 2\ :sup:`14`, so
+each sum is a 14-bit unsigned register. The update is computed modulo 2\ :sup:`14`. Its
+true result always lies in 0 to 16,368, so the modulo result equals it and no saturation
+is needed, even at full scale, although ``C + m10(n)`` alone may wrap.
+
+**Column store.** The 64 sums are kept in a store of 16 stages of four 14-bit sums (896
+registers), which moves once per group, when the read of step 0 returns. The move writes
+the updated sums of group ``g`` into stage 0, computed from stage 15 (the sums of group
+``g`` from the previous row), and every other stage takes the one before it. Every item
+after the first complete group makes its accesses, and a hold comes only with a restart,
+so groups are updated in order without a gap across rows and stage 15 always holds the
+group being updated. The store is a single bank behind one clock gate, whose enable is
+the return of step 0 or ``sweep``.
+
+The sliding window takes column ``s - 7`` at the end of cycle 7 after the pulse of the item
+of subband ``s`` (subbands counted on across rows). It reads the column from the store
+directly, so there are no column-sum registers:
+
+* Group ``g`` is accessed in the slots of the items of subbands ``4g + 4`` to ``4g + 7``,
+  with pulses ``t0`` to ``t3``, and group ``g + 1`` in those of the next four, with pulses
+  ``t0'`` to ``t3'``. Since ``t0' >= t3 + 4``, the store moves for group ``g`` at the end of
+  cycle ``t0 + 3`` and for group ``g + 1`` at the end of cycle ``t0' + 3 >= t3 + 7``.
+* Column ``4g`` is taken at the end of cycle ``t3 + 7``, at the move for ``g + 1`` or before
+  it, so it comes from stage 0 as it was before that move.
+* Columns ``4g + 1`` to ``4g + 3`` are taken at the end of cycles ``t0' + 7`` to ``t2' + 7``,
+  after the move for ``g + 1`` and before the move for ``g + 2`` (no earlier than the end
+  of cycle ``t3' + 7``), so they come from stage 1.
+
+The window therefore sees the same sums in the same cycles as release 1.4, which loaded
+them into column-sum registers at the return of step 15. The read of step 15 loads the
+64-bit cell group register at its return, and the cell line takes its entries from it. The
+decision timing does not change (``LAMBDA = 19``). The first items after a restart take
+zero sums where release 1.4 took stale ones, and only cells of the warm-up use them.
+
+The macro's energy per group at the typical corner falls from 807.9 pJ (15 reads of
+49.63 pJ and a write of 63.44 pJ, Liberty values) to 162.7 pJ (two reads and the write).
+At one group every 16 cycles that is 6.94 mW before and 1.40 mW after, an estimate from
+the Liberty's access energies alone.
 
 The cell under test is ``(c, k)`` with ``c = n - 8``. Its metric is ``m = m10(k, c)``.
 
@@ -508,8 +584,9 @@ Offsets are counted in cycles from the item pulse of the unit that owns the acce
      - reads 2, extra reads 3, write 4 (2, 3, 0), at most two on one macro
    * - CFAR rows
      - CFAR
-     - four of the group's 15 reads and one write
-     - 1, 2, 3, 4 of each item (full)
+     - in the first item of a group, a read and a full write of the same word, and in the
+       fourth item a read
+     - first item read 1 and write 2, fourth item read 4 (1, 2, 0)
 
 Every SRAM wrapper asserts that its macro never gets two requests in one cycle. A read
 requested in cycle ``c`` is clocked by the macro at the end of cycle ``c`` and its data is in
@@ -522,9 +599,15 @@ Restart and sweep
 The datapath restarts after ``rst_n`` is released and after every BIST session. A
 synchronous ``restart`` clears the control state (valid bits, counters, state machines and
 the cluster table). Data registers are not cleared, because their stale contents are
-flushed long before the warm-up ends. A sweep then writes zeros into every word of the
-eight SRAMs, one address per cycle on all macros at once, which takes 256 cycles. The
-64x64 takes addresses 0 to 63 and ignores the rest. ``running`` rises at the end of the sweep and ``s_axis_tready`` at the next
+flushed long before the warm-up ends. The CFAR's column store is the exception, because
+its sums are carried from row to row and never flushed.
+
+A sweep then writes zeros into every word of the eight SRAMs, one address per cycle on all
+macros at once, which takes 256 cycles. The 64x64 takes addresses 0 to 63 and ignores the
+rest. In every sweep cycle the CFAR's column store moves with zeros as its input, so all 16
+stages are zero after the first 16 of the 256 cycles, as the sums of the zeroed rows must
+be. A restart never comes without its sweep, and ``rst_n`` also clears the store
+asynchronously. ``running`` rises at the end of the sweep and ``s_axis_tready`` at the next
 phase 0. Sample, frame and row numbers start again at 0.
 
 Warm-up
@@ -694,6 +777,13 @@ only: a smaller netlist leaves more room in the same outline, while a larger one
 still call for a review of the outline. At 46.03% (run gating-01) the drive-2 copy no
 longer reaches the bound, so the bad input now gives every cell of drive 1 its drive-4
 twin, or its drive-2 twin where there is no drive 4, and the check rejects it at 48.57%.
+
+Release 1.5 replaces the CFAR's 15 reads per group by running column sums (section CFAR).
+The column store adds 896 registers, and the 56 accumulators and the 56 column-sum
+registers go. The net 784 scan flops at 63.5 um\ :sup:`2` are 49,800 um\ :sup:`2`, 1.70 points
+of the core, and the adders of the update take about the place of the accumulators' adders
+and hold multiplexers. From release 1.4's 46.05% we estimate about 47.8%, within the
+bound of 48.5%. This is an estimate until the floorplan measures it.
 
 Floorplan
 ---------
@@ -1021,6 +1111,9 @@ its value, and its hold multiplexer switches with it. Such banks run on a gated 
   value, which must equal the value that ``restart`` would clear it to, and every item
   valid is still low in that cycle. Every counter and position that ``restart`` clears has
   ``clear_enable`` in its enable, so that it starts again after a BIST session.
+* The CFAR's column store is cleared by the sweep rather than by ``restart``. Its enable
+  includes ``sweep``, a register of the control unit that resets to 0, and its input is
+  zero while ``sweep`` is high.
 * A gate is worth its cost from eight registers on an enable that is high in one cycle of
   four or less. Below that the gate cell and its leaf buffer take about as much power as
   the edges saved, and the register keeps its multiplexer. The figures behind this are in
@@ -1032,9 +1125,9 @@ These banks stay on the free-running clock:
   they change in most cycles or are too small;
 * multiplier operand, product and sum pipelines that take a new value in each cycle of the
   slot (polyphase filter, twiddle multipliers, correlator, combiner lanes), the polyphase
-  branch accumulator (four loads in four cycles) and the CFAR column sums (15 in 16);
-* the read data registers of the channelizer history and the CFAR rows, whose macros
-  read in three cycles of four and 15 of 16;
+  branch accumulator (four loads in four cycles);
+* the read data register of the channelizer history, whose macro reads in three cycles of
+  four;
 * the memory-test input registers and ``bist_dout``, which follow their ports in every
   cycle and have no hold condition;
 * the reset synchronizers and the ``bist_en`` stages;
@@ -1067,9 +1160,12 @@ These banks stay on the free-running clock:
      - sliding window and cell line
      - ``stage[7]``
    * - CFAR
-     - group assembly, item context, column sums, reference sums, threshold and decision
+     - group assembly, item context, cell group, reference sums, threshold and decision
        registers, row configuration
      - ``metric_valid``, the return tag or the stage that loads each
+   * - CFAR
+     - column store, 16 stages of four sums
+     - return of step 0, or ``sweep``
    * - clustering
      - hit registers, touch and pair registers, the table lines, each entry's best hit and
        ages, the closed buffer, the report word
@@ -1090,7 +1186,7 @@ These banks stay on the free-running clock:
      - twiddle value and weight registers, output registers, positions
      - ``in_valid``, ``step[7]``, the item pulses
    * - SRAM wrappers
-     - read data register of the correlator and partial-magnitude macros
+     - read data register of the correlator, partial-magnitude and CFAR rows macros
      - ``read_pending``, the functional or BIST read of the cycle before
 
 The RTL keeps these banks of the table on ``clk``:
@@ -1121,8 +1217,10 @@ closes at the rising edge of the gate's own clock pin. That pin is earlier than 
 registers' clock by the delay of the subtree below the gate (about 0.5 ns at slow), so the
 enable path has the period less that delay, less the setup uncertainty, the 5% derates
 and the gate's setup time, about 5.9 ns from a register at slow. The enables are one or
-two cells from a register, so the budget leaves several nanoseconds. Sign-off times it as
-the clock gating check at every corner.
+two cells from a register, so the budget leaves several nanoseconds. The CFAR's column
+store is the largest bank behind one gate (896 registers, 112 leaves). Its subtree has
+more levels than the others, and the extra delay comes off the same budget. Sign-off
+times it as the clock gating check at every corner.
 
 **Scan.** In shift mode ``scan_en`` opens every gate through its test enable, which the
 latch samples while the clock is low, so the first shift edge after ``scan_en`` rises
