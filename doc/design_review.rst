@@ -5,7 +5,10 @@ The specification was reviewed before design work, and that review found DR-01 t
 A second review of the fixed specification found SR-01 to SR-05. The clock gating plan of
 release 1.4 (specification, section Clocking) changed the clock structure, so it was
 reviewed once more before its RTL, from the requirements, the specification and the plan
-alone, and that review found CG-01 to CG-08. Every finding is fixed in the specification. A
+alone, and that review found CG-01 to CG-08. The running column sums of release 1.5
+(specification, section CFAR) and the rule for ``bist_dout`` in the interface
+specification were reviewed in the same way, from the requirements and the two
+specifications, and that review found RS-01 to RS-07. Every finding is fixed in the specification. A
 finding stays open until the bench run or layout check named here passes. Bench runs are
 named by their plusargs.
 
@@ -140,6 +143,46 @@ named by their plusargs.
      - minor
      - exception stated, covered by the port budget
      - sign-off ``slack``
+   * - RS-01
+     - ``bist_dout`` after ``rst_n`` and after a session is neither a test read nor a
+       functional read
+     - serious
+     - ``bist_dout`` defined at every edge from the read-data registers, the chip's
+       guarantee given apart
+     - ``make revision-compare``
+   * - RS-02
+     - a read of several SRAMs at once, then checked one by one through ``bist_sel``, lost
+       its guarantee
+     - serious
+     - guarantee per SRAM, up to ``F + 3``, for reads with ``bist_wen`` low
+     - ``make revision-compare`` (reads of several SRAMs in its sessions)
+   * - RS-03
+     - an upset in the macro or the store offsets a running sum until the next restart
+     - serious
+     - group ``n mod 16`` rebuilt from the macro in every row, so an error lasts at most
+       32 rows; the RTL asserts that every rebuild equals the running sums
+     - every bench run (the assertion)
+   * - RS-04
+     - rule missing from the integration notes, test reads with ``A_BIST_EN`` low not
+       covered
+     - minor
+     - integration notes list the guarantee, requests outside ``A_BIST_EN`` load nothing
+     - ``make revision-compare`` (random ``bist_men`` outside sessions)
+   * - RS-05
+     - the schedule table leaves the row of group 15's accesses open
+     - minor
+     - accesses named by the group's own row and the item's subband
+     - wrapper assertion, ``make bench``
+   * - RS-06
+     - utilization and reset pin count not measured
+     - minor
+     - floorplan measures the scan netlist; reset figures marked as release 1.4's
+     - ``make place``, ``make check-floorplan``
+   * - RS-07
+     - reason for an RTL change after freeze not given
+     - minor
+     - power goal, release 1.4's measured and estimated power given in Area and outline
+     - workload power run (not yet run on release 1.5)
 
 Status
 ------
@@ -365,3 +408,69 @@ The report FIFO's pop decodes ``m_axis_tready`` in the same cycle, so its enable
 a port. The budget is the period less the 3.3 ns input delay of the interface, about 3 ns
 to the latch, which sign-off times at every corner. The sample input's register takes
 ``s_axis_tvalid`` the same way, within that port's 2.9 ns.
+
+RS-01 bist_dout outside a test read
+-----------------------------------
+
+With ``bist_sel`` at 7, ``bist_dout`` stays 0 after ``rst_n`` until the CFAR's first
+functional read, and keeps the last test word after a session until the datapath reads
+again. The first text called every value outside a test read a functional one. The
+interface now defines ``bist_dout`` at every edge as the read-data register of the SRAM
+selected at the edge before, cleared by ``rst_n`` and loaded two edges after each read of
+its SRAM, and gives the chip's guarantee apart (RS-02). ``make revision-compare`` holds
+every other value to release 1.4.
+
+RS-02 Reads of several SRAMs at once
+------------------------------------
+
+A controller that reads all eight SRAMs in one access and then steps ``bist_sel`` through
+them lost the value that release 1.4 promised, because the first text required a test read
+of the selected SRAM to have reached ``bist_dout``. The guarantee now holds per SRAM, from
+the read to the next read of that SRAM and up to edge ``F + 3``, for reads sampled with
+``bist_wen`` low. The release compare's sessions now include such reads.
+
+RS-03 Lasting error in a running sum
+------------------------------------
+
+A running sum keeps an error that enters it. A flipped bit 15 of a stored word adds up to
+512 to a sum, which wraps near full scale and raises the threshold of 16 cells until the
+next restart, where release 1.4 lost the error after 15 rows. Group ``n mod 16`` of every
+row is now rebuilt from 15 reads of the macro and the group word, which costs 13 reads a
+row (about 0.35 mW), so every group is rebuilt once in 16 rows and an error lasts at most
+32 rows. The rebuild overwrites stage 0 at the return of step 15, one cycle before the
+window reads it, so the decision timing is unchanged. The RTL asserts at every rebuild
+that the rebuilt sums equal the running ones, which also checks the running update in
+every bench run. The requirements give no upset rate.
+
+RS-04 Scope of the rule
+-----------------------
+
+The rule stood only in the interface. The memory-test list of the integration notes now
+states the guarantee and the case of the CFAR rows. The interface also says that the test
+port's requests are taken only while ``A_BIST_EN`` is high, so a ``bist_men`` bit outside a
+session loads no register. The release compare now drives ``bist_men`` at random outside
+its sessions, with the required two edges low around each ``bist_en`` change.
+
+RS-05 Row of group 15
+---------------------
+
+Group 15 of row ``n`` is accessed in the slots of subbands 0 to 3 of row ``n + 1``. The
+schedule table now names every access by its group's own row and by the subband of the item
+in whose slot it falls.
+
+RS-06 Measured area
+-------------------
+
+The utilization of release 1.5 was an estimate from the flop count (about 47.9%, with
+about 0.6 point left under the 48.5% bound). The floorplan of the scan netlist measures it
+before the change lands, and Area and outline names that run. The reset pin count and the
+5 ns reset reach stay marked as release 1.4's figures until a layout of release 1.5 is
+checked.
+
+RS-07 Reason for the change
+---------------------------
+
+The specification now gives the reason for changing the RTL after freeze: the workload
+power goal of 65.0 mW at typical, against 58.13 mW measured by sign-off on release 1.4 and
+about 66.5 mW when the SRAM accesses are counted as the wrappers make them. The measured
+power of release 1.5 follows its layout.

@@ -532,7 +532,8 @@ Resets
 ------
 
 Both resets are active low, assert asynchronously and reach every flop of their domain
-within 5 ns. Each is released through a two-flop synchronizer in every domain that it
+within 5 ns (release 1.4's layout; release 1.5 adds about 840 flops to ``clk``'s reset tree,
+and its layout has not been checked against the bound). Each is released through a two-flop synchronizer in every domain that it
 clears. They may be asserted and released at any time and in any order.
 
 .. list-table::
@@ -551,7 +552,8 @@ clears. They may be asserted and released at any time and in any order.
      - clears the registers and the AXI4-Lite handshakes, whose pending responses are
        dropped. The ``clk`` domain runs on.
 
-From release 1.4 the ``clk`` domain's reset reaches its 8,540 flops through a tree that
+From release 1.4 the ``clk`` domain's reset reaches its flops (8,540 in release 1.4, about
+9,380 in release 1.5 until measured) through a tree that
 placement builds from the flops' places, with a root buffer beside the test-mode
 multiplexer behind the synchronizer (specification, section Floorplan). Its recovery and
 removal checks are timed like any path, in sign-off and in the timing models.
@@ -611,6 +613,12 @@ Ports).
   must stay steady from the read until then.
 * After ``bist_en`` falls the SRAMs are swept and the datapath runs again at ``B0 + 259``.
   Hits are then held off for the warm-up of 84 time steps (about 156 us).
+* Only a test read's word is guaranteed on ``bist_dout``, inside the session and with
+  ``bist_sel`` selecting the SRAM that was read (interface specification, section Memory
+  test port). Outside a session, or before the session's first read of the selected SRAM,
+  ``bist_dout`` shows zero or functional reads, which the controller must not use. From
+  release 1.5 these values differ from release 1.4 with ``bist_sel`` 7 (CFAR rows),
+  whose functional reads changed.
 
 Port budgets
 ------------

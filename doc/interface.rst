@@ -399,19 +399,27 @@ Below, ``B0`` is the first ``clk`` edge that samples the new value of ``bist_en`
    * - ``B0 + 259`` to ``B0 + 262``
      - ``s_axis_tready`` rises at the first of these edges that starts a phase 0 cycle
 
-**What bist_dout carries.** A session lasts while any of the four ``bist_en`` stages is
-high, from edge ``B0`` of the rising ``bist_en`` to edge ``B0 + 3`` of the falling one. Inside
-a session, once a test read of the selected SRAM has reached ``bist_dout``, it carries the
-last word read through the test port, as the latency table gives. Only that value is
-defined for the chip.
+**What bist_dout carries.** At every edge ``bist_dout`` takes the read-data register of
+the SRAM that ``bist_sel`` selected at the edge before, zero-extended. A read-data register
+is cleared by ``rst_n`` and loads only at the second edge after a read of its SRAM is
+requested, through the test port or by the datapath, which reads as the SRAM access
+schedule of the specification gives. The test port's requests are taken only while
+``A_BIST_EN`` is high, so a ``bist_men`` bit sampled at any other time loads no register.
 
-Every other value of ``bist_dout`` comes from the datapath's functional reads, which follow
-the SRAM access schedule of the specification and change with it. This holds outside a
-session, and inside one until its first test read of the selected SRAM, because the last
-functional read, requested before ``B0``, still loads the read-data register at ``B0 + 1``.
-The chip must not rely on such a value. Release 1.5 changes the functional reads of the CFAR
-rows (``bist_sel`` 7) from 15 to two per group of four subbands, so with that select these
-values differ from release 1.4. Every other select shows the same values as in release 1.4.
+A session lasts while any of the four ``bist_en`` stages is high, from the edge ``R`` that
+first samples ``bist_en`` high to edge ``F + 3``, where ``F`` first samples it low. The chip
+may rely on one value only. Inside a session, after a test read of SRAM ``x`` sampled at
+edge ``e`` with ``bist_wen`` low, the read-data register of ``x`` holds the word read from
+``e + 2`` until the next read of ``x`` loads it, and ``bist_dout`` shows that word at every
+edge ``k + 1`` at which the ``bist_sel`` value sampled at ``k`` is ``x``, up to edge ``F + 3``.
+
+Every other value of ``bist_dout`` is defined as above but not guaranteed. Outside a
+session, and inside one before its first test read of ``x``, the register of ``x`` holds
+zero after ``rst_n`` or the word of the last functional read. The last functional read
+before a session is requested before ``R`` and loads its register at ``R + 1``. Functional
+reads change with the access schedule. Release 1.5 reads the CFAR rows (``bist_sel`` 7)
+twice per group of four subbands instead of 15 times, so with that select these values
+differ from release 1.4. With every other select they are the same.
 
 During a session the report FIFO and the ``m_axis`` register keep their reports and drain
 under ``m_axis_tready``. The counters and the configuration keep their values. After the

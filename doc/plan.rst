@@ -366,11 +366,13 @@ arrives and the entry of row ``n - 16`` leaves:
     C'(s) = C(s) + m10(s, n) - m10(s, n - 16)
 
 The macro is then read only for the row that leaves the sum and for the row of the cell
-under test. When the four results of group ``g`` of time step ``n`` are in registers, the
-next four slots hold 16 access steps, four in each slot (cycles 1 to 4 after the item
-pulse), numbered 0 to 15. Three of them are used:
+under test. Group ``g`` of row ``n`` is accessed in the slots of the items of subbands
+``4g + 4`` to ``4g + 7``, counted on across rows, so that group 15 is accessed in the
+slots of subbands 0 to 3 of row ``n + 1``. Every address below is in group ``g``'s own row
+``n``. The four slots hold 16 access steps, four in each (cycles 1 to 4 after the item
+pulse), numbered 0 to 15. In a running group three steps are used:
 
-.. list-table:: CFAR rows accesses of group ``g`` in row ``n``
+.. list-table:: CFAR rows accesses of a running group ``g`` in row ``n``
    :header-rows: 1
    :widths: 12 48 40
 
@@ -398,6 +400,45 @@ from the read data. After the update ``C(s)`` is the sum of ``m10`` over the 16 
 ``{r, g}`` for ``r = 0`` to 15, which hold rows ``n - 15`` to ``n``. The sweep writes zero into
 every word and clears every sum (see Restart and sweep), so this holds from the restart on.
 
+**Rebuilt group.** A running sum keeps any error that enters it, from an upset of the
+macro between a word's write and its read 16 rows later, or of a store register. With no
+correction a flipped bit 15 of one word would add up to 512 to a sum, wrap it near full
+scale and raise the threshold of 16 cells until the next ``rst_n`` or memory-test session.
+Group ``n mod 16`` of every row is therefore rebuilt from the macro, so every group is
+rebuilt once in 16 rows and an error lasts at most 32 rows. The rebuilt group makes all 16
+steps:
+
+.. list-table:: CFAR rows accesses of the rebuilt group ``g = n mod 16``
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - step
+     - access
+     - address
+   * - 0
+     - read of row ``n - 1``
+     - ``{(n - 1) mod 16, g}``
+   * - 1
+     - full-word write of the new word
+     - ``{n mod 16, g}``
+   * - 2 to 14, except 8
+     - read of row ``n - step``
+     - ``{(n - step) mod 16, g}``
+   * - 8
+     - read of row ``n - 15``
+     - ``{(n - 15) mod 16, g}``
+   * - 15
+     - read of row ``n - 8``
+     - ``{(n - 8) mod 16, g}``
+
+Four 14-bit accumulators take the group word's entries plus the data of step 0 when it
+returns, and add the data of steps 2 to 14. At the return of step 15 stage 0 of the store
+(below) takes the accumulators plus the data of step 15, the sum of rows ``n - 15`` to
+``n``. The running update of stage 0 at the return of step 0 used row ``n - 1`` in place of
+row ``n - 16`` and is overwritten, one cycle before the window first reads stage 0. The
+accumulators are a gated bank. With no error the rebuilt sums equal the running ones, which
+the RTL asserts at every rebuild.
+
 **Widths.** A sum of 16 entries is at most 16 x 1,023 = 16,368, below 2\ :sup:`14`, so
 each sum is a 14-bit unsigned register. The update is computed modulo 2\ :sup:`14`. Its
 true result always lies in 0 to 16,368, so the modulo result equals it and no saturation
@@ -409,8 +450,10 @@ the updated sums of group ``g`` into stage 0, computed from stage 15 (the sums o
 ``g`` from the previous row), and every other stage takes the one before it. Every item
 after the first complete group makes its accesses, and a hold comes only with a restart,
 so groups are updated in order without a gap across rows and stage 15 always holds the
-group being updated. The store is a single bank behind one clock gate, whose enable is
-the return of step 0 or ``sweep``.
+group being updated. The items of subbands 0 to 3 of the first row after a restart make
+no access. Stages 1 to 15 are one bank behind one clock gate, whose enable is the return
+of step 0 or ``sweep``. Stage 0 has a gate of its own, which also opens at the return of
+step 15 of the rebuilt group.
 
 The sliding window takes column ``s - 7`` at the end of cycle 7 after the pulse of the item
 of subband ``s`` (subbands counted on across rows). It reads the column from the store
@@ -432,10 +475,13 @@ them into column-sum registers at the return of step 15. The read of step 15 loa
 decision timing does not change (``LAMBDA = 19``). The first items after a restart take
 zero sums where release 1.4 took stale ones, and only cells of the warm-up use them.
 
-The macro's energy per group at the typical corner falls from 807.9 pJ (15 reads of
-49.63 pJ and a write of 63.44 pJ, Liberty values) to 162.7 pJ (two reads and the write).
-At one group every 16 cycles that is 6.94 mW before and 1.40 mW after, an estimate from
-the Liberty's access energies alone.
+The macro's energy per row at the typical corner falls from 16 groups of 807.9 pJ (15
+reads of 49.63 pJ and a write of 63.44 pJ, Liberty values) to 15 running groups of
+162.7 pJ (two reads and the write) and one rebuilt group of 807.9 pJ. At one row every 256
+cycles that is 6.94 mW before and 1.75 mW after, an estimate from the Liberty's access
+energies alone. The store moves 896 registers once per group, against the 56
+accumulators of release 1.4 that were clocked in every cycle, and its clock and data
+power is measured by the workload run.
 
 The cell under test is ``(c, k)`` with ``c = n - 8``. Its metric is ``m = m10(k, c)``.
 
@@ -584,9 +630,13 @@ Offsets are counted in cycles from the item pulse of the unit that owns the acce
      - reads 2, extra reads 3, write 4 (2, 3, 0), at most two on one macro
    * - CFAR rows
      - CFAR
-     - in the first item of a group, a read and a full write of the same word, and in the
-       fourth item a read
-     - first item read 1 and write 2, fourth item read 4 (1, 2, 0)
+     - for group ``g`` of row ``n``, in the slot of subband ``4g + 4`` a read and a full write
+       of the word at ``{n mod 16, g}``, and in the slot of subband ``4g + 7`` a read, at
+       addresses of row ``n`` also for group 15. The rebuilt group ``n mod 16`` makes 15
+       reads and the write (section CFAR).
+     - read 1 and write 2 of subband ``4g + 4``, read 4 of subband ``4g + 7`` (1, 2, 0), and
+       for the rebuilt group reads 1, 3, 4 and write 2 of its first item and 1 to 4 of the
+       others (full)
 
 Every SRAM wrapper asserts that its macro never gets two requests in one cycle. A read
 requested in cycle ``c`` is clocked by the macro at the end of cycle ``c`` and its data is in
@@ -737,7 +787,9 @@ were single-bit arrays (``reg entry_open [0:7]``), whose bits the sign-off's RTL
 appears to pair with the netlist's in the other order (run rtl-01), so that the 40 registers that read them
 (open, joined, free, touched and closed flags) seemed to differ from the RTL. They are now
 8-bit vectors. The function is the same, and synthesis writes the same netlist byte for
-byte. The check then passes with no register taken out of its proof. The outline below is measured on the synthesized netlist with every flop
+byte. The check then passes with no register taken out of its proof. Release 1.4's clock
+gating and release 1.5's running column sums changed the RTL later for power, with the
+reasons given below. The outline below is measured on the synthesized netlist with every flop
 counted at its scan size (run place-05, ``make floorplan``).
 
 .. list-table:: Outline at RTL freeze
@@ -777,13 +829,20 @@ only: a smaller netlist leaves more room in the same outline, while a larger one
 still call for a review of the outline. At 46.03% (run gating-01) the drive-2 copy no
 longer reaches the bound, so the bad input now gives every cell of drive 1 its drive-4
 twin, or its drive-2 twin where there is no drive 4, and the check rejects it at 48.57%.
+Release 1.4 as released measures 46.05% (run gating-02).
 
 Release 1.5 replaces the CFAR's 15 reads per group by running column sums (section CFAR).
-The column store adds 896 registers, and the 56 accumulators and the 56 column-sum
-registers go. The net 784 scan flops at 63.5 um\ :sup:`2` are 49,800 um\ :sup:`2`, 1.70 points
-of the core, and the adders of the update take about the place of the accumulators' adders
-and hold multiplexers. From release 1.4's 46.05% we estimate about 47.8%, within the
-bound of 48.5%. This is an estimate until the floorplan measures it.
+The reason is the sign-off configuration's goal for the workload power, 65.0 mW at
+typical. Sign-off measured 58.13 mW on release 1.4 (run signoff-12), but it treats an
+SRAM's enables as independent, and counting the accesses as the wrappers make them (one
+request a cycle, run power-01) puts release 1.4 at about 66.5 mW, an estimate. The CFAR
+rows SRAM is the largest item of that estimate, and the change takes about 5.2 mW from it.
+The column store adds 896 registers and the 56 column-sum registers go, while the 56
+accumulators stay for the rebuilt group. The net 840 scan flops at 63.5 um\ :sup:`2` are
+53,340 um\ :sup:`2`, 1.82 points of the core, and the update adders, the zero input and the
+three new gates add under 0.1 point. From release 1.4's 46.05% (run gating-02) we
+estimate about 47.9%, within the bound of 48.5%, which leaves about 0.6 point (about 280
+scan flops). The floorplan measures the figure before the change lands.
 
 Floorplan
 ---------
@@ -889,7 +948,8 @@ core of 2,098.08 x 1,398.60 um:
   combiner region; with the region, 25 and 0 (run gating-02). From the region the ways
   north, south and into the band's west end pass no SRAM row.
 * From release 1.4 placement builds the reset tree itself, from the test-mode
-  multiplexer behind the reset synchronizer to the 8,540 reset pins of ``clk``. The tree
+  multiplexer behind the reset synchronizer to the 8,540 reset pins of ``clk`` (release
+  1.4, about 9,380 in release 1.5 until measured). The tree
   that timing-driven placement leaves was shaped while the cells still lay in a heap. On
   the gated netlist its branches crossed both quad rows many times, and the routing and
   ECO repairs grew it to 59 levels, with recovery at slow 2 ns short. The new tree splits
@@ -1164,8 +1224,14 @@ These banks stay on the free-running clock:
        registers, row configuration
      - ``metric_valid``, the return tag or the stage that loads each
    * - CFAR
-     - column store, 16 stages of four sums
+     - column store, stages 1 to 15
      - return of step 0, or ``sweep``
+   * - CFAR
+     - column store, stage 0
+     - return of step 0, return of step 15 of the rebuilt group, or ``sweep``
+   * - CFAR
+     - accumulators of the rebuilt group
+     - return of its reads of steps 0 to 14
    * - clustering
      - hit registers, touch and pair registers, the table lines, each entry's best hit and
        ages, the closed buffer, the report word
@@ -1218,7 +1284,7 @@ registers' clock by the delay of the subtree below the gate (about 0.5 ns at slo
 enable path has the period less that delay, less the setup uncertainty, the 5% derates
 and the gate's setup time, about 5.9 ns from a register at slow. The enables are one or
 two cells from a register, so the budget leaves several nanoseconds. The CFAR's column
-store is the largest bank behind one gate (896 registers, 112 leaves). Its subtree has
+store's stages 1 to 15 are the largest bank behind one gate (840 registers, 105 leaves). Its subtree has
 more levels than the others, and the extra delay comes off the same budget. Sign-off
 times it as the clock gating check at every corner.
 
