@@ -236,8 +236,9 @@ always @(posedge context_clk or negedge rst_n) begin
 end
 
 // SRAM ACCESSES
-// The group before the current one is written once and its fifteen older rows are
-// read, four accesses in stages 1 to 4 of each of the four items of a group.
+// Group g is written once per row and row n - 16 is read before the write for its running
+// sums. Group n mod 16 is rebuilt from all fifteen older rows instead, in release 1.4's
+// sixteen steps, so that an upset of a sum or a stored word lasts at most 32 rows.
 reg  [1:0] access_slot;
 
 always @(*) begin
@@ -252,10 +253,15 @@ end
 // Row n - 8 is read last, so the cell under test arrives with the finished sums.
 wire       access_active  = access_enable & (|stage[4:1]) & ~hold;
 wire [3:0] access_step    = {access_position, access_slot};
+wire       access_first   = (access_step == 4'd0);
 wire       access_last    = (access_step == 4'd15);
-wire [3:0] access_age     = access_last ? 4'd8 : ((access_step == 4'd8) ? 4'd15 : access_step);
-wire       access_write   = access_active & (access_step == 4'd0);
-wire       access_read    = access_active & (access_step != 4'd0);
+wire       access_rebuild = (access_group == access_row);
+wire [3:0] access_age     = access_last ? 4'd8
+                          : (access_step == 4'd8) ? 4'd15
+                          : (access_step[3:1] == 3'd0) ? {3'd0, access_first & access_rebuild}
+                          : access_step;
+wire       access_write   = access_active & (access_step == 4'd1);
+wire       access_read    = access_active & (access_step != 4'd1) & (access_first | access_last | access_rebuild);
 wire [7:0] access_address = {access_row - access_age, access_group};
 
 wire [63:0] read_data;
@@ -264,7 +270,7 @@ bdet_sram #(
     .DEPTH(256),
     .WIDTH(64),
     .ADDR_BITS(8),
-    .GATED_READ(0)
+    .GATED_READ(1)
 ) u_rows (
     .clk(clk),
     .rst_n(rst_n),
@@ -290,77 +296,143 @@ bdet_sram #(
 assign cfar_bist_read_data = read_data;
 
 // RETURN TAGS
-reg [1:0] return_valid;
+reg [1:0] return_read;
 reg [1:0] return_first;
 reg [1:0] return_last;
+reg [1:0] return_rebuild;
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-        return_valid <= 2'd0;
-        return_first <= 2'd0;
-        return_last  <= 2'd0;
+        return_read    <= 2'd0;
+        return_first   <= 2'd0;
+        return_last    <= 2'd0;
+        return_rebuild <= 2'd0;
     end else if (restart) begin
-        return_valid <= 2'd0;
-        return_first <= 2'd0;
-        return_last  <= 2'd0;
+        return_read    <= 2'd0;
+        return_first   <= 2'd0;
+        return_last    <= 2'd0;
+        return_rebuild <= 2'd0;
     end else begin
-        return_valid <= {return_valid[0], access_active};
-        return_first <= {return_first[0], access_step == 4'd0};
-        return_last  <= {return_last[0], access_last};
+        return_read    <= {return_read[0], access_read};
+        return_first   <= {return_first[0], access_active & access_first};
+        return_last    <= {return_last[0], access_active & access_last};
+        return_rebuild <= {return_rebuild[0], access_rebuild};
     end
 end
 
-// COLUMN SUMS
-// The accumulators load in 15 of every 16 return cycles and stay on clk.
-reg [13:0] column_accumulator [0:3];
-reg [13:0] column_sum [0:3];
-reg [63:0] cell_group;
+wire store_move   = return_first[1];
+wire rebuild_load = return_last[1] & return_rebuild[1];
+wire rebuild_add  = return_read[1] & return_rebuild[1] & ~return_last[1];
 
-always @(posedge clk or negedge rst_n) begin : column_update
-    integer index;
-    if (!rst_n) begin
-        for (index = 0; index < 4; index = index + 1) begin
-            column_accumulator[index] <= 14'd0;
-        end
-    end else if (return_valid[1]) begin
-        for (index = 0; index < 4; index = index + 1) begin
-            if (return_first[1]) begin
-                column_accumulator[index] <= {4'd0, group_word[16 * index + 6 +: 10]};
-            end else if (!return_last[1]) begin
-                column_accumulator[index] <= column_accumulator[index] + {4'd0, read_data[16 * index + 6 +: 10]};
-            end
-        end
+// COLUMN STORE
+// Stage 15 holds the group being updated and stage 0 the group last finished. The sweep
+// moves the store with zeros, which clears it within its first 16 cycles.
+reg  [55:0] store_head;                  // stage 0
+reg  [55:0] store_body [1:15];
+reg  [13:0] accumulator [0:3];
+wire [55:0] running_sum;
+wire [55:0] rebuilt_sum;
+
+genvar part;
+generate
+    for (part = 0; part < 4; part = part + 1) begin : g_sum
+        assign running_sum[14 * part +: 14] = store_body[15][14 * part +: 14]
+                                            + {4'd0, group_word[16 * part + 6 +: 10]}
+                                            - {4'd0, read_data[16 * part + 6 +: 10]};
+        assign rebuilt_sum[14 * part +: 14] = accumulator[part] + {4'd0, read_data[16 * part + 6 +: 10]};
     end
-end
+endgenerate
 
-wire column_load = return_valid[1] & return_last[1];
-wire column_clk;
+wire store_body_clk;
+wire store_head_clk;
+wire accumulator_clk;
 
-bdet_clock_gate u_column_gate (
+bdet_clock_gate u_store_body_gate (
     .clk(clk),
-    .enable(column_load),
+    .enable(store_move | sweep),
     .test_enable(scan_en),
-    .gated_clk(column_clk)
+    .gated_clk(store_body_clk)
 );
 
-always @(posedge column_clk or negedge rst_n) begin : column_finish
+bdet_clock_gate u_store_head_gate (
+    .clk(clk),
+    .enable(store_move | rebuild_load | sweep),
+    .test_enable(scan_en),
+    .gated_clk(store_head_clk)
+);
+
+bdet_clock_gate u_accumulator_gate (
+    .clk(clk),
+    .enable(rebuild_add),
+    .test_enable(scan_en),
+    .gated_clk(accumulator_clk)
+);
+
+always @(posedge store_head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+        store_head <= 56'd0;
+    end else if (sweep) begin
+        store_head <= 56'd0;
+    end else if (rebuild_load) begin
+        store_head <= rebuilt_sum;
+    end else begin
+        store_head <= running_sum;
+    end
+end
+
+always @(posedge store_body_clk or negedge rst_n) begin : store_shift
+    integer index;
+    if (!rst_n) begin
+        for (index = 1; index < 16; index = index + 1) begin
+            store_body[index] <= 56'd0;
+        end
+    end else begin
+        store_body[1] <= store_head;
+        for (index = 2; index < 16; index = index + 1) begin
+            store_body[index] <= store_body[index - 1];
+        end
+    end
+end
+
+// The first rebuilt read starts from the new group word.
+always @(posedge accumulator_clk or negedge rst_n) begin : rebuild_sum
     integer index;
     if (!rst_n) begin
         for (index = 0; index < 4; index = index + 1) begin
-            column_sum[index] <= 14'd0;
+            accumulator[index] <= 14'd0;
         end
-        cell_group <= 64'd0;
     end else begin
         for (index = 0; index < 4; index = index + 1) begin
-            column_sum[index] <= column_accumulator[index] + {4'd0, read_data[16 * index + 6 +: 10]};
+            accumulator[index] <= (return_first[1] ? {4'd0, group_word[16 * index + 6 +: 10]} : accumulator[index])
+                                + {4'd0, read_data[16 * index + 6 +: 10]};
         end
+    end
+end
+
+// CELL GROUP
+reg [63:0] cell_group;
+wire       cell_group_clk;
+
+bdet_clock_gate u_cell_group_gate (
+    .clk(clk),
+    .enable(return_last[1]),
+    .test_enable(scan_en),
+    .gated_clk(cell_group_clk)
+);
+
+always @(posedge cell_group_clk or negedge rst_n) begin
+    if (!rst_n) begin
+        cell_group <= 64'd0;
+    end else begin
         cell_group <= read_data;
     end
 end
 
 // SLIDING WINDOW
 // Position 0 holds the column twelve subbands above the cell under test, position 24
-// the one twelve below. The cell line delays the entry of the centre column.
+// the one twelve below. The cell line delays the entry of the centre column. The first
+// column of a group is taken before the store moves on and the other three after, so
+// they come from stages 0 and 1.
 wire shift_clk;
 
 bdet_clock_gate u_shift_gate (
@@ -383,7 +455,7 @@ always @(posedge shift_clk or negedge rst_n) begin : window_shift
             cell_line[index] <= 16'd0;
         end
     end else begin
-        window[0]    <= column_sum[middle_subband[1:0]];
+        window[0]    <= (middle_subband[1:0] == 2'd0) ? store_head[13:0] : store_body[1][14 * middle_subband[1:0] +: 14];
         cell_line[0] <= cell_group[16 * middle_subband[1:0] +: 16];
         for (index = 1; index < 25; index = index + 1) begin
             window[index] <= window[index - 1];
