@@ -224,6 +224,54 @@ task automatic compare(string port, logic [63:0] new_value, logic [63:0] old_val
     end
 endtask
 
+// MEMORY TEST PORT VIEW
+// bist_dout may differ from the last release only while it shows the CFAR rows' read data
+// register (bist_sel 7 at the edge before) and that register may hold a functional read.
+// The datapath can load it at edge X when no bist_en stage was high after edge X - 2, and
+// a test read of the rows sampled at X - 2 with the first stage high loads it at X.
+logic [4:1] bist_stage = '0;
+logic [1:0] session_seen = '0;             // a stage high after the edge, then one edge later
+logic [1:0] rows_test_read = '0;           // sampled one and two edges ago
+logic       rows_functional = 1'b0;        // the rows' register may hold a functional read
+logic [2:0] select_sampled = '0;
+logic       dout_free = 1'b0;              // bist_dout may differ after this edge
+longint dout_allowed_outside = 0;
+longint dout_allowed_session = 0;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        bist_stage <= '0;
+        session_seen <= '0;
+        rows_test_read <= '0;
+        rows_functional <= 1'b0;
+        select_sampled <= '0;
+        dout_free <= 1'b0;
+    end else begin
+        bist_stage <= {bist_stage[3:1], bist_en};
+        session_seen <= {session_seen[0], bist_en | (|bist_stage[3:1])};
+        rows_test_read <= {rows_test_read[0], bist_men[7] & bist_ren & bist_stage[1]};
+        if (rows_test_read[1]) begin
+            rows_functional <= 1'b0;
+        end else if (!session_seen[1]) begin
+            rows_functional <= 1'b1;
+        end
+        select_sampled <= bist_sel;
+        dout_free <= select_sampled == 3'd7 && rows_functional;
+    end
+end
+
+task automatic compare_bist_dout();
+    if (new_bist_dout !== old_bist_dout && dout_free) begin
+        if (|bist_stage) begin
+            dout_allowed_session++;
+        end else begin
+            dout_allowed_outside++;
+        end
+    end else begin
+        compare("bist_dout", new_bist_dout, old_bist_dout);
+    end
+endtask
+
 always @(posedge clk) begin
     #(period_ns / 4.0);
     compare("s_axis_tready", new_s_axis_tready, old_s_axis_tready);
@@ -237,7 +285,7 @@ always @(posedge clk) begin
     compare("s_axil_rdata", new_s_axil_rdata, old_s_axil_rdata);
     compare("s_axil_rresp", new_s_axil_rresp, old_s_axil_rresp);
     compare("s_axil_rvalid", new_s_axil_rvalid, old_s_axil_rvalid);
-    compare("bist_dout", new_bist_dout, old_bist_dout);
+    compare_bist_dout();
     compare("scan_out", new_scan_out, old_scan_out);
 end
 
@@ -580,11 +628,12 @@ initial begin : reset_source
 end
 
 // MEMORY TEST
-// Sessions at random times, each with writes and reads on every SRAM. bist_men is low from
-// two edges before to two edges after each change of bist_en, and no access is sampled
-// before B0 + 3. A read keeps bist_sel until its data is on bist_dout. Some sessions are cut
-// by rst_n, and bist_en then drops while the port is in reset. Between sessions bist_sel
-// and the other test inputs move at random, so bist_dout shows the functional reads too.
+// Sessions at random times, each with writes and reads on every SRAM, some reads on
+// several SRAMs at once. bist_men is low from two edges before to two edges after each
+// change of bist_en, and no access is sampled before B0 + 3. A read keeps bist_sel until its
+// data is on bist_dout. Some sessions are cut by rst_n, and bist_en then drops while the
+// port is in reset. Between sessions bist_sel and the other test inputs, bist_men included,
+// move at random, so bist_dout shows the functional reads too.
 int bist_sessions = 0;
 int bist_sessions_cut = 0;
 longint unsigned cut_state;
@@ -610,8 +659,8 @@ task automatic bist_access(ref longint unsigned state, input int memory, inout b
     bist_wen = !read;
     bist_ren = read;
     bist_men = 8'd1 << memory;
-    if (!read && chance(state, 8)) begin
-        bist_men = next_random(state);
+    if (chance(state, 8)) begin
+        bist_men = next_random(state) | (8'd1 << memory);
     end
     if (read) begin
         bist_sel = memory;
@@ -621,6 +670,13 @@ task automatic bist_access(ref longint unsigned state, input int memory, inout b
     bist_wen = next_random(state);
     bist_ren = next_random(state);
     bist_step(read ? 4 : random_range(state, 0, 2), cut);
+    // the other SRAMs of a read of several are shown one by one
+    if (read && chance(state, 2)) begin
+        for (int shown = random_range(state, 1, 3); shown > 0 && !cut; shown--) begin
+            bist_sel = next_random(state);
+            bist_step(random_range(state, 2, 4), cut);
+        end
+    end
 endtask
 
 task automatic bist_session(ref longint unsigned state);
@@ -674,7 +730,12 @@ initial begin : bist_source
         if (chance(state, 16)) begin
             bist_sel = next_random(state);
         end
+        if (chance(state, 32)) begin
+            bist_men = chance(state, 2) ? next_random(state) : '0;
+        end
         if (rst_n === 1'b1 && chance(state, 150000)) begin
+            bist_men = '0;
+            repeat (2) @(negedge clk);
             bist_session(state);
         end
     end
@@ -711,6 +772,9 @@ initial begin : main
     if (!active) begin
         $display("BENCH FAIL: the stimulus left a port or a reset unexercised");
     end
+    $display("allowed by the rule on bist_dout outside a session: %0d cycles", dout_allowed_outside);
+    $display("allowed by the rule on bist_dout in a session before its first read of the CFAR rows: %0d cycles",
+             dout_allowed_session);
     if (mismatches > 0) begin
         $display("%0d mismatches", mismatches);
     end
