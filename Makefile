@@ -133,6 +133,49 @@ span-proof-broken:
 		echo "the span proof failed on the broken shadow, as it should"; \
 		else echo "ERROR: the span proof passed the broken shadow"; exit 1; fi
 
+# CFAR UPSET
+# A copy of the CFAR flips one bit of a running sum once, in the design's workload run, and
+# keeps a shadow store of the true sums. The rebuild of one group per row must bring the
+# store back to the shadow within 32 rows (512 moves). The broken copy loses the rebuild
+# and reads row n - 16 for every group, and the check must fail on it.
+UPSET_DIR := $(BUILD)/cfar_upset
+UPSET_RECOVERY_MOVES := 512
+
+# $(1) is the output folder, $(2) an extra sed expression for the CFAR copy.
+define upset_run
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl $(1)/rtl
+	sed '/^endmodule/,$$d' rtl/bdet_cfar.v > $(1)/rtl/bdet_cfar.v
+	cat tests/cases/cfar_upset.v >> $(1)/rtl/bdet_cfar.v
+	sed -i 's/store_head <= running_sum;/store_head <= running_sum ^ {42'"'"'d0, upset_now, 13'"'"'d0};/$(2)' $(1)/rtl/bdet_cfar.v
+	@grep -q 'running_sum ^ {42' $(1)/rtl/bdet_cfar.v || { echo "ERROR: no running sum to upset in bdet_cfar.v"; exit 1; }
+	sed 's#^-y rtl$$#-y $(1)/rtl#' $(SIM_FILES) > $(1)/bench.f
+	$(VERILATOR_BENCH) -f $(1)/bench.f --top-module bdet_tb -Mdir $(1)/obj > $(1)/build.log 2>&1 \
+		|| { tail -20 $(1)/build.log; exit 1; }
+	$(1)/obj/Vbdet_tb +test=workload +period_ns=$(SIM_PERIOD_NS) > $(1)/run.log 2>&1 || true
+	@grep '^UPSET' $(1)/run.log
+endef
+
+# Passes when the store differed once, after the upset, and was equal again within the bound.
+upset_judge = awk '/^UPSET store differs/ { differed++ } /^UPSET at move/ { later = $$(NF-2); recovered++ } \
+	END { exit !(differed == 1 && recovered == 1 && later > 0 && later <= $(UPSET_RECOVERY_MOVES)) }' $(1)/run.log
+
+UPSET_BROKEN_SED := ;s/\(wire rebuild_load *=\).*;/\1 1'"'"'b0;/;s/{3'"'"'d0, access_first \& access_rebuild}/4'"'"'d0/
+
+.PHONY: cfar-upset cfar-upset-broken
+
+cfar-upset:
+	$(call upset_run,$(UPSET_DIR)/check,)
+	@if $(call upset_judge,$(UPSET_DIR)/check); then echo "the store recovered from the upset within $(UPSET_RECOVERY_MOVES) moves"; \
+		else echo "ERROR: the store did not recover from the upset within $(UPSET_RECOVERY_MOVES) moves"; exit 1; fi
+
+cfar-upset-broken:
+	$(call upset_run,$(UPSET_DIR)/broken,$(UPSET_BROKEN_SED))
+	@grep -q "rebuild_load = 1'b0;" $(UPSET_DIR)/broken/rtl/bdet_cfar.v || { echo "ERROR: no rebuild to remove in bdet_cfar.v"; exit 1; }
+	@if $(call upset_judge,$(UPSET_DIR)/broken); then echo "ERROR: the check passed the copy without the rebuild"; exit 1; \
+		else echo "the check failed on the copy without the rebuild, as it should"; fi
+
 # RELEASE COMPARE
 # The RTL of the last release (release 1.4, d15451e), with its modules renamed, runs beside
 # the RTL of the checkout from the same stimulus, and every output port must agree in every cycle. The
