@@ -160,8 +160,8 @@ named by their plusargs.
      - an upset in the macro or the store offsets a running sum until the next restart
      - serious
      - group ``n mod 16`` rebuilt from the macro in every row, so an error lasts at most
-       32 rows; the RTL asserts that every rebuild equals the running sums
-     - every bench run (the assertion)
+       32 rows
+     - ``make cfar-upset``
    * - RS-04
      - rule missing from the integration notes, test reads with ``A_BIST_EN`` low not
        covered
@@ -438,9 +438,10 @@ next restart, where release 1.4 lost the error after 15 rows. Group ``n mod 16``
 row is now rebuilt from 15 reads of the macro and the group word, which costs 13 reads a
 row (about 0.35 mW), so every group is rebuilt once in 16 rows and an error lasts at most
 32 rows. The rebuild overwrites stage 0 at the return of step 15, one cycle before the
-window reads it, so the decision timing is unchanged. The RTL asserts at every rebuild
-that the rebuilt sums equal the running ones, which also checks the running update in
-every bench run. The requirements give no upset rate.
+window reads it, so the decision timing is unchanged. ``make cfar-upset`` flips one bit of
+a running sum in the workload run and checks the store against a shadow of the true sums.
+The store was equal again 209 moves (13 rows) later, and a copy without the rebuild never
+recovers. The requirements give no upset rate.
 
 RS-04 Scope of the rule
 -----------------------
@@ -462,10 +463,10 @@ RS-06 Measured area
 -------------------
 
 The utilization of release 1.5 was an estimate from the flop count (about 47.9%, with
-about 0.6 point left under the 48.5% bound). The floorplan of the scan netlist measures it
-before the change lands, and Area and outline names that run. The reset pin count and the
-5 ns reset reach stay marked as release 1.4's figures until a layout of release 1.5 is
-checked.
+about 0.6 point left under the 48.5% bound). The floorplan measures the scan netlist at
+48.01% (run cfar-01), 0.49 point under the bound, and Area and outline gives that figure.
+The reset pin count now names the 842 added registers, and the 5 ns reset reach stays
+marked as release 1.4's figure until a layout of release 1.5 is checked.
 
 RS-07 Reason for the change
 ---------------------------

@@ -532,9 +532,10 @@ Resets
 ------
 
 Both resets are active low, assert asynchronously and reach every flop of their domain
-within 5 ns (release 1.4's layout; release 1.5 adds about 840 flops to ``clk``'s reset tree,
-and its layout has not been checked against the bound). Each is released through a two-flop synchronizer in every domain that it
-clears. They may be asserted and released at any time and in any order.
+within 5 ns, as measured on release 1.4's layout. Release 1.5 adds 842 flops to the reset
+tree of ``clk``, and no layout of it has been checked against that bound yet. Each reset
+is released through a two-flop synchronizer in every domain that it clears. They may be
+asserted and released at any time and in any order.
 
 .. list-table::
    :header-rows: 1
@@ -552,10 +553,10 @@ clears. They may be asserted and released at any time and in any order.
      - clears the registers and the AXI4-Lite handshakes, whose pending responses are
        dropped. The ``clk`` domain runs on.
 
-From release 1.4 the ``clk`` domain's reset reaches its flops (8,540 in release 1.4, about
-9,380 in release 1.5 until measured) through a tree that
-placement builds from the flops' places, with a root buffer beside the test-mode
-multiplexer behind the synchronizer (specification, section Floorplan). Its recovery and
+From release 1.4 the ``clk`` domain's reset reaches its flops (8,540 in release 1.4, and
+842 more in release 1.5, run cfar-01) through a tree that placement builds from the flops'
+places, with a root buffer beside the test-mode multiplexer behind the synchronizer
+(specification, section Floorplan). Its recovery and
 removal checks are timed like any path, in sign-off and in the timing models.
 
 After a release, the first AXI4-Lite handshake can be at the fourth ``axil_clk`` edge, the

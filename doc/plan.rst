@@ -436,8 +436,9 @@ returns, and add the data of steps 2 to 14. At the return of step 15 stage 0 of 
 (below) takes the accumulators plus the data of step 15, the sum of rows ``n - 15`` to
 ``n``. The running update of stage 0 at the return of step 0 used row ``n - 1`` in place of
 row ``n - 16`` and is overwritten, one cycle before the window first reads stage 0. The
-accumulators are a gated bank. With no error the rebuilt sums equal the running ones, which
-the RTL asserts at every rebuild.
+accumulators are a gated bank. With no error the rebuilt sums equal the running ones, so
+the rebuild changes no result. The 16 steps cannot also read row ``n - 16``, so the RTL
+cannot compare the two sums at a rebuild.
 
 **Widths.** A sum of 16 entries is at most 16 x 1,023 = 16,368, below 2\ :sup:`14`, so
 each sum is a 14-bit unsigned register. The update is computed modulo 2\ :sup:`14`. Its
@@ -839,10 +840,11 @@ request a cycle, run power-01) puts release 1.4 at about 66.5 mW, an estimate. T
 rows SRAM is the largest item of that estimate, and the change takes about 5.2 mW from it.
 The column store adds 896 registers and the 56 column-sum registers go, while the 56
 accumulators stay for the rebuilt group. The net 840 scan flops at 63.5 um\ :sup:`2` are
-53,340 um\ :sup:`2`, 1.82 points of the core, and the update adders, the zero input and the
-three new gates add under 0.1 point. From release 1.4's 46.05% (run gating-02) we
-estimate about 47.9%, within the bound of 48.5%, which leaves about 0.6 point (about 280
-scan flops). The floorplan measures the figure before the change lands.
+53,340 um\ :sup:`2`, 1.82 points of the core, and we estimated about 47.9% from release
+1.4's 46.05% (run gating-02). Synthesis gives 34,971 cells, 9,444 of them registers
+(33,787 and 8,602 in release 1.4), and the floorplan measures the scan netlist at 48.01%
+(1,408,829 um\ :sup:`2`, run cfar-01), within the bound of 48.5% by 0.49 point, about 225
+scan flops.
 
 Floorplan
 ---------
@@ -949,7 +951,7 @@ core of 2,098.08 x 1,398.60 um:
   north, south and into the band's west end pass no SRAM row.
 * From release 1.4 placement builds the reset tree itself, from the test-mode
   multiplexer behind the reset synchronizer to the 8,540 reset pins of ``clk`` (release
-  1.4, about 9,380 in release 1.5 until measured). The tree
+  1.4; release 1.5 adds 842 registers, all cleared by ``rst_n``, run cfar-01). The tree
   that timing-driven placement leaves was shaped while the cells still lay in a heap. On
   the gated netlist its branches crossed both quad rows many times, and the routing and
   ECO repairs grew it to 59 levels, with recovery at slow 2 ns short. The new tree splits
