@@ -237,8 +237,8 @@ end
 
 // SRAM ACCESSES
 // Group g is written once per row and row n - 16 is read before the write for its running
-// sums. Group n mod 16 is rebuilt from all fifteen older rows instead, in release 1.4's
-// sixteen steps, so that an upset of a sum or a stored word lasts at most 32 rows.
+// sums. Group n mod 16 is rebuilt from all fifteen older rows instead, using all sixteen
+// steps, so that an upset of a sum or a stored word lasts at most 32 rows.
 reg  [1:0] access_slot;
 
 always @(*) begin
