@@ -532,8 +532,10 @@ Resets
 ------
 
 Both resets are active low, assert asynchronously and reach every flop of their domain
-within 5 ns. Each is released through a two-flop synchronizer in every domain that it
-clears. They may be asserted and released at any time and in any order.
+within 5 ns, as measured on release 1.4's layout. Release 1.5 adds 842 flops to the reset
+tree of ``clk``, and no layout of it has been checked against that bound yet. Each reset
+is released through a two-flop synchronizer in every domain that it clears. They may be
+asserted and released at any time and in any order.
 
 .. list-table::
    :header-rows: 1
@@ -551,9 +553,10 @@ clears. They may be asserted and released at any time and in any order.
      - clears the registers and the AXI4-Lite handshakes, whose pending responses are
        dropped. The ``clk`` domain runs on.
 
-From release 1.4 the ``clk`` domain's reset reaches its 8,540 flops through a tree that
-placement builds from the flops' places, with a root buffer beside the test-mode
-multiplexer behind the synchronizer (specification, section Floorplan). Its recovery and
+From release 1.4 the ``clk`` domain's reset reaches its flops (8,540 in release 1.4, and
+842 more in release 1.5, run cfar-01) through a tree that placement builds from the flops'
+places, with a root buffer beside the test-mode multiplexer behind the synchronizer
+(specification, section Floorplan). Its recovery and
 removal checks are timed like any path, in sign-off and in the timing models.
 
 After a release, the first AXI4-Lite handshake can be at the fourth ``axil_clk`` edge, the
@@ -611,6 +614,12 @@ Ports).
   must stay steady from the read until then.
 * After ``bist_en`` falls the SRAMs are swept and the datapath runs again at ``B0 + 259``.
   Hits are then held off for the warm-up of 84 time steps (about 156 us).
+* Only a test read's word is guaranteed on ``bist_dout``, inside the session and with
+  ``bist_sel`` selecting the SRAM that was read (interface specification, section Memory
+  test port). Outside a session, or before the session's first read of the selected SRAM,
+  ``bist_dout`` shows zero or functional reads, which the controller must not use. From
+  release 1.5 these values differ from release 1.4 with ``bist_sel`` 7 (CFAR rows),
+  whose functional reads changed.
 
 Port budgets
 ------------

@@ -355,11 +355,134 @@ Each combiner result becomes the 16-bit entry ``e(s, n) = {m10, track}`` with
    * - entry of subband ``s``
      - bits ``[16 (s mod 4) +: 16]``, ``[15:6]`` m10 and ``[5:0]`` track
 
-A word holds four subbands of one time step. When the four results of group ``g`` of time
-step ``n`` are in registers, the next four slots make 16 plain accesses: 15 reads of
-``{(n - i) mod 16, g}`` for ``i = 1`` to 15 and one full-word write of the new word at
-``{n mod 16, g}``. The column sum ``C(s)`` is the sum of ``m10`` over rows ``n - 15`` to ``n``
-of subband ``s``. Rows before the restart are zero.
+A word holds four subbands of one time step. The column sum ``C(s)`` is the sum of ``m10``
+over rows ``n - 15`` to ``n`` of subband ``s``. Rows before the restart are zero.
+
+We keep ``C(s)`` of every subband in registers and update it once per row as the new entry
+arrives and the entry of row ``n - 16`` leaves:
+
+.. code-block:: text
+
+    C'(s) = C(s) + m10(s, n) - m10(s, n - 16)
+
+The macro is then read only for the row that leaves the sum and for the row of the cell
+under test. Group ``g`` of row ``n`` is accessed in the slots of the items of subbands
+``4g + 4`` to ``4g + 7``, counted on across rows, so that group 15 is accessed in the
+slots of subbands 0 to 3 of row ``n + 1``. Every address below is in group ``g``'s own row
+``n``. The four slots hold 16 access steps, four in each (cycles 1 to 4 after the item
+pulse), numbered 0 to 15. In a running group three steps are used:
+
+.. list-table:: CFAR rows accesses of a running group ``g`` in row ``n``
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - step
+     - access
+     - address
+   * - 0
+     - read of row ``n - 16``
+     - ``{n mod 16, g}``
+   * - 1
+     - full-word write of the new word
+     - ``{n mod 16, g}``
+   * - 15
+     - read of row ``n - 8``, the row of the cell under test
+     - ``{(n - 8) mod 16, g}``
+
+Step 0 reads exactly the word that step 1 replaces. The write must come after that read
+and before step 12, because the group word takes group ``g + 1`` at the pulse of the item of
+subband ``4g + 7``, one cycle before step 12. The read of row ``n - 8`` stays in step 15, the
+last step, so that the cell line gets its entries in the cycles of release 1.4.
+
+When the read of step 0 returns (two cycles later), the four sums of group ``g`` are
+updated by the formula above, with ``m10(s, n)`` from the group word and ``m10(s, n - 16)``
+from the read data. After the update ``C(s)`` is the sum of ``m10`` over the 16 words at
+``{r, g}`` for ``r = 0`` to 15, which hold rows ``n - 15`` to ``n``. The sweep writes zero into
+every word and clears every sum (see Restart and sweep), so this holds from the restart on.
+
+**Rebuilt group.** A running sum keeps any error that enters it, from an upset of the
+macro between a word's write and its read 16 rows later, or of a store register. With no
+correction a flipped bit 15 of one word would add up to 512 to a sum, wrap it near full
+scale and raise the threshold of 16 cells until the next ``rst_n`` or memory-test session.
+Group ``n mod 16`` of every row is therefore rebuilt from the macro, so every group is
+rebuilt once in 16 rows and an error lasts at most 32 rows. The rebuilt group makes all 16
+steps:
+
+.. list-table:: CFAR rows accesses of the rebuilt group ``g = n mod 16``
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - step
+     - access
+     - address
+   * - 0
+     - read of row ``n - 1``
+     - ``{(n - 1) mod 16, g}``
+   * - 1
+     - full-word write of the new word
+     - ``{n mod 16, g}``
+   * - 2 to 14, except 8
+     - read of row ``n - step``
+     - ``{(n - step) mod 16, g}``
+   * - 8
+     - read of row ``n - 15``
+     - ``{(n - 15) mod 16, g}``
+   * - 15
+     - read of row ``n - 8``
+     - ``{(n - 8) mod 16, g}``
+
+Four 14-bit accumulators take the group word's entries plus the data of step 0 when it
+returns, and add the data of steps 2 to 14. At the return of step 15 stage 0 of the store
+(below) takes the accumulators plus the data of step 15, the sum of rows ``n - 15`` to
+``n``. The running update of stage 0 at the return of step 0 used row ``n - 1`` in place of
+row ``n - 16`` and is overwritten, one cycle before the window first reads stage 0. The
+accumulators are a gated bank. With no error the rebuilt sums equal the running ones, so
+the rebuild changes no result. The 16 steps cannot also read row ``n - 16``, so the RTL
+cannot compare the two sums at a rebuild.
+
+**Widths.** A sum of 16 entries is at most 16 x 1,023 = 16,368, below 2\ :sup:`14`, so
+each sum is a 14-bit unsigned register. The update is computed modulo 2\ :sup:`14`. Its
+true result always lies in 0 to 16,368, so the modulo result equals it and no saturation
+is needed, even at full scale, although ``C + m10(n)`` alone may wrap.
+
+**Column store.** The 64 sums are kept in a store of 16 stages of four 14-bit sums (896
+registers), which moves once per group, when the read of step 0 returns. The move writes
+the updated sums of group ``g`` into stage 0, computed from stage 15 (the sums of group
+``g`` from the previous row), and every other stage takes the one before it. Every item
+after the first complete group makes its accesses, and a hold comes only with a restart,
+so groups are updated in order without a gap across rows and stage 15 always holds the
+group being updated. The items of subbands 0 to 3 of the first row after a restart make
+no access. Stages 1 to 15 are one bank behind one clock gate, whose enable is the return
+of step 0 or ``sweep``. Stage 0 has a gate of its own, which also opens at the return of
+step 15 of the rebuilt group.
+
+The sliding window takes column ``s - 7`` at the end of cycle 7 after the pulse of the item
+of subband ``s`` (subbands counted on across rows). It reads the column from the store
+directly, so there are no column-sum registers:
+
+* Group ``g`` is accessed in the slots of the items of subbands ``4g + 4`` to ``4g + 7``,
+  with pulses ``t0`` to ``t3``, and group ``g + 1`` in those of the next four, with pulses
+  ``t0'`` to ``t3'``. Since ``t0' >= t3 + 4``, the store moves for group ``g`` at the end of
+  cycle ``t0 + 3`` and for group ``g + 1`` at the end of cycle ``t0' + 3 >= t3 + 7``.
+* Column ``4g`` is taken at the end of cycle ``t3 + 7``, at the move for ``g + 1`` or before
+  it, so it comes from stage 0 as it was before that move.
+* Columns ``4g + 1`` to ``4g + 3`` are taken at the end of cycles ``t0' + 7`` to ``t2' + 7``,
+  after the move for ``g + 1`` and before the move for ``g + 2`` (no earlier than the end
+  of cycle ``t3' + 7``), so they come from stage 1.
+
+The window therefore sees the same sums in the same cycles as release 1.4, which loaded
+them into column-sum registers at the return of step 15. The read of step 15 loads the
+64-bit cell group register at its return, and the cell line takes its entries from it. The
+decision timing does not change (``LAMBDA = 19``). The first items after a restart take
+zero sums where release 1.4 took stale ones, and only cells of the warm-up use them.
+
+The macro's energy per row at the typical corner falls from 16 groups of 807.9 pJ (15
+reads of 49.63 pJ and a write of 63.44 pJ, Liberty values) to 15 running groups of
+162.7 pJ (two reads and the write) and one rebuilt group of 807.9 pJ. At one row every 256
+cycles that is 6.94 mW before and 1.75 mW after, an estimate from the Liberty's access
+energies alone. The store moves 896 registers once per group, against the 56
+accumulators of release 1.4 that were clocked in every cycle, and its clock and data
+power is measured by the workload run.
 
 The cell under test is ``(c, k)`` with ``c = n - 8``. Its metric is ``m = m10(k, c)``.
 
@@ -508,8 +631,13 @@ Offsets are counted in cycles from the item pulse of the unit that owns the acce
      - reads 2, extra reads 3, write 4 (2, 3, 0), at most two on one macro
    * - CFAR rows
      - CFAR
-     - four of the group's 15 reads and one write
-     - 1, 2, 3, 4 of each item (full)
+     - for group ``g`` of row ``n``, in the slot of subband ``4g + 4`` a read and a full write
+       of the word at ``{n mod 16, g}``, and in the slot of subband ``4g + 7`` a read, at
+       addresses of row ``n`` also for group 15. The rebuilt group ``n mod 16`` makes 15
+       reads and the write (section CFAR).
+     - read 1 and write 2 of subband ``4g + 4``, read 4 of subband ``4g + 7`` (1, 2, 0), and
+       for the rebuilt group reads 1, 3, 4 and write 2 of its first item and 1 to 4 of the
+       others (full)
 
 Every SRAM wrapper asserts that its macro never gets two requests in one cycle. A read
 requested in cycle ``c`` is clocked by the macro at the end of cycle ``c`` and its data is in
@@ -522,9 +650,15 @@ Restart and sweep
 The datapath restarts after ``rst_n`` is released and after every BIST session. A
 synchronous ``restart`` clears the control state (valid bits, counters, state machines and
 the cluster table). Data registers are not cleared, because their stale contents are
-flushed long before the warm-up ends. A sweep then writes zeros into every word of the
-eight SRAMs, one address per cycle on all macros at once, which takes 256 cycles. The
-64x64 takes addresses 0 to 63 and ignores the rest. ``running`` rises at the end of the sweep and ``s_axis_tready`` at the next
+flushed long before the warm-up ends. The CFAR's column store is the exception, because
+its sums are carried from row to row and never flushed.
+
+A sweep then writes zeros into every word of the eight SRAMs, one address per cycle on all
+macros at once, which takes 256 cycles. The 64x64 takes addresses 0 to 63 and ignores the
+rest. In every sweep cycle the CFAR's column store moves with zeros as its input, so all 16
+stages are zero after the first 16 of the 256 cycles, as the sums of the zeroed rows must
+be. A restart never comes without its sweep, and ``rst_n`` also clears the store
+asynchronously. ``running`` rises at the end of the sweep and ``s_axis_tready`` at the next
 phase 0. Sample, frame and row numbers start again at 0.
 
 Warm-up
@@ -764,7 +898,9 @@ were single-bit arrays (``reg entry_open [0:7]``), whose bits the sign-off's RTL
 appears to pair with the netlist's in the other order (run rtl-01), so that the 40 registers that read them
 (open, joined, free, touched and closed flags) seemed to differ from the RTL. They are now
 8-bit vectors. The function is the same, and synthesis writes the same netlist byte for
-byte. The check then passes with no register taken out of its proof. The outline below is measured on the synthesized netlist with every flop
+byte. The check then passes with no register taken out of its proof. Release 1.4's clock
+gating and release 1.5's running column sums changed the RTL later for power, with the
+reasons given below. The outline below is measured on the synthesized netlist with every flop
 counted at its scan size (run place-05, ``make floorplan``).
 
 .. list-table:: Outline at RTL freeze
@@ -804,6 +940,21 @@ only: a smaller netlist leaves more room in the same outline, while a larger one
 still call for a review of the outline. At 46.03% (run gating-01) the drive-2 copy no
 longer reaches the bound, so the bad input now gives every cell of drive 1 its drive-4
 twin, or its drive-2 twin where there is no drive 4, and the check rejects it at 48.57%.
+Release 1.4 as released measures 46.05% (run gating-02).
+
+Release 1.5 replaces the CFAR's 15 reads per group by running column sums (section CFAR).
+The reason is the sign-off configuration's goal for the workload power, 65.0 mW at
+typical. Sign-off measured 58.13 mW on release 1.4 (run signoff-12), but it treats an
+SRAM's enables as independent, and counting the accesses as the wrappers make them (one
+request a cycle, run power-01) puts release 1.4 at about 66.5 mW, an estimate. The CFAR
+rows SRAM is the largest item of that estimate, and the change takes about 5.2 mW from it.
+The column store adds 896 registers and the 56 column-sum registers go, while the 56
+accumulators stay for the rebuilt group. The net 840 scan flops at 63.5 um\ :sup:`2` are
+53,340 um\ :sup:`2`, 1.82 points of the core, and we estimated about 47.9% from release
+1.4's 46.05% (run gating-02). Synthesis gives 34,971 cells, 9,444 of them registers
+(33,787 and 8,602 in release 1.4), and the floorplan measures the scan netlist at 48.01%
+(1,408,829 um\ :sup:`2`, run cfar-01), within the bound of 48.5% by 0.49 point, about 225
+scan flops.
 
 Floorplan
 ---------
@@ -909,7 +1060,8 @@ core of 2,098.08 x 1,398.60 um:
   combiner region; with the region, 25 and 0 (run gating-02). From the region the ways
   north, south and into the band's west end pass no SRAM row.
 * From release 1.4 placement builds the reset tree itself, from the test-mode
-  multiplexer behind the reset synchronizer to the 8,540 reset pins of ``clk``. The tree
+  multiplexer behind the reset synchronizer to the 8,540 reset pins of ``clk`` (release
+  1.4; release 1.5 adds 842 registers, all cleared by ``rst_n``, run cfar-01). The tree
   that timing-driven placement leaves was shaped while the cells still lay in a heap. On
   the gated netlist its branches crossed both quad rows many times, and the routing and
   ECO repairs grew it to 59 levels, with recovery at slow 2 ns short. The new tree splits
@@ -1131,6 +1283,9 @@ its value, and its hold multiplexer switches with it. Such banks run on a gated 
   value, which must equal the value that ``restart`` would clear it to, and every item
   valid is still low in that cycle. Every counter and position that ``restart`` clears has
   ``clear_enable`` in its enable, so that it starts again after a BIST session.
+* The CFAR's column store is cleared by the sweep rather than by ``restart``. Its enable
+  includes ``sweep``, a register of the control unit that resets to 0, and its input is
+  zero while ``sweep`` is high.
 * A gate is worth its cost from eight registers on an enable that is high in one cycle of
   four or less. Below that the gate cell and its leaf buffer take about as much power as
   the edges saved, and the register keeps its multiplexer. The figures behind this are in
@@ -1142,9 +1297,9 @@ These banks stay on the free-running clock:
   they change in most cycles or are too small;
 * multiplier operand, product and sum pipelines that take a new value in each cycle of the
   slot (polyphase filter, twiddle multipliers, correlator, combiner lanes), the polyphase
-  branch accumulator (four loads in four cycles) and the CFAR column sums (15 in 16);
-* the read data registers of the channelizer history and the CFAR rows, whose macros
-  read in three cycles of four and 15 of 16;
+  branch accumulator (four loads in four cycles);
+* the read data register of the channelizer history, whose macro reads in three cycles of
+  four;
 * the memory-test input registers and ``bist_dout``, which follow their ports in every
   cycle and have no hold condition;
 * the reset synchronizers and the ``bist_en`` stages;
@@ -1177,9 +1332,18 @@ These banks stay on the free-running clock:
      - sliding window and cell line
      - ``stage[7]``
    * - CFAR
-     - group assembly, item context, column sums, reference sums, threshold and decision
+     - group assembly, item context, cell group, reference sums, threshold and decision
        registers, row configuration
      - ``metric_valid``, the return tag or the stage that loads each
+   * - CFAR
+     - column store, stages 1 to 15
+     - return of step 0, or ``sweep``
+   * - CFAR
+     - column store, stage 0
+     - return of step 0, return of step 15 of the rebuilt group, or ``sweep``
+   * - CFAR
+     - accumulators of the rebuilt group
+     - return of its reads of steps 0 to 14
    * - clustering
      - hit registers, touch and pair registers, the table lines, each entry's best hit and
        ages, the closed buffer, the report word
@@ -1200,7 +1364,7 @@ These banks stay on the free-running clock:
      - twiddle value and weight registers, output registers, positions
      - ``in_valid``, ``step[7]``, the item pulses
    * - SRAM wrappers
-     - read data register of the correlator and partial-magnitude macros
+     - read data register of the correlator, partial-magnitude and CFAR rows macros
      - ``read_pending``, the functional or BIST read of the cycle before
 
 The RTL keeps these banks of the table on ``clk``:
@@ -1231,8 +1395,10 @@ closes at the rising edge of the gate's own clock pin. That pin is earlier than 
 registers' clock by the delay of the subtree below the gate (about 0.5 ns at slow), so the
 enable path has the period less that delay, less the setup uncertainty, the 5% derates
 and the gate's setup time, about 5.9 ns from a register at slow. The enables are one or
-two cells from a register, so the budget leaves several nanoseconds. Sign-off times it as
-the clock gating check at every corner.
+two cells from a register, so the budget leaves several nanoseconds. The CFAR's column
+store's stages 1 to 15 are the largest bank behind one gate (840 registers, 105 leaves). Its subtree has
+more levels than the others, and the extra delay comes off the same budget. Sign-off
+times it as the clock gating check at every corner.
 
 **Scan.** In shift mode ``scan_en`` opens every gate through its test enable, which the
 latch samples while the clock is low, so the first shift edge after ``scan_en`` rises
