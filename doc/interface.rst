@@ -343,6 +343,30 @@ second stage drives every SRAM's ``A_BIST_EN``. The other test inputs (``bist_me
 registered once in the BIST unit and broadcast to every SRAM, each SRAM taking its own
 ``bist_men`` bit. The test clock of every SRAM is ``clk``.
 
+The registers of the test inputs load only around a session, since the SRAMs use them
+only while ``A_BIST_EN`` is high. The read-back path keeps sampling in every cycle, so
+``bist_dout`` follows ``bist_sel`` and the read data as before, inside and outside a
+session.
+
+.. list-table:: Test port registers
+   :header-rows: 1
+   :widths: 26 38 36
+
+   * - register
+     - loads
+     - between sessions
+   * - select (``bist_sel``)
+     - at every edge
+     - follows ``bist_sel``
+   * - ``bist_dout``
+     - at every edge, from the read-data register that the select picks
+     - follows the select and that register
+   * - SRAM test inputs (``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr``,
+       ``bist_din``, ``bist_bm``)
+     - at every edge that samples ``bist_en`` high and at the four edges after it,
+       counting only edges after the last ``rst_n``
+     - hold the last values loaded, or 0 after ``rst_n``
+
 .. list-table:: Access latency (inputs sampled at edge ``e``)
    :header-rows: 1
    :widths: 30 70
@@ -376,7 +400,8 @@ Below, ``B0`` is the first ``clk`` edge that samples the new value of ``bist_en`
      - every ``bist_men`` bit must be sampled low
    * - ``B0``
      - datapath held and ``s_axis_tready`` low from the next cycle. A sample accepted at
-       ``B0`` is counted and discarded.
+       ``B0`` is counted and discarded. The SRAM test input registers load from this edge
+       on.
    * - ``B0 + 1``
      - ``A_BIST_EN`` rises. Clustering offers no report after this edge.
    * - ``B0 + 3``
@@ -391,9 +416,10 @@ Below, ``B0`` is the first ``clk`` edge that samples the new value of ``bist_en`
    * - ``B0 - 2`` to ``B0 + 2``
      - every ``bist_men`` bit must be sampled low
    * - ``B0 + 1``
-     - ``A_BIST_EN`` falls
+     - ``A_BIST_EN`` falls. The SRAMs take their last test inputs, those sampled at ``B0``.
    * - ``B0 + 3``
-     - restart ends and the sweep starts, its first write clocked at ``B0 + 4``
+     - restart ends and the sweep starts, its first write clocked at ``B0 + 4``. Last edge
+       at which the SRAM test input registers load. They hold from ``B0 + 4``.
    * - ``B0 + 259``
      - sweep done, datapath running
    * - ``B0 + 259`` to ``B0 + 262``
@@ -460,7 +486,10 @@ edge 1:
   release waits and is served then.
 * Samples: ``s_axis_tready`` is high in the cycle after ``clk`` edge 261, so the first sample
   is accepted at edge 262, with ``bist_en`` low.
-* Test port: its registers sample the inputs from ``clk`` edge 3 on.
+* Test port: the select samples ``bist_sel`` from ``clk`` edge 3 on. The SRAM test input
+  registers load from the first edge that samples ``bist_en`` high, edge 3 at the earliest,
+  so a session that ``rst_n`` cut short starts again at edge 3 if ``bist_en`` is still
+  high.
 
 No port accepts a transfer while the logic behind it is in reset, clearing its SRAMs or in
 BIST:

@@ -1035,8 +1035,10 @@ These banks stay on the free-running clock:
   branch accumulator (four loads in four cycles) and the CFAR column sums (15 in 16);
 * the read data registers of the channelizer history and the CFAR rows, whose macros
   read in three cycles of four and 15 of 16;
-* the memory-test input registers and ``bist_dout``, which follow their ports in every
-  cycle and have no hold condition;
+* the memory-test select and ``bist_dout``, which follow ``bist_sel`` and the selected
+  read data register outside a session too. With ``bist_sel`` at 0, as in the workload,
+  ``bist_dout`` follows the channelizer history, whose register loads in three cycles of
+  four, so its gate would be open most of the time;
 * the reset synchronizers and the ``bist_en`` stages;
 * the 59 registers on ``axil_clk``, which run at half the rate and load only on register
   accesses, so that gating them would save well under 0.1 mW (run power-01).
@@ -1092,6 +1094,9 @@ These banks stay on the free-running clock:
    * - SRAM wrappers
      - read data register of the correlator and partial-magnitude macros
      - ``read_pending``, the functional or BIST read of the cycle before
+   * - memory test
+     - SRAM test inputs: memory, write and read enables, address, data and mask
+     - ``bist_en`` out of reset, or ``clear_enable`` (see below)
 
 The RTL keeps these banks of the table on ``clk``:
 
@@ -1108,6 +1113,42 @@ The RTL keeps these banks of the table on ``clk``:
 The twiddle units' real and imaginary sums are gated as well, since they load once per
 slot. The sample input's register and the report FIFO's output register take enables that
 decode ``s_axis_tvalid`` and ``m_axis_tready``, each within its port's budget.
+
+**Memory-test registers.** The BIST unit registers the test inputs once and broadcasts
+them to the test pins of every SRAM. Of its 149 input registers, the 146 that feed those
+pins (``memory_enable``, ``write_enable``, ``read_enable``, ``address``, ``data`` and
+``mask``) matter only in a session: a macro takes its test pins only while ``A_BIST_EN`` is
+high, and a wrapper's ``read_pending`` takes ``bist_men`` and ``bist_ren`` only then. They
+sample static ports in every other cycle, so this bank is the one exception to the rule
+that a gated bank equals the ungated one at every edge. Its gate is open for a session
+and the bank holds outside it.
+
+* The enable is ``(bist_en & clk_reset_n) | clear_enable``, one AND-OR cell ahead of the
+  gate. ``clear_enable`` is high exactly while any of the four ``bist_en`` stages is high,
+  because both reset to 0 and both take ``bist_en | q1 | q2 | q3`` at every edge. The bank
+  therefore loads at every edge that samples ``bist_en`` high and at the four edges after
+  it, counting only edges after the last reset.
+* ``clk_reset_n`` is the output of the ``clk`` reset synchronizer, and ``rst_n`` itself in
+  ``test_mode``. It holds the port term low from the moment ``rst_n`` falls, so that this
+  gate, like every other, passes no edge while the domain is in reset.
+* With ``B0`` the first edge that samples ``bist_en`` high and ``F0`` the first edge that
+  samples it low again, the bank loads at every edge from ``B0`` to ``F0 + 3`` and so holds
+  what ungated registers would hold from ``B0`` until ``F0 + 4``. The SRAMs first use it at
+  ``B0 + 2``, with the values of ``B0 + 1``. They take their last test access at ``F0 + 1``
+  with the values of ``F0``, when ``read_pending`` also loads, and each wrapper's
+  assertion checks ``bist_men`` in the cycle after ``A_BIST_EN`` falls, with the values of
+  ``F0 + 1``.
+* Outside that span the bank holds its reset value of 0, or the values sampled at
+  ``F0 + 3``, in which the controller may already have ``bist_men`` bits high. Neither
+  reaches a port, because ``A_BIST_EN`` is low and ``read_pending`` follows the functional
+  read, and the next session reloads the bank from its ``B0``.
+* The select and ``bist_dout`` stay on ``clk``, so every port behaves as before.
+
+The gate's enable starts at the ``bist_en`` pin, like the port enables above. With the
+3.6 ns input delay of the memory-test port, the 0.22 ns setup uncertainty and the gate's
+clock pin about 0.5 ns ahead of the registers, the path from the pin to the latch has
+about 2.7 ns at slow. The other two inputs come from registers. The 146 registers keep
+their port budget, since their gated branch arrives with the mean of ``clk``.
 
 **Gates in the tree.** A gate is placed by the placer among the registers that it drives,
 and the tree builder hangs it on the ``clk`` tree like a register and builds a subtree of
@@ -1128,8 +1169,9 @@ the clock gating check at every corner.
 latch samples while the clock is low, so the first shift edge after ``scan_en`` rises
 already reaches every register. In capture (``scan_en`` low, ``test_mode`` high) each gate
 follows its functional enable, whose registers are on the chains, so the captured values
-are those of the gated design. ``scan_en`` is timed in shift mode to the test enable of
-every gate as to any register.
+are those of the gated design. The memory-test gate also takes ``bist_en`` and, through
+the synchronizer bypass, ``rst_n``, both of which the tester drives. ``scan_en`` is timed
+in shift mode to the test enable of every gate as to any register.
 
 **SRAM hold.** The hold constraints of the SRAM inputs, read from the kit's Liberty files
 at a clock and data transition of 0.107 ns (the larger of rise and fall), are:
