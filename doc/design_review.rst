@@ -5,7 +5,9 @@ The specification was reviewed before design work, and that review found DR-01 t
 A second review of the fixed specification found SR-01 to SR-05. The clock gating plan of
 release 1.4 (specification, section Clocking) changed the clock structure, so it was
 reviewed once more before its RTL, from the requirements, the specification and the plan
-alone, and that review found CG-01 to CG-08. Every finding is fixed in the specification. A
+alone, and that review found CG-01 to CG-08. The gate on the memory-test registers after
+release 1.4 was reviewed in the same way before its RTL, and that review found BG-01 to
+BG-07. Every finding is fixed in the specification. A
 finding stays open until the bench run or layout check named here passes. Bench runs are
 named by their plusargs.
 
@@ -140,6 +142,49 @@ named by their plusargs.
      - minor
      - exception stated, covered by the port budget
      - sign-off ``slack``
+   * - BG-01
+     - memory enables held high between sessions, cleared before ``A_BIST_EN`` rises only by
+       a load through a new pin-to-gate path
+     - serious
+     - fourth stage left out of the enable, so the last load samples the quiet window and
+       every ``A_BIST_MEN`` is 0 while ``A_BIST_EN`` is low, asserted in each wrapper; pin path
+       estimated
+     - ``test=bist``, ``make revision-compare``, sign-off ``slack``
+   * - BG-02
+     - reset term of the enable without a function, ``rst_n`` into a gate enable
+     - serious
+     - term kept, since the port term would open the gate in reset; its function, source
+       and timing in both modes stated
+     - ``make clock-gate-bench``
+   * - BG-03
+     - session restarted at edge 3 after ``rst_n`` with no controller rule
+     - serious
+     - edge 3 is the ``B0`` of a new session, with the rules of a rising ``bist_en``
+     - ``make revision-compare``, whose cut sessions now also keep ``bist_en`` high through
+       ``rst_n``
+   * - BG-04
+     - interface wording read two ways (reset count, back-to-back sessions, edge names,
+       ``bist_sel`` broadcast)
+     - minor
+     - wording fixed, one edge name in both notes
+     - none needed
+   * - BG-05
+     - plan statements left behind (gated bank rule, port timing, RTL freeze)
+     - minor
+     - exception, gate enables from ports and the change after release 1.4 recorded
+     - none needed
+   * - BG-06
+     - the macro property that the change rests on is not listed
+     - minor
+     - added to SRAM dependencies with the kit's description, every user of the bank
+       qualified by ``A_BIST_EN``
+     - wrapper assertion in every bench run
+   * - BG-07
+     - bank unknown in a four-state simulation until its first session
+     - minor
+     - none needed: the reset takes effect when the synchronizer output first falls,
+       now stated
+     - ``make sim`` with the wrapper assertion
 
 Status
 ------
@@ -365,3 +410,71 @@ The report FIFO's pop decodes ``m_axis_tready`` in the same cycle, so its enable
 a port. The budget is the period less the 3.3 ns input delay of the interface, about 3 ns
 to the latch, which sign-off times at every corner. The sample input's register takes
 ``s_axis_tvalid`` the same way, within that port's 2.9 ns.
+
+BG-01 Memory enables between sessions
+-------------------------------------
+
+With the enable open for all four ``bist_en`` stages, the last load sampled the port at
+``B0 + 3`` of the fall, where the controller may already raise a memory enable. The bank
+then held it until the next session's ``B0``, and only the load at that edge, through the
+path from the ``bist_en`` pin to the gate's latch, cleared it before ``A_BIST_EN`` rose.
+The kit asks for ``A_BIST_MEN`` low in the cycle before and after each change. The enable
+now leaves the fourth stage out, so the last load is at ``B0 + 2`` inside the quiet window
+and every ``A_BIST_MEN`` is 0 whenever ``A_BIST_EN`` is low. Each wrapper asserts this.
+The port term stays, so that the bank equals ungated registers from the rise's ``B0``,
+and a late latch there leaves only held zeros. The plan gives the pin's place, the
+distance to the BIST region and the budget from the mean ``clk`` arrival.
+
+BG-02 Reset term of the enable
+------------------------------
+
+The term has a function. Without it, ``bist_en`` high in reset opens the gate, and the
+gate passes edges while ``rst_n`` is low, against the rule that every enable is low from
+the moment ``rst_n`` falls. ``make clock-gate-bench`` holds the clock, drops ``rst_n`` and
+checks every gate's enable and gated clock, and its sessions run into its resets. The term
+is the ``clk`` synchronizer's output, a register in functional mode. In shift mode it is
+``rst_n`` through the bypass, under the reset bound of the constraints, while ``scan_en``
+holds the gate open.
+
+BG-03 Session through a reset
+-----------------------------
+
+A controller that keeps ``bist_en`` high through an ``rst_n`` pulse sees the stages
+restart at edge 3, so ``A_BIST_EN`` rises after edge 4 and an access at edge 4 would fall
+in the cycle of the change. The interface specification now makes edge 3 the ``B0`` of a
+new session, with every ``bist_men`` bit low at edges 1 to 5, lists the case under
+Requests that meet and adds it to the controller's rules. ``make revision-compare`` keeps
+``bist_en`` high through some of the resets that cut its sessions and repeats the
+session from edge 6.
+
+BG-04 Interface wording
+-----------------------
+
+The loads are counted from edge 3 after the release of ``rst_n``, the falling table says
+that the bank holds unless ``bist_en`` is sampled high again, the plan numbers edges with
+the interface's ``B0``, and ``bist_sel`` is named as the read-back select only.
+
+BG-05 Plan statements
+---------------------
+
+The gated bank rule names the exception, Port timing names the inputs that reach a clock
+gate enable, the enable no longer uses ``clear_enable`` (so it is defined once), and
+section RTL freeze records the change.
+
+BG-06 Macro test pins while ``A_BIST_EN`` is low
+-------------------------------------------------
+
+The change rests on the macro ignoring its test pins while ``A_BIST_EN`` is low, which
+the kit's description of the macros states (section Operation Tables) and its model
+does. SRAM dependencies now lists it, and the plan lists every user of the bank with its
+``A_BIST_EN`` qualifier: ``read_pending`` and the wrapper's assertion on test accesses.
+
+BG-07 Four-state simulation
+---------------------------
+
+A register behind a closed gate takes its reset only on a falling edge of its reset
+input. In a four-state simulation the synchronizer's output starts unknown and falls to 0
+by the first ``clk`` edge of the reset, which resets the bank although its gate is
+closed. ``make sim`` runs every bench run in the four-state simulator with the wrapper's
+new assertion, which fails on an unknown memory enable.
+

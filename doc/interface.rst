@@ -339,9 +339,10 @@ Memory test port
 ``bist_en`` passes four register stages on ``clk``. While any stage is high the datapath is
 held in restart, with ``s_axis_tready``, the functional SRAM enables and the sweep off. The
 second stage drives every SRAM's ``A_BIST_EN``. The other test inputs (``bist_men``,
-``bist_wen``, ``bist_ren``, ``bist_addr``, ``bist_din``, ``bist_bm`` and ``bist_sel``) are
-registered once in the BIST unit and broadcast to every SRAM, each SRAM taking its own
-``bist_men`` bit. The test clock of every SRAM is ``clk``.
+``bist_wen``, ``bist_ren``, ``bist_addr``, ``bist_din`` and ``bist_bm``) are registered once
+in the BIST unit and broadcast to every SRAM, each SRAM taking its own ``bist_men`` bit.
+``bist_sel`` is registered there too and selects the SRAM shown on ``bist_dout``. The test
+clock of every SRAM is ``clk``.
 
 The registers of the test inputs load only around a session, since the SRAMs use them
 only while ``A_BIST_EN`` is high. The read-back path keeps sampling in every cycle, so
@@ -363,9 +364,10 @@ session.
      - follows the select and that register
    * - SRAM test inputs (``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr``,
        ``bist_din``, ``bist_bm``)
-     - at every edge that samples ``bist_en`` high and at the four edges after it,
-       counting only edges after the last ``rst_n``
-     - hold the last values loaded, or 0 after ``rst_n``
+     - at every edge that samples ``bist_en`` high and at the three edges after it,
+       counting from ``clk`` edge 3 after the release of ``rst_n`` (numbered as in First
+       access after a reset)
+     - hold the last values loaded, with every ``bist_men`` bit 0, or 0 after ``rst_n``
 
 .. list-table:: Access latency (inputs sampled at edge ``e``)
    :header-rows: 1
@@ -417,9 +419,11 @@ Below, ``B0`` is the first ``clk`` edge that samples the new value of ``bist_en`
      - every ``bist_men`` bit must be sampled low
    * - ``B0 + 1``
      - ``A_BIST_EN`` falls. The SRAMs take their last test inputs, those sampled at ``B0``.
+   * - ``B0 + 2``
+     - last edge at which the SRAM test input registers load. They hold from ``B0 + 3``
+       unless ``bist_en`` is sampled high again.
    * - ``B0 + 3``
-     - restart ends and the sweep starts, its first write clocked at ``B0 + 4``. Last edge
-       at which the SRAM test input registers load. They hold from ``B0 + 4``.
+     - restart ends and the sweep starts, its first write clocked at ``B0 + 4``
    * - ``B0 + 259``
      - sweep done, datapath running
    * - ``B0 + 259`` to ``B0 + 262``
@@ -487,9 +491,9 @@ edge 1:
 * Samples: ``s_axis_tready`` is high in the cycle after ``clk`` edge 261, so the first sample
   is accepted at edge 262, with ``bist_en`` low.
 * Test port: the select samples ``bist_sel`` from ``clk`` edge 3 on. The SRAM test input
-  registers load from the first edge that samples ``bist_en`` high, edge 3 at the earliest,
-  so a session that ``rst_n`` cut short starts again at edge 3 if ``bist_en`` is still
-  high.
+  registers load from the first edge that samples ``bist_en`` high, edge 3 at the earliest.
+  If ``bist_en`` is high through the reset, edge 3 is the ``B0`` of a new session, with
+  every ``bist_men`` bit low at edges 1 to 5 and the first access at edge 6.
 
 No port accepts a transfer while the logic behind it is in reset, clearing its SRAMs or in
 BIST:
@@ -562,6 +566,10 @@ Requests that meet
    * - ``rst_n`` asserted during a BIST session
      - the session ends and the word being accessed may be lost, which the sweep covers.
        The controller must repeat the session.
+   * - ``bist_en`` held high through an ``rst_n`` pulse
+     - edge 3 after the release is the ``B0`` of a new session with the rules of a rising
+       ``bist_en``: every ``bist_men`` bit low at edges 1 to 5 and no access before edge
+       6. The controller repeats the session from its first access.
    * - events of several counters in one cycle
      - each counter counts its own
    * - counter at 0xFFFFFFFF and an event
@@ -586,7 +594,9 @@ that ``rst_n`` withdraws ``m_axis_tvalid``.
 
 * It runs on ``clk`` and meets the 3.6 ns port budget.
 * It keeps every ``bist_men`` bit low from two edges before to two edges after each edge that
-  samples a change of ``bist_en``, and issues no access before ``B0 + 3``.
+  samples a change of ``bist_en``, and issues no access before ``B0 + 3``. If it keeps
+  ``bist_en`` high through an ``rst_n`` pulse, edge 3 after the release counts as such an
+  edge, so every ``bist_men`` bit stays low from the assertion of ``rst_n`` to edge 5.
 * It samples read data four edges after the read is sampled and keeps ``bist_sel`` steady
   from the read until then.
 * It keeps ``bist_en`` low in functional use. Each session ends with a sweep and the

@@ -588,6 +588,11 @@ The design relies on these properties of the kit's SRAMs (``RM_IHPSG13_1P_*_c2_b
   ``set_max_delay`` of 5 ns with that reason.
 * Contents are undefined after power-up and after a BIST session, which the sweep covers.
 * ``A_DLY`` is tied high, and ``A_BIST_CLK`` is on the functional clock net.
+* While ``A_BIST_EN`` is low a macro takes its functional pins and ignores every test pin,
+  and the kit asks for ``A_MEN`` and ``A_BIST_MEN`` low in the cycle before and after each
+  ``A_BIST_EN`` change (the kit's description of ``RM_IHPSG13_1P_256x48_c2_bm_bist``,
+  section Operation Tables, and its simulation model). The memory-test registers hold
+  between sessions on the strength of the first, and keep ``A_BIST_MEN`` at 0 there.
 
 Area and outline
 ----------------
@@ -694,6 +699,12 @@ only: a smaller netlist leaves more room in the same outline, while a larger one
 still call for a review of the outline. At 46.03% (run gating-01) the drive-2 copy no
 longer reaches the bound, so the bad input now gives every cell of drive 1 its drive-4
 twin, or its drive-2 twin where there is no drive 4, and the check rejects it at 48.57%.
+
+After release 1.4 the 146 memory-test registers that feed the SRAMs' test pins were put
+behind a gate as well (section Clocking, Memory-test registers), because they sampled
+static ports in every cycle. Unlike the other banks they hold between sessions instead of
+following their ports. No port shows the difference, and ``make revision-compare`` holds
+every port to release 1.4's RTL in every cycle.
 
 Floorplan
 ---------
@@ -1009,7 +1020,8 @@ its value, and its hold multiplexer switches with it. Such banks run on a gated 
 * A bank is the set of registers of one unit that load under one condition. Its enable is
   exactly the condition under which any of its registers may change, so the gated bank
   takes the same value as the ungated one at every edge, and its always block loses the
-  branch that held the value.
+  branch that held the value. The memory-test registers are the one exception (see
+  Memory-test registers below).
 * The enable is the bank's original load condition, a register output or a decode of
   registers of the cycle before the edge (stage bits, item valids, pointers). It is low
   from the moment ``rst_n`` falls, because those registers reset asynchronously to 0.
@@ -1096,7 +1108,7 @@ These banks stay on the free-running clock:
      - ``read_pending``, the functional or BIST read of the cycle before
    * - memory test
      - SRAM test inputs: memory, write and read enables, address, data and mask
-     - ``bist_en`` out of reset, or ``clear_enable`` (see below)
+     - ``bist_en`` or a ``bist_en`` stage, out of reset (see below)
 
 The RTL keeps these banks of the table on ``clk``:
 
@@ -1117,39 +1129,54 @@ decode ``s_axis_tvalid`` and ``m_axis_tready``, each within its port's budget.
 **Memory-test registers.** The BIST unit registers the test inputs once and broadcasts
 them to the test pins of every SRAM. Of its 149 input registers, the 146 that feed those
 pins (``memory_enable``, ``write_enable``, ``read_enable``, ``address``, ``data`` and
-``mask``) matter only in a session: a macro takes its test pins only while ``A_BIST_EN`` is
-high, and a wrapper's ``read_pending`` takes ``bist_men`` and ``bist_ren`` only then. They
-sample static ports in every other cycle, so this bank is the one exception to the rule
-that a gated bank equals the ungated one at every edge. Its gate is open for a session
-and the bank holds outside it.
+``mask``) matter only in a session, because a macro ignores its test pins while
+``A_BIST_EN`` is low (section SRAM dependencies), and every other user in the design is
+qualified by ``A_BIST_EN``: the wrapper's ``read_pending`` takes ``bist_men`` and ``bist_ren``
+only then, and its assertion on test accesses checks ``bist_men`` only in the cycle after
+an ``A_BIST_EN`` change. Outside a session they would sample static ports in every cycle,
+so this bank holds instead and its gate is open only around a session. Edges are
+numbered as in the interface specification (section Memory test port), ``B0`` being the
+first edge that samples a new value of ``bist_en``.
 
-* The enable is ``(bist_en & clk_reset_n) | clear_enable``, one AND-OR cell ahead of the
-  gate. ``clear_enable`` is high exactly while any of the four ``bist_en`` stages is high,
-  because both reset to 0 and both take ``bist_en | q1 | q2 | q3`` at every edge. The bank
-  therefore loads at every edge that samples ``bist_en`` high and at the four edges after
-  it, counting only edges after the last reset.
-* ``clk_reset_n`` is the output of the ``clk`` reset synchronizer, and ``rst_n`` itself in
-  ``test_mode``. It holds the port term low from the moment ``rst_n`` falls, so that this
-  gate, like every other, passes no edge while the domain is in reset.
-* With ``B0`` the first edge that samples ``bist_en`` high and ``F0`` the first edge that
-  samples it low again, the bank loads at every edge from ``B0`` to ``F0 + 3`` and so holds
-  what ungated registers would hold from ``B0`` until ``F0 + 4``. The SRAMs first use it at
-  ``B0 + 2``, with the values of ``B0 + 1``. They take their last test access at ``F0 + 1``
-  with the values of ``F0``, when ``read_pending`` also loads, and each wrapper's
-  assertion checks ``bist_men`` in the cycle after ``A_BIST_EN`` falls, with the values of
-  ``F0 + 1``.
-* Outside that span the bank holds its reset value of 0, or the values sampled at
-  ``F0 + 3``, in which the controller may already have ``bist_men`` bits high. Neither
-  reaches a port, because ``A_BIST_EN`` is low and ``read_pending`` follows the functional
-  read, and the next session reloads the bank from its ``B0``.
+* The enable is ``(bist_en | q1 | q2 | q3) & clk_reset_n``, which is the control unit's
+  ``bist_hold_next`` ANDed with the ``clk`` reset. The bank loads at every edge that
+  samples ``bist_en`` high and at the three edges after it, so from the ``B0`` of a rise to
+  ``B0 + 2`` of the following fall.
+* It therefore holds what ungated registers would hold from the rise's ``B0`` until
+  ``B0 + 3`` of the fall. The SRAMs first use it at ``B0 + 2`` of the rise, with the values
+  of ``B0 + 1``. At the fall they take their last test access at ``B0 + 1`` with the values
+  of ``B0``, when ``read_pending`` also loads, and each wrapper's assertion checks
+  ``bist_men`` at ``B0 + 2`` with the values of ``B0 + 1``.
+* The last load samples the port at ``B0 + 2`` of the fall, where the controller keeps
+  every ``bist_men`` bit low, and the reset value is 0. So every ``A_BIST_MEN`` is 0
+  whenever ``A_BIST_EN`` is low, as the kit asks around each ``A_BIST_EN`` change, and each
+  wrapper asserts it. Address, data, mask and the read and write enables hold whatever
+  the last load sampled, which the macros ignore.
+* ``clk_reset_n`` is the output of the ``clk`` reset synchronizer, a register in functional
+  mode and ``rst_n`` itself in ``test_mode``. The port term would otherwise open the gate
+  whenever ``bist_en`` is high in reset. The registers behind it are held in reset then and
+  would not change, but the rule that every enable is low from the moment ``rst_n`` falls
+  holds for this gate too, and the clock gate testbench checks it on each gate.
+* The bank resets to 0, so it starts right in a two-state simulation. In a four-state
+  one its reset takes effect when the synchronizer's output first falls from unknown to
+  0, by the first ``clk`` edge of the testbench's reset, though the gate is closed.
 * The select and ``bist_dout`` stay on ``clk``, so every port behaves as before.
 
-The gate's enable starts at the ``bist_en`` pin, like the port enables above. With the
-3.6 ns input delay of the memory-test port, the 0.22 ns setup uncertainty and the gate's
-clock pin about 0.5 ns ahead of the registers, the path from the pin to the latch has
-about 2.7 ns at slow. The other two inputs come from registers. The 146 registers keep
-their port budget, since their gated branch arrives with the mean of ``clk``.
-
+The enable takes the ``bist_en`` pin through one AND-OR cell, like the port enables
+above, so that the bank also equals the ungated registers in the cycle after the rise's
+``B0``. Nothing uses that load, so a late latch there would only leave the bank at its
+held values, with every memory enable 0. The budget is counted, as for every port, from
+the mean ``clk`` arrival at the registers. With the 3.6 ns input delay, the 0.22 ns setup
+uncertainty and the gate's clock pin about 0.5 ns ahead of the registers, the path from
+the pin to the latch has about 2.7 ns at slow. The pin is on the south edge at
+x = 913 um, and the BIST region's nearest corner is about 850 um away (Manhattan), which
+takes a few repeaters. In release 1.4 the paths from the same pin into registers were the
+worst port paths at fast (+2.620 ns) and above the worst port slack at slow (+1.116 ns,
+``m_axis_tready``), run handoff-04. The other inputs come from registers: the stages with the
+5.9 ns of any register-driven enable, and ``clk_reset_n``, whose path in shift mode starts
+at ``rst_n`` under the reset bound of the constraints while ``scan_en`` holds the gate
+open. The 146 registers keep their port budget, since their gated branch arrives with the
+mean of ``clk``.
 **Gates in the tree.** A gate is placed by the placer among the registers that it drives,
 and the tree builder hangs it on the ``clk`` tree like a register and builds a subtree of
 eight-register leaves below it. The register clock pins behind a gate must arrive with the
@@ -1386,5 +1413,7 @@ Port timing
      -
      - shift mode only
 
-Outputs come from registers and inputs go straight into registers. The setup uncertainty
-is 0.22 ns and the hold uncertainty 50 ps, with 5% on-chip variation.
+Outputs come from registers and inputs go into registers. ``s_axis_tvalid``,
+``m_axis_tready`` and ``bist_en`` also reach clock gate enables through one or two cells,
+with the budgets given in section Clocking. The setup uncertainty is 0.22 ns and the hold
+uncertainty 50 ps, with 5% on-chip variation.
