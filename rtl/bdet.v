@@ -155,6 +155,8 @@ wire [63:0] cfar_bist_read_data;
 bdet_bist u_bist (
     .clk                          (clk),
     .rst_n                        (clk_reset_n),
+    .scan_en                      (scan_en),
+    .bist_hold_next               (bist_hold_next),
     .bist_men                     (bist_men),
     .bist_wen                     (bist_wen),
     .bist_ren                     (bist_ren),

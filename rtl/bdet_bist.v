@@ -2,6 +2,8 @@
 module bdet_bist (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        bist_hold_next,   // bist_en or a BIST stage high
 
     input  wire [7:0]  bist_men,
     input  wire        bist_wen,
@@ -29,10 +31,31 @@ module bdet_bist (
     input  wire [63:0] cfar_read_data
 );
 
-// INPUT REGISTERS
+// SELECT REGISTER
 reg [2:0] select;
 
 always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        select <= 3'd0;
+    end else begin
+        select <= bist_sel;
+    end
+end
+
+// SRAM TEST INPUTS
+// Loaded from the edge that samples bist_en high to three edges after the last one, the
+// last of them inside the controller's quiet window, so every memory enable is 0 between
+// sessions. rst_n closes the gate at once, because bist_en comes from a port.
+wire test_input_clk;
+
+bdet_clock_gate u_test_input_gate (
+    .clk(clk),
+    .enable(bist_hold_next & rst_n),
+    .test_enable(scan_en),
+    .gated_clk(test_input_clk)
+);
+
+always @(posedge test_input_clk or negedge rst_n) begin
     if (!rst_n) begin
         memory_enable <= 8'd0;
         write_enable  <= 1'b0;
@@ -40,7 +63,6 @@ always @(posedge clk or negedge rst_n) begin
         address       <= 8'd0;
         data          <= 64'd0;
         mask          <= 64'd0;
-        select        <= 3'd0;
     end else begin
         memory_enable <= bist_men;
         write_enable  <= bist_wen;
@@ -48,7 +70,6 @@ always @(posedge clk or negedge rst_n) begin
         address       <= bist_addr;
         data          <= bist_din;
         mask          <= bist_bm;
-        select        <= bist_sel;
     end
 end
 

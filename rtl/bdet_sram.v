@@ -115,7 +115,8 @@ generate
 endgenerate
 
 // ACCESS RULES
-// One request a cycle, and no functional access in the cycle before, of and after an A_BIST_EN change.
+// One request a cycle, no functional access in the cycle before, of and after an A_BIST_EN
+// change, and the test memory enable low whenever A_BIST_EN is.
 reg bist_mode_last;
 reg functional_last;
 
@@ -139,6 +140,8 @@ always @(posedge clk) begin
             else $error("bdet_sram: functional access in test mode");
         assert (!(bist_mode != bist_mode_last && bist_men))
             else $error("bdet_sram: test access next to an A_BIST_EN change");
+        assert (bist_mode || !bist_men)
+            else $error("bdet_sram: test memory enable high outside a session");
     end
 end
 
