@@ -583,13 +583,16 @@ end
 // Sessions at random times, each with writes and reads on every SRAM. bist_men is low from
 // two edges before to two edges after each change of bist_en, and no access is sampled
 // before B0 + 3. A read keeps bist_sel until its data is on bist_dout. Some sessions are cut
-// by rst_n, and bist_en then drops while the port is in reset. Between sessions bist_sel
-// and the other test inputs move at random, so bist_dout shows the functional reads too.
+// by rst_n, and bist_en then drops while the port is in reset, or stays high, so that edge 3
+// after the release starts a new session that repeats the accesses from edge 6. Between
+// sessions bist_sel and the other test inputs move at random, so bist_dout shows the
+// functional reads too.
 int bist_sessions = 0;
 int bist_sessions_cut = 0;
+int bist_sessions_held = 0;
 longint unsigned cut_state;
 
-task automatic bist_step(input int cycles, inout bit cut);
+task automatic bist_step(input int cycles, inout bit cut, input bit hold = 1'b0);
     repeat (cycles) begin
         if (!cut) begin
             @(negedge clk);
@@ -598,11 +601,22 @@ task automatic bist_step(input int cycles, inout bit cut);
     end
     if (cut) begin
         bist_men = '0;
-        bist_en = 1'b0;
+        bist_en = hold;
     end
 endtask
 
-task automatic bist_access(ref longint unsigned state, input int memory, inout bit cut);
+// Edges 1 to 5 after the release of rst_n keep every bist_men bit low.
+task automatic bist_restart();
+    int quiet = 0;
+    bist_men = '0;
+    while (quiet < 5) begin
+        @(posedge clk);
+        quiet = rst_n === 1'b1 ? quiet + 1 : 0;
+    end
+    @(negedge clk);
+endtask
+
+task automatic bist_access(ref longint unsigned state, input int memory, inout bit cut, input bit hold);
     bit read = chance(state, 2);
     bist_addr = next_random(state);
     bist_din = {next_random(state), next_random(state)};
@@ -616,11 +630,11 @@ task automatic bist_access(ref longint unsigned state, input int memory, inout b
     if (read) begin
         bist_sel = memory;
     end
-    bist_step(1, cut);
+    bist_step(1, cut, hold);
     bist_men = '0;
     bist_wen = next_random(state);
     bist_ren = next_random(state);
-    bist_step(read ? 4 : random_range(state, 0, 2), cut);
+    bist_step(read ? 4 : random_range(state, 0, 2), cut, hold);
 endtask
 
 task automatic bist_session(ref longint unsigned state);
@@ -628,6 +642,7 @@ task automatic bist_session(ref longint unsigned state);
     bit cut_planned = chance(state, 4);
     int cut_cycle = random_range(state, 1, 300);
     int cut_kind = chance(state, 2) ? 0 : 2;
+    bit hold = cut_planned && chance(state, 2);
 
     bist_sessions++;
     bist_en = 1'b1;
@@ -639,10 +654,21 @@ task automatic bist_session(ref longint unsigned state);
             end
         join_none
     end
-    bist_step(random_range(state, 3, 6), cut);
+    bist_step(random_range(state, 3, 6), cut, hold);
     for (int memory = 0; memory < 8 && !cut; memory++) begin
         for (int access = random_range(state, 2, 6); access > 0 && !cut; access--) begin
-            bist_access(state, memory, cut);
+            bist_access(state, memory, cut, hold);
+        end
+    end
+    if (cut && hold) begin
+        bist_sessions_cut++;
+        bist_sessions_held++;
+        bist_restart();
+        cut = 1'b0;
+        for (int memory = 0; memory < 8 && !cut; memory++) begin
+            for (int access = random_range(state, 2, 6); access > 0 && !cut; access--) begin
+                bist_access(state, memory, cut, 1'b0);
+            end
         end
     end
     if (!cut) begin
@@ -653,7 +679,7 @@ task automatic bist_session(ref longint unsigned state);
         bist_en = 1'b0;
         bist_step(3, cut);
     end
-    if (cut) begin
+    if (cut && !hold) begin
         bist_sessions_cut++;
     end
 endtask
@@ -704,8 +730,8 @@ initial begin : main
     // result
     $display("%0d cycles, %0d samples, %0d reports, %0d register writes, %0d reads, counters read nonzero %06b",
              cycle, samples, reports, writes_done, reads_done, counters_seen_nonzero);
-    $display("%0d BIST sessions (%0d cut by a reset), resets: %0d rst_n, %0d axil_rst_n, %0d both",
-             bist_sessions, bist_sessions_cut, resets_done[0], resets_done[1], resets_done[2]);
+    $display("%0d BIST sessions (%0d cut by a reset, %0d of them held through it), resets: %0d rst_n, %0d axil_rst_n, %0d both",
+             bist_sessions, bist_sessions_cut, bist_sessions_held, resets_done[0], resets_done[1], resets_done[2]);
     active = samples > 0 && reports > 0 && writes_done > 0 && reads_done > 0 && bist_sessions > bist_sessions_cut
              && resets_done[0] > 0 && resets_done[1] > 0 && resets_done[2] > 0;
     if (!active) begin
