@@ -137,14 +137,16 @@ span-proof-broken:
 # The RTL of the last release (release 1.4, d15451e), with its modules renamed, runs beside
 # the RTL of the checkout from the same stimulus, and every output port must agree in every cycle. The
 # broken copy of the checkout's RTL leaves the items of subband 63 out of the enable of the
-# CFAR window gate, and the compare must fail on it.
+# CFAR window gate, and the compare must fail on it. The second broken copy holds the gate of
+# the memory-test registers open, which no port shows, and the SRAM wrappers' assertion on
+# a test memory enable outside a session must stop the compare.
 REVISION_DIR := $(BUILD)/revision
 REVISION_BASE := d15451e
 REVISION_SEEDS := 1 2 3
 REVISION_CYCLES := 2000000
 REVISION_BROKEN_CYCLES := 300000
 
-.PHONY: revision-compare revision-compare-broken
+.PHONY: revision-compare revision-compare-broken revision-compare-gate-broken
 
 # The SRAM and clock gate models are shared by both designs.
 $(REVISION_DIR)/release.f: tests/cases/prefix_modules.tcl $(SIM_FILES) FORCE
@@ -188,6 +190,20 @@ revision-compare-broken: $(REVISION_DIR)/release.f
 		if [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $(REVISION_DIR)/broken/seed1.log && grep -q '^MISMATCH' $(REVISION_DIR)/broken/seed1.log; then \
 		echo "the release compare rejected the broken copy, as it should"; \
 		else echo "ERROR: the release compare passed the broken copy"; exit 1; fi
+
+revision-compare-gate-broken: $(REVISION_DIR)/release.f
+	rm -rf $(REVISION_DIR)/gate_broken
+	mkdir -p $(REVISION_DIR)/gate_broken
+	cp -r rtl $(REVISION_DIR)/gate_broken/rtl
+	sed -i "s/\.enable(bist_hold_next & rst_n),$$/.enable(1'b1),/" $(REVISION_DIR)/gate_broken/rtl/bdet_bist.v
+	@grep -q "enable(1'b1),$$" $(REVISION_DIR)/gate_broken/rtl/bdet_bist.v || { echo "ERROR: no memory-test gate enable to break in bdet_bist.v"; exit 1; }
+	$(call revision_build,$(REVISION_DIR)/gate_broken/rtl,$(REVISION_DIR)/gate_broken)
+	$(REVISION_DIR)/gate_broken/obj/Vrevision_tb +seed=1 +cycles=$(REVISION_BROKEN_CYCLES) +period_ns=$(SIM_PERIOD_NS) \
+		> $(REVISION_DIR)/gate_broken/seed1.log 2>&1; status=$$?; \
+		grep -m 2 'outside a session' $(REVISION_DIR)/gate_broken/seed1.log; \
+		if [ $$status -ne 0 ] && grep -q 'test memory enable high outside a session' $(REVISION_DIR)/gate_broken/seed1.log; then \
+		echo "the release compare rejected the open memory-test gate, as it should"; \
+		else echo "ERROR: the release compare passed the open memory-test gate"; exit 1; fi
 
 # SIGN-OFF
 # Rebuilds every result to GDS, runs the sign-off command, then our own gate-level checks

@@ -585,8 +585,9 @@ end
 // before B0 + 3. A read keeps bist_sel until its data is on bist_dout. Some sessions are cut
 // by rst_n, and bist_en then drops while the port is in reset, or stays high, so that edge 3
 // after the release starts a new session that repeats the accesses from edge 6. Between
-// sessions bist_sel and the other test inputs move at random, so bist_dout shows the
-// functional reads too.
+// sessions bist_sel and the other test inputs, bist_men included, move at random, so
+// bist_dout shows the functional reads too and each SRAM wrapper sees a test memory enable
+// that reaches it outside a session.
 int bist_sessions = 0;
 int bist_sessions_cut = 0;
 int bist_sessions_held = 0;
@@ -639,8 +640,8 @@ endtask
 
 task automatic bist_session(ref longint unsigned state);
     bit cut = 1'b0;
-    bit cut_planned = chance(state, 4);
-    int cut_cycle = random_range(state, 1, 300);
+    bit cut_planned = chance(state, 2);
+    int cut_cycle = random_range(state, 1, 120);
     int cut_kind = chance(state, 2) ? 0 : 2;
     bit hold = cut_planned && chance(state, 2);
 
@@ -700,7 +701,12 @@ initial begin : bist_source
         if (chance(state, 16)) begin
             bist_sel = next_random(state);
         end
-        if (rst_n === 1'b1 && chance(state, 150000)) begin
+        if (chance(state, 64)) begin
+            bist_men = next_random(state);
+        end
+        if (rst_n === 1'b1 && chance(state, 100000)) begin
+            bist_men = '0;
+            repeat (2) @(negedge clk);
             bist_session(state);
         end
     end
@@ -733,6 +739,7 @@ initial begin : main
     $display("%0d BIST sessions (%0d cut by a reset, %0d of them held through it), resets: %0d rst_n, %0d axil_rst_n, %0d both",
              bist_sessions, bist_sessions_cut, bist_sessions_held, resets_done[0], resets_done[1], resets_done[2]);
     active = samples > 0 && reports > 0 && writes_done > 0 && reads_done > 0 && bist_sessions > bist_sessions_cut
+             && bist_sessions_held > 0
              && resets_done[0] > 0 && resets_done[1] > 0 && resets_done[2] > 0;
     if (!active) begin
         $display("BENCH FAIL: the stimulus left a port or a reset unexercised");
