@@ -838,6 +838,8 @@ typical. Sign-off measured 58.13 mW on release 1.4 (run signoff-12), but it trea
 SRAM's enables as independent, and counting the accesses as the wrappers make them (one
 request a cycle, run power-01) puts release 1.4 at about 66.5 mW, an estimate. The CFAR
 rows SRAM is the largest item of that estimate, and the change takes about 5.2 mW from it.
+On the layout of run cfar-02 sign-off measures 50.86 mW, of which the SRAMs draw 8.45 mW
+against 14.53 mW in release 1.4.
 The column store adds 896 registers and the 56 column-sum registers go, while the 56
 accumulators stay for the rebuilt group. The net 840 scan flops at 63.5 um\ :sup:`2` are
 53,340 um\ :sup:`2`, 1.82 points of the core, and we estimated about 47.9% from release

@@ -74,3 +74,4 @@ decks-05,2026-12-25,52d929d the kit's extra DRC rules on a copy of signoff-14's 
 signoff-15,2026-12-25,make signoff and make handoff from a clean clone of d15451e,signoff,6,44213,49.7,0.846,0.000,,0.094,,,0,887360,SIGNOFF PASS with record (30 checks; lock not applicable); density only TM2.c; fill capacitance timing setup loss and power checks; scan flush; reset state with its hidden fault; span proof; boundary; trial; parasitics; every bad input; netlists DEF and GDS byte-equal to signoff-14; views equal the committed ones; 44 min
 release-07,2026-12-25,signoff run --release on the layout of signoff-14 (commit fbb752d with release 1.4's flow and views),release,6,44213,49.7,0.846,0.000,,0.094,,,0,887360,SIGNOFF PASS 31 checks; 14 min; mutant survivors 12 and 16 (caught by the clock gate bench) and 92 (control set; reachable by no bench of sign-off; caught at gate level by the reset-state bench)
 cfar-01,2026-12-25,4fda443 running column sums in a gated 16-stage store with one rebuilt group per row,place,6,42668,50.5,0.546,0.000,-0.575,-0.247,0,33,,910729,synthesized cells 34971 (9444 registers 98 gates); scan netlist utilization 48.01% against 48.5%; outline and floorplan checks pass; no clock tree or routing
+cfar-02,2026-12-25,cc06ba6 running column sums through clock tree routing and ECO (fill stopped),eco,6,,,0.922,0.000,,0.097,,,0,,sign-off power 50.86 mW at typical (release 1.4 58.13 mW) with SRAMs 8.45 mW (14.53); power slack clocks electrical pass; worst gated branch +0.080 ns; no fill DRC LVS or IR
