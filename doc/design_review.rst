@@ -149,7 +149,8 @@ named by their plusargs.
      - fourth stage left out of the enable, so the last load samples the quiet window and
        every ``A_BIST_MEN`` is 0 while ``A_BIST_EN`` is low, asserted in each wrapper; pin path
        estimated
-     - ``test=bist``, ``make revision-compare``, sign-off ``slack``
+     - ``test=bist``, ``make revision-compare`` and ``make revision-compare-gate-broken``,
+       sign-off ``slack``
    * - BG-02
      - reset term of the enable without a function, ``rst_n`` into a gate enable
      - serious
@@ -198,6 +199,16 @@ fast one, with every mask and test pin above that, and each SRAM's clock leads t
 registers' mean by its advance at both corners (DR-08, runs cts-02 and route-04). For SR-03 the CFAR issues only plain
 reads and full-word writes, and each SRAM wrapper asserts one request per cycle, so a
 write-through (a read and a write together) would stop the bench.
+
+For BG-01 to BG-07, run bist-01 passes every bench run in Verilator and in the four-state
+simulator with the wrappers' new assertion, the clock gate bench with the new gate, the
+release compare on three seeds (each holding ``bist_en`` through at least two resets) and
+its two broken copies, and sign-off's lock, design, bench, coverage and mutants checks.
+Without the reset term of the enable the clock gate bench fails on the new gate (BG-02).
+On the routed layout of run bist-01 sign-off's ``slack``, ``clocks`` and ``electrical``
+checks pass, and the path from the ``bist_en`` pin to the gate meets its setup with
++0.57 ns at slow, the block's worst in functional mode (BG-01). That layout was not
+filled and had no whole sign-off.
 
 DR-01 Combiner window
 ---------------------

@@ -704,7 +704,8 @@ After release 1.4 the 146 memory-test registers that feed the SRAMs' test pins w
 behind a gate as well (section Clocking, Memory-test registers), because they sampled
 static ports in every cycle. Unlike the other banks they hold between sessions instead of
 following their ports. No port shows the difference, and ``make revision-compare`` holds
-every port to release 1.4's RTL in every cycle.
+every port to release 1.4's RTL in every cycle. Synthesis gives 33,808 cells (33,787 in
+release 1.4), and the scan netlist fills 46.07% of the outline (run bist-01).
 
 Floorplan
 ---------
@@ -1166,17 +1167,19 @@ The enable takes the ``bist_en`` pin through one AND-OR cell, like the port enab
 above, so that the bank also equals the ungated registers in the cycle after the rise's
 ``B0``. Nothing uses that load, so a late latch there would only leave the bank at its
 held values, with every memory enable 0. The budget is counted, as for every port, from
-the mean ``clk`` arrival at the registers. With the 3.6 ns input delay, the 0.22 ns setup
-uncertainty and the gate's clock pin about 0.5 ns ahead of the registers, the path from
-the pin to the latch has about 2.7 ns at slow. The pin is on the south edge at
-x = 913 um, and the BIST region's nearest corner is about 850 um away (Manhattan), which
-takes a few repeaters. In release 1.4 the paths from the same pin into registers were the
-worst port paths at fast (+2.620 ns) and above the worst port slack at slow (+1.116 ns,
-``m_axis_tready``), run handoff-04. The other inputs come from registers: the stages with the
-5.9 ns of any register-driven enable, and ``clk_reset_n``, whose path in shift mode starts
-at ``rst_n`` under the reset bound of the constraints while ``scan_en`` holds the gate
-open. The 146 registers keep their port budget, since their gated branch arrives with the
-mean of ``clk``.
+the mean ``clk`` arrival at the registers, less the 3.6 ns input delay, the 0.22 ns setup
+uncertainty, the gate's setup time and the lead of the gate's clock pin over the
+registers. The pin is on the south edge at x = 913 um, and the BIST region's nearest
+corner is about 850 um away (Manhattan). In run bist-01 the gate's clock pin leads the
+registers' mean by 0.82 ns at slow, and the routed path from the pin (an input buffer, a
+hold delay cell, the stages' OR and the AND) takes 1.74 ns, for +0.57 ns. That is the
+block's worst setup slack in functional mode at slow, where release 1.4's was +0.846 ns
+(run signoff-14). The other inputs come from registers: the stages with the 5.9 ns of any
+register-driven enable, and ``clk_reset_n``, whose path in shift mode starts at ``rst_n``
+under the reset bound of the constraints while ``scan_en`` holds the gate open. The 146
+registers keep their port budget, since their gated branch arrives within 0.04 ns of the
+mean of ``clk`` (run bist-01).
+
 **Gates in the tree.** A gate is placed by the placer among the registers that it drives,
 and the tree builder hangs it on the ``clk`` tree like a register and builds a subtree of
 eight-register leaves below it. The register clock pins behind a gate must arrive with the

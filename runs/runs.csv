@@ -73,3 +73,4 @@ arc-02,2026-12-25,d15451e make arc-compare and arc-compare-bad on release 1.4's 
 decks-05,2026-12-25,52d929d the kit's extra DRC rules on a copy of signoff-14's filled GDS (signoff --only drc with extra_rules on two cores),drc,6,44213,49.7,,,,,,,0,887360,862 rules and no marker; Metal4 fill width spacing and fill to TRANS rules included; 4074 s
 signoff-15,2026-12-25,make signoff and make handoff from a clean clone of d15451e,signoff,6,44213,49.7,0.846,0.000,,0.094,,,0,887360,SIGNOFF PASS with record (30 checks; lock not applicable); density only TM2.c; fill capacitance timing setup loss and power checks; scan flush; reset state with its hidden fault; span proof; boundary; trial; parasitics; every bad input; netlists DEF and GDS byte-equal to signoff-14; views equal the committed ones; 44 min
 release-07,2026-12-25,signoff run --release on the layout of signoff-14 (commit fbb752d with release 1.4's flow and views),release,6,44213,49.7,0.846,0.000,,0.094,,,0,887360,SIGNOFF PASS 31 checks; 14 min; mutant survivors 12 and 16 (caught by the clock gate bench) and 92 (control set; reachable by no bench of sign-off; caught at gate level by the reset-state bench)
+bist-01,2026-12-25,b256d2c memory-test registers behind a clock gate (bist_hold_next & clk_reset_n); layout through make build/eco/bdet.odb and signoff run --only slack clocks electrical power; release 1.4 rebuilt the same way for comparison,eco,6,40618,48.2,0.565,0.000,0.302,0.089,0,25,0,843402,"power 56.131 mW against 58.133 (release 1.4 on the same flow); u_bist 1.365 to 0.510 mW; scan netlist 46.07%; 33808 synthesized cells; setup set by bist_en to the new gate (+0.565 func, +0.772 shift on A_BIST_EN); bench, four-state sim, clock gate bench, release compare 3 seeds and sign-off function pass; survivor 92 only; no fill, GDS or full sign-off"
