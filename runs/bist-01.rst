@@ -98,6 +98,21 @@ the free registers' mean at slow and 0.010 ns at fast. The worst hold on a memor
 input is +0.11 ns at fast (``bist_bm[27]``), and every SRAM test pin keeps at least
 +0.25 ns of hold at fast after the clock tree's hold repair.
 
+The rest of the CI list passes on this change: ``make tables-check``, ``make
+pin-table-check``, ``make check-floorplan-bad`` (both bad inputs rejected), ``make
+equivalence`` (``Verdict: EQUIVALENT`` on the placed netlist) and ``make early``
+(constrained, exceptions and sdc).
+
+Gate level
+----------
+
+On the routed netlist after the ECO (``GATESIM_NETLIST=build/eco/bdet.v``), ``make
+scan-shift`` flushes all eight chains with no mismatch (chains of 1,220 and 1,221 flops and
+59 on ``axil_clk``, the 146 gated registers among them, so ``scan_en`` opens the new gate),
+and ``make scan-shift-broken`` still catches its broken chain. ``make reset-state``
+passes: ``8602 storage cells held in reset at each of 2 resets, no control output unknown
+after reset``. Capture with ``scan_en`` low was not simulated.
+
 Read-back and read data registers
 ---------------------------------
 
@@ -117,6 +132,7 @@ Not run
 -------
 
 The fill, the GDS, the hand-off views and a whole sign-off were not run on this change, so
-the figures above are without fill, and ``drc``, ``lvs``, ``ir``, ``crossings``,
-``equiv``, ``gatesim``, ``rtl`` and the other layout checks are open. The own checks
-(scan shift, reset state, span proof) were not run either.
+the figures above are without fill, and sign-off's ``drc``, ``lvs``, ``ir``,
+``crossings``, ``equiv``, ``gatesim``, ``rtl`` and the other layout checks are open. Of
+the own checks, the span proof, the fill and view checks and the integration trial were
+not run.
