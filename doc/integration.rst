@@ -557,8 +557,10 @@ multiplexer behind the synchronizer (specification, section Floorplan). Its reco
 removal checks are timed like any path, in sign-off and in the timing models.
 
 After a release, the first AXI4-Lite handshake can be at the fourth ``axil_clk`` edge, the
-first sample is accepted at the 262nd ``clk`` edge, and the memory-test registers sample
-from the third ``clk`` edge on (counting the first edge that sees the reset high as 1).
+first sample is accepted at the 262nd ``clk`` edge, and the read-back select samples
+``bist_sel`` from the third ``clk`` edge on (counting the first edge that sees the reset
+high as 1). The other memory-test registers load only around a session, from the first
+edge that samples ``bist_en`` high.
 The chip's AXI4-Lite master should share ``axil_rst_n``, and the report receiver must
 accept that ``rst_n`` withdraws a report.
 
@@ -605,7 +607,10 @@ Ports).
 
 * ``bist_en`` passes four register stages. For each edge that samples a change of
   ``bist_en`` (``B0``), every ``bist_men`` bit must be sampled low from ``B0 - 2`` to
-  ``B0 + 2``, and the first access may be sampled at ``B0 + 3``.
+  ``B0 + 2``, and the first access may be sampled at ``B0 + 3``. If ``bist_en`` stays high
+  through an ``rst_n`` pulse, the third edge after the release is such an edge, so every
+  ``bist_men`` bit stays low to the fifth, and the session is repeated from its first
+  access.
 * A write sampled at edge ``e`` is written at ``e + 1``. A read sampled at ``e`` gives its
   data on ``bist_dout`` for the edge ``e + 4``. ``bist_sel`` is sampled at ``e + 2`` and
   must stay steady from the read until then.
