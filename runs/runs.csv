@@ -76,3 +76,4 @@ release-07,2026-12-25,signoff run --release on the layout of signoff-14 (commit 
 power-02,2026-12-25,8ce15a4 make sram-count and sram-power on the layouts of signoff-14 (release 1.4) and signoff-10 (release 1.3); signoff run --only power ir goals with the additions,power,6,44213,49.7,,,,,,,,887360,SRAM accesses counted: 22.892 mW against sign-off's 14.500 (+8.392); release 1.4 66.525 mW and release 1.3 85.23 mW on the corrected figure; IR 0.121% with the additions; committed additions equal the recount and the raised one is rejected
 cfar-01,2026-12-25,4fda443 running column sums in a gated 16-stage store with one rebuilt group per row,place,6,42668,50.5,0.546,0.000,-0.575,-0.247,0,33,,910729,synthesized cells 34971 (9444 registers 98 gates); scan netlist utilization 48.01% against 48.5%; outline and floorplan checks pass; no clock tree or routing
 cfar-02,2026-12-25,cc06ba6 running column sums through clock tree routing and ECO (fill stopped),eco,6,,,0.922,0.000,,0.097,,,0,,sign-off power 50.86 mW at typical (release 1.4 58.13 mW) with SRAMs 8.45 mW (14.53); power slack clocks electrical pass; worst gated branch +0.080 ns; no fill DRC LVS or IR
+bist-01,2026-12-25,b256d2c memory-test registers behind a clock gate (bist_hold_next & clk_reset_n); layout through make build/eco/bdet.odb and signoff run --only slack clocks electrical power; release 1.4 rebuilt the same way for comparison,eco,6,40618,48.2,0.565,0.000,0.302,0.089,0,25,0,843402,"power 56.131 mW against 58.133 (release 1.4 on the same flow); u_bist 1.365 to 0.510 mW; scan netlist 46.07%; 33808 synthesized cells; setup set by bist_en to the new gate (+0.565 func, +0.772 shift on A_BIST_EN); bench, four-state sim, clock gate bench, release compare 3 seeds and sign-off function pass; survivor 92 only; no fill, GDS or full sign-off"
