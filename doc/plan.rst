@@ -1202,8 +1202,8 @@ Fill layer  Signal      Clock       Clock wires Memory-test Memory-test Density
                                     below (um)              and below
 =========== =========== =========== =========== =========== =========== ========
 Metal1      2.0 to 0.42 2.0         1.5         1.2         none        37%
-Metal2      2.0 to 0.42 2.0         1.5         1.2         none        37%
-Metal3      2.0 to 0.42 1.2         1.0         1.2         none        37%
+Metal2      2.0 to 0.42 2.0         1.5         0.8         none        37%
+Metal3      2.0 to 0.42 1.2         1.0         0.8         none        37%
 Metal4      2.0 to 0.42 2.0         1.5         0.8         none        36%
 Metal5      2.0 to 0.42 2.0         1.5         1.2         0.5         37%
 TopMetal1   3.0         3.0         0.5         3.0         none        28%
@@ -1221,7 +1221,11 @@ buses broke its room into strips between its vertical wires, and with the fixed 
 the memory-test keep-offs of release 1.3 it reached only 32.5% (run signoff-12). Metal4
 fill is therefore cut in rows, keeps 0.8 um beside the memory-test wires and none above
 and below them, and has a target of 36%, since at 37% the total capacitance rose 8.04%
-(run fill-05). It comes to 36.0%, with its lowest window at 29.1%.
+(run fill-05). It comes to 36.0%, with its lowest window at 29.1%. In release 1.5 the
+CFAR's column store takes more of the rows, and with 1.2 um beside the memory-test wires
+Metal2 reached only 34.5% and Metal3 35.0% (run signoff-16), so Metal2 and Metal3 keep
+0.8 um from those wires too, which gives 35.4% and 36.0%. The memory-test wires carry
+static values in the workload, since their registers now hold outside a session.
 
 The density rules are a global minimum of 35% on Activ and on Metal1 to Metal5 (maximum
 55% and 60%), 25% on TopMetal1 (maximum 70%), 15% on GatPoly, and 25% to 75% on Metal1 to
