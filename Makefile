@@ -254,6 +254,7 @@ revision-compare-gate-broken: $(REVISION_DIR)/release.f
 # code reports any failure.
 SIGNOFF_JOBS ?= 8
 DENSITY_JOBS ?= 6
+SIGNOFF_OPTIONS ?=
 FINAL_NETLIST := $(BUILD)/eco/bdet.v
 
 .PHONY: signoff own-checks
@@ -263,7 +264,7 @@ FINAL_NETLIST := $(BUILD)/eco/bdet.v
 signoff: eco views picture
 	@status=0; mkdir -p $(DECKS_DIR); \
 	$(MAKE) --no-print-directory drc-density THREADS=$(DENSITY_JOBS) > $(DECKS_DIR)/drc_density.log 2>&1 & density=$$!; \
-	signoff run signoff/bdet.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/bdet.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) || status=1; \
 	wait $$density || status=1; \
 	tail -20 $(DECKS_DIR)/drc_density.log; \
 	for check in fill-timing fill-timing-bad fill-limits-bad fill-power fill-power-bad sram-power-check sram-power-check-bad own-checks drc-density-bad; do \
