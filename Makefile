@@ -487,6 +487,15 @@ power-causes:
 		> $(POWER_UNITS_DIR)/causes.txt || status=1; \
 	cat $(POWER_UNITS_DIR)/causes.txt; exit $$status
 
+# RESET REACH
+# How far each reset reaches on the final layout at slow, up to the synchronizers and from
+# their outputs to the farthest flop (build/eco/reset_reach.rpt).
+.PHONY: reset-reach
+reset-reach:
+	@[ -f $(ECO_DIR)/bdet.odb ] || { echo "ERROR: no final layout $(ECO_DIR)/bdet.odb"; exit 1; }
+	$(BACKEND_PNR) -log $(ECO_DIR)/reset_reach.log flow/reset_reach.tcl > /dev/null || { tail -20 $(ECO_DIR)/reset_reach.log; exit 1; }
+	@cat $(ECO_DIR)/reset_reach.rpt
+
 # SRAM POWER FROM COUNTED ACCESSES
 # The typical Liberty's energies on each SRAM's counted accesses and pin transitions, beside
 # sign-off's figure for it (SIGNOFF_DIR, a sign-off run of the same layout). The additions
