@@ -72,6 +72,17 @@ repair_design
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $eco_hold_margin
 
+# FUNCTIONAL SETUP MARGIN
+# The fill, drawn after this stage, slows most the worst functional paths where weak
+# drivers load long nets, as on the port paths from s_axis_tvalid into the counters (207 ps
+# in run signoff-16, against the limit of 150 ps). They are repaired in functional mode up
+# to a wider margin, because the flow's own mode also times the shift paths at the
+# functional period and would spend the repair on them.
+set ::SIGNOFF_MODE func
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+repair_timing -setup -setup_margin $eco_func_setup_margin
+
 # Only new and resized cells may move. The others are locked around legalization and
 # released after it, so that their wires stay valid.
 set changed {}
