@@ -1201,16 +1201,16 @@ Fill layer  Signal      Clock       Clock wires Memory-test Memory-test Density
             wires (um)  wires (um)  above and   wires (um)  wires above target
                                     below (um)              and below
 =========== =========== =========== =========== =========== =========== ========
-Metal1      2.0 to 0.42 2.0         1.5         1.2         none        37%
+Metal1      2.0 to 0.42 2.0         1.5         1.2         none        36%
 Metal2      2.0 to 0.42 2.0         1.5         0.8         none        37%
 Metal3      2.0 to 0.42 1.2         1.0         0.8         none        37%
 Metal4      2.0 to 0.42 2.0         1.5         0.8         none        36%
-Metal5      2.0 to 0.42 2.0         1.5         1.2         0.5         37%
+Metal5      2.0 to 0.42 2.0         1.5         1.2         0.5         36%
 TopMetal1   3.0         3.0         0.5         3.0         none        28%
 =========== =========== =========== =========== =========== =========== ========
 
 The targets stand 2 points over the kit's global minimum of 35% (25% on TopMetal1, and
-Metal4's 1 point, as below) and 12 points over its window minimum of 25%, which fill that
+1 point on Metal1, Metal4 and Metal5, as below) and 12 points over its window minimum of 25%, which fill that
 meets every tile's target keeps by itself. Metal3 sets the margin: with the gaps above, all the fill that its room takes
 brings it to 38.3%, so the margin cannot be wider there, and its clock gaps are the
 narrowest. Keeping Metal3 fill off the footprint of the memory-test wires on Metal2 and
@@ -1225,7 +1225,9 @@ and below them, and has a target of 36%, since at 37% the total capacitance rose
 CFAR's column store takes more of the rows, and with 1.2 um beside the memory-test wires
 Metal2 reached only 34.5% and Metal3 35.0% (run signoff-16), so Metal2 and Metal3 keep
 0.8 um from those wires too, which gives 35.4% and 36.0%. The memory-test wires carry
-static values in the workload, since their registers now hold outside a session.
+static values in the workload, since their registers now hold outside a session. The
+fill then raised the total capacitance 8.09% (run signoff-16), so Metal1 and Metal5, the
+two layers whose fill met its target of 37% with room to spare, aim at 36%.
 
 The density rules are a global minimum of 35% on Activ and on Metal1 to Metal5 (maximum
 55% and 60%), 25% on TopMetal1 (maximum 70%), 15% on GatPoly, and 25% to 75% on Metal1 to
