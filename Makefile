@@ -319,13 +319,23 @@ own-checks:
 FILL_JOBS ?= 7
 CORE_BOX = $(shell echo 'source flow/settings.tcl; puts "$$core_llx $$core_lly [expr {$$core_llx + $$core_width}] [expr {$$core_lly + $$core_height}]"' | tclsh)
 
-$(ECO_DIR)/fill.sha: $(ECO_DIR)/bdet_unfilled.gds FORCE
-	$(call content_stamp,$(ECO_DIR)/bdet_unfilled.gds $(ECO_DIR)/bdet.def flow/fill.py flow/net_classes.py,CORE=$(CORE_BOX))
+# The nets of the functional paths under the slack of fill_critical_slack keep the clock
+# nets' gaps, so that the fill costs those paths little setup.
+$(ECO_DIR)/critical.sha: $(ECO_DIR)/timing.rpt FORCE
+	$(call content_stamp,$(ECO_DIR)/bdet.odb $(ECO_DIR)/extract.sha flow/critical_nets.tcl $(BACKEND_COMMON))
+
+$(ECO_DIR)/critical_nets.txt: $(ECO_DIR)/critical.sha
+	$(BACKEND_PNR) -log $(ECO_DIR)/critical_nets.log flow/critical_nets.tcl > /dev/null \
+		|| { tail -20 $(ECO_DIR)/critical_nets.log; exit 1; }
+	@grep '^critical nets' $(ECO_DIR)/critical_nets.log
+
+$(ECO_DIR)/fill.sha: $(ECO_DIR)/bdet_unfilled.gds $(ECO_DIR)/critical_nets.txt FORCE
+	$(call content_stamp,$(ECO_DIR)/bdet_unfilled.gds $(ECO_DIR)/bdet.def $(ECO_DIR)/critical_nets.txt flow/fill.py flow/net_classes.py,CORE=$(CORE_BOX))
 
 $(ECO_DIR)/bdet.gds: $(ECO_DIR)/fill.sha
 	@rm -f $@
 	$(PYTHON_EXE) flow/fill.py --gds $(ECO_DIR)/bdet_unfilled.gds --def $(ECO_DIR)/bdet.def --output $@ --shapes $(ECO_DIR)/fill_shapes.txt \
-		--report $(ECO_DIR)/fill.rpt --core $(CORE_BOX) --jobs $(FILL_JOBS) > $(ECO_DIR)/fill.log 2>&1 \
+		--report $(ECO_DIR)/fill.rpt --core $(CORE_BOX) --jobs $(FILL_JOBS) --critical $(ECO_DIR)/critical_nets.txt > $(ECO_DIR)/fill.log 2>&1 \
 		|| { tail -20 $(ECO_DIR)/fill.log; rm -f $@; exit 1; }
 	@cat $(ECO_DIR)/fill.rpt
 

@@ -231,10 +231,16 @@ def boxes_region(boxes, dbu):
     return result.merged()
 
 
-def block_nets(def_file, dbu):
-    """Clock, memory-test and supply wires of the routed layout, by layer."""
+def block_nets(def_file, dbu, critical=()):
+    """Clock, memory-test and supply wires of the routed layout, by layer. The nets of the
+    worst setup paths (critical) keep the clock nets' gaps."""
     design = net_classes.Design(def_file)
     classes = net_classes.classify(design)
+    missing = [name for name in critical if name not in classes]
+    if missing:
+        raise SystemExit(f"fill: {len(missing)} critical nets not in {def_file}, first {missing[0]}")
+    for name in critical:
+        classes[name] = net_classes.CLOCK
     wires = {}
     for kind in (net_classes.CLOCK, net_classes.MEMORY_TEST):
         members = sorted(name for name, value in classes.items() if value == kind)
@@ -359,7 +365,7 @@ def choose(name, tiers, drawing, signals, die, dbu):
 
 def fill_layer(job):
     """Returns the fill of one layer and its measurement; runs in a process of its own."""
-    name, gds, def_file, core, started = job
+    name, gds, def_file, core, critical, started = job
     rule = LAYERS[name]
     layout = kdb.Layout()
     layout.read(gds)
@@ -384,7 +390,7 @@ def fill_layer(job):
     if name == "GatPoly":
         extra = cut_fill("Activ", layout, top, cells, srams)[1].sized(um(ACTIV_FILL_SPACE, dbu))
     if name in METALS:
-        wires = block_nets(def_file, dbu)
+        wires = block_nets(def_file, dbu, critical)
         signals = {}
         for layer in METALS[max(METALS.index(name) - 1, 0):METALS.index(name) + 2]:
             signals[layer] = region(layout, top, LAYERS[layer]["drawing"]) - wires["supply"].get(layer, kdb.Region())
@@ -499,13 +505,18 @@ def main():
     parser.add_argument("--core", required=True, type=float, nargs=4, help="core box (um)")
     parser.add_argument("--layers", default=",".join(LAYERS))
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--critical", help="nets of the worst setup paths, one a line, kept at the clock gaps")
     arguments = parser.parse_args()
+    critical = []
+    if arguments.critical:
+        with open(arguments.critical) as handle:
+            critical = [line.strip() for line in handle if line.strip()]
 
     started = time.time()
     names = arguments.layers.split(",")
     # GatPoly fill keeps clear of Activ fill, which its process cuts again.
     with multiprocessing.get_context("spawn").Pool(arguments.jobs) as pool:
-        results = dict(zip(names, pool.map(fill_layer, [(name, arguments.gds, arguments.def_file, arguments.core, started)
+        results = dict(zip(names, pool.map(fill_layer, [(name, arguments.gds, arguments.def_file, arguments.core, critical, started)
                                                  for name in names])))
 
     layout = kdb.Layout()

@@ -133,6 +133,7 @@ set place_density 0.55
 set hold_margin 0.1
 set eco_hold_margin 0.03                    ;# the tree and routing stages already padded to 0.1 ns
 set eco_func_setup_margin 1.0              ;# ns, above the worst functional slack before the fill
+set fill_critical_slack 1.0                ;# ns, functional paths whose nets the fill treats as clock nets
 set threads 4
 set synchronizer_first_stage {*_sync.stages?0?*}
 set reset_flop_pattern {u_reset_sync.stages*1*}  ;# drives the test-mode multiplexer at the root of the reset tree
