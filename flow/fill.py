@@ -58,7 +58,7 @@ CLOCK_GAP = {"Metal1": 2.0, "Metal2": 2.0, "Metal3": 1.2, "Metal4": 2.0, "Metal5
 CLOCK_STACK = {"Metal1": 1.5, "Metal2": 1.5, "Metal3": 1.0, "Metal4": 1.5, "Metal5": 1.5, "TopMetal1": 1.5}
 # Metal4's room is broken up by the gated clock trees and the memory-test buses, so it keeps
 # less beside memory-test wires and nothing above and below them.
-TEST_GAP = {"Metal1": 1.2, "Metal2": 0.8, "Metal3": 0.8, "Metal4": 0.8, "Metal5": 1.2, "TopMetal1": 1.2}
+TEST_GAP = {"Metal1": 1.2, "Metal2": 0.8, "Metal3": 0.8, "Metal4": 0.8, "Metal5": 0.8, "TopMetal1": 1.2}
 TEST_STACK = {"Metal4": 0.0, "Metal5": 0.5, "TopMetal1": 0.0}     # off memory-test wires above and below
 CLOCK_BELOW = {"Metal4": 1.5, "Metal5": 1.5, "TopMetal1": 0.5}   # off clock wires on every layer below
 TARGET = {"Metal1": 0.36, "Metal2": 0.37, "Metal3": 0.37, "Metal4": 0.36, "Metal5": 0.36, "TopMetal1": 0.28}
@@ -77,6 +77,7 @@ DENSITY = {
 }
 WINDOW = 800.0
 WINDOW_STEP = 400.0
+WINDOW_FLOOR = 0.26                                # one point over the window minimum
 
 
 def region(layout, top, layers):
@@ -342,6 +343,15 @@ def choose(name, tiers, drawing, signals, die, dbu):
             low, high = (middle, high) if reached(middle) < TARGET[name] * die.area() else (low, middle)
         level = high
         need = {tile: level * area[tile] - drawn[tile] for tile in need}
+
+    # A window that the level leaves under WINDOW_FLOOR takes all the room of its tiles.
+    centers = {tile.properties()[1]: tile.bbox().center() for tile in tiles.each()}
+    for window in windows(die, dbu):
+        inside = [tile for tile, center in centers.items() if window.contains(center)]
+        projected = sum(drawn[tile] + min(max(need[tile], 0), most.get(tile, 0)) for tile in inside)
+        if inside and projected < WINDOW_FLOOR * window.area():
+            for tile in inside:
+                need[tile] = max(need[tile], most.get(tile, 0))
 
     chosen = kdb.Region()
     gaps = {}
