@@ -1205,7 +1205,7 @@ Metal1      2.0 to 0.42 2.0         1.5         1.2         none        36%
 Metal2      2.0 to 0.42 2.0         1.5         0.8         none        37%
 Metal3      2.0 to 0.42 1.2         1.0         0.8         none        37%
 Metal4      2.0 to 0.42 2.0         1.5         0.8         none        36%
-Metal5      2.0 to 0.42 2.0         1.5         1.2         0.5         36%
+Metal5      2.0 to 0.42 2.0         1.5         0.8         0.5         36%
 TopMetal1   3.0         3.0         0.5         3.0         none        28%
 =========== =========== =========== =========== =========== =========== ========
 
@@ -1227,7 +1227,11 @@ Metal2 reached only 34.5% and Metal3 35.0% (run signoff-16), so Metal2 and Metal
 0.8 um from those wires too, which gives 35.4% and 36.0%. The memory-test wires carry
 static values in the workload, since their registers now hold outside a session. The
 fill then raised the total capacitance 8.09% (run signoff-16), so Metal1 and Metal5, the
-two layers whose fill met its target of 37% with room to spare, aim at 36%.
+two layers whose fill met its target of 37% with room to spare, aim at 36%. At 36% the
+Metal5 window at (400, 0) um came to 24.9%, because its room is short, so Metal5 keeps
+0.8 um from the memory-test wires too, and a window that the fill's level would leave
+under 26% takes all the room of its tiles. That window then reaches 26.6% (trial of the
+Metal5 job, run signoff-17).
 
 The density rules are a global minimum of 35% on Activ and on Metal1 to Metal5 (maximum
 55% and 60%), 25% on TopMetal1 (maximum 70%), 15% on GatPoly, and 25% to 75% on Metal1 to
