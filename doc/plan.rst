@@ -1233,6 +1233,12 @@ Metal5 window at (400, 0) um came to 24.9%, because its room is short, so Metal5
 under 26% takes all the room of its tiles. That window then reaches 26.6% (trial of the
 Metal5 job, run signoff-17).
 
+The fill also took 207 ps of setup at slow from the port paths of ``s_axis_tvalid`` into
+the counters, against the limit of 150 ps (run signoff-16), because their weak drivers load
+long nets. The ECO stage therefore repairs functional setup up to 1.0 ns of slack, and the
+nets of the functional paths that stay under 1.0 ns at slow (199 nets on 29 endpoints)
+keep the clock nets' gaps from the fill. The loss is then 65 ps (run signoff-17).
+
 The density rules are a global minimum of 35% on Activ and on Metal1 to Metal5 (maximum
 55% and 60%), 25% on TopMetal1 (maximum 70%), 15% on GatPoly, and 25% to 75% on Metal1 to
 Metal5 (25% to 65% on Activ) in every 800 x 800 um window at a 400 um step. The block's
