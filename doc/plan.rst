@@ -1205,12 +1205,12 @@ Metal1      2.0 to 0.42 2.0         1.5         1.2         none        36%
 Metal2      2.0 to 0.42 2.0         1.5         0.8         none        37%
 Metal3      2.0 to 0.42 1.2         1.0         0.8         none        37%
 Metal4      2.0 to 0.42 2.0         1.5         0.8         none        36%
-Metal5      2.0 to 0.42 2.0         1.5         0.8         0.5         36%
-TopMetal1   3.0         3.0         0.5         3.0         none        28%
+Metal5      2.0 to 0.42 2.0         1.5         1.2         0.5         36%
+TopMetal1   3.0         3.0         0.5         3.0         none        27%
 =========== =========== =========== =========== =========== =========== ========
 
-The targets stand 2 points over the kit's global minimum of 35% (25% on TopMetal1, and
-1 point on Metal1, Metal4 and Metal5, as below) and 12 points over its window minimum of 25%, which fill that
+The targets stand 2 points over the kit's global minimum of 35% (25% on TopMetal1), and
+1 point on Metal1, Metal4 and Metal5, as below, and 12 points over its window minimum of 25%, which fill that
 meets every tile's target keeps by itself. Metal3 sets the margin: with the gaps above, all the fill that its room takes
 brings it to 38.3%, so the margin cannot be wider there, and its clock gaps are the
 narrowest. Keeping Metal3 fill off the footprint of the memory-test wires on Metal2 and
@@ -1228,10 +1228,11 @@ Metal2 reached only 34.5% and Metal3 35.0% (run signoff-16), so Metal2 and Metal
 static values in the workload, since their registers now hold outside a session. The
 fill then raised the total capacitance 8.09% (run signoff-16), so Metal1 and Metal5, the
 two layers whose fill met its target of 37% with room to spare, aim at 36%. At 36% the
-Metal5 window at (400, 0) um came to 24.9%, because its room is short, so Metal5 keeps
-0.8 um from the memory-test wires too, and a window that the fill's level would leave
-under 26% takes all the room of its tiles. That window then reaches 26.6% (trial of the
-Metal5 job, run signoff-17).
+Metal5 window at (400, 0) um came to 24.9%, because its room is short, so a window that
+the fill's level would leave under 26% takes all the room of its tiles, and that window
+reaches 25.2% (trial of the Metal5 job, run signoff-17). Keeping 0.8 um from the
+memory-test wires on Metal5 as well gave it 26.6%, but raised the total capacitance to
+8.08%. TopMetal1, which has no window rule, aims at 27%, 2 points over its minimum.
 
 The fill also took 207 ps of setup at slow from the port paths of ``s_axis_tvalid`` into
 the counters, against the limit of 150 ps (run signoff-16), because their weak drivers load
