@@ -1209,9 +1209,10 @@ Metal5      2.0 to 0.42 2.0         1.5         1.2         0.5         36%
 TopMetal1   3.0         3.0         0.5         3.0         none        27%
 =========== =========== =========== =========== =========== =========== ========
 
-The targets stand 2 points over the kit's global minimum of 35% (25% on TopMetal1), and
-1 point on Metal1, Metal4 and Metal5, as below, and 12 points over its window minimum of 25%, which fill that
-meets every tile's target keeps by itself. Metal3 sets the margin: with the gaps above, all the fill that its room takes
+The targets stand 1 or 2 points over the kit's global minimum of 35% (1 point on Metal1,
+Metal4 and Metal5, as below, and 2 points over TopMetal1's 25%) and 11 or 12 points over
+its window minimum of 25%, which fill that meets every tile's target keeps by itself where
+a window has the room. Metal3 sets the margin: with the gaps above, all the fill that its room takes
 brings it to 38.3%, so the margin cannot be wider there, and its clock gaps are the
 narrowest. Keeping Metal3 fill off the footprint of the memory-test wires on Metal2 and
 Metal4 would take another 3.6 points of its fill (run fill-04), which its room does not
