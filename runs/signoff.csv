@@ -1,15 +1,15 @@
 name,figure,value
 bdet,bench_cycles_per_subband,4
-bdet,cell_area_um2,887361
+bdet,cell_area_um2,953914
 bdet,core_area_um2,2.93437e+06
 bdet,die_area_um2,3.01061e+06
-bdet,excepted_endpoints,17636
+bdet,excepted_endpoints,19322
 bdet,exceptions,7
-bdet,hold_slack_ns,0.093829
+bdet,hold_slack_ns,0.073772
 bdet,max_delays_ns,15
 bdet,period_ns,7.2727
-bdet,power_mw,58.1326
-bdet,setup_slack_ns,0.846116
-bdet,synth_cells,33787
-bdet,timed_endpoints,55469
-bdet,wire_length_um,4.26032e+06
+bdet,power_mw,58.9443
+bdet,setup_slack_ns,0.819553
+bdet,synth_cells,34986
+bdet,timed_endpoints,60531
+bdet,wire_length_um,4.26924e+06
