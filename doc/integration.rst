@@ -9,20 +9,19 @@ pins on the south edge. These notes are for the chip team that places it. What i
 each port and register is specified in the interface specification, which these notes
 do not repeat.
 
-Every figure names the run that made it. The layout is that of release 1.4, a new layout
-of the gated RTL (runs gating-02 and signoff-12) inside release 1.3's outline: the die,
-every pin's place, layer and size, the supply straps and the SRAM places are those of
-release 1.3, and the abstract differs from release 1.3's only in the antenna figures of
-327 pins, which describe the new routing behind each pin. The block holds 44,213 placed
-cells (887,360 um2 of cell area). Placement gives the BIST unit a region west of the
+Every figure names the run that made it. The layout is that of release 1.5, a new layout
+inside release 1.4's outline (run signoff-17, views at commit 672d23b). The die, every
+pin's place, layer and size and the supply straps are those of release 1.4, and the
+abstract differs from release 1.4's (commit d15451e) only in the antenna figures of 260
+pins, which describe the new routing behind each pin. The block holds 46,300 placed
+cells (954,021 um2 of cell area). Placement gives the BIST unit a region west of the
 combiner band, builds the reset tree from the flops' places, and the routing stage puts
 a diode beside every SRAM input with a distant driver. The make signoff run on this
-layout, with its views committed, gave SIGNOFF PASS with record (signoff-12), and the
-block's fill was then drawn again on Metal4, whose density had missed the kit's rules
-(signoff-14, commit d15451e). The views, which bound the block's fill, and their checks
-come from the signoff-14 build, and the integration trial passed on them. Views rebuilt from a later layout or fill replace these
-figures, and ``make handoff`` prints them again. Figures of earlier releases keep their
-runs.
+layout, with its views committed, gave SIGNOFF PASS (signoff-17). The views, which bound
+the block's fill, and their checks come from the same build, and the integration trial
+passed on them. Views rebuilt from a later layout or fill replace these figures, and
+``make handoff`` prints them again. Figures of earlier releases keep their runs, and
+where a figure was not measured again for release 1.5 the text says so.
 
 Views
 -----
@@ -71,7 +70,7 @@ extractor on the DEF with the kit's LEFs and rules), with the wire capacitance s
 extraction of the layout with the block's fill drawn as VSS metal, scaled the same way.
 Every net's total resistance and capacitance equals sign-off's at each corner in the
 unfilled files and the fill timing's grounded extraction in the ``_fill`` files, and the
-mean clock arrivals without fill lie within 2.9 ps of sign-off's (handoff-06). Up to
+mean clock arrivals without fill lie within 1.3 ps of sign-off's (signoff-17). Up to
 handoff-02 the views came from the router's own extraction, which read the platform's cut
 resistances (a tenth of the kit's) and gave the clocks 5 to 15% less latency than
 sign-off. The timing models hold the arcs without on-chip variation, so the chip's timer
@@ -120,7 +119,7 @@ Outline and placement
    :widths: 40 60
 
    * - quantity
-     - value (handoff-04)
+     - value (handoff-04, the same in signoff-17)
    * - die (``SIZE`` of the abstract)
      - 2,118.24 x 1,421.28 um, origin at the lower left corner
    * - core
@@ -155,7 +154,7 @@ Outline and placement
 Pins
 ----
 
-.. list-table:: Pins by interface (handoff-04)
+.. list-table:: Pins by interface (handoff-04, the same in signoff-17)
    :header-rows: 1
    :widths: 22 10 10 8 30 20
 
@@ -219,7 +218,7 @@ Supply
 The block has one supply, ``VDD`` (1.2 V typical) and ``VSS``. Its pins are its own
 TopMetal1 straps, which run upright over the whole core.
 
-.. list-table:: TopMetal1 straps (handoff-04)
+.. list-table:: TopMetal1 straps (handoff-04, the same in signoff-17)
    :header-rows: 1
    :widths: 20 80
 
@@ -240,7 +239,8 @@ OpenROAD this is a macro grid on the ``bdet`` instance with only
 connected, because the block's drop below assumes it. OpenROAD's ``check_power_grid``
 does not show a strap left open, since it takes the block's supply pin as joined once any
 strap is. Count the TopVia2 cuts on each strap instead. With TopMetal2 straps 10 um wide
-every 100 um of each net, each strap gets 70 cuts in 14 arrays (run trial-02).
+every 100 um of each net, each strap gets 70 cuts in 14 arrays (run trial-02, and the
+same 392 arrays of 1,960 cuts on each net in the trial of signoff-17).
 
 **Metal5 straps.** Inside the block, horizontal Metal5 straps 1.0 um wide run over the
 standard-cell rows, one of each net every 20 rows, each in the middle of a row between a
@@ -263,30 +263,39 @@ A strap runs from the first to the last TopMetal1 strap of its net (x 60.38 to 2
 for ``VDD``, 22.58 to 2,065.98 um for ``VSS``) and stops at the SRAMs and their halos.
 The three lowest run only between the two south SRAMs, and the two highest only west of
 x = 478.38 um. In all they hold 55.4 mm of Metal5. The SRAMs have Metal5 straps of their
-own, at a 38 um pitch across each macro.
+own, at a 38 um pitch across each macro. The Metal5 straps were not measured again for
+release 1.5.
 
 **IR drop.** The block's own share of the static drop is the specification's 2% per rail.
-Sign-off measured 0.071% (0.85 mV) on ``VDD`` and 0.087% (1.05 mV) on ``VSS``, with ideal
-supplies on all 28 straps of each rail (signoff-10). Both worst points lie on the same
-``clk`` tree buffer (``clkbuf_4_2_0_clk``) near (621, 531) um. The drop of the chip's grid
-up to the straps adds to it, so the chip's grid may use its own budget less the block's 2%.
+Sign-off measured 0.080% (0.956 mV) on ``VDD`` and 0.066% (0.789 mV) on ``VSS``, with
+ideal supplies on all 28 straps of each rail (signoff-17). The worst ``VDD`` point is a
+polyphase filter cell (``u_polyphase._3106_``) at (12.5, 295.3) um, and the worst ``VSS``
+point a ``clk`` tree buffer (``clkbuf_7_1__f_clk``) at (158.2, 298.2) um, both near the
+west edge. The drop of the chip's grid up to the straps adds to it, so the chip's grid may
+use its own budget less the block's 2%.
 
 **Power.** On the sustained workload (``test=workload``) at the typical corner the block
-draws 58.1 mW, about 48 mA at 1.2 V, against 76.8 mW in release 1.3. Of this, 45.4 mW is
-internal and 12.7 mW switching power, and by group the registers take 26.2 mW, the clock
-network 10.1 mW and the SRAMs 14.5 mW. Leakage at the typical corner is 0.012 mW. The
-activity comes from a simulation without cell delays, so glitch power is not included
-(signoff-12). Sign-off computes it without fill. With the same activity and the block's
-fill as grounded metal, the upper bound of the floating fill, the block draws 58.55 mW,
-with 0.41 mW more switching power (``make fill-power`` in signoff-14). From release 1.4,
-94 clock gates hold 6,770 of the 8,602 registers while their banks keep their values, so
-the current draw changes with the data rate more than before: the figures are those of the
-sustained workload at one sample every four cycles.
+draws 58.95 mW, about 49.1 mA at 1.2 V (signoff-17). This figure counts the SRAMs' power
+by their reads, writes and idle cycles in the workload (specification, section SRAM
+power), which adds 9.34 mW of internal power to the SRAMs' share in the kit's models. Of
+the total, 46.81 mW is internal and 12.13 mW switching power, and by group the registers
+take 25.04 mW, the clock network 9.08 mW, the SRAMs 17.78 mW and the other logic 7.04 mW.
+Leakage at the typical corner is 0.013 mW. The activity comes from a simulation without
+cell delays, so glitch power is not included. Sign-off computes it without fill. With the
+same activity and the block's fill as grounded metal, the upper bound of the floating
+fill, the block draws 59.36 mW (49.5 mA), with 0.41 mW more switching power (``make
+fill-power`` in signoff-17). The chip's supply budget should use these figures. Release
+1.4's 58.13 mW was low by 8.39 mW, because it did not count the SRAM accesses, and its
+counted figure is 66.52 mW (run power-02). In release 1.4, 94 clock gates held 6,770 of
+the 8,602 registers while their banks keep their values, so the current draw changes with
+the data rate more than it did before release 1.4. These gate counts were not taken again
+for release 1.5. The figures are those of the sustained workload at one sample every four
+cycles.
 
 **Fill.** The block is delivered filled. Its GDS holds fill on the filler datatype of
 Activ, GatPoly and Metal1 to TopMetal1 in its top cell, drawn after the ECO stage with the
 kit's fill rules (specification, section Floorplan), and the kit's density rules pass over
-the block on every layer but TopMetal2 (``make drc-density`` in signoff-14). The block has
+the block on every layer but TopMetal2 (``make drc-density`` in signoff-17). The block has
 no shape on TopMetal2, so the chip's fill must cover it there. On every other layer the
 chip's fill must keep off the block's outline, because the block's fill already meets the
 minimums and its spacings to the outline assume that nothing is drawn inside it. The
@@ -296,15 +305,19 @@ run up to the outline. No density waiver is needed for the block.
 
 The metal fill is designed for its cost to the block's nets (runs fill-04 and fill-05). It
 keeps up to 2.0 um from signal wires where the room allows and fills each layer to a
-target of 37% (Metal4 36%, TopMetal1 28%) instead of all the room. It keeps further off
-the nets whose timing it would cost most:
+target of 37% (Metal1, Metal4 and Metal5 36%, TopMetal1 27%) instead of all the room. An
+800 um window that this level would leave under 26% takes all the room of its tiles. The
+fill keeps further off the nets whose timing it would cost most:
 
 * Clock wires keep 2.0 um beside them (1.2 um on Metal3, 3.0 um on TopMetal1) and 1.5 um
   to the fill on the layers above and below (1.0 um for Metal3 fill).
 * Metal4 and Metal5 fill also keeps 1.5 um off the clock wires of every layer below it,
   not only the next one, and TopMetal1 fill 0.5 um.
-* Memory-test wires keep 1.2 um beside them (0.8 um on Metal4), and Metal5 fill keeps
-  0.5 um off the memory-test wires above and below.
+* The nets of the functional paths under 1.0 ns of setup slack at slow (199 nets on 29
+  endpoints in release 1.5) keep the same gaps as the clock wires.
+* Memory-test wires keep 1.2 um beside them on Metal1 and Metal5 (0.8 um on Metal2 to
+  Metal4, 3.0 um on TopMetal1), and Metal5 fill keeps 0.5 um off the memory-test wires
+  above and below.
 
 The specification (section Floorplan) gives the gaps and their derivation. Release 1.4's
 gated clock trees and BIST buses broke Metal4's room into strips, so Metal4 fill is cut
@@ -312,7 +325,7 @@ from its room in 5 um rows instead of on a fixed grid (run fill-05). The first G
 release 1.4 (commit e1d5da7) had the fixed grid and missed the Metal4 density rules, and
 it must not be used.
 
-.. list-table:: Density over the die, without and with the block's fill (signoff-14)
+.. list-table:: Density over the die, without and with the block's fill (signoff-17)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -322,54 +335,54 @@ it must not be used.
      - lowest 800 um window
      - kit's minimum
    * - Activ
-     - 32.1%
-     - 36.4%
-     - 34.6%
+     - 32.3%
+     - 36.7%
+     - 34.9%
      - 35%, window 25%
    * - Metal1
-     - 26.2%
-     - 37.0%
-     - 36.7%
+     - 26.9%
+     - 36.1%
+     - 35.9%
      - 35%, window 25%
    * - Metal2
      - 13.2%
-     - 35.6%
-     - 31.3%
+     - 35.3%
+     - 32.4%
      - 35%, window 25%
    * - Metal3
-     - 18.3%
-     - 35.7%
-     - 30.5%
+     - 18.6%
+     - 35.9%
+     - 31.9%
      - 35%, window 25%
    * - Metal4
-     - 14.4%
+     - 14.2%
      - 36.0%
-     - 29.1%
+     - 27.8%
      - 35%, window 25%
    * - Metal5
      - 9.4%
-     - 37.0%
-     - 26.9%
+     - 36.1%
+     - 25.2%
      - 35%, window 25%
    * - TopMetal1
      - 5.7%
-     - 28.1%
-     - 20.2%
+     - 27.7%
+     - 18.2%
      - 25%
    * - GatPoly
-     - 23.7%
-     - 23.7%
-     - 22.1%
+     - 23.3%
+     - 23.3%
+     - 21.7%
      - 15%
 
 The fill was timed bounded from both sides, with early paths without fill and late paths
 with the fill as grounded metal, because sign-off's extractor does not see floating fill.
-Grounded fill raises the net capacitance by 7.95% in total (median net 5.75%), by 2.29% on
-the clock nets, 5.64% on the memory-test nets and 9.46% on the others, within the
+Grounded fill raises the net capacitance by 7.96% in total (median net 6.01%), by 2.34% on
+the clock nets, 5.53% on the memory-test nets and 9.68% on the others, within the
 specification's 8% in total and 3% on the clock nets. Every slack stays positive, and the
-bounded pair is the figure that holds for the delivered GDS (signoff-14):
+bounded pair is the figure that holds for the delivered GDS (signoff-17):
 
-.. list-table:: Worst slack without fill, with grounded fill and bounded (ns, signoff-14)
+.. list-table:: Worst slack without fill, with grounded fill and bounded (ns, signoff-17)
    :header-rows: 1
    :widths: 12 12 26 26 24
 
@@ -380,37 +393,40 @@ bounded pair is the figure that holds for the delivered GDS (signoff-14):
      - bounded against unfilled
    * - func
      - slow
-     - +0.846, +0.794, +0.784
-     - +0.330, +0.319, +0.297
-     - 62 ps setup
+     - +0.906, +0.841, +0.836
+     - +0.283, +0.288, +0.270
+     - 70 ps setup
    * - func
      - fast
-     - +2.652, +2.631, +2.623
-     - +0.094, +0.095, +0.093
-     - 1 ps hold
+     - +2.487, +2.470, +2.463
+     - +0.074, +0.074, +0.067
+     - 6 ps hold
    * - shift
      - slow
-     - +1.080, +1.012, +1.012
-     - +0.330, +0.319, +0.297
-     - 68 ps setup
+     - +1.273, +1.172, +1.172
+     - +0.283, +0.288, +0.270
+     - 101 ps setup
    * - shift
      - fast
-     - +3.350, +3.322, +3.322
-     - +0.094, +0.095, +0.093
-     - 1 ps hold
+     - +3.480, +3.433, +3.433
+     - +0.074, +0.074, +0.067
+     - 6 ps hold
 
-Grounded fill takes 52.2 ps from the worst func setup and 68.0 ps from the worst shift
-setup at slow, within the specification's 150 ps. The worst func setup path with fill is
-the polyphase filter's branch sum (``u_polyphase.sum_i[29]``, +0.846 ns without fill),
-and the worst shift setup path is the 5 ns bound from the memory-test enable to
-``A_BIST_EN`` of a combiner SRAM. The largest single loss lies on a functional SRAM
-address net (``A_ADDR[4]`` of the correlator's state SRAM, 431 ps at slow, with +1.87 ns
-left). Grounded fill on both sides of a hold path slows launch and capture alike, so it
-hides the hold loss, which the bounded pair shows: the worst hold at fast, the scan input
-of a filter history register (``u_polyphase.u_history.read_data[0]``), drops from +0.103
-to +0.093 ns, and at slow on an input sample register (``u_input.sample_i[7]``) from
-+0.330 to +0.297 ns. The views, the port slacks and the power in these notes bound the
-fill in the same way.
+Grounded fill takes 65.4 ps from the worst func setup and 101.0 ps from the worst shift
+setup at slow, within the specification's 150 ps. Without fill the worst func setup path
+runs from ``s_axis_tvalid`` into the counters (``u_counters.shadow_cfar_scale[7]``,
++0.906 ns), and with fill it is a report register of the clustering
+(``u_cluster.report_data[53]``, +1.012 ns without fill, +0.841 ns grounded and +0.836 ns
+bounded). The worst shift setup path ends at ``A_BIST_EN`` of the correlator's state
+SRAM, with and without fill. The
+largest single loss lies on a memory-test data input of the CFAR rows SRAM
+(``A_BIST_DIN[62]``, 408 ps at slow with grounded fill, with +2.917 ns left). Grounded
+fill on both sides of a hold path slows launch and capture alike, so it hides the hold
+loss, which the bounded pair shows: the worst hold at fast, the scan input of a combiner
+window register (``u_combiner.g_window[6].g_body.body[108]``), drops from +0.074 to
++0.067 ns, and at slow on another combiner window register
+(``u_combiner.g_window[2].g_body.body[46]``) from +0.283 to +0.270 ns. The views, the
+port slacks and the power in these notes bound the fill in the same way.
 
 Clocks
 ------
@@ -424,11 +440,11 @@ change the phase of ``axil_clk`` while either domain is out of reset.
 The chip's tree should bring its own registers that talk to the block to the block's
 mean arrival, because the port budgets count from there.
 
-From release 1.4 the mean arrivals without fill are those below, the views' figure first and
-sign-off's in brackets (signoff-12); the table after them is release 1.3's and was not
-written again for release 1.4's layout.
+In release 1.5 the mean arrivals without fill are those below, the views' figure first and
+sign-off's in brackets (signoff-17). The table after them is release 1.3's and was not
+written again for release 1.4's or release 1.5's layout.
 
-.. list-table:: Mean clock arrival at the block's registers, release 1.4 (ns)
+.. list-table:: Mean clock arrival at the block's registers, release 1.5 (ns)
    :header-rows: 1
    :widths: 20 26 26 28
 
@@ -437,17 +453,24 @@ written again for release 1.4's layout.
      - typ
      - fast
    * - ``clk``
-     - 1.896 (1.897)
-     - 1.208 (1.210)
-     - 0.815 (0.815)
+     - 1.9593 (1.9597)
+     - 1.2732 (1.2745)
+     - 0.8745 (0.8747)
    * - ``axil_clk``
-     - 1.910 (1.910)
-     - 1.194 (1.195)
-     - 0.813 (0.813)
+     - 1.9262 (1.9266)
+     - 1.2029 (1.2034)
+     - 0.8180 (0.8179)
 
-The 94 gated branches of ``clk`` are balanced against its free registers by the tree
-stage, the worst within 0.060 ns at slow (run gating-02), and ``axil_clk`` lies within
-0.015 ns of ``clk`` at every corner.
+With the fill bounded, the functional timing models give ``clk`` a mean of 1.972, 1.281
+and 0.880 ns at slow, typ and fast (early without fill 1.861, 1.187 and 0.831 ns, late
+with grounded fill 2.082, 1.375 and 0.929 ns), and ``axil_clk`` a mean of 1.933, 1.207 and
+0.821 ns (signoff-17). The port budgets count from these means. In release 1.4 the 94
+gated branches of ``clk`` were balanced against its free registers by the tree stage, the
+worst within 0.060 ns at slow (run gating-02), and this was not measured again for release
+1.5. In release 1.5 ``axil_clk`` arrives 0.033, 0.070 and 0.057 ns before ``clk`` at slow,
+typ and fast in the views, where release 1.4's lay within 0.015 ns. Sign-off puts the
+``clk`` port registers within 0.150 ns of their mean at slow and the ``axil_clk`` ones
+within 0.019 ns (signoff-17).
 
 .. list-table:: Clock arrival at the block's registers after its pin, release 1.3 (ns, handoff-06 and signoff-10)
    :header-rows: 1
@@ -515,27 +538,39 @@ constraints assume at the pin, and it is the figure that the chip's tree should 
 Early and late are the means of the same flops' early arrival without fill and late
 arrival with grounded fill, with the 5% derates. Release 1.2's late means without fill
 were 1.971, 1.284 and 0.846 ns for ``clk`` and 1.996, 1.254 and 0.845 ns for ``axil_clk``
-(handoff-04), and the unfilled means of this layout equal release 1.2's to the picosecond.
-The designed fill keeps off the clock wires, so grounded fill delays the late ``clk``
-arrival by up to 21 ps, where release 1.2's fill delayed it by 163 ps (handoff-05). The
+(handoff-04), and the unfilled means of release 1.3's layout equal release 1.2's to the
+picosecond. The designed fill keeps off the clock wires, so in release 1.3 grounded fill
+delays the late ``clk`` arrival by up to 21 ps, where release 1.2's fill delayed it by
+163 ps (handoff-05). The
 earliest arrivals of ``clk`` are the SRAM clock pins, which the tree takes early for their
 hold. The last column is sign-off's figure (signoff-10), which the views' means without
 fill follow within 2.9 ps.
 
 The block's tree delays ``axil_clk`` to the mean arrival of the ``clk`` registers (runs
 cts-01 and cts-02), so the two clocks reach their registers together and the paths between
-them rest on the crossing uncertainty, not on skew. In the views ``axil_clk`` arrives
-0.023 ns after ``clk`` at slow and 0.016 and 0.001 ns before it at typical and fast
-(handoff-06), as in sign-off (+0.022, -0.019 and -0.001 ns, signoff-10).
+them rest on the crossing uncertainty, not on skew. In release 1.3's views ``axil_clk``
+arrived 0.023 ns after ``clk`` at slow and 0.016 and 0.001 ns before it at typical and
+fast (handoff-06), as in sign-off (+0.022, -0.019 and -0.001 ns, signoff-10).
 
 Resets
 ------
 
-Both resets are active low, assert asynchronously and reach every flop of their domain
-within 5 ns, as measured on release 1.4's layout. Release 1.5 adds 842 flops to the reset
-tree of ``clk``, and no layout of it has been checked against that bound yet. Each reset
-is released through a two-flop synchronizer in every domain that it clears. They may be
-asserted and released at any time and in any order.
+Both resets are active low and assert asynchronously, and the assertion should reach
+every flop of their domain within 5 ns. Each reset is released through a two-flop
+synchronizer in every domain that it clears. They may be asserted and released at any time
+and in any order.
+
+The timer times the release edge but not the assertion beyond the synchronizers. At slow
+``rst_n`` reaches its synchronizer in 0.358 ns and ``axil_rst_n`` in 0.287 ns, and the
+release edge reaches the farthest ``clk`` flop (``u_cluster.g_entry[7].metric[8]``)
+4.227 ns after the synchronizer's output, with +2.160 ns of recovery slack, and the
+farthest ``axil_clk`` flop 1.892 ns after its own synchronizer (``make reset-reach``,
+release 1.5). The assertion runs the same tree after the clear arc of the synchronizer's
+output flop, so by estimate it reaches the farthest ``clk`` flop about 4.9 ns after
+``rst_n`` falls at slow (0.36 ns, about 0.35 ns for the clear arc and 4.23 ns), close to
+the 5 ns above. Note that
+``make reset-reach`` read the ECO database written before the delivered one, and sign-off
+gives the same path +2.165 ns of recovery slack on the delivered layout (signoff-17).
 
 .. list-table::
    :header-rows: 1
@@ -575,19 +610,19 @@ Shift mode holds ``scan_en`` and ``test_mode`` high and runs both clocks at 50 M
 ``axil_rst_n`` directly. Clock gates pass the clock while ``scan_en`` is high. In
 functional mode both controls must be low.
 
-.. list-table:: Scan chains (netlist of signoff-10, flushed in the same run)
+.. list-table:: Scan chains (netlist of signoff-17, flushed in the same run)
    :header-rows: 1
    :widths: 30 30 40
 
    * - chains
      - clock
      - flops
-   * - 0, 1, 2, 4, 5
+   * - 0, 3
      - ``clk``
-     - 1,220 each
-   * - 3, 6
+     - 1,340 each
+   * - 1, 2, 4, 5, 6
      - ``clk``
-     - 1,221 each
+     - 1,341 each
    * - 7
      - ``axil_clk``
      - 59
@@ -599,7 +634,7 @@ shift-mode models (``bdet_shift_*.lib``), which are written from the shift const
 with ``test_mode`` held high and ``scan_en`` left free. ``scan_en`` changes between shift
 and capture, so the models give it setup and hold arcs to every scan mux at the shift
 clock, while ``test_mode`` is static through a test and has no arc. Sign-off's shift mode
-holds both high (setup +1.146 ns at slow, hold +0.106 ns at fast, signoff-10).
+holds both high (setup +1.273 ns at slow, hold +0.074 ns at fast, signoff-17).
 
 Memory test
 -----------
@@ -640,8 +675,8 @@ registers at the block's late clock arrival for setup at the inputs and hold at 
 outputs, and at the early arrival for the other two, so with the fill bounded it allows
 them anywhere from the early arrival without fill to the late arrival with grounded fill.
 Every port meets its budget at every corner. The table gives the worst slack of each
-interface with the fill bounded on release 1.4's views (ns, signoff-14) and, in
-brackets, release 1.3's (handoff-06).
+interface with the fill bounded on release 1.5's views (ns, signoff-17) and, in
+brackets, release 1.4's (signoff-14).
 
 .. list-table::
    :header-rows: 1
@@ -659,100 +694,101 @@ brackets, release 1.3's (handoff-06).
    * - ``s_axis_*`` in
      - ``clk``
      - 2.9
-     - 1.479 (1.178)
-     - 2.500 (2.193)
-     - 3.152 (2.957)
-     - 0.291 (0.403)
-     - 0.114 (0.178)
-     - 0.092 (0.142)
+     - 0.860 (1.479)
+     - 2.103 (2.500)
+     - 2.903 (3.152)
+     - 0.307 (0.291)
+     - 0.139 (0.114)
+     - 0.121 (0.092)
    * - ``s_axis_tready``
      - ``clk``
      - 2.9
-     - 2.194 (2.256)
-     - 2.948 (2.989)
-     - 3.442 (3.485)
-     - 1.061 (1.019)
-     - 0.538 (0.497)
-     - 0.337 (0.303)
+     - 2.753 (2.194)
+     - 3.299 (2.948)
+     - 3.671 (3.442)
+     - 0.683 (1.061)
+     - 0.290 (0.538)
+     - 0.161 (0.337)
    * - ``m_axis_*`` out
      - ``clk``
      - 3.3
-     - 2.519 (2.665)
-     - 2.965 (3.031)
-     - 3.284 (3.315)
-     - 0.354 (0.310)
-     - 0.142 (0.129)
-     - 0.103 (0.102)
+     - 2.670 (2.519)
+     - 3.018 (2.965)
+     - 3.301 (3.284)
+     - 0.312 (0.354)
+     - 0.131 (0.142)
+     - 0.107 (0.103)
    * - ``m_axis_tready``
      - ``clk``
      - 3.3
-     - 1.116 (1.026)
-     - 2.030 (1.996)
-     - 2.723 (2.708)
-     - 0.364 (0.479)
-     - 0.182 (0.213)
-     - 0.138 (0.146)
+     - 1.082 (1.116)
+     - 2.045 (2.030)
+     - 2.762 (2.723)
+     - 0.440 (0.364)
+     - 0.179 (0.182)
+     - 0.117 (0.138)
    * - ``s_axil_*`` in
      - ``axil_clk``
      - 7.3
-     - 3.784 (3.897)
-     - 4.969 (5.023)
-     - 5.770 (5.790)
-     - 0.348 (0.374)
-     - 0.161 (0.189)
-     - 0.101 (0.120)
+     - 3.550 (3.784)
+     - 4.891 (4.969)
+     - 5.732 (5.770)
+     - 0.333 (0.348)
+     - 0.156 (0.161)
+     - 0.101 (0.101)
    * - ``s_axil_*`` out
      - ``axil_clk``
      - 7.3
-     - 5.725 (5.478)
-     - 6.224 (6.087)
-     - 6.539 (6.459)
-     - 0.316 (0.315)
-     - 0.153 (0.152)
-     - 0.096 (0.095)
+     - 5.567 (5.725)
+     - 6.144 (6.224)
+     - 6.495 (6.539)
+     - 0.311 (0.316)
+     - 0.148 (0.153)
+     - 0.091 (0.096)
    * - ``bist_*`` in
      - ``clk``
      - 3.6
-     - 1.289 (1.236)
-     - 2.092 (2.029)
-     - 2.628 (2.574)
-     - 0.434 (0.274)
-     - 0.183 (0.121)
-     - 0.111 (0.104)
+     - 1.004 (1.289)
+     - 1.869 (2.092)
+     - 2.468 (2.628)
+     - 0.334 (0.434)
+     - 0.181 (0.183)
+     - 0.112 (0.111)
    * - ``bist_dout``
      - ``clk``
      - 3.6
-     - 1.358 (1.841)
-     - 2.149 (2.478)
-     - 2.669 (2.893)
-     - 0.897 (0.316)
-     - 0.456 (0.113)
-     - 0.295 (0.077)
+     - 1.326 (1.358)
+     - 2.167 (2.149)
+     - 2.703 (2.669)
+     - 0.832 (0.897)
+     - 0.390 (0.456)
+     - 0.230 (0.295)
    * - ``scan_out``
      - both
      - 2.0
-     - 3.335 (3.288)
-     - 3.940 (3.928)
-     - 4.359 (4.366)
-     - 0.440 (0.660)
-     - 0.195 (0.293)
-     - 0.133 (0.175)
+     - 3.215 (3.335)
+     - 3.893 (3.940)
+     - 4.368 (4.359)
+     - 0.445 (0.440)
+     - 0.180 (0.195)
+     - 0.113 (0.133)
 
-The worst setup slack is on ``m_axis_tready`` (+1.116 ns at slow), whose paths end at the
-report FIFO's output fields, and the worst hold slack on ``s_axis_tdata[7]`` (+0.092 ns at
-fast, signoff-14). In release 1.3 the worst hold was on ``bist_dout[62]`` (+0.077 ns),
-and the memory-test read data now keep at least +0.295 ns. The netlist of route-04, timed
-on the router's extraction with the stand-alone constraints, read every port within 14 ps
-of the timing models (handoff-02), and ``make arc-compare`` times eight ports of release
-1.4's layout within 2.9 ps of the derated models (arc-02).
+The worst setup slack is on ``s_axis_tvalid`` (+0.860 ns at slow), whose paths end at the
+counters, and the worst hold slack on ``s_axil_arready`` (+0.091 ns at fast, signoff-17).
+In release 1.4 the worst setup was on ``m_axis_tready`` (+1.116 ns at slow) and the worst
+hold on ``s_axis_tdata[7]`` (+0.092 ns at fast), and the memory-test read data now keep at
+least +0.230 ns. The netlist of route-04, timed on the router's extraction with the
+stand-alone constraints, read every port within 14 ps of the timing models (handoff-02),
+and ``make arc-compare`` timed eight ports of release 1.4's layout within 2.9 ps of the
+derated models (arc-02). Neither comparison was made again for release 1.5.
 
 ``scan_out`` is timed here at the functional clocks, which is stricter than shift at
 50 MHz.
 
 The same check reads each shift-mode model with both clocks at 50 MHz, ``test_mode`` high,
 the scan ports at 2.0 ns and every other port at its functional budget. Every port meets
-its budget at every corner (ns, fill bounded, signoff-14, and in brackets release 1.3's,
-handoff-06).
+its budget at every corner (ns, fill bounded, signoff-17, and in brackets release 1.4's,
+signoff-14).
 
 .. list-table::
    :header-rows: 1
@@ -768,36 +804,36 @@ handoff-06).
      - hold fast
    * - ``scan_in``
      - both
-     - 16.327 (16.214)
-     - 16.870 (16.820)
-     - 17.264 (17.200)
-     - 0.317 (0.433)
-     - 0.120 (0.180)
-     - 0.090 (0.123)
+     - 16.168 (16.327)
+     - 16.795 (16.870)
+     - 17.227 (17.264)
+     - 0.342 (0.317)
+     - 0.168 (0.120)
+     - 0.116 (0.090)
    * - ``scan_en``
      - both
-     - 13.445 (13.155)
-     - 14.906 (14.740)
-     - 15.883 (15.893)
-     - 0.626 (0.767)
-     - 0.285 (0.359)
-     - 0.192 (0.217)
+     - 13.219 (13.445)
+     - 14.912 (14.906)
+     - 16.006 (15.883)
+     - 0.779 (0.626)
+     - 0.343 (0.285)
+     - 0.194 (0.192)
    * - ``scan_out``
      - both
-     - 15.559 (16.015)
-     - 16.440 (16.655)
-     - 16.974 (17.093)
-     - 0.440 (0.660)
-     - 0.195 (0.293)
-     - 0.133 (0.175)
+     - 15.942 (15.559)
+     - 16.621 (16.440)
+     - 17.095 (16.974)
+     - 0.445 (0.440)
+     - 0.180 (0.195)
+     - 0.113 (0.133)
    * - other ports
      - both
-     - 9.239 (9.352)
-     - 10.424 (10.478)
-     - 11.224 (11.245)
-     - 0.291 (0.274)
-     - 0.114 (0.113)
-     - 0.092 (0.077)
+     - 9.005 (9.239)
+     - 10.345 (10.424)
+     - 11.186 (11.224)
+     - 0.307 (0.291)
+     - 0.131 (0.114)
+     - 0.091 (0.092)
 
 The other ports keep the hold slack of the functional mode, since the shift mode changes
 only the clock period and the scan muxes. The resets have no budget, since they are
@@ -837,21 +873,22 @@ What sign-off did not check
 
 * The SRAMs are the kit's black boxes in DRC and LVS.
 * The kit's extra DRC rules and its density rules are not part of sign-off. On release
-  1.4's filled GDS the density rules mark only TopMetal2's global minimum (TM2.c), which
-  the chip's fill must meet (``make drc-density`` in signoff-14). The first GDS named
-  release 1.4, at commit e1d5da7, also failed on Metal4 (M4.j and M4Fil.h, signoff-12).
-  The extra rules gave no marker on the unfilled route-01 and route-04 layouts (decks-01,
-  decks-02), nor on the filled GDS of release 1.2 (decks-03), nor on the filled GDS of
-  release 1.3 (decks-04, 862 rules, fill width and spacing included), nor on the filled
-  GDS of release 1.4 (decks-05).
+  1.5's filled GDS the density rules mark only TopMetal2's global minimum (TM2.c), which
+  the chip's fill must meet (``make drc-density`` in signoff-17), as on release 1.4's
+  (signoff-14). The first GDS named release 1.4, at commit e1d5da7, also failed on Metal4
+  (M4.j and M4Fil.h, signoff-12). The extra rules gave no marker on the unfilled route-01
+  and route-04 layouts (decks-01, decks-02), nor on the filled GDS of release 1.2
+  (decks-03), nor on the filled GDS of release 1.3 (decks-04, 862 rules, fill width and
+  spacing included), nor on the filled GDS of release 1.4 (decks-05). They were not run
+  again on release 1.5's GDS.
 * Fill is timed by our own scripts, bounded by the extractions without fill and with the
-  fill grounded (signoff-14), not by sign-off. Floating fill was not extracted,
+  fill grounded (signoff-17), not by sign-off. Floating fill was not extracted,
   which stands in ``signoff/pending`` with the bounds.
 * The drop is static, with ideal supplies on the TopMetal1 straps, and the power has no
   glitches.
 * The block's views were not checked by the sign-off command beyond their equality with
   the rebuilt ones. The parasitics check above compares them with sign-off's extraction
   and clock arrival.
-* The synthesized block has 33,787 standard cells against the estimated 31,000 (run
-  signoff-12, and 40,416 in release 1.3), which stands in ``signoff/pending`` as a
+* The synthesized block has 34,986 standard cells against the estimated 31,000 (run
+  signoff-17, and 33,787 in release 1.4), which stands in ``signoff/pending`` as a
   departure from the specification's targets.
