@@ -563,14 +563,12 @@ and in any order.
 The timer times the release edge but not the assertion beyond the synchronizers. At slow
 ``rst_n`` reaches its synchronizer in 0.358 ns and ``axil_rst_n`` in 0.287 ns, and the
 release edge reaches the farthest ``clk`` flop (``u_cluster.g_entry[7].metric[8]``)
-4.227 ns after the synchronizer's output, with +2.160 ns of recovery slack, and the
-farthest ``axil_clk`` flop 1.892 ns after its own synchronizer (``make reset-reach``,
-release 1.5). The assertion runs the same tree after the clear arc of the synchronizer's
-output flop, so by estimate it reaches the farthest ``clk`` flop about 4.9 ns after
-``rst_n`` falls at slow (0.36 ns, about 0.35 ns for the clear arc and 4.23 ns), close to
-the 5 ns above. Note that
-``make reset-reach`` read the ECO database written before the delivered one, and sign-off
-gives the same path +2.165 ns of recovery slack on the delivered layout (signoff-17).
+4.224 ns after the synchronizer's output, with +2.164 ns of recovery slack, and the
+farthest ``axil_clk`` flop 1.892 ns after its own synchronizer (``make reset-reach`` on
+the layout of signoff-17). The assertion runs the same tree after the clear arc of the
+synchronizer's output flop, so by estimate it reaches the farthest ``clk`` flop about
+4.9 ns after ``rst_n`` falls at slow (0.36 ns, about 0.35 ns for the clear arc and
+4.22 ns), close to the 5 ns above.
 
 .. list-table::
    :header-rows: 1
