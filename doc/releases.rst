@@ -16,6 +16,7 @@ density rules, so both run apart on the same GDS.
 ========= ========= ============================================ =========================
 Release   Commit    Layout and views                             Runs
 ========= ========= ============================================ =========================
+1.5       3fea9ce   signoff-17 layout, SRAMs counted in power    signoff-18, release-08
 1.4       d15451e   signoff-12 layout, Metal4 fill of signoff-14 signoff-15, release-07
 1.3       d5d20b7   signoff-10 layout, designed fill, bounded    signoff-11, release-05
 1.2       da21cd0   signoff-08 layout, own fill, own RC          signoff-09, release-04
@@ -24,6 +25,53 @@ Release   Commit    Layout and views                             Runs
 ========= ========= ============================================ =========================
 
 The runs are the clean-clone run and the release run of each release.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit 3fea9ce. Its RTL is that of f4b19ad, its flow that of e8e28f2, its
+views were committed in 672d23b, and it holds the record of run signoff-16. Later commits
+change only documents and run records, among them the record of run signoff-17. It is a new revision built from the RTL, not an ECO, in
+release 1.4's outline, and gives the chip team a new GDS, netlists and views. It changes
+the following:
+
+- The workload power is now given with the SRAM accesses counted as they occur
+  (specification, section SRAM power). On that figure the block draws 58.95 mW at
+  typical, 59.36 mW with the fill as grounded metal, against 66.52 mW for release
+  1.4 and 85.23 mW for release 1.3 (runs power-02, power-03 and signoff-17). The figure that
+  release 1.4 gave, 58.13 mW, was sign-off's timer taking each SRAM's enables as
+  independent, and was 8.39 mW low. The chip's supply budget should take 58.95 mW.
+- The CFAR keeps running column sums and reads its rows SRAM twice per group instead of 15
+  times, with one group per row rebuilt (specification, section CFAR). The 146 memory-test
+  registers that feed the SRAMs' test pins load only around a session (section Clocking).
+- Every port behaves as in release 1.4, except ``bist_dout`` with ``bist_sel`` 7 outside a
+  memory-test session, which shows the CFAR rows' functional reads and those changed
+  (interface specification, section Memory test port). Inside a session every test read
+  gives the same word at the same edge. If ``bist_en`` stays high through an ``rst_n``
+  pulse, the third edge after the release starts a new session with the rules of a rising
+  ``bist_en``.
+- The die, every pin's place, layer and size, the supply straps and the SRAM places are
+  release 1.4's, and the abstract differs only in its pins' antenna figures. The
+  integration trial passes on it.
+- Setup +0.906 ns at slow in func mode and +1.273 ns in shift mode, hold
+  +0.074 ns at fast; with the fill bounded, +0.836, +1.172 and +0.067 ns.
+  The static IR drop is 0.080% on ``VDD`` and 0.066% on ``VSS``.
+- Inside the block: 98 clock gates, 9,444 registers, 34,986 synthesized cells, a scan
+  netlist at 48.01% of the core (bound 48.5%). The fill keeps 0.8 um from the memory-test
+  wires on Metal2 to Metal4, aims at 36% on Metal1, Metal4 and Metal5 and 27% on TopMetal1,
+  keeps the clock gaps from the nets of the worst functional paths, and fills the whole
+  room of a window that would fall under 26%. The ECO repairs functional setup up to a
+  1.0 ns margin.
+- The fill limits hold: the total net capacitance rises 7.96% (limit 8%), the clock nets'
+  2.34%, and the fill takes 65 ps of setup in func mode and 101 ps in shift mode at slow.
+  The kit's density rules mark only TM2.c (run signoff-17).
+
+``make signoff SIGNOFF_OPTIONS=--record`` on the build of signoff-16, after the ECO and
+fill stages ran again with the fixes of that run, gave SIGNOFF PASS with 30 checks and
+every own check passing (run signoff-17). @CLONE@ @RELEASE@ The pending rows
+(``size_estimate``, ``fill_bounded``) are the project's own and stay open. The arc
+comparison fails at slow on one output (run arc-03) and ``make rc-compare`` on the routing
+stage, both listed in the README.
 
 Release 1.4
 -----------

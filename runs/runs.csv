@@ -77,3 +77,7 @@ power-02,2026-12-25,8ce15a4 make sram-count and sram-power on the layouts of sig
 cfar-01,2026-12-25,4fda443 running column sums in a gated 16-stage store with one rebuilt group per row,place,6,42668,50.5,0.546,0.000,-0.575,-0.247,0,33,,910729,synthesized cells 34971 (9444 registers 98 gates); scan netlist utilization 48.01% against 48.5%; outline and floorplan checks pass; no clock tree or routing
 cfar-02,2026-12-25,cc06ba6 running column sums through clock tree routing and ECO (fill stopped),eco,6,,,0.922,0.000,,0.097,,,0,,sign-off power 50.86 mW at typical (release 1.4 58.13 mW) with SRAMs 8.45 mW (14.53); power slack clocks electrical pass; worst gated branch +0.080 ns; no fill DRC LVS or IR
 bist-01,2026-12-25,b256d2c memory-test registers behind a clock gate (bist_hold_next & clk_reset_n); layout through make build/eco/bdet.odb and signoff run --only slack clocks electrical power; release 1.4 rebuilt the same way for comparison,eco,6,40618,48.2,0.565,0.000,0.302,0.089,0,25,0,843402,"power 56.131 mW against 58.133 (release 1.4 on the same flow); u_bist 1.365 to 0.510 mW; scan netlist 46.07%; 33808 synthesized cells; setup set by bist_en to the new gate (+0.565 func, +0.772 shift on A_BIST_EN); bench, four-state sim, clock gate bench, release compare 3 seeds and sign-off function pass; survivor 92 only; no fill, GDS or full sign-off"
+signoff-16,2026-12-25,f4b19ad RTL with the fill gap of 6da8017; make eco and make signoff SIGNOFF_OPTIONS=--record; views at 3ce8771,signoff,6,46300,50.3,0.820,0.000,,0.074,0,23,0,953914,SIGNOFF PASS 30 checks with record; 58.94 mW with SRAMs counted; fill capacitance +8.09% and setup loss 207 ps failed their limits; every other own check passed
+signoff-17,2026-12-25,e8e28f2 make eco (ECO functional margin; fill with critical nets and new targets) and make signoff SIGNOFF_OPTIONS=--record; views at 672d23b,signoff,6,46300,50.3,0.906,0.000,,0.074,0,23,0,954021,SIGNOFF PASS 30 checks with record; 58.95 mW and 59.36 mW with grounded fill; fill capacitance +7.96% clock +2.34%; loss 65/101 ps; bounded +0.836/+1.172 and hold +0.067; density TM2.c only; IR 0.080%; own checks pass; rc-compare fails on the routing stage (83 ps)
+power-03,2026-12-25,e8e28f2 make sram-power on the layouts of cfar-02 bist-01 and signoff-17; make power-units on signoff-14 and signoff-17,power,6,46300,50.3,,,,,,,,954021,SRAMs counted: release 1.4 66.52 mW; CFAR sums alone 60.19; memory-test gate alone 64.52; both 58.95 mW (goal 65.0)
+arc-03,2026-12-25,672d23b make arc-compare and ARC_CORNERS=typ on release 1.5's views,views,6,46300,50.3,,,,,,,,954021,ARC CHECK PASSED at typ; fast keeps every rule; slow FAILED on bist_dout[45] (1.17 ps early and 1.26 ps late against 1 ps)
