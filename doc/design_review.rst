@@ -251,7 +251,9 @@ Without the reset term of the enable the clock gate bench fails on the new gate 
 On the routed layout of run bist-01 sign-off's ``slack``, ``clocks`` and ``electrical``
 checks pass, and the path from the ``bist_en`` pin to the gate meets its setup with
 +0.57 ns at slow, the block's worst in functional mode (BG-01). That layout was not
-filled and had no whole sign-off.
+filled and had no whole sign-off. On release 1.5's layout the block's worst functional
+setup at slow is +0.906 ns on the port paths of ``s_axis_tvalid``, so the path to the gate
+keeps more than that (run signoff-17).
 
 DR-01 Combiner window
 ---------------------
@@ -529,8 +531,8 @@ RS-07 Reason for the change
 
 The specification now gives the reason for changing the RTL after freeze: the workload
 power goal of 65.0 mW at typical, against 58.13 mW measured by sign-off on release 1.4 and
-about 66.5 mW when the SRAM accesses are counted as the wrappers make them. Sign-off
-measures 50.86 mW on the first layout of release 1.5 (run cfar-02).
+about 66.5 mW when the SRAM accesses are counted as the wrappers make them (66.52 mW by the
+count of run power-02). Release 1.5 draws 58.95 mW on the counted figure (run signoff-17).
 
 BG-01 Memory enables between sessions
 -------------------------------------

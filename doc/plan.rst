@@ -951,10 +951,10 @@ Release 1.5 replaces the CFAR's 15 reads per group by running column sums (secti
 The reason is the sign-off configuration's goal for the workload power, 65.0 mW at
 typical. Sign-off measured 58.13 mW on release 1.4 (run signoff-12), but it treats an
 SRAM's enables as independent, and counting the accesses as the wrappers make them (one
-request a cycle, run power-01) puts release 1.4 at about 66.5 mW, an estimate. The CFAR
-rows SRAM is the largest item of that estimate, and the change takes about 5.2 mW from it.
-On the layout of run cfar-02 sign-off measures 50.86 mW, of which the SRAMs draw 8.45 mW
-against 14.53 mW in release 1.4.
+request a cycle, run power-01) puts release 1.4 at about 66.5 mW, an estimate, and the count
+of section SRAM power at 66.52 mW (run power-02). The CFAR rows SRAM is the largest item,
+and the change takes about 5.1 mW from it. With both changes of release 1.5 the block
+draws 58.95 mW on the counted figure (run signoff-17, savings in run power-03).
 The column store adds 896 registers and the 56 column-sum registers go, while the 56
 accumulators stay for the rebuilt group. The net 840 scan flops at 63.5 um\ :sup:`2` are
 53,340 um\ :sup:`2`, 1.82 points of the core, and we estimated about 47.9% from release
