@@ -68,7 +68,12 @@ the following:
 
 ``make signoff SIGNOFF_OPTIONS=--record`` on the build of signoff-16, after the ECO and
 fill stages ran again with the fixes of that run, gave SIGNOFF PASS with 30 checks and
-every own check passing (run signoff-17). @CLONE@ @RELEASE@ The pending rows
+every own check passing (run signoff-17). A clean clone of 3fea9ce rebuilt everything with
+``make signoff`` and ``make handoff`` in 41 minutes, both with status 0: netlists, DEF
+and GDS byte-equal to signoff-17's, views equal to the committed ones, SIGNOFF PASS with
+the record check, density with TM2.c only, and every own check passing with its bad input
+rejected (run signoff-18). The release run on the layout of signoff-17 gave SIGNOFF PASS
+with 31 checks (run release-08). The pending rows
 (``size_estimate``, ``fill_bounded``) are the project's own and stay open. The arc
 comparison fails at slow on one output (run arc-03) and ``make rc-compare`` on the routing
 stage, both listed in the README.

@@ -81,3 +81,5 @@ signoff-16,2026-12-25,f4b19ad RTL with the fill gap of 6da8017; make eco and mak
 signoff-17,2026-12-25,e8e28f2 make eco (ECO functional margin; fill with critical nets and new targets) and make signoff SIGNOFF_OPTIONS=--record; views at 672d23b,signoff,6,46300,50.3,0.906,0.000,,0.074,0,23,0,954021,SIGNOFF PASS 30 checks with record; 58.95 mW and 59.36 mW with grounded fill; fill capacitance +7.96% clock +2.34%; loss 65/101 ps; bounded +0.836/+1.172 and hold +0.067; density TM2.c only; IR 0.080%; own checks pass; rc-compare fails on the routing stage (83 ps)
 power-03,2026-12-25,e8e28f2 make sram-power on the layouts of cfar-02 bist-01 and signoff-17; make power-units on signoff-14 and signoff-17,power,6,46300,50.3,,,,,,,,954021,SRAMs counted: release 1.4 66.52 mW; CFAR sums alone 60.19; memory-test gate alone 64.52; both 58.95 mW (goal 65.0)
 arc-03,2026-12-25,672d23b make arc-compare and ARC_CORNERS=typ on release 1.5's views,views,6,46300,50.3,,,,,,,,954021,ARC CHECK PASSED at typ; fast keeps every rule; slow FAILED on bist_dout[45] (1.17 ps early and 1.26 ps late against 1 ps)
+release-08,2026-12-25,3fea9ce signoff run --release on the layout of signoff-17,release,6,46300,50.3,0.906,0.000,,0.074,,,0,954021,SIGNOFF PASS 31 checks; 13.5 min; mutant survivors 12 and 16 (caught by the clock gate bench) and 91 (cluster row span; reachable by no bench of sign-off)
+signoff-18,2026-12-25,make signoff and make handoff from a clean clone of 3fea9ce,signoff,6,46300,50.3,0.906,0.000,,0.074,0,23,0,954021,SIGNOFF PASS with record (30 checks; lock not applicable); density only TM2.c; fill limits held; SRAM additions equal the recount; scan flush; reset state 9444 cells; boundary; trial; parasitics; every bad input rejected; netlists DEF and GDS byte-equal to signoff-17; views equal the committed ones; 41 min
