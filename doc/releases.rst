@@ -73,7 +73,8 @@ every own check passing (run signoff-17). A clean clone of 3fea9ce rebuilt every
 and GDS byte-equal to signoff-17's, views equal to the committed ones, SIGNOFF PASS with
 the record check, density with TM2.c only, and every own check passing with its bad input
 rejected (run signoff-18). The release run on the layout of signoff-17 gave SIGNOFF PASS
-with 31 checks (run release-08). The pending rows
+with 31 checks (run release-08), and the kit's extra DRC rules gave no marker on the same GDS
+(run decks-06). The pending rows
 (``size_estimate``, ``fill_bounded``) are the project's own and stay open. The arc
 comparison fails at slow on one output (run arc-03) and ``make rc-compare`` on the routing
 stage, both listed in the README.
