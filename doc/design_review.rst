@@ -9,8 +9,10 @@ alone, and that review found CG-01 to CG-08. The running column sums of release 
 (specification, section CFAR) and the rule for ``bist_dout`` in the interface
 specification were reviewed in the same way, from the requirements and the two
 specifications, and that review found RS-01 to RS-07. The gate on the memory-test
-registers was reviewed apart, and that review found BG-01 to BG-07. Every finding is fixed
-in the specification. A
+registers was reviewed apart, and that review found BG-01 to BG-07. The spare cells and
+the metal ECO stage of release 1.6 (specification, section Spare cells) were reviewed from
+the requirements, the specification and the plan alone, before the stage was committed,
+and that review found SP-01 to SP-20. Every finding is fixed in the specification. A
 finding stays open until the bench run or layout check named here passes. Bench runs are
 named by their plusargs.
 
@@ -229,6 +231,122 @@ named by their plusargs.
      - none needed: the reset takes effect when the synchronizer output first falls,
        now stated
      - ``make sim`` with the wrapper assertion
+   * - SP-01
+     - the released base is rebuilt, not kept, so an ECO could land on a base that differs
+       from the one on silicon
+     - blocking
+     - the released GDS's base layers are held to a committed digest, checked before the
+       metal ECO stage starts
+     - ``make base-digest-check`` and its bad input, run spares-02
+   * - SP-02
+     - a 10-bit ``axil_clk`` field with two ``axil_clk`` clusters (4 flops)
+     - serious
+     - five ``axil_clk`` clusters beside the register block, ``clk`` clusters beside them
+       for the shadows
+     - spare list of run spares-01
+   * - SP-03
+     - band clusters on the grid's rows lie along the quad SRAMs' pin edges
+     - serious
+     - three rows of the band's own between the halos; spares inserted before legalization,
+       so the overflow measured at placement sees them
+     - placement report, combiner overflow 0 (run spares-01)
+   * - SP-04
+     - order of spares, chains and reset tree unstated; a spare flop off the chains
+     - serious
+     - order stated (spares, chains, reset tree, legalization); scan flush and four-state
+       check on the base and on the trial's netlist
+     - ``make scan-shift`` and ``make reset-state`` on both (runs spares-01, eco-trial-01)
+   * - SP-05
+     - one delay cell for two spare flops
+     - serious
+     - two delay cells a cluster, fallback order stated
+     - sign-off hold at fast on the trial (run eco-trial-01)
+   * - SP-06
+     - a long ECO wire through the band, its antenna and the router's room
+     - serious
+     - router may move untouched wires on Metal1 to Metal5, counted by ``frozen``; jumpers
+       first, then a diode at the receiving pin; two diodes a cluster
+     - sign-off ``routing``, ``antenna`` and ``frozen`` on the trial; a 300 um wire was not
+       tried
+   * - SP-07
+     - the reach ignores the fill's capacitance and routes around SRAM rows
+     - serious
+     - ECO nets keep the clock nets' fill gaps; length over an SRAM row taken as routed
+     - ``make fill-timing`` on the trial (run eco-trial-01)
+   * - SP-08
+     - fill redrawn on TopMetal1 changes a mask beyond Metal5; the layer comparison missed
+       layers above Metal1
+     - serious
+     - Metal1 to Metal5 fill redrawn, TopMetal1's and the base layers' fill copied from the
+       release; every layer but Metal1 to Metal5 and Via1 to Via4 compared
+     - ``make base-compare`` and its bad input (run eco-trial-01)
+   * - SP-09
+     - fill limits near their bars after an ECO
+     - serious
+     - ECO nets keep clock gaps; fill timing and density rules rerun on the changed layout
+     - ``make fill-timing`` and ``make drc-density`` on the trial
+   * - SP-10
+     - the spare flops' power not given
+     - minor
+     - spares form a group of their own in the power by unit; exemption from the gating
+       plan stated
+     - ``make power-units`` (run spares-01)
+   * - SP-11
+     - a hold multiplexer and two gates leave 28 um of reach in the combiner; tap loads
+     - serious
+     - reach given for three gates as well; distances listed by the stage; sign-off's
+       timing judges
+     - sign-off ``slack`` on the trial; a gated combiner register was not tried
+   * - SP-12
+     - cells along the channelizer history's pin edge beyond their unit's reach
+     - serious
+     - grid points move up to 80 um to reach the SRAMs' edges; reach measured per unit
+     - ``make spare-reach`` in CI, and its bad input
+   * - SP-13
+     - count, area and utilization with spares not given
+     - serious
+     - stated: 126 clusters, 3,150 cells, 45,266 um\ :sup:`2`, 1.54% of the core beside
+       the scan netlist's bound
+     - placement report of run spares-01
+   * - SP-14
+     - inputs left open when old logic is cut off
+     - serious
+     - no input is cut off: only a register's or port's input moves to the patch's net;
+       unused spare inputs stay tied; a tie-high in each cluster
+     - sign-off ``structure`` and ``lvs`` on the trial
+   * - SP-15
+     - spare flops resized by repair (seen: one to drive 2 at placement)
+     - serious
+     - spare flops ``dont_touch`` but for the tree builder's run, tie nets too
+     - ``make spare-reach`` counts complete clusters on the final layout
+   * - SP-16
+     - used spares and unused spare flops in ``equiv`` and ``rtl``
+     - serious
+     - used spares keep their names; tried on the trial as they are
+     - sign-off ``equiv`` and ``rtl`` on the trial (run eco-trial-01)
+   * - SP-17
+     - patch nets of the resynthesized netlist need not exist in the released one
+     - serious
+     - patch found by simulation signatures down to released nets of the same function,
+       checked again on new patterns; used spares' distances listed
+     - ``make metal-patch-broken``, sign-off ``equiv`` and ``rtl`` on the trial
+   * - SP-18
+     - reach table off its formula, fill counted unclearly
+     - minor
+     - recomputed and rounded down; slacks without fill, fill's 150 ps apart
+     - none needed
+   * - SP-19
+     - spare flop named as the scan netlist's flop; 8-bit decode short of an inverter
+     - minor
+     - ``sg13g2_sdfrbp_1`` named as a spare-only master; decode stated with the inverter
+     - none needed
+   * - SP-20
+     - the new stage's name clashes with the layout's ECO stage; the overflow figure
+       cannot be measured after a metal ECO
+     - minor
+     - named the metal ECO stage, a real change's patch in ``eco/``; overflow stays the
+       released one
+     - none needed
 
 Status
 ------

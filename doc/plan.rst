@@ -1718,3 +1718,271 @@ Outputs come from registers and inputs go into registers. ``s_axis_tvalid``,
 ``m_axis_tready`` and ``bist_en`` also reach clock gate enables through one or two cells,
 with the budgets given in section Clocking. The setup uncertainty is 0.22 ns and the hold
 uncertainty 50 ps, with 5% on-chip variation.
+
+Spare cells
+-----------
+
+A change of function after first silicon should cost new metal masks, not a new base. The
+base layers therefore carry clusters of spare cells, and a metal ECO stage brings them into
+use by changing Metal1 to Metal5 and their vias alone (section Metal-only ECO below). It is
+apart from the layout's own ECO stage, which repairs timing with new cells before the fill.
+The spares are cells of the layout, not of the function: the RTL does not change.
+
+Cluster
+~~~~~~~
+
+The mix follows what small changes need. A register bit with an enable and an asynchronous
+reset takes a flop and a hold multiplexer. A select into a read path takes a multiplexer
+and some decode. A compare or an increment bit takes an exclusive-or and a gate. Polarity
+takes an inverter pair, a long ECO wire a buffer and sometimes a diode, and a short path
+into a spare flop a delay cell.
+
+.. list-table:: Spare cluster
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - cell
+     - count
+     - use
+   * - ``sg13g2_sdfrbp_1``
+     - 2
+     - register bit with asynchronous reset and scan input. The scan netlist uses
+       ``sg13g2_sdfrbpq_1``, which has no Q_N; this master serves the spares alone, so that
+       a reset value of 1 or an inverted output needs no gate
+   * - ``sg13g2_mux2_1``
+     - 2
+     - hold multiplexer for an enable, or a select into a read path
+   * - ``sg13g2_xor2_1``
+     - 1
+     - increment or compare bit
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - set and clear terms, general logic
+   * - ``sg13g2_nand3_1``, ``sg13g2_nor4_1``
+     - 1 each
+     - address decode (an 8-bit address takes both, a NOR2 and an inverter), wide compare
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - set-or-hold term of a sticky bit, general logic
+   * - ``sg13g2_inv_1``
+     - 2
+     - inverter pair, polarity
+   * - ``sg13g2_buf_4``
+     - 1
+     - repair buffer for a long ECO wire
+   * - ``sg13g2_dlygate4sd3_1``
+     - 2
+     - hold delay on a short path into each spare flop at fast
+   * - ``sg13g2_antennanp``
+     - 2
+     - diodes for long ECO wires, left open in the base
+   * - ``sg13g2_tiehi``
+     - 1
+     - a constant 1 for a patch, left open in the base
+   * - ``sg13g2_tielo``
+     - 5
+     - ties for the spares' inputs, at most 8 inputs each (the kit's fanout limit)
+
+The gates are of drive 1: an ECO gate drives one or two inputs nearby, and drive 1 has the
+least area and input load. At slow a drive-1 gate has about 4.4 kohm of output resistance
+against 1.1 kohm for ``sg13g2_buf_4``, so a wire longer than 150 um gets the buffer
+(below). A cluster holds 20 spares and 5 ties, 359.25 um\ :sup:`2`.
+
+Reach and pitch
+~~~~~~~~~~~~~~~
+
+An ECO adds two wires to a path, from the logic to the spare and back, and the spare
+gates between them. At slow an unbuffered wire on Metal2 to Metal5 has up to 0.19 fF/um
+and 0.45 ohm/um, so behind a drive-1 gate it adds 0.84 ps/um, and its own RC (3.8 ps at
+300 um) is small beside that. The fill's grounded metal would add up to 0.12 fF/um, so the
+nets of an ECO keep the clock nets' gaps from the fill, which cost the clock nets about 2%
+of their capacitance (run signoff-17). We allow two spare gates of 0.22 ns each
+(``sg13g2_nand2_1`` at 23 fF), keep the fill's 150 ps for the rest of the path and 100 ps
+of margin, and give the remainder of a unit's worst internal setup slack, timed without
+fill as sign-off times it, to the two wires:
+
+  d_max = (slack - 0.25 ns - 2 x 0.22 ns) / (2 x 0.84 ps/um), rounded down
+
+.. list-table:: Reach by unit (slack: make unit-paths on release 1.5's layout, run signoff-17)
+   :header-rows: 1
+   :widths: 30 20 16 16 18
+
+   * - unit
+     - worst setup slack
+     - d_max
+     - d_max, three gates
+     - clock
+   * - combiner
+     - 0.958 ns
+     - 159 um
+     - 28 um
+     - ``clk``
+   * - polyphase filter
+     - 0.978 ns
+     - 171 um
+     - 40 um
+     - ``clk``
+   * - correlator
+     - 0.991 ns
+     - 179 um
+     - 48 um
+     - ``clk``
+   * - clustering
+     - 0.999 ns
+     - 183 um
+     - 52 um
+     - ``clk``
+   * - transform
+     - 1.052 ns
+     - 215 um
+     - 84 um
+     - ``clk``
+   * - counters
+     - 1.063 ns
+     - 222 um
+     - 91 um
+     - ``clk``
+   * - CFAR
+     - 1.098 ns
+     - 242 um
+     - 111 um
+     - ``clk``
+   * - input
+     - 1.854 ns
+     - 692 um
+     - 561 um
+     - ``clk``
+   * - report FIFO
+     - 2.308 ns
+     - 963 um
+     - 832 um
+     - ``clk``
+   * - memory-test unit
+     - 2.396 ns
+     - 1,015 um
+     - 884 um
+     - ``clk``
+   * - control
+     - 2.577 ns
+     - 1,123 um
+     - 992 um
+     - ``clk``
+   * - register block
+     - 4.370 ns
+     - 2,190 um
+     - 2,059 um
+     - ``axil_clk``
+
+A change that puts a hold multiplexer and two gates into one of the tightest units' worst
+paths has the reach of the three-gate column, so it must use the nearest cluster, and only
+where that path's own slack allows. The load that an ECO hangs on an existing net counts
+against that net's own slack. Both are judged by sign-off's timing of the changed layout,
+and the metal ECO stage lists every spare that it uses with its distance.
+
+The combiner sets the pitch. On a square grid of pitch P the farthest point lies P from
+its nearest cluster (Manhattan), so P is at most 159 um. The core takes a grid of 14
+columns and 9 rows, 149.86 x 155.40 um, which leaves at most 153 um. A grid point whose
+cluster would lie over an SRAM, within 6 um of its halo, in a channel blockage between the
+quad SRAMs or across the edge of a region moves to the nearest valid point within 80 um,
+or gets no cluster. The combiner band takes three rows of its own, spread between the
+halos of the quad rows, because the grid's rows there would lie along the SRAMs' pin edges
+where their buses leave; its clusters join the combiner's region group. The five clusters
+nearest the mean place of the ``axil_clk`` registers take that clock for their flops, so
+that a 10-bit field of the register block finds ten flops of its clock, with ``clk``
+clusters beside them for its shadows.
+
+``make spare-reach`` measures every unit's distance from each of its cells to the nearest
+complete cluster and fails where the farthest lies beyond the unit's d_max. CI runs it on
+the placement. On release 1.6's layout (run spares-01):
+
+.. include:: spare_reach.rst
+
+Base
+~~~~
+
+The placement stage inserts the spares after global placement, with their count, mix and
+places set in the flow's settings. The chains are stitched next, so the spare flops join
+them by location like every other flop (those of ``axil_clk`` on chain 7), then the reset
+tree is built, and the spares are legalized with the rest. Release 1.6 holds 126 clusters,
+5 of them on ``axil_clk``: 2,520 spares and 630 ties, 3,150 cells and 45,266
+um\ :sup:`2`, 1.54% of the core. The floorplan check still holds the scan netlist, without
+spares, to its bound.
+
+* Gate inputs sit on the ties' nets and gate outputs are open. Gates, ties, diodes and the
+  ties' nets are ``dont_touch``, so that no repair removes, resizes or buffers them.
+* A spare flop's clock pin is on the free-running clock of its cluster's domain, and the
+  tree builder takes it in as a sink. Its reset pin is on the domain's synchronized reset
+  (``rst_n`` or ``axil_rst_n`` through its synchronizer), in the reset tree. Its scan
+  enable is on ``scan_en``, and its scan input and output are in a chain. Its data input
+  is tied low, so it holds 0. The flops are ``dont_touch`` too, but for the tree builder's
+  run, since it stops on a ``dont_touch`` sink.
+* Every spare flop therefore holds a known value in reset and shifts with its chain: the
+  four-state reset check and the scan flush take it like any other flop. Its clock pin
+  counts in the power figure, and ``make power-units`` gives the spares' share as a group
+  of its own.
+* The spare flops are a bank on the free-running clock that the gating plan (section
+  Clocking) does not cover. Their power is their clock pins' and their leaves', in the
+  spares' share.
+* The spare list (``build/eco/spares.txt``) gives each spare's place, cluster and clock,
+  and the released GDS is held to a committed digest of its base layers
+  (``views/base_digest.txt``), which the metal ECO stage checks before it starts.
+
+Using a spare
+~~~~~~~~~~~~~
+
+* A used spare flop has only its data input reconnected. Its clock is free-running, so a
+  register that the RTL puts behind a clock gate takes the gate's enable through a spare
+  multiplexer as a hold path, which sign-off's equivalence checks prove as an enable. A
+  register with a reset value of 1 takes Q_N, with its data input through a spare
+  inverter. A new ``axil_clk`` register uses a flop of the five ``axil_clk`` clusters.
+  Nobody moves a spare flop to the other clock, since that adds a sink to a leaf of the
+  other tree.
+* A used spare keeps its instance name.
+* A short path into a spare flop that misses hold at fast goes through the cluster's delay
+  cell, then a neighbouring cluster's, then the inverter pair or the buffer.
+* A wire longer than 150 um, which adds about 126 ps behind a drive-1 gate, goes through
+  the cluster's ``sg13g2_buf_4``. A wire over an SRAM row has only Metal5 or a channel,
+  so its length is taken as routed.
+* No input is ever left open. An ECO moves a register's or a port's input from its old net
+  to the patch's net, and the old logic keeps driving its own net, now with fewer loads.
+  An input of a spare that the patch does not use stays on its tie.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A metal-only ECO may change Metal1 to Metal5, Via1 to Via4 and the fill on those layers,
+and nothing else:
+
+* nothing on Activ, GatPoly, Cont or any other layer below Metal1: no cell is added,
+  removed, resized or moved, fillers and taps included;
+* the grid on Metal5 and TopMetal1, TopMetal1's fill, every pin shape and the pin order
+  stay as they are;
+* the metal fill of Metal1 to Metal5 is drawn again around the new wires, and the block's
+  fill on Activ, GatPoly and TopMetal1 is taken from the released GDS shape for shape.
+
+No antenna diode can be added. A long ECO wire is repaired by the router's layer changes,
+with a jumper at the receiving pin, and else by a cluster's diode at that pin. The router
+may move untouched wires on Metal1 to Metal5 beside an ECO wire; sign-off's ``frozen`` check
+counts every net that it routed again.
+
+The metal ECO stage takes the released layout and a changed RTL (a change that a chip team
+asks for stands as a patch in ``eco/``; the trial's stays in ``tests/trial/``). It checks
+the released GDS against its digest, synthesizes the changed RTL with the release's
+settings, and derives the patch: the changed registers, outputs and macro inputs are found
+by simulating both netlists on the same random values at every register, port and SRAM
+output, and the patch is the fan-in cone of each changed point down to nets of the
+released netlist with the same function. It maps the patch onto the spare cell types,
+puts each patch cell on the free spare of its type nearest the logic that it joins,
+checks the patched netlist against the changed one on new random values, reconnects,
+routes only the touched nets, draws the metal fill again and writes the GDS.
+
+Sign-off judges such a layout in a configuration of its own. Its ``frozen`` section starts
+at the released layout and keeps the ports, pins, pin order, outline and base layers, with
+Metal1 to Metal5 and their vias as the layers that may change. ``equiv`` compares the new
+layout with the resynthesized netlist and ``rtl`` with the changed RTL. The design's bench
+checks the release's function, so ``bench``, ``coverage`` and ``mutants`` stay out, and a
+test of the change's own stands in for them. Because ``frozen`` reads the DEF, which does
+not hold the block's own fill, a comparison of every GDS layer but Metal1 to Metal5 and
+their vias between the released and the changed GDS stands beside it. The combiner
+region's overflow is a figure of placement, which the ECO does not run, so it stays the
+released one.
