@@ -27,7 +27,7 @@ floorplan: $(FLOORPLAN_DIR)/bdet.odb
 
 # PLACEMENT
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/bdet.odb FORCE
-	$(call content_stamp,$(FLOORPLAN_DIR)/bdet.odb constraints/bdet.sdc flow/place.tcl flow/buffer_census.tcl $(FLOW_COMMON))
+	$(call content_stamp,$(FLOORPLAN_DIR)/bdet.odb constraints/bdet.sdc flow/place.tcl flow/spares.tcl flow/buffer_census.tcl $(FLOW_COMMON))
 
 $(PLACE_DIR)/bdet.odb: $(PLACE_DIR)/inputs.sha
 	$(LAYPNR) -log $(PLACE_DIR)/place.log flow/place.tcl > /dev/null \
