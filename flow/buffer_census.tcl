@@ -44,7 +44,10 @@ proc buffer_census {file label} {
                     set cell [$load getInst]
                     if {[census_is_buffer $cell]} {
                         incr buffers
-                        lappend nets [[$cell findITerm X] getNet]
+                        set out [[$cell findITerm X] getNet]
+                        if {$out ne "NULL"} {
+                            lappend nets $out
+                        }
                     } else {
                         incr sinks
                     }

@@ -86,10 +86,15 @@ puts "clock gates moved to their banks: $moved_gates"
 # CLOCK TREES
 # Only the leaves get a cell of their own choice. The levels above keep the builder's
 # default slew aim, because a looser one made the tree about 0.3 ns slower.
+# The tree builder stops on a dont_touch sink, so the spare flops are free only while it
+# runs, and no repair resizes them.
+source flow/spares.tcl
+spare_flops_touch 0
 set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_leaf_sinks -sink_clustering_max_diameter $clock_leaf_diameter
 clock_tree_synthesis -sink_clustering_buffer $clock_leaf_buffer \
     {*}[expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+spare_flops_touch 1
 set_propagated_clock [all_clocks]
 
 set region [odb::dbRegion_create $block combiner]

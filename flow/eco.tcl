@@ -147,6 +147,10 @@ write_db $stage_dir/bdet.odb
 write_def $stage_dir/bdet.def
 write_verilog -remove_cells $fill_cells $stage_dir/bdet.v
 
+# SPARE LIST
+source flow/spares.tcl
+write_spare_list $stage_dir/spares.txt
+
 # STAGE FIGURES
 set figures [open $stage_dir/figures.txt w]
 puts $figures "cells new or resized [llength $changed]"

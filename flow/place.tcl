@@ -51,6 +51,10 @@ buffer_census $census floorplan
 global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.8 -density $place_density
 buffer_census $census global_placement
 
+# SPARE CELLS
+source flow/spares.tcl
+insert_spares
+
 # SCAN CHAINS
 stitch_scan_chains $scan_chains $scan_axil_chain $synchronizer_first_stage
 
@@ -204,6 +208,8 @@ foreach buffer $reset_tree {
 }
 puts [format "RESET tree of %s: %d buffers taken out, %d put in over %d levels" [$reset_root getName] \
     [llength $reset_buffers] $added $level]
+
+spare_flops_touch 1
 
 # REPAIR AND LEGALIZATION
 # Buffers that placement and repair add belong to no group, so the legalizer would push

@@ -140,6 +140,43 @@ set reset_flop_pattern {u_reset_sync.stages*1*}  ;# drives the test-mode multipl
 set reset_tree_fanout 8                     ;# the kit's fanout limit
 set reset_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}  ;# by level, from the loads up
 
+# SPARE CELLS
+# A cluster every 150 x 155 um over the standard-cell rows (specification, section Spare
+# cells). Spares and ties are dont_touch, the flops all but while the tree builder runs,
+# since it stops on a dont_touch sink. The flops join the clock tree, the reset tree and
+# the chains.
+set spare_columns 14
+set spare_rows 9
+set spare_mix {
+    sg13g2_sdfrbp_1      2
+    sg13g2_mux2_1        2
+    sg13g2_xor2_1        1
+    sg13g2_nand2_1       2
+    sg13g2_nor2_1        2
+    sg13g2_nand3_1       1
+    sg13g2_nor4_1        1
+    sg13g2_a21oi_1       1
+    sg13g2_inv_1         2
+    sg13g2_buf_4         1
+    sg13g2_dlygate4sd3_1 2
+    sg13g2_antennanp     2
+    sg13g2_tiehi         1
+}
+set spare_tie_cell sg13g2_tielo
+set spare_diode_cell sg13g2_antennanp         ;# left open, for a long ECO wire
+set spare_tie_fanout 8                      ;# the kit's fanout limit
+set spare_cluster_rows 3
+set spare_cluster_box {16.0 6.0}            ;# um, half width and half height kept clear
+set spare_sram_clearance 6.0                ;# um beyond an SRAM's halo
+set spare_search_step 10.0                  ;# um, for a site that misses the rows
+set spare_search_reach 80.0
+set spare_axil_clusters 5                   ;# a 10-bit field on axil_clk
+set spare_band_rows 3                       ;# cluster rows of the combiner band, clear of its pin edges
+set spare_references {
+    clk      u_report_fifo.count*0*_DFF_PP0_
+    axil_clk u_registers.s_axil_rvalid*
+}
+
 # CLOCK TREE
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
