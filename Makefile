@@ -498,13 +498,85 @@ power-causes:
 	cat $(POWER_UNITS_DIR)/causes.txt; exit $$status
 
 # RESET REACH
-# How far each reset reaches on the final layout at slow, up to the synchronizers and from
-# their outputs to the farthest flop (build/eco/reset_reach.rpt).
-.PHONY: reset-reach
+# The assertion of each reset, timed through its synchronizers' clear arcs and the reset
+# tree to every flop's reset pin, in func mode at every corner, on the layout, Liberty and
+# parasitics of a sign-off run (SIGNOFF_DIR), copied first. The interface bounds it at 5 ns.
+.PHONY: reset-reach reset-reach-bad
+RESET_REACH_DIR := $(BUILD)/reset_reach
+RESET_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+RESET_BOUND ?= 5.0
+RESET_REACH := BUILD=$(BUILD) openroad -no_splash -no_init -threads 1 -exit flow/reset_reach.tcl
+
+# Passes when every corner gave its result line and each lies within the bound.
+reset_judge = awk -v corners='$(RESET_CORNERS)' -v bound=$(2) ' \
+	/^FAIL/ { print; failed = 1 } \
+	/^REACH / { if (NF != 6 || $$4 !~ /^[0-9]+\.[0-9]+$$/) { print "FAIL unparsed result: " $$0; failed = 1; next } \
+		seen[$$2] = 1; if ($$4 > worst) { worst = $$4; line = $$0 } } \
+	END { count = split(corners, list, " "); \
+		for (i = 1; i <= count; i++) if (!(list[i] in seen)) { print "FAIL " list[i] ": no result"; failed = 1 } \
+		if (line != "") { split(line, field, " "); \
+			printf "worst assertion arrival %.3f ns at %s (%s, %s), margin %+.3f ns against %.3f ns\n", \
+				worst, field[6], field[3], field[2], bound - worst, bound; \
+			if (worst > bound) { print "FAIL the assertion misses the bound"; failed = 1 } } \
+		print failed ? "RESET REACH FAILED" : "RESET REACH PASSED"; exit failed }' $(1)
+
+# The sign-off timing script of each corner names the Liberty files that it read, under
+# the folder where that run was made.
 reset-reach:
-	@[ -f $(ECO_DIR)/bdet.odb ] || { echo "ERROR: no final layout $(ECO_DIR)/bdet.odb"; exit 1; }
-	$(BACKEND_PNR) -log $(ECO_DIR)/reset_reach.log flow/reset_reach.tcl > /dev/null || { tail -20 $(ECO_DIR)/reset_reach.log; exit 1; }
-	@cat $(ECO_DIR)/reset_reach.rpt
+	@rm -rf $(RESET_REACH_DIR)/input.new $(RESET_REACH_DIR)/*.rpt
+	@mkdir -p $(RESET_REACH_DIR)/input.new
+	@for corner in $(RESET_CORNERS); do \
+		timing=$(SIGNOFF_DIR)/timing/func/$$corner/sta.tcl; \
+		[ -f $$timing ] || { echo "FAIL no sign-off timing script $$timing"; exit 1; }; \
+		run=$$(sed -n 's#^set ::so::odb "\(.*\)/layout/final.odb"$$#\1#p' $$timing); \
+		libraries=$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $$timing | tr -d '"'); \
+		[ -n "$$run" ] && [ -n "$$libraries" ] || { echo "FAIL no layout or Liberty list in $$timing"; exit 1; }; \
+		mkdir -p $(RESET_REACH_DIR)/input.new/$$corner; \
+		cp $(SIGNOFF_DIR)/parasitics/$$corner.spef $(RESET_REACH_DIR)/input.new/$$corner/ || exit 1; \
+		for library in $$libraries; do \
+			cp $$(echo $$library | sed "s#^$$run/#$(SIGNOFF_DIR)/#") $(RESET_REACH_DIR)/input.new/$$corner/ || exit 1; \
+		done; \
+	done
+	cp $(SIGNOFF_DIR)/layout/final.odb $(SIGNOFF_DIR)/report.json $(RESET_REACH_DIR)/input.new/
+	@rm -rf $(RESET_REACH_DIR)/input && mv $(RESET_REACH_DIR)/input.new $(RESET_REACH_DIR)/input
+	@echo $(RESET_CORNERS) | tr ' ' '\n' | xargs -P $(THREADS) -I {} sh -c \
+		'RESET_REACH_CORNER={} RESET_BOUND=$(RESET_BOUND) $(RESET_REACH) > $(RESET_REACH_DIR)/{}.log 2>&1 \
+		|| { grep -E "^(FAIL|Error)" $(RESET_REACH_DIR)/{}.log || tail -5 $(RESET_REACH_DIR)/{}.log; }'
+	@reports=$$(for corner in $(RESET_CORNERS); do [ ! -f $(RESET_REACH_DIR)/$$corner.rpt ] || echo $(RESET_REACH_DIR)/$$corner.rpt; done); \
+	[ -z "$$reports" ] || cat $$reports | grep -v '^FAIL'; \
+	$(call reset_judge,$$reports /dev/null,$(RESET_BOUND))
+
+# On the copied inputs, each beside the other corners' results of the last run: the slow
+# corner against a bound of 4.0 ns, the slow corner from a port that reaches no reset pin,
+# and the slow result with its arrival lost. Each must fail for its own reason.
+reset-reach-bad:
+	@[ -f $(RESET_REACH_DIR)/input/final.odb ] || { echo "FAIL no copied inputs in $(RESET_REACH_DIR)/input (make reset-reach copies them)"; exit 1; }
+	@rm -rf $(RESET_REACH_DIR)/bad
+	@mkdir -p $(RESET_REACH_DIR)/bad/bound $(RESET_REACH_DIR)/bad/port $(RESET_REACH_DIR)/bad/unparsed
+	@status=0; \
+	RESET_REACH_CORNER=slow_1p08V_125C RESET_BOUND=4.0 RESET_REACH_DIR=$(RESET_REACH_DIR)/bad/bound \
+		$(RESET_REACH) > $(RESET_REACH_DIR)/bad/bound/session.log 2>&1 \
+		&& { echo "ERROR: the reset reach passed the bound of 4.0 ns"; status=1; }; \
+	RESET_REACH_CORNER=slow_1p08V_125C RESET_PORTS=s_axis_tvalid RESET_REACH_DIR=$(RESET_REACH_DIR)/bad/port \
+		$(RESET_REACH) > $(RESET_REACH_DIR)/bad/port/session.log 2>&1 \
+		&& { echo "ERROR: the reset reach passed a port without a path"; status=1; }; \
+	for case in bound port unparsed; do \
+		cp $(RESET_REACH_DIR)/typ_1p20V_25C.rpt $(RESET_REACH_DIR)/fast_1p32V_m40C.rpt $(RESET_REACH_DIR)/bad/$$case/ || status=1; \
+	done; \
+	sed 's/^\(REACH [^ ]* [^ ]*\) [^ ]*/\1 n\/a/' $(RESET_REACH_DIR)/slow_1p08V_125C.rpt > $(RESET_REACH_DIR)/bad/unparsed/slow_1p08V_125C.rpt; \
+	for case in bound port unparsed; do \
+		$(call reset_judge,$(RESET_REACH_DIR)/bad/$$case/*.rpt,$$([ $$case = bound ] && echo 4.0 || echo 5.0)) \
+			> $(RESET_REACH_DIR)/bad/$$case/judge.log && { echo "ERROR: the judge passed the $$case case"; status=1; }; \
+		grep '^FAIL' $(RESET_REACH_DIR)/bad/$$case/judge.log; \
+	done; \
+	grep -q '^FAIL slow_1p08V_125C: the assertion of rst_n reaches .* over the bound of 4.000 ns' $(RESET_REACH_DIR)/bad/bound/judge.log \
+		|| { echo "ERROR: the reset reach missed the bound"; status=1; }; \
+	grep -q '^FAIL slow_1p08V_125C: no assertion path from s_axis_tvalid' $(RESET_REACH_DIR)/bad/port/judge.log \
+		|| { echo "ERROR: the reset reach missed the port without a path"; status=1; }; \
+	grep -q '^FAIL unparsed result: REACH slow_1p08V_125C rst_n n/a' $(RESET_REACH_DIR)/bad/unparsed/judge.log \
+		|| { echo "ERROR: the judge missed the unparsed result"; status=1; }; \
+	[ $$status -eq 0 ] && echo "the reset reach rejected the smaller bound, the port without a path and the lost arrival, as it should"; \
+	exit $$status
 
 # SRAM POWER FROM COUNTED ACCESSES
 # The typical Liberty's energies on each SRAM's counted accesses and pin transitions, beside
