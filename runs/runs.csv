@@ -84,3 +84,4 @@ arc-03,2026-12-25,672d23b make arc-compare and ARC_CORNERS=typ on release 1.5's 
 release-08,2026-12-25,3fea9ce signoff run --release on the layout of signoff-17,release,6,46300,50.3,0.906,0.000,,0.074,,,0,954021,SIGNOFF PASS 31 checks; 13.5 min; mutant survivors 12 and 16 (caught by the clock gate bench) and 91 (cluster row span; reachable by no bench of sign-off)
 signoff-18,2026-12-25,make signoff and make handoff from a clean clone of 3fea9ce,signoff,6,46300,50.3,0.906,0.000,,0.074,0,23,0,954021,SIGNOFF PASS with record (30 checks; lock not applicable); density only TM2.c; fill limits held; SRAM additions equal the recount; scan flush; reset state 9444 cells; boundary; trial; parasitics; every bad input rejected; netlists DEF and GDS byte-equal to signoff-17; views equal the committed ones; 41 min
 decks-06,2026-12-25,e8e28f2 the kit's extra DRC rules on signoff-17's filled GDS (signoff --only drc with extra_rules on two cores),drc,6,46300,50.3,,,,,,,0,954021,862 rules and no marker; 3677 s
+reset-01,2026-12-25,a933a56 make reset-reach on the layout and sign-off extraction of release 1.5 (3fea9ce; the layout of signoff-17),timing,6,46300,50.3,,,,,,,,954021,"reset assertion with clear arcs, func mode: rst_n 4.482 ns at slow to u_cluster.g_entry[7].metric[8] (margin +0.518 ns against 5 ns), 2.767 typical, 1.811 fast; axil_rst_n 2.309 ns at slow; all 9444 reset pins reached; estimate was about 4.9 ns; reset-reach-bad rejects its three bad inputs"
