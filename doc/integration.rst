@@ -560,15 +560,33 @@ every flop of their domain within 5 ns. Each reset is released through a two-flo
 synchronizer in every domain that it clears. They may be asserted and released at any time
 and in any order.
 
-The timer times the release edge but not the assertion beyond the synchronizers. At slow
-``rst_n`` reaches its synchronizer in 0.358 ns and ``axil_rst_n`` in 0.287 ns, and the
-release edge reaches the farthest ``clk`` flop (``u_cluster.g_entry[7].metric[8]``)
-4.224 ns after the synchronizer's output, with +2.164 ns of recovery slack, and the
-farthest ``axil_clk`` flop 1.892 ns after its own synchronizer (``make reset-reach`` on
-the layout of signoff-17). The assertion runs the same tree after the clear arc of the
-synchronizer's output flop, so by estimate it reaches the farthest ``clk`` flop about
-4.9 ns after ``rst_n`` falls at slow (0.36 ns, about 0.35 ns for the clear arc and
-4.22 ns), close to the 5 ns above.
+The assertion is timed from each port through the clear arc of its synchronizers' output
+flops and the reset tree to every flop's reset pin, on the layout, Liberty and extraction of
+sign-off, with the constraints' driving cell and nothing outside the block. On release
+1.5's layout (commit 3fea9ce, run reset-01) it takes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 36
+
+   * - reset
+     - slow
+     - typical
+     - fast
+     - farthest flop
+   * - ``rst_n``
+     - 4.482 ns
+     - 2.767 ns
+     - 1.811 ns
+     - ``u_cluster.g_entry[7].metric[8]``
+   * - ``axil_rst_n``
+     - 2.309 ns
+     - 1.417 ns
+     - 0.925 ns
+     - ``u_registers.s_axil_rdata[12]``
+
+Every one of the 9,444 flops is reached by one of the two resets, and the margin to the
+5 ns above is 0.518 ns at slow. The chip's reset net adds its own delay ahead of the pin.
 
 .. list-table::
    :header-rows: 1
