@@ -805,10 +805,16 @@ arc-compare-bad: arc-models
 
 # FLOW RC AGAINST SIGN-OFF
 # The routed stages' worst setup at slow, worst hold at fast and each clock's mean arrival
-# must lie within 50 ps of sign-off's on the same layout (SIGNOFF_DIR, a sign-off run of at
-# least its timing checks). rc-settings fits the flow's RC settings to such a run.
+# must lie within 50 ps of sign-off's timing of the same stage's layout. The ECO stage's
+# layout is the one that sign-off judges (SIGNOFF_DIR). The route and final stages' DEFs
+# are timed by sign-off's timing checks alone, each from a copy of the configuration that
+# names that DEF and into a folder of its own. rc-settings fits the flow's RC settings to
+# a sign-off run.
 .PHONY: rc-settings rc-compare rc-compare-bad
 RC_COMPARE_DIR := $(BUILD)/rc_compare
+RC_STAGES := route final
+RC_COMPARE = python3 flow/rc_compare.py $(foreach stage,$(RC_STAGES),--stage $(stage)=$(RC_COMPARE_DIR)/$(stage)) \
+	--stage eco=$(SIGNOFF_DIR)
 
 rc-settings:
 	python3 flow/derive_rc.py --def $(ECO_DIR)/bdet.def --signoff $(SIGNOFF_DIR) \
@@ -816,18 +822,34 @@ rc-settings:
 
 rc-compare:
 	@mkdir -p $(RC_COMPARE_DIR)
-	python3 flow/rc_compare.py --build $(BUILD) --signoff $(SIGNOFF_DIR) > $(RC_COMPARE_DIR)/rc_compare.log; \
+	@for stage in $(RC_STAGES); do \
+		mkdir -p $(RC_COMPARE_DIR)/config/$$stage; \
+		sed 's#^def = "$(ECO_DIR)/bdet.def"$$#def = "$(BUILD)/'$$stage'/bdet.def"#' signoff/bdet.toml > $(RC_COMPARE_DIR)/config/$$stage/bdet.toml; \
+		grep -q "^def = \"$(BUILD)/$$stage/bdet.def\"$$" $(RC_COMPARE_DIR)/config/$$stage/bdet.toml \
+			|| { echo "FAIL no DEF line of $(ECO_DIR) to replace in signoff/bdet.toml"; exit 1; }; \
+		echo "signoff run $(RC_COMPARE_DIR)/config/$$stage/bdet.toml --only timing --out $(RC_COMPARE_DIR)/$$stage"; \
+		signoff run $(RC_COMPARE_DIR)/config/$$stage/bdet.toml --only timing --out $(RC_COMPARE_DIR)/$$stage -j $(THREADS) \
+			> $(RC_COMPARE_DIR)/config/$$stage/signoff.log 2>&1; \
+		grep -E '^(PASS|FAIL|ERROR|figures|SIGNOFF)' $(RC_COMPARE_DIR)/config/$$stage/signoff.log; \
+	done
+	$(RC_COMPARE) --build $(BUILD) > $(RC_COMPARE_DIR)/rc_compare.log; \
 		cat $(RC_COMPARE_DIR)/rc_compare.log; grep -q '^RC CHECK PASSED' $(RC_COMPARE_DIR)/rc_compare.log
 
 # The bad reports have the slow setup 92 ps lower and clk 60 ps earlier at slow, and the
-# check must name both.
+# check must name both. The true reports with the ECO layout's sign-off run as the route
+# stage's must fail on the layout.
 rc-compare-bad:
 	@mkdir -p $(RC_COMPARE_DIR)
 	python3 tests/cases/rc_reports_bad.py $(BUILD) $(RC_COMPARE_DIR)/bad
 	@log=$(RC_COMPARE_DIR)/rc_compare_bad.log; \
-	if python3 flow/rc_compare.py --build $(RC_COMPARE_DIR)/bad --signoff $(SIGNOFF_DIR) > $$log; then \
+	if $(RC_COMPARE) --build $(RC_COMPARE_DIR)/bad > $$log; then \
 		echo "ERROR: the RC check passed the bad reports"; exit 1; fi; \
 	grep '^FAIL' $$log; \
 	grep -q '^FAIL route: setup slow differs' $$log || { echo "ERROR: the RC check missed the route stage's setup"; exit 1; }; \
 	grep -q '^FAIL eco: clk slow arrival differs' $$log || { echo "ERROR: the RC check missed the ECO stage's clk arrival"; exit 1; }; \
-	echo "the RC check rejected the bad reports, as it should"
+	log=$(RC_COMPARE_DIR)/rc_compare_bad_layout.log; \
+	if python3 flow/rc_compare.py --build $(BUILD) --stage route=$(SIGNOFF_DIR) > $$log; then \
+		echo "ERROR: the RC check passed the route stage against the ECO layout's sign-off run"; exit 1; fi; \
+	grep '^FAIL' $$log; \
+	grep -q '^FAIL route: sign-off run .* timed another layout' $$log || { echo "ERROR: the RC check missed the other layout"; exit 1; }; \
+	echo "the RC check rejected the bad reports and the other layout, as it should"

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Compare the routed stages' own slack and clock arrival with sign-off's on the same layout."""
+"""Compare each routed stage's own slack and clock arrival with sign-off's timing of that stage's layout."""
 
 import argparse
+import hashlib
 import json
 import re
 import sys
@@ -36,25 +37,43 @@ def signoff_figures(report, mode):
     return {name: figures.get(key) for name, key in wanted.items()}
 
 
+def signed_layout(report):
+    """The hash of the one DEF that a sign-off run read."""
+    layouts = [digest for name, digest in report["inputs"].items() if name.endswith(".def")]
+    if len(layouts) != 1:
+        raise ValueError(f"sign-off's report names {len(layouts)} DEF files, not one")
+    return layouts[0]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", type=Path, default=Path("build"))
-    parser.add_argument("--signoff", type=Path, default=Path("build/signoff/bdet"))
+    parser.add_argument("--stage", action="append", required=True, metavar="STAGE=SIGNOFF_DIR",
+                        help="a routed stage and the sign-off run of its own DEF")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--limit-ps", type=float, default=50.0)
     arguments = parser.parse_args()
 
     failures = []
+    stages = {}
     try:
-        reference = signoff_figures(json.loads((arguments.signoff / "report.json").read_text()), arguments.mode)
-        stages = {stage: stage_figures(arguments.build / stage / "timing.rpt") for stage in ("route", "eco")}
+        for entry in arguments.stage:
+            stage, _, signoff = entry.partition("=")
+            if not signoff:
+                raise ValueError(f"--stage {entry} names no sign-off run")
+            report = json.loads((Path(signoff) / "report.json").read_text())
+            layout = hashlib.sha256((arguments.build / stage / "bdet.def").read_bytes()).hexdigest()
+            if signed_layout(report) != layout:
+                failures.append(f"{stage}: sign-off run {signoff} timed another layout than {arguments.build / stage / 'bdet.def'}")
+                continue
+            stages[stage] = (stage_figures(arguments.build / stage / "timing.rpt"), signoff_figures(report, arguments.mode))
     except (OSError, KeyError, ValueError) as error:
         print(f"FAIL can't compare: {error}")
         print("RC CHECK FAILED")
         return 1
 
     print(f"{'stage':6s} {'figure':22s} {'flow (ns)':>10s} {'sign-off (ns)':>14s} {'difference (ps)':>16s}")
-    for stage, figures in stages.items():
+    for stage, (figures, reference) in stages.items():
         for name, signed in reference.items():
             flow = figures.get(name)
             if flow is None or signed is None:
@@ -73,7 +92,7 @@ def main():
     if failures:
         print(f"RC CHECK FAILED: {len(failures)} faults, limit {arguments.limit_ps:g} ps")
         return 1
-    print(f"RC CHECK PASSED: every figure within {arguments.limit_ps:g} ps of sign-off's")
+    print(f"RC CHECK PASSED: every figure within {arguments.limit_ps:g} ps of sign-off's on the same layout")
     return 0
 
 
