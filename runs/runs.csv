@@ -85,3 +85,4 @@ release-08,2026-12-25,3fea9ce signoff run --release on the layout of signoff-17,
 signoff-18,2026-12-25,make signoff and make handoff from a clean clone of 3fea9ce,signoff,6,46300,50.3,0.906,0.000,,0.074,0,23,0,954021,SIGNOFF PASS with record (30 checks; lock not applicable); density only TM2.c; fill limits held; SRAM additions equal the recount; scan flush; reset state 9444 cells; boundary; trial; parasitics; every bad input rejected; netlists DEF and GDS byte-equal to signoff-17; views equal the committed ones; 41 min
 decks-06,2026-12-25,e8e28f2 the kit's extra DRC rules on signoff-17's filled GDS (signoff --only drc with extra_rules on two cores),drc,6,46300,50.3,,,,,,,0,954021,862 rules and no marker; 3677 s
 reset-01,2026-12-25,a933a56 make reset-reach on the layout and sign-off extraction of release 1.5 (3fea9ce; the layout of signoff-17),timing,6,46300,50.3,,,,,,,,954021,"reset assertion with clear arcs, func mode: rst_n 4.482 ns at slow to u_cluster.g_entry[7].metric[8] (margin +0.518 ns against 5 ns), 2.767 typical, 1.811 fast; axil_rst_n 2.309 ns at slow; all 9444 reset pins reached; estimate was about 4.9 ns; reset-reach-bad rejects its three bad inputs"
+rc-03,2026-12-25,1ab6dad make rc-compare on release 1.5 (3fea9ce): route and final DEFs timed by signoff --only timing in folders of their own,route,6,,,0.820,0.000,0.283,0.065,,,,,"timing figures are sign-off's of the route DEF (the final DEF gives the same); RC CHECK PASSED with each stage against sign-off on its own DEF: route and final setup +3.3 ps (0.8230 against 0.8197), hold +0.5 ps; ECO +2.7 and +0.2 ps; arrivals within 0.4 ps; the 83 ps route miss of signoff-17 was the ECO repair (86.6 ps by sign-off); rc-compare-bad rejects the bad reports and the other layout"
