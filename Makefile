@@ -659,7 +659,8 @@ check-boundary-bad: $(VIEWS_DIR)/bdet.lef
 
 # TIMING MODEL ARCS
 # Each corner's functional model is written again from the hand-off netlist with the
-# unfilled extraction, the grounded-fill one and the pair, in a session each. The pair's
+# unfilled extraction, the grounded-fill one and the pair, in a session each. Each session
+# also writes its driver pins' slews, and the pair's session its port paths. The pair's
 # model must equal the delivered one, and every arc of it must follow the single models as
 # flow/arc_compare.py states. The layout is then timed at a few ports with the SPEF pair
 # and the stand-alone constraints, beside the delivered model's arcs. The views must
@@ -677,7 +678,8 @@ arc-models:
 	@for file in $(ARC_VIEWS); do test -s $$file || { echo "FAIL missing view $$file (make views writes it)"; exit 1; }; done
 	@mkdir -p $(ARC_DIR)
 	@for corner in $(ARC_CORNERS); do for parasitics in unfilled grounded pair; do \
-		rm -f $(ARC_DIR)/bdet_$${corner}_$$parasitics.lib; \
+		rm -f $(ARC_DIR)/bdet_$${corner}_$$parasitics.lib $(ARC_DIR)/slews_$${corner}_$$parasitics.txt \
+			$(ARC_DIR)/paths_$$corner.txt; \
 		log=$(ARC_DIR)/model_$${corner}_$$parasitics.log; \
 		ARC_CORNER=$$corner ARC_PARASITICS=$$parasitics ARC_DIR=$(ARC_DIR) $(BACKEND_PNR) -log $$log flow/arc_model.tcl \
 			> /dev/null || { tail -30 $$log; exit 1; }; \

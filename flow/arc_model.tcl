@@ -77,3 +77,39 @@ if {[string match "*generated-by:*" [string range $text 0 $first]]} {
     puts -nonewline $handle [string range $text $first+1 end]
     close $handle
 }
+
+# SLEWS AND PORT PATHS
+# With the SPEF pair the timer bounds the slews of many pins by both extractions, so a pair
+# arc can lie beyond its single model where the fill lowers a slew. Every session writes
+# the slews of every driver pin, and the pair's session the pins of each output's early and
+# late path, which the compare needs to tell that case apart.
+set slews [open $arc_dir/slews_${corner}_$parasitics.txt w]
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    set values {}
+    foreach property {slew_min_rise slew_max_rise slew_min_fall slew_max_fall} {
+        lappend values [get_property $pin $property]
+    }
+    puts $slews "[get_full_name $pin] [join $values]"
+}
+close $slews
+
+if {$parasitics eq "pair"} {
+    set paths [open $arc_dir/paths_$corner.txt w]
+    foreach port [get_ports -filter "direction == output" *] {
+        foreach side {min max} {
+            foreach edge {rise fall} {
+                with_output_to_variable text {
+                    report_checks -path_delay $side -${edge}_to $port -format full_clock_expanded -digits 5
+                }
+                puts $paths "PATH [get_full_name $port] $side $edge"
+                foreach line [split $text \n] {
+                    if {[string match "*data arrival time*" $line]} break
+                    if {[regexp {^\s*(?:[-\d.]+\s+)+([\^v]) (\S+) \(\S+\)$} $line -> sign name]} {
+                        puts $paths "$name [expr {$sign eq "^" ? "rise" : "fall"}]"
+                    }
+                }
+            }
+        }
+    }
+    close $paths
+}
