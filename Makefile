@@ -702,15 +702,17 @@ arc-compare: arc-models
 	exit $$status
 
 # At slow: the pair's model with one setup value 1 ps under the larger single model and
-# one hold arc removed, the grounded model given as the pair's, no pair model, and an
-# unfilled model cut in the middle; and a port that the port report lacks. The check must
-# name each fault.
+# one hold arc removed, the pair's model with two clock-to-output values moved beyond their
+# single models on the safe side, by more than the slews on their paths explain, the
+# grounded model given as the pair's, no pair model, and an unfilled model cut in the
+# middle; and a port that the port report lacks. The check must name each fault.
 arc-compare-bad: arc-models
 	python3 tests/cases/arc_bad.py $(ARC_DIR)/bdet_slow_pair.lib $(ARC_DIR)/bdet_slow_unfilled.lib \
 		$(ARC_DIR)/bdet_slow_grounded.lib $(ARC_DIR)/bad
 	@status=0; \
-	for case in lowered:slow_pair=$(ARC_DIR)/bad/lowered.lib grounded:slow_pair=$(ARC_DIR)/bdet_slow_grounded.lib \
-		absent:slow_pair=$(ARC_DIR)/bad/absent.lib truncated:slow_unfilled=$(ARC_DIR)/bad/truncated.lib; do \
+	for case in lowered:slow_pair=$(ARC_DIR)/bad/lowered.lib widened:slow_pair=$(ARC_DIR)/bad/widened.lib \
+		grounded:slow_pair=$(ARC_DIR)/bdet_slow_grounded.lib absent:slow_pair=$(ARC_DIR)/bad/absent.lib \
+		truncated:slow_unfilled=$(ARC_DIR)/bad/truncated.lib; do \
 		name=$${case%%:*}; log=$(ARC_DIR)/bad/$$name.log; \
 		if $(ARC_COMPARE) --corners slow --model $${case#*:} > $$log; then \
 			echo "ERROR: the arc check passed the $$name model"; status=1; fi; \
@@ -720,6 +722,10 @@ arc-compare-bad: arc-models
 		|| { echo "ERROR: the arc check missed the lowered setup value"; status=1; }; \
 	grep -q '^FAIL slow: s_axis_tvalid from clk hold_rising .* missing in the pair model' $(ARC_DIR)/bad/lowered.log \
 		|| { echo "ERROR: the arc check missed the removed hold arc"; status=1; }; \
+	grep -q '^FAIL slow: bist_dout\[45\] from clk rising_edge early cell_fall point 0 .* explain [0-9.]* ps$$' \
+		$(ARC_DIR)/bad/widened.log || { echo "ERROR: the arc check missed the widened early arc"; status=1; }; \
+	grep -q '^FAIL slow: m_axis_tvalid from clk rising_edge late cell_rise point 0 .* explain [0-9.]* ps$$' \
+		$(ARC_DIR)/bad/widened.log || { echo "ERROR: the arc check missed the widened late arc"; status=1; }; \
 	grep -q '^FAIL slow: setup_rising breaks its rule' $(ARC_DIR)/bad/grounded.log \
 		|| { echo "ERROR: the arc check missed the grounded model's setup"; status=1; }; \
 	grep -q '^FAIL slow: no pair model' $(ARC_DIR)/bad/absent.log || { echo "ERROR: the arc check missed the absent model"; status=1; }; \

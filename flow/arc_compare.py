@@ -19,6 +19,16 @@ LOAD = "total_output_net_capacitance"
 # A point whose index differs from the pair model's by more than this is interpolated.
 INDEX_TOLERANCE = 1e-6
 
+# With the SPEF pair the timer bounds the slews of many pins by both extractions, register
+# outputs and clock buffers among them: the early side takes the lesser of the two slews
+# and the late side the greater. Where the fill lowers such a slew, a clock-to-output arc of
+# the pair lies beyond its single model on the safe side, earlier on the early side and
+# later on the late one. Such an arc may lie beyond its tolerance by at most the largest
+# slew difference between the pair and that model on the arc's own path, because a slew
+# moves the delays after it by less than itself.
+SIDES = {"early": ("min", "unfilled"), "late": ("max", "grounded")}
+SLEW_COLUMNS = {("min", "rise"): 0, ("max", "rise"): 1, ("min", "fall"): 2, ("max", "fall"): 3}
+
 TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint", "fall_constraint")
 
 # Arc kind, its rule and the model that it is held to
@@ -35,6 +45,10 @@ RULES = {
 
 
 class LibertyError(Exception):
+    pass
+
+
+class ReportError(Exception):
     pass
 
 
@@ -233,6 +247,58 @@ def arc_kind(arc):
     return kind
 
 
+# SLEWS AND PATHS
+def read_slews(path):
+    """Early and late rise and fall slews of every driver pin, as flow/arc_model.tcl writes them."""
+    slews = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        try:
+            if len(fields) != 5:
+                raise ValueError
+            slews[fields[0]] = tuple(float(field) for field in fields[1:])
+        except ValueError:
+            raise ReportError(f"{path}:{number}: unparsed line {line!r}")
+    if not slews:
+        raise ReportError(f"{path}: no slews")
+    return slews
+
+
+def read_paths(path):
+    """Driver pins and their edges on each output's early and late path, by port, side and edge."""
+    paths = {}
+    key = None
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) == 4 and fields[0] == "PATH" and fields[2] in ("min", "max") and fields[3] in ("rise", "fall"):
+            key = tuple(fields[1:])
+            paths[key] = []
+        elif key and len(fields) == 2 and fields[1] in ("rise", "fall"):
+            paths[key].append((fields[0], fields[1]))
+        else:
+            raise ReportError(f"{path}:{number}: unparsed line {line!r}")
+    return paths
+
+
+def slew_allowance(arc, paths, slews):
+    """The largest slew difference between the pair and the arc's single model on the arc's
+    path, and the pin where it lies; None where the path is missing."""
+    side, reference = SIDES[arc[4]]
+    edge = arc[5].split("_")[1]
+    points = paths.get((arc[0], side, edge))
+    if not points:
+        return None
+    worst, worst_pin = 0.0, None
+    for name, pin_edge in points:
+        if name not in slews["pair"] or name not in slews[reference]:
+            continue
+        column = SLEW_COLUMNS[(side, pin_edge)]
+        shift = abs(slews["pair"][name][column] - slews[reference][name][column])
+        if shift > worst:
+            worst, worst_pin = shift, name
+    return worst, worst_pin
+
+
 # INTERPOLATION
 def segment(index, value):
     """Two neighbouring points of an index around a value, for linear interpolation and
@@ -295,7 +361,7 @@ def load_shift(pair, reference):
 
 
 # COMPARISON
-def compare_corner(corner, files, failures):
+def compare_corner(corner, files, slew_files, path_file, failures):
     models = {}
     for role, path in files.items():
         if not Path(path).is_file():
@@ -306,7 +372,20 @@ def compare_corner(corner, files, failures):
         except LibertyError as error:
             failures.append(f"{corner}: {error}")
     if len(models) != 3:
-        return None, {}
+        return None, {}, {}
+
+    # Without the slews or the paths no arc may lie beyond its tolerance.
+    slews = {role: {} for role in slew_files}
+    paths = {}
+    for role, path in slew_files.items():
+        try:
+            slews[role] = read_slews(path)
+        except (ReportError, OSError) as error:
+            failures.append(f"{corner}: no slews of the {role} session ({error})")
+    try:
+        paths = read_paths(path_file)
+    except (ReportError, OSError) as error:
+        failures.append(f"{corner}: no port paths of the pair ({error})")
 
     keys = set().union(*(set(model) for model in models.values()))
     for key in sorted(keys):
@@ -316,6 +395,7 @@ def compare_corner(corner, files, failures):
 
     summary = {}
     broken = {}
+    bounded = {}
     for key in sorted(keys):
         if any(key not in model for model in models.values()):
             continue
@@ -329,7 +409,8 @@ def compare_corner(corner, files, failures):
         unfilled, unfilled_interpolated = values_at(models["unfilled"][key], indices)
         grounded, grounded_interpolated = values_at(models["grounded"][key], indices)
         entry = summary.setdefault(kind, {"arcs": set(), "points": 0, "interpolated": 0, "worst": None,
-                                          "over_unfilled": None, "over_grounded": None, "shift": 0.0})
+                                          "over_unfilled": None, "over_grounded": None, "shift": 0.0,
+                                          "bounded": 0})
         entry["arcs"].add(key[:5])
         entry["points"] += len(pair_values)
         if unfilled_interpolated or grounded_interpolated:
@@ -344,6 +425,11 @@ def compare_corner(corner, files, failures):
             shift = load_shift(models["pair"][key], model) if kind == "clock-to-output, early" else 0.0
             entry["shift"] = max(entry["shift"], abs(shift))
             expected = values_at(model, indices, shift)[0] if shift else (unfilled if reference == "unfilled" else grounded)
+        allowance = None
+        if kind.startswith("clock-to-output") and key[5].startswith("cell_"):
+            allowance = slew_allowance(key, paths, slews)
+            if allowance is None:
+                failures.append(f"{corner}: {describe(key)} {key[5]} has no path in the pair's port paths")
         for number, value in enumerate(pair_values):
             over_unfilled = value - unfilled[number]
             over_grounded = value - grounded[number]
@@ -354,10 +440,20 @@ def compare_corner(corner, files, failures):
                 if entry["worst"] is None or abs(difference) > abs(entry["worst"]):
                     entry["worst"] = difference
                 tolerance = TRANSITION_TOLERANCE if key[5].endswith("transition") else DELAY_TOLERANCE
-                if abs(difference) > tolerance:
-                    broken[kind] = broken.get(kind, 0) + 1
-                    failures.append(f"{corner}: {describe(key)} {key[5]} point {number} is {value:.5f} ns, "
-                                    f"the {reference} model {value - difference:.5f} ns")
+                if abs(difference) <= tolerance:
+                    continue
+                safe = difference < 0 if key[4] == "early" else difference > 0
+                if allowance and safe and abs(difference) <= tolerance + allowance[0]:
+                    entry["bounded"] += 1
+                    beyond = max(abs(difference), bounded.get(key, (0.0,))[0])
+                    bounded[key] = (beyond, reference, allowance[0], allowance[1])
+                    continue
+                broken[kind] = broken.get(kind, 0) + 1
+                text = (f"{corner}: {describe(key)} {key[5]} point {number} is {value:.5f} ns, "
+                        f"the {reference} model {value - difference:.5f} ns")
+                if allowance:
+                    text += f", and the slews on its path explain {allowance[0] * 1000:.2f} ps"
+                failures.append(text)
             else:
                 margin = value - max(unfilled[number], grounded[number])
                 if entry["worst"] is None or margin < entry["worst"]:
@@ -366,12 +462,12 @@ def compare_corner(corner, files, failures):
                     broken[kind] = broken.get(kind, 0) + 1
                     failures.append(f"{corner}: {describe(key)} {key[5]} point {number} is {value:.5f} ns, "
                                     f"under the larger of the two models ({value - margin:.5f} ns)")
-    return summary, broken
+    return summary, broken, bounded
 
 
 def print_summary(corner, summary):
     print(f"Arcs at {corner} (ps; the rule's column gives the largest difference for an equal kind and the least margin over the larger model for a bound)")
-    print(f"  {'Arc kind':<24} {'Arcs':>5} {'Points':>7} {'Interp.':>7}  {'Rule':<22} {'Worst':>8} {'Pair-unfilled':>14} {'Pair-grounded':>14} {'Load shift fF':>14}")
+    print(f"  {'Arc kind':<24} {'Arcs':>5} {'Points':>7} {'Interp.':>7}  {'Rule':<22} {'Worst':>8} {'Pair-unfilled':>14} {'Pair-grounded':>14} {'Load shift fF':>14} {'Bounded':>8}")
     for kind, (rule, reference) in RULES.items():
         entry = summary.get(kind)
         if not entry:
@@ -380,7 +476,7 @@ def print_summary(corner, summary):
         text = f"equal to {reference}" if rule == "equal" else "at least the larger"
         print(f"  {kind:<24} {len(entry['arcs']):>5} {entry['points']:>7} {entry['interpolated']:>7}  {text:<22} "
               f"{entry['worst'] * 1000:>+8.2f} {entry['over_unfilled'] * 1000:>+14.2f} {entry['over_grounded'] * 1000:>+14.2f} "
-              f"{entry['shift'] * 1000:>14.3f}")
+              f"{entry['shift'] * 1000:>14.3f} {entry['bounded']:>8}")
 
 
 def compare_delivered(corner, pair, delivered, failures):
@@ -413,10 +509,15 @@ def main():
     for corner in options.corners:
         files = {role: replaced.get(f"{corner}_{role}", f"{options.models}/bdet_{corner}_{role}.lib")
                  for role in ("unfilled", "grounded", "pair")}
+        slew_files = {role: f"{options.models}/slews_{corner}_{role}.txt" for role in ("unfilled", "grounded", "pair")}
         before = len(failures)
-        summary, broken = compare_corner(corner, files, failures)
+        summary, broken, bounded = compare_corner(corner, files, slew_files, f"{options.models}/paths_{corner}.txt",
+                                                  failures)
         if summary is not None:
             print_summary(corner, summary)
+        for key, (beyond, reference, allowance, pin) in sorted(bounded.items()):
+            print(f"BOUNDED {corner}: {describe(key)} {key[5]} lies up to {beyond * 1000:.2f} ps beyond the "
+                  f"{reference} model, and the pair's slew at {pin} lies {allowance * 1000:.2f} ps from it")
         for kind, count in broken.items():
             print(f"FAIL {corner}: {kind} breaks its rule at {count} point{'s' if count != 1 else ''}")
         for failure in failures[before:before + 20]:
