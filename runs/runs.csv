@@ -84,3 +84,4 @@ arc-03,2026-12-25,672d23b make arc-compare and ARC_CORNERS=typ on release 1.5's 
 release-08,2026-12-25,3fea9ce signoff run --release on the layout of signoff-17,release,6,46300,50.3,0.906,0.000,,0.074,,,0,954021,SIGNOFF PASS 31 checks; 13.5 min; mutant survivors 12 and 16 (caught by the clock gate bench) and 91 (cluster row span; reachable by no bench of sign-off)
 signoff-18,2026-12-25,make signoff and make handoff from a clean clone of 3fea9ce,signoff,6,46300,50.3,0.906,0.000,,0.074,0,23,0,954021,SIGNOFF PASS with record (30 checks; lock not applicable); density only TM2.c; fill limits held; SRAM additions equal the recount; scan flush; reset state 9444 cells; boundary; trial; parasitics; every bad input rejected; netlists DEF and GDS byte-equal to signoff-17; views equal the committed ones; 41 min
 decks-06,2026-12-25,e8e28f2 the kit's extra DRC rules on signoff-17's filled GDS (signoff --only drc with extra_rules on two cores),drc,6,46300,50.3,,,,,,,0,954021,862 rules and no marker; 3677 s
+arc-04,2026-12-25,44940c5 make arc-models arc-compare and arc-compare-bad and ARC_CORNERS=typ on release 1.5's views of 672d23b,views,6,46300,50.3,,,,,,,,954021,ARC CHECK PASSED at slow typ and fast; bist_dout[45] and [51] lie 1.17 and 1.26 ps beyond their single models on the safe side because the timer bounds their registers' fall slews by both extractions (2.55 and 2.75 ps); every bad model rejected
