@@ -829,6 +829,7 @@ class Deriver:
         self.gates = []         # (patch net, verilog expression, source instance or None)
         self.flops = []
         self.flop_of = {}
+        self.rectified = []
 
     def match(self, net):
         value = self.changed.value(net)
@@ -883,6 +884,84 @@ class Deriver:
         if cell.kind == 'ff' and instance.name not in self.released.registers:
             return self.new_register(instance.name, trail + (net,))
         raise PatchError(f'{net}, from {instance.master} {instance.name}, has no match in the release')
+
+    def cone(self, net, found=None):
+        """Trial gates and nets that resolving a net would take, without adding them."""
+        if found is None:
+            found = ({}, {})
+        gates, nets = found
+        if net in nets:
+            return found
+        nets[net] = set()
+        if net in self.resolved or self.match(net):
+            return found
+        source = self.changed.driver.get(net)
+        if source is None or source[0] == 'port':
+            raise PatchError(f'changed net {net} has no match in the release')
+        instance = self.changed.netlist.instances[source[0]]
+        cell = self.changed.cells[instance.master]
+        if cell.kind != 'logic':
+            return found
+        names, _ = cell.compiled[source[1]]
+        needed = {instance.name}
+        for pin in names:
+            self.cone(instance.pins[pin], found)
+            needed |= nets[instance.pins[pin]]
+        nets[net] = needed
+        gates[instance.name] = net
+        return found
+
+    def rectify(self, net, old_net):
+        """Writes the new function as the old net with a cube added or taken away, where that is smaller."""
+        mask = self.changed.mask
+        new = self.changed.value(net)
+        old = self.released.value(old_net)
+        if new & ~old & mask and old & ~new & mask:
+            return None
+        adding = bool(new & ~old & mask)
+        difference = (new & ~old) if adding else (old & ~new)
+        allowed = new if adding else mask ^ new
+        _, nets = self.cone(net)
+        full = len(nets[net])
+        literals = []
+        for candidate, needed in nets.items():
+            value = self.changed.value(candidate)
+            for inverted in (False, True):
+                signature = mask ^ value if inverted else value
+                if difference & ~signature & mask == 0:
+                    literals.append((candidate, inverted, signature, needed))
+        cube = mask
+        chosen = []
+        cost = set()
+        while cube & ~allowed & mask:
+            best = None
+            for candidate, inverted, signature, needed in literals:
+                removed = bin(cube & ~signature & ~allowed & mask).count('1')
+                if removed == 0:
+                    continue
+                score = removed / (1 + len(needed - cost) + (1 if inverted else 0))
+                if best is None or score > best[0]:
+                    best = (score, candidate, inverted, signature, needed)
+            if best is None:
+                return None
+            _, candidate, inverted, signature, needed = best
+            chosen.append((candidate, inverted))
+            cost |= needed
+            cube &= signature
+        extra = len(cost) + len(chosen) + 1
+        if extra >= full:
+            return None
+        terms = []
+        for candidate, inverted in chosen:
+            patch_net = self.resolve(candidate)
+            terms.append(f'~{patch_net}' if inverted else patch_net)
+        old_port = self.input_port(old_net)
+        cube_net = self.names.make('n_cube_' + sanitize(old_net))
+        self.gates.append((cube_net, ' & '.join(terms) if len(terms) > 1 else terms[0], 'cube'))
+        patch_net = self.names.make('n_fixed_' + sanitize(old_net))
+        expression = f'{old_port} | {cube_net}' if adding else f'{old_port} & ~{cube_net}'
+        self.gates.append((patch_net, expression, 'old function ' + ('with' if adding else 'without') + ' cube'))
+        return patch_net
 
     def new_register(self, name, trail=()):
         if name in self.flop_of:
@@ -1006,7 +1085,15 @@ def derive(arguments):
         if key in new_registers:
             deriver.new_register(key.split(':', 1)[1])
             continue
-        patch_net = deriver.resolve(net)
+        old_net = released.netlist.instances[target['instance']].pins.get(target['pin']) \
+            if 'port' not in target else target['port']
+        patch_net = None
+        if old_net is not None and not arguments.whole_cones:
+            patch_net = deriver.rectify(net, old_net)
+        if patch_net is None:
+            patch_net = deriver.resolve(net)
+        else:
+            deriver.rectified.append(key)
         port = deriver.names.make('out_' + sanitize(key.split(':', 1)[1].replace('/', '_')) + '_' +
                                   sanitize(target['pin']))
         outputs[port] = {'point': key, 'source': patch_net, **target}
@@ -1039,10 +1126,22 @@ def derive(arguments):
         json.dump(record, handle, indent=1)
         handle.write('\n')
 
+    # OWN CHECK
+    # A cube is chosen on the patterns where the old and new functions differ, which can be few, so
+    # the patch is simulated again on other patterns and, if it fails there, built from whole cones.
+    _, failures = check(record, arguments.verilog, arguments.liberty, arguments.seed + 1, arguments.patterns)
+    if failures and deriver.rectified and not arguments.whole_cones:
+        print(f'patch: the patch with cubes fails on other patterns ({failures[0]}), taking whole cones')
+        arguments.whole_cones = True
+        return derive(arguments)
+    if failures:
+        raise PatchError('the patch fails its own check:\n  ' + '\n  '.join(failures))
+
     # REPORT
     print(f'patch: {len(points_released)} points in the release, {len(points_changed)} in the changed netlist')
     for key in changed_points:
-        print(f'patch: changed {key}')
+        how = 'old function with a cube' if key in deriver.rectified else 'whole cone'
+        print(f'patch: changed {key} ({how})')
     for key in new_registers:
         print(f'patch: new {key}')
     print(f'patch: {len(deriver.gates)} gates, {len(deriver.flops)} flops, {len(deriver.inputs)} inputs, '
@@ -1142,16 +1241,15 @@ def apply_patch(netlist, patch, record):
             instance.pins[entry['pin']] = 'patch/' + port
 
 
-def verify(arguments):
-    with open(arguments.json) as handle:
-        record = json.load(handle)
-    cells = read_liberty(arguments.liberty)
-    released_netlist = read_verilog(arguments.released or record['released'], cells)
-    changed_netlist = read_verilog(arguments.changed or record['changed'], cells)
-    patch = read_verilog(arguments.patch, cells)
+def check(record, patch_path, liberty, seed, patterns, released_path=None, changed_path=None):
+    """Differences between the patched release and the changed netlist on one set of patterns."""
+    cells = read_liberty(liberty)
+    released_netlist = read_verilog(released_path or record['released'], cells)
+    changed_netlist = read_verilog(changed_path or record['changed'], cells)
+    patch = read_verilog(patch_path, cells)
     apply_patch(released_netlist, patch, record)
-    patched = Model(released_netlist, cells, arguments.seed, arguments.patterns)
-    changed = Model(changed_netlist, cells, arguments.seed, arguments.patterns)
+    patched = Model(released_netlist, cells, seed, patterns)
+    changed = Model(changed_netlist, cells, seed, patterns)
     patched.build()
     changed.build()
     skipped = record['skipped_outputs']
@@ -1166,7 +1264,7 @@ def verify(arguments):
             failures.append(f'{key}: missing from the patched release')
         elif points_patched[key] != points_changed[key]:
             differ = bin(points_patched[key] ^ points_changed[key]).count('1')
-            failures.append(f'{key}: differs in {differ} of {arguments.patterns} patterns')
+            failures.append(f'{key}: differs in {differ} of {patterns} patterns')
     common = [name for name in changed.registers if name in patched.registers]
     failures.extend(register_checks(patched, changed, common))
     for flop in released_netlist.flops:
@@ -1180,8 +1278,15 @@ def verify(arguments):
             failures.append(f'{name}: reset differs')
     for net in sorted(patched.undriven):
         failures.append(f'net {net} of the patched release is undriven')
+    return len(points_changed), failures
 
-    print(f'verify: {len(points_changed)} points compared on {arguments.patterns} patterns (seed {arguments.seed})')
+
+def verify(arguments):
+    with open(arguments.json) as handle:
+        record = json.load(handle)
+    count, failures = check(record, arguments.patch, arguments.liberty, arguments.seed, arguments.patterns,
+                            arguments.released, arguments.changed)
+    print(f'verify: {count} points compared on {arguments.patterns} patterns (seed {arguments.seed})')
     for failure in failures:
         print(f'verify: FAIL {failure}')
     if failures:
@@ -1214,6 +1319,7 @@ def main():
     command.add_argument('--module', default='bdet_patch')
     command.add_argument('--seed', type=int, default=1)
     command.add_argument('--skip-output', action='append', default=None)
+    command.add_argument('--whole-cones', action='store_true')
 
     command = commands.add_parser('verify')
     command.add_argument('--patch', required=True)
@@ -1224,7 +1330,7 @@ def main():
 
     for command in commands.choices.values():
         command.add_argument('--liberty', action='append', default=None)
-        command.add_argument('--patterns', type=int, default=4096)
+        command.add_argument('--patterns', type=int, default=32768)
 
     arguments = parser.parse_args()
     arguments.liberty = arguments.liberty or default_liberty()
