@@ -1296,6 +1296,353 @@ def verify(arguments):
     return 0
 
 
+# SPARE ASSIGNMENT
+
+SPARE_MASTER = {'sg13g2_dfrbp_1': 'sg13g2_sdfrbp_1'}
+
+
+def def_to_name(text):
+    return re.sub(r'\\(.)', r'\1', text)
+
+
+def read_def(path, wanted_nets, wanted_components):
+    """Places of every component and port, and the pins of the nets asked for or on the components asked for."""
+    components = {}
+    ports = {}
+    nets = {}
+    scale = 1000.0
+    section = None
+    current = None
+    collecting = False
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if text.startswith('UNITS DISTANCE MICRONS'):
+                scale = float(text.split()[3])
+            elif text.startswith('COMPONENTS '):
+                section = 'components'
+            elif text.startswith('PINS '):
+                section = 'pins'
+            elif text.startswith('NETS '):
+                section = 'nets'
+            elif text.startswith('END '):
+                section = None
+                collecting = False
+            elif section == 'components' and text.startswith('- '):
+                match = re.match(r'- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)', text)
+                if match:
+                    name = def_to_name(match.group(1))
+                    components[name] = (match.group(2), int(match.group(3)) / scale, int(match.group(4)) / scale)
+            elif section == 'pins':
+                if text.startswith('- '):
+                    match = re.match(r'- (\S+) \+ NET (\S+)', text)
+                    current = def_to_name(match.group(1)) if match else None
+                    if current:
+                        ports[current] = None
+                match = re.search(r'\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)', text)
+                if match and current:
+                    ports[current] = (int(match.group(1)) / scale, int(match.group(2)) / scale)
+            elif section == 'nets':
+                if text.startswith('- '):
+                    name = def_to_name(text.split()[1])
+                    current = {'name': name, 'pins': []}
+                    collecting = True
+                    text = text.split(None, 2)[2] if len(text.split(None, 2)) > 2 else ''
+                if collecting:
+                    cut = min([index for index in (text.find('+'), text.find(';')) if index >= 0], default=-1)
+                    part = text if cut < 0 else text[:cut]
+                    for component, pin in re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', part):
+                        current['pins'].append((def_to_name(component), def_to_name(pin)))
+                    if cut >= 0:
+                        collecting = False
+                        pins = current['pins']
+                        if current['name'] in wanted_nets or any(component in wanted_components
+                                                                 for component, _ in pins):
+                            nets[current['name']] = pins
+    return components, ports, nets
+
+
+def read_spares(path):
+    spares = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.split('#')[0].strip()
+            if not line:
+                continue
+            fields = line.split()
+            if len(fields) != 6:
+                raise PatchError(f'{path}:{number}: expected name master x_um y_um cluster domain')
+            name, master, x, y, cluster, domain = fields
+            if not name.startswith('spare_'):
+                raise PatchError(f'{path}:{number}: spare {name} does not begin with spare_')
+            spares.append({'name': name, 'master': master, 'x': float(x), 'y': float(y),
+                           'cluster': cluster, 'domain': domain})
+    return spares
+
+
+def centroid(points):
+    if not points:
+        return None
+    return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+
+def tcl_word(text):
+    if re.fullmatch(r'[A-Za-z0-9_.:/\[\]\\$-]+', text) and '[' not in text and '$' not in text:
+        return text
+    return '{' + text + '}'
+
+
+def assign(arguments):
+    with open(arguments.json) as handle:
+        record = json.load(handle)
+    cells = read_liberty(arguments.liberty)
+    mapped = read_verilog(arguments.mapped, cells)
+    spares = read_spares(arguments.spares)
+
+    # NETS OF THE PATCH
+    alias = {}
+
+    def root(net):
+        while net in alias:
+            net = alias[net]
+        return net
+
+    for net, tree in mapped.assigns:
+        if tree[0] != 'var':
+            raise PatchError(f'{arguments.mapped}: assign of {net} is logic, not a connection')
+        alias[root(net)] = root(tree[1])
+    inputs = record['inputs']
+    outputs = record['outputs']
+    new_nets = {}
+
+    def physical(net):
+        net = root(net)
+        if net in inputs:
+            return ('released', inputs[net]['def_net'])
+        if net in outputs and 'port' in outputs[net]:
+            return ('released', outputs[net]['def_net'])
+        if net in ("1'b0", "1'b1"):
+            raise PatchError(f'{arguments.mapped}: constant on a patch cell, and spares carry no tie cells')
+        if net not in new_nets:
+            new_nets[net] = 'eco_' + sanitize(net if net in outputs else 'net_' + net)
+        return ('new', new_nets[net])
+
+    flops = {entry['reg']: entry for entry in record['registers']}
+    patch_cells = []
+    for instance in mapped.instances.values():
+        cell = cells[instance.master]
+        entry = {'name': instance.name, 'master': SPARE_MASTER.get(instance.master, instance.master),
+                 'pins': {}, 'flop': None}
+        if cell.kind == 'ff':
+            matches = [flop for register, flop in flops.items()
+                       if instance.name.startswith(register) or instance.pins.get('Q') == register]
+            if len(matches) != 1:
+                raise PatchError(f'{instance.name}: not one register of the record')
+            entry['flop'] = matches[0]
+        elif cell.kind != 'logic':
+            raise PatchError(f'{instance.name}: {instance.master} is not a spare type')
+        for pin, net in instance.pins.items():
+            direction = cell.pins[pin].direction
+            if entry['flop'] and pin in ('CLK', 'RESET_B'):
+                continue
+            entry['pins'][pin] = (direction, physical(net), root(net))
+        patch_cells.append(entry)
+
+    # PLACES
+    released_nets = {where[1] for entry in patch_cells for _, where, _ in entry['pins'].values()
+                     if where[0] == 'released'}
+    targets = {def_to_name(entry['def_instance']) for entry in outputs.values()}
+    spare_names = {spare['name'] for spare in spares}
+    for flop in record['registers']:
+        released_nets.update(flop['clock_nets'])
+        released_nets.update(flop['reset_nets'])
+    components, ports, nets = read_def(arguments.def_file, {def_to_name(net) for net in released_nets},
+                                       spare_names | targets)
+
+    def driver_place(def_net):
+        name = def_to_name(def_net)
+        for component, pin in nets.get(name, []):
+            if component == 'PIN':
+                if ports.get(pin):
+                    return ports[pin]
+                continue
+            master = components.get(component, (None,))[0]
+            cell = cells.get(master)
+            if cell and pin in cell.pins and cell.pins[pin].direction == 'output':
+                return components[component][1:]
+        raise PatchError(f'no driver of net {name} in the DEF')
+
+    anchors = {}
+    for entry in patch_cells:
+        points = []
+        for direction, where, net in entry['pins'].values():
+            if where[0] == 'released' and direction == 'input':
+                points.append(driver_place(where[1]))
+            elif where[0] == 'released':
+                points.append(ports[where[1]] if ports.get(where[1]) else driver_place(where[1]))
+            elif net in outputs:
+                component = components.get(def_to_name(outputs[net]['def_instance']))
+                if component is None:
+                    raise PatchError(f'{outputs[net]["instance"]} is not in the DEF')
+                points.append(component[1:])
+        anchors[entry['name']] = points
+    neighbours = {}
+    for entry in patch_cells:
+        for _, where, net in entry['pins'].values():
+            if where[0] == 'new':
+                neighbours.setdefault(net, []).append(entry['name'])
+
+    # CHOICE
+    free = {}
+    for spare in spares:
+        free.setdefault(spare['master'], []).append(spare)
+    chosen = {}
+    places = {}
+    order = sorted(patch_cells, key=lambda entry: (entry['flop'] is None, not anchors[entry['name']], entry['name']))
+    remaining = list(order)
+    while remaining:
+        ready = [entry for entry in remaining if anchors[entry['name']] or any(
+            other in places for _, where, net in entry['pins'].values() if where[0] == 'new'
+            for other in neighbours.get(net, []))]
+        if not ready:
+            raise PatchError(f'cells joined to nothing placed: {[entry["name"] for entry in remaining]}')
+        entry = ready[0]
+        remaining.remove(entry)
+        points = list(anchors[entry['name']])
+        for _, where, net in entry['pins'].values():
+            if where[0] == 'new':
+                points.extend(places[other] for other in neighbours.get(net, []) if other in places)
+        target = centroid(points)
+        candidates = free.get(entry['master'], [])
+        if entry['flop']:
+            same = [spare for spare in candidates if spare['domain'] == entry['flop']['clock_domain']]
+            candidates = same or candidates
+        if not candidates:
+            raise PatchError(f'no free spare {entry["master"]} for {entry["name"]}')
+        spare = min(candidates, key=lambda spare: (abs(spare['x'] - target[0]) + abs(spare['y'] - target[1]),
+                                                   spare['name']))
+        free[entry['master']].remove(spare)
+        chosen[entry['name']] = (spare, target)
+        places[entry['name']] = (spare['x'], spare['y'])
+
+    # RECONNECTION SCRIPT
+    spare_nets = {}
+    for name, pins in nets.items():
+        for component, pin in pins:
+            if component in spare_names:
+                spare_nets[(component, pin)] = name
+    touched = set()
+    lines = []
+    report = []
+    lines.append('set block [ord::get_db_block]')
+    lines.append('set patch_touched [dict create]')
+    lines.append('')
+    lines.append('proc patch_pin {instance pin} {')
+    lines.append('    set inst [$::block findInst $instance]')
+    lines.append('    if {$inst eq "NULL"} { error "patch: no instance $instance" }')
+    lines.append('    set iterm [$inst findITerm $pin]')
+    lines.append('    if {$iterm eq "NULL"} { error "patch: no pin $pin on $instance" }')
+    lines.append('    return $iterm')
+    lines.append('}')
+    lines.append('')
+    lines.append('proc patch_disconnect {instance pin} {')
+    lines.append('    set iterm [patch_pin $instance $pin]')
+    lines.append('    set old [$iterm getNet]')
+    lines.append('    if {$old ne "NULL"} {')
+    lines.append('        dict set ::patch_touched [$old getName] 1')
+    lines.append('        $iterm disconnect')
+    lines.append('    }')
+    lines.append('    return $iterm')
+    lines.append('}')
+    lines.append('')
+    lines.append('proc patch_connect {instance pin net_name} {')
+    lines.append('    set net [$::block findNet $net_name]')
+    lines.append('    if {$net eq "NULL"} { error "patch: no net $net_name" }')
+    lines.append('    set iterm [patch_disconnect $instance $pin]')
+    lines.append('    $iterm connect $net')
+    lines.append('    dict set ::patch_touched $net_name 1')
+    lines.append('}')
+    lines.append('')
+    lines.append('# CLOCK LEAVES')
+    lines.append('# A patch flop whose clock differs from the one its spare has is connected to the net that')
+    lines.append('# eco_clock_leaf returns for its clock source. The layout session must define it, because')
+    lines.append('# the leaf depends on the built clock tree.')
+    lines.append('if {[info procs eco_clock_leaf] eq ""} {')
+    lines.append('    proc eco_clock_leaf {source instance} {')
+    lines.append('        error "patch: eco_clock_leaf is not defined (clock $source for $instance)"')
+    lines.append('    }')
+    lines.append('}')
+    lines.append('')
+    lines.append('# NEW NETS')
+    for net in sorted(set(new_nets.values())):
+        lines.append(f'if {{[odb::dbNet_create $block {tcl_word(net)}] eq "NULL"}} {{ error "patch: net {net} exists" }}')
+        touched.add(net)
+    lines.append('')
+    lines.append('# SPARE CELLS')
+    for entry in patch_cells:
+        spare, target = chosen[entry['name']]
+        distance = abs(spare['x'] - target[0]) + abs(spare['y'] - target[1])
+        clock_note = '-'
+        for pin, (direction, where, net) in sorted(entry['pins'].items()):
+            lines.append(f'patch_connect {tcl_word(spare["name"])} {pin} {tcl_word(where[1])}')
+            touched.add(def_to_name(where[1]))
+            if (spare['name'], pin) in spare_nets:
+                touched.add(spare_nets[(spare['name'], pin)])
+        flop = entry['flop']
+        if flop:
+            base_clock = spare_nets.get((spare['name'], 'CLK'))
+            if base_clock is not None:
+                clock_kept = base_clock in {def_to_name(net) for net in flop['clock_nets']}
+            else:
+                clock_kept = flop['clock_kind'] == 'port' and spare['domain'] == flop['clock_source']
+            if clock_kept:
+                clock_note = f'{flop["clock_source"]} (spare already on it)'
+            else:
+                lines.append(f'patch_connect {tcl_word(spare["name"])} CLK '
+                             f'[eco_clock_leaf {tcl_word(flop["clock_source"])} {tcl_word(spare["name"])}]')
+                clock_note = f'{flop["clock_source"]} (leaf from eco_clock_leaf)'
+            base_reset = spare_nets.get((spare['name'], 'RESET_B'))
+            if base_reset is None or base_reset not in {def_to_name(net) for net in flop['reset_nets']}:
+                lines.append(f'patch_connect {tcl_word(spare["name"])} RESET_B {tcl_word(flop["reset_net"])}')
+                touched.add(def_to_name(flop['reset_net']))
+                if base_reset:
+                    touched.add(base_reset)
+            clock_note += f', reset {flop["reset_net"]} value {flop["reset_value"]}, register {flop["name"]}'
+        report.append((spare['name'], spare['master'], spare['cluster'], entry['name'], spare['x'], spare['y'],
+                       target[0], target[1], distance, clock_note))
+    lines.append('')
+    lines.append('# CHANGED PINS')
+    for port, entry in outputs.items():
+        where = physical(port)
+        if 'port' in entry:
+            lines.append(f'patch_disconnect {tcl_word(entry["def_instance"])} {entry["pin"]}')
+        else:
+            lines.append(f'patch_connect {tcl_word(entry["def_instance"])} {entry["pin"]} {tcl_word(where[1])}')
+        touched.add(def_to_name(where[1]))
+        for name, pins in nets.items():
+            if (def_to_name(entry['def_instance']), entry['pin']) in pins:
+                touched.add(name)
+    lines.append('')
+    lines.append('# TOUCHED NETS')
+    lines.append('if {![info exists patch_touched_file]} { set patch_touched_file touched_nets.txt }')
+    lines.append('set stream [open $patch_touched_file w]')
+    lines.append('puts $stream [join [lsort [dict keys $patch_touched]] "\\n"]')
+    lines.append('close $stream')
+    with open(arguments.tcl, 'w') as handle:
+        handle.write('\n'.join(lines) + '\n')
+    with open(arguments.nets, 'w') as handle:
+        handle.write(''.join(net + '\n' for net in sorted(touched)))
+    with open(arguments.used, 'w') as handle:
+        handle.write('# spare master cluster patch_cell x_um y_um target_x_um target_y_um distance_um clock\n')
+        for row in report:
+            handle.write('{} {} {} {} {:.2f} {:.2f} {:.2f} {:.2f} {:.2f} {}\n'.format(*row))
+    for row in report:
+        print('assign: {} ({}, cluster {}) for {}, {:.1f} um from its logic, {}'.format(
+            row[0], row[1], row[2], row[3], row[8], row[9]))
+    print(f'assign: {len(report)} spares used, {len(touched)} nets touched')
+    return 0
+
+
 # COMMAND LINE
 
 def default_liberty():
@@ -1328,6 +1675,15 @@ def main():
     command.add_argument('--changed')
     command.add_argument('--seed', type=int, default=2)
 
+    command = commands.add_parser('assign')
+    command.add_argument('--mapped', required=True)
+    command.add_argument('--json', required=True)
+    command.add_argument('--spares', required=True)
+    command.add_argument('--def', dest='def_file', required=True)
+    command.add_argument('--used', required=True)
+    command.add_argument('--tcl', required=True)
+    command.add_argument('--nets', required=True)
+
     for command in commands.choices.values():
         command.add_argument('--liberty', action='append', default=None)
         command.add_argument('--patterns', type=int, default=32768)
@@ -1342,7 +1698,9 @@ def main():
             arguments.skip_output = arguments.skip_output or [r'scan_out\[\d+\]']
             derive(arguments)
             return 0
-        return verify(arguments)
+        if arguments.command == 'verify':
+            return verify(arguments)
+        return assign(arguments)
     except (PatchError, OSError) as error:
         print(f'patch: error: {error}', file=sys.stderr)
         return 2
