@@ -1241,13 +1241,30 @@ def apply_patch(netlist, patch, record):
             instance.pins[entry['pin']] = 'patch/' + port
 
 
-def check(record, patch_path, liberty, seed, patterns, released_path=None, changed_path=None):
+def rename_spares(netlist, used_path):
+    """Gives the spare flops that the assignment used the names of their registers."""
+    with open(used_path) as handle:
+        for line in handle:
+            match = re.match(r'(spare_\S+) .* register (\S+)$', line.strip())
+            if not match:
+                continue
+            spare, register = match.groups()
+            if spare not in netlist.instances:
+                raise PatchError(f'used spare {spare} is not in the netlist')
+            instance = netlist.instances.pop(spare)
+            instance.name = register
+            netlist.instances[register] = instance
+
+
+def check(record, patch_path, liberty, seed, patterns, released_path=None, changed_path=None, used_path=None):
     """Differences between the patched release and the changed netlist on one set of patterns."""
     cells = read_liberty(liberty)
     released_netlist = read_verilog(released_path or record['released'], cells)
     changed_netlist = read_verilog(changed_path or record['changed'], cells)
-    patch = read_verilog(patch_path, cells)
-    apply_patch(released_netlist, patch, record)
+    if used_path:
+        rename_spares(released_netlist, used_path)
+    else:
+        apply_patch(released_netlist, read_verilog(patch_path, cells), record)
     patched = Model(released_netlist, cells, seed, patterns)
     changed = Model(changed_netlist, cells, seed, patterns)
     patched.build()
@@ -1284,8 +1301,12 @@ def check(record, patch_path, liberty, seed, patterns, released_path=None, chang
 def verify(arguments):
     with open(arguments.json) as handle:
         record = json.load(handle)
+    if bool(arguments.patch) == bool(arguments.netlist):
+        raise PatchError('verify takes either --patch or --netlist with --used')
+    if arguments.netlist and not arguments.used:
+        raise PatchError('--netlist needs --used, the spares that the assignment used')
     count, failures = check(record, arguments.patch, arguments.liberty, arguments.seed, arguments.patterns,
-                            arguments.released, arguments.changed)
+                            arguments.netlist or arguments.released, arguments.changed, arguments.used)
     print(f'verify: {count} points compared on {arguments.patterns} patterns (seed {arguments.seed})')
     for failure in failures:
         print(f'verify: FAIL {failure}')
@@ -1669,7 +1690,9 @@ def main():
     command.add_argument('--whole-cones', action='store_true')
 
     command = commands.add_parser('verify')
-    command.add_argument('--patch', required=True)
+    command.add_argument('--patch')
+    command.add_argument('--netlist')
+    command.add_argument('--used')
     command.add_argument('--json', required=True)
     command.add_argument('--released')
     command.add_argument('--changed')
