@@ -820,9 +820,11 @@ class Deriver:
                                   and source[0].startswith(released.spare_prefix)):
                 continue
             if value in (0, released.mask):
-                if source[0] == 'port' or not released.netlist.instances[source[0]].master.startswith('sg13g2_tie'):
+                instance = released.netlist.instances.get(source[0])
+                if instance is None or not instance.master.startswith('sg13g2_tie'):
                     continue
-            self.index.setdefault(value, net)
+            self.index.setdefault(value, []).append(net)
+        self.excluded = set()
         self.names = Names()
         self.inputs = {}        # released net -> port
         self.resolved = {}      # changed net -> patch net
@@ -839,10 +841,10 @@ class Deriver:
                 self.changed.netlist.instances[source[0]].master.startswith('sg13g2_tie')
             if not tie:
                 return None
-        if value in self.index:
-            return self.index[value], False
-        if self.changed.mask ^ value in self.index:
-            return self.index[self.changed.mask ^ value], True
+        for signature, inverted in ((value, False), (self.changed.mask ^ value, True)):
+            for candidate in self.index.get(signature, ()):
+                if candidate not in self.excluded:
+                    return candidate, inverted
         return None
 
     def input_port(self, released_net, role='data'):
@@ -1079,6 +1081,8 @@ def derive(arguments):
 
     # CONES
     deriver = Deriver(released, changed)
+    # An output port that gets a new driver can't feed the patch.
+    deriver.excluded = {key.split(':', 1)[1] for key in changed_points if key.startswith('port:')}
     outputs = {}
     for key in changed_points + new_registers:
         net, target = point_target(released, changed, key)
@@ -1599,6 +1603,11 @@ def assign(arguments):
         lines.append(f'if {{[odb::dbNet_create $block {tcl_word(net)}] eq "NULL"}} {{ error "patch: net {net} exists" }}')
         touched.add(net)
     lines.append('')
+    lines.append('# OLD DRIVERS')
+    for port, entry in outputs.items():
+        if 'port' in entry:
+            lines.append(f'patch_disconnect {tcl_word(entry["def_instance"])} {entry["pin"]}')
+    lines.append('')
     lines.append('# SPARE CELLS')
     for entry in patch_cells:
         spare, target = chosen[entry['name']]
@@ -1635,9 +1644,7 @@ def assign(arguments):
     lines.append('# CHANGED PINS')
     for port, entry in outputs.items():
         where = physical(port)
-        if 'port' in entry:
-            lines.append(f'patch_disconnect {tcl_word(entry["def_instance"])} {entry["pin"]}')
-        else:
+        if 'port' not in entry:
             lines.append(f'patch_connect {tcl_word(entry["def_instance"])} {entry["pin"]} {tcl_word(where[1])}')
         touched.add(def_to_name(where[1]))
         for name, pins in nets.items():
