@@ -1098,8 +1098,7 @@ def derive(arguments):
             patch_net = deriver.resolve(net)
         else:
             deriver.rectified.append(key)
-        port = deriver.names.make('out_' + sanitize(key.split(':', 1)[1].replace('/', '_')) + '_' +
-                                  sanitize(target['pin']))
+        port = deriver.names.make('out_' + sanitize(target['instance']) + '_' + sanitize(target['pin']))
         outputs[port] = {'point': key, 'source': patch_net, **target}
 
     # WRITE
@@ -1603,18 +1602,19 @@ def assign(arguments):
         lines.append(f'if {{[odb::dbNet_create $block {tcl_word(net)}] eq "NULL"}} {{ error "patch: net {net} exists" }}')
         touched.add(net)
     lines.append('')
-    lines.append('# OLD DRIVERS')
-    for port, entry in outputs.items():
-        if 'port' in entry:
-            lines.append(f'patch_disconnect {tcl_word(entry["def_instance"])} {entry["pin"]}')
-    lines.append('')
+    old_drivers = [entry for entry in outputs.values() if 'port' in entry]
+    if old_drivers:
+        lines.append('# OLD DRIVERS')
+        for entry in old_drivers:
+            lines.append(f'patch_disconnect {tcl_word(entry["def_instance"])} {tcl_word(entry["pin"])}')
+        lines.append('')
     lines.append('# SPARE CELLS')
     for entry in patch_cells:
         spare, target = chosen[entry['name']]
         distance = abs(spare['x'] - target[0]) + abs(spare['y'] - target[1])
         clock_note = '-'
         for pin, (direction, where, net) in sorted(entry['pins'].items()):
-            lines.append(f'patch_connect {tcl_word(spare["name"])} {pin} {tcl_word(where[1])}')
+            lines.append(f'patch_connect {tcl_word(spare["name"])} {tcl_word(pin)} {tcl_word(where[1])}')
             touched.add(def_to_name(where[1]))
             if (spare['name'], pin) in spare_nets:
                 touched.add(spare_nets[(spare['name'], pin)])
@@ -1645,7 +1645,8 @@ def assign(arguments):
     for port, entry in outputs.items():
         where = physical(port)
         if 'port' not in entry:
-            lines.append(f'patch_connect {tcl_word(entry["def_instance"])} {entry["pin"]} {tcl_word(where[1])}')
+            lines.append(f'patch_connect {tcl_word(entry["def_instance"])} {tcl_word(entry["pin"])} '
+                         f'{tcl_word(where[1])}')
         touched.add(def_to_name(where[1]))
         for name, pins in nets.items():
             if (def_to_name(entry['def_instance']), entry['pin']) in pins:
