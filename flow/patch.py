@@ -1516,27 +1516,30 @@ def assign(arguments):
             if where[0] == 'new':
                 neighbours.setdefault(net, []).append(entry['name'])
 
+    # IDEAL PLACES
+    # Each cell goes to the mean of the released pins it joins and of the patch cells that it
+    # shares a net with, found by repeated averaging as in a quadratic placement.
+    def joined(entry):
+        return [other for _, where, net in entry['pins'].values() if where[0] == 'new'
+                for other in neighbours.get(net, []) if other != entry['name']]
+
+    everything = [point for points in anchors.values() for point in points]
+    if not everything:
+        raise PatchError('the patch joins no released pin')
+    ideal = {entry['name']: centroid(anchors[entry['name']]) or centroid(everything) for entry in patch_cells}
+    for _ in range(50):
+        for entry in patch_cells:
+            ideal[entry['name']] = centroid(anchors[entry['name']] + [ideal[other] for other in joined(entry)])
+
     # CHOICE
     free = {}
     for spare in spares:
         free.setdefault(spare['master'], []).append(spare)
     chosen = {}
-    places = {}
-    order = sorted(patch_cells, key=lambda entry: (entry['flop'] is None, not anchors[entry['name']], entry['name']))
-    remaining = list(order)
-    while remaining:
-        ready = [entry for entry in remaining if anchors[entry['name']] or any(
-            other in places for _, where, net in entry['pins'].values() if where[0] == 'new'
-            for other in neighbours.get(net, []))]
-        if not ready:
-            raise PatchError(f'cells joined to nothing placed: {[entry["name"] for entry in remaining]}')
-        entry = ready[0]
-        remaining.remove(entry)
-        points = list(anchors[entry['name']])
-        for _, where, net in entry['pins'].values():
-            if where[0] == 'new':
-                points.extend(places[other] for other in neighbours.get(net, []) if other in places)
-        target = centroid(points)
+    order = sorted(patch_cells, key=lambda entry: (entry['flop'] is None, -len(anchors[entry['name']]),
+                                                   entry['name']))
+    for entry in order:
+        target = ideal[entry['name']]
         candidates = free.get(entry['master'], [])
         if entry['flop']:
             same = [spare for spare in candidates if spare['domain'] == entry['flop']['clock_domain']]
@@ -1546,8 +1549,12 @@ def assign(arguments):
         spare = min(candidates, key=lambda spare: (abs(spare['x'] - target[0]) + abs(spare['y'] - target[1]),
                                                    spare['name']))
         free[entry['master']].remove(spare)
-        chosen[entry['name']] = (spare, target)
-        places[entry['name']] = (spare['x'], spare['y'])
+        chosen[entry['name']] = spare
+    logic = {}
+    for entry in patch_cells:
+        points = anchors[entry['name']] + [(chosen[other]['x'], chosen[other]['y']) for other in joined(entry)]
+        logic[entry['name']] = centroid(points)
+    chosen = {name: (spare, logic[name]) for name, spare in chosen.items()}
 
     # RECONNECTION SCRIPT
     spare_nets = {}
@@ -1580,6 +1587,7 @@ def assign(arguments):
     lines.append('}')
     lines.append('')
     lines.append('proc patch_connect {instance pin net_name} {')
+    lines.append('    if {[info exists ::patch_net($net_name)]} { set net_name $::patch_net($net_name) }')
     lines.append('    set net [$::block findNet $net_name]')
     lines.append('    if {$net eq "NULL"} { error "patch: no net $net_name" }')
     lines.append('    set iterm [patch_disconnect $instance $pin]')
@@ -1597,10 +1605,34 @@ def assign(arguments):
     lines.append('    }')
     lines.append('}')
     lines.append('')
-    lines.append('# NEW NETS')
-    for net in sorted(set(new_nets.values())):
-        lines.append(f'if {{[odb::dbNet_create $block {tcl_word(net)}] eq "NULL"}} {{ error "patch: net {net} exists" }}')
-        touched.add(net)
+    lines.append('# SPARE OUTPUTS')
+    lines.append('# An output that already drives a net (a spare flop in a scan chain) keeps it, and the patch')
+    lines.append('# reads that net in place of a new one.')
+    lines.append('proc patch_output {instance pin net_name} {')
+    lines.append('    set iterm [patch_pin $instance $pin]')
+    lines.append('    set old [$iterm getNet]')
+    lines.append('    if {$old ne "NULL"} {')
+    lines.append('        set ::patch_net($net_name) [$old getName]')
+    lines.append('    } else {')
+    lines.append('        set net [odb::dbNet_create $::block $net_name]')
+    lines.append('        if {$net eq "NULL"} { error "patch: net $net_name exists" }')
+    lines.append('        $iterm connect $net')
+    lines.append('        set ::patch_net($net_name) $net_name')
+    lines.append('    }')
+    lines.append('    dict set ::patch_touched $::patch_net($net_name) 1')
+    lines.append('}')
+    lines.append('')
+    for entry in patch_cells:
+        spare = chosen[entry['name']][0]
+        for pin, (direction, where, net) in sorted(entry['pins'].items()):
+            if direction != 'output':
+                continue
+            if where[0] == 'new':
+                lines.append(f'patch_output {tcl_word(spare["name"])} {tcl_word(pin)} {tcl_word(where[1])}')
+                touched.add(spare_nets.get((spare['name'], pin), where[1]))
+            else:
+                lines.append(f'patch_connect {tcl_word(spare["name"])} {tcl_word(pin)} {tcl_word(where[1])}')
+                touched.add(def_to_name(where[1]))
     lines.append('')
     old_drivers = [entry for entry in outputs.values() if 'port' in entry]
     if old_drivers:
@@ -1608,14 +1640,16 @@ def assign(arguments):
         for entry in old_drivers:
             lines.append(f'patch_disconnect {tcl_word(entry["def_instance"])} {tcl_word(entry["pin"])}')
         lines.append('')
-    lines.append('# SPARE CELLS')
+    lines.append('# SPARE INPUTS')
     for entry in patch_cells:
         spare, target = chosen[entry['name']]
         distance = abs(spare['x'] - target[0]) + abs(spare['y'] - target[1])
         clock_note = '-'
         for pin, (direction, where, net) in sorted(entry['pins'].items()):
+            if direction == 'output':
+                continue
             lines.append(f'patch_connect {tcl_word(spare["name"])} {tcl_word(pin)} {tcl_word(where[1])}')
-            touched.add(def_to_name(where[1]))
+            touched.add(def_to_name(where[1]) if where[0] == 'released' else where[1])
             if (spare['name'], pin) in spare_nets:
                 touched.add(spare_nets[(spare['name'], pin)])
         flop = entry['flop']
