@@ -118,7 +118,9 @@ def read_liberty(paths):
                 if name == 'cell' and len(stack) == 1:
                     cell = None
                 elif name == 'bus' and len(stack) == 2 and bus is not None:
-                    width = types.get(bus['type'], {})
+                    if bus['type'] not in types:
+                        raise PatchError(f"{path}: bus {bus['name']} of {cell.name} has no known bus_type")
+                    width = types[bus['type']]
                     high = int(width.get('bit_from', 0))
                     low = int(width.get('bit_to', 0))
                     step = -1 if high >= low else 1
@@ -286,7 +288,6 @@ class Netlist:
     def __init__(self):
         self.module = None
         self.ports = {}       # bit name -> 'input' or 'output'
-        self.port_order = []
         self.instances = {}
         self.assigns = []     # (net, tree) with tree over net names
         self.flops = []       # behavioral flops: dict
@@ -313,8 +314,8 @@ def read_verilog(path, cells):
         if reset_test != reset or output_again != output:
             raise PatchError(f'{path}: unsupported always block for {output}')
         behavioral.append({'clock': clock, 'reset': reset, 'q': output, 'value': int(value), 'd': data})
-    text = re.sub(r'always\s*@.*?\bend\b', ' ', text, flags=re.S)
-    if 'always' in text:
+    text = re.sub(r'\balways\s*@.*?\bend\b', ' ', text, flags=re.S)
+    if re.search(r'\balways\s*@', text):
         raise PatchError(f'{path}: always block of an unsupported form')
     text = VERILOG_SKIP.sub(' ', text)
     tokens = []
@@ -461,7 +462,6 @@ def read_verilog(path, cells):
                 if word in ('input', 'output'):
                     for bit in bits_of(name, False):
                         netlist.ports[bit] = word
-                        netlist.port_order.append(bit)
                 if peek()[1] == ',':
                     take(',')
                     continue
@@ -546,7 +546,6 @@ class Model:
         self.spare_prefix = spare_prefix
         self.values = {"1'b0": 0, "1'b1": self.mask}
         self.driver = {}
-        self.readers = {}
         self.registers = {}
         self.gates = {}
         self.macros = {}
@@ -566,9 +565,6 @@ class Model:
         for instance in netlist.instances.values():
             cell = self.cells[instance.master]
             kind = cell.kind
-            for pin, net in instance.pins.items():
-                if cell.pins[pin].direction == 'input':
-                    self.readers.setdefault(net, []).append((instance.name, pin))
             if kind == 'logic':
                 for pin, (names, tree) in cell.compiled.items():
                     net = instance.pins.get(pin)
@@ -659,6 +655,8 @@ class Model:
     def value(self, net):
         if net is None:
             raise PatchError('open pin on a compared point')
+        if net not in self.values:
+            raise PatchError(f'net {net} has no driver')
         return self.values[net]
 
     # POINTS
@@ -748,7 +746,7 @@ class Model:
         return result
 
     def points(self, outputs_skipped):
-        """Every compared point: key -> (signature, reconnectable pin or port)."""
+        """Signature of every compared point, by key."""
         result = {}
         for name in self.registers:
             if name.startswith(self.spare_prefix):
@@ -888,7 +886,7 @@ class Deriver:
         raise PatchError(f'{net}, from {instance.master} {instance.name}, has no match in the release')
 
     def cone(self, net, found=None):
-        """Trial gates and nets that resolving a net would take, without adding them."""
+        """Gates of the changed netlist that resolving a net would take, without adding them."""
         if found is None:
             found = ({}, {})
         gates, nets = found
