@@ -807,6 +807,10 @@ def register_checks(released, changed, names):
     return problems
 
 
+# A cube fitted to fewer differing patterns than this can take nets that only happen to agree.
+MINIMUM_DIFFERENCES = 8
+
+
 class Deriver:
     def __init__(self, released, changed):
         self.released = released
@@ -920,6 +924,8 @@ class Deriver:
             return None
         adding = bool(new & ~old & mask)
         difference = (new & ~old) if adding else (old & ~new)
+        if bin(difference).count('1') < MINIMUM_DIFFERENCES:
+            return None
         allowed = new if adding else mask ^ new
         _, nets = self.cone(net)
         full = len(nets[net])
