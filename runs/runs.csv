@@ -84,3 +84,4 @@ arc-03,2026-12-25,672d23b make arc-compare and ARC_CORNERS=typ on release 1.5's 
 release-08,2026-12-25,3fea9ce signoff run --release on the layout of signoff-17,release,6,46300,50.3,0.906,0.000,,0.074,,,0,954021,SIGNOFF PASS 31 checks; 13.5 min; mutant survivors 12 and 16 (caught by the clock gate bench) and 91 (cluster row span; reachable by no bench of sign-off)
 signoff-18,2026-12-25,make signoff and make handoff from a clean clone of 3fea9ce,signoff,6,46300,50.3,0.906,0.000,,0.074,0,23,0,954021,SIGNOFF PASS with record (30 checks; lock not applicable); density only TM2.c; fill limits held; SRAM additions equal the recount; scan flush; reset state 9444 cells; boundary; trial; parasitics; every bad input rejected; netlists DEF and GDS byte-equal to signoff-17; views equal the committed ones; 41 min
 decks-06,2026-12-25,e8e28f2 the kit's extra DRC rules on signoff-17's filled GDS (signoff --only drc with extra_rules on two cores),drc,6,46300,50.3,,,,,,,0,954021,862 rules and no marker; 3677 s
+eco-patch-01,2026-12-25,fifo_full_seen trial against release 1.5 (flow/patch.py),metal-only patch,6,6,,,,,,,,,92.5,"changed s_axil_rdata[0] and new fifo_full_seen only; 5 gates and 1 flop mapped onto spare types; verify passes and fails with a gate bypassed; cells and area are the patch's"
