@@ -13,6 +13,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/backend.mk
 include tools/gatesim.mk
+include tools/trial.mk
 
 tables:
 	tclsh model/generate_tables.tcl $(LANES)
@@ -759,3 +760,81 @@ rc-compare-bad:
 	grep -q '^FAIL route: setup slow differs' $$log || { echo "ERROR: the RC check missed the route stage's setup"; exit 1; }; \
 	grep -q '^FAIL eco: clk slow arrival differs' $$log || { echo "ERROR: the RC check missed the ECO stage's clk arrival"; exit 1; }; \
 	echo "the RC check rejected the bad reports, as it should"
+
+# TRIAL CHANGE
+# The metal ECO stage is proven on a trial change that stays outside rtl/: a sticky
+# FIFO_FULL bit, read as STATUS at 0x38, kept as a patch. trial-rtl applies it to a copy of
+# rtl/ and fails unless every hunk applies as written, without offset or fuzz.
+# trial-bench runs every run of the design's bench on that copy, and trial-status the
+# directed STATUS test. The status test must fail on the unpatched rtl/, where 0x38 reads 0.
+METAL_ECO_DIR := $(BUILD)/metal_eco
+TRIAL_PATCH := tests/trial/fifo_full_seen.patch
+TRIAL_RTL_DIR := $(METAL_ECO_DIR)/rtl
+TRIAL_SIM_DIR := $(METAL_ECO_DIR)/sim
+TRIAL_STATUS_TB := tests/trial/status_tb.sv
+
+.PHONY: trial-rtl trial-bench trial-status trial-status-broken
+
+trial-rtl:
+	rm -rf $(TRIAL_RTL_DIR)
+	@mkdir -p $(METAL_ECO_DIR)
+	cp -r rtl $(TRIAL_RTL_DIR)
+	@status=0; \
+	(cd $(TRIAL_RTL_DIR) && patch -p2 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+		< $(abspath $(TRIAL_PATCH))) > $(METAL_ECO_DIR)/patch.log 2>&1 || status=1; \
+	cat $(METAL_ECO_DIR)/patch.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^patching file ' $(METAL_ECO_DIR)/patch.log \
+		|| grep -qv '^patching file ' $(METAL_ECO_DIR)/patch.log; then \
+		rm -rf $(TRIAL_RTL_DIR); echo "ERROR: $(TRIAL_PATCH) does not apply cleanly to rtl/"; exit 1; fi
+
+# The file list is the bench's, with the patched copy in place of rtl/.
+trial-bench: trial-rtl
+	@mkdir -p $(TRIAL_SIM_DIR)
+	sed 's#^-y rtl$$#-y $(TRIAL_RTL_DIR)#' $(SIM_FILES) > $(TRIAL_SIM_DIR)/bench.f
+	@grep -qx -- '-y $(TRIAL_RTL_DIR)' $(TRIAL_SIM_DIR)/bench.f || { echo "ERROR: no -y rtl line in $(SIM_FILES)"; exit 1; }
+	$(call trial_verilator_build,$(TRIAL_SIM_DIR)/bench.f,bdet_tb,$(TRIAL_SIM_DIR))
+	@rm -f $(TRIAL_SIM_DIR)/*.log $(TRIAL_SIM_DIR)/*.exit
+	@printf '%s\n' $(SIM_RUNS) | xargs -P $(THREADS) -I RUN sh -c '$(call trial_verilator_model,bdet_tb,$(TRIAL_SIM_DIR)) \
+		+test=RUN +period_ns=$(SIM_PERIOD_NS) > $(TRIAL_SIM_DIR)/RUN.log 2>&1; echo $$? > $(TRIAL_SIM_DIR)/RUN.exit'
+	@failed=""; \
+	for run in $(SIM_RUNS); do \
+		log=$(TRIAL_SIM_DIR)/$$run.log; \
+		if [ "$$(cat $(TRIAL_SIM_DIR)/$$run.exit)" = 0 ] && $(call trial_last_line,$$log) | grep -qx 'BENCH PASS'; then \
+		echo "trial $$run: pass"; else echo "trial $$run: FAIL"; grep '^BENCH FAIL' $$log | head -4; failed="$$failed $$run"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# $(1) is the RTL folder and $(2) the work folder.
+define trial_status
+	rm -rf $(2)
+	@mkdir -p $(2)
+	sed -e 's#^-y rtl$$#-y $(1)#' -e '/bdet_model\|bdet_tb\.sv\|incdir/d' $(SIM_FILES) > $(2)/status.f
+	echo $(TRIAL_STATUS_TB) >> $(2)/status.f
+	@grep -qx -- '-y $(1)' $(2)/status.f || { echo "ERROR: no -y rtl line in $(SIM_FILES)"; exit 1; }
+	$(call trial_simulate,$(2)/status.f,status_tb,$(2))
+endef
+
+trial-status: trial-rtl
+	$(call trial_status,$(TRIAL_RTL_DIR),$(METAL_ECO_DIR)/status)
+	@status=0; \
+	for simulator in $(TRIAL_SIMULATORS); do \
+		log=$(METAL_ECO_DIR)/status/$$simulator/run.log; \
+		grep -E '^(PASS|FAIL|STATUS)' $$log | sed "s/^/$$simulator: /"; \
+		if [ "$$(cat $(METAL_ECO_DIR)/status/$$simulator/exit)" != 0 ] || ! grep -qx 'PASS: status register' $$log \
+			|| grep -q '^FAIL' $$log; then echo "ERROR: the status test failed in $$simulator"; status=1; fi; \
+	done; \
+	exit $$status
+
+# The unpatched rtl/ reads 0 at 0x38, and the test must fail where the FIFO is full.
+trial-status-broken:
+	$(call trial_status,rtl,$(METAL_ECO_DIR)/status_broken)
+	@status=0; \
+	for simulator in $(TRIAL_SIMULATORS); do \
+		log=$(METAL_ECO_DIR)/status_broken/$$simulator/run.log; \
+		grep '^FAIL' $$log | head -4 | sed "s/^/$$simulator: /"; \
+		if [ "$$(cat $(METAL_ECO_DIR)/status_broken/$$simulator/exit)" != 0 ] && grep -q '^FAIL: status register' $$log \
+			&& grep -q '^FAIL: STATUS with the FIFO full: register 38 reads 00000000, expected 00000001' $$log; then \
+		echo "$$simulator: the status test failed on the unpatched RTL, as it should"; \
+		else echo "ERROR: $$simulator: the status test did not fail on the unpatched STATUS bit"; status=1; fi; \
+	done; \
+	exit $$status
