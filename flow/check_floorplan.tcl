@@ -26,6 +26,19 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$used / ([microns [$core dx]] * [microns [$core dy]])}]
 puts [format "utilization %.1f%%" [expr {100 * $utilization}]]
+
+# The spares and their ties come on top of the scan netlist, whose bound the outline check
+# holds.
+set spare_cells 0
+set spare_area 0.0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set master [$inst getMaster]
+    incr spare_cells
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+puts [format "spares %d cells with ties, %.0f um2, %.2f%% of the core" $spare_cells $spare_area \
+    [expr {100 * $spare_area / ([microns [$core dx]] * [microns [$core dy]])}]]
 if {$utilization < $target_utilization - 0.02 || $utilization > $target_utilization + 0.06} {
     fail [format "utilization %.1f%% is not near %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 }

@@ -151,8 +151,9 @@ puts "CLOCK NETWORK [dict size $clock_cells] cells, [dict size $clock_gates] clo
 
 # GROUPS AND UNITS
 # A unit is the instance name up to its first dot. Cells that layout added carry no unit
-# prefix: the clock trees' buffers get their own row, the other buffers and repair cells
-# the row 'layout-added', and the top level's own synthesized cells the row 'top level'.
+# prefix: the clock trees' buffers get their own row, the spare cells and their ties the row
+# 'spares', the other buffers and repair cells the row 'layout-added', and the top level's
+# own synthesized cells the row 'top level'.
 set registers [dict create]
 foreach inst [all_registers -cells] {
     dict set registers [get_full_name $inst] 1
@@ -160,6 +161,9 @@ foreach inst [all_registers -cells] {
 proc unit_of {name group} {
     if {[regexp {^\\?([^.]+)\.} $name -> unit]} {
         return $unit
+    }
+    if {[string match spare_* $name]} {
+        return spares
     }
     if {$group eq "clock"} {
         return "clock tree"
@@ -189,7 +193,7 @@ foreach inst [get_cells *] {
         set group combinational
     }
     set unit [unit_of $name $group]
-    if {[regexp {^sg13g2_(fill|decap|antenna)} $cell]} {
+    if {[regexp {^sg13g2_(fill|decap|antenna)} $cell] && $unit ne "spares"} {
         set unit "fill and diodes"
     }
     lappend instances [list $inst $name $cell $group $unit {*}[sta::instance_power $inst $scene]]

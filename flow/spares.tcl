@@ -202,7 +202,7 @@ proc insert_spares {} {
         set ties {}
         for {set start 0} {$start < [llength $inputs]} {incr start $::spare_tie_fanout} {
             set tie [odb::dbInst_create $block $tie_master spare_${label}_tie_[llength $ties]]
-            set net [odb::dbNet_create $block spare_${label}_tie_[llength $ties]]
+            set net [odb::dbNet_create $block spare_${label}_low_[llength $ties]]
             [$tie findITerm L_LO] connect $net
             foreach iterm [lrange $inputs $start [expr {$start + $::spare_tie_fanout - 1}]] {
                 $iterm connect $net
