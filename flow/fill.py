@@ -54,7 +54,7 @@ OFFSETS = {"Metal1": 0.0, "Metal2": 2.8, "Metal3": 1.4, "Metal4": 4.2, "Metal5":
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 SIGNAL_GAPS = {layer: [2.0, 1.2, 0.8, 0.42] for layer in METALS[:5]}
 SIGNAL_GAPS["TopMetal1"] = [3.0]
-CLOCK_GAP = {"Metal1": 2.0, "Metal2": 2.0, "Metal3": 1.2, "Metal4": 2.0, "Metal5": 2.0, "TopMetal1": 3.0}
+CLOCK_GAP = {"Metal1": 2.0, "Metal2": 1.2, "Metal3": 1.2, "Metal4": 2.0, "Metal5": 2.0, "TopMetal1": 3.0}
 CLOCK_STACK = {"Metal1": 1.5, "Metal2": 1.5, "Metal3": 1.0, "Metal4": 1.5, "Metal5": 1.5, "TopMetal1": 1.5}
 # Metal4's room is broken up by the gated clock trees and the memory-test buses, so it keeps
 # less beside memory-test wires and nothing above and below them.
