@@ -14,6 +14,7 @@ include tools/pnr.mk
 include tools/backend.mk
 include tools/gatesim.mk
 include tools/trial.mk
+include tools/metal_eco.mk
 
 tables:
 	tclsh model/generate_tables.tcl $(LANES)
@@ -42,7 +43,8 @@ pin-table-check:
 
 # CONTINUOUS INTEGRATION
 # Each check runs even when an earlier one failed; the tally decides the exit code.
-CI_CHECKS := tables-check pin-table-check function synth place check-floorplan check-floorplan-bad equivalence early
+CI_CHECKS := tables-check pin-table-check function synth place check-floorplan check-floorplan-bad spare-reach spare-reach-bad \
+	equivalence early
 
 .PHONY: ci tables-check function
 ci:
@@ -288,9 +290,11 @@ drc-extra: eco
 
 # The density rules run on the filled GDS. Every marker must lie on TopMetal2, which the
 # block leaves to the chip.
+DENSITY_CONFIG ?= signoff/bdet.toml
+
 drc-density: eco
 	@mkdir -p $(DECKS_DIR)
-	sed -e 's/^extra_rules = false$$/extra_rules = false\ndensity = true/' signoff/bdet.toml > $(DECKS_DIR)/bdet_density.toml
+	sed -e 's/^extra_rules = false$$/extra_rules = false\ndensity = true/' $(DENSITY_CONFIG) > $(DECKS_DIR)/bdet_density.toml
 	@grep -q '^density = true$$' $(DECKS_DIR)/bdet_density.toml || { echo "ERROR: no [decks] extra_rules line to add density beside"; exit 1; }
 	-signoff run $(DECKS_DIR)/bdet_density.toml --only drc --out $(DECKS_DIR)/density -j $(THREADS)
 	python3 flow/density_items.py $(DECKS_DIR)/density/report.json
@@ -869,8 +873,8 @@ rc-compare-bad:
 # rtl/ and fails unless every hunk applies as written, without offset or fuzz.
 # trial-bench runs every run of the design's bench on that copy, and trial-status the
 # directed STATUS test. The status test must fail on the unpatched rtl/, where 0x38 reads 0.
-METAL_ECO_DIR := $(BUILD)/metal_eco
-TRIAL_PATCH := tests/trial/fifo_full_seen.patch
+ECO_RTL_PATCH ?= tests/trial/fifo_full_seen.patch
+TRIAL_PATCH := $(ECO_RTL_PATCH)
 TRIAL_RTL_DIR := $(METAL_ECO_DIR)/rtl
 TRIAL_SIM_DIR := $(METAL_ECO_DIR)/sim
 TRIAL_STATUS_TB := tests/trial/status_tb.sv
@@ -940,3 +944,110 @@ trial-status-broken:
 		else echo "ERROR: $$simulator: the status test did not fail on the unpatched STATUS bit"; status=1; fi; \
 	done; \
 	exit $$status
+
+# METAL ECO STAGE
+# A metal-only ECO of the released layout for the RTL change ECO_RTL_PATCH, in a build
+# tree of its own (METAL_ECO_DIR). The released GDS must equal the committed digest of its
+# base layers first. The patch is derived, mapped onto the spare types, checked and
+# assigned to spares (tools/metal_eco.mk); the layout session reconnects the spares and
+# routes the touched nets; the fill of Metal1 to Metal5 is drawn again, with the touched
+# nets at the clock nets' gaps, and the rest of the fill is copied from the release; and
+# every layer but Metal1 to Metal5 and their vias must equal the release's.
+.PHONY: metal-eco metal-eco-signoff base-digest base-digest-check base-digest-check-bad base-compare-bad
+METAL_ECO_LAYOUT := $(METAL_ECO_DIR)/eco
+METAL_ECO_METALS := Metal1,Metal2,Metal3,Metal4,Metal5
+BASE_DIGEST := views/base_digest.txt
+
+metal-eco: eco
+	rm -rf $(METAL_ECO_DIR)
+	@mkdir -p $(METAL_ECO_DIR)/base $(METAL_ECO_LAYOUT)
+	cp $(ECO_DIR)/bdet.odb $(ECO_DIR)/bdet.def $(ECO_DIR)/bdet.v $(ECO_DIR)/bdet.gds $(ECO_DIR)/spares.txt \
+		$(ECO_DIR)/critical_nets.txt $(ECO_DIR)/fill_shapes.txt $(METAL_ECO_DIR)/base/
+	$(PYTHON_EXE) flow/base_compare.py $(METAL_ECO_DIR)/base/bdet.gds --digest $(BASE_DIGEST)
+	$(MAKE) --no-print-directory trial-rtl
+	$(MAKE) --no-print-directory metal-patch-synth metal-patch
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+		design["files"] = [name.replace("rtl/", "$(METAL_ECO_DIR)/rtl/", 1) for name in design["files"]]; \
+		json.dump(design, open("$(METAL_ECO_DIR)/design.json", "w"), indent=2)'
+	METAL_ECO_BASE=$(METAL_ECO_DIR)/base METAL_ECO_DIR=$(METAL_ECO_LAYOUT) METAL_ECO_PATCH=$(METAL_ECO_DIR)/patch_eco.tcl \
+		$(BACKEND_PNR) -log $(METAL_ECO_LAYOUT)/metal_eco.log flow/metal_eco.tcl > /dev/null \
+		|| { tail -30 $(METAL_ECO_LAYOUT)/metal_eco.log; exit 1; }
+	@cat $(METAL_ECO_LAYOUT)/figures.txt
+	python3 flow/patch.py verify --netlist $(METAL_ECO_LAYOUT)/bdet.v --used $(METAL_ECO_DIR)/spares_used.txt \
+		--json $(METAL_ECO_DIR)/patch.json > $(METAL_ECO_LAYOUT)/verify.log; status=$$?; \
+		cat $(METAL_ECO_LAYOUT)/verify.log; exit $$status
+	$(PYTHON_EXE) flow/merge_gds.py --def $(METAL_ECO_LAYOUT)/bdet.def --output $(METAL_ECO_LAYOUT)/bdet_unfilled.gds \
+		> $(METAL_ECO_LAYOUT)/gds.log 2>&1 || { tail -20 $(METAL_ECO_LAYOUT)/gds.log; exit 1; }
+	cat $(METAL_ECO_DIR)/base/critical_nets.txt $(METAL_ECO_LAYOUT)/touched.txt | sort -u > $(METAL_ECO_LAYOUT)/critical_nets.txt
+	$(PYTHON_EXE) flow/fill.py --gds $(METAL_ECO_LAYOUT)/bdet_unfilled.gds --def $(METAL_ECO_LAYOUT)/bdet.def \
+		--output $(METAL_ECO_LAYOUT)/bdet_metal_fill.gds --shapes $(METAL_ECO_LAYOUT)/fill_shapes.txt \
+		--report $(METAL_ECO_LAYOUT)/fill.rpt --core $(CORE_BOX) --jobs $(FILL_JOBS) --layers $(METAL_ECO_METALS) \
+		--critical $(METAL_ECO_LAYOUT)/critical_nets.txt > $(METAL_ECO_LAYOUT)/fill.log 2>&1 \
+		|| { tail -20 $(METAL_ECO_LAYOUT)/fill.log; exit 1; }
+	$(PYTHON_EXE) flow/keep_fill.py --released $(METAL_ECO_DIR)/base/bdet.gds \
+		--released-shapes $(METAL_ECO_DIR)/base/fill_shapes.txt --gds $(METAL_ECO_LAYOUT)/bdet_metal_fill.gds \
+		--shapes $(METAL_ECO_LAYOUT)/fill_shapes.txt --output $(METAL_ECO_LAYOUT)/bdet.gds
+	$(PYTHON_EXE) flow/base_compare.py $(METAL_ECO_DIR)/base/bdet.gds $(METAL_ECO_LAYOUT)/bdet.gds \
+		> $(METAL_ECO_LAYOUT)/base_compare.log; status=$$?; tail -3 $(METAL_ECO_LAYOUT)/base_compare.log; exit $$status
+
+# Sign-off of the changed layout, in a configuration of its own, and the own checks that
+# the release runs on its layout. The design's bench checks the release's function, so
+# bench, coverage and mutants stay out, and the trial's own tests stand in for them; the
+# views are not rebuilt, so rebuilt stays out, and the record holds the release's figures.
+METAL_ECO_CHECKS := lock,design,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals
+METAL_ECO_SIGNOFF := $(BUILD)/signoff/metal_eco
+
+metal-eco-signoff:
+	@status=0; \
+	signoff run signoff/bdet_trial.toml --only $(METAL_ECO_CHECKS) --out $(METAL_ECO_SIGNOFF) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory -o eco drc-density BUILD=$(METAL_ECO_DIR) DENSITY_CONFIG=signoff/bdet_trial.toml \
+		THREADS=$(DENSITY_JOBS) || status=1; \
+	$(MAKE) --no-print-directory -o eco fill-timing BUILD=$(METAL_ECO_DIR) || status=1; \
+	for check in scan-shift reset-state; do \
+		$(MAKE) --no-print-directory $$check GATESIM_NETLIST=$(METAL_ECO_LAYOUT)/bdet.v GATESIM_DIR=$(METAL_ECO_DIR)/gatesim || status=1; \
+	done; \
+	$(MAKE) --no-print-directory trial-status || status=1; \
+	exit $$status
+
+# The digest of the released GDS's base layers, committed in views/
+base-digest: eco
+	$(PYTHON_EXE) flow/base_compare.py $(ECO_DIR)/bdet.gds --digest $(BASE_DIGEST) --write
+
+base-digest-check: eco
+	$(PYTHON_EXE) flow/base_compare.py $(ECO_DIR)/bdet.gds --digest $(BASE_DIGEST)
+
+# The checks must reject a GDS with one Activ fill shape moved by 0.1 um.
+base-compare-bad:
+	@mkdir -p $(METAL_ECO_DIR)/bad
+	$(PYTHON_EXE) tests/cases/gds_base_moved.py $(METAL_ECO_DIR)/base/bdet.gds $(METAL_ECO_DIR)/bad/bdet.gds
+	@if $(PYTHON_EXE) flow/base_compare.py $(METAL_ECO_DIR)/base/bdet.gds $(METAL_ECO_DIR)/bad/bdet.gds \
+		> $(METAL_ECO_DIR)/bad/compare.log; then echo "ERROR: the base comparison passed the moved shape"; exit 1; fi
+	@grep '^FAIL' $(METAL_ECO_DIR)/bad/compare.log
+	@grep -q '^FAIL layer 1/22' $(METAL_ECO_DIR)/bad/compare.log || { echo "ERROR: the comparison missed Activ fill"; exit 1; }
+	@if $(PYTHON_EXE) flow/base_compare.py $(METAL_ECO_DIR)/bad/bdet.gds --digest $(BASE_DIGEST) \
+		> $(METAL_ECO_DIR)/bad/digest.log; then echo "ERROR: the digest check passed the moved shape"; exit 1; fi
+	@grep -q '^FAIL top 1/22' $(METAL_ECO_DIR)/bad/digest.log || { echo "ERROR: the digest check missed Activ fill"; exit 1; }
+	@echo "the base comparison and the digest check rejected the moved shape, as they should"
+
+# SPARE REACH
+# Every unit's cells against the reach that the specification derives for the unit, on the
+# placement (CI) or on the final layout (SPARE_DEF=build/eco/bdet.def, which also writes
+# the specification's table with SPARE_TABLE=doc/spare_reach.rst).
+.PHONY: spare-reach spare-reach-bad
+SPARE_DEF ?= $(PLACE_DIR)/bdet.def
+SPARE_TABLE ?=
+SPARE_REACH := u_combiner=159 u_polyphase=171 u_correlator=179 u_cluster=183 u_transform=215 u_counters=222 \
+	u_cfar=242 u_input=692 u_report_fifo=963 u_bist=1015 u_control=1123 u_registers=2190
+
+spare-reach: $(SPARE_DEF)
+	python3 flow/spare_reach.py --def $(SPARE_DEF) --reach $(SPARE_REACH) $(if $(SPARE_TABLE),--table $(SPARE_TABLE))
+
+# The check must fail on a placement without the two westmost columns of clusters.
+spare-reach-bad: $(SPARE_DEF)
+	@mkdir -p $(BUILD)/spare_reach
+	python3 tests/cases/def_spares_dropped.py $(SPARE_DEF) $(BUILD)/spare_reach/dropped.def
+	@if python3 flow/spare_reach.py --def $(BUILD)/spare_reach/dropped.def --reach $(SPARE_REACH) \
+		> $(BUILD)/spare_reach/dropped.log; then echo "ERROR: the reach check passed the placement without spares"; exit 1; fi
+	@grep '^FAIL' $(BUILD)/spare_reach/dropped.log
+	@grep -q '^FAIL u_polyphase' $(BUILD)/spare_reach/dropped.log || { echo "ERROR: the reach check missed the polyphase cells"; exit 1; }
+	@echo "the reach check rejected the placement without the western clusters, as it should"
