@@ -144,7 +144,7 @@ picture: $(PICTURE_DIR)/bdet.png
 # The repair reads the finish stage's extraction, so that it works on sign-off's view of
 # the layout.
 $(ECO_DIR)/inputs.sha: $(FINAL_DIR)/bdet.spef FORCE | $(FINAL_DIR)/timing.rpt
-	$(call content_stamp,$(FINAL_DIR)/bdet.odb $(FINAL_DIR)/extract.sha flow/eco.tcl flow/spares.tcl $(BACKEND_COMMON))
+	$(call content_stamp,$(FINAL_DIR)/bdet.odb $(FINAL_DIR)/extract.sha flow/eco.tcl flow/spares.tcl flow/open_nets.tcl flow/open_nets.py flow/extract.tcl $(BACKEND_COMMON))
 
 $(ECO_DIR)/bdet.odb: $(ECO_DIR)/inputs.sha
 	$(call backend_stage,$(ECO_DIR),eco)
