@@ -314,7 +314,7 @@ own-checks:
 	for check in scan-shift scan-shift-broken reset-state reset-state-broken reset-state-hidden-broken; do \
 		$(MAKE) --no-print-directory $$check GATESIM_NETLIST=$(FINAL_NETLIST) || status=1; \
 	done; \
-	for check in span-proof span-proof-broken $(HANDOFF_CHECKS) $(PARASITICS_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in span-proof span-proof-broken open-nets-bad $(HANDOFF_CHECKS) $(PARASITICS_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
 # BLOCK FILL
@@ -1051,3 +1051,14 @@ spare-reach-bad: $(SPARE_DEF)
 	@grep '^FAIL' $(BUILD)/spare_reach/dropped.log
 	@grep -q '^FAIL u_polyphase' $(BUILD)/spare_reach/dropped.log || { echo "ERROR: the reach check missed the polyphase cells"; exit 1; }
 	@echo "the reach check rejected the placement without the western clusters, as it should"
+
+# OPEN EXTRACTION
+# The check behind the ECO stage's second routing of nets that extract open must name a
+# net whose first resistor is taken out of the ECO stage's SPEF.
+.PHONY: open-nets-bad
+open-nets-bad:
+	@mkdir -p $(BUILD)/open_nets
+	@net=$$(python3 tests/cases/spef_res_dropped.py $(ECO_DIR)/bdet.spef $(BUILD)/open_nets/cut.spef) || exit 1; \
+	python3 flow/open_nets.py $(BUILD)/open_nets/cut.spef > $(BUILD)/open_nets/cut.txt || exit 1; \
+	grep -qxF "$$net" $(BUILD)/open_nets/cut.txt || { echo "ERROR: the open-net check missed $$net"; exit 1; }; \
+	echo "the open-net check named $$net, cut from its pins, as it should"

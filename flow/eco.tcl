@@ -125,9 +125,13 @@ global_route -end_incremental
 
 # DETAILED ROUTE
 detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 40 -verbose 1
+source flow/open_nets.tcl
+reroute_open_nets $stage_dir
 set violations 0
-if {[file exists $stage_dir/drc.rpt]} {
-    set violations [regexp -all -line {^\s*violation type} [exec cat $stage_dir/drc.rpt]]
+foreach report [list $stage_dir/drc.rpt $stage_dir/drc_open.rpt] {
+    if {[file exists $report]} {
+        incr violations [regexp -all -line {^\s*violation type} [exec cat $report]]
+    }
 }
 
 # FILL AND SUPPLIES

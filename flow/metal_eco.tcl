@@ -101,9 +101,13 @@ global_route -end_incremental
 # Only the touched nets lack wires. No cell may be added, so antenna faults are reported,
 # not repaired with diodes.
 detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 40 -verbose 1
+source flow/open_nets.tcl
+reroute_open_nets $stage_dir
 set violations 0
-if {[file exists $stage_dir/drc.rpt]} {
-    set violations [regexp -all -line {^\s*violation type} [exec cat $stage_dir/drc.rpt]]
+foreach report [list $stage_dir/drc.rpt $stage_dir/drc_open.rpt] {
+    if {[file exists $report]} {
+        incr violations [regexp -all -line {^\s*violation type} [exec cat $report]]
+    }
 }
 set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
 
