@@ -27,6 +27,21 @@ proc cell_places {} {
 }
 set before [cell_places]
 
+# The supply grid's shapes, which no metal-only change may touch
+proc grid_shapes {} {
+    set shapes {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                lappend shapes [list [$net getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    lsort $shapes
+}
+set grid_before [grid_shapes]
+
 # CLOCK LEAF
 # A spare flop whose clock must change takes the nearest leaf of its clock that drives
 # fewer sinks than the tree's fanout limit.
@@ -127,6 +142,12 @@ dict for {name place} $after {
     }
 }
 
+if {[grid_shapes] ne $grid_before} {
+    puts "metal ECO: the supply grid changed"
+    incr changed
+}
+puts "metal ECO: [llength $grid_before] supply grid shapes unchanged"
+
 # OUTPUTS
 write_db $stage_dir/bdet.odb
 write_def $stage_dir/bdet.def
@@ -134,7 +155,7 @@ write_verilog -remove_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fi
 
 set figures [open $stage_dir/figures.txt w]
 puts $figures "nets routed again [dict size $touched]"
-puts $figures "cells added, removed, resized or moved $changed"
+puts $figures "cells added, removed, resized or moved, or grid shapes changed $changed"
 puts $figures "router violations $violations"
 puts $figures "antenna violations $antennas"
 close $figures

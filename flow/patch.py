@@ -811,6 +811,9 @@ def register_checks(released, changed, names):
 MINIMUM_DIFFERENCES = 8
 
 
+FANOUT_LIMIT = 8
+
+
 class Deriver:
     def __init__(self, released, changed):
         self.released = released
@@ -826,6 +829,19 @@ class Deriver:
                 if instance is None or not instance.master.startswith('sg13g2_tie'):
                     continue
             self.index.setdefault(value, []).append(net)
+
+        # A patch input takes, among the released nets of its function, one that no port
+        # drives (a port meets only its own buffer) and that can take one more load under
+        # the kit's fanout limit of 8, the least loaded first.
+        self.loads = {}
+        for instance in released.netlist.instances.values():
+            cell = released.cells.get(instance.master)
+            for pin, net in instance.pins.items():
+                if cell is not None and pin in cell.pins and cell.pins[pin].direction == 'input':
+                    self.loads[net] = self.loads.get(net, 0) + 1
+        for signature, nets in self.index.items():
+            nets.sort(key=lambda net: (released.driver.get(net, ('',))[0] == 'port',
+                                       self.loads.get(net, 0) >= FANOUT_LIMIT, self.loads.get(net, 0), net))
         self.excluded = set()
         self.names = Names()
         self.inputs = {}        # released net -> port

@@ -14,10 +14,10 @@ gds = "build/metal_eco/eco/bdet.gds"
 [decks]
 extra_rules = false
 
-# Starts at the released layout. Metal1 to Metal5 and their vias may change, and nothing
-# on the base layers, the pins or the outline.
+# Starts at the released layout. Metal1 to Metal5 and their vias may change; the base
+# layers, the pins, the outline and TopMetal1 with its vias may not.
 [frozen]
 start = "build/metal_eco/base/bdet.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["TopVia1", "TopMetal1"]
 reason = "a metal-only ECO on the spares of the released base"
