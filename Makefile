@@ -992,9 +992,11 @@ metal-eco: eco
 
 # Sign-off of the changed layout, in a configuration of its own, and the own checks that
 # the release runs on its layout. The design's bench checks the release's function, so
-# bench, coverage and mutants stay out, and the trial's own tests stand in for them; the
-# views are not rebuilt, so rebuilt stays out, and the record holds the release's figures.
-METAL_ECO_CHECKS := lock,design,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals
+# bench, coverage and mutants stay out, and the trial's own tests stand in for them. The
+# goals need the bench's throughput figure, so they stay out too, and the power check gives
+# the power figure. The views are not rebuilt, so rebuilt stays out, and the record holds
+# the release's figures.
+METAL_ECO_CHECKS := lock,design,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
 METAL_ECO_SIGNOFF := $(BUILD)/signoff/metal_eco
 
 metal-eco-signoff:
