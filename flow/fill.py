@@ -58,7 +58,7 @@ CLOCK_GAP = {"Metal1": 2.0, "Metal2": 1.2, "Metal3": 1.2, "Metal4": 2.0, "Metal5
 CLOCK_STACK = {"Metal1": 1.5, "Metal2": 1.5, "Metal3": 1.0, "Metal4": 1.5, "Metal5": 1.5, "TopMetal1": 1.5}
 # Metal4's room is broken up by the gated clock trees and the memory-test buses, so it keeps
 # less beside memory-test wires and nothing above and below them.
-TEST_GAP = {"Metal1": 1.2, "Metal2": 0.8, "Metal3": 0.8, "Metal4": 0.8, "Metal5": 1.2, "TopMetal1": 1.2}
+TEST_GAP = {"Metal1": 1.2, "Metal2": 0.8, "Metal3": 0.8, "Metal4": 0.8, "Metal5": 0.8, "TopMetal1": 1.2}
 TEST_STACK = {"Metal4": 0.0, "Metal5": 0.5, "TopMetal1": 0.0}     # off memory-test wires above and below
 CLOCK_BELOW = {"Metal4": 1.5, "Metal5": 1.5, "TopMetal1": 0.5}   # off clock wires on every layer below
 TARGET = {"Metal1": 0.36, "Metal2": 0.37, "Metal3": 0.37, "Metal4": 0.36, "Metal5": 0.36, "TopMetal1": 0.27}
