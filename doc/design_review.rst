@@ -237,7 +237,8 @@ named by their plusargs.
      - blocking
      - the released GDS's base layers are held to a committed digest, checked before the
        metal ECO stage starts
-     - ``make base-digest-check`` and its bad input, run spares-02
+     - the digest check at the start of ``make metal-eco`` and ``make base-compare-bad``
+       (run eco-trial-01)
    * - SP-02
      - a 10-bit ``axil_clk`` field with two ``axil_clk`` clusters (4 flops)
      - serious

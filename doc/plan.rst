@@ -1202,7 +1202,7 @@ Fill layer  Signal      Clock       Clock wires Memory-test Memory-test Density
                                     below (um)              and below
 =========== =========== =========== =========== =========== =========== ========
 Metal1      2.0 to 0.42 2.0         1.5         1.2         none        36%
-Metal2      2.0 to 0.42 2.0         1.5         0.8         none        37%
+Metal2      2.0 to 0.42 1.2         1.5         0.8         none        37%
 Metal3      2.0 to 0.42 1.2         1.0         0.8         none        37%
 Metal4      2.0 to 0.42 2.0         1.5         0.8         none        36%
 Metal5      2.0 to 0.42 2.0         1.5         1.2         0.5         36%
@@ -1233,7 +1233,10 @@ Metal5 window at (400, 0) um came to 24.9%, because its room is short, so a wind
 the fill's level would leave under 26% takes all the room of its tiles, and that window
 reaches 25.2% (trial of the Metal5 job, run signoff-17). Keeping 0.8 um from the
 memory-test wires on Metal5 as well gave it 26.6%, but raised the total capacitance to
-8.08%. TopMetal1, which has no window rule, aims at 27%, 2 points over its minimum.
+8.08%. TopMetal1, which has no window rule, aims at 27%, 2 points over its minimum. In
+release 1.6 the spare flops' clock branches took Metal2's room at the clock gap of 2.0 um,
+and all of it came to 34.8% (run spares-01), so Metal2 keeps 1.2 um from the clock wires,
+as Metal3 does, which gave 36.2% in a trial of the Metal2 job on the same layout.
 
 The fill also took 207 ps of setup at slow from the port paths of ``s_axis_tvalid`` into
 the counters, against the limit of 150 ps (run signoff-16), because their weak drivers load
@@ -1977,8 +1980,10 @@ checks the patched netlist against the changed one on new random values, reconne
 routes only the touched nets, draws the metal fill again and writes the GDS.
 
 Sign-off judges such a layout in a configuration of its own. Its ``frozen`` section starts
-at the released layout and keeps the ports, pins, pin order, outline and base layers, with
-Metal1 to Metal5 and their vias as the layers that may change. ``equiv`` compares the new
+at the released layout and keeps the ports, pins, pin order, outline and base layers, and
+names TopVia1 and TopMetal1 as layers whose wires may not change, so that only Metal1 to
+Metal5 and their vias can. The stage itself fails when a cell or a shape of the supply
+grid changed. ``equiv`` compares the new
 layout with the resynthesized netlist and ``rtl`` with the changed RTL. The design's bench
 checks the release's function, so ``bench``, ``coverage`` and ``mutants`` stay out, and a
 test of the change's own stands in for them. Because ``frozen`` reads the DEF, which does
