@@ -34,7 +34,13 @@ proc grid_shapes {} {
         if {[$net getSigType] ni {POWER GROUND}} continue
         foreach swire [$net getSWires] {
             foreach box [$swire getWires] {
-                lappend shapes [list [$net getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    set layer [expr {$via ne "NULL" ? [$via getName] : [[$box getBlockVia] getName]}]
+                } else {
+                    set layer [[$box getTechLayer] getName]
+                }
+                lappend shapes [list [$net getName] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
         }
     }
