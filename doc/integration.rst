@@ -857,6 +857,33 @@ asynchronous. Ports that carry nothing
 (sample bits outside I and Q, reserved report bits, the protection and strobe inputs,
 write data above bit 9, and the response codes) have no arc.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.6 the base layers hold spare cells, so that a later change of function can
+be made on Metal1 to Metal5 and their vias alone, with new masks for those layers and
+the same base. The specification's section Spare cells gives the plan, and ``make
+metal-eco`` in the repository is the stage that makes such a change.
+
+* 126 clusters lie on a grid of about 150 x 155 um over the standard-cell rows, three rows
+  of them in the combiner band, none over an SRAM or in its halo. Each holds two scan flops
+  with reset (``sg13g2_sdfrbp_1``), two multiplexers, an exclusive-or, two NAND2, two
+  NOR2, a NAND3, a NOR4, an AOI21, two inverters, a buffer of drive 4, two delay cells, two
+  diodes and a tie-high, with five tie-low cells for their inputs: 2,520 spares and 630
+  ties, 45,266 um\ :sup:`2`.
+* The spare flops are on the clock trees, the reset trees and the scan chains like every
+  other flop, five clusters' flops on ``axil_clk`` and the rest on ``clk``, and hold 0. The
+  chains are therefore longer than in release 1.5 (see Scan).
+* Every spare gate's inputs are tied low and its output is open. None of them changes
+  what the block does at its pins.
+
+A metal-only change keeps the outline, every pin and its order, the supply straps, the
+SRAM places and every cell where it is. It changes the routing of Metal1 to Metal5 and
+their vias and the metal fill on those layers; the block's fill on Activ, GatPoly and
+TopMetal1 stays as released. The abstract's pins and obstructions stay the same, apart
+from the antenna figures of pins whose nets the change reroutes. The timing models and
+parasitics of a changed block are delivered again with it.
+
 Checks
 ------
 
