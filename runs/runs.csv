@@ -88,3 +88,8 @@ reset-01,2026-12-25,a933a56 make reset-reach on the layout and sign-off extracti
 rc-03,2026-12-25,1ab6dad make rc-compare on release 1.5 (3fea9ce): route and final DEFs timed by signoff --only timing in folders of their own,route,6,,,0.820,0.000,0.283,0.065,,,,,"timing figures are sign-off's of the route DEF (the final DEF gives the same); RC CHECK PASSED with each stage against sign-off on its own DEF: route and final setup +3.3 ps (0.8230 against 0.8197), hold +0.5 ps; ECO +2.7 and +0.2 ps; arrivals within 0.4 ps; the 83 ps route miss of signoff-17 was the ECO repair (86.6 ps by sign-off); rc-compare-bad rejects the bad reports and the other layout"
 arc-04,2026-12-25,44940c5 make arc-models arc-compare and arc-compare-bad and ARC_CORNERS=typ on release 1.5's views of 672d23b,views,6,46300,50.3,,,,,,,,954021,ARC CHECK PASSED at slow typ and fast; bist_dout[45] and [51] lie 1.17 and 1.26 ps beyond their single models on the safe side because the timer bounds their registers' fall slews by both extractions (2.55 and 2.75 ps); every bad model rejected
 eco-patch-01,2026-12-25,fifo_full_seen trial against release 1.5 (flow/patch.py),metal-only patch,6,6,,,,,,,,,92.5,"changed s_axil_rdata[0] and new fifo_full_seen only; 5 gates and 1 flop mapped onto spare types; verify passes and fails with a gate bypassed; cells and area are the patch's"
+spares-01,2026-12-25,d0f8d79 spare clusters inserted by the placement stage (four builds from the placement),place,6,45844,52.0,0.617,0.000,,,0,22,,955447,"126 clusters (5 on axil_clk), 2520 spares and 630 ties, 45266 um2 (1.54% of the core); every unit within its reach; fixes on the way: sites moved up to 80 um, clusters join their region's group, spare flops dont_touch but for the tree builder, tie nets renamed, Metal2 clock gap 1.2 um, open extractions routed again"
+signoff-19,2026-12-25,0245422 make signoff --record on release 1.6's layout in the working build,signoff,6,49803,53.6,0.871,0.000,0.310,0.088,0,22,0,1003699,"SIGNOFF PASS 30 checks with record; density marked M5Fil.h (window 24.7%), fixed by the Metal5 memory-test gap of d0f8d79; power 61.80 mW (spares 1.49 mW, clock tree +1.25 mW); reset assertion 3.512 ns at slow; arc compare passed"
+signoff-20,2026-12-25,make signoff and make handoff from a clean clone of 1ab8da4,signoff,6,49803,53.6,0.871,0.000,0.310,0.088,0,22,0,1003699,"SIGNOFF PASS with record (29 checks; lock not applicable); density only TM2.c; fill +7.82% and clock nets +2.28%; bounded +0.830/+0.924/+0.083 ns; scan flush 9696 flops; reset state 9696 cells; boundary, trial and parasitics passed; netlists DEF and GDS byte-equal to the working build; views equal the committed ones; 52 min"
+eco-trial-01,2026-12-25,d10dca1 make metal-eco and make metal-eco-signoff with the fifo_full_seen trial on release 1.6's layout,metal ECO,6,49803,53.6,0.871,0.000,0.310,0.088,,,0,1003699,"6 spares (5 gates and 1 flop), 18 nets touched and 22 rerouted, 0 cells moved; frozen, equiv and rtl passed; 26 checks passed (bench, coverage, mutants, goals left out); density only TM2.c; base layers equal on 17 layers"
+release-09,2026-12-25,d0f8d79 signoff run --release on release 1.6's layout,release,6,49803,53.6,0.871,0.000,0.310,0.088,0,22,0,1003699,SIGNOFF PASS 31 checks; 14 min; mutant survivors 12 and 16 (caught by the clock gate bench) and 91 (cluster row span; reachable by no bench of sign-off)
