@@ -9,19 +9,25 @@ pins on the south edge. These notes are for the chip team that places it. What i
 each port and register is specified in the interface specification, which these notes
 do not repeat.
 
-Every figure names the run that made it. The layout is that of release 1.5, a new layout
-inside release 1.4's outline (run signoff-17, views at commit 672d23b). The die, every
-pin's place, layer and size and the supply straps are those of release 1.4, and the
-abstract differs from release 1.4's (commit d15451e) only in the antenna figures of 260
-pins, which describe the new routing behind each pin. The block holds 46,300 placed
-cells (954,021 um2 of cell area). Placement gives the BIST unit a region west of the
-combiner band, builds the reset tree from the flops' places, and the routing stage puts
-a diode beside every SRAM input with a distant driver. The make signoff run on this
-layout, with its views committed, gave SIGNOFF PASS (signoff-17). The views, which bound
-the block's fill, and their checks come from the same build, and the integration trial
-passed on them. Views rebuilt from a later layout or fill replace these figures, and
-``make handoff`` prints them again. Figures of earlier releases keep their runs, and
-where a figure was not measured again for release 1.5 the text says so.
+Every figure names the run that made it. The layout is that of release 1.6, a new layout
+of release 1.5's RTL with 126 clusters of spare cells in the base layers (see Spare cells
+and metal-only changes), inside release 1.4's outline. Run signoff-20 is ``make signoff``
+with record and then ``make handoff`` on a clean clone of commit 1ab8da4. Run signoff-19
+is the working build of the same layout, byte-equal to the clone's, on which we ran ``make
+power-units``, ``make reset-reach`` and ``make arc-compare``. The views are those at
+commit befbc8a. The die, every pin's place, layer and size, the supply straps and the SRAM
+places are those of release 1.5, and the abstract differs from release 1.5's (commit
+3fea9ce) only in the antenna figures of 264 pins, which describe the new routing behind
+each pin. The block holds 49,803 placed cells (1,003,699 um2 of cell area, signoff-20),
+the spares and their ties included. Placement gives the BIST unit a region west of the
+combiner band, builds the reset tree from the flops' places, and the routing stage puts a
+diode beside every SRAM input with a distant driver. The make signoff run of the clean
+clone, with its views committed, gave SIGNOFF PASS (signoff-20). The views, which bound
+the block's fill, and their checks come from the same build, which rebuilt them equal to
+the committed ones, and the integration trial passed on them. Views rebuilt from a later
+layout or fill replace these figures, and ``make handoff`` prints them again. Figures of
+earlier releases keep their runs, and where a figure was not measured again for release
+1.6 the text says so.
 
 Views
 -----
@@ -70,7 +76,7 @@ extractor on the DEF with the kit's LEFs and rules), with the wire capacitance s
 extraction of the layout with the block's fill drawn as VSS metal, scaled the same way.
 Every net's total resistance and capacitance equals sign-off's at each corner in the
 unfilled files and the fill timing's grounded extraction in the ``_fill`` files, and the
-mean clock arrivals without fill lie within 1.3 ps of sign-off's (signoff-17). Up to
+mean clock arrivals without fill lie within 1.6 ps of sign-off's (signoff-20). Up to
 handoff-02 the views came from the router's own extraction, which read the platform's cut
 resistances (a tenth of the kit's) and gave the clocks 5 to 15% less latency than
 sign-off. The timing models hold the arcs without on-chip variation, so the chip's timer
@@ -119,7 +125,7 @@ Outline and placement
    :widths: 40 60
 
    * - quantity
-     - value (handoff-04, the same in signoff-17)
+     - value (handoff-04, the same in signoff-20)
    * - die (``SIZE`` of the abstract)
      - 2,118.24 x 1,421.28 um, origin at the lower left corner
    * - core
@@ -154,7 +160,7 @@ Outline and placement
 Pins
 ----
 
-.. list-table:: Pins by interface (handoff-04, the same in signoff-17)
+.. list-table:: Pins by interface (handoff-04, the same in signoff-20)
    :header-rows: 1
    :widths: 22 10 10 8 30 20
 
@@ -218,7 +224,7 @@ Supply
 The block has one supply, ``VDD`` (1.2 V typical) and ``VSS``. Its pins are its own
 TopMetal1 straps, which run upright over the whole core.
 
-.. list-table:: TopMetal1 straps (handoff-04, the same in signoff-17)
+.. list-table:: TopMetal1 straps (handoff-04, the same in signoff-20)
    :header-rows: 1
    :widths: 20 80
 
@@ -240,7 +246,7 @@ connected, because the block's drop below assumes it. OpenROAD's ``check_power_g
 does not show a strap left open, since it takes the block's supply pin as joined once any
 strap is. Count the TopVia2 cuts on each strap instead. With TopMetal2 straps 10 um wide
 every 100 um of each net, each strap gets 70 cuts in 14 arrays (run trial-02, and the
-same 392 arrays of 1,960 cuts on each net in the trial of signoff-17).
+same 392 arrays of 1,960 cuts on each net in the trial of signoff-20).
 
 **Metal5 straps.** Inside the block, horizontal Metal5 straps 1.0 um wide run over the
 standard-cell rows, one of each net every 20 rows, each in the middle of a row between a
@@ -264,38 +270,43 @@ for ``VDD``, 22.58 to 2,065.98 um for ``VSS``) and stops at the SRAMs and their 
 The three lowest run only between the two south SRAMs, and the two highest only west of
 x = 478.38 um. In all they hold 55.4 mm of Metal5. The SRAMs have Metal5 straps of their
 own, at a 38 um pitch across each macro. The Metal5 straps were not measured again for
-release 1.5.
+release 1.5 or release 1.6.
 
 **IR drop.** The block's own share of the static drop is the specification's 2% per rail.
-Sign-off measured 0.080% (0.956 mV) on ``VDD`` and 0.066% (0.789 mV) on ``VSS``, with
-ideal supplies on all 28 straps of each rail (signoff-17). The worst ``VDD`` point is a
-polyphase filter cell (``u_polyphase._3106_``) at (12.5, 295.3) um, and the worst ``VSS``
-point a ``clk`` tree buffer (``clkbuf_7_1__f_clk``) at (158.2, 298.2) um, both near the
-west edge. The drop of the chip's grid up to the straps adds to it, so the chip's grid may
-use its own budget less the block's 2%.
+Sign-off measured 0.087% (1.04 mV) on ``VDD`` and 0.114% (1.37 mV) on ``VSS``, with ideal
+supplies on all 28 straps of each rail (signoff-20), against 0.080% (0.956 mV) and 0.066%
+(0.789 mV) in release 1.5 (signoff-17). The worst point of both rails is now the same
+``clk`` tree buffer (``clkbuf_leaf_0_clk``), at (621.4, 439.0) um for ``VDD`` and
+(621.4, 441.9) um for ``VSS``. In release 1.5 both lay near the west edge, at a polyphase
+filter cell for ``VDD`` and a ``clk`` tree buffer for ``VSS``. The drop of the chip's grid
+up to the straps adds to the block's, so the chip's grid may use its own budget less the
+block's 2%.
 
 **Power.** On the sustained workload (``test=workload``) at the typical corner the block
-draws 58.95 mW, about 49.1 mA at 1.2 V (signoff-17). This figure counts the SRAMs' power
-by their reads, writes and idle cycles in the workload (specification, section SRAM
-power), which adds 9.34 mW of internal power to the SRAMs' share in the kit's models. Of
-the total, 46.81 mW is internal and 12.13 mW switching power, and by group the registers
-take 25.04 mW, the clock network 9.08 mW, the SRAMs 17.78 mW and the other logic 7.04 mW.
-Leakage at the typical corner is 0.013 mW. The activity comes from a simulation without
-cell delays, so glitch power is not included. Sign-off computes it without fill. With the
-same activity and the block's fill as grounded metal, the upper bound of the floating
-fill, the block draws 59.36 mW (49.5 mA), with 0.41 mW more switching power (``make
-fill-power`` in signoff-17). The chip's supply budget should use these figures. Release
-1.4's 58.13 mW was low by 8.39 mW, because it did not count the SRAM accesses, and its
-counted figure is 66.52 mW (run power-02). In release 1.4, 94 clock gates held 6,770 of
-the 8,602 registers while their banks keep their values, so the current draw changes with
-the data rate more than it did before release 1.4. These gate counts were not taken again
-for release 1.5. The figures are those of the sustained workload at one sample every four
-cycles.
+draws 61.80 mW, about 51.5 mA at 1.2 V (signoff-20), against 58.95 mW (49.1 mA) in release
+1.5 (signoff-17). This figure counts the SRAMs' power by their reads, writes and idle
+cycles in the workload (specification, section SRAM power), which adds 9.34 mW of internal
+power to the SRAMs' share in the kit's models. Of the total, 48.93 mW is internal and
+12.86 mW switching power, and by group the registers take 26.53 mW, the clock network
+10.34 mW, the SRAMs 17.78 mW and the other logic 7.15 mW (release 1.5: 25.04, 9.08, 17.78
+and 7.04 mW). Leakage at the typical corner is 0.014 mW. By unit (``make power-units`` in
+signoff-19), the spare clusters draw 1.49 mW, nearly all of it at their 252 flops' clock
+pins, and the clock tree 9.90 mW (8.65 mW in release 1.5). The clock trees now also reach
+the spare flops. The activity comes from a simulation without cell delays, so glitch power
+is not included. Sign-off computes it without fill. With the same activity and the block's
+fill as grounded metal, the upper bound of the floating fill, the block draws 62.22 mW
+(51.9 mA), with 0.42 mW more switching power (``make fill-power`` in signoff-20). The
+chip's supply budget should use these figures. Release 1.4's 58.13 mW was low by 8.39 mW,
+because it did not count the SRAM accesses, and its counted figure is 66.52 mW (run
+power-02). In release 1.4, 94 clock gates held 6,770 of the 8,602 registers while their
+banks keep their values, so the current draw changes with the data rate more than it did
+before release 1.4. These gate counts were not taken again for release 1.5 or release 1.6.
+The figures are those of the sustained workload at one sample every four cycles.
 
 **Fill.** The block is delivered filled. Its GDS holds fill on the filler datatype of
 Activ, GatPoly and Metal1 to TopMetal1 in its top cell, drawn after the ECO stage with the
 kit's fill rules (specification, section Floorplan), and the kit's density rules pass over
-the block on every layer but TopMetal2 (``make drc-density`` in signoff-17). The block has
+the block on every layer but TopMetal2 (``make drc-density`` in signoff-20). The block has
 no shape on TopMetal2, so the chip's fill must cover it there. On every other layer the
 chip's fill must keep off the block's outline, because the block's fill already meets the
 minimums and its spacings to the outline assume that nothing is drawn inside it. The
@@ -309,25 +320,28 @@ target of 37% (Metal1, Metal4 and Metal5 36%, TopMetal1 27%) instead of all the 
 800 um window that this level would leave under 26% takes all the room of its tiles. The
 fill keeps further off the nets whose timing it would cost most:
 
-* Clock wires keep 2.0 um beside them (1.2 um on Metal3, 3.0 um on TopMetal1) and 1.5 um
-  to the fill on the layers above and below (1.0 um for Metal3 fill).
+* Clock wires keep 2.0 um beside them (1.2 um on Metal2 and Metal3, 3.0 um on TopMetal1)
+  and 1.5 um to the fill on the layers above and below (1.0 um for Metal3 fill).
 * Metal4 and Metal5 fill also keeps 1.5 um off the clock wires of every layer below it,
   not only the next one, and TopMetal1 fill 0.5 um.
-* The nets of the functional paths under 1.0 ns of setup slack at slow (199 nets on 29
-  endpoints in release 1.5) keep the same gaps as the clock wires.
-* Memory-test wires keep 1.2 um beside them on Metal1 and Metal5 (0.8 um on Metal2 to
-  Metal4, 3.0 um on TopMetal1), and Metal5 fill keeps 0.5 um off the memory-test wires
-  above and below.
+* The nets of the functional paths under 1.0 ns of setup slack at slow (81 nets on 12
+  endpoints in release 1.6, signoff-20, and 199 nets on 29 endpoints in release 1.5) keep
+  the same gaps as the clock wires.
+* Memory-test wires keep 1.2 um beside them on Metal1 (0.8 um on Metal2 to Metal5, 3.0 um
+  on TopMetal1), and Metal5 fill keeps 0.5 um off the memory-test wires above and below.
 
 The specification (section Floorplan) gives the gaps and their derivation. Release 1.4's
 gated clock trees and BIST buses broke Metal4's room into strips, so Metal4 fill is cut
 from its room in 5 um rows instead of on a fixed grid (run fill-05). The first GDS named
 release 1.4 (commit e1d5da7) had the fixed grid and missed the Metal4 density rules, and
-it must not be used.
+it must not be used. Release 1.6 narrows two gaps. Metal2 keeps 1.2 um from clock wires,
+because the spare flops' clock branches left Metal2 at 34.8% against the kit's 35% (run
+spares-01), and Metal5 keeps 0.8 um from memory-test wires, which lifts its lowest window
+to 26.3% (signoff-20).
 
-.. list-table:: Density over the die, without and with the block's fill (signoff-17)
+.. list-table:: Density over the die, without and with the block's fill (signoff-20, and in brackets release 1.5's, signoff-17)
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 20 16 22 22 20
 
    * - layer
      - drawn
@@ -335,54 +349,55 @@ it must not be used.
      - lowest 800 um window
      - kit's minimum
    * - Activ
-     - 32.3%
-     - 36.7%
-     - 34.9%
+     - 32.6%
+     - 37.0% (36.7%)
+     - 35.2% (34.9%)
      - 35%, window 25%
    * - Metal1
-     - 26.9%
-     - 36.1%
-     - 35.9%
+     - 27.4%
+     - 36.1% (36.1%)
+     - 35.9% (35.9%)
      - 35%, window 25%
    * - Metal2
-     - 13.2%
-     - 35.3%
-     - 32.4%
+     - 13.4%
+     - 36.2% (35.3%)
+     - 33.9% (32.4%)
      - 35%, window 25%
    * - Metal3
-     - 18.6%
-     - 35.9%
-     - 31.9%
+     - 19.0%
+     - 35.4% (35.9%)
+     - 31.1% (31.9%)
      - 35%, window 25%
    * - Metal4
-     - 14.2%
-     - 36.0%
-     - 27.8%
+     - 14.5%
+     - 35.6% (36.0%)
+     - 26.5% (27.8%)
      - 35%, window 25%
    * - Metal5
-     - 9.4%
-     - 36.1%
-     - 25.2%
+     - 9.8%
+     - 36.0% (36.1%)
+     - 26.3% (25.2%)
      - 35%, window 25%
    * - TopMetal1
      - 5.7%
-     - 27.7%
-     - 18.2%
+     - 27.4% (27.7%)
+     - 17.9% (18.2%)
      - 25%
    * - GatPoly
-     - 23.3%
-     - 23.3%
-     - 21.7%
+     - 22.9%
+     - 22.9% (23.3%)
+     - 21.3% (21.7%)
      - 15%
 
 The fill was timed bounded from both sides, with early paths without fill and late paths
 with the fill as grounded metal, because sign-off's extractor does not see floating fill.
-Grounded fill raises the net capacitance by 7.96% in total (median net 6.01%), by 2.34% on
-the clock nets, 5.53% on the memory-test nets and 9.68% on the others, within the
-specification's 8% in total and 3% on the clock nets. Every slack stays positive, and the
-bounded pair is the figure that holds for the delivered GDS (signoff-17):
+Grounded fill raises the net capacitance by 7.82% in total (median net 5.90%), by 2.28% on
+the clock nets, 5.57% on the memory-test nets and 9.40% on the others, within the
+specification's 8% in total and 3% on the clock nets (signoff-20, and 7.96% and 2.34% in
+release 1.5). Every slack stays positive, and the bounded pair is the figure that holds
+for the delivered GDS (signoff-20):
 
-.. list-table:: Worst slack without fill, with grounded fill and bounded (ns, signoff-17)
+.. list-table:: Worst slack without fill, with grounded fill and bounded (ns, signoff-20)
    :header-rows: 1
    :widths: 12 12 26 26 24
 
@@ -393,40 +408,38 @@ bounded pair is the figure that holds for the delivered GDS (signoff-17):
      - bounded against unfilled
    * - func
      - slow
-     - +0.906, +0.841, +0.836
-     - +0.283, +0.288, +0.270
-     - 70 ps setup
+     - +0.871, +0.857, +0.830
+     - +0.310, +0.324, +0.303
+     - 41.2 ps setup
    * - func
      - fast
-     - +2.487, +2.470, +2.463
-     - +0.074, +0.074, +0.067
-     - 6 ps hold
+     - +2.437, +2.432, +2.425
+     - +0.088, +0.089, +0.083
+     - 4.5 ps hold
    * - shift
      - slow
-     - +1.273, +1.172, +1.172
-     - +0.283, +0.288, +0.270
-     - 101 ps setup
+     - +0.966, +0.923, +0.923
+     - +0.310, +0.324, +0.303
+     - 42.4 ps setup
    * - shift
      - fast
-     - +3.480, +3.433, +3.433
-     - +0.074, +0.074, +0.067
-     - 6 ps hold
+     - +3.324, +3.307, +3.307
+     - +0.088, +0.089, +0.083
+     - 4.5 ps hold
 
-Grounded fill takes 65.4 ps from the worst func setup and 101.0 ps from the worst shift
-setup at slow, within the specification's 150 ps. Without fill the worst func setup path
-runs from ``s_axis_tvalid`` into the counters (``u_counters.shadow_cfar_scale[7]``,
-+0.906 ns), and with fill it is a report register of the clustering
-(``u_cluster.report_data[53]``, +1.012 ns without fill, +0.841 ns grounded and +0.836 ns
-bounded). The worst shift setup path ends at ``A_BIST_EN`` of the correlator's state
-SRAM, with and without fill. The
-largest single loss lies on a memory-test data input of the CFAR rows SRAM
-(``A_BIST_DIN[62]``, 408 ps at slow with grounded fill, with +2.917 ns left). Grounded
-fill on both sides of a hold path slows launch and capture alike, so it hides the hold
-loss, which the bounded pair shows: the worst hold at fast, the scan input of a combiner
-window register (``u_combiner.g_window[6].g_body.body[108]``), drops from +0.074 to
-+0.067 ns, and at slow on another combiner window register
-(``u_combiner.g_window[2].g_body.body[46]``) from +0.283 to +0.270 ns. The views, the
-port slacks and the power in these notes bound the fill in the same way.
+Grounded fill takes 13.9 ps from the worst func setup and 42.4 ps from the worst shift
+setup at slow, within the specification's 150 ps (65.4 and 101.0 ps in release 1.5). With
+and without fill the worst func setup path runs from ``bist_en`` into the control unit's
+sweep address (``u_control.sweep_address[3]``, +0.871 ns without fill, +0.857 ns grounded
+and +0.830 ns bounded), and the worst shift setup path ends at ``A_BIST_EN`` of the
+correlator's state SRAM. The largest single loss lies on a memory-test data input of the
+CFAR rows SRAM (``A_BIST_DIN[62]``, 512.5 ps at slow with grounded fill, with +2.458 ns
+left). Grounded fill on both sides of a hold path slows launch and capture alike, so it
+hides the hold loss, which the bounded pair shows. The worst hold at fast, the scan input
+of a clustering register (``u_cluster.close_row[4]``), gains 1 ps with grounded fill and
+drops from +0.088 to +0.083 ns bounded. At slow the worst bounded hold is the scan input
+of a memory-test read register (``u_bist.bist_dout[60]``), from +0.314 to +0.303 ns. The
+views, the port slacks and the power in these notes bound the fill in the same way.
 
 Clocks
 ------
@@ -440,11 +453,11 @@ change the phase of ``axil_clk`` while either domain is out of reset.
 The chip's tree should bring its own registers that talk to the block to the block's
 mean arrival, because the port budgets count from there.
 
-In release 1.5 the mean arrivals without fill are those below, the views' figure first and
-sign-off's in brackets (signoff-17). The table after them is release 1.3's and was not
-written again for release 1.4's or release 1.5's layout.
+In release 1.6 the mean arrivals without fill are those below, the views' figure first and
+sign-off's in brackets (signoff-20). The table after them is release 1.3's and was not
+written again for the layouts of releases 1.4 to 1.6.
 
-.. list-table:: Mean clock arrival at the block's registers, release 1.5 (ns)
+.. list-table:: Mean clock arrival at the block's registers, release 1.6 (ns)
    :header-rows: 1
    :widths: 20 26 26 28
 
@@ -453,24 +466,25 @@ written again for release 1.4's or release 1.5's layout.
      - typ
      - fast
    * - ``clk``
-     - 1.9593 (1.9597)
-     - 1.2732 (1.2745)
-     - 0.8745 (0.8747)
+     - 1.9205 (1.9209)
+     - 1.2330 (1.2346)
+     - 0.8357 (0.8359)
    * - ``axil_clk``
-     - 1.9262 (1.9266)
-     - 1.2029 (1.2034)
-     - 0.8180 (0.8179)
+     - 1.9299 (1.9298)
+     - 1.2115 (1.2120)
+     - 0.8280 (0.8280)
 
-With the fill bounded, the functional timing models give ``clk`` a mean of 1.972, 1.281
-and 0.880 ns at slow, typ and fast (early without fill 1.861, 1.187 and 0.831 ns, late
-with grounded fill 2.082, 1.375 and 0.929 ns), and ``axil_clk`` a mean of 1.933, 1.207 and
-0.821 ns (signoff-17). The port budgets count from these means. In release 1.4 the 94
-gated branches of ``clk`` were balanced against its free registers by the tree stage, the
-worst within 0.060 ns at slow (run gating-02), and this was not measured again for release
-1.5. In release 1.5 ``axil_clk`` arrives 0.033, 0.070 and 0.057 ns before ``clk`` at slow,
-typ and fast in the views, where release 1.4's lay within 0.015 ns. Sign-off puts the
-``clk`` port registers within 0.150 ns of their mean at slow and the ``axil_clk`` ones
-within 0.019 ns (signoff-17).
+With the fill bounded, the functional timing models give ``clk`` a mean of 1.933, 1.240
+and 0.840 ns at slow, typ and fast (early without fill 1.824, 1.150 and 0.794 ns, late
+with grounded fill 2.041, 1.331 and 0.887 ns), and ``axil_clk`` a mean of 1.938, 1.217 and
+0.831 ns (signoff-20). The port budgets count from these means. In release 1.5 the bounded
+``clk`` means were 1.972, 1.281 and 0.880 ns (signoff-17). In release 1.4 the 94 gated
+branches of ``clk`` were balanced against its free registers by the tree stage, the worst
+within 0.060 ns at slow (run gating-02), and this was not measured again for release 1.5
+or release 1.6. In the views of release 1.6 ``axil_clk`` arrives 0.009 ns after ``clk`` at
+slow and 0.022 and 0.008 ns before it at typ and fast, where release 1.5's arrived 0.033,
+0.070 and 0.057 ns before it. Sign-off puts the ``clk`` port registers within 0.151 ns of
+their mean at slow and the ``axil_clk`` ones within 0.012 ns (signoff-20).
 
 .. list-table:: Clock arrival at the block's registers after its pin, release 1.3 (ns, handoff-06 and signoff-10)
    :header-rows: 1
@@ -563,7 +577,7 @@ and in any order.
 The assertion is timed from each port through the clear arc of its synchronizers' output
 flops and the reset tree to every flop's reset pin, on the layout, Liberty and extraction of
 sign-off, with the constraints' driving cell and nothing outside the block. On release
-1.5's layout (commit 3fea9ce, run reset-01) it takes:
+1.6's layout (``make reset-reach`` in signoff-19) it takes:
 
 .. list-table::
    :header-rows: 1
@@ -575,18 +589,22 @@ sign-off, with the constraints' driving cell and nothing outside the block. On r
      - fast
      - farthest flop
    * - ``rst_n``
-     - 4.482 ns
-     - 2.767 ns
-     - 1.811 ns
-     - ``u_cluster.g_entry[7].metric[8]``
+     - 3.512 ns
+     - 2.144 ns
+     - 1.396 ns
+     - ``u_transform.u_butterfly_0b.delay_im[12][7]`` (``u_correlator.mag_position[2]``
+       at fast)
    * - ``axil_rst_n``
-     - 2.309 ns
-     - 1.417 ns
-     - 0.925 ns
-     - ``u_registers.s_axil_rdata[12]``
+     - 2.687 ns
+     - 1.616 ns
+     - 1.041 ns
+     - ``spare_12_02_sdfrbp_1_1``, a spare flop
 
-Every one of the 9,444 flops is reached by one of the two resets, and the margin to the
-5 ns above is 0.518 ns at slow. The chip's reset net adds its own delay ahead of the pin.
+Every one of the 9,696 flops is reached by one of the two resets (9,625 by ``rst_n`` and
+71 by ``axil_rst_n``), and the margin to the 5 ns above is 1.488 ns at slow. On release
+1.5's layout ``rst_n`` took 4.482 ns at slow, a margin of 0.518 ns, and ``axil_rst_n``
+2.309 ns (commit 3fea9ce, run reset-01). The chip's reset net adds its own delay ahead of
+the pin.
 
 .. list-table::
    :header-rows: 1
@@ -604,10 +622,10 @@ Every one of the 9,444 flops is reached by one of the two resets, and the margin
      - clears the registers and the AXI4-Lite handshakes, whose pending responses are
        dropped. The ``clk`` domain runs on.
 
-From release 1.4 the ``clk`` domain's reset reaches its flops (8,540 in release 1.4, and
-842 more in release 1.5, run cfar-01) through a tree that placement builds from the flops'
-places, with a root buffer beside the test-mode multiplexer behind the synchronizer
-(specification, section Floorplan). Its recovery and
+From release 1.4 the ``clk`` domain's reset reaches its flops (8,540 in release 1.4, 842
+more in release 1.5, run cfar-01, and the spare flops in release 1.6) through a tree that
+placement builds from the flops' places, with a root buffer beside the test-mode
+multiplexer behind the synchronizer (specification, section Floorplan). Its recovery and
 removal checks are timed like any path, in sign-off and in the timing models.
 
 After a release, the first AXI4-Lite handshake can be at the fourth ``axil_clk`` edge, the
@@ -626,22 +644,25 @@ Shift mode holds ``scan_en`` and ``test_mode`` high and runs both clocks at 50 M
 ``axil_rst_n`` directly. Clock gates pass the clock while ``scan_en`` is high. In
 functional mode both controls must be low.
 
-.. list-table:: Scan chains (netlist of signoff-17, flushed in the same run)
+.. list-table:: Scan chains (netlist of signoff-20, flushed in the same run)
    :header-rows: 1
    :widths: 30 30 40
 
    * - chains
      - clock
      - flops
-   * - 0, 3
+   * - 0, 1, 2, 4, 5
      - ``clk``
-     - 1,340 each
-   * - 1, 2, 4, 5, 6
+     - 1,375 each
+   * - 3, 6
      - ``clk``
-     - 1,341 each
+     - 1,376 each
    * - 7
      - ``axil_clk``
-     - 59
+     - 69
+
+The chains hold 9,696 flops, the 252 spare flops included. In release 1.5 they held 1,340
+or 1,341 flops on chains 0 to 6 and 59 on chain 7 (signoff-17).
 
 ``scan_in[i]`` starts chain ``i`` and ``scan_out[i]`` ends it. The scan ports are timed
 against the tester at 2.0 ns in and out. The functional views hold no arc for
@@ -650,7 +671,7 @@ shift-mode models (``bdet_shift_*.lib``), which are written from the shift const
 with ``test_mode`` held high and ``scan_en`` left free. ``scan_en`` changes between shift
 and capture, so the models give it setup and hold arcs to every scan mux at the shift
 clock, while ``test_mode`` is static through a test and has no arc. Sign-off's shift mode
-holds both high (setup +1.273 ns at slow, hold +0.074 ns at fast, signoff-17).
+holds both high (setup +0.966 ns at slow, hold +0.088 ns at fast, signoff-20).
 
 Memory test
 -----------
@@ -691,8 +712,8 @@ registers at the block's late clock arrival for setup at the inputs and hold at 
 outputs, and at the early arrival for the other two, so with the fill bounded it allows
 them anywhere from the early arrival without fill to the late arrival with grounded fill.
 Every port meets its budget at every corner. The table gives the worst slack of each
-interface with the fill bounded on release 1.5's views (ns, signoff-17) and, in
-brackets, release 1.4's (signoff-14).
+interface with the fill bounded on release 1.6's views (ns, signoff-20) and, in
+brackets, release 1.5's (signoff-17).
 
 .. list-table::
    :header-rows: 1
@@ -710,101 +731,103 @@ brackets, release 1.4's (signoff-14).
    * - ``s_axis_*`` in
      - ``clk``
      - 2.9
-     - 0.860 (1.479)
-     - 2.103 (2.500)
-     - 2.903 (3.152)
-     - 0.307 (0.291)
-     - 0.139 (0.114)
-     - 0.121 (0.092)
+     - 1.151 (0.860)
+     - 2.229 (2.103)
+     - 2.964 (2.903)
+     - 0.425 (0.307)
+     - 0.159 (0.139)
+     - 0.081 (0.121)
    * - ``s_axis_tready``
      - ``clk``
      - 2.9
-     - 2.753 (2.194)
-     - 3.299 (2.948)
-     - 3.671 (3.442)
-     - 0.683 (1.061)
-     - 0.290 (0.538)
-     - 0.161 (0.337)
+     - 2.430 (2.753)
+     - 3.092 (3.299)
+     - 3.531 (3.671)
+     - 0.922 (0.683)
+     - 0.453 (0.290)
+     - 0.276 (0.161)
    * - ``m_axis_*`` out
      - ``clk``
      - 3.3
-     - 2.670 (2.519)
-     - 3.018 (2.965)
-     - 3.301 (3.284)
-     - 0.312 (0.354)
-     - 0.131 (0.142)
-     - 0.107 (0.103)
+     - 2.598 (2.670)
+     - 3.013 (3.018)
+     - 3.315 (3.301)
+     - 0.381 (0.312)
+     - 0.150 (0.131)
+     - 0.095 (0.107)
    * - ``m_axis_tready``
      - ``clk``
      - 3.3
-     - 1.082 (1.116)
-     - 2.045 (2.030)
-     - 2.762 (2.723)
-     - 0.440 (0.364)
-     - 0.179 (0.182)
-     - 0.117 (0.138)
+     - 1.172 (1.082)
+     - 2.085 (2.045)
+     - 2.773 (2.762)
+     - 0.366 (0.440)
+     - 0.164 (0.179)
+     - 0.126 (0.117)
    * - ``s_axil_*`` in
      - ``axil_clk``
      - 7.3
-     - 3.550 (3.784)
-     - 4.891 (4.969)
-     - 5.732 (5.770)
-     - 0.333 (0.348)
-     - 0.156 (0.161)
-     - 0.101 (0.101)
+     - 3.190 (3.550)
+     - 4.623 (4.891)
+     - 5.566 (5.732)
+     - 0.372 (0.333)
+     - 0.179 (0.156)
+     - 0.112 (0.101)
    * - ``s_axil_*`` out
      - ``axil_clk``
      - 7.3
-     - 5.567 (5.725)
-     - 6.144 (6.224)
-     - 6.495 (6.539)
-     - 0.311 (0.316)
-     - 0.148 (0.153)
-     - 0.091 (0.096)
+     - 5.736 (5.567)
+     - 6.222 (6.144)
+     - 6.535 (6.495)
+     - 0.284 (0.311)
+     - 0.133 (0.148)
+     - 0.084 (0.091)
    * - ``bist_*`` in
      - ``clk``
      - 3.6
-     - 1.004 (1.289)
-     - 1.869 (2.092)
-     - 2.468 (2.628)
-     - 0.334 (0.434)
-     - 0.181 (0.183)
-     - 0.112 (0.111)
+     - 0.842 (1.004)
+     - 1.813 (1.869)
+     - 2.428 (2.468)
+     - 0.404 (0.334)
+     - 0.160 (0.181)
+     - 0.105 (0.112)
    * - ``bist_dout``
      - ``clk``
      - 3.6
-     - 1.326 (1.358)
-     - 2.167 (2.149)
-     - 2.703 (2.669)
-     - 0.832 (0.897)
-     - 0.390 (0.456)
-     - 0.230 (0.295)
+     - 1.331 (1.326)
+     - 2.146 (2.167)
+     - 2.673 (2.703)
+     - 0.931 (0.832)
+     - 0.471 (0.390)
+     - 0.290 (0.230)
    * - ``scan_out``
      - both
      - 2.0
-     - 3.215 (3.335)
-     - 3.893 (3.940)
-     - 4.368 (4.359)
-     - 0.445 (0.440)
-     - 0.180 (0.195)
-     - 0.113 (0.133)
+     - 2.386 (3.215)
+     - 3.413 (3.893)
+     - 4.089 (4.368)
+     - 0.478 (0.445)
+     - 0.226 (0.180)
+     - 0.161 (0.113)
 
-The worst setup slack is on ``s_axis_tvalid`` (+0.860 ns at slow), whose paths end at the
-counters, and the worst hold slack on ``s_axil_arready`` (+0.091 ns at fast, signoff-17).
-In release 1.4 the worst setup was on ``m_axis_tready`` (+1.116 ns at slow) and the worst
-hold on ``s_axis_tdata[7]`` (+0.092 ns at fast), and the memory-test read data now keep at
-least +0.230 ns. The netlist of route-04, timed on the router's extraction with the
+The worst setup slack is on ``bist_en`` (+0.842 ns at slow), whose paths end at the
+control unit's sweep address, as sign-off's worst setup path does, and the worst hold
+slack on ``s_axis_tdata[27]`` (+0.081 ns at fast, signoff-20). In release 1.5 the worst
+setup was on ``s_axis_tvalid`` (+0.860 ns at slow) and the worst hold on
+``s_axil_arready`` (+0.091 ns at fast), and the memory-test read data now keep at least
++0.290 ns of hold. The netlist of route-04, timed on the router's extraction with the
 stand-alone constraints, read every port within 14 ps of the timing models (handoff-02),
-and ``make arc-compare`` timed eight ports of release 1.4's layout within 2.9 ps of the
-derated models (arc-02). Neither comparison was made again for release 1.5.
+and this was not repeated since. ``make arc-compare`` passed at slow and fast on release
+1.6's views, and timed eight ports of the layout with the SPEF pair within 2.8 ps of the
+derated models at slow and 2.1 ps at fast (signoff-19). It was not run at typ.
 
 ``scan_out`` is timed here at the functional clocks, which is stricter than shift at
 50 MHz.
 
 The same check reads each shift-mode model with both clocks at 50 MHz, ``test_mode`` high,
 the scan ports at 2.0 ns and every other port at its functional budget. Every port meets
-its budget at every corner (ns, fill bounded, signoff-17, and in brackets release 1.4's,
-signoff-14).
+its budget at every corner (ns, fill bounded, signoff-20, and in brackets release 1.5's,
+signoff-17).
 
 .. list-table::
    :header-rows: 1
@@ -820,36 +843,36 @@ signoff-14).
      - hold fast
    * - ``scan_in``
      - both
-     - 16.168 (16.327)
-     - 16.795 (16.870)
-     - 17.227 (17.264)
-     - 0.342 (0.317)
-     - 0.168 (0.120)
-     - 0.116 (0.090)
+     - 16.295 (16.168)
+     - 16.859 (16.795)
+     - 17.238 (17.227)
+     - 0.353 (0.342)
+     - 0.142 (0.168)
+     - 0.091 (0.116)
    * - ``scan_en``
      - both
-     - 13.219 (13.445)
-     - 14.912 (14.906)
-     - 16.006 (15.883)
-     - 0.779 (0.626)
-     - 0.343 (0.285)
-     - 0.194 (0.192)
+     - 13.132 (13.219)
+     - 14.811 (14.912)
+     - 15.866 (16.006)
+     - 0.755 (0.779)
+     - 0.368 (0.343)
+     - 0.241 (0.194)
    * - ``scan_out``
      - both
-     - 15.942 (15.559)
-     - 16.621 (16.440)
-     - 17.095 (16.974)
-     - 0.445 (0.440)
-     - 0.180 (0.195)
-     - 0.113 (0.133)
+     - 15.114 (15.942)
+     - 16.140 (16.621)
+     - 16.816 (17.095)
+     - 0.478 (0.445)
+     - 0.226 (0.180)
+     - 0.161 (0.113)
    * - other ports
      - both
-     - 9.005 (9.239)
-     - 10.345 (10.424)
-     - 11.186 (11.224)
-     - 0.307 (0.291)
-     - 0.131 (0.114)
-     - 0.091 (0.092)
+     - 8.645 (9.005)
+     - 10.077 (10.345)
+     - 11.020 (11.186)
+     - 0.284 (0.307)
+     - 0.133 (0.131)
+     - 0.081 (0.091)
 
 The other ports keep the hold slack of the functional mode, since the shift mode changes
 only the clock period and the scan muxes. The resets have no budget, since they are
@@ -903,7 +926,7 @@ after the sign-off run, with a third that compares the views with sign-off's res
   routed to a top pin on the edge that faces its interface. It passes when all 56 straps
   carry TopVia2 cuts, the router ends with no violation, every pin is reached, and the
   clock pins of the timing models are clock pins of the abstract (runs trial-01 and
-  trial-02).
+  trial-02, and on release 1.6's views signoff-20).
 * ``make check-parasitics`` holds every net's total resistance and capacitance in the
   views' unfilled SPEF to sign-off's within 1% at each corner, and in the grounded-fill
   SPEF to the extraction of ``make fill-timing``, and each clock's mean arrival without
@@ -916,16 +939,17 @@ What sign-off did not check
 
 * The SRAMs are the kit's black boxes in DRC and LVS.
 * The kit's extra DRC rules and its density rules are not part of sign-off. On release
-  1.5's filled GDS the density rules mark only TopMetal2's global minimum (TM2.c), which
-  the chip's fill must meet (``make drc-density`` in signoff-17), as on release 1.4's
-  (signoff-14). The first GDS named release 1.4, at commit e1d5da7, also failed on Metal4
-  (M4.j and M4Fil.h, signoff-12). The extra rules gave no marker on the unfilled route-01
-  and route-04 layouts (decks-01, decks-02), nor on the filled GDS of release 1.2
-  (decks-03), nor on the filled GDS of release 1.3 (decks-04, 862 rules, fill width and
-  spacing included), nor on the filled GDS of release 1.4 (decks-05). They were not run
-  again on release 1.5's GDS.
+  1.6's filled GDS the density rules mark only TopMetal2's global minimum (TM2.c), which
+  the chip's fill must meet (``make drc-density`` in signoff-20), as on release 1.5's
+  (signoff-17) and release 1.4's (signoff-14). The first GDS named release 1.4, at
+  commit e1d5da7, also failed on Metal4 (M4.j and M4Fil.h, signoff-12). The extra rules
+  gave no marker on the unfilled route-01 and route-04 layouts (decks-01, decks-02), nor
+  on the filled GDS of release 1.2 (decks-03), nor on the filled GDS of release 1.3
+  (decks-04, 862 rules, fill width and spacing included), nor on the filled GDS of
+  release 1.4 (decks-05) or release 1.5 (decks-06). They were not run on release 1.6's
+  GDS, so its spare cells and the fill around them are not checked against these rules.
 * Fill is timed by our own scripts, bounded by the extractions without fill and with the
-  fill grounded (signoff-17), not by sign-off. Floating fill was not extracted,
+  fill grounded (signoff-20), not by sign-off. Floating fill was not extracted,
   which stands in ``signoff/pending`` with the bounds.
 * The drop is static, with ideal supplies on the TopMetal1 straps, and the power has no
   glitches.
@@ -933,5 +957,6 @@ What sign-off did not check
   the rebuilt ones. The parasitics check above compares them with sign-off's extraction
   and clock arrival.
 * The synthesized block has 34,986 standard cells against the estimated 31,000 (run
-  signoff-17, and 33,787 in release 1.4), which stands in ``signoff/pending`` as a
-  departure from the specification's targets.
+  signoff-20, the same as in release 1.5, and 33,787 in release 1.4), which stands in
+  ``signoff/pending`` as a departure from the specification's targets. The spare cells
+  are added at placement and are not among them.
