@@ -291,7 +291,7 @@ named by their plusargs.
      - minor
      - spares form a group of their own in the power by unit; exemption from the gating
        plan stated
-     - ``make power-units`` (run spares-01)
+     - ``make power-units`` (run signoff-19)
    * - SP-11
      - a hold multiplexer and two gates leave 28 um of reach in the combiner; tap loads
      - serious

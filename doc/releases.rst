@@ -16,6 +16,7 @@ density rules, so both run apart on the same GDS.
 ========= ========= ============================================ =========================
 Release   Commit    Layout and views                             Runs
 ========= ========= ============================================ =========================
+1.6       d10dca1   spares-01 layout with spare clusters         signoff-20, release-09
 1.5       3fea9ce   signoff-17 layout, SRAMs counted in power    signoff-18, release-08
 1.4       d15451e   signoff-12 layout, Metal4 fill of signoff-14 signoff-15, release-07
 1.3       d5d20b7   signoff-10 layout, designed fill, bounded    signoff-11, release-05
@@ -25,6 +26,59 @@ Release   Commit    Layout and views                             Runs
 ========= ========= ============================================ =========================
 
 The runs are the clean-clone run and the release run of each release.
+
+Release 1.6
+-----------
+
+Release 1.6 is commit d10dca1. Its RTL is release 1.5's (f4b19ad), its layout flow that of
+d0f8d79, its views were committed in befbc8a, and the metal ECO stage is that of d10dca1.
+Later commits change only documents and run records. It is a new base built from the same
+RTL, not an ECO: every mask changes. It gives the chip team a new GDS, netlists and views
+in release 1.5's outline, and it changes the following:
+
+- The base layers hold 126 clusters of spare cells (2,520 spares and 630 ties, 45,266
+  um\ :sup:`2`, 1.54% of the core) on a grid of about 150 x 155 um, three rows of them in
+  the combiner band, none over an SRAM or in its halo (specification, section Spare
+  cells; run spares-01). The spare flops are on the clock trees, the reset trees and the
+  chains, so the chains hold 1,375 or 1,376 flops and chain 7 holds 69. Nothing that the
+  block does at its pins changes.
+- A later change of function can be made by ``make metal-eco`` on Metal1 to Metal5 and
+  their vias alone, with the same base. A trial change (a sticky FIFO_FULL bit read at
+  0x38, ``tests/trial/``, not part of the release) went through it on this layout: six
+  spares, 18 nets routed again, no cell moved, every layer but Metal1 to Metal5 and their
+  vias equal to the release's, and sign-off in its own configuration passed (run
+  eco-trial-01).
+- The workload power is 61.80 mW at typical with the SRAM accesses counted, against
+  58.95 mW for release 1.5, within the goal of 65.0 mW. The spares take 1.49 mW in their
+  own cells, nearly all of it their flops' clock pins, and the clock tree 1.25 mW more for
+  the 252 sinks that they add (run signoff-19). The chip's supply budget should take
+  61.80 mW.
+- The die, every pin's place, layer and size, the supply straps and the SRAM places are
+  release 1.5's, and the abstract differs only in the antenna figures of 264 pins.
+- Setup +0.871 ns at slow in func mode and +0.966 ns in shift mode, hold +0.088 ns at
+  fast; with the fill bounded, +0.830, +0.924 and +0.083 ns. The static IR drop is 0.087%
+  on ``VDD`` and 0.114% on ``VSS``. The reset's assertion reaches every flop within 3.512
+  ns at slow (run signoff-19).
+- The fill keeps 1.2 um from the clock wires on Metal2 and 0.8 um from the memory-test
+  wires on Metal5, because the spare flops' clock branches took room from Metal2 (34.8%
+  against its 35% minimum) and from the Metal5 window at (400, 0) um (24.7% against 25%).
+  The fill limits hold: the total net capacitance rises 7.82% (limit 8%), the clock nets'
+  2.28%, and the fill takes 14 ps of setup in func mode and 42 ps in shift mode at slow.
+  The kit's density rules mark only TM2.c (run signoff-20).
+- The ECO stage routes again any net whose extraction leaves a pin off its resistors, as
+  one spare tie net did (run spares-01).
+
+``make signoff SIGNOFF_OPTIONS=--record`` on the working build gave SIGNOFF PASS with 30
+checks and wrote the record, but the kit's density rules marked one Metal5 window, which
+the Metal5 gap then fixed (run signoff-19). A clean clone of 1ab8da4, whose build files are
+d10dca1's but for the metal ECO stage's, rebuilt everything with ``make signoff`` and ``make
+handoff``, both with status 0: netlists, DEF and GDS byte-equal to the working build's,
+views equal to the committed ones, SIGNOFF PASS, density with TM2.c only, and every own
+check passing with its bad input rejected (run signoff-20). The release run on the same
+layout gave SIGNOFF PASS with 31 checks and the record (run release-09). The metal ECO
+trial passed every check that its sign-off runs (run eco-trial-01). The kit's extra DRC
+rules were not run on release 1.6's GDS. The pending rows (``size_estimate``,
+``fill_bounded``) are the project's own and stay open.
 
 Release 1.5
 -----------
