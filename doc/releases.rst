@@ -75,7 +75,8 @@ d10dca1's but for the metal ECO stage's, rebuilt everything with ``make signoff`
 handoff``, both with status 0: netlists, DEF and GDS byte-equal to the working build's,
 views equal to the committed ones, SIGNOFF PASS, density with TM2.c only, and every own
 check passing with its bad input rejected (run signoff-20). The release run on the same
-layout gave SIGNOFF PASS with 31 checks and the record (run release-09). The metal ECO
+layout gave SIGNOFF PASS with 31 checks and the record (run release-09). A second clean
+clone, of d10dca1 itself, gave the same with the record check passing (run signoff-20). The metal ECO
 trial passed every check that its sign-off runs (run eco-trial-01). The kit's extra DRC
 rules were not run on release 1.6's GDS. The pending rows (``size_estimate``,
 ``fill_bounded``) are the project's own and stay open.

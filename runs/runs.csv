@@ -93,3 +93,4 @@ signoff-19,2026-12-25,0245422 make signoff --record on release 1.6's layout in t
 signoff-20,2026-12-25,make signoff and make handoff from a clean clone of 1ab8da4,signoff,6,49803,53.6,0.871,0.000,0.310,0.088,0,22,0,1003699,"SIGNOFF PASS with record (29 checks; lock not applicable); density only TM2.c; fill +7.82% and clock nets +2.28%; bounded +0.830/+0.924/+0.083 ns; scan flush 9696 flops; reset state 9696 cells; boundary, trial and parasitics passed; netlists DEF and GDS byte-equal to the working build; views equal the committed ones; 52 min"
 eco-trial-01,2026-12-25,d10dca1 make metal-eco and make metal-eco-signoff with the fifo_full_seen trial on release 1.6's layout,metal ECO,6,49803,53.6,0.871,0.000,0.310,0.088,,,0,1003699,"6 spares (5 gates and 1 flop), 18 nets touched and 22 rerouted, 0 cells moved; frozen, equiv and rtl passed; 26 checks passed (bench, coverage, mutants, goals left out); density only TM2.c; base layers equal on 17 layers"
 release-09,2026-12-25,d0f8d79 signoff run --release on release 1.6's layout,release,6,49803,53.6,0.871,0.000,0.310,0.088,0,22,0,1003699,SIGNOFF PASS 31 checks; 14 min; mutant survivors 12 and 16 (caught by the clock gate bench) and 91 (cluster row span; reachable by no bench of sign-off)
+signoff-20b,2026-12-25,make signoff and make handoff from a clean clone of d10dca1 (release 1.6),signoff,6,49803,53.6,0.871,0.000,0.310,0.088,0,22,0,1003699,"SIGNOFF PASS 30 checks with the record check 16 of 16; density only TM2.c; every own check passed; netlists DEF GDS and views equal to signoff-20's; 45 min"

@@ -49,5 +49,24 @@ Shift-mode models, setup and hold              +8.645 ns, +0.081 ns
 Views' clock arrivals against sign-off's       within 1.6 ps
 ============================================== =============================================
 
+Release commit
+--------------
+
+A second clean clone, of d10dca1 itself, the commit named release 1.6, ran ``make signoff
+THREADS=8`` without ``--record`` and then ``make handoff THREADS=8``, both with status 0
+(45 minutes for the first). Its record check compared the run with the committed record,
+its checkout stayed unchanged, and its netlists, DEF, GDS and views equal those above:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS bdet: 30 passed; not applicable: lock, frozen, levels, faults
+   DENSITY CHECK PASSED: the only markers are on TopMetal2, the chip's layer
+   FILL CAPACITANCE PASSED: total +7.82%, clock nets +2.28%
+   PASS: reset state, 9696 storage cells held in reset at each of 2 resets, no control output unknown after reset
+   ABSTRACT CHECK PASSED
+   TRIAL PASSED
+   PARASITICS CHECK PASSED
+
 Not run here: the arc comparison, ``make rc-compare``, the metal ECO trial and the kit's
 extra DRC rules, which are apart from ``make signoff``.
