@@ -257,7 +257,7 @@ Registers
      - MIN_METRIC
      - RW
      - 0x010
-     - ``[9:0]`` smallest metric that can be a hit
+     - ``[9:0]`` smallest metric that can be a hit, in the units of the report's metric
    * - 0x10
      - CLEAR
      - WO

@@ -342,7 +342,11 @@ CFAR
 ----
 
 Each combiner result becomes the 16-bit entry ``e(s, n) = {m10, track}`` with
-``m10 = sat_u10((M + 4) >> 3)``.
+``m10 = sat_u10((M + 16) >> 5)``. The shift maps the whole 15-bit range of ``M`` onto ten
+bits, so ``m10`` saturates only from ``M = 32,752``, where all eight partial magnitudes are
+at or near full scale, and the entry metric of a strong burst keeps rising with ``M`` up to
+the row that holds its whole preamble. The price is a step of 32 in ``M`` for weak metrics,
+and ``min_metric`` is compared in the same units.
 
 .. list-table:: CFAR rows storage (256x64)
    :header-rows: 1

@@ -408,7 +408,7 @@ package bdet_model_pkg;
 
         metric[slot][k] = best;
         track[slot][k] = best_track;
-        entry_metric[slot][k] = saturate_unsigned((best + 4) >> 3, 10);
+        entry_metric[slot][k] = saturate_unsigned((best + 16) >> 5, 10);
       end
     endfunction
 

@@ -44,8 +44,8 @@ module bdet_cfar (
 localparam [5:0] LAG = 6'd19;
 
 // ENTRY OF THE INPUT ITEM
-wire [12:0] metric_scaled  = {1'b0, metric[14:3]} + {12'd0, metric[2]};
-wire [9:0]  entry_metric   = (|metric_scaled[12:10]) ? 10'h3ff : metric_scaled[9:0];
+wire [10:0] metric_scaled  = {1'b0, metric[14:5]} + {10'd0, metric[4]};
+wire [9:0]  entry_metric   = metric_scaled[10] ? 10'h3ff : metric_scaled[9:0];
 wire [15:0] entry          = {entry_metric, metric_track};
 
 // ITEM STAGES
