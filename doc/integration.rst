@@ -629,7 +629,7 @@ multiplexer behind the synchronizer (specification, section Floorplan). Its reco
 removal checks are timed like any path, in sign-off and in the timing models.
 
 After a release, the first AXI4-Lite handshake can be at the fourth ``axil_clk`` edge, the
-first sample is accepted at the 262nd ``clk`` edge, and the read-back select samples
+first sample is accepted at the 263rd ``clk`` edge, and the read-back select samples
 ``bist_sel`` from the third ``clk`` edge on (counting the first edge that sees the reset
 high as 1). The other memory-test registers load only around a session, from the first
 edge that samples ``bist_en`` high.

@@ -209,7 +209,8 @@ A sample is accepted at a ``clk`` edge at which ``s_axis_tvalid`` and ``s_axis_t
 high. ``s_axis_tready`` is high only in phase 0 of the four-cycle slot, and only while the
 datapath is running, so at most one sample is accepted in four cycles. The source may
 present ``tvalid`` at any time and keep it, and any gap between samples is allowed. Each
-accepted sample is counted in SAMPLES, and every 64th in TIME_STEPS.
+accepted sample is counted in SAMPLES, and TIME_STEPS counts frames as the register table
+gives.
 
 Reports
 -------
@@ -266,7 +267,7 @@ Registers
    * - 0x14
      - LANES
      - RO
-     - 0x208
+     - 0x186
      - ``[3:0]`` lanes, ``[9:4]`` tracks (0x186 for 6 lanes and 24 tracks)
    * - 0x20
      - SAMPLES
@@ -277,7 +278,8 @@ Registers
      - TIME_STEPS
      - RO
      - 0
-     - completed input frames (every 64th accepted sample)
+     - accepted samples at position 63 of a frame, positions counted from each restart (a
+       sample accepted at ``B0`` included)
    * - 0x28
      - HITS
      - RO
@@ -308,16 +310,16 @@ Registers
 * A report closed while report_enable is 0 is neither written nor dropped and is not
   counted. HITS counts every hit, whatever report_enable is.
 
-**Write channel.** The slave raises ``awready`` and ``wready`` together, for one cycle, in the
-cycle after an edge at which it saw ``awvalid`` and ``wvalid`` both high with no write
-response waiting (``bvalid`` high and ``bready`` low). The next edge is the handshake, at
-which the register takes the new value. ``bvalid`` is high from the handshake edge until an
-edge at which ``bready`` is high.
+**Write channel.** The slave raises ``awready`` and ``wready`` together, for one cycle, in
+the cycle after an edge at which it saw ``awvalid`` and ``wvalid`` both high and
+``awready`` low, with no write response waiting (``bvalid`` high and ``bready`` low). The
+next edge is the handshake, at which the register takes the new value. ``bvalid`` is high
+from the handshake edge until an edge at which ``bready`` is high.
 
 **Read channel.** The slave raises ``arready`` for one cycle in the cycle after an edge at
-which it saw ``arvalid`` high with no read response waiting. At the handshake edge
-``rdata`` takes the register's value as it stood before that edge. ``rvalid`` is high from
-the handshake edge until an edge at which ``rready`` is high.
+which it saw ``arvalid`` high and ``arready`` low, with no read response waiting. At the
+handshake edge ``rdata`` takes the register's value as it stood before that edge.
+``rvalid`` is high from the handshake edge until an edge at which ``rready`` is high.
 
 **Configuration.** CONTROL, CFAR_SCALE and MIN_METRIC reach the ``clk`` domain through
 shadow registers. These load the register values at the edge that accepts the first
@@ -510,8 +512,9 @@ edge 1:
 * AXI4-Lite: the synchronizer releases after edge 2, a ready can rise at edge 3 and the
   first handshake is at edge 4 of ``axil_clk``. A request raised in the first cycle after the
   release waits and is served then.
-* Samples: ``s_axis_tready`` is high in the cycle after ``clk`` edge 261, so the first sample
-  is accepted at edge 262, with ``bist_en`` low.
+* Samples: the sweep ends at ``clk`` edge 259, and ``s_axis_tready`` rises at edge 262, which
+  starts the next phase 0 cycle. The first sample is accepted at edge 263, with ``bist_en``
+  low.
 * Test port: the select samples ``bist_sel`` from ``clk`` edge 3 on. The SRAM test input
   registers load from the first edge that samples ``bist_en`` high, edge 3 at the earliest.
   If ``bist_en`` is high through the reset, edge 3 is the ``B0`` of a new session, with
@@ -577,7 +580,8 @@ Requests that meet
    * - report offered while the four FIFO entries are full
      - dropped and counted, even if the output register hands one on in that cycle
    * - several clusters closed at one row end
-     - offered in table index order, one per cycle
+     - offered in table index order in consecutive cycles (specification, section Decision
+       timing)
    * - hit that needs a new cluster entry while all eight are open
      - lost and counted in LOST_HITS
    * - ``bist_en`` rises while reports wait in the FIFO or output register

@@ -159,8 +159,14 @@ Polyphase filter
 ----------------
 
 The coefficients ``c[0..255]`` are a Blackman-windowed sinc with its first zeros at 64
-samples from the centre, scaled to a peak of 32767 and rounded half up. A committed
-script generates the coefficient ROM, the twiddle ROM and the track table.
+samples from the centre, scaled to a peak of 32767 and rounded half up::
+
+    c[i]    = floor(32767 h(i) / max|h| + 0.5)                       i = 0 .. 255
+    h(i)    = sinc((i - 127.5) / 64) (0.42 - 0.5 cos(2 pi (i + 0.5) / 256)
+                                          + 0.08 cos(4 pi (i + 0.5) / 256))
+    sinc(x) = sin(pi x) / (pi x)
+
+A committed script generates the coefficient ROM, the twiddle ROM and the track table.
 
 For sample ``n`` at position ``q`` the branch output is, per component::
 
@@ -544,7 +550,9 @@ At the end of row ``c``, entries ``i = 0`` to 7 are visited in order. An open en
 ``cur = 0`` or ``c - start_row + 1 >= 256`` is closed: a report of ``best_i`` is offered to the
 FIFO if ``report_enable`` of row ``c``'s configuration is set, and the entry is freed.
 Every other open entry takes ``prev = cur`` and ``cur = 0``. Entries closed at the end of row
-``c`` are free for row ``c + 1``. Closed reports are offered in index order, one per cycle.
+``c`` are free for row ``c + 1``. Closed reports are offered in index order in consecutive
+cycles, and an entry that is not closed takes no cycle. Decision timing gives the cycle of
+each offer.
 
 Reports
 -------
@@ -593,7 +601,9 @@ about 72 cycles). It never waits for a later sample. It follows that
   ``c + 11``, because 72 cycles are fewer than the ``4 (64 - E)`` cycles left in the frame.
 * The end-of-row processing of row ``c`` (clusters closed and reports offered, at most
   eight cycles) follows the decision of ``(c, 63)``, started by sample
-  ``64(c + 10) + 63 + E``.
+  ``64(c + 10) + 63 + E``, which is ``64(c + 11) + 17`` in the RTL. The ``i``-th closed report
+  of row ``c`` (``i`` counted from 0 in index order) is offered in the cycle that ends at the
+  ``(78 + i)``-th ``clk`` edge after the edge that accepts that sample.
 * A report closed at the end of row ``r`` is in the FIFO, or dropped, before input frame
   ``r + 12`` starts.
 
