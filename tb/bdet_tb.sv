@@ -1364,7 +1364,7 @@ task automatic run_bist();
     bist_exit();
 
     // a report waiting on m_axis_tready stays valid through a session
-    write_config(1'b1, 1'b1, 8'h20, 500);
+    write_config(1'b1, 1'b1, 8'h20, 125);
     add_burst(40 * FRAME, 30, 0, 110.0, 0.0);
     m_axis_tready = 1'b0;
     waited = 0;
@@ -1700,7 +1700,7 @@ initial begin : report_stalls
 end
 
 task automatic run_backpressure();
-    write_config(1'b1, 1'b1, 8'h10, 0);
+    write_config(1'b1, 1'b1, 8'h12, 0);
     subsequence_mode = 1'b1;
     backpressure_on = 1'b1;
     send_frames(120);
