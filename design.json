@@ -72,7 +72,8 @@
       "+test=scale",
       "+test=warmup",
       "+test=backpressure",
-      "+test=registers"
+      "+test=registers",
+      "+test=levels"
     ],
     "timescale": "1ns/1ps"
   },

@@ -213,6 +213,11 @@ function automatic int noise_component();
     return sum;
 endfunction
 
+// Each term has a mean of -0.5, so 6 is added back before the sum is scaled to the asked rms.
+function automatic real scaled_noise(real sigma);
+    return (noise_component() + 6) * sigma / 128.0;
+endfunction
+
 // SIGNALS
 typedef struct {
     int  start;                            // first sample, counted from the restart
@@ -226,6 +231,7 @@ typedef struct {
 
 burst_t bursts[$];
 bit noise_on = 1'b1;
+real noise_sigma = 0.0;                    // 0 keeps the plain sum of about 128 LSB rms
 
 function automatic real burst_cycles(burst_t burst, int offset);
     real position = offset;
@@ -255,7 +261,10 @@ function automatic logic [31:0] make_sample(int index);
     logic [31:0] word;
     int i_value;
     int q_value;
-    if (noise_on) begin
+    if (noise_on && noise_sigma > 0.0) begin
+        re = scaled_noise(noise_sigma);
+        im = scaled_noise(noise_sigma);
+    end else if (noise_on) begin
         re = noise_component();
         im = noise_component();
     end
@@ -1714,6 +1723,154 @@ task automatic run_backpressure();
     note($sformatf("%0d reports offered, %0d delivered", expect_offered, delivered_count));
 endtask
 
+// LEVELS
+// Frame n's filter is centred on sample 64n - 64.5 and its sum of eight products on 64(n - 5) - 0.5,
+// which is the centre of the preamble's last segment for n = S + 65 when the burst starts at row S.
+localparam int PEAK_DELAY = 65;
+localparam int LEVEL_SPACING = 136;        // rows between burst starts, so that every cluster closes
+localparam int LEVEL_FIRST_ROW = 100;
+localparam int LEVEL_TAIL = 140;           // rows after the last start, to the decision of its last cluster
+
+typedef struct {
+    int  burst;                            // index into bursts
+    bit  below_full_scale;                 // partial magnitudes stay below 4095 around the peak
+} judged_burst_t;
+
+judged_burst_t judged_bursts[$];
+
+function automatic real track_rate(int track);
+    return -1.0 + 2.0 * track / (4 * lanes_seen - 1);
+endfunction
+
+function automatic int track_offset(int track, int lag);
+    int tracks = 4 * lanes_seen;
+    int numerator = 2 * lag * (tracks - 1 - 2 * track) + (tracks - 1);
+    int denominator = 2 * (tracks - 1);
+    if (numerator >= 0) return numerator / denominator;
+    return -((-numerator + denominator - 1) / denominator);
+endfunction
+
+// Staircase burst of 64 rows from the first sample of its slot's row, given by its last segment
+function automatic void add_level_burst(int slot, real end_subband, real drift, real amplitude);
+    burst_t burst;
+    judged_burst_t item;
+    burst.start = (LEVEL_FIRST_ROW + slot * LEVEL_SPACING) * FRAME;
+    burst.length = PREAMBLE;
+    burst.amplitude = amplitude;
+    burst.subband = end_subband - 7.0 * drift;
+    burst.drift = drift;
+    burst.staircase = 1'b1;
+    burst.phase = (random32() % 1000) / 1000.0;
+    item.burst = bursts.size();
+    item.below_full_scale = drift == 0.0 && end_subband == $floor(end_subband) && amplitude <= 250.0;
+    bursts.push_back(burst);
+    judged_bursts.push_back(item);
+endfunction
+
+function automatic real carrier_subband(burst_t burst, int segment);
+    return burst.subband + burst.drift * segment;
+endfunction
+
+// A report belongs to the burst of its slot whose last segment lies nearest to it.
+function automatic int owner_of(logic [63:0] data);
+    int row = data[63:32];
+    int subband = data[29:24];
+    int owner = -1;
+    real nearest = 1000.0;
+    foreach (judged_bursts[j]) begin
+        burst_t burst = bursts[judged_bursts[j].burst];
+        int start_row = burst.start / FRAME;
+        real distance = subband - carrier_subband(burst, 7);
+        if (distance < 0.0) distance = -distance;
+        if (row >= start_row && row < start_row + LEVEL_SPACING && distance < nearest) begin
+            owner = j;
+            nearest = distance;
+        end
+    end
+    return owner;
+endfunction
+
+function automatic void judge_burst(int index);
+    logic [63:0] reports [$];
+    burst_t burst = bursts[judged_bursts[index].burst];
+    int start_row = burst.start / FRAME;
+    int peak_row = start_row + PEAK_DELAY;
+    real last_subband = carrier_subband(burst, 7);
+    string label = $sformatf("burst %0d (A %0.0f, drift %.3f, row %0d, last segment at subband %.2f)",
+                             index, burst.amplitude, burst.drift, start_row, last_subband);
+    int row;
+    int subband;
+    int track;
+    int metric;
+    int low_row = judged_bursts[index].below_full_scale ? peak_row - 1 : peak_row - 7;
+    real worst = 0.0;
+    int worst_lag = 0;
+
+    foreach (seen_reports[r]) begin
+        if (owner_of(seen_reports[r].data) == index) reports.push_back(seen_reports[r].data);
+    end
+    if (reports.size() != 1) begin
+        fail($sformatf("%s: %0d reports, expected exactly 1", label, reports.size()));
+        foreach (reports[r]) note($sformatf("  report %s", describe(reports[r])));
+        if (reports.size() == 0) return;
+    end
+    row = reports[0][63:32];
+    subband = reports[0][29:24];
+    track = reports[0][21:16];
+    metric = reports[0][9:0];
+    note($sformatf("LEVEL burst %0d: A %0.0f drift %.3f start row %0d report row %0d (P%s%0d) subband %0d track %0d metric %0d",
+                   index, burst.amplitude, burst.drift, start_row, row, row < peak_row ? "" : "+", row - peak_row,
+                   subband, track, metric));
+
+    if (row < low_row || row > peak_row + 1) begin
+        fail($sformatf("%s: report row %0d, expected %0d to %0d (P = %0d)", label, row, low_row, peak_row + 1,
+                       peak_row));
+    end
+    if (subband - last_subband > 1.0 || last_subband - subband > 1.0) begin
+        fail($sformatf("%s: report subband %0d, expected within 1 of %.2f", label, subband, last_subband));
+    end
+    for (int lag = 0; lag < 8; lag++) begin
+        real distance = subband + track_offset(track, lag) - carrier_subband(burst, 7 - lag);
+        if (distance < 0.0) distance = -distance;
+        if (distance > worst) begin
+            worst = distance;
+            worst_lag = lag;
+        end
+    end
+    if (worst > 1.5) begin
+        fail($sformatf("%s: track %0d (rate %.3f) from subband %0d is %.2f subbands from the carrier at lag %0d, expected within 1.5",
+                       label, track, track_rate(track), subband, worst, worst_lag));
+    end
+endfunction
+
+task automatic run_levels();
+    real amplitudes [5] = '{80.0, 160.0, 250.0, 400.0, 1000.0};
+    int tracks = 4 * lanes_seen;
+    int drift_tracks [5] = '{tracks / 2 + 2, 2, -1, 3 * tracks / 4, tracks / 4};
+    real drift_ends [5] = '{57.0, 51.0, 53.5, 55.0, 51.0};
+    noise_sigma = 30.0;
+
+    // A carrier spreads over seven subbands on each side through the drift tracks, and the CFAR
+    // reference reaches twelve further, so bursts that share rows keep 20 subbands apart.
+    // A track of -1 stands for no drift.
+    for (int slot = 0; slot < 5; slot++) begin
+        add_level_burst(slot, 30.0, 0.0, amplitudes[slot]);
+        add_level_burst(slot, drift_ends[slot], drift_tracks[slot] < 0 ? 0.0 : track_rate(drift_tracks[slot]),
+                        250.0 + 50.0 * slot);
+    end
+    add_level_burst(5, 20.0, track_rate(tracks - 1), 300.0);
+    add_level_burst(5, 44.0, track_rate(tracks / 2 - 3), 400.0);
+    send_to((LEVEL_FIRST_ROW + 5 * LEVEL_SPACING + LEVEL_TAIL) * FRAME);
+    settle();
+
+    foreach (seen_reports[r]) begin
+        if (owner_of(seen_reports[r].data) < 0) begin
+            fail($sformatf("report %s belongs to no burst", describe(seen_reports[r].data)));
+        end
+    end
+    foreach (judged_bursts[j]) judge_burst(j);
+endtask
+
 // REGISTERS
 task automatic write_and_read(input logic [7:0] address, input logic [31:0] data, input logic [31:0] old_value,
                               input string label);
@@ -1952,7 +2109,7 @@ initial begin : main
     start_run();
     run_started = 1'b1;
     if (!(test_name inside {"workload", "drift", "gaps", "bist", "cluster", "resets", "fullscale", "scale",
-                            "warmup", "backpressure", "registers"})) begin
+                            "warmup", "backpressure", "registers", "levels"})) begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
     end
@@ -2002,6 +2159,10 @@ end
 initial begin : registers_run
     wait (run_started);
     if (test_name == "registers") begin run_registers(); finish_run(); end
+end
+initial begin : levels_run
+    wait (run_started);
+    if (test_name == "levels") begin run_levels(); finish_run(); end
 end
 
 // WATCHDOG
