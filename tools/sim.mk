@@ -1,7 +1,7 @@
 # SIMULATION
 # Every run of the testbench in Poppy (make sim) and in Verilator (make bench).
 
-SIM_RUNS := workload drift gaps bist cluster resets fullscale scale warmup backpressure registers
+SIM_RUNS := workload drift gaps bist cluster resets fullscale scale warmup backpressure registers levels
 SIM_PERIOD_NS := 7.2727
 SIM_THREADS ?= 2
 SIM_DIR := $(BUILD)/sim
