@@ -86,7 +86,7 @@ changed:
   offers 42 reports and drops 3.
 
 ``signoff run signoff/bdet.toml --only lock,design,bench,coverage,mutants --out
-build/signoff/function -j 4`` passes on this branch with all 12 runs. Coverage is 94.4% of
+build/signoff/function -j 4`` passes on commit 51cd8aa with all 12 runs. Coverage is 94.4% of
 lines and 95.5% of branches. Mutants: 30 of 30 caught, and 19 of 20 in control logic with
 mutant 93 set aside by rule. The bench alone catches 28 of 30 and 18 of 20, the others
 falling to the clock gate bench. The one survivor is the row span without its reset
