@@ -554,6 +554,25 @@ Every other open entry takes ``prev = cur`` and ``cur = 0``. Entries closed at t
 cycles, and an entry that is not closed takes no cycle. Decision timing gives the cycle of
 each offer.
 
+**Report of a burst.** The filter output of frame ``f`` is centred on sample
+``64f - 64.5``, and the correlator's sum of eight products at time step ``n`` on sample
+``64(n - 5) - 0.5``. The last segment of a burst that starts at the first sample of row
+``S`` is centred on sample ``64(S + 60) - 0.5``, so the whole preamble is in the
+combiner's window at row ``P = S + 65``. With the reset configuration, noise of 30 LSB rms
+per component and bursts that keep 20 subbands apart while they share rows, each burst
+gives one report with
+
+* its row from ``P - 7`` to ``P + 1``, and from ``P - 1`` to ``P + 1`` for a carrier at a
+  subband centre with an amplitude up to 250 (of 2,047),
+* its subband within one subband of the carrier's subband in the last segment,
+* a track whose path ``k + off(t, L)`` stays within 1.5 subbands of the carrier's at every
+  lag ``L``.
+
+The wider row range is for bursts that saturate the partial magnitudes (from an amplitude
+of about 300 at a subband centre). ``M`` is then flat at 32,760 over several rows around
+``P``, and clustering keeps the first of those equal metrics (``P - 4`` at an amplitude of
+400 and ``P - 5`` at 1,000, run levels-01).
+
 Reports
 -------
 
