@@ -1929,7 +1929,7 @@ clusters beside them for its shadows.
 
 ``make spare-reach`` measures every unit's distance from each of its cells to the nearest
 complete cluster and fails where the farthest lies beyond the unit's d_max. CI runs it on
-the placement. On release 1.6's layout (run spares-01):
+the placement. On release 1.7's layout (run signoff-21):
 
 .. include:: spare_reach.rst
 
@@ -1939,7 +1939,7 @@ Base
 The placement stage inserts the spares after global placement, with their count, mix and
 places set in the flow's settings. The chains are stitched next, so the spare flops join
 them by location like every other flop (those of ``axil_clk`` on chain 7), then the reset
-tree is built, and the spares are legalized with the rest. Release 1.6 holds 126 clusters,
+tree is built, and the spares are legalized with the rest. The layout holds 126 clusters,
 5 of them on ``axil_clk``: 2,520 spares and 630 ties, 3,150 cells and 45,266
 um\ :sup:`2`, 1.54% of the core. The floorplan check still holds the scan netlist, without
 spares, to its bound.

@@ -11,74 +11,74 @@
      - farthest
      - reach
    * - ``u_combiner``
-     - 6,738
-     - 62 um
-     - 118 um
+     - 6,772
+     - 61 um
+     - 117 um
      - 127 um
      - 159 um
    * - ``u_polyphase``
-     - 3,092
+     - 3,106
      - 73 um
-     - 141 um
+     - 139 um
      - 150 um
      - 171 um
    * - ``u_correlator``
-     - 2,801
-     - 68 um
-     - 134 um
-     - 147 um
+     - 2,778
+     - 71 um
+     - 136 um
+     - 162 um
      - 179 um
    * - ``u_cluster``
-     - 4,803
+     - 4,801
      - 75 um
-     - 137 um
-     - 147 um
+     - 136 um
+     - 146 um
      - 183 um
    * - ``u_transform``
-     - 7,958
-     - 76 um
-     - 141 um
-     - 151 um
+     - 7,961
+     - 73 um
+     - 138 um
+     - 152 um
      - 215 um
    * - ``u_counters``
-     - 791
-     - 75 um
-     - 139 um
-     - 143 um
+     - 802
+     - 71 um
+     - 133 um
+     - 137 um
      - 222 um
    * - ``u_cfar``
-     - 5,760
-     - 73 um
-     - 139 um
+     - 5,767
+     - 77 um
+     - 140 um
      - 152 um
      - 242 um
    * - ``u_input``
-     - 67
-     - 93 um
+     - 66
+     - 79 um
      - 146 um
      - 150 um
      - 692 um
    * - ``u_report_fifo``
-     - 477
-     - 73 um
-     - 129 um
-     - 135 um
+     - 483
+     - 71 um
+     - 130 um
+     - 134 um
      - 963 um
    * - ``u_bist``
-     - 437
+     - 442
      - 82 um
-     - 139 um
-     - 148 um
+     - 135 um
+     - 150 um
      - 1015 um
    * - ``u_control``
-     - 36
-     - 67 um
-     - 116 um
-     - 126 um
+     - 42
+     - 50 um
+     - 74 um
+     - 85 um
      - 1123 um
    * - ``u_registers``
-     - 331
-     - 78 um
+     - 332
+     - 81 um
      - 132 um
-     - 142 um
+     - 143 um
      - 2190 um
