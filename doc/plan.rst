@@ -1235,41 +1235,43 @@ Fill layer  Signal      Clock       Clock wires Memory-test Memory-test Density
                                     below (um)              and below
 =========== =========== =========== =========== =========== =========== ========
 Metal1      2.0 to 0.42 2.0         1.5         1.2         none        36%
-Metal2      2.0 to 0.42 1.2         1.5         0.8         none        37%
-Metal3      2.0 to 0.42 1.2         1.0         0.8         none        37%
+Metal2      2.0 to 0.42 1.2         1.5         0.8         none        36%
+Metal3      2.0 to 0.42 1.2         1.0         0.8         none        36%
 Metal4      2.0 to 0.42 2.0         1.5         0.8         none        36%
 Metal5      2.0 to 0.42 2.0         1.5         1.2         0.5         36%
 TopMetal1   3.0         3.0         0.5         3.0         none        27%
 =========== =========== =========== =========== =========== =========== ========
 
-The targets stand 1 or 2 points over the kit's global minimum of 35% (1 point on Metal1,
-Metal4 and Metal5, as below, and 2 points over TopMetal1's 25%) and 11 or 12 points over
-its window minimum of 25%, which fill that meets every tile's target keeps by itself where
-a window has the room. Metal3 sets the margin: with the gaps above, all the fill that its room takes
-brings it to 38.3%, so the margin cannot be wider there, and its clock gaps are the
-narrowest. Keeping Metal3 fill off the footprint of the memory-test wires on Metal2 and
-Metal4 would take another 3.6 points of its fill (run fill-04), which its room does not
-have. Metal4 pays for the clock nets' limit instead, with its keep-offs from the clock
-wires of every lower layer. In release 1.4 the gated clock trees and the BIST unit's
-buses broke its room into strips between its vertical wires, and with the fixed grid and
-the memory-test keep-offs of release 1.3 it reached only 32.5% (run signoff-12). Metal4
-fill is therefore cut in rows, keeps 0.8 um beside the memory-test wires and none above
-and below them, and has a target of 36%, since at 37% the total capacitance rose 8.04%
-(run fill-05). It comes to 36.0%, with its lowest window at 29.1%. In release 1.5 the
-CFAR's column store takes more of the rows, and with 1.2 um beside the memory-test wires
-Metal2 reached only 34.5% and Metal3 35.0% (run signoff-16), so Metal2 and Metal3 keep
-0.8 um from those wires too, which gives 35.4% and 36.0%. The memory-test wires carry
-static values in the workload, since their registers now hold outside a session. The
-fill then raised the total capacitance 8.09% (run signoff-16), so Metal1 and Metal5, the
-two layers whose fill met its target of 37% with room to spare, aim at 36%. At 36% the
-Metal5 window at (400, 0) um came to 24.9%, because its room is short, so a window that
-the fill's level would leave under 26% takes all the room of its tiles, and that window
-reaches 25.2% (trial of the Metal5 job, run signoff-17). Keeping 0.8 um from the
-memory-test wires on Metal5 as well gave it 26.6%, but raised the total capacitance to
-8.08%. TopMetal1, which has no window rule, aims at 27%, 2 points over its minimum. In
-release 1.6 the spare flops' clock branches took Metal2's room at the clock gap of 2.0 um,
-and all of it came to 34.8% (run spares-01), so Metal2 keeps 1.2 um from the clock wires,
-as Metal3 does, which gave 36.2% in a trial of the Metal2 job on the same layout.
+The targets stand 1 point over the kit's global minimum of 35% on Metal1 to Metal5 (as
+below) and 2 points over TopMetal1's 25%, and 11 points over its window minimum of 25%,
+which fill that meets every tile's target keeps by itself where a window has the room.
+Metal3 sets the margin: with the gaps above, all the fill that its room takes brings it to
+38.3%, so the margin cannot be wider there, and its clock gaps are the narrowest. Keeping
+Metal3 fill off the footprint of the memory-test wires on Metal2 and Metal4 would take
+another 3.6 points of its fill (run fill-04), which its room does not have. Metal4 pays
+for the clock nets' limit instead, with its keep-offs from the clock wires of every lower
+layer. In release 1.4 the gated clock trees and the BIST unit's buses broke its room into
+strips between its vertical wires, and with the fixed grid and the memory-test keep-offs
+of release 1.3 it reached only 32.5% (run signoff-12). Metal4 fill is therefore cut in
+rows, keeps 0.8 um beside the memory-test wires and none above and below them, and has a
+target of 36%, since at 37% the total capacitance rose 8.04% (run fill-05). It comes to
+36.0%, with its lowest window at 29.1%. In release 1.5 the CFAR's column store takes more
+of the rows, and with 1.2 um beside the memory-test wires Metal2 reached only 34.5% and
+Metal3 35.0% (run signoff-16), so Metal2 and Metal3 keep 0.8 um from those wires too,
+which gives 35.4% and 36.0%. The memory-test wires carry static values in the workload,
+since their registers now hold outside a session. The fill then raised the total
+capacitance 8.09% (run signoff-16), so Metal1 and Metal5, the two layers whose fill met
+its target of 37% with room to spare, aim at 36%. At 36% the Metal5 window at (400, 0) um
+came to 24.9%, because its room is short, so a window that the fill's level would leave
+under 26% takes all the room of its tiles, and that window reaches 25.2% (trial of the
+Metal5 job, run signoff-17). Keeping 0.8 um from the memory-test wires on Metal5 as well
+gave it 26.6%, but raised the total capacitance to 8.08%. TopMetal1, which has no window
+rule, aims at 27%, 2 points over its minimum. In release 1.6 the spare flops' clock
+branches took Metal2's room at the clock gap of 2.0 um, and all of it came to 34.8% (run
+spares-01), so Metal2 keeps 1.2 um from the clock wires, as Metal3 does, which gave 36.2%
+in a trial of the Metal2 job on the same layout. On release 1.7's layout, whose wires are
+5% shorter, Metal2 and Metal3 met their earlier target of 37% and the total capacitance
+rose 8.10% (run signoff-21), so they aim at 36% as the other layers do.
 
 The fill also took 207 ps of setup at slow from the port paths of ``s_axis_tvalid`` into
 the counters, against the limit of 150 ps (run signoff-16), because their weak drivers load
