@@ -1,15 +1,15 @@
 name,figure,value
 bdet,bench_cycles_per_subband,4
-bdet,cell_area_um2,1.0037e+06
+bdet,cell_area_um2,999092
 bdet,core_area_um2,2.93437e+06
 bdet,die_area_um2,3.01061e+06
-bdet,excepted_endpoints,19826
+bdet,excepted_endpoints,19822
 bdet,exceptions,7
-bdet,hold_slack_ns,0.087924
+bdet,hold_slack_ns,0.086966
 bdet,max_delays_ns,15
 bdet,period_ns,7.2727
-bdet,power_mw,61.8028
-bdet,setup_slack_ns,0.87122
-bdet,synth_cells,34986
-bdet,timed_endpoints,61539
-bdet,wire_length_um,4.46996e+06
+bdet,power_mw,61.1189
+bdet,setup_slack_ns,0.803653
+bdet,synth_cells,35017
+bdet,timed_endpoints,61527
+bdet,wire_length_um,4.25072e+06
