@@ -94,3 +94,6 @@ signoff-20,2026-12-25,make signoff and make handoff from a clean clone of 1ab8da
 eco-trial-01,2026-12-25,d10dca1 make metal-eco and make metal-eco-signoff with the fifo_full_seen trial on release 1.6's layout,metal ECO,6,49803,53.6,0.871,0.000,0.310,0.088,,,0,1003699,"6 spares (5 gates and 1 flop), 18 nets touched and 22 rerouted, 0 cells moved; frozen, equiv and rtl passed; 26 checks passed (bench, coverage, mutants, goals left out); density only TM2.c; base layers equal on 17 layers"
 release-09,2026-12-25,d0f8d79 signoff run --release on release 1.6's layout,release,6,49803,53.6,0.871,0.000,0.310,0.088,0,22,0,1003699,SIGNOFF PASS 31 checks; 14 min; mutant survivors 12 and 16 (caught by the clock gate bench) and 91 (cluster row span; reachable by no bench of sign-off)
 signoff-20b,2026-12-25,make signoff and make handoff from a clean clone of d10dca1 (release 1.6),signoff,6,49803,53.6,0.871,0.000,0.310,0.088,0,22,0,1003699,"SIGNOFF PASS 30 checks with the record check 16 of 16; density only TM2.c; every own check passed; netlists DEF GDS and views equal to signoff-20's; 45 min"
+levels-01,2026-12-25,51cd8aa levels run of the testbench on the five-bit entry metric and on bd75e1f (the old one),bench,6,,,,,,,,,,,"old metric: 21 burst errors (reports 21 to 53 rows early, wrong tracks and subbands) with the model agreeing; new metric: 12 bursts one report each at P-5 to P on tracks within 1.5 subbands; bist and backpressure stimulus in the new units; coverage 94.4% and 95.5%; mutants 30 of 30 and 19 of 20"
+signoff-21,2026-12-25,71f3b5d RTL and 86c90b9 testbench: synthesis and layout then make signoff --record in a new working build,signoff,6,49636,53.5,0.804,0.000,0.270,0.087,0,23,0,999092,"SIGNOFF PASS 30 checks; fill capacitance +8.10% against 8% (Metal2 and Metal3 met their 37% target on 4.9% shorter wires), every other own check passed; led to Metal2 and Metal3 at 36% (280631b)"
+signoff-22,2026-12-26,280631b make signoff --record in the working build after the fill stage ran again,signoff,6,49636,53.5,0.804,0.000,0.270,0.087,0,23,0,999092,"SIGNOFF PASS 30 checks with record; fill +7.98% and clock nets +2.41%; bounded +0.756/+0.946/+0.080 ns; density only TM2.c; scan flush and reset state 9694 flops; abstract, boundary, trial and parasitics passed; reset reach 3.868 ns; arc compare passed; power 61.12 mW (spares 1.495 mW)"
