@@ -9,25 +9,24 @@ pins on the south edge. These notes are for the chip team that places it. What i
 each port and register is specified in the interface specification, which these notes
 do not repeat.
 
-Every figure names the run that made it. The layout is that of release 1.6, a new layout
-of release 1.5's RTL with 126 clusters of spare cells in the base layers (see Spare cells
-and metal-only changes), inside release 1.4's outline. Run signoff-20 is ``make signoff``
-with record and then ``make handoff`` on a clean clone of commit 1ab8da4. Run signoff-19
-is the working build of the same layout, byte-equal to the clone's, on which we ran ``make
-power-units``, ``make reset-reach`` and ``make arc-compare``. The views are those at
-commit befbc8a. The die, every pin's place, layer and size, the supply straps and the SRAM
-places are those of release 1.5, and the abstract differs from release 1.5's (commit
-3fea9ce) only in the antenna figures of 264 pins, which describe the new routing behind
-each pin. The block holds 49,803 placed cells (1,003,699 um2 of cell area, signoff-20),
-the spares and their ties included. Placement gives the BIST unit a region west of the
-combiner band, builds the reset tree from the flops' places, and the routing stage puts a
-diode beside every SRAM input with a distant driver. The make signoff run of the clean
-clone, with its views committed, gave SIGNOFF PASS (signoff-20). The views, which bound
-the block's fill, and their checks come from the same build, which rebuilt them equal to
-the committed ones, and the integration trial passed on them. Views rebuilt from a later
-layout or fill replace these figures, and ``make handoff`` prints them again. Figures of
-earlier releases keep their runs, and where a figure was not measured again for release
-1.6 the text says so.
+Every figure names the run that made it. The layout is that of release 1.7, a new layout
+with 126 clusters of spare cells in the base layers (see Spare cells and metal-only
+changes), inside release 1.4's outline. Its RTL differs from release 1.6's only in the
+CFAR entry metric (specification, section CFAR). Run signoff-22 is ``make signoff`` with
+record on the working build of this layout, together with ``make power-units``, ``make
+reset-reach`` and ``make arc-compare``, which we ran on the same build after it. The views
+are those at commit d791c18. The die, every pin's place, layer and size, the supply straps
+and the SRAM places are those of release 1.5, and the abstract differs from release 1.6's
+(commit befbc8a) only in the antenna figures of 298 pins, which describe the new routing
+behind each pin. The block holds 49,636 placed cells (999,092 um\ :sup:`2` of cell area,
+signoff-22), the spares and their ties included. Placement gives the BIST unit a region
+west of the combiner band, builds the reset tree from the flops' places, and the routing
+stage puts a diode beside every SRAM input with a distant driver. The make signoff run
+gave SIGNOFF PASS (signoff-22). The views, which bound the block's fill, and their checks
+come from the same build, whose views sign-off found equal to the committed ones, and the
+integration trial passed on them. Views rebuilt from a later layout or fill replace these
+figures, and ``make handoff`` prints them again. Figures of earlier releases keep their
+runs, and where a figure was not measured again for release 1.7 the text says so.
 
 Views
 -----
@@ -76,7 +75,7 @@ extractor on the DEF with the kit's LEFs and rules), with the wire capacitance s
 extraction of the layout with the block's fill drawn as VSS metal, scaled the same way.
 Every net's total resistance and capacitance equals sign-off's at each corner in the
 unfilled files and the fill timing's grounded extraction in the ``_fill`` files, and the
-mean clock arrivals without fill lie within 1.6 ps of sign-off's (signoff-20). Up to
+mean clock arrivals without fill lie within 1.8 ps of sign-off's (signoff-22). Up to
 handoff-02 the views came from the router's own extraction, which read the platform's cut
 resistances (a tenth of the kit's) and gave the clocks 5 to 15% less latency than
 sign-off. The timing models hold the arcs without on-chip variation, so the chip's timer
@@ -93,11 +92,11 @@ one:
   maximum clock tree paths equal those of a model written with grounded fill, and their
   early arcs and minimum clock tree paths those of a model without fill. Setup checks take
   late data against the early clock, and hold checks early data against the late clock,
-  so each is at least as large as in either model alone (handoff-05, on release 1.2's
-  layout and fill, not repeated on this one). A model written with grounded fill alone
-  would not bound the layout, because the fill slows the capture clock too. With release
-  1.2's fill such a model had setup checks up to 148 ps and hold checks up to 122 ps below
-  those of the unfilled model at slow.
+  so each is at least as large as in either model alone (``make arc-compare`` at slow and
+  fast, signoff-22, and handoff-05 on release 1.2). A model written with grounded fill
+  alone would not bound the layout, because the fill slows the capture clock too. With
+  release 1.2's fill such a model had setup checks up to 148 ps and hold checks up to
+  122 ps below those of the unfilled model at slow.
 * The SPEF comes as the same pair. The chip's timer should read ``bdet_slow.spef`` with
   ``read_spef -min`` and ``bdet_slow_fill.spef`` with ``read_spef -max``, and so on. Either
   file alone bounds neither check.
@@ -125,7 +124,7 @@ Outline and placement
    :widths: 40 60
 
    * - quantity
-     - value (handoff-04, the same in signoff-20)
+     - value (handoff-04, the same in signoff-22)
    * - die (``SIZE`` of the abstract)
      - 2,118.24 x 1,421.28 um, origin at the lower left corner
    * - core
@@ -160,7 +159,7 @@ Outline and placement
 Pins
 ----
 
-.. list-table:: Pins by interface (handoff-04, the same in signoff-20)
+.. list-table:: Pins by interface (handoff-04, the same in signoff-22)
    :header-rows: 1
    :widths: 22 10 10 8 30 20
 
@@ -224,7 +223,7 @@ Supply
 The block has one supply, ``VDD`` (1.2 V typical) and ``VSS``. Its pins are its own
 TopMetal1 straps, which run upright over the whole core.
 
-.. list-table:: TopMetal1 straps (handoff-04, the same in signoff-20)
+.. list-table:: TopMetal1 straps (handoff-04, the same in signoff-22)
    :header-rows: 1
    :widths: 20 80
 
@@ -246,7 +245,7 @@ connected, because the block's drop below assumes it. OpenROAD's ``check_power_g
 does not show a strap left open, since it takes the block's supply pin as joined once any
 strap is. Count the TopVia2 cuts on each strap instead. With TopMetal2 straps 10 um wide
 every 100 um of each net, each strap gets 70 cuts in 14 arrays (run trial-02, and the
-same 392 arrays of 1,960 cuts on each net in the trial of signoff-20).
+same 392 arrays of 1,960 cuts on each net in the trial of signoff-22).
 
 **Metal5 straps.** Inside the block, horizontal Metal5 straps 1.0 um wide run over the
 standard-cell rows, one of each net every 20 rows, each in the middle of a row between a
@@ -270,43 +269,42 @@ for ``VDD``, 22.58 to 2,065.98 um for ``VSS``) and stops at the SRAMs and their 
 The three lowest run only between the two south SRAMs, and the two highest only west of
 x = 478.38 um. In all they hold 55.4 mm of Metal5. The SRAMs have Metal5 straps of their
 own, at a 38 um pitch across each macro. The Metal5 straps were not measured again for
-release 1.5 or release 1.6.
+releases 1.5 to 1.7.
 
 **IR drop.** The block's own share of the static drop is the specification's 2% per rail.
-Sign-off measured 0.087% (1.04 mV) on ``VDD`` and 0.114% (1.37 mV) on ``VSS``, with ideal
-supplies on all 28 straps of each rail (signoff-20), against 0.080% (0.956 mV) and 0.066%
-(0.789 mV) in release 1.5 (signoff-17). The worst point of both rails is now the same
-``clk`` tree buffer (``clkbuf_leaf_0_clk``), at (621.4, 439.0) um for ``VDD`` and
-(621.4, 441.9) um for ``VSS``. In release 1.5 both lay near the west edge, at a polyphase
-filter cell for ``VDD`` and a ``clk`` tree buffer for ``VSS``. The drop of the chip's grid
-up to the straps adds to the block's, so the chip's grid may use its own budget less the
-block's 2%.
+Sign-off measured 0.073% (0.871 mV) on ``VDD`` and 0.081% (0.972 mV) on ``VSS``, with ideal
+supplies on all 28 straps of each rail (signoff-22), against 0.087% (1.04 mV) and 0.114%
+(1.37 mV) in release 1.6 (signoff-20). The worst point of ``VDD`` is a ``clk`` tree buffer
+(``clkbuf_2_0_0_clk``) at (1487.8, 566.5) um, and that of ``VSS`` a leaf buffer of the same
+tree (``clkbuf_leaf_11_clk``) at (624.4, 948.5) um. The drop of the chip's grid up to the
+straps adds to the block's, so the chip's grid may use its own budget less the block's
+2%.
 
 **Power.** On the sustained workload (``test=workload``) at the typical corner the block
-draws 61.80 mW, about 51.5 mA at 1.2 V (signoff-20), against 58.95 mW (49.1 mA) in release
-1.5 (signoff-17). This figure counts the SRAMs' power by their reads, writes and idle
+draws 61.12 mW, about 50.9 mA at 1.2 V (signoff-22), against 61.80 mW (51.5 mA) in release
+1.6 (signoff-20). This figure counts the SRAMs' power by their reads, writes and idle
 cycles in the workload (specification, section SRAM power), which adds 9.34 mW of internal
-power to the SRAMs' share in the kit's models. Of the total, 48.93 mW is internal and
-12.86 mW switching power, and by group the registers take 26.53 mW, the clock network
-10.34 mW, the SRAMs 17.78 mW and the other logic 7.15 mW (release 1.5: 25.04, 9.08, 17.78
-and 7.04 mW). Leakage at the typical corner is 0.014 mW. By unit (``make power-units`` in
-signoff-19), the spare clusters draw 1.49 mW, nearly all of it at their 252 flops' clock
-pins, and the clock tree 9.90 mW (8.65 mW in release 1.5). The clock trees now also reach
-the spare flops. The activity comes from a simulation without cell delays, so glitch power
-is not included. Sign-off computes it without fill. With the same activity and the block's
-fill as grounded metal, the upper bound of the floating fill, the block draws 62.22 mW
-(51.9 mA), with 0.42 mW more switching power (``make fill-power`` in signoff-20). The
-chip's supply budget should use these figures. Release 1.4's 58.13 mW was low by 8.39 mW,
-because it did not count the SRAM accesses, and its counted figure is 66.52 mW (run
-power-02). In release 1.4, 94 clock gates held 6,770 of the 8,602 registers while their
-banks keep their values, so the current draw changes with the data rate more than it did
-before release 1.4. These gate counts were not taken again for release 1.5 or release 1.6.
-The figures are those of the sustained workload at one sample every four cycles.
+power to the SRAMs' share in the kit's models. Of the total, 48.65 mW is internal and
+12.46 mW switching power, and by group the registers take 26.28 mW, the clock network
+10.09 mW, the SRAMs 17.79 mW and the other logic 6.95 mW (release 1.6: 26.53, 10.34, 17.78
+and 7.15 mW). Leakage at the typical corner is 0.014 mW. By unit (``make power-units`` in
+signoff-22), the spare clusters draw 1.49 mW, nearly all of it at their 252 flops' clock
+pins, and the clock tree 9.66 mW (9.90 mW in release 1.6). The activity comes from a
+simulation without cell delays, so glitch power is not included. Sign-off computes it
+without fill. With the same activity and the block's fill as grounded metal, the upper
+bound of the floating fill, the block draws 61.52 mW (51.3 mA), with 0.40 mW more
+switching power (``make fill-power`` in signoff-22). The chip's supply budget should use
+these figures. Release 1.4's 58.13 mW was low by 8.39 mW, because it did not count the
+SRAM accesses, and its counted figure is 66.52 mW (run power-02). In release 1.4, 94 clock
+gates held 6,770 of the 8,602 registers while their banks keep their values, so the
+current draw changes with the data rate more than it did before release 1.4. These gate
+counts were not taken again for releases 1.5 to 1.7. The figures are those of the
+sustained workload at one sample every four cycles.
 
 **Fill.** The block is delivered filled. Its GDS holds fill on the filler datatype of
 Activ, GatPoly and Metal1 to TopMetal1 in its top cell, drawn after the ECO stage with the
 kit's fill rules (specification, section Floorplan), and the kit's density rules pass over
-the block on every layer but TopMetal2 (``make drc-density`` in signoff-20). The block has
+the block on every layer but TopMetal2 (``make drc-density`` in signoff-22). The block has
 no shape on TopMetal2, so the chip's fill must cover it there. On every other layer the
 chip's fill must keep off the block's outline, because the block's fill already meets the
 minimums and its spacings to the outline assume that nothing is drawn inside it. The
@@ -315,8 +313,8 @@ TopMetal1, 1.1 um on Activ and GatPoly) from the die edge too, so the chip's wir
 run up to the outline. No density waiver is needed for the block.
 
 The metal fill is designed for its cost to the block's nets (runs fill-04 and fill-05). It
-keeps up to 2.0 um from signal wires where the room allows and fills each layer to a
-target of 37% (Metal1, Metal4 and Metal5 36%, TopMetal1 27%) instead of all the room. An
+keeps up to 2.0 um from signal wires where the room allows and fills Metal1 to Metal5 to a
+target of 36% and TopMetal1 to 27%, instead of all the room. An
 800 um window that this level would leave under 26% takes all the room of its tiles. The
 fill keeps further off the nets whose timing it would cost most:
 
@@ -324,8 +322,8 @@ fill keeps further off the nets whose timing it would cost most:
   and 1.5 um to the fill on the layers above and below (1.0 um for Metal3 fill).
 * Metal4 and Metal5 fill also keeps 1.5 um off the clock wires of every layer below it,
   not only the next one, and TopMetal1 fill 0.5 um.
-* The nets of the functional paths under 1.0 ns of setup slack at slow (81 nets on 12
-  endpoints in release 1.6, signoff-20, and 199 nets on 29 endpoints in release 1.5) keep
+* The nets of the functional paths under 1.0 ns of setup slack at slow (52 nets on 14
+  endpoints in release 1.7, signoff-22, and 81 nets on 12 endpoints in release 1.6) keep
   the same gaps as the clock wires.
 * Memory-test wires keep 1.2 um beside them on Metal1 (0.8 um on Metal2 to Metal5, 3.0 um
   on TopMetal1), and Metal5 fill keeps 0.5 um off the memory-test wires above and below.
@@ -334,12 +332,12 @@ The specification (section Floorplan) gives the gaps and their derivation. Relea
 gated clock trees and BIST buses broke Metal4's room into strips, so Metal4 fill is cut
 from its room in 5 um rows instead of on a fixed grid (run fill-05). The first GDS named
 release 1.4 (commit e1d5da7) had the fixed grid and missed the Metal4 density rules, and
-it must not be used. Release 1.6 narrows two gaps. Metal2 keeps 1.2 um from clock wires,
-because the spare flops' clock branches left Metal2 at 34.8% against the kit's 35% (run
-spares-01), and Metal5 keeps 0.8 um from memory-test wires, which lifts its lowest window
-to 26.3% (signoff-20).
+it must not be used. Metal2 keeps only 1.2 um from clock wires, because with 2.0 um the
+spare flops' clock branches left Metal2 at 34.8% against the kit's 35% (run spares-01).
+Metal5 keeps only 0.8 um from memory-test wires, to keep its lowest window above the kit's
+25% (26.8%, signoff-22).
 
-.. list-table:: Density over the die, without and with the block's fill (signoff-20, and in brackets release 1.5's, signoff-17)
+.. list-table:: Density over the die, without and with the block's fill (signoff-22, and in brackets release 1.6's, signoff-20)
    :header-rows: 1
    :widths: 20 16 22 22 20
 
@@ -350,54 +348,54 @@ to 26.3% (signoff-20).
      - kit's minimum
    * - Activ
      - 32.6%
-     - 37.0% (36.7%)
-     - 35.2% (34.9%)
+     - 36.9% (37.0%)
+     - 35.2% (35.2%)
      - 35%, window 25%
    * - Metal1
-     - 27.4%
+     - 27.3%
      - 36.1% (36.1%)
      - 35.9% (35.9%)
      - 35%, window 25%
    * - Metal2
-     - 13.4%
-     - 36.2% (35.3%)
-     - 33.9% (32.4%)
+     - 13.2%
+     - 36.0% (36.2%)
+     - 33.5% (33.9%)
      - 35%, window 25%
    * - Metal3
-     - 19.0%
-     - 35.4% (35.9%)
-     - 31.1% (31.9%)
+     - 18.6%
+     - 36.0% (35.4%)
+     - 31.5% (31.1%)
      - 35%, window 25%
    * - Metal4
-     - 14.5%
-     - 35.6% (36.0%)
-     - 26.5% (27.8%)
+     - 14.2%
+     - 36.0% (35.6%)
+     - 27.0% (26.5%)
      - 35%, window 25%
    * - Metal5
-     - 9.8%
-     - 36.0% (36.1%)
-     - 26.3% (25.2%)
+     - 9.3%
+     - 36.0% (36.0%)
+     - 26.8% (26.3%)
      - 35%, window 25%
    * - TopMetal1
      - 5.7%
-     - 27.4% (27.7%)
-     - 17.9% (18.2%)
+     - 27.6% (27.4%)
+     - 18.3% (17.9%)
      - 25%
    * - GatPoly
-     - 22.9%
-     - 22.9% (23.3%)
-     - 21.3% (21.7%)
+     - 23.0%
+     - 23.0% (22.9%)
+     - 21.6% (21.3%)
      - 15%
 
 The fill was timed bounded from both sides, with early paths without fill and late paths
 with the fill as grounded metal, because sign-off's extractor does not see floating fill.
-Grounded fill raises the net capacitance by 7.82% in total (median net 5.90%), by 2.28% on
-the clock nets, 5.57% on the memory-test nets and 9.40% on the others, within the
-specification's 8% in total and 3% on the clock nets (signoff-20, and 7.96% and 2.34% in
-release 1.5). Every slack stays positive, and the bounded pair is the figure that holds
-for the delivered GDS (signoff-20):
+Grounded fill raises the net capacitance by 7.98% in total (median net 5.74%), by 2.41% on
+the clock nets, 5.67% on the memory-test nets and 9.67% on the others, within the
+specification's 8% in total and 3% on the clock nets (signoff-22, and 7.82% and 2.28% in
+release 1.6). Every slack stays positive, and the bounded pair is the figure that holds
+for the delivered GDS (signoff-22):
 
-.. list-table:: Worst slack without fill, with grounded fill and bounded (ns, signoff-20)
+.. list-table:: Worst slack without fill, with grounded fill and bounded (ns, signoff-22)
    :header-rows: 1
    :widths: 12 12 26 26 24
 
@@ -408,38 +406,39 @@ for the delivered GDS (signoff-20):
      - bounded against unfilled
    * - func
      - slow
-     - +0.871, +0.857, +0.830
-     - +0.310, +0.324, +0.303
-     - 41.2 ps setup
+     - +0.804, +0.779, +0.756
+     - +0.270, +0.268, +0.255
+     - 47.7 ps setup
    * - func
      - fast
-     - +2.437, +2.432, +2.425
-     - +0.088, +0.089, +0.083
-     - 4.5 ps hold
+     - +2.504, +2.490, +2.483
+     - +0.087, +0.091, +0.080
+     - 7.2 ps hold
    * - shift
      - slow
-     - +0.966, +0.923, +0.923
-     - +0.310, +0.324, +0.303
-     - 42.4 ps setup
+     - +1.037, +0.946, +0.946
+     - +0.270, +0.268, +0.255
+     - 91.1 ps setup
    * - shift
      - fast
-     - +3.324, +3.307, +3.307
-     - +0.088, +0.089, +0.083
-     - 4.5 ps hold
+     - +3.375, +3.342, +3.342
+     - +0.087, +0.091, +0.080
+     - 7.2 ps hold
 
-Grounded fill takes 13.9 ps from the worst func setup and 42.4 ps from the worst shift
-setup at slow, within the specification's 150 ps (65.4 and 101.0 ps in release 1.5). With
-and without fill the worst func setup path runs from ``bist_en`` into the control unit's
-sweep address (``u_control.sweep_address[3]``, +0.871 ns without fill, +0.857 ns grounded
-and +0.830 ns bounded), and the worst shift setup path ends at ``A_BIST_EN`` of the
-correlator's state SRAM. The largest single loss lies on a memory-test data input of the
-CFAR rows SRAM (``A_BIST_DIN[62]``, 512.5 ps at slow with grounded fill, with +2.458 ns
-left). Grounded fill on both sides of a hold path slows launch and capture alike, so it
-hides the hold loss, which the bounded pair shows. The worst hold at fast, the scan input
-of a clustering register (``u_cluster.close_row[4]``), gains 1 ps with grounded fill and
-drops from +0.088 to +0.083 ns bounded. At slow the worst bounded hold is the scan input
-of a memory-test read register (``u_bist.bist_dout[60]``), from +0.314 to +0.303 ns. The
-views, the port slacks and the power in these notes bound the fill in the same way.
+Grounded fill takes 24.2 ps from the worst func setup and 91.1 ps from the worst shift
+setup at slow, within the specification's 150 ps (13.9 and 42.4 ps in release 1.6). The
+worst func setup path runs from ``s_axis_tvalid`` into the configuration shadow of
+``min_metric`` (``u_counters.shadow_min_metric[1]``, +0.804 ns without fill and +0.756 ns
+bounded, and bit 0 of the same register at +0.779 ns with grounded fill), and the worst
+shift setup path ends at ``A_BIST_EN`` of the correlator's state SRAM. The largest single
+loss lies on an address input of the same SRAM (``A_ADDR[1]``, 532.9 ps at slow with
+grounded fill, with +1.401 ns left). Grounded fill on both sides of a hold path slows
+launch and capture alike, so it hides the hold loss, which the bounded pair shows. The
+worst hold at fast, the scan input of the first ``axil_clk`` reset synchronizer flop
+(``u_axil_reset_sync.stages[0]``), gains 12.4 ps with grounded fill and drops from +0.087
+to +0.080 ns bounded. At slow the worst hold is the scan input of a spare flop
+(``spare_11_b0_sdfrbp_1_1``), from +0.270 to +0.255 ns bounded. The views, the port
+slacks and the power in these notes bound the fill in the same way.
 
 Clocks
 ------
@@ -453,11 +452,10 @@ change the phase of ``axil_clk`` while either domain is out of reset.
 The chip's tree should bring its own registers that talk to the block to the block's
 mean arrival, because the port budgets count from there.
 
-In release 1.6 the mean arrivals without fill are those below, the views' figure first and
-sign-off's in brackets (signoff-20). The table after them is release 1.3's and was not
-written again for the layouts of releases 1.4 to 1.6.
+In release 1.7 the mean arrivals without fill are those below, the views' figure first and
+sign-off's in brackets (signoff-22).
 
-.. list-table:: Mean clock arrival at the block's registers, release 1.6 (ns)
+.. list-table:: Mean clock arrival at the block's registers, release 1.7 (ns)
    :header-rows: 1
    :widths: 20 26 26 28
 
@@ -466,105 +464,89 @@ written again for the layouts of releases 1.4 to 1.6.
      - typ
      - fast
    * - ``clk``
-     - 1.9205 (1.9209)
-     - 1.2330 (1.2346)
-     - 0.8357 (0.8359)
+     - 2.0385 (2.0390)
+     - 1.3141 (1.3159)
+     - 0.8959 (0.8962)
    * - ``axil_clk``
-     - 1.9299 (1.9298)
-     - 1.2115 (1.2120)
-     - 0.8280 (0.8280)
+     - 2.0400 (2.0399)
+     - 1.2846 (1.2854)
+     - 0.8798 (0.8797)
 
-With the fill bounded, the functional timing models give ``clk`` a mean of 1.933, 1.240
-and 0.840 ns at slow, typ and fast (early without fill 1.824, 1.150 and 0.794 ns, late
-with grounded fill 2.041, 1.331 and 0.887 ns), and ``axil_clk`` a mean of 1.938, 1.217 and
-0.831 ns (signoff-20). The port budgets count from these means. In release 1.5 the bounded
-``clk`` means were 1.972, 1.281 and 0.880 ns (signoff-17). In release 1.4 the 94 gated
-branches of ``clk`` were balanced against its free registers by the tree stage, the worst
-within 0.060 ns at slow (run gating-02), and this was not measured again for release 1.5
-or release 1.6. In the views of release 1.6 ``axil_clk`` arrives 0.009 ns after ``clk`` at
-slow and 0.022 and 0.008 ns before it at typ and fast, where release 1.5's arrived 0.033,
-0.070 and 0.057 ns before it. Sign-off puts the ``clk`` port registers within 0.151 ns of
-their mean at slow and the ``axil_clk`` ones within 0.012 ns (signoff-20).
+With the fill bounded, the functional timing models give the means in the table below, and
+the port budgets count from them. The bounded ``clk`` means are 118, 82 and 61 ps later at
+slow, typ and fast than release 1.6's 1.933, 1.240 and 0.840 ns (signoff-20), so a chip
+tree balanced to release 1.6 must be balanced again. In release 1.4 the 94 gated branches
+of ``clk`` were balanced against its free registers by the tree stage, the worst within
+0.060 ns at slow (run gating-02), and this was not measured again for releases 1.5 to 1.7.
+In the views of release 1.7 ``axil_clk`` arrives 1.5 ps after ``clk`` at slow and 29.5 and
+16.1 ps before it at typ and fast, where release 1.6's arrived 9.4 ps after it and 21.5
+and 7.7 ps before it. Sign-off puts the ``clk`` port registers within 0.091 ns of their
+mean at slow and the ``axil_clk`` ones within 0.017 ns (signoff-22).
 
-.. list-table:: Clock arrival at the block's registers after its pin, release 1.3 (ns, handoff-06 and signoff-10)
+.. list-table:: Clock arrival at the block's registers after its pin, release 1.7 (ns, signoff-22)
    :header-rows: 1
-   :widths: 12 9 12 13 13 11 13 17
+   :widths: 14 10 15 15 16 14 16
 
    * - clock
      - corner
-     - mean, no fill
+     - mean, fill bounded
      - early, no fill
      - late, grounded fill
      - earliest
      - latest, grounded fill
-     - mean in sign-off
    * - ``clk``
      - slow
-     - 1.877
-     - 1.784
-     - 1.992
-     - 0.555
-     - 2.073
-     - 1.879
+     - 2.051
+     - 1.937
+     - 2.165
+     - 0.551
+     - 2.319
    * - ``clk``
      - typ
-     - 1.202
-     - 1.119
-     - 1.296
-     - 0.341
-     - 1.368
-     - 1.205
+     - 1.322
+     - 1.226
+     - 1.418
+     - 0.338
+     - 1.527
    * - ``clk``
      - fast
-     - 0.806
-     - 0.766
-     - 0.854
-     - 0.233
-     - 0.924
-     - 0.806
+     - 0.901
+     - 0.851
+     - 0.951
+     - 0.231
+     - 1.028
    * - ``axil_clk``
      - slow
-     - 1.901
-     - 1.806
-     - 2.002
-     - 1.799
-     - 2.017
-     - 1.901
+     - 2.049
+     - 1.938
+     - 2.160
+     - 1.922
+     - 2.176
    * - ``axil_clk``
      - typ
-     - 1.185
-     - 1.117
-     - 1.257
-     - 1.111
-     - 1.264
-     - 1.186
+     - 1.290
+     - 1.210
+     - 1.371
+     - 1.199
+     - 1.384
    * - ``axil_clk``
      - fast
-     - 0.805
-     - 0.765
-     - 0.847
-     - 0.759
-     - 0.857
-     - 0.805
+     - 0.883
+     - 0.836
+     - 0.931
+     - 0.826
+     - 0.942
 
-The mean is that of the rising-edge flops without fill, with the buffer that the
+The mean without fill is that of the rising-edge flops, with the buffer that the
 constraints assume at the pin, and it is the figure that the chip's tree should meet.
 Early and late are the means of the same flops' early arrival without fill and late
-arrival with grounded fill, with the 5% derates. Release 1.2's late means without fill
-were 1.971, 1.284 and 0.846 ns for ``clk`` and 1.996, 1.254 and 0.845 ns for ``axil_clk``
-(handoff-04), and the unfilled means of release 1.3's layout equal release 1.2's to the
-picosecond. The designed fill keeps off the clock wires, so in release 1.3 grounded fill
-delays the late ``clk`` arrival by up to 21 ps, where release 1.2's fill delayed it by
-163 ps (handoff-05). The
-earliest arrivals of ``clk`` are the SRAM clock pins, which the tree takes early for their
-hold. The last column is sign-off's figure (signoff-10), which the views' means without
-fill follow within 2.9 ps.
+arrival with grounded fill, with the 5% derates, and the bounded mean lies halfway
+between them. The earliest arrivals of ``clk`` are the SRAM clock pins, which the tree
+takes early for their hold.
 
 The block's tree delays ``axil_clk`` to the mean arrival of the ``clk`` registers (runs
 cts-01 and cts-02), so the two clocks reach their registers together and the paths between
-them rest on the crossing uncertainty, not on skew. In release 1.3's views ``axil_clk``
-arrived 0.023 ns after ``clk`` at slow and 0.016 and 0.001 ns before it at typical and
-fast (handoff-06), as in sign-off (+0.022, -0.019 and -0.001 ns, signoff-10).
+them rest on the crossing uncertainty, not on skew.
 
 Resets
 ------
@@ -577,7 +559,7 @@ and in any order.
 The assertion is timed from each port through the clear arc of its synchronizers' output
 flops and the reset tree to every flop's reset pin, on the layout, Liberty and extraction of
 sign-off, with the constraints' driving cell and nothing outside the block. On release
-1.6's layout (``make reset-reach`` in signoff-19) it takes:
+1.7's layout (``make reset-reach`` in signoff-22) it takes:
 
 .. list-table::
    :header-rows: 1
@@ -589,22 +571,20 @@ sign-off, with the constraints' driving cell and nothing outside the block. On r
      - fast
      - farthest flop
    * - ``rst_n``
-     - 3.512 ns
-     - 2.144 ns
-     - 1.396 ns
-     - ``u_transform.u_butterfly_0b.delay_im[12][7]`` (``u_correlator.mag_position[2]``
-       at fast)
+     - 3.868 ns
+     - 2.402 ns
+     - 1.578 ns
+     - ``u_correlator.previous_im[5]``
    * - ``axil_rst_n``
-     - 2.687 ns
-     - 1.616 ns
-     - 1.041 ns
+     - 2.638 ns
+     - 1.610 ns
+     - 1.040 ns
      - ``spare_12_02_sdfrbp_1_1``, a spare flop
 
-Every one of the 9,696 flops is reached by one of the two resets (9,625 by ``rst_n`` and
-71 by ``axil_rst_n``), and the margin to the 5 ns above is 1.488 ns at slow. On release
-1.5's layout ``rst_n`` took 4.482 ns at slow, a margin of 0.518 ns, and ``axil_rst_n``
-2.309 ns (commit 3fea9ce, run reset-01). The chip's reset net adds its own delay ahead of
-the pin.
+Every one of the 9,694 flops is reached by one of the two resets (9,623 by ``rst_n`` and
+71 by ``axil_rst_n``), and the margin to the 5 ns above is 1.132 ns at slow. On release
+1.6's layout ``rst_n`` took 3.512 ns at slow, a margin of 1.488 ns, and ``axil_rst_n``
+2.687 ns (signoff-19). The chip's reset net adds its own delay ahead of the pin.
 
 .. list-table::
    :header-rows: 1
@@ -622,8 +602,7 @@ the pin.
      - clears the registers and the AXI4-Lite handshakes, whose pending responses are
        dropped. The ``clk`` domain runs on.
 
-From release 1.4 the ``clk`` domain's reset reaches its flops (8,540 in release 1.4, 842
-more in release 1.5, run cfar-01, and the spare flops in release 1.6) through a tree that
+The ``clk`` domain's reset reaches its flops, the spare flops included, through a tree that
 placement builds from the flops' places, with a root buffer beside the test-mode
 multiplexer behind the synchronizer (specification, section Floorplan). Its recovery and
 removal checks are timed like any path, in sign-off and in the timing models.
@@ -644,25 +623,22 @@ Shift mode holds ``scan_en`` and ``test_mode`` high and runs both clocks at 50 M
 ``axil_rst_n`` directly. Clock gates pass the clock while ``scan_en`` is high. In
 functional mode both controls must be low.
 
-.. list-table:: Scan chains (netlist of signoff-20, flushed in the same run)
+.. list-table:: Scan chains (netlist of signoff-22, flushed in the same run)
    :header-rows: 1
    :widths: 30 30 40
 
    * - chains
      - clock
      - flops
-   * - 0, 1, 2, 4, 5
+   * - 0 to 6
      - ``clk``
      - 1,375 each
-   * - 3, 6
-     - ``clk``
-     - 1,376 each
    * - 7
      - ``axil_clk``
      - 69
 
-The chains hold 9,696 flops, the 252 spare flops included. In release 1.5 they held 1,340
-or 1,341 flops on chains 0 to 6 and 59 on chain 7 (signoff-17).
+The chains hold 9,694 flops, the 252 spare flops included. In release 1.6 chains 3 and 6
+held 1,376 flops each (signoff-20).
 
 ``scan_in[i]`` starts chain ``i`` and ``scan_out[i]`` ends it. The scan ports are timed
 against the tester at 2.0 ns in and out. The functional views hold no arc for
@@ -671,7 +647,7 @@ shift-mode models (``bdet_shift_*.lib``), which are written from the shift const
 with ``test_mode`` held high and ``scan_en`` left free. ``scan_en`` changes between shift
 and capture, so the models give it setup and hold arcs to every scan mux at the shift
 clock, while ``test_mode`` is static through a test and has no arc. Sign-off's shift mode
-holds both high (setup +0.966 ns at slow, hold +0.088 ns at fast, signoff-20).
+holds both high (setup +1.037 ns at slow, hold +0.087 ns at fast, signoff-22).
 
 Memory test
 -----------
@@ -694,9 +670,9 @@ Ports).
 * Only a test read's word is guaranteed on ``bist_dout``, inside the session and with
   ``bist_sel`` selecting the SRAM that was read (interface specification, section Memory
   test port). Outside a session, or before the session's first read of the selected SRAM,
-  ``bist_dout`` shows zero or functional reads, which the controller must not use. From
-  release 1.5 these values differ from release 1.4 with ``bist_sel`` 7 (CFAR rows),
-  whose functional reads changed.
+  ``bist_dout`` shows zero or functional reads, which the controller must not use. With
+  ``bist_sel`` 7 (CFAR rows) these values can differ from release 1.6's, because the rows
+  now hold the new entry metric.
 
 Port budgets
 ------------
@@ -712,8 +688,8 @@ registers at the block's late clock arrival for setup at the inputs and hold at 
 outputs, and at the early arrival for the other two, so with the fill bounded it allows
 them anywhere from the early arrival without fill to the late arrival with grounded fill.
 Every port meets its budget at every corner. The table gives the worst slack of each
-interface with the fill bounded on release 1.6's views (ns, signoff-20) and, in
-brackets, release 1.5's (signoff-17).
+interface with the fill bounded on release 1.7's views (ns, signoff-22) and, in
+brackets, release 1.6's (signoff-20).
 
 .. list-table::
    :header-rows: 1
@@ -731,103 +707,102 @@ brackets, release 1.5's (signoff-17).
    * - ``s_axis_*`` in
      - ``clk``
      - 2.9
-     - 1.151 (0.860)
-     - 2.229 (2.103)
-     - 2.964 (2.903)
-     - 0.425 (0.307)
-     - 0.159 (0.139)
-     - 0.081 (0.121)
+     - 0.761 (1.151)
+     - 1.987 (2.229)
+     - 2.784 (2.964)
+     - 0.394 (0.425)
+     - 0.170 (0.159)
+     - 0.113 (0.081)
    * - ``s_axis_tready``
      - ``clk``
      - 2.9
-     - 2.430 (2.753)
-     - 3.092 (3.299)
-     - 3.531 (3.671)
-     - 0.922 (0.683)
-     - 0.453 (0.290)
-     - 0.276 (0.161)
+     - 2.549 (2.430)
+     - 3.133 (3.092)
+     - 3.536 (3.531)
+     - 0.834 (0.922)
+     - 0.417 (0.453)
+     - 0.272 (0.276)
    * - ``m_axis_*`` out
      - ``clk``
      - 3.3
-     - 2.598 (2.670)
-     - 3.013 (3.018)
-     - 3.315 (3.301)
-     - 0.381 (0.312)
-     - 0.150 (0.131)
-     - 0.095 (0.107)
+     - 2.474 (2.598)
+     - 2.915 (3.013)
+     - 3.253 (3.315)
+     - 0.488 (0.381)
+     - 0.220 (0.150)
+     - 0.153 (0.095)
    * - ``m_axis_tready``
      - ``clk``
      - 3.3
-     - 1.172 (1.082)
-     - 2.085 (2.045)
-     - 2.773 (2.762)
-     - 0.366 (0.440)
-     - 0.164 (0.179)
-     - 0.126 (0.117)
+     - 1.331 (1.172)
+     - 2.165 (2.085)
+     - 2.814 (2.773)
+     - 0.288 (0.366)
+     - 0.129 (0.164)
+     - 0.103 (0.126)
    * - ``s_axil_*`` in
      - ``axil_clk``
      - 7.3
-     - 3.190 (3.550)
-     - 4.623 (4.891)
-     - 5.566 (5.732)
-     - 0.372 (0.333)
-     - 0.179 (0.156)
-     - 0.112 (0.101)
+     - 3.624 (3.190)
+     - 4.852 (4.623)
+     - 5.702 (5.566)
+     - 0.361 (0.372)
+     - 0.180 (0.179)
+     - 0.111 (0.112)
    * - ``s_axil_*`` out
      - ``axil_clk``
      - 7.3
-     - 5.736 (5.567)
-     - 6.222 (6.144)
-     - 6.535 (6.495)
-     - 0.284 (0.311)
-     - 0.133 (0.148)
-     - 0.084 (0.091)
+     - 5.863 (5.736)
+     - 6.299 (6.222)
+     - 6.579 (6.535)
+     - 0.264 (0.284)
+     - 0.120 (0.133)
+     - 0.076 (0.084)
    * - ``bist_*`` in
      - ``clk``
      - 3.6
-     - 0.842 (1.004)
-     - 1.813 (1.869)
-     - 2.428 (2.468)
-     - 0.404 (0.334)
-     - 0.160 (0.181)
-     - 0.105 (0.112)
+     - 0.969 (0.842)
+     - 1.848 (1.813)
+     - 2.483 (2.428)
+     - 0.291 (0.404)
+     - 0.122 (0.160)
+     - 0.083 (0.105)
    * - ``bist_dout``
      - ``clk``
      - 3.6
-     - 1.331 (1.326)
-     - 2.146 (2.167)
-     - 2.673 (2.703)
-     - 0.931 (0.832)
-     - 0.471 (0.390)
-     - 0.290 (0.230)
+     - 1.322 (1.331)
+     - 2.113 (2.146)
+     - 2.637 (2.673)
+     - 0.862 (0.931)
+     - 0.443 (0.471)
+     - 0.299 (0.290)
    * - ``scan_out``
      - both
      - 2.0
-     - 2.386 (3.215)
-     - 3.413 (3.893)
-     - 4.089 (4.368)
-     - 0.478 (0.445)
-     - 0.226 (0.180)
-     - 0.161 (0.113)
+     - 3.407 (2.386)
+     - 4.031 (3.413)
+     - 4.454 (4.089)
+     - 0.308 (0.478)
+     - 0.113 (0.226)
+     - 0.082 (0.161)
 
-The worst setup slack is on ``bist_en`` (+0.842 ns at slow), whose paths end at the
-control unit's sweep address, as sign-off's worst setup path does, and the worst hold
-slack on ``s_axis_tdata[27]`` (+0.081 ns at fast, signoff-20). In release 1.5 the worst
-setup was on ``s_axis_tvalid`` (+0.860 ns at slow) and the worst hold on
-``s_axil_arready`` (+0.091 ns at fast), and the memory-test read data now keep at least
-+0.290 ns of hold. The netlist of route-04, timed on the router's extraction with the
-stand-alone constraints, read every port within 14 ps of the timing models (handoff-02),
-and this was not repeated since. ``make arc-compare`` passed at slow and fast on release
-1.6's views, and timed eight ports of the layout with the SPEF pair within 2.8 ps of the
-derated models at slow and 2.1 ps at fast (signoff-19). It was not run at typ.
+The worst setup slack is on ``s_axis_tvalid`` (+0.761 ns at slow), where sign-off's worst
+setup path starts, and the worst hold slack on ``s_axil_rvalid`` (+0.076 ns at fast,
+signoff-22). In release 1.6 the worst setup was on ``bist_en`` (+0.842 ns at slow) and the
+worst hold on ``s_axis_tdata[27]`` (+0.081 ns at fast). The netlist of route-04, timed on
+the router's extraction with the stand-alone constraints, read every port within 14 ps of
+the timing models (handoff-02), and this was not repeated since. ``make arc-compare``
+passed at slow and fast on release 1.7's views, and timed eight ports of the layout with
+the SPEF pair within 2.7 ps of the derated models at slow and 1.7 ps at fast
+(signoff-22). It was not run at typ.
 
 ``scan_out`` is timed here at the functional clocks, which is stricter than shift at
 50 MHz.
 
 The same check reads each shift-mode model with both clocks at 50 MHz, ``test_mode`` high,
 the scan ports at 2.0 ns and every other port at its functional budget. Every port meets
-its budget at every corner (ns, fill bounded, signoff-20, and in brackets release 1.5's,
-signoff-17).
+its budget at every corner (ns, fill bounded, signoff-22, and in brackets release 1.6's,
+signoff-20).
 
 .. list-table::
    :header-rows: 1
@@ -843,36 +818,36 @@ signoff-17).
      - hold fast
    * - ``scan_in``
      - both
-     - 16.295 (16.168)
-     - 16.859 (16.795)
-     - 17.238 (17.227)
-     - 0.353 (0.342)
-     - 0.142 (0.168)
-     - 0.091 (0.116)
+     - 16.359 (16.295)
+     - 16.884 (16.859)
+     - 17.256 (17.238)
+     - 0.330 (0.353)
+     - 0.127 (0.142)
+     - 0.078 (0.091)
    * - ``scan_en``
      - both
-     - 13.132 (13.219)
-     - 14.811 (14.912)
-     - 15.866 (16.006)
-     - 0.755 (0.779)
-     - 0.368 (0.343)
-     - 0.241 (0.194)
+     - 13.012 (13.132)
+     - 14.759 (14.811)
+     - 15.822 (15.866)
+     - 0.897 (0.755)
+     - 0.431 (0.368)
+     - 0.267 (0.241)
    * - ``scan_out``
      - both
-     - 15.114 (15.942)
-     - 16.140 (16.621)
-     - 16.816 (17.095)
-     - 0.478 (0.445)
-     - 0.226 (0.180)
-     - 0.161 (0.113)
+     - 15.625 (15.114)
+     - 16.470 (16.140)
+     - 16.995 (16.816)
+     - 0.308 (0.478)
+     - 0.112 (0.226)
+     - 0.082 (0.161)
    * - other ports
      - both
-     - 8.645 (9.005)
-     - 10.077 (10.345)
-     - 11.020 (11.186)
-     - 0.284 (0.307)
-     - 0.133 (0.131)
-     - 0.081 (0.091)
+     - 9.079 (8.645)
+     - 10.306 (10.077)
+     - 11.157 (11.020)
+     - 0.264 (0.284)
+     - 0.120 (0.133)
+     - 0.076 (0.081)
 
 The other ports keep the hold slack of the functional mode, since the shift mode changes
 only the clock period and the scan muxes. The resets have no budget, since they are
@@ -896,7 +871,7 @@ metal-eco`` in the repository is the stage that makes such a change.
   ties, 45,266 um\ :sup:`2`.
 * The spare flops are on the clock trees, the reset trees and the scan chains like every
   other flop, five clusters' flops on ``axil_clk`` and the rest on ``clk``, and hold 0. The
-  chains are therefore longer than in release 1.5 (see Scan).
+  chain lengths under Scan include them.
 * Every spare gate's inputs are tied low and its output is open. None of them changes
   what the block does at its pins.
 
@@ -926,7 +901,7 @@ after the sign-off run, with a third that compares the views with sign-off's res
   routed to a top pin on the edge that faces its interface. It passes when all 56 straps
   carry TopVia2 cuts, the router ends with no violation, every pin is reached, and the
   clock pins of the timing models are clock pins of the abstract (runs trial-01 and
-  trial-02, and on release 1.6's views signoff-20).
+  trial-02, and on release 1.7's views signoff-22).
 * ``make check-parasitics`` holds every net's total resistance and capacitance in the
   views' unfilled SPEF to sign-off's within 1% at each corner, and in the grounded-fill
   SPEF to the extraction of ``make fill-timing``, and each clock's mean arrival without
@@ -939,24 +914,24 @@ What sign-off did not check
 
 * The SRAMs are the kit's black boxes in DRC and LVS.
 * The kit's extra DRC rules and its density rules are not part of sign-off. On release
-  1.6's filled GDS the density rules mark only TopMetal2's global minimum (TM2.c), which
-  the chip's fill must meet (``make drc-density`` in signoff-20), as on release 1.5's
-  (signoff-17) and release 1.4's (signoff-14). The first GDS named release 1.4, at
-  commit e1d5da7, also failed on Metal4 (M4.j and M4Fil.h, signoff-12). The extra rules
-  gave no marker on the unfilled route-01 and route-04 layouts (decks-01, decks-02), nor
-  on the filled GDS of release 1.2 (decks-03), nor on the filled GDS of release 1.3
-  (decks-04, 862 rules, fill width and spacing included), nor on the filled GDS of
-  release 1.4 (decks-05) or release 1.5 (decks-06). They were not run on release 1.6's
-  GDS, so its spare cells and the fill around them are not checked against these rules.
+  1.7's filled GDS the density rules mark only TopMetal2's global minimum (TM2.c), which
+  the chip's fill must meet (``make drc-density`` in signoff-22), as on the GDS of
+  releases 1.4 to 1.6 (signoff-14, signoff-17 and signoff-20). The first GDS named
+  release 1.4, at commit e1d5da7, also failed on Metal4 (M4.j and M4Fil.h, signoff-12).
+  The extra rules gave no marker on the unfilled route-01 and route-04 layouts (decks-01,
+  decks-02), nor on the filled GDS of release 1.2 (decks-03), nor on the filled GDS of
+  release 1.3 (decks-04, 862 rules, fill width and spacing included), nor on the filled
+  GDS of release 1.4 (decks-05) or release 1.5 (decks-06). They were not run on release
+  1.7's GDS, so its routing, spare cells and fill are not checked against these rules.
 * Fill is timed by our own scripts, bounded by the extractions without fill and with the
-  fill grounded (signoff-20), not by sign-off. Floating fill was not extracted,
+  fill grounded (signoff-22), not by sign-off. Floating fill was not extracted,
   which stands in ``signoff/pending`` with the bounds.
 * The drop is static, with ideal supplies on the TopMetal1 straps, and the power has no
   glitches.
 * The block's views were not checked by the sign-off command beyond their equality with
   the rebuilt ones. The parasitics check above compares them with sign-off's extraction
   and clock arrival.
-* The synthesized block has 34,986 standard cells against the estimated 31,000 (run
-  signoff-20, the same as in release 1.5, and 33,787 in release 1.4), which stands in
-  ``signoff/pending`` as a departure from the specification's targets. The spare cells
-  are added at placement and are not among them.
+* The synthesized block has 35,017 standard cells against the estimated 31,000 (run
+  signoff-22, and 34,986 in release 1.6), which stands in ``signoff/pending`` as a
+  departure from the specification's targets. The spare cells are added at placement and
+  are not among them.
