@@ -1238,7 +1238,7 @@ Metal1      2.0 to 0.42 2.0         1.5         1.2         none        36%
 Metal2      2.0 to 0.42 1.2         1.5         0.8         none        36%
 Metal3      2.0 to 0.42 1.2         1.0         0.8         none        36%
 Metal4      2.0 to 0.42 2.0         1.5         0.8         none        36%
-Metal5      2.0 to 0.42 2.0         1.5         1.2         0.5         36%
+Metal5      2.0 to 0.42 2.0         1.5         0.8         0.5         36%
 TopMetal1   3.0         3.0         0.5         3.0         none        27%
 =========== =========== =========== =========== =========== =========== ========
 
