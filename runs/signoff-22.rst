@@ -64,6 +64,9 @@ Run                                          Result
                                              flops, clock pins 1.458 mW)
 ``make spare-reach`` on the final DEF        every unit within its reach, table in the
                                              specification
+``make cfar-upset cfar-upset-broken``        the store equal to its shadow again 209
+                                             moves after the upset (bound 512); the copy
+                                             without the rebuild fails
 ============================================ ============================================
 
 ``make revision-compare``, whose reference is release 1.4's RTL, ran on this RTL and
