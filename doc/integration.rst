@@ -12,21 +12,25 @@ do not repeat.
 Every figure names the run that made it. The layout is that of release 1.7, a new layout
 with 126 clusters of spare cells in the base layers (see Spare cells and metal-only
 changes), inside release 1.4's outline. Its RTL differs from release 1.6's only in the
-CFAR entry metric (specification, section CFAR). Run signoff-22 is ``make signoff`` with
-record on the working build of this layout, together with ``make power-units``, ``make
-reset-reach`` and ``make arc-compare``, which we ran on the same build after it. The views
-are those at commit d791c18. The die, every pin's place, layer and size, the supply straps
-and the SRAM places are those of release 1.5, and the abstract differs from release 1.6's
-(commit befbc8a) only in the antenna figures of 298 pins, which describe the new routing
-behind each pin. The block holds 49,636 placed cells (999,092 um\ :sup:`2` of cell area,
-signoff-22), the spares and their ties included. Placement gives the BIST unit a region
-west of the combiner band, builds the reset tree from the flops' places, and the routing
-stage puts a diode beside every SRAM input with a distant driver. The make signoff run
-gave SIGNOFF PASS (signoff-22). The views, which bound the block's fill, and their checks
-come from the same build, whose views sign-off found equal to the committed ones, and the
-integration trial passed on them. Views rebuilt from a later layout or fill replace these
-figures, and ``make handoff`` prints them again. Figures of earlier releases keep their
-runs, and where a figure was not measured again for release 1.7 the text says so.
+CFAR entry metric (specification, section CFAR), so the report's metric field and
+MIN_METRIC are now in units of 32 of the drift sum instead of 8, and software that set
+MIN_METRIC for release 1.6 must divide its value by four. Run signoff-22 is ``make
+signoff`` with record on the working build of this layout, together with ``make
+power-units``, ``make reset-reach`` and ``make arc-compare``, which we ran on the same
+build after it. A clean clone of the release commit rebuilt the netlists, DEF, GDS and
+views byte for byte and passed again (signoff-23). The views are those at commit d791c18.
+The die, every pin's place, layer and size, the supply straps and the SRAM places are
+those of release 1.5, and the abstract differs from release 1.6's (commit befbc8a) only in
+the antenna figures of 298 pins, which describe the new routing behind each pin. The block
+holds 49,636 placed cells (999,092 um\ :sup:`2` of cell area, signoff-22), the spares and
+their ties included. Placement gives the BIST unit a region west of the combiner band,
+builds the reset tree from the flops' places, and the routing stage puts a diode beside
+every SRAM input with a distant driver. The make signoff run gave SIGNOFF PASS
+(signoff-22). The views, which bound the block's fill, and their checks come from the same
+build, whose views sign-off found equal to the committed ones, and the integration trial
+passed on them. Views rebuilt from a later layout or fill replace these figures, and
+``make handoff`` prints them again. Figures of earlier releases keep their runs, and where
+a figure was not measured again for release 1.7 the text says so.
 
 Views
 -----

@@ -97,3 +97,5 @@ signoff-20b,2026-12-25,make signoff and make handoff from a clean clone of d10dc
 levels-01,2026-12-25,51cd8aa levels run of the testbench on the five-bit entry metric and on bd75e1f (the old one),bench,6,,,,,,,,,,,"old metric: 21 burst errors (reports 21 to 53 rows early, wrong tracks and subbands) with the model agreeing; new metric: 12 bursts one report each at P-5 to P on tracks within 1.5 subbands; bist and backpressure stimulus in the new units; coverage 94.4% and 95.5%; mutants 30 of 30 and 19 of 20"
 signoff-21,2026-12-25,71f3b5d RTL and 86c90b9 testbench: synthesis and layout then make signoff --record in a new working build,signoff,6,49636,53.5,0.804,0.000,0.270,0.087,0,23,0,999092,"SIGNOFF PASS 30 checks; fill capacitance +8.10% against 8% (Metal2 and Metal3 met their 37% target on 4.9% shorter wires), every other own check passed; led to Metal2 and Metal3 at 36% (280631b)"
 signoff-22,2026-12-26,280631b make signoff --record in the working build after the fill stage ran again,signoff,6,49636,53.5,0.804,0.000,0.270,0.087,0,23,0,999092,"SIGNOFF PASS 30 checks with record; fill +7.98% and clock nets +2.41%; bounded +0.756/+0.946/+0.080 ns; density only TM2.c; scan flush and reset state 9694 flops; abstract, boundary, trial and parasitics passed; reset reach 3.868 ns; arc compare passed; power 61.12 mW (spares 1.495 mW)"
+signoff-23,2026-12-26,make signoff and make handoff from a clean clone of b54957f (release 1.7),signoff,6,49636,53.5,0.804,0.000,0.270,0.087,0,23,0,999092,"SIGNOFF PASS 30 checks with the record check 16 of 16; density only TM2.c; fill +7.98%; every own check passed; netlists DEF GDS and views byte-equal to signoff-22's; 50 min"
+release-10,2026-12-26,b54957f signoff run --release on release 1.7's layout,release,6,49636,53.5,0.804,0.000,0.270,0.087,0,23,0,999092,SIGNOFF PASS 31 checks; 15 min; mutant survivors 12 and 16 (caught by the clock gate bench) and 91 (cluster row span; reachable by no bench of sign-off)
