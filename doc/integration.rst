@@ -925,8 +925,8 @@ What sign-off did not check
   The extra rules gave no marker on the unfilled route-01 and route-04 layouts (decks-01,
   decks-02), nor on the filled GDS of release 1.2 (decks-03), nor on the filled GDS of
   release 1.3 (decks-04, 862 rules, fill width and spacing included), nor on the filled
-  GDS of release 1.4 (decks-05) or release 1.5 (decks-06). They were not run on release
-  1.7's GDS, so its routing, spare cells and fill are not checked against these rules.
+  GDS of release 1.4 (decks-05), release 1.5 (decks-06) or release 1.7 (decks-07, 862
+  rules). They were not run on release 1.6's GDS.
 * Fill is timed by our own scripts, bounded by the extractions without fill and with the
   fill grounded (signoff-22), not by sign-off. Floating fill was not extracted,
   which stands in ``signoff/pending`` with the bounds.

@@ -16,6 +16,7 @@ density rules, so both run apart on the same GDS.
 ========= ========= ============================================ =========================
 Release   Commit    Layout and views                             Runs
 ========= ========= ============================================ =========================
+1.7       b54957f   signoff-21 layout, five-bit entry metric     signoff-23, release-10
 1.6       d10dca1   spares-01 layout with spare clusters         signoff-20, release-09
 1.5       3fea9ce   signoff-17 layout, SRAMs counted in power    signoff-18, release-08
 1.4       d15451e   signoff-12 layout, Metal4 fill of signoff-14 signoff-15, release-07
@@ -26,6 +27,55 @@ Release   Commit    Layout and views                             Runs
 ========= ========= ============================================ =========================
 
 The runs are the clean-clone run and the release run of each release.
+
+Release 1.7
+-----------
+
+Release 1.7 is commit b54957f. Its RTL is that of 71f3b5d, its testbench that of 86c90b9,
+its flow that of 280631b, its views were committed in d791c18, and it holds the record of
+run signoff-22. Later commits change only documents, run records and the figures in the
+pending rows. It is a new layout of a changed RTL, not a metal-only ECO: every mask changes.
+It gives the chip team a new GDS, netlists and views in release 1.6's outline, and it
+changes the following:
+
+- The CFAR entry metric is ``m10 = sat_u10((M + 16) >> 5)`` (specification, section
+  CFAR). It used to saturate from a quarter of the drift sum's range, so a burst from
+  about -22 dBFS up tied at 1023 with two or three of its segments in the window, and the
+  report came up to 53 rows before the burst's peak, often on a track that left the
+  carrier. A burst is now reported in its preamble's last segment, at the row that holds
+  the whole preamble up to an amplitude of 250, and on a track within 1.5 subbands of its
+  carrier (specification, section Clustering, Report of a burst; run levels-01).
+- The report's metric and MIN_METRIC are in units of 32 of the drift sum instead of 8.
+  MIN_METRIC keeps its reset value of 0x010, which now asks for a drift sum of at least
+  496. Software that wrote MIN_METRIC for release 1.6 must divide its value by four.
+- The testbench has a twelfth run, ``test=levels``, which judges every report against its
+  burst. It fails on release 1.6's RTL with 21 errors (run levels-01).
+- The workload power is 61.12 mW at typical with the SRAM accesses counted, against 61.80
+  mW for release 1.6, within the goal of 65.0 mW (run signoff-22). The chip's supply
+  budget should take 61.12 mW, or 61.52 mW with the fill as grounded metal.
+- Setup +0.804 ns at slow in func mode and +1.037 ns in shift mode, hold +0.087 ns at
+  fast; with the fill bounded, +0.756, +0.946 and +0.080 ns. The static IR drop is 0.081%.
+  The reset's assertion reaches every flop within 3.868 ns at slow (run signoff-22).
+- The die, every pin's place, layer and size, the supply straps, the SRAM places and the
+  126 spare clusters are release 1.6's, and the abstract differs only in the antenna
+  figures of 298 pins. The chains hold 1,375 flops each and 69 on chain 7 (9,694 flops).
+- Metal2 and Metal3 fill aim at 36%, as Metal1, Metal4 and Metal5 do. At their earlier 37%
+  the fill raised the total net capacitance 8.10% on this layout (run signoff-21); now it
+  rises 7.98% (limit 8%), the clock nets' 2.41%, and the fill takes 24 ps of setup in func
+  mode and 91 ps in shift mode at slow. The kit's density rules mark only TM2.c.
+
+The first ``make signoff SIGNOFF_OPTIONS=--record`` on the new layout gave SIGNOFF PASS
+with 30 checks, and the fill's capacitance check failed at 8.10% (run signoff-21). After
+the fill targets changed, only the fill stage and the views ran again, and ``make signoff
+SIGNOFF_OPTIONS=--record`` gave SIGNOFF PASS with 30 checks and every own check passing
+(run signoff-22). A clean clone of b54957f rebuilt everything with ``make signoff`` and
+``make handoff`` in 50 minutes, both with status 0: netlists, DEF, GDS and views
+byte-equal to the working build's, SIGNOFF PASS with the record check, density with TM2.c
+only, and every own check passing with its bad input rejected (run signoff-23). The
+release run on the same layout gave SIGNOFF PASS with 31 checks and the record (run
+release-10). The metal ECO trial of release 1.6 was not run on this layout. The kit's
+extra DRC rules gave no marker on the same GDS (run decks-07). The pending rows
+(``size_estimate``, ``fill_bounded``) are the project's own and stay open.
 
 Release 1.6
 -----------
