@@ -571,7 +571,9 @@ gives one report with
 The wider row range is for bursts that saturate the partial magnitudes (from an amplitude
 of about 300 at a subband centre). ``M`` is then flat at 32,760 over several rows around
 ``P``, and clustering keeps the first of those equal metrics (``P - 4`` at an amplitude of
-400 and ``P - 5`` at 1,000, run levels-01).
+400 and ``P - 5`` at 1,000, run levels-01). A burst at the largest drift rate near the band
+edge can give a second, weak report after it: a burst of rate +1 ending at subband 57 gave
+one 117 rows after its start (run levels-01).
 
 Reports
 -------
