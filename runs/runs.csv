@@ -100,3 +100,4 @@ signoff-22,2026-12-26,280631b make signoff --record in the working build after t
 signoff-23,2026-12-26,make signoff and make handoff from a clean clone of b54957f (release 1.7),signoff,6,49636,53.5,0.804,0.000,0.270,0.087,0,23,0,999092,"SIGNOFF PASS 30 checks with the record check 16 of 16; density only TM2.c; fill +7.98%; every own check passed; netlists DEF GDS and views byte-equal to signoff-22's; 50 min"
 release-10,2026-12-26,b54957f signoff run --release on release 1.7's layout,release,6,49636,53.5,0.804,0.000,0.270,0.087,0,23,0,999092,SIGNOFF PASS 31 checks; 15 min; mutant survivors 12 and 16 (caught by the clock gate bench) and 91 (cluster row span; reachable by no bench of sign-off)
 decks-07,2026-12-26,make drc-extra on the filled GDS of signoff-22 (release 1.7),DRC,6,49636,53.5,,,,,,,0,999092,"862 KLayout rules including the kit's extra ones, 0 markers; 78 min on two cores"
+rc-04,2026-12-26,make rc-compare on release 1.7's working build (280631b),timing,6,49636,53.5,0.804,0.000,,0.087,,,,999092,"RC CHECK PASSED: route, final and ECO stages within 1.8 ps of sign-off's timing of their own DEFs"
