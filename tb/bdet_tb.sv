@@ -1435,7 +1435,7 @@ task automatic run_cluster();
             string line = $sformatf("row %0d:", row);
             for (int subband = 18; subband <= 53; subband++) begin
                 if (subband <= 23 || (subband >= 31 && subband <= 34) || subband >= 48) begin
-                    line = {line, $sformatf(" %0d:%0d%s", subband, (model.metric_of(subband, row) + 4) >> 3,
+                    line = {line, $sformatf(" %0d:%0d%s", subband, model.entry_metric_of(subband, row),
                                             model.hit_of(subband, row) ? "*" : "")};
                 end
             end
