@@ -1,0 +1,3 @@
++incdir+model
+model/bdet_model.sv
+tests/bursts/bdet_bursts.sv
