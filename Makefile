@@ -15,6 +15,7 @@ include tools/backend.mk
 include tools/gatesim.mk
 include tools/trial.mk
 include tools/metal_eco.mk
+include tools/bursts.mk
 
 tables:
 	tclsh model/generate_tables.tcl $(LANES)
