@@ -350,9 +350,8 @@ CFAR
 Each combiner result becomes the 16-bit entry ``e(s, n) = {m10, track}`` with
 ``m10 = sat_u10((M + 16) >> 5)``. The shift maps the whole 15-bit range of ``M`` onto ten
 bits, so ``m10`` saturates only from ``M = 32,752``, where all eight partial magnitudes are
-at or near full scale, and the entry metric of a strong burst keeps rising with ``M`` up to
-the row that holds its whole preamble. The price is a step of 32 in ``M`` for weak metrics,
-and ``min_metric`` is compared in the same units.
+at or near full scale. The price is a step of 32 in ``M`` for weak metrics, and
+``min_metric`` is compared in the same units.
 
 .. list-table:: CFAR rows storage (256x64)
    :header-rows: 1
@@ -558,22 +557,15 @@ each offer.
 ``64f - 64.5``, and the correlator's sum of eight products at time step ``n`` on sample
 ``64(n - 5) - 0.5``. The last segment of a burst that starts at the first sample of row
 ``S`` is centred on sample ``64(S + 60) - 0.5``, so the whole preamble is in the
-combiner's window at row ``P = S + 65``. With the reset configuration, noise of 30 LSB rms
-per component and bursts that keep 20 subbands apart while they share rows, each burst
-gives one report with
+combiner's window at row ``P = S + 65``.
 
-* its row from ``P - 7`` to ``P + 1``, and from ``P - 1`` to ``P + 1`` for a carrier at a
-  subband centre with an amplitude up to 250 (of 2,047),
-* its subband within one subband of the carrier's subband in the last segment,
-* a track whose path ``k + off(t, L)`` stays within 1.5 subbands of the carrier's at every
-  lag ``L``.
-
-The wider row range is for bursts that saturate the partial magnitudes (from an amplitude
-of about 300 at a subband centre). ``M`` is then flat at 32,760 over several rows around
-``P``, and clustering keeps the first of those equal metrics (``P - 4`` at an amplitude of
-400 and ``P - 5`` at 1,000, run levels-01). A burst at the largest drift rate near the band
-edge can give a second, weak report after it: a burst of rate +1 ending at subband 57 gave
-one 117 rows after its start (run levels-01).
+A report gives the best hit of one cluster of neighbouring hits, not of one burst. A burst
+can therefore give several reports or none, and no bound is given on a report's row,
+subband or track against the burst. The hits of a weak burst can break into clusters a
+segment apart. A strong burst can leave a second, weak cluster around ``P + 56``, where
+only its last segment is in the window at lag 7. Where the partial magnitudes saturate,
+from an amplitude of about 300 (of 2,047) at a subband centre, ``M`` is flat at 32,760
+over several rows around ``P``, and clustering keeps the first of those equal metrics.
 
 Reports
 -------
