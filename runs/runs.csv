@@ -101,4 +101,4 @@ signoff-23,2026-12-26,make signoff and make handoff from a clean clone of b54957
 release-10,2026-12-26,b54957f signoff run --release on release 1.7's layout,release,6,49636,53.5,0.804,0.000,0.270,0.087,0,23,0,999092,SIGNOFF PASS 31 checks; 15 min; mutant survivors 12 and 16 (caught by the clock gate bench) and 91 (cluster row span; reachable by no bench of sign-off)
 decks-07,2026-12-26,make drc-extra on the filled GDS of signoff-22 (release 1.7),DRC,6,49636,53.5,,,,,,,0,999092,"862 KLayout rules including the kit's extra ones, 0 markers; 78 min on two cores"
 rc-04,2026-12-26,make rc-compare on release 1.7's working build (280631b),timing,6,49636,53.5,0.804,0.000,,0.087,,,,999092,"RC CHECK PASSED: route, final and ECO stages within 1.8 ps of sign-off's timing of their own DEFs"
-bursts-01,2026-12-26,fea1aae make bursts-table bursts-random bursts-low (reference model only),probe,6,,,,,,,,,,,"random bursts A 50 to 2000: 300 at 6 lanes 237 one report 63 more 0 none 214 meet the old report bound; best report P-8 to P+8 up to 1.28 subbands off; 10 lanes 236/64/0 218; weak bursts A 50 to 130: more than one report for 138 of 300 at MIN_METRIC 0x010 26 at 0x004 30 on release 1.6 model; 12 s"
+bursts-01,2026-12-26,fea1aae make bursts-table bursts-random bursts-low (reference model only),probe,6,,,,,,,,,,,"random bursts A 50 to 2000 (seed 1): 300 at 6 lanes 237 one report 63 more 0 none 214 meet the old report bound; best report P-8 to P+8 up to 1.28 subbands off; 10 lanes 236/64/0 218; seeds 2 and 3: 57 to 60 more than one, best up to 1.52 subbands off (path 1.56); weak bursts A 50 to 130: more than one report for 113 to 138 of 300 at MIN_METRIC 0x010, 26 to 38 at 0x004, 30 to 41 on release 1.6 model (seeds 1 to 3); 12 s a seed"
