@@ -39,16 +39,17 @@ build. It is a new layout of a changed RTL, not a metal-only ECO: every mask cha
 gives the chip team a new GDS, netlists and views in release 1.6's outline, and it changes
 the following:
 
-- The CFAR entry metric is ``m10 = sat_u10((M + 16) >> 5)`` (specification, section
-  CFAR). It used to saturate from a quarter of the drift sum's range, so a burst from
-  about -22 dBFS up tied at 1023 with two or three of its segments in the window, and the
-  report came up to 53 rows before the burst's peak, often on a track that left the
-  carrier. The levels run's twelve bursts are now reported in their preambles' last
-  segments, at the row that holds the whole preamble up to an amplitude of 250, and on
-  tracks within 1.5 subbands of their carriers (run levels-01). That holds for those
-  bursts and not for every burst. A report is the best hit of one cluster, so a burst can
-  give several reports or none, and the specification gives no bound on a report's row,
-  subband or track against its burst (section Clustering, Report of a burst).
+- The CFAR entry metric is ``m10 = sat_u10((M + 16) >> 5)`` (specification, section CFAR).
+  It used to saturate from a quarter of the drift sum's range, so a burst from about -22
+  dBFS up tied at 1023 with two or three of its segments in the window, and the report
+  came up to 53 rows before the burst's peak, often on a track that left the carrier. The
+  levels run's twelve bursts are now reported in their preambles' last segments, at rows
+  ``P - 5`` to ``P``, where ``P`` is the row that holds the whole preamble, and at ``P -
+  1`` or ``P`` up to an amplitude of 250, and on tracks within 1.5 subbands of their
+  carriers (run levels-01). That holds for those bursts and not for every burst. A report
+  is the best hit of one cluster, so a burst can give several reports or none, and the
+  specification gives no bound on a report's row, subband or track against its burst
+  (section Clustering, Report of a burst).
 - The report's metric and MIN_METRIC are in units of 32 of the drift sum instead of 8.
   MIN_METRIC keeps its reset value of 0x010, which now asks for a drift sum of at least
   496. Software that wrote MIN_METRIC for release 1.6 must divide its value by four.
